@@ -1,0 +1,136 @@
+Ring fetcher design review
+==========================
+
+The plan was reviewed before design work, against the requirements only, by
+working concrete cases through it and recomputing its budgets. Every finding
+was fixed in the plan before the RTL was written. The table gives each failing
+case, its severity, the fix as this design carries it, and the testbench run
+or check that covers it. Bench runs are named by their ``+test`` argument.
+Runs marked as planned are not yet in the testbench.
+
+The budgets recomputed without a finding were the core outline at 52%
+utilization, the macros and the reorder-buffer channel in the floorplan, the
+pin counts on the south and east edges, the 512-bit read bus over the reorder
+buffer's east column, and the translation access cycle at SS. Hold at FF on
+the SRAM inputs was found about 16 ps short before clock skew, which the flow
+repairs with two to five buffers an input. The IR-drop plan and the
+kit-update margin could not be judged before a netlist and strap pitches
+existed, and were left to the first full pass of the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 40 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - A queue got its next run only after the parser had finished the last,
+       so one busy queue held 16 lines and reached about 11 beats per 100
+       cycles. Full rate needed nine or more busy queues.
+     - serious
+     - The next run is granted once the previous one has been allocated. A run
+       that follows the queue's previous run directly in the reorder buffer
+       continues at the next line. Otherwise it restarts at the previous run's
+       last line, and the parser starts from the queue's restart offset, which
+       it keeps in flip-flops.
+     - ``test=one_queue`` (rate of one busy queue reported), ``test=workload``
+   * - 2
+     - Translation entries held no address space, so two queues of different
+       processes with rings at one virtual address shared a translation, and
+       one queue's packets went out under the other.
+     - serious
+     - Each 64-bit entry holds a valid bit, a 25-bit tag, a 6-bit
+       address-space index and a 32-bit physical page, and a hit needs both
+       tag and index to match. Only readable translations are cached. An
+       invalidation clears every way of its set, which covers every address
+       space.
+     - planned: two queues at one virtual address in two address spaces, and
+       a queue reconfigured to another space
+   * - 3
+     - A fault incremented the epoch when the IOMMU answered, so the queue's
+       older lines, still on the AXI port, came back stale and were dropped,
+       and replay from the faulting address skipped their packets. The record
+       also could not hold the partial packet, which had not arrived.
+     - serious
+     - A fault increments no epoch. The parse state is the queue's restart
+       offset, which the parser keeps in flip-flops and which a suspended
+       queue does not change, and the replay run restarts at the last issued
+       line. The record keeps the reorder index of the queue's last issued
+       line and the epoch. Retirement waits until the parser has passed that
+       index, and an epoch change first voids the record.
+     - planned: a fault with lines in flight, a packet across the faulting
+       line, and a jump in the older lines
+   * - 4
+     - A miss in the middle of a run let other queues' lines in between the
+       two halves of the run, and the packet across the missing line was
+       decoded from its tail. An indirect-buffer jump during the walk tagged
+       the held lines with the new epoch.
+     - serious
+     - A miss ends the run. The lines before it are allocated, the younger
+       requests are discarded, and the miss is reported only once every older
+       line of the run has been allocated. The queue is granted again only
+       after the response. Lines carry the epoch read at the grant.
+     - planned: a page crossing that misses in mid-run under other queues'
+       traffic, with a packet across the page boundary
+   * - 5
+     - Misses already sent were not counted against the 16 records, so a 17th
+       fault found no record, and holding the response link for it deadlocked
+       the link behind the completions that free records.
+     - serious
+     - A slot is reserved when a miss is accepted, so records plus misses
+       outstanding never exceed 16. A translation response releases the
+       slot. A miss that finds no slot ends its run and is tried again later.
+     - planned: more than 16 queues missing and faulting together, and the
+       IOMMU link model
+   * - 6
+     - With 16 records in use, a retired record's replay missed (no entry
+       installed by a fault, or the entry evicted), could not send its
+       request, and the block hung.
+     - serious
+     - A retired fault record stays as its queue's replay reservation until
+       the queue issues a line. A miss of the replaying queue uses that slot,
+       and a second fault appends it again at the tail of the arrival order.
+     - planned: 16 faults, then completions with the page evicted before the
+       replay, and the IOMMU link model
+   * - 7
+     - A record retired into a queue that the host had disabled and
+       reconfigured for another ring, so packets came from the freed ring and
+       the new ring was cut off.
+     - serious
+     - A disable or reconfiguration increments the queue's epoch, which voids
+       its record and clears the suspend. A fault for a miss sent before the
+       disable is void as well. A void record takes its completion in order
+       and restarts nothing.
+     - planned: fault, disable, reconfigure and re-enable, then the
+       completion
+   * - 8
+     - A core reset alone split a multi-word host packet, and the tail that
+       arrived after the reset was decoded as a header.
+     - serious
+     - Every host word is one complete doorbell or configuration write.
+       Either reset empties the crossing FIFO, and ``host_ready`` stays low
+       until both domains are out of reset and have seen each other.
+     - planned: each reset alone in mid-traffic, with a host word in the
+       first cycle after it ends
+   * - 9
+     - The throughput floor of 97 was below the requirement of one beat per
+       cycle, and the plan's own loop (256 + 1 + 8 cycles) gave 96.6. At 64
+       entries it failed at any turnaround.
+     - serious
+     - The requirement's memory latency is the entry's whole loop. The block's
+       turnaround is held to 7 cycles, the workload runs the fabric at no more
+       than 2 x ``OUTSTANDING`` - 8 cycles to the first beat, and the floor is
+       100.
+     - ``test=workload``, ``FIGURE read_beat_pct``, goal on
+       ``bench_read_beat_pct``
+   * - 10
+     - A line read needs both macros of a pair while every beat writes one of
+       them, so with lines 0 to 63 in one pair the read stalled R and the rate
+       fell to 2 beats in 3 cycles.
+     - serious
+     - Line n lives in pair n[0] at row n[6:1]. Writes take the macro port
+       first, and a read may take its two halves in separate cycles.
+     - ``test=workload`` at full rate with out-of-order returns

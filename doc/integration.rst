@@ -1,0 +1,143 @@
+Ring fetcher integration notes
+==============================
+
+The ring fetcher is a flat hard block, placed twice in the GPU, once per
+command-processor cluster. Each copy connects to the host interface on the
+west, to the IOMMU on the west, to the memory fabric on the south and to its
+cluster's dispatcher on the east. The ports, messages and ordering rules are
+those of the Ring fetcher interface. The floorplan and timing plan are in the
+Ring fetcher specification.
+
+Clocks
+------
+
+============  =========  ========  ===========================================================
+clock         frequency  period    relation
+============  =========  ========  ===========================================================
+``clk_core``  875 MHz    1.142 ns  the fabric clock, one eighth of the 7 GT/s memory data rate
+``clk_host``  500 MHz    2.0 ns    asynchronous to ``clk_core``
+both, shift   100 MHz    10 ns     scan shift, ``scan_en`` high
+============  =========  ========  ===========================================================
+
+The block builds its own clock trees from the clock pins on the north edge.
+The AXI, IOMMU and dispatcher ports run on ``clk_core`` and the host link on
+``clk_host``. No port is on a divided clock, and no clock leaves the block. The
+two domains meet only in the block's crossing FIFO and reset handshake.
+
+Port timing
+-----------
+
+Input and output delays count from the mean arrival of the port's clock at the
+block's registers, so the chip balances its clock to the block's registers and
+not to the clock pin. Every port has a flip-flop at the pin on the block's
+side.
+
+================  ============  ================  =================  =======
+interface         clock         input delay, max  output delay, max  minimum
+================  ============  ================  =================  =======
+AXI read          ``clk_core``  630 ps            630 ps             0
+dispatcher        ``clk_core``  510 ps            510 ps             0
+IOMMU links       ``clk_core``  460 ps            460 ps             0
+host link         ``clk_host``  800 ps            800 ps             0
+all ports, shift  both          3.0 ns            3.0 ns             0
+================  ============  ================  =================  =======
+
+Inputs are timed as driven by a ``BUFx4_ASAP7_75t_R`` and outputs as loaded
+with 10 fF. In functional mode the scan ports are quiet, ``scan_en`` is held
+low, and the scan data ports are timed at half a period of their chain's clock.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_host_n`` are active low and may be asserted at any
+time, in either order, without regard to the clocks. The length they must be
+held and what each clears are given in the Ring fetcher interface, section
+Resets. Both clocks must run while a reset is held.
+
+``rst_core_n`` is also the reset of the block's AXI, IOMMU and dispatcher
+ports. The fabric port, the IOMMU and the dispatcher must be reset together
+with the block, from the same reset, and drop what they hold for it (reads,
+responses, packets). A core reset leaves the host interface running, but the
+host sees ``host_ready`` low until the block has left reset, and loses the
+words that were in flight. After a core reset every queue is disabled and the
+host must write each queue's base and control words again.
+
+``rst_host_n`` resets the host side of the block only. The core keeps its
+queues and goes on fetching and dispatching, and the host loses the words that
+were in flight.
+
+Pins
+----
+
+===========  ======================================================================  ====
+side         ports                                                                   pins
+===========  ======================================================================  ====
+west, north  ``host_*``                                                              66
+west, south  ``iommu_req_*``, ``iommu_rsp_*``                                        94
+south, west  ``m_axi_ar*``                                                           70
+south, east  ``m_axi_r*``                                                            268
+east         ``disp_*``                                                              268
+north        ``clk_core``, ``clk_host``, ``rst_core_n``, ``rst_host_n``, ``scan_*``  37
+===========  ======================================================================  ====
+
+The counts are for ``OUTSTANDING`` of 128. Signal pins are on M4 on the west
+and east edges and on M5 on the north and south edges.
+
+Routing and power
+-----------------
+
+The block routes its signals on M2 to M7. One M7 track in three is left free
+over the whole block for GPU top-level routes, and M8 and M9 carry only the
+block's power grid. The chip may route over the block on the free M7 tracks
+and must not route on M8 or M9 there.
+
+The supply pins are the block's M9 straps, VDD and VSS. The block holds its
+static drop within 2% of each rail, measured from those pins, with each 64x256
+macro at 3 mW and each 128x64 macro at 2 mW. The drop of the chip's grid down
+to the M9 straps adds to it and must be budgeted at the chip level.
+
+Scan
+----
+
+The block has full scan in 16 chains on ``scan_in[15:0]`` and
+``scan_out[15:0]``, with one ``scan_en`` for every chain and every clock gate's
+test enable. Chain 0 holds the ``clk_host`` flip-flops and shifts on
+``clk_host``, and chains 1 to 15 hold the ``clk_core`` flip-flops and shift on
+``clk_core``. Both clocks shift at 100 MHz. The scan flip-flops have only an
+inverting output, so a chain may invert its data, and the chain files give
+each chain's length and inversion.
+
+Hand-off views
+--------------
+
+``make`` builds the block from a clean checkout and writes the hand-off views
+under ``build/``.
+
+=======  =======================================================
+view     contents
+=======  =======================================================
+GDS      the routed block with its macros
+LEF      the abstract: outline, pins, M7 blockage, supply straps
+Liberty  the block's timing model at SS, TT and FF
+netlist  the final Verilog netlist with scan chains
+SPEF     the extracted parasitics
+SDC      the functional and scan shift constraints
+=======  =======================================================
+
+Host and IOMMU obligations
+--------------------------
+
+The block relies on its neighbours keeping these rules, each stated in the
+Ring fetcher interface:
+
+* The host writes a queue's base before enabling it, and again after every
+  core reset (section Rings).
+* The host writes a write pointer only on a packet boundary, and leaves ring
+  and indirect-buffer memory unchanged while the queue can still fetch it
+  (section Rings).
+* The IOMMU answers every miss exactly once, and returns fault completions in
+  the order of the faults (section Misses and faults).
+* The IOMMU never answers a miss with a translation that it has already
+  invalidated on the response link, and takes requests whatever the state of
+  its response link (section Order rules).
+* The fabric returns two beats for every read (section AXI read port).

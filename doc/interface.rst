@@ -1,0 +1,358 @@
+Ring fetcher interface
+======================
+
+The ring fetcher takes command words from the host on ``clk_host``, and talks
+to the IOMMU, the memory fabric and the dispatcher on ``clk_core``. All ports
+except the clocks, resets and scan is a valid/ready link. A transfer takes
+place on a rising clock edge where valid and ready are both high. The block
+keeps an output's valid and data steady until the transfer, and samples an
+input only on a transfer. Each port has a register at the pin on the block's
+side, and the block's ready outputs come from flip-flops.
+
+Ports
+-----
+
+``IDW`` is ``$clog2(OUTSTANDING)``, 7 at the default ``OUTSTANDING`` of 128.
+The parameter is described in the Ring fetcher specification, section Sizes
+and margins.
+
+===================  ===  =====  ============  =======================================================
+port                 dir  width  clock         meaning
+===================  ===  =====  ============  =======================================================
+``clk_core``         in   1                    core clock, 875 MHz
+``clk_host``         in   1                    host link clock, 500 MHz, asynchronous to ``clk_core``
+``rst_core_n``       in   1      asynchronous  core reset, active low
+``rst_host_n``       in   1      asynchronous  host link reset, active low
+``host_valid``       in   1      clk_host      command word valid
+``host_ready``       out  1      clk_host      command word taken
+``host_data``        in   64     clk_host      command word
+``iommu_req_valid``  out  1      clk_core      request message valid
+``iommu_req_ready``  in   1      clk_core      request message taken
+``iommu_req_kind``   out  2      clk_core      request kind
+``iommu_req_tag``    out  4      clk_core      record slot or invalidation tag
+``iommu_req_asid``   out  6      clk_core      address-space index of a miss, else 0
+``iommu_req_page``   out  32     clk_core      virtual page of a miss, address bits [47:16], else 0
+``iommu_rsp_valid``  in   1      clk_core      response message valid
+``iommu_rsp_ready``  out  1      clk_core      response message taken
+``iommu_rsp_kind``   in   2      clk_core      response kind
+``iommu_rsp_tag``    in   4      clk_core      record slot or invalidation tag
+``iommu_rsp_asid``   in   6      clk_core      address-space index of an invalidation
+``iommu_rsp_page``   in   32     clk_core      physical page of a translation, virtual page of an
+                                               invalidation
+``iommu_rsp_perm``   in   2      clk_core      translation permissions, bit 0 read, bit 1 write
+``m_axi_arvalid``    out  1      clk_core      read address valid
+``m_axi_arready``    in   1      clk_core      read address taken
+``m_axi_araddr``     out  48     clk_core      physical line address, 64-byte aligned
+``m_axi_arid``       out  IDW    clk_core      outstanding-table index
+``m_axi_arlen``      out  8      clk_core      always 1 (two beats)
+``m_axi_arsize``     out  3      clk_core      always 5 (32 bytes)
+``m_axi_arburst``    out  2      clk_core      always 1 (INCR)
+``m_axi_rvalid``     in   1      clk_core      read data valid
+``m_axi_rready``     out  1      clk_core      read data taken, high whenever the core is out of reset
+``m_axi_rdata``      in   256    clk_core      read data beat
+``m_axi_rid``        in   IDW    clk_core      read ID
+``m_axi_rresp``      in   2      clk_core      ignored
+``m_axi_rlast``      in   1      clk_core      second beat of the line
+``disp_valid``       out  1      clk_core      packet valid
+``disp_ready``       in   1      clk_core      packet taken
+``disp_data``        out  256    clk_core      packet dwords
+``disp_count``       out  4      clk_core      dwords in the packet, 1 to 8
+``disp_queue``       out  6      clk_core      queue of the packet
+``scan_en``          in   1                    scan shift enable
+``scan_in``          in   16                   scan chain inputs
+``scan_out``         out  16                   scan chain outputs
+===================  ===  =====  ============  =======================================================
+
+Host commands
+-------------
+
+Each host transfer carries one 64-bit command word, which is one complete
+doorbell or configuration write. Bits [63:60] hold the opcode and bits [53:48]
+the queue. Bits not named below are ignored.
+
+======  ========  ===========================================================
+opcode  name      fields
+======  ========  ===========================================================
+1       DOORBELL  [19:0] write pointer in dwords
+2       BASE      [41:0] ring base, address bits [47:6]
+3       CONTROL   [32] enable, [13:8] address-space index, [3:0] ring size as
+                  log2 of lines (0 to 15)
+other             none, the word is dropped
+======  ========  ===========================================================
+
+Words are applied in arrival order, at most one per ``clk_core`` cycle.
+
+A DOORBELL to an enabled queue sets its write pointer and marks it pending. A
+DOORBELL to a disabled queue is dropped.
+
+A BASE to an enabled queue first disables it. The ring base is then written.
+
+A CONTROL with enable 0 disables the queue. A disable of an enabled queue
+clears its enable and pending flags, increments its epoch and stops its
+fetching. A disable of a disabled queue does nothing.
+
+A CONTROL with enable 1 first disables the queue if it is enabled. It is then
+held back, and no later word is taken from the crossing FIFO, until no line of
+the queue is in the fetch pipeline, the outstanding table or the reorder
+buffer. It then writes the ring size and address-space index, sets the ring
+pointer, buffer level and write pointer to 0, clears pending and enables the
+queue. While a word is held back the FIFO fills, and ``host_ready`` falls.
+
+Rings
+~~~~~
+
+A ring holds 2\ :sup:`size` lines of 64 bytes (16 x 2\ :sup:`size` dwords) from
+its base. Pointers are dword offsets from the base and wrap at the ring's end.
+A queue has work while the position of its next dword to fetch differs from
+its write pointer, so an enabled queue starts fetching at dword 0 after its
+first doorbell. The host must keep these rules:
+
+* The ring base is written before the enable, and again after every core
+  reset, because the context memory is not cleared by reset.
+* A write pointer is below the ring's size in dwords and lies on a packet
+  boundary. Otherwise the queue's packets after it are unspecified until the
+  queue is enabled again. Other queues are not affected.
+* Fewer dwords than the ring holds lie between the first dword of the oldest
+  packet not yet dispatched and the write pointer.
+* Ring memory from the oldest packet not yet dispatched up to the write
+  pointer, and an indirect buffer that the queue can still reach, do not
+  change.
+
+Command packets
+---------------
+
+Packets are sequences of little-endian dwords in ring or indirect-buffer
+memory. The first dword is the header.
+
+=======  =========================================
+bits     field
+=======  =========================================
+[31:30]  kind
+[29:3]   opaque
+[2:0]    length in dwords minus 1, header included
+=======  =========================================
+
+====  =============  =============================================
+kind  name           handling
+====  =============  =============================================
+0     packet         all its dwords go to the dispatcher unchanged
+1     indirect call  a jump to an indirect buffer, not dispatched
+2, 3  no-op          skipped, not dispatched
+====  =============  =============================================
+
+An indirect call is taken when its length is at least 4, its size is not 0 and
+the current buffer is the ring or a level-1 buffer. Dword 1 bits [31:6] hold
+buffer address bits [31:6], dword 2 bits [15:0] hold address bits [47:32], and
+dword 3 bits [19:0] hold the buffer's size in dwords. Dword 1 bits [5:0] and
+any dwords after dword 3 are ignored. A call that is not taken is skipped as a
+no-op. A taken call continues the stream at the buffer's first dword, and
+after the buffer's last dword it returns to the dword after the call. An
+indirect buffer must hold whole packets, and a packet cut by its end is
+dropped.
+
+A queue's packet stream is its ring's packets from dword 0 up to the write
+pointer, in order, with each taken call replaced by the stream of its buffer
+and with no-ops and calls removed. The block dispatches every packet of the
+stream exactly once and in stream order.
+
+Dispatcher output
+-----------------
+
+One packet is sent per transfer. Dword i of the packet is on ``disp_data``
+bits [32i+31:32i], with the header as dword 0. ``disp_count`` gives the
+packet's length, and dwords at and above it are zero. ``disp_queue`` gives the
+queue. Packets of one queue leave in stream order. The order between queues is
+free. At most one packet leaves per cycle.
+
+AXI read port
+-------------
+
+Each read fetches one 64-byte line of a ring or an indirect buffer as a single
+INCR burst of two 32-byte beats. The address is the physical page from the
+translation with the line's virtual address bits [15:6] below it. ``arid`` is
+the index of a free outstanding-table entry, so no two reads in flight share an
+ID, and at most ``OUTSTANDING`` reads are in flight. The block issues no other
+burst type, and the chip ties the AR signals that the port does not carry.
+
+The fabric returns two beats for each read, in order within the read,
+the first with bytes 0 to 31 of the line and the second, with ``rlast``, with
+bytes 32 to 63. Beats of different reads may return in any order and may
+interleave. ``m_axi_rready`` is held high, so R is not stalled. ``rresp`` is
+ignored, and the data is used as returned. An issued read is never cancelled.
+Its data is dropped if its queue has been redirected or disabled meanwhile.
+
+A line may be read more than once. The first line of a run that does not
+continue the queue's previous run is the previous run's last line, and a
+replay after a fault starts the same way.
+
+IOMMU link
+----------
+
+The request link carries misses and invalidation completions to the IOMMU, and
+the response link carries translations, faults, fault completions and
+invalidations to the block. Fields that a message does not use are zero on the
+request link and ignored on the response link.
+
+Request messages:
+
+====  ============  ====================  ================================================
+kind  name          tag                   other fields
+====  ============  ====================  ================================================
+0     ``MISS``      record slot, 0 to 15  address-space index, virtual page (bits [47:16])
+1     ``INV_DONE``  invalidation tag      none
+====  ============  ====================  ================================================
+
+Kinds 2 and 3 are not used.
+
+Response messages:
+
+====  ============  =================  ================================================
+kind  name          tag                other fields
+====  ============  =================  ================================================
+0     ``XLATE``     slot of the miss   physical page (bits [47:16]), permissions
+1     ``FAULT``     slot of the miss   none
+2     ``COMPLETE``  slot of the fault  none
+3     ``INVAL``     invalidation tag   address-space index, virtual page (bits [47:16])
+====  ============  =================  ================================================
+
+Misses and faults
+~~~~~~~~~~~~~~~~~
+
+At most 16 misses and faults are open at once, each under a slot of its own. The
+IOMMU answers each MISS with exactly one XLATE or FAULT carrying its slot.
+Answers to different slots may come in any order. The block sends a slot in a
+new MISS only after its XLATE, or after the COMPLETE of its FAULT.
+
+An XLATE with read permission is installed in the translation cache. One
+without read permission is not installed, and the queue will miss on the page
+again, so the IOMMU must answer a miss on a page that cannot be read with
+FAULT. The write permission is ignored.
+
+A FAULT suspends its queue alone. The IOMMU sends exactly one COMPLETE for each
+FAULT, when the page request has been served, and the COMPLETEs come in the
+order of the FAULTs, each with its fault's slot. The block applies a COMPLETE
+to its oldest open fault. Once the COMPLETE has arrived and the queue's older
+lines have been parsed, the queue fetches again in original order from the
+faulting line, after reading the line before it again where the queue had
+one. Its packet stream continues with no packet lost or repeated.
+
+Invalidations
+~~~~~~~~~~~~~
+
+An INVAL removes all cached translations of its address space and virtual
+page, and may remove other translations of the same set. The block sends
+INV_DONE with the INVAL's tag once each read issued with a translation that
+was cached before the INVAL has returned its last beat. The data of those
+reads is still used. The block handles one invalidation at a time, and response
+messages after an INVAL wait on the link until its INV_DONE has been sent.
+
+Order rules
+~~~~~~~~~~~
+
+* The block applies response messages in the order of the link. A
+  translation that arrives after an INVAL is installed after that INVAL has
+  cleared its set, whatever the order in which the misses were sent.
+* The IOMMU must never answer a miss with a translation that it has already
+  invalidated on the response link. A miss sent before an invalidation of its
+  page is answered with the translation that holds after the invalidation, or
+  with FAULT.
+* The IOMMU must take request messages whatever the state of its response
+  link, because an INV_DONE can be what releases the response link.
+* On the request link INV_DONE goes ahead of waiting misses. The order of
+  requests carries no other meaning.
+
+Resets
+------
+
+Each reset must be held low for at least four cycles of its clock, with
+that clock running. The raw reset is synchronized in its domain, so the
+logic behind it enters and leaves reset two cycles after the pin changes. No
+port takes a transfer while the logic behind it is in reset.
+
+==============  ============================================================================
+reset           effect
+==============  ============================================================================
+``rst_core_n``  Clears all core state. All queues are disabled with epoch 0, the translation
+                cache is empty, and no read, miss, fault or packet is outstanding. The ring
+                bases in the context memory are kept but must be written again. The crossing
+                FIFO is emptied. ``m_axi_arvalid``, ``m_axi_rready``, ``iommu_req_valid``,
+                ``iommu_rsp_ready`` and ``disp_valid`` are low in reset.
+``rst_host_n``  Clears the host side and empties the crossing FIFO. The core keeps its
+                queues, translations, reads and faults and goes on fetching.
+==============  ============================================================================
+
+``rst_core_n`` is also the reset of the fabric, IOMMU and dispatcher ports, as
+an AXI reset is for both ends of a link. Their far ends are reset with the
+block and drop what they had in flight. A read or miss issued before the reset
+never returns to the block.
+
+``host_ready`` is low while either domain is in reset, and stays low until
+each side has seen the other leave reset. A word is either applied completely
+or lost. Words taken before or during a reset of either domain and not yet
+applied are lost, and all words taken after ``host_ready`` rises again is
+applied.
+
+Where requests meet
+-------------------
+
+Doorbell against configuration of one queue
+  Host words are applied in arrival order. A doorbell before the enable of a
+  disabled queue is dropped, so the host rings again after the enable. A
+  CONTROL enable is held back, and all words behind it wait, those of other
+  queues included. A doorbell behind the enable applies to the enabled queue.
+
+Doorbell against a running fetch
+  A doorbell during a run keeps the queue pending whatever the run saw, so
+  the queue is granted again and fetches up to the newest write pointer. No
+  doorbell is lost. A doorbell to a suspended queue is fetched after the
+  replay.
+
+Two runs of one queue
+  A queue has at most one run in the fetch pipeline, and its next run is
+  granted once the previous one has been allocated. The continuation and
+  restart rules are given in the Ring fetcher specification, section Runs.
+  Either way each packet is dispatched once.
+
+Reads and writes of one reorder line
+  A line is read only after both of its beats are written, and no write to it
+  follows. Writes to a macro take its port ahead of reads, so R is not
+  stalled.
+
+Invalidation against a miss to the same page
+  A miss response that arrives after an INVAL is applied after it, so the
+  translation installed is the one the IOMMU gave after invalidating. An
+  XLATE that arrives before the INVAL is installed and then cleared. A stale
+  translation can only be installed if the IOMMU breaks the rule above.
+
+Two misses to one page
+  Misses of two queues to one page are both sent, and their answers may come
+  in any order. The second translation may take a second way of the set. The
+  lowest way wins on a hit, and both hold the same translation unless an
+  INVAL came between them, which cleared the first.
+
+Fault against an indirect-buffer jump in older lines
+  If the queue's epoch changes before its older lines have been parsed, by a
+  jump or return in them, the faulting line is off the queue's path. The
+  record is void, the suspend is cleared and the queue goes on along the new
+  path. The void record still takes its COMPLETE in order.
+
+Completion against disable
+  A disable or reconfiguration of a queue with an open fault makes the record
+  void and clears the suspend. A FAULT for a miss sent before a disable of its
+  queue is void too. A void record takes its COMPLETE in order and restarts
+  nothing.
+
+Disable against packets in flight
+  The packets of a queue between an enable and the following disable form a
+  prefix of that period's stream. All of them leave before any packet of the
+  queue's next enable period.
+
+Host reset against core reset
+  Either reset empties the crossing FIFO, and ``host_ready`` rises only when
+  both domains are out of reset and have seen each other. The order of the
+  two resets is free.
+
+Queues against each other
+  The scheduler grants ready queues round-robin. The order of reads, misses
+  and packets between queues is free. A fault or miss of one queue does not stop
+  another, except that a miss waits for a free slot while all 16 are taken.

@@ -1,0 +1,641 @@
+Ring fetcher specification
+==========================
+
+The ring fetcher is the command-ring fetcher of a GPU queue manager. It takes
+doorbells and configuration writes for 64 queues from the host interface,
+schedules the queues round-robin, translates their ring and indirect-buffer
+addresses through a translation cache in the block, reads the command data over an
+AXI4 read port and sends whole packets to the dispatcher. Command memory is
+unpinned user memory, so a translation can miss, fault or be invalidated at
+any time, and a fault stops only the queue that met it.
+
+The block is one flat hard block in ASAP7 with a core clock of 875 MHz. The
+GPU carries two copies, one per command-processor cluster, so it is signed off
+with its own outline, pins and power grid. The ports, command formats and
+ordering rules are specified in the Ring fetcher interface. The chip-level
+view is in the Ring fetcher integration notes.
+
+Units and data flow
+-------------------
+
+A host word crosses from ``clk_host`` into ``clk_core`` through a small FIFO
+and updates a queue's write pointer or configuration. The scheduler picks a
+queue with work and grants it a run of command lines. The fetch engine walks
+the run one line per cycle through the translation cache, allocates an
+outstanding-table entry and a reorder-buffer line for each hit, and issues one
+AXI read of 64 bytes. Read data returns out of order and is written into its
+reorder-buffer line. The parser takes lines strictly in allocation order,
+aligns dwords across beats and lines, follows indirect-buffer jumps and sends
+packets to the dispatcher. Misses, faults and invalidations are handled by the
+fault unit on the IOMMU link.
+
+=====================  ==========================================================  =============================================
+unit                   function                                                    storage
+=====================  ==========================================================  =============================================
+``host_link``          host-side register slice, write side of the crossing FIFO   pin registers
+``host_fifo``          Gray-pointer crossing FIFO with two-flop synchronizers      8 x 64 bits in flip-flops
+``doorbell_config``    decodes host words, holds the write pointers and flags      per-queue pointer and flags
+``queue_scheduler``    round-robin grant over ready queues                         rotating pointer, suspend copy
+``queue_context``      read-modify-write pipeline on the context SRAM, epochs      one 64x256 SRAM, 64 epochs
+``translation_cache``  4-way, 128-set cache of 64 KB pages                         four 128x64 SRAMs, valid and replacement bits
+``fetch_engine``       runs into line requests, outstanding table, AR issue        ``OUTSTANDING`` table entries
+``reorder_buffer``     writes R beats by line, releases lines in allocation order  four 64x256 SRAMs, line tags
+``packet_parser``      dword aligner, header decode, indirect buffers, output      one packet, restart offsets, skid buffer
+``fault_unit``         16 fault records and miss reservations, suspend events      16 records in flip-flops
+=====================  ==========================================================  =============================================
+
+SRAMs, clock gates and synchronizers are used only through the wrappers
+``sram_64x256``, ``sram_128x64``, ``clock_gate``, ``sync_cell`` and
+``reset_sync``.
+
+Operation
+---------
+
+Doorbells and scheduling
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``doorbell_config`` applies host words in arrival order, at most one per
+``clk_core`` cycle. It holds a 20-bit write pointer and the enable, pending
+and touched flags of each queue. A doorbell to an enabled queue writes the
+pointer and sets pending and touched.
+
+A queue is ready when it is enabled and pending, is not suspended, has no miss
+outstanding and has no run in the fetch engine. The scheduler grants the first
+ready queue after the last granted one, at most one grant per cycle, and the
+grant clears the queue's touched flag. A run that stops at the write pointer
+asks ``doorbell_config`` to clear pending, giving the write pointer it used.
+The clear takes effect only if the write pointer is unchanged and touched is
+still clear. A doorbell that lands while a run is in progress therefore keeps
+the queue pending, and the queue is granted again.
+
+Runs
+~~~~
+
+On a grant the fetch engine reads the queue's context row, epoch and write
+pointer through the context pipeline. A run is at most 16 consecutive lines of
+the current buffer. It ends at the write pointer on the ring, at the buffer's
+size in an indirect buffer, or after 16 lines, which leaves the queue pending.
+Each buffer keeps a pointer, the dword position of the first dword not yet
+fetched by a run. The first line of a run depends on how the queue's previous
+run ended.
+
+=========================  ==============================================  ==========================
+case                       first line                                      parser start
+=========================  ==============================================  ==========================
+fresh (redirect target)    line of the pointer                             dword ``pointer[3:0]``
+continuation               line of the pointer                             packet in progress kept
+restart                    line of dword pointer - 1, fetched again        the queue's restart offset
+=========================  ==============================================  ==========================
+
+A run is a continuation when the last line allocated in the reorder buffer
+belongs to the same queue and epoch. The parser then receives the two runs as
+one stream and carries a packet across the boundary. In any other case the
+parser drops the packet in progress when a line of another queue or a restart
+line arrives, and stores the packet's header offset in the previous line as
+that queue's restart offset (the line's end offset if no packet was in
+progress). A packet in progress at the end of a run always has its header in
+the run's last line, because runs end at full lines, at the write pointer
+(which lies on a packet boundary) or at an indirect-buffer end (which holds
+whole packets). A packet has at most eight dwords and a line sixteen, so the
+restart line holds the whole start of the packet. Interleaved runs cost at
+most one line fetched again per run, and no partial packet is parked.
+
+When the last line of a run has been allocated, or a miss ends it, the fetch
+engine writes the buffer's new pointer (the position after the last allocated
+line) and clears the fresh flag. The write is applied only if the queue's
+epoch and buffer level still match those read at the grant, so a run overtaken
+by a redirect cannot overwrite the redirect target. A run that allocated no
+line writes nothing. A run that finds nothing to fetch asks for pending to be
+cleared. At the end of an indirect buffer the queue then waits for the
+parser's return, which sets pending again. The scheduler can grant the
+queue's next run as soon as the fetch engine has allocated the last line of
+the previous one, so one busy queue can hold all the outstanding lines.
+
+Each line carries tags from the grant: queue, epoch, buffer level, line index
+within the buffer, first dword, end dword (1 to 16), an indirect-buffer end
+flag, and the continuation and restart flags.
+
+Translation
+~~~~~~~~~~~
+
+A line's virtual address is the ring base plus the line index modulo the ring
+size, or the indirect buffer's base plus the line index. The translation cache
+holds 512 entries of 64 KB pages in four ways of 128 sets. The set is virtual
+page bits [6:0], and the entry is compared on the tag and on the queue's
+address-space index, so two processes with rings at one virtual address do
+not share a translation. Only readable translations are cached.
+
+=========  =====  ==============================================
+bits       width  field
+=========  =====  ==============================================
+[63]       1      valid
+[62:38]    25     tag, virtual page bits [31:7]
+[37:32]    6      address-space index
+[31:0]     32     physical page, address bits [47:16]
+=========  =====  ==============================================
+
+A valid bit per entry is also kept in flip-flops, cleared by reset and by
+invalidation. The hit is the flip-flop valid bit, the stored valid bit and a
+match of tag and address space, and the lowest matching way wins. A new
+translation is written into the set's victim way, chosen by a round-robin
+pointer per set in flip-flops. The write takes the SRAM port for one cycle and
+stalls lookups in that cycle.
+
+A hit reaches ``m_axi_arvalid`` in four cycles: request register, SRAM read
+with tag compare and way select into the hit register, address formation with
+table and reorder-line allocation, and the AR register. The fetch engine
+asserts in RTL that a hit is on ``m_axi_arvalid`` at most five cycles after its
+request was accepted, unless allocation or ``m_axi_arready`` stalled it.
+
+A miss ends the queue's run there. The lines before it are allocated normally,
+the younger requests of the run are discarded, and the fault unit receives the
+miss once all older lines of the run have been allocated. If the fault unit
+has a reservation for it, the queue is marked as waiting for its miss and one
+request goes on the IOMMU link. Otherwise the run simply ends and the queue is
+granted again later. Other queues keep hitting under a miss, and a queue's
+lines are always translated and issued in order.
+
+Fetch and reorder
+~~~~~~~~~~~~~~~~~
+
+Allocation needs a free outstanding-table entry and the next reorder-buffer
+line in allocation order, and stalls the fetch pipeline until both are free.
+The table index is the AXI ID. Each line is one burst of two 32-byte beats.
+An R beat is registered at the pin, looked up by ID and written into its line,
+the first beat into half 0 and the last into half 1. The entry is freed by the
+last beat. ``m_axi_rready`` stays high, since each issued line owns its
+buffer line.
+
+Line n lives in pair n[0] at row n[6:1], each pair being two 64x256 macros for
+the two halves. The line being read and the line being written next in order
+are therefore in different pairs. Writes take the macro port first, and a read
+may take its two halves in separate cycles. The head line is read once both of
+its beats are written. Each half is registered at the macro pins and passed to
+the parser as a beat of eight dwords, and the line is freed when both halves
+have been read.
+
+Parsing and indirect buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The parser drops a whole line whose epoch is stale at its decode stage, and
+ignores the dwords of a line outside its start and end offsets. It keeps one
+packet in progress, decodes each header and passes packets of up to eight
+dwords to the dispatcher through an output skid buffer. It sustains one
+eight-dword packet per cycle.
+
+An indirect-buffer call that is taken becomes a jump request to the fetch
+engine, carrying the queue, the epoch, the return point after the call, and
+the buffer's address and size. The fetch engine holds one redirect in a
+register and forwards it to the context pipeline ahead of the run's operations,
+whatever its run state, so the parser is not blocked behind a full reorder
+buffer. The context pipeline applies a jump only if the epoch still matches.
+It sets the current pointer to the return point, moves to the next level,
+writes the buffer's base and size with pointer 0 and sets fresh. When the
+parser consumes the last dword of a buffer-end line above level 0, it sends a
+return, which drops one level and sets fresh. The outer buffer's pointer
+already holds the return point. Either redirect increments the queue's epoch,
+and the fetch engine then sets the queue pending. From the moment it sends a
+redirect the parser treats the rest of the line, and all lines of the queue
+with the old epoch, as stale.
+
+Epochs
+~~~~~~
+
+Each queue has a 4-bit epoch in flip-flops in ``queue_context``, cleared by
+core reset. It is incremented by a disable, a jump and a return. Lines carry
+the epoch read at their grant, and the parser drops lines whose epoch differs
+from the queue's. Reads already issued always complete on the AXI port, and
+their data is dropped. The context pipeline orders epoch increments with its
+other operations, so a read after an increment sees the new epoch.
+
+Faults and replay
+~~~~~~~~~~~~~~~~~
+
+The fault unit has 16 slots. Each is free, holds a miss to send, a miss sent,
+a fault, a void record or a replay reservation. A slot is reserved when a miss
+is accepted, so records in use plus misses outstanding never exceed 16. A
+translation response releases the reservation and clears the queue's miss
+wait. A translation with read permission is installed, and one without it is
+not.
+
+A fault response for a queue whose epoch still matches the slot suspends the
+queue and appends the record to the arrival order. No epoch changes, because
+the held miss already keeps the later lines of the queue back. The suspend is
+one registered event, broadcast to the scheduler, the fetch engine and the
+parser, which each keep a copy of the suspend vector, so all three act
+in the same cycle. A fault response whose epoch no longer matches gives a void
+record, appended to the order without a suspend.
+
+The parser keeps parsing the queue's older lines. The record keeps the reorder
+index of the queue's last issued line and the queue's epoch, and notes when the
+parser has passed that index. The parse state is the queue's restart offset,
+which a suspended queue does not change once its last line has been parsed. If
+the queue's epoch changes while the record waits (a jump or return in the
+older lines, a disable or a reconfiguration), the faulting line is off the
+queue's path, so the record becomes void and the suspend is cleared.
+
+Completions arrive in fault order and mark the oldest record completed. The
+oldest record retires when it is completed and either void or passed. A void
+record is freed and restarts nothing. A fault record clears the suspend and
+stays as the queue's replay reservation. The queue is still pending, so its
+next run restarts at its last issued line with the restart flag, and fetching
+continues from the faulting line in original order while the parser resumes
+from the restart offset. The replay reservation is freed by the queue's next
+issued line or by an epoch change. If the replay misses again, the miss uses
+that slot, and a second fault appends it again at the tail of the order.
+
+Invalidation
+~~~~~~~~~~~~
+
+An invalidation clears the valid flip-flops of all four ways of its set at
+once, a superset of the matching entries. At the same time each valid
+outstanding-table entry, and each request then in the translation pipeline,
+is marked. The completion goes out on the request link once no marked entry or
+request remains, that is, once all reads issued with an older translation have
+returned its last beat. One invalidation is handled at a time, and later
+response messages wait behind it.
+
+Memories
+--------
+
+The block holds nine SRAM macros, five ``fakeram7_64x256`` and four
+``fakeram7_128x64``. Each returns the old row on a write cycle and holds its
+output without a chip enable. Their timing views are typical only, with a
+clock-to-output delay of 218 ps.
+
+===============  ===================  =====  ===================================  ==========
+use              macro                count  contents                             address
+===============  ===================  =====  ===================================  ==========
+queue context    ``fakeram7_64x256``  1      one context row per queue            queue
+reorder pair 0   ``fakeram7_64x256``  2      even lines, bytes 0-31 and 32-63     line [6:1]
+reorder pair 1   ``fakeram7_64x256``  2      odd lines, bytes 0-31 and 32-63      line [6:1]
+translation      ``fakeram7_128x64``  4      one way of 128 entries each          page [6:0]
+===============  ===================  =====  ===================================  ==========
+
+The context SRAM is not cleared by reset, so a queue's ring base must be
+written again after a core reset.
+
+Context row and per-queue state
+-------------------------------
+
+The context pipeline reads the row in its first stage, modifies it in the
+second with a bypass from the operation ahead and from the last written row,
+and writes it in the third. An operation therefore sees the result of all
+earlier operations on the same queue without a stall. Fetch operations take the
+SRAM ahead of configuration writes.
+
+==========  =====  ================================================================
+bits        width  field
+==========  =====  ================================================================
+[41:0]      42     ring base, address bits [47:6]
+[45:42]     4      ring size, log2 of lines (0 to 15)
+[51:46]     6      address-space index
+[71:52]     20     ring pointer, resume point or saved return point (dwords)
+[73:72]     2      buffer level (0 ring, 1 or 2)
+[74]        1      fresh, the current pointer is a redirect target
+[116:75]    42     level-1 buffer base, address bits [47:6]
+[136:117]   20     level-1 buffer size (dwords)
+[156:137]   20     level-1 buffer pointer (dwords)
+[198:157]   42     level-2 buffer base, address bits [47:6]
+[218:199]   20     level-2 buffer size (dwords)
+[238:219]   20     level-2 buffer pointer (dwords)
+[255:239]   17     zero
+==========  =====  ================================================================
+
+The current pointer is the ring, level-1 or level-2 pointer by level. The rest
+of each queue's state is kept in flip-flops.
+
+================================  =============================  ====  =====
+state                             unit                           bits  reset
+================================  =============================  ====  =====
+write pointer                     ``doorbell_config``            20    0
+enable, pending, touched          ``doorbell_config``            3     0
+epoch                             ``queue_context``              4     0
+restart offset                    ``packet_parser``              5     0
+suspend, one copy per unit        scheduler, fetch, parser       3     0
+miss outstanding                  ``fault_unit``                 1     0
+run in progress                   ``queue_scheduler``            1     0
+last allocated reorder line       ``fetch_engine``               7     none
+================================  =============================  ====  =====
+
+Clocks and resets
+-----------------
+
+``clk_core`` runs at 875 MHz (1.142 ns) and clocks everything except the host
+register slice and the write side of the crossing FIFO, which run on
+``clk_host`` at 500 MHz (2.0 ns). The two clocks are asynchronous. In scan
+shift both run at 100 MHz. The only crossings are the FIFO's Gray pointers and
+the reset handshake, each through a two-flop ``sync_cell``.
+
+``rst_core_n`` and ``rst_host_n`` are active low and asserted asynchronously at
+the pins. Each passes through a ``reset_sync`` of its own domain, whose
+assertion and release both take two cycles, and leaves it as a synchronous
+active-high reset. Flip-flops with a reset use a synchronous reset,
+because no ASAP7 scan flip-flop has an asynchronous one. Data registers have no
+reset. What each reset does at the ports is given in the Ring fetcher
+interface, section Resets.
+
+Sizes and margins
+-----------------
+
+Cell count and ``OUTSTANDING``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``OUTSTANDING`` is the number of outstanding line fetches, a parameter of the
+top from 64 to 128 with a default of 128. It sizes the outstanding table and
+the AXI ID width (``$clog2(OUTSTANDING)``). The planned cell counts below are
+estimates. The first synthesis counts the cells, and ``OUTSTANDING`` is then
+set within its range to come nearest 50,000 cells.
+
+==============================================  ===============
+unit                                            planned cells
+==============================================  ===============
+host link and crossing                          1,500
+doorbells, configuration and write pointers     4,000
+scheduler                                       1,500
+context pipeline                                4,000
+translation cache logic                         5,000
+fetch engine and outstanding table (128)        14,000
+reorder-buffer control and tags                 5,000
+parser                                          9,000
+fault records and miss reservations             6,000
+port register slices                            3,000
+total                                           about 53,000
+==============================================  ===============
+
+Outline
+~~~~~~~
+
+The core is a rectangle 1.6 times as wide as it is high, sized for 52%
+utilization of cells and macros after synthesis and scan insertion. With a
+cell area A\ :sub:`c` and a macro area A\ :sub:`m` the core area is
+(A\ :sub:`c` + A\ :sub:`m`) / 0.52, its height is the square root of the core
+area over 1.6, and its width is 1.6 times the height. The figures below are
+planned. They are replaced by the synthesised area when the outline is fixed
+at RTL freeze.
+
+=======================================  ==================
+item                                     planned
+=======================================  ==================
+five 64x256 macros, 33.25 x 46.80 um     7,780.5 um2
+four 128x64 macros, 16.72 x 21.60 um     1,444.6 um2
+standard cells after scan (estimate)     10,000 um2
+core area at 52%                         36,971 um2
+core                                     243.2 x 152.0 um
+=======================================  ==================
+
+Throughput
+~~~~~~~~~~
+
+Each outstanding-table entry carries one line of two beats. An entry is held
+for a loop of L cycles, from the AR handshake that takes it to the AR
+handshake that reuses it. L is the fabric's latency F from the AR handshake to
+the first beat, one cycle for the second beat, and the block's turnaround from
+the last beat to the AR that reuses the entry. With N = ``OUTSTANDING``
+entries the block sustains 2N / L beats per cycle, up to one.
+
+The turnaround is at most 7 cycles, from the handshake of a line's last beat
+to the AR handshake that reuses its entry, with ``m_axi_arready`` high and a
+hit waiting. The loop is then at most 2N cycles whenever F is at most
+2N - 8, and the block moves one 32-byte beat per cycle, which is 28 GB/s at
+875 MHz.
+
+===============  ============  ==========  ================
+``OUTSTANDING``  largest F     loop L      beats per cycle
+===============  ============  ==========  ================
+128              248           256         1.00
+64               120           128         1.00
+===============  ============  ==========  ================
+
+The sustained workload run measures this. Its fabric returns the first beat of
+each line at most 2 x ``OUTSTANDING`` - 8 cycles after the AR handshake and
+the second beat in the next cycle, out of order across lines within that
+bound. Packets are eight dwords, ``disp_ready`` is always high and most queues
+are active. The run counts R handshakes per 100 cycles over a steady window of
+at least 4,096 cycles that starts one loop (2 x ``OUTSTANDING`` cycles) after
+the first beat, and prints ``FIGURE read_beat_pct N``. The floor is 100, and
+sign-off holds the figure ``bench_read_beat_pct`` to it. The bench also
+reports the dispatched dwords per cycle, because lines fetched again at
+interleaved run ends count as beats but carry no new packets, and a run with
+one busy queue.
+
+Translation access cycle
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The compare and way select share the SRAM's access cycle, which leaves no
+room for a register after the read. The budget below is planned at SS
+(0.63 V, 100 C) with the 10% derate on the typical-only macro view. It is an
+estimate until the placed netlist is timed.
+
+==============================================================  ==============
+step                                                            planned, ps
+==============================================================  ==============
+SRAM clock to output, 218 ps with 10% derate                    240
+wire from the macro pins to the compare logic                   30
+31-bit compare of tag and address space                         130 to 170
+valid and hit per way, lowest-way priority                      40 to 60
+4:1 select of the 32-bit page, fanout to the hit register       100 to 140
+hit register setup                                              40
+setup uncertainty                                               35
+OCV, 5% of the data path                                        30 to 40
+total                                                           645 to 755
+==============================================================  ==============
+
+The period is 1,142 ps, so the cycle has between 390 and 500 ps to spare
+before any wire added by the floorplan. The four ways face the compare logic
+between them (see Floorplan) to keep the wire step short.
+
+Epoch width
+~~~~~~~~~~~
+
+A stale line must not see its queue's epoch come round to the line's value
+while it is still in the block. The 4-bit epoch gives 16 values, and a live
+line is never more than two increments behind.
+
+A jump or return is sent only from a line of the current epoch. After it,
+all lines of the queue with the old epoch are stale. One queue's runs are
+allocated one after the other, so the lines of the new epoch are allocated
+after those of the old one. Lines leave the reorder buffer in allocation
+order, so when the parser sees a line of the new epoch, the older lines of
+the queue have left, and a second redirect cannot find a line two redirects
+old. A disable adds one increment. A second disable needs a CONTROL enable in
+between, and the enable is held back until no line of the queue is in the
+fetch pipeline, the outstanding table or the reorder buffer. Between a disable
+and the next enable no line is current, so the parser sends no redirect. A
+live line is thus at most one redirect and one disable behind its queue's
+epoch, well inside 16 values.
+
+Fault records and replay reservations see each change of their queue's epoch
+as it happens. A miss that is waiting for its response compares the epoch when
+the response arrives, and the rule that a fault for a miss sent before a
+disable of its queue is void holds whatever the number of disables and enables
+in between.
+
+Fault records
+~~~~~~~~~~~~~
+
+A slot is reserved when a miss is accepted, and a translation response frees
+it, so records in use plus misses outstanding never exceed 16. A fault
+response therefore always finds its slot, the response link is not held for
+want of a record, and the completions behind it that free records can always
+be taken. A replaying queue's miss reuses the queue's slot, so a replay does not
+needs a free slot, and the block cannot hang with all 16 slots holding faults
+that are waiting to replay. While all slots are taken no other miss is sent,
+and hits continue. Up to 16 faults wait and retire in arrival order.
+
+Floorplan
+---------
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The floorplan follows the data flow from the host and IOMMU links on the west,
+through the fetch engine and the AXI port on the south, to the dispatcher on
+the east.
+
+.. code-block:: text
+
+    north: clocks, resets, scan
+    +------------------------------------------------------------------+
+    | host link,   | scheduler,  | context |  fault records,       |   |
+    | crossing     | doorbells   |  SRAM   |  context users        | p |
+    |--------------+-------------+---------+-----------------------| a |
+    | IOMMU link,  | fetch engine,         | ROB     |    | ROB    | r |
+    | misses       | outstanding table     | pair 0  | ch | pair 1 | s |
+    |              | TLB ways  | AR        | (MY)    |    | (R0)   | e |
+    |              | 2 x 2     | slice     |   R slice    |        | r |
+    +------------------------------------------------------------------+
+    south: m_axi_ar* (west part)          m_axi_r* (east part)
+
+The four reorder-buffer macros sit in the south-east, between the R pins and
+the dispatcher pins, because both 256-bit buses cross the block there with a
+third of M7 taken. They stand in two columns of two, one column per pair, and
+face a shared channel. The fakeram pins are on the macro's left edge, so the
+west column is mirrored (MY) and the east column is placed R0. The channel
+holds the R write path and the line read registers. The parser's aligner lies
+between the east column and the east pins.
+
+The channel is 30 um wide. The write bus of 256 bits runs the height of both
+columns (93.6 um), and the channel gives about 620 vertical M5 tracks and 830
+M3 tracks for it. The read registers sit against the macro pins. The read bus
+of 512 bits crosses the east column on M6, which has about 1,460 tracks over
+the column's height.
+
+The four translation ways form a 2 x 2 block in the south-west near the AR
+pins. The west pair is mirrored so that the pins of all four ways face the compare and
+way-select logic between them, because that logic shares the SRAM's access
+cycle. The context SRAM sits on the north edge between the scheduler and the
+parser's context users.
+
+Macros are placed by script from the data flow, found by query, on the
+placement grid, with halos and channels that the flow keeps free of cells.
+Their orientations are R0 and MY only.
+
+Pins
+~~~~
+
+Pins are placed by side from the data flow. The counts are for
+``OUTSTANDING`` of 128 (one ID bit fewer at 64).
+
+=======  ====================================================  ====
+side     interfaces                                            pins
+=======  ====================================================  ====
+west     host link (north half), IOMMU links (south half)      160
+south    AXI read address (west part), read data (east part)   338
+east     dispatcher                                            268
+north    clocks, resets, scan                                  37
+=======  ====================================================  ====
+
+The south edge offers about 5,000 M5 tracks and the east edge about 3,100 M4
+tracks, so the pin counts are no constraint.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Signals route on M2 to M7. One M7 track in three is blocked over the whole
+block and kept for GPU top-level routes. With a 64 nm M7 pitch the block keeps
+about 2,530 of the 3,800 M7 tracks across its width. M8 and M9 carry power
+only.
+
+Power grid
+~~~~~~~~~~
+
+The grid uses the M1 and M2 cell rails, vertical M5 straps that also reach the
+macros' M4 power pins, and a mesh of horizontal M8 and vertical M9 straps. M7
+carries no straps, only the via stacks from M5 to M8, so the top-level
+reservation is not reduced further. The block's supply pins are its M9 straps.
+Static drop must stay within 2% of each rail, with each 64x256 macro at 3 mW
+and each 128x64 macro at 2 mW (23 mW for the macros). Cell power comes from
+the activity of the sustained workload run.
+
+Timing plan
+-----------
+
+=============  =========  ===============  ====================  ================
+clock          mode       period           setup uncertainty     hold uncertainty
+=============  =========  ===============  ====================  ================
+``clk_core``   func       1.142 ns         35 ps                 8 ps
+``clk_host``   func       2.0 ns           60 ps                 8 ps
+both           shift      10 ns            as in func            as in func
+=============  =========  ===============  ====================  ================
+
+Setup is checked at SS (0.63 V, 100 C), hold at FF, and both at TT, with 5%
+OCV on cells and nets early and late. The fakeram views are typical only, so
+the macros carry a 10% derate, and every figure that rests on them is an
+estimate. Port delays are counted from the mean clock arrival at the port
+registers. Their values are listed in the Ring fetcher integration notes,
+section Port timing.
+
+Each crossing and raw reset input carries ``set_max_delay`` of one
+``clk_core`` period with ``-ignore_clock_latency``, and ``set_false_path
+-hold``, because the two-flop synchronizers resolve the value and only the
+delay into the first stage must be bounded.
+
+================================  ==========================================================
+path                              plan
+================================  ==========================================================
+translation access cycle          as budgeted under Sizes and margins
+reorder-buffer read               data registered at the macro pins, aligner in the next cycle
+suspend fan-out                   one registered event, decoded locally in each unit
+port inputs and outputs           a flip-flop at the pin, no logic before or after it
+wide selects                      a 64-way pick or a 16:1 dword mux, never both in one cycle
+================================  ==========================================================
+
+After placement at SS, with scan flip-flops, clock gates, OCV and uncertainty,
+the worst setup slack must be no worse than -57 ps (5% of the period) before
+routing starts. The fakeram inputs need 50 ps of hold at FF, which is repaired
+with buffers of whole drive strength.
+
+Test structures
+---------------
+
+The block has full scan with 16 chains, on ``scan_in[15:0]`` and
+``scan_out[15:0]`` with ``scan_en``. Chains do not mix clock domains, so the
+``clk_host`` flip-flops have a separate chain and the ``clk_core``
+flip-flops fill the other fifteen. No chain ends on a synchronizer's first
+stage. The ASAP7 scan flip-flop (SDFH) has only an inverting output, so a
+chain may invert. The scan ports stand in the RTL with ``scan_out`` tied low
+until the flow stitches the chains.
+
+Clock gates are ``ICGx*`` cells behind the ``clock_gate`` wrapper, with their
+test enable on ``scan_en``. They gate register groups that share an enable,
+such as each outstanding-table entry, each fault record, the write pointers
+and the context pipeline registers.
+
+Kit update margins
+------------------
+
+A later kit update bans xp33 and xp67 cells of every Vt and SLVT AOI and OAI
+cells of three or more inputs, and raises M2 to M7 wire capacitance by 10%. It
+is taken by ECO on the signed-off database with the outline, pins and macro
+placement unchanged, by resizing and Vt swaps alone. The original flow keeps
+these margins for it.
+
+==========================================  ================================
+margin                                      value at sign-off
+==========================================  ================================
+setup slack at SS                           at least 30 ps
+utilization                                 under 65%
+xp33 and xp67 cells, hold repair included   none
+SLVT cells                                  at most 32% of cells
+==========================================  ================================
