@@ -1,0 +1,165 @@
+  // dispatcher: per-queue scoreboard against the expected segments
+
+  int seg_queue [MAX_SEGMENTS];
+  int seg_era [MAX_SEGMENTS];
+  bit seg_exact [MAX_SEGMENTS];
+  int seg_first [MAX_SEGMENTS];
+  int seg_count [MAX_SEGMENTS];
+  int seg_received [MAX_SEGMENTS];
+
+  int queue_segments [64][$];
+  int queue_cursor [64];
+  int queue_packets [64];
+  longint packets_total;
+  longint dwords_total;
+
+  bit prev_disp_valid;
+  bit prev_disp_fire;
+  logic [265:0] prev_disp_fields;
+
+  int core_reset_edges;
+
+  task automatic dispatcher_load();
+    logic [95:0] record;
+    for (int queue = 0; queue < 64; queue++) begin
+      queue_segments[queue].delete();
+      queue_cursor[queue] = 0;
+      queue_packets[queue] = 0;
+    end
+    for (int s = 0; s < int'(setup[S_SEGMENTS]); s++) begin
+      record = segment_file[s];
+      seg_queue[s] = int'(record[95:88]);
+      seg_era[s] = int'(record[87:80]);
+      seg_exact[s] = record[72];
+      seg_first[s] = int'(record[63:32]);
+      seg_count[s] = int'(record[31:0]);
+      seg_received[s] = 0;
+      queue_segments[seg_queue[s]].push_back(s);
+    end
+    packets_total = 0;
+    dwords_total = 0;
+    prev_disp_valid = 1'b0;
+    prev_disp_fire = 1'b0;
+    core_reset_edges = 0;
+  endtask
+
+  function automatic bit segments_done();
+    for (int s = 0; s < int'(setup[S_SEGMENTS]); s++)
+      if (seg_exact[s] && seg_era[s] == era && seg_received[s] < seg_count[s])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic string dwords_text(logic [255:0] data, int count);
+    string text;
+    text = "";
+    for (int i = 0; i < count; i++)
+      text = {text, $sformatf(" %08h", data[32 * i +: 32])};
+    return text;
+  endfunction
+
+  task automatic segment_incomplete(int s, string when);
+    fail($sformatf("queue %0d segment %0d %s with %0d of %0d packets; next expected:%s", seg_queue[s], s, when,
+                   seg_received[s], seg_count[s],
+                   dwords_text(packet_file[seg_first[s] + seg_received[s]][255:0],
+                               int'(packet_file[seg_first[s] + seg_received[s]][263:256]))));
+  endtask
+
+  task automatic score_packet(int queue, int count, logic [255:0] data);
+    int s;
+    logic [271:0] expected;
+    if (count < 1 || count > 8)
+      fail($sformatf("queue %0d packet with disp_count %0d", queue, count));
+    if (count < 8 && (data >> (32 * count)) != 256'd0)
+      fail($sformatf("queue %0d packet of %0d dwords has nonzero dwords above its count:%s", queue, count,
+                     dwords_text(data, 8)));
+    forever begin
+      if (queue_cursor[queue] >= queue_segments[queue].size()) begin
+        fail($sformatf("queue %0d unexpected packet:%s", queue, dwords_text(data, count)));
+        return;
+      end
+      s = queue_segments[queue][queue_cursor[queue]];
+      if (seg_era[s] > era) begin
+        fail($sformatf("queue %0d unexpected packet before its enable:%s", queue, dwords_text(data, count)));
+        return;
+      end
+      if (seg_era[s] == era && seg_received[s] < seg_count[s]) begin
+        expected = packet_file[seg_first[s] + seg_received[s]];
+        if (int'(expected[263:256]) == count && expected[255:0] == data) begin
+          seg_received[s] = seg_received[s] + 1;
+          queue_packets[queue] = queue_packets[queue] + 1;
+          return;
+        end
+        if (seg_exact[s]) begin
+          fail($sformatf("queue %0d segment %0d packet %0d:%s, expected%s", queue, s, seg_received[s],
+                         dwords_text(data, count), dwords_text(expected[255:0], int'(expected[263:256]))));
+          return;
+        end
+      end
+      queue_cursor[queue] = queue_cursor[queue] + 1;
+    end
+  endtask
+
+  // at a core reset every segment of the ending era is closed
+  task automatic dispatcher_reset();
+    for (int s = 0; s < int'(setup[S_SEGMENTS]); s++)
+      if (seg_era[s] == era - 1 && seg_exact[s] && seg_received[s] < seg_count[s])
+        segment_incomplete(s, "cut by the core reset");
+    prev_disp_valid = 1'b0;
+    prev_disp_fire = 1'b0;
+  endtask
+
+  task automatic dispatcher_step();
+    bit fire;
+    logic [265:0] fields;
+
+    if (!rst_core_n) begin
+      disp_ready_q <= 1'b0;
+      prev_disp_valid = 1'b0;
+      return;
+    end
+
+    fire = disp_valid && disp_ready;
+    fields = {disp_count, disp_queue, disp_data};
+    if (prev_disp_valid && !prev_disp_fire) begin
+      if (!disp_valid)
+        fail("disp_valid dropped before its handshake");
+      else if (fields != prev_disp_fields)
+        fail("dispatcher packet changed before its handshake");
+    end
+    prev_disp_valid = disp_valid;
+    prev_disp_fire = fire;
+    prev_disp_fields = fields;
+    if (fire) begin
+      score_packet(int'(disp_queue), int'(disp_count), disp_data);
+      packets_total = packets_total + 1;
+      dwords_total = dwords_total + longint'(disp_count);
+      if (in_window())
+        window_dwords = window_dwords + int'(disp_count);
+      last_progress = cycle;
+    end
+    disp_ready_q <= bp_step(BP_DISP_READY);
+  endtask
+
+  task automatic dispatcher_final();
+    for (int s = 0; s < int'(setup[S_SEGMENTS]); s++)
+      if (seg_exact[s] && seg_received[s] < seg_count[s])
+        segment_incomplete(s, "ended");
+    $display("dispatcher: %0d packets, %0d dwords", packets_total, dwords_total);
+  endtask
+
+  // no port may take a transfer while the logic behind it is in reset
+  task automatic core_reset_checks();
+    if (rst_core_n) begin
+      core_reset_edges = 0;
+      return;
+    end
+    core_reset_edges = core_reset_edges + 1;
+    if (core_reset_edges >= CORE_RESET_GRACE) begin
+      if (m_axi_arvalid || disp_valid || iommu_req_valid)
+        fail($sformatf("core reset: arvalid %0b disp_valid %0b iommu_req_valid %0b", m_axi_arvalid, disp_valid,
+                       iommu_req_valid));
+      if (m_axi_rready || iommu_rsp_ready)
+        fail($sformatf("core reset: m_axi_rready %0b iommu_rsp_ready %0b", m_axi_rready, iommu_rsp_ready));
+    end
+  endtask

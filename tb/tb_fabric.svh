@@ -1,0 +1,231 @@
+  // fabric memory: AXI4 read slave
+
+  bit [511:0] memory_lines [bit [41:0]];
+
+  bit read_busy [OUTSTANDING];
+  bit [41:0] read_line [OUTSTANDING];
+  longint read_issue [OUTSTANDING];
+  longint read_release [OUTSTANDING];
+  longint read_deadline [OUTSTANDING];
+  int read_beats [OUTSTANDING];
+  int reads_outstanding;
+  int fabric_latency_max;
+  int fabric_latency_min;
+  int latency_seen_max;
+  longint reads_total;
+
+  bit r_presenting;
+  int r_id;
+  bit burst_open;
+  int burst_id;
+
+  longint beats_total;
+  longint first_beat_cycle;
+  longint window_start;
+  int window_beats;
+  int window_dwords;
+
+  bit prev_ar_valid;
+  bit prev_ar_fire;
+  logic [47:0] prev_ar_addr;
+  logic [IDW-1:0] prev_ar_id;
+
+  task automatic fabric_load();
+    logic [575:0] record;
+    for (int index = 0; index < int'(setup[S_MEMORY_LINES]); index++) begin
+      record = memory_file[index];
+      memory_lines[record[553:512]] = record[511:0];
+    end
+    fabric_latency_max = int'(setup[S_FABRIC_MAX]);
+    if (fabric_latency_max == 0)
+      fabric_latency_max = LATENCY_BOUND;
+    fabric_latency_min = fabric_latency_max - int'(setup[S_FABRIC_SPREAD]);
+    if (fabric_latency_min < 2)
+      fabric_latency_min = 2;
+    latency_seen_max = 0;
+    reads_total = 0;
+    beats_total = 0;
+    first_beat_cycle = -1;
+    window_start = -1;
+    window_beats = 0;
+    window_dwords = 0;
+    fabric_reset();
+  endtask
+
+  // a core reset is also the fabric's reset: reads in flight are dropped
+  function automatic void fabric_reset();
+    for (int id = 0; id < OUTSTANDING; id++) begin
+      read_busy[id] = 1'b0;
+      read_beats[id] = 0;
+    end
+    reads_outstanding = 0;
+    r_presenting = 1'b0;
+    burst_open = 1'b0;
+    prev_ar_valid = 1'b0;
+    prev_ar_fire = 1'b0;
+  endfunction
+
+  function automatic bit fabric_busy();
+    return reads_outstanding != 0;
+  endfunction
+
+  function automatic bit in_window();
+    return window_start >= 0 && cycle >= window_start && cycle < window_start + WINDOW_CYCLES;
+  endfunction
+
+  task automatic fabric_accept();
+    int id;
+    bit [41:0] line;
+    id = int'(m_axi_arid);
+    line = m_axi_araddr[47:6];
+    if (m_axi_arlen != 8'd1 || m_axi_arsize != 3'd5 || m_axi_arburst != 2'd1)
+      fail($sformatf("AR id %0d: arlen %0d arsize %0d arburst %0d, expected 1, 5, 1",
+                     id, m_axi_arlen, m_axi_arsize, m_axi_arburst));
+    if (m_axi_araddr[5:0] != 6'd0)
+      fail($sformatf("AR id %0d: address %h not 64-byte aligned", id, m_axi_araddr));
+    if (read_busy[id])
+      fail($sformatf("AR id %0d reused while its read to %h is outstanding", id, {read_line[id], 6'd0}));
+    if (!memory_lines.exists(line))
+      fail($sformatf("AR id %0d: address %h outside mapped memory", id, m_axi_araddr));
+    inval_check_read(id, m_axi_araddr);
+    read_busy[id] = 1'b1;
+    read_line[id] = line;
+    read_issue[id] = cycle;
+    read_release[id] = cycle + longint'(random_range(fabric_latency_min, fabric_latency_max));
+    read_deadline[id] = cycle + longint'(fabric_latency_max);
+    read_beats[id] = 0;
+    reads_outstanding = reads_outstanding + 1;
+    reads_total = reads_total + 1;
+  endtask
+
+  task automatic fabric_beat_done();
+    int id;
+    id = int'(m_axi_rid);
+    if (read_beats[id] == 0) begin
+      if (int'(cycle - read_issue[id]) > latency_seen_max)
+        latency_seen_max = int'(cycle - read_issue[id]);
+    end
+    read_beats[id] = read_beats[id] + 1;
+    if (read_beats[id] == 2) begin
+      read_busy[id] = 1'b0;
+      reads_outstanding = reads_outstanding - 1;
+      inval_read_done(id);
+      burst_open = 1'b0;
+    end else begin
+      burst_open = 1'b1;
+      burst_id = id;
+    end
+    beats_total = beats_total + 1;
+    if (first_beat_cycle < 0) begin
+      first_beat_cycle = cycle;
+      window_start = cycle + LOOP_CYCLES;
+    end
+    if (in_window())
+      window_beats = window_beats + 1;
+  endtask
+
+  // earliest deadline first among the released first beats; second beats follow at once unless interleaving
+  function automatic int fabric_pick();
+    int best;
+    longint best_deadline;
+    bit second;
+    if (burst_open && (setup[S_R_INTERLEAVE] == 0 || percent(50)))
+      return burst_id;
+    best = -1;
+    best_deadline = 0;
+    for (int id = 0; id < OUTSTANDING; id++) begin
+      second = read_busy[id] && read_beats[id] == 1;
+      if (read_busy[id] && (second || read_release[id] <= cycle + 1)) begin
+        if (best < 0 || read_deadline[id] < best_deadline) begin
+          best = id;
+          best_deadline = read_deadline[id];
+        end
+      end
+    end
+    return best;
+  endfunction
+
+  task automatic fabric_present(int id);
+    bit [511:0] line;
+    line = memory_lines[read_line[id]];
+    r_valid_q <= 1'b1;
+    m_axi_rid <= IDW'(id);
+    m_axi_rdata <= read_beats[id] == 0 ? line[255:0] : line[511:256];
+    m_axi_rlast <= read_beats[id] == 1;
+    m_axi_rresp <= percent(int'(setup[S_R_ERROR_PCT])) ? 2'b10 : 2'b00;
+    r_presenting = 1'b1;
+    r_id = id;
+  endtask
+
+  task automatic fabric_step();
+    bit ar_fire;
+    bit r_fire;
+    int id;
+
+    if (!rst_core_n) begin
+      fabric_reset();
+      ar_ready_q <= 1'b0;
+      r_valid_q <= 1'b0;
+      return;
+    end
+
+    // address channel
+    ar_fire = m_axi_arvalid && m_axi_arready;
+    if (prev_ar_valid && !prev_ar_fire) begin
+      if (!m_axi_arvalid)
+        fail("m_axi_arvalid dropped before its handshake");
+      else if (m_axi_araddr != prev_ar_addr || m_axi_arid != prev_ar_id)
+        fail("AR address or id changed before its handshake");
+    end
+    prev_ar_valid = m_axi_arvalid;
+    prev_ar_fire = ar_fire;
+    prev_ar_addr = m_axi_araddr;
+    prev_ar_id = m_axi_arid;
+    if (ar_fire) begin
+      fabric_accept();
+      last_progress = cycle;
+    end
+    ar_ready_q <= bp_step(BP_AR_READY);
+
+    // data channel
+    r_fire = m_axi_rvalid && m_axi_rready;
+    if (m_axi_rvalid && !m_axi_rready)
+      fail("m_axi_rready low while a beat is presented");
+    if (r_fire) begin
+      fabric_beat_done();
+      r_presenting = 1'b0;
+      last_progress = cycle;
+    end
+    if (!r_presenting) begin
+      r_valid_q <= 1'b0;
+      if (bp_step(BP_R_VALID)) begin
+        id = fabric_pick();
+        if (id >= 0)
+          fabric_present(id);
+      end
+    end
+  endtask
+
+  task automatic fabric_final();
+    int pct;
+    if (reads_outstanding != 0)
+      fail($sformatf("%0d reads still outstanding at the end", reads_outstanding));
+    $display("fabric: %0d reads, %0d beats, first-beat latency up to %0d cycles (set %0d..%0d)",
+             reads_total, beats_total, latency_seen_max, fabric_latency_min, fabric_latency_max);
+    if (setup[S_MEASURE] != 0) begin
+      if (window_start < 0 || cycle < window_start + WINDOW_CYCLES)
+        fail($sformatf("traffic ended before the %0d-cycle window from cycle %0d", WINDOW_CYCLES, window_start));
+      pct = window_beats * 100 / WINDOW_CYCLES;
+      $display("window: cycles %0d to %0d, %0d beats, %0d dispatched dwords",
+               window_start, window_start + WINDOW_CYCLES, window_beats, window_dwords);
+      if (setup[S_MEASURE] == 1) begin
+        $display("FIGURE read_beat_pct %0d", pct);
+        $display("FIGURE disp_dwords_per_cycle_x100 %0d", window_dwords * 100 / WINDOW_CYCLES);
+        if (pct < 100)
+          fail($sformatf("read_beat_pct %0d below the floor of 100", pct));
+      end else begin
+        $display("FIGURE one_queue_beat_pct %0d", pct);
+        $display("FIGURE one_queue_disp_dwords_per_cycle_x100 %0d", window_dwords * 100 / WINDOW_CYCLES);
+      end
+    end
+  endtask

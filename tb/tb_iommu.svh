@@ -1,0 +1,309 @@
+  // IOMMU: page tables, miss answers, completions in fault order, invalidations
+
+  localparam logic [31:0] KEEP_MAPPING = 32'hFFFFFFFF;
+
+  int page_lookup [bit [37:0]];
+  logic [31:0] page_ppage [MAX_PAGES];
+  int page_perm [MAX_PAGES];
+  int page_faults [MAX_PAGES];
+  int page_noread [MAX_PAGES];
+  bit retired_pages [bit [31:0]];
+
+  // record tags as the link shows them: 0 free, 1 miss waiting for its answer, 2 faulted until COMPLETE
+  int slot_state [16];
+  int slot_page [16];
+  int slot_answer [16];
+  bit slot_noread [16];
+  longint slot_ready [16];
+
+  int complete_tags [$];
+  longint complete_times [$];
+  bit complete_hold;
+
+  int inval_tags [$];
+  int inval_asids [$];
+  logic [31:0] inval_vpages [$];
+  logic [31:0] inval_new [$];
+  bit inval_at_release;
+
+  bit inv_active [16];
+  logic [OUTSTANDING-1:0] inv_watch [16];
+  bit inv_has_stale [16];
+  logic [31:0] inv_stale [16];
+
+  bit rsp_presenting;
+  int rsp_source;
+  int rsp_slot;
+
+  int faults_sent;
+  int misses_seen;
+  int inv_done_count;
+  int xlate_sent;
+  int completes_sent;
+
+  bit prev_req_valid;
+  bit prev_req_fire;
+  logic [43:0] prev_req_fields;
+
+  task automatic iommu_load();
+    logic [127:0] record;
+    for (int index = 0; index < int'(setup[S_PAGES]); index++) begin
+      record = page_file[index];
+      page_lookup[{record[125:120], record[119:88]}] = index;
+      page_ppage[index] = record[87:56];
+      page_perm[index] = int'(record[55:48]);
+      page_faults[index] = int'(record[47:40]);
+      page_noread[index] = int'(record[39:32]);
+    end
+    complete_hold = 1'b0;
+    inval_at_release = 1'b0;
+    faults_sent = 0;
+    misses_seen = 0;
+    inv_done_count = 0;
+    xlate_sent = 0;
+    completes_sent = 0;
+    iommu_reset();
+  endtask
+
+  // a core reset is also the IOMMU link's reset: answers, completions and invalidations in flight are dropped
+  function automatic void iommu_reset();
+    for (int tag = 0; tag < 16; tag++) begin
+      slot_state[tag] = 0;
+      inv_active[tag] = 1'b0;
+      inv_watch[tag] = '0;
+    end
+    complete_tags.delete();
+    complete_times.delete();
+    if (!inval_at_release) begin
+      inval_tags.delete();
+      inval_asids.delete();
+      inval_vpages.delete();
+      inval_new.delete();
+    end
+    rsp_presenting = 1'b0;
+    prev_req_valid = 1'b0;
+    prev_req_fire = 1'b0;
+  endfunction
+
+  function automatic bit iommu_busy();
+    bit busy;
+    busy = rsp_presenting || complete_tags.size() != 0 || inval_tags.size() != 0;
+    for (int tag = 0; tag < 16; tag++)
+      busy = busy || slot_state[tag] != 0 || inv_active[tag];
+    return busy;
+  endfunction
+
+  task automatic inval_post(int tag, int asid, logic [31:0] vpage, logic [31:0] new_ppage, bit at_release);
+    inval_tags.push_back(tag);
+    inval_asids.push_back(asid);
+    inval_vpages.push_back(vpage);
+    inval_new.push_back(new_ppage);
+    inval_at_release = at_release;
+  endtask
+
+  // reads issued before an invalidation, and reads of the page it retired, must finish before its INV_DONE
+  task automatic inval_check_read(int id, logic [47:0] address);
+    if (retired_pages.exists(address[47:16]))
+      fail($sformatf("AR id %0d reads %h through a translation retired by INV_DONE", id, address));
+    for (int tag = 0; tag < 16; tag++)
+      if (inv_active[tag] && inv_has_stale[tag] && inv_stale[tag] == address[47:16])
+        inv_watch[tag][id] = 1'b1;
+  endtask
+
+  function automatic void inval_read_done(int id);
+    for (int tag = 0; tag < 16; tag++)
+      inv_watch[tag][id] = 1'b0;
+  endfunction
+
+  task automatic iommu_request();
+    bit [37:0] key;
+    int entry;
+    int tag;
+    tag = int'(iommu_req_tag);
+    if (iommu_req_kind == REQ_MISS) begin
+      key = {iommu_req_asid, iommu_req_page};
+      if (slot_state[tag] != 0)
+        fail($sformatf("MISS on record %0d while it is still %s", tag,
+                       slot_state[tag] == 1 ? "waiting for its answer" : "faulted"));
+      if (!page_lookup.exists(key))
+        fail($sformatf("MISS for space %0d page %h, which no buffer uses", iommu_req_asid, iommu_req_page));
+      entry = page_lookup[key];
+      slot_state[tag] = 1;
+      slot_page[tag] = entry;
+      slot_noread[tag] = 1'b0;
+      if (page_faults[entry] > 0) begin
+        page_faults[entry] = page_faults[entry] - 1;
+        slot_answer[tag] = int'(RSP_FAULT);
+      end else begin
+        slot_answer[tag] = int'(RSP_XLATE);
+        if (page_noread[entry] > 0) begin
+          page_noread[entry] = page_noread[entry] - 1;
+          slot_noread[tag] = 1'b1;
+        end
+      end
+      slot_ready[tag] = cycle + longint'(random_range(int'(setup[S_RSP_LATENCY_MIN]), int'(setup[S_RSP_LATENCY_MAX])));
+      misses_seen = misses_seen + 1;
+    end else if (iommu_req_kind == REQ_INV_DONE) begin
+      if (!inv_active[tag])
+        fail($sformatf("INV_DONE with tag %0d, which has no invalidation in progress", tag));
+      if (iommu_req_asid != 6'd0 || iommu_req_page != 32'd0)
+        fail("INV_DONE with nonzero address space or page");
+      if (inv_watch[tag] != '0)
+        for (int id = 0; id < OUTSTANDING; id++)
+          if (inv_watch[tag][id])
+            fail($sformatf("INV_DONE %0d before read id %0d to %h returned its last beat", tag, id,
+                           {read_line[id], 6'd0}));
+      if (inv_has_stale[tag])
+        retired_pages[inv_stale[tag]] = 1'b1;
+      inv_active[tag] = 1'b0;
+      inv_done_count = inv_done_count + 1;
+    end else begin
+      fail($sformatf("IOMMU request of kind %0d", iommu_req_kind));
+    end
+  endtask
+
+  task automatic iommu_present_inval();
+    rsp_valid_q <= 1'b1;
+    iommu_rsp_kind <= RSP_INVAL;
+    iommu_rsp_tag <= 4'(inval_tags[0]);
+    iommu_rsp_asid <= 6'(inval_asids[0]);
+    iommu_rsp_page <= inval_vpages[0];
+    iommu_rsp_perm <= 2'd0;
+    rsp_presenting = 1'b1;
+    rsp_source = 2;
+  endtask
+
+  task automatic iommu_present();
+    int answers [$];
+    int choice;
+    bit can_complete;
+    for (int tag = 0; tag < 16; tag++)
+      if (slot_state[tag] == 1 && slot_ready[tag] <= cycle)
+        answers.push_back(tag);
+    can_complete = !complete_hold && complete_tags.size() != 0 && complete_times[0] <= cycle;
+    choice = int'(random32() % 3);
+    if (inval_tags.size() != 0 && (choice == 0 || (answers.size() == 0 && !can_complete))) begin
+      iommu_present_inval();
+    end else if (can_complete && (choice == 1 || answers.size() == 0)) begin
+      rsp_valid_q <= 1'b1;
+      iommu_rsp_kind <= RSP_COMPLETE;
+      iommu_rsp_tag <= 4'(complete_tags[0]);
+      iommu_rsp_asid <= 6'(random32());
+      iommu_rsp_page <= random32();
+      iommu_rsp_perm <= 2'(random32());
+      rsp_presenting = 1'b1;
+      rsp_source = 1;
+    end else if (answers.size() != 0) begin
+      rsp_slot = answers[random32() % answers.size()];
+      rsp_valid_q <= 1'b1;
+      iommu_rsp_tag <= 4'(rsp_slot);
+      iommu_rsp_asid <= 6'(random32());
+      if (slot_answer[rsp_slot] == int'(RSP_FAULT)) begin
+        iommu_rsp_kind <= RSP_FAULT;
+        iommu_rsp_page <= random32();
+        iommu_rsp_perm <= 2'd0;
+      end else begin
+        iommu_rsp_kind <= RSP_XLATE;
+        iommu_rsp_page <= page_ppage[slot_page[rsp_slot]];
+        iommu_rsp_perm <= slot_noread[rsp_slot] ? 2'b10 : (percent(50) ? 2'b11 : 2'b01);
+      end
+      rsp_presenting = 1'b1;
+      rsp_source = 0;
+    end
+  endtask
+
+  task automatic iommu_response_done();
+    int tag;
+    int entry;
+    bit [37:0] key;
+    if (rsp_source == 0) begin
+      if (slot_answer[rsp_slot] == int'(RSP_FAULT)) begin
+        slot_state[rsp_slot] = 2;
+        complete_tags.push_back(rsp_slot);
+        complete_times.push_back(cycle + longint'(random_range(int'(setup[S_COMPLETE_DELAY_MIN]),
+                                                               int'(setup[S_COMPLETE_DELAY_MAX]))));
+        faults_sent = faults_sent + 1;
+      end else begin
+        slot_state[rsp_slot] = 0;
+        xlate_sent = xlate_sent + 1;
+      end
+    end else if (rsp_source == 1) begin
+      slot_state[complete_tags[0]] = 0;
+      void'(complete_tags.pop_front());
+      void'(complete_times.pop_front());
+      completes_sent = completes_sent + 1;
+    end else begin
+      tag = inval_tags[0];
+      if (inv_active[tag])
+        fail($sformatf("bench: invalidation tag %0d reused while in progress", tag));
+      inv_active[tag] = 1'b1;
+      inv_has_stale[tag] = 1'b0;
+      for (int id = 0; id < OUTSTANDING; id++)
+        inv_watch[tag][id] = read_busy[id];
+      key = {6'(inval_asids[0]), inval_vpages[0]};
+      if (page_lookup.exists(key) && inval_new[0] != KEEP_MAPPING) begin
+        entry = page_lookup[key];
+        inv_has_stale[tag] = 1'b1;
+        inv_stale[tag] = page_ppage[entry];
+        page_ppage[entry] = inval_new[0];
+      end
+      void'(inval_tags.pop_front());
+      void'(inval_asids.pop_front());
+      void'(inval_vpages.pop_front());
+      void'(inval_new.pop_front());
+    end
+  endtask
+
+  task automatic iommu_step();
+    bit req_fire;
+    bit rsp_fire;
+    logic [43:0] fields;
+
+    if (!rst_core_n) begin
+      iommu_reset();
+      req_ready_q <= 1'b0;
+      rsp_valid_q <= 1'b0;
+      if (inval_at_release && inval_tags.size() != 0)
+        iommu_present_inval();
+      return;
+    end
+    inval_at_release = 1'b0;
+
+    // request link
+    req_fire = iommu_req_valid && iommu_req_ready;
+    fields = {iommu_req_kind, iommu_req_tag, iommu_req_asid, iommu_req_page};
+    if (prev_req_valid && !prev_req_fire) begin
+      if (!iommu_req_valid)
+        fail("iommu_req_valid dropped before its handshake");
+      else if (fields != prev_req_fields)
+        fail("IOMMU request changed before its handshake");
+    end
+    prev_req_valid = iommu_req_valid;
+    prev_req_fire = req_fire;
+    prev_req_fields = fields;
+    if (req_fire) begin
+      iommu_request();
+      last_progress = cycle;
+    end
+    req_ready_q <= bp_step(BP_REQ_READY);
+
+    // response link
+    rsp_fire = iommu_rsp_valid && iommu_rsp_ready;
+    if (rsp_fire) begin
+      iommu_response_done();
+      rsp_presenting = 1'b0;
+      last_progress = cycle;
+    end
+    if (!rsp_presenting) begin
+      rsp_valid_q <= 1'b0;
+      if (bp_step(BP_RSP_VALID))
+        iommu_present();
+    end
+  endtask
+
+  task automatic iommu_final();
+    if (iommu_busy())
+      fail("IOMMU link not idle at the end (answer, completion or invalidation pending)");
+    $display("iommu: %0d misses, %0d translations, %0d faults, %0d completions, %0d invalidations done",
+             misses_seen, xlate_sent, faults_sent, completes_sent, inv_done_count);
+  endtask
