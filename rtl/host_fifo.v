@@ -2,7 +2,7 @@ module host_fifo (
   input  wire        clk_host,
   input  wire        clk_core,
   input  wire        rst_core,
-  input  wire        test_enable,
+  input  wire        scan_en,
   input  wire        fifo_clear,
   input  wire        wr_valid,
   input  wire [63:0] wr_data,
@@ -53,7 +53,7 @@ module host_fifo (
       clock_gate u_entry_gate (
         .clk         (clk_host),
         .enable      (wr_valid && !fifo_clear && (wr_bin[2:0] == i)),
-        .test_enable (test_enable),
+        .test_enable (scan_en),
         .gated_clk   (entry_clk[i])
       );
 
