@@ -80,6 +80,7 @@ class Case:
     # pages and memory
 
     def map_page(self, asid, vpage, perm=1, faults=0, noread=0, ppage=None):
+        assert 0 <= asid < 64 and 0 <= vpage < 1 << 32
         if ppage is None:
             ppage = self.next_ppage
             self.next_ppage += 1
@@ -150,11 +151,27 @@ class Case:
                 words += self.packet(self.rng.randint(1, 8))
         return words
 
+    def exactly(self, ndwords, nops=True):
+        words = []
+        while len(words) < ndwords:
+            left = ndwords - len(words)
+            length = left if left <= 8 else self.rng.randint(1, min(8, left - 1))
+            if nops and self.rng.random() < 0.15:
+                words += self.nop(length)
+            else:
+                words += self.packet(length)
+        return words
+
+    def count(self, asid, base, size_log2, end):
+        ring_dwords = 16 << size_log2
+        out = []
+        rm.parse_buffer(self.memory, asid, lambda p: base + 4 * (p % ring_dwords), end, 0, out)
+        return len(out)
+
     def place_ring(self, asid, base, size_log2, packets, **page_kwargs):
         ring_dwords = 16 << size_log2
         assert len(packets) < ring_dwords
         self.map_range(asid, base, ring_dwords * 4, **page_kwargs)
-        self.fill(asid, base, 1 << size_log2)
         self.write(asid, base, packets)
 
     def place_buffer(self, asid, base, words, tail=0, **page_kwargs):

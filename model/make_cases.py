@@ -78,21 +78,22 @@ def one_queue():
 def indirect():
     case = cb.Case("ib", 103)
     case.back_pressure()
+    case.setup.update(cycle_limit=60000, stall_limit=4000)
     rng = case.rng
     asid = 12
     code = 0x1F0A00000000
+    unmapped = 0x1F0B00000000
 
-    # level 2 buffers: one with a call that must be skipped, one cut in a packet
+    # level 2: a call that must be skipped, and a buffer that ends inside a packet
     deep = code + 0x30000
-    deep_words = case.mixed(6) + case.call(code + 0x90000, 64, 5) + case.mixed(5)
+    deep_words = case.mixed(6) + case.call(unmapped, 64, 5) + case.mixed(5)
     case.place_buffer(asid, deep, deep_words)
     cut = code + 0x31040
     cut_words = case.mixed(4, nops=False)
-    cut_tail = case.packet(6)
-    case.place_buffer(asid, cut, cut_words + cut_tail)
     cut_size = len(cut_words) + 3
+    case.place_buffer(asid, cut, cut_words + case.packet(6))
 
-    # level 1 buffers: a long one across a page, one ending in a call
+    # level 1: a long buffer across a page boundary, and one whose last packet is a call
     long_buffer = code + 0x1F800
     long_words = []
     for index in range(60):
@@ -105,57 +106,479 @@ def indirect():
     ending = code + 0x40100
     ending_words = case.mixed(3) + case.call(deep, len(deep_words), 4)
     case.place_buffer(asid, ending, ending_words)
-    skipped_size0 = case.call(code + 0xA0000, 0, 6)
-    skipped_short = case.call(code + 0xA0000, 9, 4)
-    skipped_short[0] = rm.header(rm.KIND_CALL, 3, rng.getrandbits(27))
-    skipped_short = skipped_short[:3]
+    plain = code + 0x50000
+    plain_words = case.mixed(10)
+    case.place_buffer(asid, plain, plain_words)
 
-    # queue 5: calls at both levels between mixed packets, in small doorbell steps
+    # calls skipped at level 0: size 0, and length 3
+    size_zero = case.call(unmapped, 0, 6)
+    short = case.call(unmapped, 9, 4)[:3]
+    short[0] = rm.header(rm.KIND_CALL, 3, rng.getrandbits(27))
+
+    # queue 5: both levels, in doorbell steps, with words of unknown opcodes in between
     ring = code + 0x4000
     words = case.mixed(10)
     steps = [len(words)]
     words += case.call(long_buffer, len(long_words), 8) + case.mixed(3)
     steps.append(len(words))
-    words += skipped_size0 + skipped_short + case.mixed(5)
-    words += case.call(ending, len(ending_words), 4)
+    words += size_zero + short + case.mixed(5) + case.call(ending, len(ending_words), 4)
     steps.append(len(words))
-    words += case.mixed(12) + case.call(deep, len(deep_words), 4) + case.mixed(4)
+    words += case.mixed(12) + case.call(plain, len(plain_words), 4) + case.mixed(4)
     steps.append(len(words))
     case.place_ring(asid, ring, 7, words)
-    segment = case.enable(5, ring, 7, asid)
+    case.enable(5, ring, 7, asid)
     for step in steps:
         case.doorbell(5, step)
+        case.host((rng.choice((0, 4, 9, 15)) << 60) | (5 << 48) | rng.getrandbits(48))
         case.idle(rng.randint(0, 60))
 
-    # queue 40: small ring wrapped three times with a packet across the wrap
+    # queue 6: the same buffers called from a second ring at once
+    ring6 = code + 0x8000
+    words6 = case.mixed(4) + case.call(long_buffer, len(long_words), 4) + case.mixed(2) + \
+        case.call(plain, len(plain_words), 6) + case.mixed(3)
+    case.place_ring(asid, ring6, 5, words6)
+    case.enable(6, ring6, 5, asid)
+    case.doorbell(6, len(words6))
+
+    # queue 40: a ring of 64 dwords streamed three times round, with a packet across the wrap
     small = code + 0x6000
     size_log2 = 2
     ring_dwords = 16 << size_log2
-    lap = []
-    while len(lap) < ring_dwords - 12:
-        lap += case.packet(rng.randint(1, 8))
-    lap += case.nop(ring_dwords - len(lap) - 4)
-    straddle = case.packet(7)
-    lap_words = straddle[4:] + lap[3:] + straddle[:4]
-    case.place_ring(asid, small, size_log2, lap_words[:ring_dwords - 1])
-    case.write(asid, small + 4 * (ring_dwords - 1), lap_words[ring_dwords - 1:])
-    wrap_segment = case.enable(40, small, size_log2, asid)
-    case.doorbell(40, 3)
-    case.wait_segment(wrap_segment, 0)
-    return case, segment
+    straddle = case.packet(8)
+    straddle[4] = rm.header(2, 4, rng.getrandbits(27))
+    lap = straddle[4:] + case.exactly(ring_dwords - 8) + straddle[:4]
+    case.place_ring(asid, small, size_log2, lap[:ring_dwords - 1])
+    case.write(asid, small + 4 * (ring_dwords - 1), lap[ring_dwords - 1:])
+    segment = case.enable(40, small, size_log2, asid)
+    previous = 0
+    for end in (ring_dwords - 4, ring_dwords + 4, 2 * ring_dwords - 4, 2 * ring_dwords + 4,
+                3 * ring_dwords - 4, 3 * ring_dwords + 4):
+        case.wait_segment(segment, case.count(asid, small, size_log2, previous))
+        case.doorbell(40, end % ring_dwords)
+        previous = end
+
+    # queue 7: a doorbell before the enable is dropped, so only the second one fetches
+    ring7 = code + 0xA000
+    words7 = case.mixed(20)
+    case.place_ring(asid, ring7, 4, words7)
+    case.host(rm.base_word(7, ring7))
+    case.doorbell(7, len(words7))
+    segment7 = case.enable(7, ring7, 4, asid)
+    case.wait_cycles(300)
+    case.doorbell(7, len(words7))
+    return case
+
+
+def spaces():
+    case = cb.Case("asid", 104)
+    case.back_pressure()
+    case.cover(2)
+    case.setup.update(cycle_limit=40000)
+    rng = case.rng
+    shared = 0x2B0000400000
+    buffer = 0x2B0000800000
+
+    # one ring address in three spaces, each with its own content and its own indirect buffer
+    rings = {}
+    for asid in (1, 2, 3):
+        ib_words = case.mixed(15)
+        case.place_buffer(asid, buffer, ib_words, noread=2 if asid == 3 else 0)
+        words = case.mixed(8) + case.call(buffer, len(ib_words), 4) + case.mixed(30)
+        case.place_ring(asid, shared, 4, words, noread=1 if asid == 3 else 0)
+        rings[asid] = len(words)
+
+    first = case.enable(10, shared, 4, 1)
+    second = case.enable(11, shared, 4, 2)
+    case.doorbell(10, rings[1])
+    case.doorbell(11, rings[2])
+    case.wait_segment(first, case.count(1, shared, 4, rings[1]))
+    case.wait_segment(second, case.count(2, shared, 4, rings[2]))
+
+    # reconfigure: queue 10 to space 3, queue 11 to space 1, same ring address
+    case.host(rm.control(10, 1, 3, 4))
+    case.enables += 1
+    case.host(rm.control(11, 1, 1, 4))
+    case.enables += 1
+    case.doorbell(10, rings[3])
+    case.doorbell(11, rings[1])
+
+    # words that must be dropped: unknown opcodes, and a doorbell to a disabled queue
+    for opcode in (0, 4, 7, 15):
+        case.host((opcode << 60) | (10 << 48) | rng.getrandbits(48))
+    case.host(rm.base_word(12, shared))
+    case.doorbell(12, rings[2])
+    case.wait_cycles(200)
+    case.host(rm.control(12, 1, 2, 4))
+    case.enables += 1
+    case.wait_cycles(200)
+    case.doorbell(12, rings[2])
+    return case
+
+
+def faults():
+    case = cb.Case("faults", 105)
+    case.cover(3, 4)
+    case.setup.update(fabric_latency_max=140, fabric_latency_spread=110,
+                      iommu_rsp_latency_min=3, iommu_rsp_latency_max=12,
+                      complete_delay_min=30, complete_delay_max=250,
+                      disp_ready_pct=80, disp_ready_burst=4, r_interleave=1,
+                      cycle_limit=40000)
+    rng = case.rng
+
+    def page_crossing_ring(asid, base, size_log2, boundary_dword, extra=None):
+        words = case.exactly(boundary_dword - 3)
+        words += case.packet(7)
+        if extra is not None:
+            words = extra(words)
+        words += case.mixed(int((16 << size_log2) * 0.8 - len(words)) // 5)
+        return words
+
+    # queue 20: a fault on the second page while the first page's lines are in flight,
+    # with a packet across the page boundary
+    base20 = 0x44100000F000
+    words20 = page_crossing_ring(20, base20, 7, 1024)
+    case.map_page(20, base20 >> 16)
+    case.map_page(20, (base20 >> 16) + 1, faults=1)
+    case.place_ring(20, base20, 7, words20)
+
+    # queue 21: a call in the lines before the faulting page, so the fault record becomes void;
+    # the page faults once more after the return
+    base21 = 0x44200000F000
+    ib21 = 0x442000400000
+    ib21_words = case.mixed(30)
+    case.place_buffer(21, ib21, ib21_words)
+    words21 = case.exactly(960) + case.call(ib21, len(ib21_words), 5)
+    words21 += case.exactly(1024 - len(words21) - 2) + case.packet(6) + case.mixed(60)
+    case.map_page(21, base21 >> 16)
+    case.map_page(21, (base21 >> 16) + 1, faults=2)
+    case.place_ring(21, base21, 7, words21)
+
+    # queue 22: faults inside indirect buffers at both levels
+    ib22a = 0x44300000FC00
+    ib22b = 0x44300020FE00
+    ib22b_words = case.exactly(150) + case.mixed(20)
+    case.map_page(22, ib22b >> 16)
+    case.map_page(22, (ib22b >> 16) + 1, faults=1)
+    case.place_buffer(22, ib22b, ib22b_words)
+    ib22a_words = case.exactly(180) + case.call(ib22b, len(ib22b_words), 4) + case.mixed(40)
+    case.map_page(22, ib22a >> 16)
+    case.map_page(22, (ib22a >> 16) + 1, faults=1)
+    case.place_buffer(22, ib22a, ib22a_words)
+    base22 = 0x443000800000
+    words22 = case.mixed(20) + case.call(ib22a, len(ib22a_words), 8) + case.mixed(20)
+    case.place_ring(22, base22, 6, words22)
+
+    # queue 23: a plain miss in the middle of a run, with a packet across the page boundary
+    base23 = 0x44400000FE00
+    words23 = page_crossing_ring(23, base23, 6, 128)
+    case.place_ring(23, base23, 6, words23)
+
+    # queues 24 to 27 stream at the same time
+    others = []
+    for queue in range(24, 28):
+        base = 0x445000000000 + (queue - 24) * 0x2000
+        words = case.mixed(380)
+        case.place_ring(24, base, 7, words)
+        others.append((queue, base, words))
+
+    for queue, base, words in others:
+        case.enable(queue, base, 7, 24)
+        case.doorbell(queue, len(words) // 2)
+    case.enable(20, base20, 7, 20)
+    case.enable(21, base21, 7, 21)
+    case.enable(22, base22, 6, 22)
+    case.enable(23, base23, 6, 23)
+    case.doorbell(20, len(words20))
+    case.doorbell(21, len(words21))
+    case.doorbell(22, len(words22))
+    case.doorbell(23, len(words23))
+    for queue, base, words in others:
+        case.doorbell(queue, len(words))
+    return case
+
+
+def records():
+    case = cb.Case("records", 106)
+    case.cover(5, 6)
+    case.setup.update(iommu_rsp_latency_min=2, iommu_rsp_latency_max=20,
+                      complete_delay_min=10, complete_delay_max=40,
+                      fabric_latency_max=60, fabric_latency_spread=50,
+                      cycle_limit=50000)
+
+    # eight queues stream from pages translated before the faults start
+    streams = []
+    for queue in range(8):
+        base = 0x551000000000 + queue * 0x1000
+        words = case.mixed(200)
+        case.place_ring(30, base, 6, words)
+        streams.append((queue, base, words, case.enable(queue, base, 6, 30)))
+    for queue, base, words, segment in streams:
+        case.doorbell(queue, len(words) // 8)
+    for queue, base, words, segment in streams:
+        case.wait_segment(segment, 1)
+
+    # twenty queues fault on their first page, all in one translation set; half fault twice
+    case.hold_complete(True)
+    faulting = []
+    for index in range(20):
+        queue = 32 + index
+        vpage = 0x5520000 + index * 128
+        base = vpage << 16
+        case.map_page(31, vpage, faults=1 + index % 2)
+        words = case.mixed(40)
+        case.place_ring(31, base, 4, words)
+        faulting.append((queue, base, words, case.enable(queue, base, 4, 31)))
+        case.doorbell(queue, len(words))
+    case.wait_faults(16)
+
+    # every record is taken now; hits must go on
+    for queue, base, words, segment in streams:
+        case.doorbell(queue, len(words))
+    for queue, base, words, segment in streams:
+        case.wait_segment(segment, case.count(30, base, 6, len(words)))
+    case.hold_complete(False)
+    return case
+
+
+def disable():
+    case = cb.Case("disable", 107)
+    case.back_pressure()
+    case.cover(7)
+    case.setup.update(complete_delay_min=20, complete_delay_max=80, cycle_limit=40000)
+    rng = case.rng
+
+    # queue 50: faults on its first line; disabled, given another ring and enabled before the completion
+    old50 = 0x661000000000
+    case.map_page(40, old50 >> 16, faults=1)
+    words = case.mixed(30)
+    case.place_ring(40, old50, 4, words)
+    new50 = 0x661100000000
+    new_words = case.mixed(50)
+    case.place_ring(41, new50, 5, new_words)
+    case.hold_complete(True)
+    case.enable(50, old50, 4, 40)
+    case.doorbell(50, len(words))
+    case.wait_faults(1)
+    case.disable(50)
+    segment = case.enable(50, new50, 5, 41)
+    case.doorbell(50, len(new_words))
+    case.wait_segment(segment, case.count(41, new50, 5, len(new_words)))
+    case.hold_complete(False)
+
+    # queue 51: faults in mid-ring with lines in flight; reconfigured by a base write while enabled,
+    # onto a ring whose page faults as well
+    old51 = 0x66200000F800
+    case.map_page(42, old51 >> 16)
+    case.map_page(42, (old51 >> 16) + 1, faults=1)
+    words51 = case.mixed(200)
+    case.place_ring(42, old51, 6, words51)
+    new51 = 0x662100000000
+    case.map_page(42, new51 >> 16, faults=1)
+    new51_words = case.mixed(40)
+    case.place_ring(42, new51, 4, new51_words)
+    case.hold_complete(True)
+    case.enable(51, old51, 6, 42)
+    case.doorbell(51, len(words51))
+    case.wait_faults(2)
+    segment = case.enable(51, new51, 4, 42)
+    case.doorbell(51, len(new51_words))
+    case.wait_faults(3)
+    case.hold_complete(False)
+    case.wait_segment(segment, case.count(42, new51, 4, len(new51_words)))
+
+    # queue 52: disabled in mid-stream, then enabled on another ring
+    ring52 = 0x663000000000
+    words52 = case.mixed(600)
+    case.place_ring(43, ring52, 8, words52)
+    segment = case.enable(52, ring52, 8, 43)
+    case.doorbell(52, len(words52))
+    case.wait_segment(segment, 40)
+    case.disable(52)
+    ring52b = 0x663000010000
+    words52b = case.mixed(60)
+    case.place_ring(43, ring52b, 5, words52b)
+    case.enable(52, ring52b, 5, 43)
+    case.doorbell(52, len(words52b))
+
+    # queue 53: enabled again while busy, into another space at the same address
+    ring53 = 0x664000000000
+    words53 = case.mixed(600)
+    case.place_ring(44, ring53, 8, words53)
+    words53b = case.mixed(80)
+    case.place_ring(45, ring53, 8, words53b)
+    segment = case.enable(53, ring53, 8, 44)
+    case.doorbell(53, len(words53))
+    case.wait_segment(segment, 30)
+    case.host(rm.control(53, 1, 45, 8))
+    case.enables += 1
+    case.doorbell(53, len(words53b))
+
+    # queue 54: disabled while inside an indirect buffer
+    ib54 = 0x665000100000
+    ib54_words = case.mixed(400)
+    case.place_buffer(46, ib54, ib54_words)
+    ring54 = 0x665000000000
+    words54 = case.mixed(5) + case.call(ib54, len(ib54_words), 4) + case.mixed(5)
+    case.place_ring(46, ring54, 4, words54)
+    segment = case.enable(54, ring54, 4, 46)
+    case.doorbell(54, len(words54))
+    case.wait_segment(segment, 30)
+    case.disable(54)
+    ring54b = 0x665000200000
+    words54b = case.mixed(30)
+    case.place_ring(46, ring54b, 4, words54b)
+    case.enable(54, ring54b, 4, 46)
+    case.doorbell(54, len(words54b))
+    return case
+
+
+def invalidation():
+    case = cb.Case("inval", 108)
+    case.setup.update(fabric_latency_max=120, fabric_latency_spread=100, r_interleave=1,
+                      iommu_rsp_valid_pct=70, cycle_limit=40000)
+    rng = case.rng
+
+    # queues 0 to 5 stream over three pages each in two spaces, one of them through a buffer
+    rings = []
+    for queue in range(6):
+        asid = 50 + queue % 2
+        base = 0x77100000E000 + queue * 0x30000
+        words = case.mixed(700)
+        case.place_ring(asid, base, 10, words)
+        rings.append((queue, asid, base, words))
+    ib = 0x77200000E000
+    ib_words = case.mixed(1000)
+    case.place_buffer(52, ib, ib_words)
+    ring6 = 0x772100000000
+    words6 = case.mixed(4) + case.call(ib, len(ib_words), 4) + case.mixed(4)
+    case.place_ring(52, ring6, 2, words6)
+
+    segments = []
+    for queue, asid, base, words in rings:
+        segments.append(case.enable(queue, base, 10, asid))
+        case.doorbell(queue, len(words))
+    segment6 = case.enable(6, ring6, 2, 52)
+    case.doorbell(6, len(words6))
+
+    # remap pages in use, keep one, invalidate an unused page, and send two back to back
+    fresh = 0xB70000
+    case.wait_segment(segments[0], 60)
+    case.inval(3, 50, (rings[0][2] >> 16) + 1, fresh)
+    case.wait_inv_done(1)
+    case.inval(4, 52, (ib >> 16) + 1, fresh + 1)
+    case.inval(5, 51, (rings[1][2] >> 16) + 1, rm.KEEP_MAPPING)
+    case.wait_segment(segments[2], 300)
+    case.inval(6, 50, (rings[2][2] >> 16) + 1, fresh + 2)
+    case.inval(7, 50, 0x123456, rm.KEEP_MAPPING)
+    case.inval(8, 51, (rings[3][2] >> 16), fresh + 3)
+    case.wait_inv_done(6)
+    case.inval(3, 50, (rings[0][2] >> 16) + 1, fresh + 4)
+    return case
+
+
+def reset_core():
+    case = cb.Case("reset_core", 109)
+    case.back_pressure()
+    case.cover(8)
+    case.setup.update(cycle_limit=40000)
+
+    def traffic(tag):
+        segments = []
+        for queue in range(4):
+            asid = 60 + queue
+            base = 0x881000000000 + tag * 0x100000 + queue * 0x4000
+            ib = base + 0x2800
+            ib_words = case.mixed(60)
+            case.place_buffer(asid, ib, ib_words)
+            words = case.mixed(40) + case.call(ib, len(ib_words), 4) + case.mixed(200)
+            case.place_ring(asid, base, 7, words)
+            segments.append((queue, asid, base, words, case.enable(queue, base, 7, asid)))
+            case.doorbell(queue, len(words))
+        return segments
+
+    # a faulting queue holds its record across the reset
+    fault_ring = 0x882000000000
+    case.map_page(59, fault_ring >> 16, faults=1)
+    fault_words = case.mixed(30)
+    case.place_ring(59, fault_ring, 4, fault_words)
+    case.hold_complete(True)
+    case.enable(9, fault_ring, 4, 59)
+    case.doorbell(9, len(fault_words))
+    first = traffic(0)
+    case.wait_faults(1)
+    case.wait_segment(first[0][4], 50)
+
+    # reset with a base word on the host link through it and an invalidation in the first cycle after
+    second_base = 0x881000000000 + 0x100000
+    case.reset_core(30, rm.base_word(0, second_base))
+    case.inval(2, 60, second_base >> 16)
+    case.hold_complete(False)
+    case.host(rm.control(0, 1, 60, 7))
+    case.enables += 1
+    ib0 = second_base + 0x2800
+    ib0_words = case.mixed(60)
+    case.place_buffer(60, ib0, ib0_words)
+    words0 = case.mixed(40) + case.call(ib0, len(ib0_words), 4) + case.mixed(150)
+    case.place_ring(60, second_base, 7, words0)
+    case.doorbell(0, len(words0))
+    second = traffic(2)[1:]
+    case.wait_segment(second[0][4], 30)
+
+    # a second reset while queue 1 is inside its buffer, then the rest of the run
+    case.reset_core(25)
+    third = traffic(3)
+    return case
+
+
+def reset_host():
+    case = cb.Case("reset_host", 110)
+    case.back_pressure()
+    case.cover(8)
+    case.setup.update(cycle_limit=40000)
+    rng = case.rng
+
+    rings = []
+    for queue in range(6):
+        base = 0x991000000000 + queue * 0x8000
+        words = []
+        steps = []
+        for _ in range(12):
+            words += case.mixed(20)
+            steps.append(len(words))
+        case.place_ring(17, base, 9, words)
+        rings.append((queue, base, words, steps, case.enable(queue, base, 9, 17)))
+
+    # doorbells in steps on every queue, the host side reset in the middle of them
+    for step in range(12):
+        for queue, base, words, steps, segment in rings:
+            case.doorbell(queue, steps[step])
+        if step == 5:
+            case.reset_host(20, rm.doorbell(0, rings[0][3][step]))
+        if step == 9:
+            case.wait_segment(rings[2][4], case.count(17, rings[2][1], 9, rings[2][3][7]))
+            case.reset_host(15)
+            for queue, base, words, steps, segment in rings:
+                case.doorbell(queue, steps[step])
+    return case
 
 
 CASES = {
     "workload": workload,
     "one_queue": one_queue,
+    "ib": indirect,
+    "asid": spaces,
+    "faults": faults,
+    "records": records,
+    "disable": disable,
+    "inval": invalidation,
+    "reset_core": reset_core,
+    "reset_host": reset_host,
 }
 
 
 def generate(root):
     for name, build in CASES.items():
         case = build()
-        if isinstance(case, tuple):
-            case = case[0]
         case.write_files(os.path.join(root, name))
 
 
