@@ -31,7 +31,9 @@
     "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=one_queue", "+test=ib", "+test=asid", "+test=faults", "+test=records",
+                 "+test=disable", "+test=inval", "+test=reset_core", "+test=reset_host",
+                 "+test=random +seed=1", "+test=random +seed=2"]
   },
   "spec": "doc/interface.rst",
   "model": "model/ring_model.py",

@@ -562,6 +562,97 @@ def reset_host():
     return case
 
 
+def random_traffic():
+    case = cb.Case("random", 111)
+    case.back_pressure()
+    case.setup.update(r_error_pct=5, fabric_latency_max=90, fabric_latency_spread=85,
+                      complete_delay_min=10, complete_delay_max=150, cycle_limit=60000)
+    rng = case.rng
+
+    # buffers first, so that a remapped page is copied whole
+    spaces = (33, 34, 35)
+    level2 = {}
+    level1 = {}
+    for asid in spaces:
+        region = 0x0AB000000000 + (asid << 24)
+        level2[asid] = []
+        for index in range(3):
+            address = region + 0x40000 + index * 0x4C0
+            words = case.mixed(rng.randint(1, 12))
+            case.place_buffer(asid, address, words, faults=rng.choice((0, 0, 1)))
+            level2[asid].append((address, len(words)))
+        level1[asid] = []
+        for index in range(4):
+            address = region + 0x5F000 + index * 0x1140
+            words = []
+            for _ in range(rng.randint(2, 8)):
+                words += case.mixed(rng.randint(1, 10))
+                if rng.random() < 0.6:
+                    target, size = rng.choice(level2[asid])
+                    words += case.call(target, size, rng.randint(4, 8))
+            case.place_buffer(asid, address, words, faults=rng.choice((0, 0, 1)))
+            level1[asid].append((address, len(words)))
+
+    def ring_words(asid, size_log2):
+        words = []
+        limit = (16 << size_log2) * 3 // 4
+        while True:
+            part = case.mixed(rng.randint(1, 4))
+            if rng.random() < 0.15:
+                target, size = rng.choice(level1[asid])
+                part += case.call(target, size, rng.randint(4, 8))
+            if len(words) + len(part) > limit:
+                return words
+            words += part
+
+    def step_point(words, fraction):
+        position = 0
+        while position < len(words) * fraction:
+            position += (words[position] & 7) + 1
+        return position
+
+    queues = rng.sample(range(64), 16)
+    rings = []
+    for index, queue in enumerate(queues):
+        asid = spaces[index % 3]
+        size_log2 = rng.randint(3, 6)
+        base = 0x0AB000000000 + (asid << 24) + 0x100000 + index * 0x10000 + rng.randint(0, 63) * 0x400
+        words = ring_words(asid, size_log2)
+        case.place_ring(asid, base, size_log2, words, faults=rng.choice((0, 0, 0, 1, 2)))
+        spare = base + 0x800000
+        spare_words = ring_words(asid, size_log2)
+        case.place_ring(asid, spare, size_log2, spare_words)
+        rings.append([queue, asid, size_log2, base, words, spare, spare_words, False])
+
+    # doorbells in steps on every queue, with invalidations and a few reconfigurations between them
+    segments = {}
+    for queue, asid, size_log2, base, words, spare, spare_words, moved in rings:
+        segments[queue] = case.enable(queue, base, size_log2, asid)
+    pages = sorted(key for key in case.memory.pages)
+    tag = 0
+    for step in range(1, 5):
+        for queue, asid, size_log2, base, words, spare, spare_words, moved in rng.sample(rings, len(rings)):
+            if not moved:
+                case.doorbell(queue, step_point(words, step / 4))
+            if rng.random() < 0.2:
+                case.idle(rng.randint(1, 40))
+        for _ in range(2):
+            asid, vpage = rng.choice(pages)
+            fresh = case.next_ppage
+            case.next_ppage += 1
+            case.inval(tag, asid, vpage, fresh if rng.random() < 0.7 else rm.KEEP_MAPPING)
+            tag = (tag + 1) % 16
+        if step == 2:
+            for entry in rng.sample(rings, 3):
+                queue, asid, size_log2, base, words, spare, spare_words, moved = entry
+                case.wait_segment(segments[queue], 1)
+                segments[queue] = case.enable(queue, spare, size_log2, asid)
+                case.doorbell(queue, len(spare_words))
+                entry[7] = True
+        case.wait_inv_done(tag if step < 4 else 8)
+    return case
+
+
 CASES = {
     "workload": workload,
     "one_queue": one_queue,
@@ -573,6 +664,7 @@ CASES = {
     "inval": invalidation,
     "reset_core": reset_core,
     "reset_host": reset_host,
+    "random": random_traffic,
 }
 
 
