@@ -81,7 +81,7 @@ existed, and were left to the first full pass of the flow.
        the link behind the completions that free records.
      - serious
      - A slot is reserved when a miss is accepted, so records plus misses
-       outstanding never exceed 16. A translation response releases the
+       outstanding never exceed 16. A readable translation releases the
        slot. A miss that finds no slot ends its run and is tried again later.
      - planned: more than 16 queues missing and faulting together, and the
        IOMMU link model
@@ -101,9 +101,9 @@ existed, and were left to the first full pass of the flow.
        the new ring was cut off.
      - serious
      - A disable or reconfiguration increments the queue's epoch, which voids
-       its record and clears the suspend. A fault for a miss sent before the
-       disable is void as well. A void record takes its completion in order
-       and restarts nothing.
+       its record and clears the suspend. A miss still waiting for its answer
+       is marked stale by the same change, so its fault is void as well. A
+       void record takes its completion in order and restarts nothing.
      - planned: fault, disable, reconfigure and re-enable, then the
        completion
    * - 8

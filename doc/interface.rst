@@ -221,17 +221,17 @@ Misses and faults
 At most 16 misses and faults are open at once, each under a slot of its own. The
 IOMMU answers each MISS with exactly one XLATE or FAULT carrying its slot.
 Answers to different slots may come in any order. The block sends a slot in a
-new MISS only after its XLATE, or after the COMPLETE of its FAULT.
+new MISS only after its readable XLATE, or after the COMPLETE of its fault.
 
-An XLATE with read permission is installed in the translation cache. One
-without read permission is not installed, and the queue will miss on the page
-again, so the IOMMU must answer a miss on a page that cannot be read with
-FAULT. The write permission is ignored.
+An XLATE with read permission is installed in the translation cache. An
+XLATE without read permission is a fault and is handled exactly like FAULT.
+The write permission is ignored.
 
-A FAULT suspends its queue alone. The IOMMU sends exactly one COMPLETE for each
-FAULT, when the page request has been served, and the COMPLETEs come in the
-order of the FAULTs, each with its fault's slot. The block applies a COMPLETE
-to its oldest open fault. Once the COMPLETE has arrived and the queue's older
+A fault suspends its queue alone. The IOMMU sends one COMPLETE for each fault,
+FAULT or unreadable XLATE, when the page request has been served, and the
+COMPLETEs come in the order of the faults, each with its fault's slot. The
+block applies a COMPLETE to its oldest fault that has no COMPLETE yet, and
+does not check the tag. Once the COMPLETE has arrived and the queue's older
 lines have been parsed, the queue fetches again in original order from the
 faulting line, after reading the line before it again where the queue had
 one. Its packet stream continues with no packet lost or repeated.
@@ -265,9 +265,11 @@ Resets
 ------
 
 Each reset must be held low for at least four cycles of its clock, with
-that clock running. The raw reset is synchronized in its domain, so the
-logic behind it enters and leaves reset two cycles after the pin changes. No
-port takes a transfer while the logic behind it is in reset.
+that clock running. A reset acts through a two-flop synchronizer in its
+domain. The registered outputs of the domain have their reset values from the
+third rising edge of its clock after the reset pin falls, and ``host_ready``
+is low from the sixth ``clk_host`` edge after ``rst_core_n`` falls at the
+latest. No port takes a transfer while the logic behind it is in reset.
 
 ==============  ============================================================================
 reset           effect
@@ -289,8 +291,9 @@ never returns to the block.
 ``host_ready`` is low while either domain is in reset, and stays low until
 each side has seen the other leave reset. A word is either applied completely
 or lost. Words taken before or during a reset of either domain and not yet
-applied are lost, and all words taken after ``host_ready`` rises again is
-applied.
+applied are lost, a word taken in the cycles before ``host_ready`` falls is
+applied whole or dropped whole, and all words taken after ``host_ready`` rises
+again are applied.
 
 Where requests meet
 -------------------
@@ -338,7 +341,7 @@ Fault against an indirect-buffer jump in older lines
 
 Completion against disable
   A disable or reconfiguration of a queue with an open fault makes the record
-  void and clears the suspend. A FAULT for a miss sent before a disable of its
+  void and clears the suspend. A fault for a miss sent before a disable of its
   queue is void too. A void record takes its COMPLETE in order and restarts
   nothing.
 

@@ -63,10 +63,12 @@ A queue is ready when it is enabled and pending, is not suspended, has no miss
 outstanding and has no run in the fetch engine. The scheduler grants the first
 ready queue after the last granted one, at most one grant per cycle, and the
 grant clears the queue's touched flag. A run that stops at the write pointer
-asks ``doorbell_config`` to clear pending, giving the write pointer it used.
-The clear takes effect only if the write pointer is unchanged and touched is
-still clear. A doorbell that lands while a run is in progress therefore keeps
-the queue pending, and the queue is granted again.
+asks ``doorbell_config`` to clear pending. The clear takes effect only if
+touched is still clear, that is, if no doorbell has arrived since the grant.
+The write pointer changes only by a doorbell, which sets touched, or by an
+enable, which clears pending, so no compare of the pointer is needed. A
+doorbell that lands while a run is in progress therefore keeps the queue
+pending, and the queue is granted again.
 
 Runs
 ~~~~
@@ -193,7 +195,10 @@ It sets the current pointer to the return point, moves to the next level,
 writes the buffer's base and size with pointer 0 and sets fresh. When the
 parser consumes the last dword of a buffer-end line above level 0, it sends a
 return, which drops one level and sets fresh. The outer buffer's pointer
-already holds the return point. Either redirect increments the queue's epoch,
+already holds the return point. When a level-2 buffer returns into a level-1
+buffer that has no dwords left, because the call was the level-1 buffer's last
+packet, the return goes on to the ring in the same operation, with a single
+epoch increment. Either redirect increments the queue's epoch,
 and the fetch engine then sets the queue pending. From the moment it sends a
 redirect the parser treats the rest of the line, and all lines of the queue
 with the old epoch, as stale.
@@ -214,9 +219,9 @@ Faults and replay
 The fault unit has 16 slots. Each is free, holds a miss to send, a miss sent,
 a fault, a void record or a replay reservation. A slot is reserved when a miss
 is accepted, so records in use plus misses outstanding never exceed 16. A
-translation response releases the reservation and clears the queue's miss
-wait. A translation with read permission is installed, and one without it is
-not.
+translation with read permission releases the reservation, clears the queue's
+miss wait and is installed. A translation without read permission installs
+nothing and is handled exactly like a fault.
 
 A fault response for a queue whose epoch still matches the slot suspends the
 queue and appends the record to the arrival order. No epoch changes, because
@@ -224,7 +229,9 @@ the held miss already keeps the later lines of the queue back. The suspend is
 one registered event, broadcast to the scheduler, the fetch engine and the
 parser, which each keep a copy of the suspend vector, so all three act
 in the same cycle. A fault response whose epoch no longer matches gives a void
-record, appended to the order without a suspend.
+record, appended to the order without a suspend. A slot whose miss is still
+waiting is marked stale at the first change of its queue's epoch, and a stale
+slot's fault is void whatever the epoch has become by then.
 
 The parser keeps parsing the queue's older lines. The record keeps the reorder
 index of the queue's last issued line and the queue's epoch, and notes when the
@@ -234,7 +241,8 @@ the queue's epoch changes while the record waits (a jump or return in the
 older lines, a disable or a reconfiguration), the faulting line is off the
 queue's path, so the record becomes void and the suspend is cleared.
 
-Completions arrive in fault order and mark the oldest record completed. The
+Completions arrive in fault order. Each marks the oldest record that has no
+completion yet, and its tag is not checked. The
 oldest record retires when it is completed and either void or passed. A void
 record is freed and restarts nothing. A fault record clears the suspend and
 stays as the queue's replay reservation. The queue is still pending, so its
@@ -400,6 +408,15 @@ hit waiting. The loop is then at most 2N cycles whenever F is at most
 2N - 8, and the block moves one 32-byte beat per cycle, which is 28 GB/s at
 875 MHz.
 
+The reorder buffer's 128 lines make a second loop of the same kind. A line is
+held from its allocation until the parser has read it, and lines are read in
+allocation order, so a line is read no later than the newest last beat among
+the lines allocated up to it. Each of those came within F + 1 cycles of its
+own AR, which was no later than this line's, so the 7-cycle turnaround, from
+the last beat that completes the head line to the AR handshake that reuses
+that line, keeps the line's loop within 2N as well. At ``OUTSTANDING`` of 128
+the two loops are equal, and at 64 the table's loop binds.
+
 ===============  ============  ==========  ================
 ``OUTSTANDING``  largest F     loop L      beats per cycle
 ===============  ============  ==========  ================
@@ -465,16 +482,16 @@ and the next enable no line is current, so the parser sends no redirect. A
 live line is thus at most one redirect and one disable behind its queue's
 epoch, well inside 16 values.
 
-Fault records and replay reservations see each change of their queue's epoch
-as it happens. A miss that is waiting for its response compares the epoch when
-the response arrives, and the rule that a fault for a miss sent before a
-disable of its queue is void holds whatever the number of disables and enables
-in between.
+Fault records, replay reservations and waiting misses see each change of
+their queue's epoch as it happens and do not compare epoch values later. A
+queue can be disabled and enabled any number of times while its miss waits,
+since no line of it is then in the block, and the fault that answers the miss
+is still void.
 
 Fault records
 ~~~~~~~~~~~~~
 
-A slot is reserved when a miss is accepted, and a translation response frees
+A slot is reserved when a miss is accepted, and a readable translation frees
 it, so records in use plus misses outstanding never exceed 16. A fault
 response therefore always finds its slot, the response link is not held for
 want of a record, and the completions behind it that free records can always
