@@ -512,6 +512,7 @@ def reset_core():
     second_base = 0x881000000000 + 0x100000
     case.reset_core(30, rm.base_word(0, second_base))
     case.inval(2, 60, second_base >> 16)
+    case.wait_inv_done(1)
     case.hold_complete(False)
     case.host(rm.control(0, 1, 60, 7))
     case.enables += 1

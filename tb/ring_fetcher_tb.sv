@@ -448,8 +448,18 @@ module ring_fetcher_tb;
   task automatic finish_test();
     int waited;
     complete_hold = 1'b0;
-    while (!segments_done())
+    while (!segments_done()) begin
+      if (cycle - last_progress > longint'(setup[S_STALL_LIMIT] / 2)) begin
+        for (int s = 0; s < int'(setup[S_SEGMENTS]); s++)
+          if (seg_exact[s] && seg_era[s] == era && seg_received[s] < seg_count[s]) begin
+            segment_incomplete(s, "stalled at the end");
+            return;
+          end
+      end
       @(posedge clk_core);
+    end
+
+    // drain: every read returns, every answer, completion and invalidation goes out, then a quiet spell
     waited = 0;
     while (waited < 400) begin
       @(posedge clk_core);
@@ -457,7 +467,11 @@ module ring_fetcher_tb;
         waited = 0;
       else
         waited = waited + 1;
-      last_progress = cycle;
+      if (cycle - last_progress > longint'(setup[S_STALL_LIMIT] / 2)) begin
+        fail($sformatf("links not idle at the end: %0d reads outstanding, IOMMU %s", reads_outstanding,
+                       iommu_busy() ? "busy" : "idle"));
+        return;
+      end
     end
     dispatcher_final();
     iommu_final();

@@ -80,7 +80,7 @@
       end
       s = queue_segments[queue][queue_cursor[queue]];
       if (seg_era[s] > era) begin
-        fail($sformatf("queue %0d unexpected packet before its enable:%s", queue, dwords_text(data, count)));
+        fail($sformatf("queue %0d unexpected packet:%s", queue, dwords_text(data, count)));
         return;
       end
       if (seg_era[s] == era && seg_received[s] < seg_count[s]) begin
@@ -142,9 +142,6 @@
   endtask
 
   task automatic dispatcher_final();
-    for (int s = 0; s < int'(setup[S_SEGMENTS]); s++)
-      if (seg_exact[s] && seg_received[s] < seg_count[s])
-        segment_incomplete(s, "ended");
     $display("dispatcher: %0d packets, %0d dwords", packets_total, dwords_total);
   endtask
 

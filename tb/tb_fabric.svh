@@ -208,8 +208,6 @@
 
   task automatic fabric_final();
     int pct;
-    if (reads_outstanding != 0)
-      fail($sformatf("%0d reads still outstanding at the end", reads_outstanding));
     $display("fabric: %0d reads, %0d beats, first-beat latency up to %0d cycles (set %0d..%0d)",
              reads_total, beats_total, latency_seen_max, fabric_latency_min, fabric_latency_max);
     if (setup[S_MEASURE] != 0) begin

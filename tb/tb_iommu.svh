@@ -302,8 +302,6 @@
   endtask
 
   task automatic iommu_final();
-    if (iommu_busy())
-      fail("IOMMU link not idle at the end (answer, completion or invalidation pending)");
     $display("iommu: %0d misses, %0d translations, %0d faults, %0d completions, %0d invalidations done",
              misses_seen, xlate_sent, faults_sent, completes_sent, inv_done_count);
   endtask
