@@ -17,8 +17,11 @@ module ring_fetcher_tb;
 
   localparam real HOST_PERIOD_NS = 2.0;
   localparam real HOST_PHASE_NS = 0.37;
+  // edges after a raw reset falls by which the block's side of a port is in reset
   localparam int CORE_RESET_GRACE = 4;
-  localparam int HOST_RESET_GRACE = 8;
+  localparam int HOST_RESET_GRACE = 4;
+  localparam int CORE_RESET_HOST_GRACE = 7;
+  localparam int HELD_WORD_DELAY = 8;
 
   // setup word positions
   localparam int S_MEMORY_LINES = 0;
@@ -411,7 +414,7 @@ module ring_fetcher_tb;
     logic [127:0] next;
     #(0.13 * period_ns);
     core_reset_assert();
-    repeat (HOST_RESET_GRACE) @(posedge clk_host);
+    repeat (HELD_WORD_DELAY) @(posedge clk_host);
     if (hold_word) begin
       host_pending.push_back(word);
       host_queued = host_queued + 1;
@@ -432,7 +435,7 @@ module ring_fetcher_tb;
   task automatic host_reset_pulse(int cycles, bit hold_word, logic [63:0] word);
     #(0.29 * HOST_PERIOD_NS);
     rst_host_n = 1'b0;
-    repeat (HOST_RESET_GRACE) @(posedge clk_host);
+    repeat (HELD_WORD_DELAY) @(posedge clk_host);
     if (hold_word) begin
       host_pending.push_back(word);
       host_queued = host_queued + 1;

@@ -24,7 +24,7 @@
       core_reset_host_edges = core_reset_host_edges + 1;
     else
       core_reset_host_edges = 0;
-    if (host_ready && (host_reset_edges >= HOST_RESET_GRACE || core_reset_host_edges >= HOST_RESET_GRACE))
+    if (host_ready && (host_reset_edges >= HOST_RESET_GRACE || core_reset_host_edges >= CORE_RESET_HOST_GRACE))
       fail($sformatf("host_ready high during %s reset", host_reset_edges >= HOST_RESET_GRACE ? "host" : "core"));
 
     if (host_valid && host_ready) begin

@@ -217,7 +217,8 @@
     int entry;
     bit [37:0] key;
     if (rsp_source == 0) begin
-      if (slot_answer[rsp_slot] == int'(RSP_FAULT)) begin
+      // a translation without read permission is a fault too, and takes its completion in fault order
+      if (slot_answer[rsp_slot] == int'(RSP_FAULT) || slot_noread[rsp_slot]) begin
         slot_state[rsp_slot] = 2;
         complete_tags.push_back(rsp_slot);
         complete_times.push_back(cycle + longint'(random_range(int'(setup[S_COMPLETE_DELAY_MIN]),
