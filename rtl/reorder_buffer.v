@@ -232,23 +232,24 @@ module reorder_buffer (
     end
   end
 
-  // allocation pointer and free count
-  reg  [7:0] used_lines;
-  wire [7:0] used_next;
+  // allocation pointer and full flag
+  wire [6:0] alloc_next;
 
-  assign used_next = used_lines + {7'd0, alloc_valid} - {7'd0, line_done};
+  assign alloc_next = alloc_line + 7'd1;
 
   always @(posedge clk) begin
     if (rst) begin
       alloc_line <= 7'd0;
-      used_lines <= 8'd0;
       alloc_ready <= 1'b0;
     end else begin
       if (alloc_valid) begin
-        alloc_line <= alloc_line + 7'd1;
+        alloc_line <= alloc_next;
       end
-      used_lines <= used_next;
-      alloc_ready <= used_next != LINES;
+      if (!alloc_ready) begin
+        alloc_ready <= line_done || !head_valid;
+      end else begin
+        alloc_ready <= !(alloc_valid && !line_done && alloc_next == read_line);
+      end
     end
   end
 
