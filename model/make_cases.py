@@ -23,7 +23,7 @@ PAGE = 1 << rm.PAGE_BITS
 
 def workload():
     case = cb.Case("workload", 101)
-    case.setup.update(fabric_latency_max=0, fabric_latency_spread=24, measure=cb.MEASURE_WORKLOAD,
+    case.setup.update(fabric_latency_max=0, fabric_latency_spread=8, measure=cb.MEASURE_WORKLOAD,
                       iommu_rsp_latency_min=8, iommu_rsp_latency_max=16,
                       cycle_limit=14000, stall_limit=1000)
 
@@ -51,7 +51,7 @@ def workload():
 
 def one_queue():
     case = cb.Case("one_queue", 102)
-    case.setup.update(fabric_latency_max=0, fabric_latency_spread=24, measure=cb.MEASURE_ONE_QUEUE,
+    case.setup.update(fabric_latency_max=0, fabric_latency_spread=8, measure=cb.MEASURE_ONE_QUEUE,
                       cycle_limit=14000, stall_limit=1000)
 
     # one page-sized ring, refilled a quarter at a time so the stream runs 2.5 times round

@@ -13,6 +13,7 @@
   int fabric_latency_min;
   int latency_seen_max;
   longint reads_total;
+  longint reads_overtaking;
 
   bit r_presenting;
   int r_id;
@@ -24,6 +25,9 @@
   longint window_start;
   int window_beats;
   int window_dwords;
+  longint window_latency_sum;
+  int window_latency_max;
+  int window_reads;
 
   bit prev_ar_valid;
   bit prev_ar_fire;
@@ -44,11 +48,15 @@
       fabric_latency_min = 2;
     latency_seen_max = 0;
     reads_total = 0;
+    reads_overtaking = 0;
     beats_total = 0;
     first_beat_cycle = -1;
     window_start = -1;
     window_beats = 0;
     window_dwords = 0;
+    window_latency_sum = 0;
+    window_latency_max = 0;
+    window_reads = 0;
     fabric_reset();
   endtask
 
@@ -91,7 +99,11 @@
     read_busy[id] = 1'b1;
     read_line[id] = line;
     read_issue[id] = cycle;
-    read_release[id] = cycle + longint'(random_range(fabric_latency_min, fabric_latency_max));
+    // measured runs hold most reads to the full bound, so the loop is tested at its limit
+    if (setup[S_MEASURE] != 0 && percent(75))
+      read_release[id] = cycle + longint'(fabric_latency_max);
+    else
+      read_release[id] = cycle + longint'(random_range(fabric_latency_min, fabric_latency_max));
     read_deadline[id] = cycle + longint'(fabric_latency_max);
     read_beats[id] = 0;
     reads_outstanding = reads_outstanding + 1;
@@ -104,6 +116,17 @@
     if (read_beats[id] == 0) begin
       if (int'(cycle - read_issue[id]) > latency_seen_max)
         latency_seen_max = int'(cycle - read_issue[id]);
+      if (in_window()) begin
+        window_reads = window_reads + 1;
+        window_latency_sum = window_latency_sum + (cycle - read_issue[id]);
+        if (int'(cycle - read_issue[id]) > window_latency_max)
+          window_latency_max = int'(cycle - read_issue[id]);
+      end
+      for (int older = 0; older < OUTSTANDING; older++)
+        if (read_busy[older] && read_beats[older] == 0 && read_issue[older] < read_issue[id]) begin
+          reads_overtaking = reads_overtaking + 1;
+          break;
+        end
     end
     read_beats[id] = read_beats[id] + 1;
     if (read_beats[id] == 2) begin
@@ -124,22 +147,37 @@
       window_beats = window_beats + 1;
   endtask
 
-  // earliest deadline first among the released first beats; second beats follow at once unless interleaving
+  // a random released read, or the earliest deadline once one is close; second beats follow at once unless
+  // interleaving
   function automatic int fabric_pick();
     int best;
     longint best_deadline;
-    bit second;
+    int released;
+    int choice;
+    bit ready;
     if (burst_open && (setup[S_R_INTERLEAVE] == 0 || percent(50)))
       return burst_id;
     best = -1;
     best_deadline = 0;
+    released = 0;
     for (int id = 0; id < OUTSTANDING; id++) begin
-      second = read_busy[id] && read_beats[id] == 1;
-      if (read_busy[id] && (second || read_release[id] <= cycle + 1)) begin
+      ready = read_busy[id] && (read_beats[id] == 1 || read_release[id] <= cycle + 1);
+      if (ready) begin
+        released = released + 1;
         if (best < 0 || read_deadline[id] < best_deadline) begin
           best = id;
           best_deadline = read_deadline[id];
         end
+      end
+    end
+    if (best < 0 || best_deadline <= cycle + 8)
+      return best;
+    choice = random_range(1, released);
+    for (int id = 0; id < OUTSTANDING; id++) begin
+      if (read_busy[id] && (read_beats[id] == 1 || read_release[id] <= cycle + 1)) begin
+        choice = choice - 1;
+        if (choice == 0)
+          return id;
       end
     end
     return best;
@@ -208,14 +246,15 @@
 
   task automatic fabric_final();
     int pct;
-    $display("fabric: %0d reads, %0d beats, first-beat latency up to %0d cycles (set %0d..%0d)",
-             reads_total, beats_total, latency_seen_max, fabric_latency_min, fabric_latency_max);
+    $display("fabric: %0d reads (%0d ahead of an older one), %0d beats, first-beat latency up to %0d cycles (set %0d..%0d)",
+             reads_total, reads_overtaking, beats_total, latency_seen_max, fabric_latency_min, fabric_latency_max);
     if (setup[S_MEASURE] != 0) begin
       if (window_start < 0 || cycle < window_start + WINDOW_CYCLES)
         fail($sformatf("traffic ended before the %0d-cycle window from cycle %0d", WINDOW_CYCLES, window_start));
       pct = window_beats * 100 / WINDOW_CYCLES;
-      $display("window: cycles %0d to %0d, %0d beats, %0d dispatched dwords",
-               window_start, window_start + WINDOW_CYCLES, window_beats, window_dwords);
+      $display("window: cycles %0d to %0d, %0d beats, %0d dispatched dwords, first-beat latency mean %0d max %0d",
+               window_start, window_start + WINDOW_CYCLES, window_beats, window_dwords,
+               window_reads == 0 ? 0 : window_latency_sum / window_reads, window_latency_max);
       if (setup[S_MEASURE] == 1) begin
         $display("FIGURE read_beat_pct %0d", pct);
         $display("FIGURE disp_dwords_per_cycle_x100 %0d", window_dwords * 100 / WINDOW_CYCLES);
