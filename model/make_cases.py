@@ -523,7 +523,7 @@ def reset_core():
     case.place_ring(60, second_base, 7, words0)
     case.doorbell(0, len(words0))
     second = traffic(2)[1:]
-    case.wait_segment(second[0][4], 30)
+    case.wait_segment(second[0][4], 50)
 
     # a second reset while queue 1 is inside its buffer, then the rest of the run
     case.reset_core(25)

@@ -414,17 +414,20 @@ module ring_fetcher_tb;
     logic [127:0] next;
     #(0.13 * period_ns);
     core_reset_assert();
+    $display("bench: core reset from cycle %0d for %0d cycles", cycle, cycles);
     repeat (HELD_WORD_DELAY) @(posedge clk_host);
     if (hold_word) begin
       host_pending.push_back(word);
       host_queued = host_queued + 1;
     end
-    repeat (cycles) @(posedge clk_core);
+
+    // an invalidation right after the reset is presented through it, so it is on the pins in the first cycle
     next = program_file[op_index + 1];
     if (int'(next[127:120]) == P_INVAL) begin
       inval_post(int'(next[99:96]), int'(next[117:112]), next[95:64], next[31:0], 1'b1);
       op_index = op_index + 1;
     end
+    repeat (cycles) @(posedge clk_core);
     #(0.41 * period_ns);
     rst_core_n = 1'b1;
     last_progress = cycle;
@@ -435,6 +438,7 @@ module ring_fetcher_tb;
   task automatic host_reset_pulse(int cycles, bit hold_word, logic [63:0] word);
     #(0.29 * HOST_PERIOD_NS);
     rst_host_n = 1'b0;
+    $display("bench: host reset from cycle %0d for %0d host cycles", cycle, cycles);
     repeat (HELD_WORD_DELAY) @(posedge clk_host);
     if (hold_word) begin
       host_pending.push_back(word);
