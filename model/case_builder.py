@@ -79,12 +79,12 @@ class Case:
 
     # pages and memory
 
-    def map_page(self, asid, vpage, perm=1, faults=0, noread=0, ppage=None):
-        assert 0 <= asid < 64 and 0 <= vpage < 1 << 32
+    def map_page(self, asid, vpage, perm=1, faults=0, noread=0, delay=0, ppage=None):
+        assert 0 <= asid < 64 and 0 <= vpage < 1 << 32 and delay < 1 << 16
         if ppage is None:
             ppage = self.next_ppage
             self.next_ppage += 1
-        self.memory.pages[(asid, vpage)] = rm.Page(ppage, perm, faults, noread)
+        self.memory.pages[(asid, vpage)] = rm.Page(ppage, perm, faults, noread, delay)
         return ppage
 
     def map_range(self, asid, address, nbytes, **kwargs):
@@ -282,7 +282,8 @@ class Case:
         page_records = []
         for (asid, vpage), page in sorted(self.memory.pages.items()):
             page_records.append((asid << 120) | (vpage << 88) | (page.ppage << 56) |
-                                (page.perm << 48) | (page.faults << 40) | (page.noread << 32))
+                                (page.perm << 48) | (page.faults << 40) | (page.noread << 32) |
+                                (page.delay << 16))
 
         program = self.program_records()
         setup = dict(self.setup, memory_lines=len(memory_records), pages=len(page_records),

@@ -220,7 +220,8 @@ def faults():
     case.cover(3, 4)
     case.setup.update(fabric_latency_max=140, fabric_latency_spread=110,
                       iommu_rsp_latency_min=3, iommu_rsp_latency_max=12,
-                      complete_delay_min=30, complete_delay_max=250,
+                      complete_delay_min=5, complete_delay_max=120,
+                      ar_ready_pct=70, ar_ready_burst=8,
                       disp_ready_pct=80, disp_ready_burst=4, r_interleave=1,
                       cycle_limit=40000)
     rng = case.rng
@@ -429,6 +430,29 @@ def disable():
     case.place_ring(46, ring54b, 4, words54b)
     case.enable(54, ring54b, 4, 46)
     case.doorbell(54, len(words54b))
+
+    # queue 55: sixteen disables while its first miss is unanswered bring its epoch round to the miss's value;
+    # the late fault must not suspend the queue, whose new ring has to stream before any completion
+    ring55 = 0x666000000000
+    case.map_page(47, ring55 >> 16, faults=1, delay=900)
+    words55 = case.mixed(40)
+    case.place_ring(47, ring55, 4, words55)
+    ring55b = 0x666100000000
+    words55b = case.mixed(40)
+    case.place_ring(47, ring55b, 4, words55b)
+    case.hold_complete(True)
+    case.enable(55, ring55, 4, 47)
+    case.doorbell(55, len(words55))
+    case.wait_cycles(150)
+    for _ in range(15):
+        case.disable(55)
+        case.host(rm.control(55, 1, 47, 4))
+        case.enables += 1
+    case.disable(55)
+    segment = case.enable(55, ring55b, 4, 47)
+    case.doorbell(55, len(words55b))
+    case.wait_segment(segment, case.count(47, ring55b, 4, len(words55b)))
+    case.hold_complete(False)
     return case
 
 

@@ -55,11 +55,12 @@ def header(kind, length, opaque=0):
 
 
 class Page:
-    def __init__(self, ppage, perm=1, faults=0, noread=0):
+    def __init__(self, ppage, perm=1, faults=0, noread=0, delay=0):
         self.ppage = ppage
         self.perm = perm
         self.faults = faults
         self.noread = noread
+        self.delay = delay
 
 
 class Memory:

@@ -7,6 +7,7 @@
   int page_perm [MAX_PAGES];
   int page_faults [MAX_PAGES];
   int page_noread [MAX_PAGES];
+  int page_delay [MAX_PAGES];
   bit retired_pages [bit [31:0]];
 
   // record tags as the link shows them: 0 free, 1 miss waiting for its answer, 2 faulted until COMPLETE
@@ -54,6 +55,7 @@
       page_perm[index] = int'(record[55:48]);
       page_faults[index] = int'(record[47:40]);
       page_noread[index] = int'(record[39:32]);
+      page_delay[index] = int'(record[31:16]);
     end
     complete_hold = 1'b0;
     inval_at_release = 1'b0;
@@ -142,6 +144,8 @@
         end
       end
       slot_ready[tag] = cycle + longint'(random_range(int'(setup[S_RSP_LATENCY_MIN]), int'(setup[S_RSP_LATENCY_MAX])));
+      if (page_delay[entry] != 0)
+        slot_ready[tag] = cycle + longint'(page_delay[entry]);
       misses_seen = misses_seen + 1;
     end else if (iommu_req_kind == REQ_INV_DONE) begin
       if (!inv_active[tag])

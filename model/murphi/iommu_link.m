@@ -25,7 +25,7 @@ type
   order_count_t: 0..RECORDS;
   line_t: 0..LINES-1;
   position_t: 0..LINES;
-  epoch_t: 0..EPOCHS-1;
+  age_t: 0..EPOCHS-1;
   inv_t: 0..INV_TAGS-1;
   rob_index_t: 0..ROB_LINES-1;
   rob_count_t: 0..ROB_LINES;
@@ -41,18 +41,19 @@ type
     state: slot_state_t;
     queue: queue_t;
     line: line_t;
-    epoch: epoch_t;
+    age: age_t;
     stale: boolean;
     passed: boolean;
     watch: rob_index_t;
     completed: boolean;
   end;
 
-  -- old and stale are checker state, not hardware
+  -- epochs are kept relative to the queue's own epoch: age = epoch[q] - line epoch.
+  -- old and stale are checker state, not hardware.
   read_t: record
     queue: queue_t;
     line: line_t;
-    epoch: epoch_t;
+    age: age_t;
     inv: boolean;
     returned: boolean;
     old: marks_t;
@@ -99,7 +100,6 @@ type
 var
   -- block: queues
   enabled: array [queue_t] of boolean;
-  epoch: array [queue_t] of epoch_t;
   position: array [queue_t] of position_t;
   next_issue: array [queue_t] of position_t;
   suspend: array [queue_t] of boolean;
@@ -254,11 +254,16 @@ end;
 -- epoch change of a queue (disable, jump or return)
 procedure bump_epoch(q: queue_t);
 begin
-  epoch[q] := (epoch[q] + 1) % EPOCHS;
-  if pipe_has(q) then pipe.stale := true; endif;
+  if pipe_has(q) then
+    pipe.age := (pipe.age + 1) % EPOCHS;
+    pipe.stale := true;
+  endif;
   for i: rob_index_t do
     if i < rob_count then
-      if rob[i].queue = q then rob[i].stale := true; endif;
+      if rob[i].queue = q then
+        rob[i].age := (rob[i].age + 1) % EPOCHS;
+        rob[i].stale := true;
+      endif;
     endif;
   endfor;
   for s: slot_t do
@@ -268,7 +273,11 @@ begin
       elsif slots[s].state = REPLAY then
         free_slot(s);
       elsif slots[s].state = MISS | slots[s].state = WAIT then
-        slots[s].stale := true;
+        if RECORD_STALE_FLAG then
+          slots[s].stale := true;
+        else
+          slots[s].age := (slots[s].age + 1) % EPOCHS;
+        endif;
       endif;
     endif;
   endfor;
@@ -285,7 +294,7 @@ ruleset q: queue_t do
     pipe_full := true;
     pipe.queue := q;
     pipe.line := position[q];
-    pipe.epoch := epoch[q];
+    pipe.age := 0;
     pipe.inv := false;
     pipe.returned := false;
     pipe.old := tlb[q][position[q]].old;
@@ -315,11 +324,10 @@ ruleset q: queue_t do
     slots[chosen].queue := q;
     slots[chosen].line := position[q];
     if RECORD_STALE_FLAG then
-      undefine slots[chosen].epoch;
+      slots[chosen].stale := false;
     else
-      slots[chosen].epoch := epoch[q];
+      slots[chosen].age := 0;
     endif;
-    slots[chosen].stale := false;
     slots[chosen].completed := false;
     slots[chosen].passed := !rob_has(q);
     if rob_has(q) then
@@ -363,7 +371,7 @@ procedure consume(redirect: boolean);
 var head: read_t;
 begin
   head := rob[0];
-  assert (head.epoch = epoch[head.queue]) = !head.stale "stale line matches a wrapped epoch";
+  assert (head.age = 0) = !head.stale "stale line matches a wrapped epoch";
   for s: slot_t do
     if slots[s].state != FREE & !slots[s].passed then
       if slots[s].watch = 0 then
@@ -395,7 +403,7 @@ begin
 end;
 
 rule "parse line with jump or return"
-  REDIRECTS & rob_count > 0 & rob[0].returned & rob[0].epoch = epoch[rob[0].queue]
+  REDIRECTS & rob_count > 0 & rob[0].returned & rob[0].age = 0
 ==>
 begin
   consume(true);
@@ -471,7 +479,7 @@ begin
   assert slots[s].state = WAIT "fault for a record that is not waiting";
   q := slots[s].queue;
   miss_wait[q] := false;
-  if (RECORD_STALE_FLAG & slots[s].stale) | (!RECORD_STALE_FLAG & slots[s].epoch != epoch[q]) then
+  if (RECORD_STALE_FLAG & slots[s].stale) | (!RECORD_STALE_FLAG & slots[s].age != 0) then
     slots[s].state := VOID;
   else
     slots[s].state := FAULTED;
@@ -789,7 +797,6 @@ startstate
 begin
   for q: queue_t do
     enabled[q] := true;
-    epoch[q] := 0;
     position[q] := 0;
     next_issue[q] := 0;
     suspend[q] := false;
