@@ -1,12 +1,7 @@
-"""Reference model of the ring fetcher: the packet stream each queue must deliver.
+"""Expected packet streams of the ring fetcher, one segment per enable of a queue.
 
-A test is described by its memory (physical lines), page tables per address
-space and a program of host words and events, in the form the testbench reads.
-The model walks the program in host-word order and gives, for each enable of a
-queue, one segment of expected packets.  A segment ends at a disable, at a
-reconfiguration or at a core reset.  A segment that ends that way is only
-required up to a prefix, unless the program waited for all of it first.
-Faults, replays and invalidations do not change any stream.
+A segment cut by a disable, a reconfiguration or a core reset is only required
+up to a prefix, unless the program waited for all of it before the cut.
 """
 
 PAGE_BITS = 16

@@ -31,6 +31,8 @@
   logic [OUTSTANDING-1:0] inv_watch [16];
   bit inv_has_stale [16];
   logic [31:0] inv_stale [16];
+  bit inv_ar_waiting [16];
+  int inv_ar_id [16];
 
   bit rsp_presenting;
   int rsp_source;
@@ -73,6 +75,7 @@
       slot_state[tag] = 0;
       inv_active[tag] = 1'b0;
       inv_watch[tag] = '0;
+      inv_ar_waiting[tag] = 1'b0;
     end
     complete_tags.delete();
     complete_times.delete();
@@ -107,9 +110,13 @@
   task automatic inval_check_read(int id, logic [47:0] address);
     if (retired_pages.exists(address[47:16]))
       fail($sformatf("AR id %0d reads %h through a translation retired by INV_DONE", id, address));
-    for (int tag = 0; tag < 16; tag++)
+    for (int tag = 0; tag < 16; tag++) begin
       if (inv_active[tag] && inv_has_stale[tag] && inv_stale[tag] == address[47:16])
         inv_watch[tag][id] = 1'b1;
+      if (inv_active[tag] && inv_ar_waiting[tag] && inv_ar_id[tag] == id)
+        inv_watch[tag][id] = 1'b1;
+      inv_ar_waiting[tag] = 1'b0;
+    end
   endtask
 
   function automatic void inval_read_done(int id);
@@ -245,6 +252,8 @@
       inv_has_stale[tag] = 1'b0;
       for (int id = 0; id < OUTSTANDING; id++)
         inv_watch[tag][id] = read_busy[id];
+      inv_ar_waiting[tag] = m_axi_arvalid && !m_axi_arready;
+      inv_ar_id[tag] = int'(m_axi_arid);
       key = {6'(inval_asids[0]), inval_vpages[0]};
       if (page_lookup.exists(key) && inval_new[0] != KEEP_MAPPING) begin
         entry = page_lookup[key];
