@@ -5,8 +5,8 @@ The plan was reviewed before design work, against the requirements only, by
 working concrete cases through it and recomputing its budgets. Every finding
 was fixed in the plan before the RTL was written. The table gives each failing
 case, its severity, the fix as this design carries it, and the testbench run
-or check that covers it. Bench runs are named by their ``+test`` argument.
-Runs marked as planned are not yet in the testbench.
+or check that covers it. Bench runs are named by their plusargs, and their
+contents are listed in the Ring fetcher specification, section Testbench.
 
 The budgets recomputed without a finding were the core outline at 52%
 utilization, the macros and the reorder-buffer channel in the floorplan, the
@@ -47,8 +47,7 @@ existed, and were left to the first full pass of the flow.
        tag and index to match. Only readable translations are cached. An
        invalidation clears every way of its set, which covers every address
        space.
-     - planned: two queues at one virtual address in two address spaces, and
-       a queue reconfigured to another space
+     - ``test=asid``
    * - 3
      - A fault incremented the epoch when the IOMMU answered, so the queue's
        older lines, still on the AXI port, came back stale and were dropped,
@@ -61,8 +60,7 @@ existed, and were left to the first full pass of the flow.
        line. The record keeps the reorder index of the queue's last issued
        line and the epoch. Retirement waits until the parser has passed that
        index, and an epoch change first voids the record.
-     - planned: a fault with lines in flight, a packet across the faulting
-       line, and a jump in the older lines
+     - ``test=faults``
    * - 4
      - A miss in the middle of a run let other queues' lines in between the
        two halves of the run, and the packet across the missing line was
@@ -73,8 +71,7 @@ existed, and were left to the first full pass of the flow.
        requests are discarded, and the miss is reported only once every older
        line of the run has been allocated. The queue is granted again only
        after the response. Lines carry the epoch read at the grant.
-     - planned: a page crossing that misses in mid-run under other queues'
-       traffic, with a packet across the page boundary
+     - ``test=faults``
    * - 5
      - Misses already sent were not counted against the 16 records, so a 17th
        fault found no record, and holding the response link for it deadlocked
@@ -83,8 +80,7 @@ existed, and were left to the first full pass of the flow.
      - A slot is reserved when a miss is accepted, so records plus misses
        outstanding never exceed 16. A readable translation releases the
        slot. A miss that finds no slot ends its run and is tried again later.
-     - planned: more than 16 queues missing and faulting together, and the
-       IOMMU link model
+     - ``test=records``, and the IOMMU link model
    * - 6
      - With 16 records in use, a retired record's replay missed (no entry
        installed by a fault, or the entry evicted), could not send its
@@ -93,8 +89,7 @@ existed, and were left to the first full pass of the flow.
      - A retired fault record stays as its queue's replay reservation until
        the queue issues a line. A miss of the replaying queue uses that slot,
        and a second fault appends it again at the tail of the arrival order.
-     - planned: 16 faults, then completions with the page evicted before the
-       replay, and the IOMMU link model
+     - ``test=records``, and the IOMMU link model
    * - 7
      - A record retired into a queue that the host had disabled and
        reconfigured for another ring, so packets came from the freed ring and
@@ -104,8 +99,7 @@ existed, and were left to the first full pass of the flow.
        its record and clears the suspend. A miss still waiting for its answer
        is marked stale by the same change, so its fault is void as well. A
        void record takes its completion in order and restarts nothing.
-     - planned: fault, disable, reconfigure and re-enable, then the
-       completion
+     - ``test=disable``
    * - 8
      - A core reset alone split a multi-word host packet, and the tail that
        arrived after the reset was decoded as a header.
@@ -113,8 +107,7 @@ existed, and were left to the first full pass of the flow.
      - Every host word is one complete doorbell or configuration write.
        Either reset empties the crossing FIFO, and ``host_ready`` stays low
        until both domains are out of reset and have seen each other.
-     - planned: each reset alone in mid-traffic, with a host word in the
-       first cycle after it ends
+     - ``test=reset_core``, ``test=reset_host``
    * - 9
      - The throughput floor of 97 was below the requirement of one beat per
        cycle, and the plan's own loop (256 + 1 + 8 cycles) gave 96.6. At 64

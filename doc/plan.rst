@@ -431,10 +431,11 @@ bound. Packets are eight dwords, ``disp_ready`` is always high and most queues
 are active. The run counts R handshakes per 100 cycles over a steady window of
 at least 4,096 cycles that starts one loop (2 x ``OUTSTANDING`` cycles) after
 the first beat, and prints ``FIGURE read_beat_pct N``. The floor is 100, and
-sign-off holds the figure ``bench_read_beat_pct`` to it. The bench also
-reports the dispatched dwords per cycle, because lines fetched again at
-interleaved run ends count as beats but carry no new packets, and a run with
-one busy queue.
+sign-off holds the figure ``bench_read_beat_pct`` to it. The run also prints
+the dispatched dwords per cycle (``disp_dwords_per_cycle_x100``), because
+lines fetched again at interleaved run ends count as beats but carry no new
+packets. A second run streams one busy queue and prints the same two figures
+for it (``one_queue_beat_pct``, ``one_queue_disp_dwords_per_cycle_x100``).
 
 Translation access cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -656,3 +657,56 @@ utilization                                 under 65%
 xp33 and xp67 cells, hold repair included   none
 SLVT cells                                  at most 32% of cells
 ==========================================  ================================
+
+Verification
+------------
+
+Testbench
+~~~~~~~~~
+
+The reference model (``model/ring_model.py``) derives each queue's expected
+packet stream from the memory image and the host words, one segment for each
+enable of a queue. A segment cut by a disable, a reconfiguration or a core
+reset is required only up to a prefix. ``model/make_cases.py`` writes each
+run's memory, page table, host program and expected packets into
+``tests/cases/``. The self-checking top-level testbench was written from this
+specification by an engineer other than the RTL's authors. It checks every
+queue's packets against the model, once each and in order, leaves the order
+between queues free, and checks the port rules of the Ring fetcher interface
+on every transfer.
+
+=========================  ========================================================================
+run                        contents
+=========================  ========================================================================
+``test=workload``          sustained workload of 48 queues, the figures ``read_beat_pct`` and
+                           ``disp_dwords_per_cycle_x100``
+``test=one_queue``         one queue streaming a page-sized ring 2.5 times round with paced
+                           doorbells, the figure ``one_queue_beat_pct``
+``test=ib``                both indirect-buffer levels, skipped calls, a buffer cut inside a packet,
+                           a call as a buffer's last packet, ring wrap, back-pressure on every port
+``test=asid``              one ring address in three address spaces, reconfiguration to another
+                           space, unreadable translations
+``test=faults``            faults with lines in flight, packets across the faulting page, a call in
+                           the older lines, faults at both buffer levels, a miss in mid-run
+``test=records``           20 queues faulting together with completions held, replays that miss
+                           and fault again
+``test=disable``           disable and reconfiguration of suspended and busy queues, base write of
+                           an enabled queue, 16 disables under an unanswered miss
+``test=inval``             invalidation of pages in use, of unused pages, back to back, of an
+                           indirect buffer's page
+``test=reset_core``        core reset in mid-traffic with a fault held, host words and an
+                           invalidation presented in the first cycle after it, a second reset
+                           inside an indirect buffer
+``test=reset_host``        host resets among doorbell streams, a doorbell held through the reset
+``test=random +seed=1``    16 queues with both buffer levels, faults, remapping invalidations,
+                           re-enables, read errors, interleaved beats, back-pressure everywhere
+``test=random +seed=2``    the same with another seed
+=========================  ========================================================================
+
+The bench does not cover scan, which has its own shift simulation through
+every chain, clock ratios other than the nominal one, ``OUTSTANDING`` other
+than 128, a write pointer off a packet boundary (whose outcome is
+unspecified), or a CONTROL word lost to a host reset.
+
+The runs have not yet been run on the block's RTL, because the fetch engine,
+the context pipeline and the fault unit are still being written.
