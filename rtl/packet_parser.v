@@ -44,26 +44,69 @@ module packet_parser (
   genvar dword;
   integer queue;
 
+  // restart offset write, one cycle after the stream of a queue is cut
+  reg        restart_write;
+  reg  [5:0] restart_queue;
+  reg  [4:0] restart_value;
+  reg  [4:0] restart_dw [0:63];
+
   // input skid buffer: ready comes from a flop
-  localparam BEAT_W = 304;
+  localparam BEAT_W = 300;
 
   wire [BEAT_W-1:0] beat_bus;
   reg               head_valid;
   reg               spare_valid;
   reg  [BEAT_W-1:0] head_beat;
   reg  [BEAT_W-1:0] spare_beat;
+  reg  [4:0]        head_start;
+  reg  [4:0]        spare_start;
   wire              beat_push;
   wire              head_pop;
   wire              head_load;
   wire              spare_load;
   wire              head_clk;
   wire              spare_clk;
+  wire [4:0]        beat_start;
+  wire              head_snoop;
+  wire [4:0]        head_start_now;
 
-  assign beat_bus = {beat_restart, beat_cont, beat_buf_end, beat_end_dw, beat_first_dw, beat_index, beat_level, beat_epoch, beat_queue, beat_line, beat_half, beat_data};
+  assign beat_bus = {beat_restart, beat_cont, beat_buf_end, beat_end_dw, beat_index, beat_level, beat_epoch, beat_queue, beat_line, beat_half, beat_data};
   assign beat_ready = !spare_valid;
   assign beat_push = beat_valid && !spare_valid;
   assign head_load = spare_valid ? head_pop : beat_push && (!head_valid || head_pop);
   assign spare_load = beat_push && head_valid && !head_pop;
+
+  // head fields
+  wire [255:0] head_data;
+  wire         head_half;
+  wire [6:0]   head_line;
+  wire [5:0]   head_queue;
+  wire [3:0]   head_epoch;
+  wire [1:0]   head_level;
+  wire [15:0]  head_index;
+  wire [4:0]   head_end_dw;
+  wire         head_buf_end;
+  wire         head_cont;
+  wire         head_restart;
+
+  assign head_data = head_beat[255:0];
+  assign head_half = head_beat[256];
+  assign head_line = head_beat[263:257];
+  assign head_queue = head_beat[269:264];
+  assign head_epoch = head_beat[273:270];
+  assign head_level = head_beat[275:274];
+  assign head_index = head_beat[291:276];
+  assign head_end_dw = head_beat[296:292];
+  assign head_buf_end = head_beat[297];
+  assign head_cont = head_beat[298];
+  assign head_restart = head_beat[299];
+
+  // first dword of the beat's line, from the queue's restart offset on a restart line
+  assign beat_start = !beat_restart ? {1'b0, beat_first_dw} : (restart_write && restart_queue == beat_queue ? restart_value : restart_dw[beat_queue]);
+
+  // a beat looked up in the cycle before the write arrives at the head, so it takes the write in flight
+  assign head_snoop = restart_write && head_restart && head_queue == restart_queue;
+  assign head_start_now = head_snoop ? restart_value : head_start;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -72,6 +115,17 @@ module packet_parser (
     end else begin
       head_valid <= spare_valid || beat_push || head_valid && !head_pop;
       spare_valid <= spare_valid ? !head_pop : spare_load;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (head_load) begin
+      head_start <= spare_valid ? spare_start : beat_start;
+    end else begin
+      head_start <= head_start_now;
+    end
+    if (spare_load) begin
+      spare_start <= beat_start;
     end
   end
 
@@ -97,33 +151,6 @@ module packet_parser (
     spare_beat <= beat_bus;
   end
 
-  // head fields
-  wire [255:0] head_data;
-  wire         head_half;
-  wire [6:0]   head_line;
-  wire [5:0]   head_queue;
-  wire [3:0]   head_epoch;
-  wire [1:0]   head_level;
-  wire [15:0]  head_index;
-  wire [3:0]   head_first_dw;
-  wire [4:0]   head_end_dw;
-  wire         head_buf_end;
-  wire         head_cont;
-  wire         head_restart;
-
-  assign head_data = head_beat[255:0];
-  assign head_half = head_beat[256];
-  assign head_line = head_beat[263:257];
-  assign head_queue = head_beat[269:264];
-  assign head_epoch = head_beat[273:270];
-  assign head_level = head_beat[275:274];
-  assign head_index = head_beat[291:276];
-  assign head_first_dw = head_beat[295:292];
-  assign head_end_dw = head_beat[300:296];
-  assign head_buf_end = head_beat[301];
-  assign head_cont = head_beat[302];
-  assign head_restart = head_beat[303];
-
   // last redirect, cleared once the queue's epoch has moved on
   reg        last_valid;
   reg  [5:0] last_queue;
@@ -132,18 +159,12 @@ module packet_parser (
 
   assign last_moved = epoch_vec[last_queue*4 +: 4] != last_epoch;
 
-  // per-queue restart offsets
-  reg  [4:0] restart_dw [0:63];
-
   // decode stage: line checks and dword range of the beat
   wire       head_stale;
   wire       head_redirected;
   reg        line_dropped;
   wire       head_drop;
   wire [4:0] range_start;
-  wire [4:0] range_base;
-  wire [4:0] low_raw;
-  wire [4:0] high_raw;
   wire [3:0] low;
   wire [3:0] high;
   wire       head_empty;
@@ -154,15 +175,12 @@ module packet_parser (
   assign head_stale = epoch_vec[head_queue*4 +: 4] != head_epoch;
   assign head_redirected = last_valid && head_queue == last_queue && head_epoch == last_epoch;
   assign head_drop = head_stale || head_redirected || head_half && line_dropped;
-  assign range_start = head_restart ? restart_dw[head_queue] : {1'b0, head_first_dw};
-  assign range_base = {1'b0, head_half, 3'b000};
-  assign low_raw = range_start > range_base ? range_start - range_base : 5'd0;
-  assign high_raw = head_end_dw > range_base ? head_end_dw - range_base : 5'd0;
-  assign low = low_raw > 5'd8 ? 4'd8 : low_raw[3:0];
-  assign high = high_raw > 5'd8 ? 4'd8 : high_raw[3:0];
+  assign range_start = head_start_now;
+  assign low = head_half ? (range_start[4] ? 4'd8 : (range_start[3] ? {1'b0, range_start[2:0]} : 4'd0)) : (range_start[4] || range_start[3] ? 4'd8 : {1'b0, range_start[2:0]});
+  assign high = head_half ? (head_end_dw[4] ? 4'd8 : (head_end_dw[3] ? {1'b0, head_end_dw[2:0]} : 4'd0)) : (head_end_dw[4] || head_end_dw[3] ? 4'd8 : {1'b0, head_end_dw[2:0]});
   assign head_empty = low >= high;
   assign head_count = head_empty ? 4'd0 : high - low;
-  assign head_has_end = !head_empty && high_raw != 5'd0 && high_raw <= 5'd8;
+  assign head_has_end = !head_empty && (head_half ? head_end_dw > 5'd8 : head_end_dw <= 5'd8);
 
   generate
     for (dword = 0; dword < 8; dword = dword + 1) begin : g_mask
@@ -244,6 +262,7 @@ module packet_parser (
   // aligner: slot = dword position within the line
   wire [511:0] slots;
   reg  [3:0]   read_slot;
+  reg  [15:0]  read_select;
   reg  [4:0]   fill;
   reg  [15:0]  read_index;
   reg          ctx_valid;
@@ -264,12 +283,54 @@ module packet_parser (
   assign rotate_2 = read_slot[1] ? rotate_4[351:64] : rotate_4[287:0];
   assign window = read_slot[0] ? rotate_2[287:32] : rotate_2[255:0];
 
+  // header fields through the one-hot read slot, which is shorter than the shifter
+  wire [79:0] header_terms;
+  wire [4:0]  header;
+
+  generate
+    for (slot = 0; slot < 16; slot = slot + 1) begin : g_header
+      assign header_terms[slot] = read_select[slot] && slots[slot*32];
+      assign header_terms[16+slot] = read_select[slot] && slots[slot*32+1];
+      assign header_terms[32+slot] = read_select[slot] && slots[slot*32+2];
+      assign header_terms[48+slot] = read_select[slot] && slots[slot*32+30];
+      assign header_terms[64+slot] = read_select[slot] && slots[slot*32+31];
+    end
+    for (dword = 0; dword < 5; dword = dword + 1) begin : g_header_bit
+      assign header[dword] = |header_terms[dword*16 +: 16];
+    end
+  endgenerate
+
+  // fill level compares for every packet length
+  wire [5:0] fill_sum;
+  wire       room_now;
+  wire [7:0] fill_above;
+  wire [7:0] fill_equal;
+  wire [7:0] room_after;
+  wire [39:0] fill_less;
+  wire [39:0] sum_less;
+
+  assign fill_sum = {1'b0, fill} + {2'b00, p_count};
+  assign room_now = fill_sum <= 6'd16;
+
+  generate
+    for (dword = 0; dword < 8; dword = dword + 1) begin : g_fill
+      assign fill_above[dword] = fill > dword;
+      assign fill_equal[dword] = fill == dword + 1;
+      assign room_after[dword] = fill_sum <= dword + 17;
+      assign fill_less[dword*5 +: 5] = fill - dword - 1;
+      assign sum_less[dword*5 +: 5] = fill_sum[4:0] - dword - 1;
+    end
+  endgenerate
+
   // head packet
   wire [1:0]  kind;
   wire [2:0]  length_minus_one;
   wire [3:0]  length;
   wire        complete;
+  wire        fill_is_length;
   wire        call_ok;
+  reg         call_seen;
+  reg         call_valid;
   wire        out_ready;
   wire        redirect_free;
   wire        fire;
@@ -278,17 +339,18 @@ module packet_parser (
   wire        ret;
   wire        drained;
 
-  assign kind = window[31:30];
-  assign length_minus_one = window[2:0];
+  assign kind = header[4:3];
+  assign length_minus_one = header[2:0];
   assign length = {1'b0, length_minus_one} + 4'd1;
-  assign complete = fill > {2'b00, length_minus_one};
+  assign complete = fill_above[length_minus_one];
+  assign fill_is_length = fill_equal[length_minus_one];
   assign call_ok = length_minus_one >= 3'd3 && window[115:96] != 20'd0 && ctx_level != 2'd2;
   assign redirect_free = !redirect_valid && !last_valid;
-  assign fire = complete && (kind == 2'd0 ? out_ready : (kind == 2'd1 ? redirect_free : 1'b1));
+  assign fire = complete && (kind == 2'd0 ? out_ready : (kind == 2'd1 ? redirect_free && call_seen : 1'b1));
   assign dispatch = fire && kind == 2'd0;
-  assign jump = fire && kind == 2'd1 && call_ok;
+  assign jump = fire && kind == 2'd1 && call_valid;
   assign ret = ib_end && !complete && redirect_free;
-  assign drained = fill == 5'd0 || fire && fill == {1'b0, length};
+  assign drained = fill == 5'd0 || fire && fill_is_length;
 
   // taking the decoded beat
   wire       p_new;
@@ -299,8 +361,8 @@ module packet_parser (
   wire [3:0] p_slot;
 
   assign p_new = !p_half && (p_drop_now || !p_cont || !ctx_valid || p_queue != ctx_queue);
-  assign end_ok = !ib_end && !jump && (!complete || fire && fill == {1'b0, length});
-  assign space_ok = !jump && !ret && {1'b0, fill} + {2'b00, p_count} <= 6'd16 + (fire ? {2'b00, length} : 6'd0);
+  assign end_ok = !ib_end && !jump && (!complete || fire && fill_is_length);
+  assign space_ok = !jump && !ret && (room_now || fire && room_after[length_minus_one]);
   assign p_take = p_valid && (p_new ? end_ok : p_drop_now || space_ok);
   assign p_write = p_take && !p_drop_now;
   assign p_start = p_write && p_count != 4'd0 && (p_new || drained);
@@ -330,30 +392,62 @@ module packet_parser (
     end
   endgenerate
 
-  // read slot, fill level and context
-  wire [4:0] fill_after;
-  wire [4:0] after_offset;
+  // read slot advanced by the packet length
+  wire [4:0]  after_offset;
+  wire [15:0] start_select;
+  reg  [15:0] advance_select;
 
   assign after_offset = {1'b0, read_slot} + {1'b0, length};
+  assign start_select = 16'd1 << p_slot;
 
-  assign fill_after = fire ? fill - {1'b0, length} : fill;
+  always @* begin
+    case (length_minus_one)
+      3'd0: advance_select = {read_select[14:0], read_select[15]};
+      3'd1: advance_select = {read_select[13:0], read_select[15:14]};
+      3'd2: advance_select = {read_select[12:0], read_select[15:13]};
+      3'd3: advance_select = {read_select[11:0], read_select[15:12]};
+      3'd4: advance_select = {read_select[10:0], read_select[15:11]};
+      3'd5: advance_select = {read_select[9:0], read_select[15:10]};
+      3'd6: advance_select = {read_select[8:0], read_select[15:9]};
+      default: advance_select = {read_select[7:0], read_select[15:8]};
+    endcase
+  end
 
+  // an indirect-buffer call is checked in the cycle before it fires, to keep the size compare off the fire path
+  always @(posedge clk) begin
+    if (rst) begin
+      call_seen <= 1'b0;
+    end else begin
+      call_seen <= complete && kind == 2'd1 && !fire && !ret;
+    end
+  end
+
+  always @(posedge clk) begin
+    call_valid <= call_ok;
+  end
+
+  // read slot, fill level and context
   always @(posedge clk) begin
     if (rst) begin
       read_slot <= 4'd0;
+      read_select <= 16'd1;
       fill <= 5'd0;
       ctx_valid <= 1'b0;
       ib_end <= 1'b0;
     end else begin
       if (p_start) begin
         read_slot <= p_slot;
+        read_select <= start_select;
       end else if (fire) begin
-        read_slot <= read_slot + length;
+        read_slot <= after_offset[3:0];
+        read_select <= advance_select;
       end
       if (jump || ret || p_take && p_new) begin
         fill <= p_write ? {1'b0, p_count} : 5'd0;
+      end else if (fire) begin
+        fill <= p_write ? sum_less[length_minus_one*5 +: 5] : fill_less[length_minus_one*5 +: 5];
       end else begin
-        fill <= fill_after + (p_write ? {1'b0, p_count} : 5'd0);
+        fill <= p_write ? fill_sum[4:0] : fill;
       end
       if (p_take && p_new) begin
         ctx_valid <= !p_drop_now;
@@ -380,18 +474,27 @@ module packet_parser (
     end
   end
 
-  // restart offset of the queue whose packet stream is cut
-  wire [4:0] restart_value;
+  // restart offset of the queue whose packet stream is cut, written a cycle later
+  always @(posedge clk) begin
+    if (rst) begin
+      restart_write <= 1'b0;
+    end else begin
+      restart_write <= p_take && p_new && ctx_valid;
+    end
+  end
 
-  assign restart_value = drained ? ctx_end_dw : {1'b0, read_slot};
+  always @(posedge clk) begin
+    restart_queue <= ctx_queue;
+    restart_value <= drained ? ctx_end_dw : {1'b0, read_slot};
+  end
 
   always @(posedge clk) begin
     if (rst) begin
       for (queue = 0; queue < 64; queue = queue + 1) begin
         restart_dw[queue] <= 5'd0;
       end
-    end else if (p_take && p_new && ctx_valid) begin
-      restart_dw[ctx_queue] <= restart_value;
+    end else if (restart_write) begin
+      restart_dw[restart_queue] <= restart_value;
     end
   end
 
