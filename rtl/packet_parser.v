@@ -342,7 +342,7 @@ module packet_parser (
   assign kind = header[4:3];
   assign length_minus_one = header[2:0];
   assign length = {1'b0, length_minus_one} + 4'd1;
-  assign complete = fill_above[length_minus_one];
+  assign complete = fill != 5'd0 && fill_above[length_minus_one];
   assign fill_is_length = fill_equal[length_minus_one];
   assign call_ok = length_minus_one >= 3'd3 && window[115:96] != 20'd0 && ctx_level != 2'd2;
   assign redirect_free = !redirect_valid && !last_valid;

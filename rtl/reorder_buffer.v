@@ -65,6 +65,9 @@ module reorder_buffer (
   reg  [LINES-1:0]       high_written;
   wire [LINES*TAG_W-1:0] tag_flat;
   wire [LINES-1:0]       queue_match;
+  wire [LINES-1:0]       alloc_select;
+  wire [LINES-1:0]       free_select;
+  wire [LINES-1:0]       write_select;
 
   // line tags, one clock gate per line
   generate
@@ -212,10 +215,6 @@ module reorder_buffer (
   end
 
   // line flags
-  wire [LINES-1:0] alloc_select;
-  wire [LINES-1:0] free_select;
-  wire [LINES-1:0] write_select;
-
   assign alloc_select = {{(LINES-1){1'b0}}, alloc_valid} << alloc_line;
   assign free_select = {{(LINES-1){1'b0}}, line_done} << read_line;
   assign write_select = {{(LINES-1){1'b0}}, write_valid} << write_line;
