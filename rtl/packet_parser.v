@@ -44,13 +44,13 @@ module packet_parser (
   genvar dword;
   integer queue;
 
-  // restart offset write, one cycle after the stream of a queue is cut
+  // restart offsets, written a cycle late
   reg        restart_write;
   reg  [5:0] restart_queue;
   reg  [4:0] restart_value;
   reg  [4:0] restart_dw [0:63];
 
-  // input skid buffer: ready comes from a flop
+  // input skid buffer
   localparam BEAT_W = 300;
 
   wire [BEAT_W-1:0] beat_bus;
@@ -101,10 +101,10 @@ module packet_parser (
   assign head_cont = head_beat[298];
   assign head_restart = head_beat[299];
 
-  // first dword of the beat's line, from the queue's restart offset on a restart line
+  // start dword of the beat's line
   assign beat_start = !beat_restart ? {1'b0, beat_first_dw} : (restart_write && restart_queue == beat_queue ? restart_value : restart_dw[beat_queue]);
 
-  // a beat looked up in the cycle before the write arrives at the head, so it takes the write in flight
+  // A beat looked up just before a restart write reaches the head a cycle later, so the head takes the write in flight.
   assign head_snoop = restart_write && head_restart && head_queue == restart_queue;
   assign head_start_now = head_snoop ? restart_value : head_start;
 
@@ -151,7 +151,7 @@ module packet_parser (
     spare_beat <= beat_bus;
   end
 
-  // last redirect, cleared once the queue's epoch has moved on
+  // last redirect
   reg        last_valid;
   reg  [5:0] last_queue;
   reg  [3:0] last_epoch;
@@ -159,7 +159,7 @@ module packet_parser (
 
   assign last_moved = epoch_vec[last_queue*4 +: 4] != last_epoch;
 
-  // decode stage: line checks and dword range of the beat
+  // decode stage
   wire       head_stale;
   wire       head_redirected;
   reg        line_dropped;
@@ -227,7 +227,7 @@ module packet_parser (
     end
   end
 
-  // a held beat picks up a redirect issued while it waits
+  // A held beat picks up a redirect issued while it waits, because the redirect register clears once the epoch moves.
   always @(posedge clk) begin
     if (head_pop) begin
       p_drop <= head_drop;
@@ -259,7 +259,7 @@ module packet_parser (
     p_ib_end <= head_has_end && head_buf_end && head_level != 2'd0;
   end
 
-  // aligner: slot = dword position within the line
+  // aligner slots by dword within the line
   wire [511:0] slots;
   reg  [3:0]   read_slot;
   reg  [15:0]  read_select;
@@ -272,7 +272,7 @@ module packet_parser (
   reg  [4:0]   ctx_end_dw;
   reg          ib_end;
 
-  // window of eight dwords from the read slot
+  // packet window
   wire [479:0] rotate_8;
   wire [351:0] rotate_4;
   wire [287:0] rotate_2;
@@ -283,7 +283,7 @@ module packet_parser (
   assign rotate_2 = read_slot[1] ? rotate_4[351:64] : rotate_4[287:0];
   assign window = read_slot[0] ? rotate_2[287:32] : rotate_2[255:0];
 
-  // header fields through the one-hot read slot, which is shorter than the shifter
+  // Header bits come through the one-hot read slot, which is shorter than the shifter.
   wire [79:0] header_terms;
   wire [4:0]  header;
 
@@ -300,7 +300,7 @@ module packet_parser (
     end
   endgenerate
 
-  // fill level compares for every packet length
+  // fill compares per packet length
   wire [5:0] fill_sum;
   wire       room_now;
   wire [7:0] fill_above;
@@ -392,7 +392,7 @@ module packet_parser (
     end
   endgenerate
 
-  // read slot advanced by the packet length
+  // next read slot
   wire [4:0]  after_offset;
   wire [15:0] start_select;
   reg  [15:0] advance_select;
@@ -413,7 +413,7 @@ module packet_parser (
     endcase
   end
 
-  // an indirect-buffer call is checked in the cycle before it fires, to keep the size compare off the fire path
+  // An indirect-buffer call is checked in the cycle before it fires, to keep the size compare off the fire path.
   always @(posedge clk) begin
     if (rst) begin
       call_seen <= 1'b0;
@@ -474,7 +474,7 @@ module packet_parser (
     end
   end
 
-  // restart offset of the queue whose packet stream is cut, written a cycle later
+  // restart offset of the cut stream
   always @(posedge clk) begin
     if (rst) begin
       restart_write <= 1'b0;

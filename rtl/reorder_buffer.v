@@ -109,18 +109,18 @@ module reorder_buffer (
   assign low_want = head_valid && low_written[read_line] && !low_issued;
   assign high_want = head_valid && high_written[read_line] && !high_issued;
 
-  // output registers at the macro pins, slot = {pair, half}
-  reg  [3:0]   slot_landing;
-  reg  [3:0]   slot_full;
-  reg  [1:0]   out_slot;
-  wire         beat_pop;
-  wire [3:0]   slot_pop;
-  wire [3:0]   slot_free;
-  wire [3:0]   slot_want;
-  wire [3:0]   write_here;
-  wire [3:0]   read_here;
-  wire [1023:0] slot_data;
-  wire [4*TAG_W+27:0] slot_tag;
+  // registers at the macro pins, slot {pair, half}
+  reg  [3:0]             slot_landing;
+  reg  [3:0]             slot_full;
+  reg  [1:0]             out_slot;
+  wire                   beat_pop;
+  wire [3:0]             slot_pop;
+  wire [3:0]             slot_free;
+  wire [3:0]             slot_want;
+  wire [3:0]             write_here;
+  wire [3:0]             read_here;
+  wire [1023:0]          slot_data;
+  wire [4*(TAG_W+7)-1:0] slot_tag;
 
   assign beat_pop = beat_valid && beat_ready;
 
@@ -138,7 +138,7 @@ module reorder_buffer (
       assign write_here[macro] = write_valid && write_line[0] == (macro / 2 == 1) && write_half == (macro % 2 == 1);
       assign read_here[macro] = slot_want[macro] && slot_free[macro] && !write_here[macro];
 
-      // writes take the port, a blocked read retries next cycle
+      // Writes take the port, and a blocked read retries the next cycle.
       sram_64x256 u_sram (
         .clk   (clk),
         .ce    (write_here[macro] || slot_want[macro] && slot_free[macro]),
