@@ -322,6 +322,28 @@ module packet_parser (
     end
   endgenerate
 
+  // length of the packet after the head, for every head length
+  wire [47:0] length_bits;
+  wire [23:0] next_length;
+  wire [7:0]  next_complete;
+
+  generate
+    for (slot = 0; slot < 16; slot = slot + 1) begin : g_length_bits
+      assign length_bits[slot] = slots[slot*32];
+      assign length_bits[16+slot] = slots[slot*32+1];
+      assign length_bits[32+slot] = slots[slot*32+2];
+    end
+    for (dword = 0; dword < 8; dword = dword + 1) begin : g_next
+      wire [15:0] next_select;
+
+      assign next_select = {read_select[14-dword:0], read_select[15:15-dword]};
+      assign next_length[dword*3] = |(next_select & length_bits[15:0]);
+      assign next_length[dword*3+1] = |(next_select & length_bits[31:16]);
+      assign next_length[dword*3+2] = |(next_select & length_bits[47:32]);
+      assign next_complete[dword] = !fill_equal[dword] && fill_less[dword*5 +: 5] > {2'b00, next_length[dword*3 +: 3]};
+    end
+  endgenerate
+
   // head packet
   wire [1:0]  kind;
   wire [2:0]  length_minus_one;
@@ -338,6 +360,7 @@ module packet_parser (
   wire        jump;
   wire        ret;
   wire        drained;
+  wire        cut_after;
 
   assign kind = header[4:3];
   assign length_minus_one = header[2:0];
@@ -351,6 +374,7 @@ module packet_parser (
   assign jump = fire && kind == 2'd1 && call_valid;
   assign ret = ib_end && !complete && redirect_free;
   assign drained = fill == 5'd0 || fire && fill_is_length;
+  assign cut_after = fire && !next_complete[length_minus_one];
 
   // taking the decoded beat
   wire       p_new;
@@ -361,7 +385,7 @@ module packet_parser (
   wire [3:0] p_slot;
 
   assign p_new = !p_half && (p_drop_now || !p_cont || !ctx_valid || p_queue != ctx_queue);
-  assign end_ok = !ib_end && !jump && (!complete || fire && fill_is_length);
+  assign end_ok = !ib_end && !jump && (!complete || cut_after);
   assign space_ok = !jump && !ret && (room_now || fire && room_after[length_minus_one]);
   assign p_take = p_valid && (p_new ? end_ok : p_drop_now || space_ok);
   assign p_write = p_take && !p_drop_now;
@@ -485,7 +509,7 @@ module packet_parser (
 
   always @(posedge clk) begin
     restart_queue <= ctx_queue;
-    restart_value <= drained ? ctx_end_dw : {1'b0, read_slot};
+    restart_value <= drained ? ctx_end_dw : (fire ? {1'b0, after_offset[3:0]} : {1'b0, read_slot});
   end
 
   always @(posedge clk) begin
