@@ -21,3 +21,36 @@ sdc = ["flow/constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/constraints/shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow replaces every flip-flop by a scan flip-flop and stitches the chains after global placement; the RTL ties scan_out low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host_fifo.wr_gray*", "u_host_fifo.rd_gray*"]
+reason = "Gray pointers of the host FIFO, each bit into a two-flop synchroniser of the other clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host_link.host_alive*", "u_host_link.host_link_up*", "u_host_fifo.core_link*"]
+reason = "reset handshake flags, each into a two-flop synchroniser of the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host_fifo.g_entry*.word*"]
+reason = "FIFO words, read only behind the synchronised write pointer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_host_n"]
+modes = ["func"]
+reason = "raw reset pins, each into the reset synchroniser of its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_host_n"]
+modes = ["shift"]
+reason = "in shift the scan multiplexers feed every flip-flop from its chain, and the tester holds both resets inactive"

@@ -1,0 +1,145 @@
+NUM_CORES  ?= 4
+PYTHON_EXE ?= python3
+export PYTHON_EXE
+
+FLOW_WORK := $(CURDIR)/build/flow
+RESULTS   := $(FLOW_WORK)/results
+LOGS      := $(FLOW_WORK)/logs
+REPORTS   := $(FLOW_WORK)/reports
+STAMPS    := $(FLOW_WORK)/stamps
+
+# DONT_USE_CELLS goes on the command line, because the platform overwrites the config's value.
+# DFFHQx4 has no scan twin, and fractional-drive cells stay banned for the kit update.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) RESULTS_DIR=$(RESULTS) LOG_DIR=$(LOGS) \
+	REPORTS_DIR=$(REPORTS) OBJECTS_DIR=$(FLOW_WORK)/objects \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+
+# stage inputs
+# A stage runs again when the content of its inputs or of an earlier stage's inputs changes.
+RTL ?= $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export VERILOG_FILES := $(addprefix $(CURDIR)/,$(RTL))
+SYNTH_INPUTS := design.json $(RTL) flow/config.mk flow/synth.mk
+FLOORPLAN_INPUTS := flow/floorplan.mk flow/constraints/flow.sdc flow/constraints/func.sdc \
+	flow/scripts/scan_swap.tcl flow/scripts/setup.tcl flow/scripts/macros.tcl flow/scripts/pins.tcl \
+	flow/scripts/power.tcl flow/scripts/post_power.tcl flow/scripts/reserve_m7.tcl flow/scripts/power_stacks.tcl
+GLOBAL_PLACE_INPUTS := flow/place.mk flow/scripts/scan_stitch.tcl flow/scripts/scan_trace.tcl flow/scripts/connect.tcl
+PLACE_INPUTS := flow/place.mk
+export STAMP_EXTRA := $(DONT_USE)
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/synth.sha: FORCE
+	@flow/scripts/stamp.sh $@ $(SYNTH_INPUTS)
+
+$(STAMPS)/floorplan.sha: $(STAMPS)/synth.sha FORCE
+	@flow/scripts/stamp.sh $@ $< $(FLOORPLAN_INPUTS)
+
+$(STAMPS)/global_place.sha: $(STAMPS)/floorplan.sha FORCE
+	@flow/scripts/stamp.sh $@ $< $(GLOBAL_PLACE_INPUTS)
+
+$(STAMPS)/place.sha: $(STAMPS)/global_place.sha FORCE
+	@flow/scripts/stamp.sh $@ $< $(PLACE_INPUTS)
+
+# synthesis
+$(STAMPS)/synth.done: $(STAMPS)/synth.sha $(if $(wildcard $(RESULTS)/1_2_yosys.v),,FORCE)
+	$(ORFS) do-yosys-canonicalize do-yosys
+	@grep -E 'Chip area|cells$$' $(REPORTS)/synth_stat.txt | tail -2
+	@touch $@
+
+# floorplan
+# The constraints are read afresh, and the flip-flops become scan flip-flops on the synthesised
+# database before the floorplan sizes the core from it.
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sha $(STAMPS)/synth.done $(if $(wildcard $(RESULTS)/2_floorplan.odb),,FORCE)
+	cp flow/constraints/flow.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/scan_swap.tcl RUN_LOG_NAME_STEM=1_3_scan_swap
+	$(ORFS) do-floorplan
+	@touch $@
+
+# global placement, with the scan chains stitched once the cells have places
+$(STAMPS)/global_place.done: $(STAMPS)/global_place.sha $(STAMPS)/floorplan.done $(if $(wildcard $(RESULTS)/3_3_place_gp.odb),,FORCE)
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	@touch $@
+
+# placement with repair
+# The repaired database becomes 3_place.odb, which the clock tree step reads.
+$(STAMPS)/place.done: $(STAMPS)/place.sha $(STAMPS)/global_place.done $(if $(wildcard $(RESULTS)/3_place.odb),,FORCE)
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report.tcl RUN_LOG_NAME_STEM=3_report REPORT_DB=$(RESULTS)/3_place.odb
+	@touch $@
+
+.PHONY: synth floorplan ci-flow place
+synth: $(STAMPS)/synth.done
+floorplan: $(STAMPS)/floorplan.done
+ci-flow: $(STAMPS)/global_place.done
+place: $(STAMPS)/place.done
+
+# checks
+# The constraint and floorplan checks read the globally placed database that CI builds, or
+# another one named by PLACED_DB.
+PLACED_DB ?= $(RESULTS)/3_3_place_gp.odb
+CHECKS := $(FLOW_WORK)/checks
+GLOBAL_ONLY := $(if $(filter %3_3_place_gp.odb,$(PLACED_DB)),CHECK_GLOBAL=1)
+
+.PHONY: check-constraints check-floorplan check-floorplan-selftest early model
+check-constraints: $(if $(filter $(RESULTS)/3_3_place_gp.odb,$(PLACED_DB)),ci-flow)
+	@for mode in func shift flow; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/checks/constraints.tcl RUN_LOG_NAME_STEM=check_constraints_$$mode \
+	    CHECK_DB=$(PLACED_DB) CHECK_SDC=$(CURDIR)/flow/constraints/$$mode.sdc > /dev/null || true; \
+	  flow/checks/verdict.sh $(LOGS)/check_constraints_$$mode.log strict || exit 1; \
+	  echo "constraints $$mode: passed"; \
+	done
+
+check-floorplan: $(if $(filter $(RESULTS)/3_3_place_gp.odb,$(PLACED_DB)),ci-flow)
+	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/checks/floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_DB=$(PLACED_DB) CHECK_START_DB=$(RESULTS)/2_1_floorplan.odb $(GLOBAL_ONLY) > /dev/null || true
+	@grep '^CHECK' $(LOGS)/check_floorplan.log
+	@flow/checks/verdict.sh $(LOGS)/check_floorplan.log > /dev/null
+
+# The floorplan check must fail on a copy of the database with one macro turned, and on one
+# without the M7 reservation.
+check-floorplan-selftest: $(if $(filter $(RESULTS)/3_3_place_gp.odb,$(PLACED_DB)),ci-flow)
+	@mkdir -p $(CHECKS)
+	@for fault in rotate unreserve; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/checks/spoil.tcl RUN_LOG_NAME_STEM=spoil_$$fault \
+	    CHECK_DB=$(PLACED_DB) SPOIL=$$fault SPOILED_DB=$(CHECKS)/$$fault.odb > /dev/null || exit 1; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/checks/floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_$$fault \
+	    CHECK_DB=$(CHECKS)/$$fault.odb CHECK_START_DB=$(RESULTS)/2_1_floorplan.odb $(GLOBAL_ONLY) > /dev/null || true; \
+	  if flow/checks/verdict.sh $(LOGS)/check_floorplan_$$fault.log > /dev/null; then \
+	    echo "floorplan check passed a database with fault '$$fault'"; exit 1; \
+	  fi; \
+	  grep '^CHECK FAIL' $(LOGS)/check_floorplan_$$fault.log | head -3; \
+	  echo "floorplan check failed on fault '$$fault', as it must"; \
+	done
+
+early: $(if $(filter $(RESULTS)/3_3_place_gp.odb,$(PLACED_DB)),ci-flow)
+	signoff run signoff/ring_fetcher.toml --early $(PLACED_DB) --out $(FLOW_WORK)/signoff_early
+
+model:
+	$(MAKE) -C model/murphi
+
+# continuous integration
+# Every step runs even when an earlier one failed, and build/ci/steps.txt records each result.
+CI_STEPS := signoff-design ci-flow check-constraints check-floorplan check-floorplan-selftest early
+CI_RECORD := $(CURDIR)/build/ci/steps.txt
+
+.PHONY: ci signoff-design
+signoff-design:
+	signoff run signoff/ring_fetcher.toml --only lock,design,bench --out $(CURDIR)/build/ci/signoff
+
+ci:
+	@mkdir -p $(dir $(CI_RECORD))
+	@rm -f $(CI_RECORD)
+	@for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then echo "PASS $$step" >> $(CI_RECORD); \
+	  else echo "FAIL $$step" >> $(CI_RECORD); fi; \
+	done
+	@echo "$$(grep -c '^PASS' $(CI_RECORD)) passed, $$(grep -c '^FAIL' $(CI_RECORD)) failed"
+	@! grep -q '^FAIL' $(CI_RECORD)
