@@ -157,6 +157,40 @@ def indirect():
         case.doorbell(40, end % ring_dwords)
         previous = end
 
+    # queue 41: a call that ends exactly at the ring end, so its return point wraps to dword 0
+    wrap_ib = code + 0x52000
+    wrap_ib_words = case.mixed(6)
+    case.place_buffer(asid, wrap_ib, wrap_ib_words)
+    ring41 = code + 0x7000
+    lap41 = case.exactly(ring_dwords - 4) + case.call(wrap_ib, len(wrap_ib_words), 4)
+    case.place_ring(asid, ring41, size_log2, lap41[:ring_dwords - 1])
+    case.write(asid, ring41 + 4 * (ring_dwords - 1), lap41[ring_dwords - 1:])
+    segment41 = case.enable(41, ring41, size_log2, asid)
+    previous = 0
+    for end in (ring_dwords - 4, ring_dwords, 2 * ring_dwords - 4, 2 * ring_dwords):
+        case.wait_segment(segment41, case.count(asid, ring41, size_log2, previous))
+        case.doorbell(41, end % ring_dwords)
+        previous = end
+
+    # queue 42: a call across the ring wrap; its last two dwords read as a 2-dword no-op on the first lap,
+    # which needs address bits [34:32] = 1
+    far_ib = 0x1F0900000000 + 0x4000
+    far_ib_words = case.mixed(5)
+    case.place_buffer(asid, far_ib, far_ib_words)
+    call42 = case.call(far_ib, len(far_ib_words), 4)
+    call42[2] = (2 << 30) | (call42[2] & 0x3FFF0000) | (far_ib >> 32)
+    assert call42[2] & 7 == 1
+    ring42 = code + 0x7400
+    lap42 = call42[2:] + case.exactly(ring_dwords - 4) + call42[:2]
+    case.place_ring(asid, ring42, size_log2, lap42[:ring_dwords - 1])
+    case.write(asid, ring42 + 4 * (ring_dwords - 1), lap42[ring_dwords - 1:])
+    segment42 = case.enable(42, ring42, size_log2, asid)
+    previous = 0
+    for end in (ring_dwords - 2, ring_dwords + 2, 2 * ring_dwords - 2, 2 * ring_dwords + 2):
+        case.wait_segment(segment42, case.count(asid, ring42, size_log2, previous))
+        case.doorbell(42, end % ring_dwords)
+        previous = end
+
     # queue 7: a doorbell before the enable is dropped, so only the second one fetches
     ring7 = code + 0xA000
     words7 = case.mixed(20)

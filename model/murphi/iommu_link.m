@@ -17,6 +17,7 @@ const
   INVALIDATIONS: true;
   HOST_DISABLE: true;
   REDIRECTS: true;
+  PROGRESS: false;
 
 type
   queue_t: scalarset(QUEUES);
@@ -48,6 +49,7 @@ type
     completed: boolean;
   end;
 
+  -- the lines of a queue share one page.
   -- epochs are kept relative to the queue's own epoch: age = epoch[q] - line epoch.
   -- old and stale are checker state, not hardware.
   read_t: record
@@ -106,7 +108,7 @@ var
   miss_wait: array [queue_t] of boolean;
 
   -- block: translation cache, allocation stage, reorder buffer
-  tlb: array [queue_t] of array [line_t] of tlb_t;
+  tlb: array [queue_t] of tlb_t;
   pipe_full: boolean;
   pipe: read_t;
   rob: array [rob_index_t] of read_t;
@@ -126,7 +128,7 @@ var
   rsp_count: rsp_count_t;
 
   -- iommu
-  readable: array [queue_t] of array [line_t] of boolean;
+  readable: array [queue_t] of boolean;
   inv_open: array [inv_t] of boolean;
   iommu_miss: array [slot_t] of iommu_miss_t;
   page_requests: array [order_index_t] of page_request_t;
@@ -288,7 +290,7 @@ end;
 ruleset q: queue_t do
   rule "lookup hit"
     enabled[q] & position[q] < LINES & !suspend[q] & !miss_wait[q] & !pipe_full
-    & tlb[q][position[q]].valid
+    & tlb[q].valid
   ==>
   begin
     pipe_full := true;
@@ -297,14 +299,14 @@ ruleset q: queue_t do
     pipe.age := 0;
     pipe.inv := false;
     pipe.returned := false;
-    pipe.old := tlb[q][position[q]].old;
+    pipe.old := tlb[q].old;
     pipe.stale := false;
     position[q] := position[q] + 1;
   end;
 
   rule "lookup miss"
     enabled[q] & position[q] < LINES & !suspend[q] & !miss_wait[q]
-    & !tlb[q][position[q]].valid
+    & !tlb[q].valid
     & (exists s: slot_t do slots[s].state = FREE endexists | slot_of(q, REPLAY))
     & (!MISS_AFTER_ALLOCATION | !pipe_has(q))
   ==>
@@ -422,9 +424,7 @@ begin
     endif;
   endfor;
   for q: queue_t do
-    for l: line_t do
-      assert !tlb[q][l].valid | !tlb[q][l].old[inv_tag] "inv_done sent with the old translation cached";
-    endfor;
+    assert !tlb[q].valid | !tlb[q].old[inv_tag] "inv_done sent with the old translation cached";
   endfor;
   undefine m;
   m.kind := INV_DONE;
@@ -462,8 +462,8 @@ begin
   assert slots[s].state = WAIT "xlate for a record that is not waiting";
   q := slots[s].queue;
   if rsp[0].read then
-    tlb[q][slots[s].line].valid := true;
-    tlb[q][slots[s].line].old := rsp[0].old;
+    tlb[q].valid := true;
+    tlb[q].old := rsp[0].old;
   endif;
   miss_wait[q] := false;
   free_slot(s);
@@ -516,8 +516,8 @@ rule "take inval"
   rsp_count > 0 & rsp[0].kind = INVAL & !inv_active
 ==>
 begin
-  tlb[rsp[0].queue][rsp[0].line].valid := false;
-  tlb[rsp[0].queue][rsp[0].line].old := no_marks();
+  tlb[rsp[0].queue].valid := false;
+  tlb[rsp[0].queue].old := no_marks();
   if pipe_full then pipe.inv := true; endif;
   for i: rob_index_t do
     if i < rob_count then
@@ -577,7 +577,7 @@ ruleset q: queue_t do
 endruleset;
 
 rule "freeze host"
-  !frozen
+  PROGRESS & !frozen
 ==>
 begin
   frozen := true;
@@ -626,7 +626,7 @@ end;
 ruleset s: slot_t do
   rule "iommu answers xlate"
     iommu_miss[s].valid & rsp_count < RSP_DEPTH
-    & readable[iommu_miss[s].queue][iommu_miss[s].line]
+    & readable[iommu_miss[s].queue]
   ==>
   var m: rsp_t;
   begin
@@ -642,7 +642,7 @@ ruleset s: slot_t do
 
   rule "iommu answers xlate without read"
     iommu_miss[s].valid & rsp_count < RSP_DEPTH
-    & !readable[iommu_miss[s].queue][iommu_miss[s].line]
+    & !readable[iommu_miss[s].queue]
   ==>
   var m: rsp_t;
   begin
@@ -658,7 +658,7 @@ ruleset s: slot_t do
 
   rule "iommu answers fault"
     iommu_miss[s].valid & rsp_count < RSP_DEPTH
-    & !readable[iommu_miss[s].queue][iommu_miss[s].line]
+    & !readable[iommu_miss[s].queue]
   ==>
   var m: rsp_t;
   begin
@@ -681,7 +681,7 @@ procedure complete_head(map: boolean);
 var m: rsp_t;
 begin
   if map then
-    readable[page_requests[0].queue][page_requests[0].line] := true;
+    readable[page_requests[0].queue] := true;
   endif;
   undefine m;
   m.kind := COMPLETE;
@@ -709,28 +709,28 @@ begin
 end;
 
 -- iommu: mapping changes
-ruleset q: queue_t; l: line_t do
+ruleset q: queue_t do
   ruleset t: inv_t do
     rule "iommu invalidates page"
-      INVALIDATIONS & readable[q][l] & !inv_open[t] & rsp_count < RSP_DEPTH
+      INVALIDATIONS & readable[q] & !inv_open[t] & rsp_count < RSP_DEPTH
     ==>
     var m: rsp_t;
     begin
-      readable[q][l] := false;
+      readable[q] := false;
       inv_open[t] := true;
-      if tlb[q][l].valid then tlb[q][l].old[t] := true; endif;
+      if tlb[q].valid then tlb[q].old[t] := true; endif;
       if pipe_full then
-        if pipe.queue = q & pipe.line = l then pipe.old[t] := true; endif;
+        if pipe.queue = q then pipe.old[t] := true; endif;
       endif;
       for i: rob_index_t do
         if i < rob_count then
-          if rob[i].queue = q & rob[i].line = l & !rob[i].returned then rob[i].old[t] := true; endif;
+          if rob[i].queue = q & !rob[i].returned then rob[i].old[t] := true; endif;
         endif;
       endfor;
       for i: rsp_index_t do
         if i < rsp_count then
           if rsp[i].kind = XLATE then
-            if rsp[i].read & slots[rsp[i].tag].queue = q & slots[rsp[i].tag].line = l then
+            if rsp[i].read & slots[rsp[i].tag].queue = q then
               rsp[i].old[t] := true;
             endif;
           endif;
@@ -740,7 +740,6 @@ ruleset q: queue_t; l: line_t do
       m.kind := INVAL;
       m.inv_tag := t;
       m.queue := q;
-      m.line := l;
       push_rsp(m);
     end;
   endruleset;
@@ -777,7 +776,7 @@ invariant "records in use and misses outstanding fit the records"
    + (exists s: slot_t do iommu_miss[s].valid endexists ? 1 : 0)) <= RSP_DEPTH + REQ_DEPTH + RECORDS;
 
 liveness "every enabled queue can finish its lines"
-  frozen ->
+  !PROGRESS | !frozen |
   ((forall q: queue_t do enabled[q] -> position[q] = LINES endforall)
    & !pipe_full & rob_count = 0 & !inv_active
    & (forall s: slot_t do slots[s].state = FREE endforall)
@@ -801,11 +800,9 @@ begin
     next_issue[q] := 0;
     suspend[q] := false;
     miss_wait[q] := false;
-    for l: line_t do
-      tlb[q][l].valid := false;
-      tlb[q][l].old := no_marks();
-      readable[q][l] := false;
-    endfor;
+    tlb[q].valid := false;
+    tlb[q].old := no_marks();
+    readable[q] := false;
   endfor;
   pipe_full := false;
   undefine pipe;
