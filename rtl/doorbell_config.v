@@ -14,8 +14,8 @@ module doorbell_config (
   output wire         cfg_op,
   output wire [5:0]   cfg_queue,
   output wire [41:0]  cfg_data,
-  output wire         inc_valid,
-  output wire [5:0]   inc_queue,
+  output reg          inc_valid,
+  output reg  [5:0]   inc_queue,
   output reg  [63:0]  enable_vec,
   output reg  [63:0]  pending_vec,
   input  wire [5:0]   wptr_queue,
@@ -98,8 +98,19 @@ module doorbell_config (
     end
   end
 
-  assign inc_valid = disable_now;
-  assign inc_queue = cmd_queue;
+  // The epoch step is registered to keep the flag lookup off the context and fault paths. It lands
+  // one cycle after the disable, which orders it after any context op already in flight.
+  always @(posedge clk) begin
+    if (rst) begin
+      inc_valid <= 1'b0;
+    end else begin
+      inc_valid <= disable_now;
+    end
+  end
+
+  always @(posedge clk) begin
+    inc_queue <= cmd_queue;
+  end
 
   // live query for the held word
   assign query_queue = cmd_queue;
