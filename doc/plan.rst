@@ -191,7 +191,9 @@ the buffer's address and size. The fetch engine holds one redirect in a
 register and forwards it to the context pipeline ahead of the run's operations,
 whatever its run state, so the parser is not blocked behind a full reorder
 buffer. The context pipeline applies a jump only if the epoch still matches.
-It sets the current pointer to the return point, moves to the next level,
+It sets the current pointer to the return point (modulo the ring size on the
+ring, because a call just before the ring's end returns to dword 0), moves to
+the next level,
 writes the buffer's base and size with pointer 0 and sets fresh. When the
 parser consumes the last dword of a buffer-end line above level 0, it sends a
 return, which drops one level and sets fresh. The outer buffer's pointer
@@ -540,20 +542,26 @@ of 512 bits crosses the east column on M6, which has about 1,460 tracks over
 the column's height.
 
 The four translation ways form a 2 x 2 block in the south-west near the AR
-pins. The west pair is mirrored so that the pins of all four ways face the compare and
-way-select logic between them, because that logic shares the SRAM's access
-cycle. The context SRAM sits on the north edge between the scheduler and the
+pins. The west pair is mirrored so that the pins of all four ways face the
+compare and way-select logic in a 16 um channel between them, because that
+logic shares the SRAM's access cycle. The context SRAM sits on the north edge between the scheduler and the
 parser's context users.
 
-Macros are placed by script from the data flow, found by query, on the
-placement grid, with halos and channels that the flow keeps free of cells.
-Their orientations are R0 and MY only.
+Macros are placed by script from the data flow and found by query. Each has
+a 2 um halo that the flow keeps free of cells, and their orientations are R0
+and MY only. A macro's origin snaps to the site width in x and to 2.16 um in
+y, where rows and M4 tracks meet, so that its M4 pins land on tracks. A strip
+of 14% of the core's width is kept east of the reorder buffer for the parser's
+aligner and the dispatcher pins.
 
 Pins
 ~~~~
 
-Pins are placed by side from the data flow. The counts are for
-``OUTSTANDING`` of 128 (one ID bit fewer at 64).
+Pins are placed by side from the data flow. On the south edge the AXI read
+address pins take the western 45% below the translation ways, and the read
+data pins the eastern half below the reorder buffer. The host link takes the
+northern half of the west edge and the IOMMU links the southern half. The
+counts are for ``OUTSTANDING`` of 128 (one ID bit fewer at 64).
 
 =======  ====================================================  ====
 side     interfaces                                            pins
@@ -570,8 +578,9 @@ tracks, so the pin counts are no constraint.
 Routing layers
 ~~~~~~~~~~~~~~
 
-Signals route on M2 to M7. One M7 track in three is blocked over the whole
-block and kept for GPU top-level routes. With a 64 nm M7 pitch the block keeps
+Signals route on M2 to M7. One M7 track in three, starting with the first,
+is blocked by a routing obstruction one wire wide over the whole block and
+kept for GPU top-level routes. With a 64 nm M7 pitch the block keeps
 about 2,530 of the 3,800 M7 tracks across its width. M8 and M9 carry power
 only.
 
@@ -579,9 +588,22 @@ Power grid
 ~~~~~~~~~~
 
 The grid uses the M1 and M2 cell rails, vertical M5 straps that also reach the
-macros' M4 power pins, and a mesh of horizontal M8 and vertical M9 straps. M7
-carries no straps, only the via stacks from M5 to M8, so the top-level
-reservation is not reduced further. The block's supply pins are its M9 straps.
+macros' M4 power pins, and a mesh of horizontal M8 and vertical M9 straps. M6
+and M7 carry no straps, only the via stacks from M5 to M8. The M5 strap pitch
+is 28 times the 0.192 um period of the M7 reservation, so each strap pair
+lies under the two free M7 tracks between two reserved ones, and its stacks
+land there without reducing the reservation. The block's supply pins are its
+M9 straps.
+
+=======  ===================================  =========  ==========
+layer    use                                  width, um  pitch, um
+=======  ===================================  =========  ==========
+M1, M2   cell rails along the rows            0.018      0.54
+M5       VDD and VSS strap pair, 0.072 apart  0.12       5.376
+M8       horizontal mesh                      1.6        12.0
+M9       vertical mesh and supply pins        1.6        12.0
+=======  ===================================  =========  ==========
+
 Static drop must stay within 2% of each rail, with each 64x256 macro at 3 mW
 and each 128x64 macro at 2 mW (23 mW for the macros). Cell power comes from
 the activity of the sustained workload run.
