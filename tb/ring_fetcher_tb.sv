@@ -4,9 +4,9 @@ module ring_fetcher_tb;
 
   localparam int OUTSTANDING = 128;
   localparam int IDW = $clog2(OUTSTANDING);
-  localparam int LOOP_CYCLES = 2 * OUTSTANDING;
+  localparam longint LOOP_CYCLES = 2 * OUTSTANDING;
   localparam int LATENCY_BOUND = 2 * OUTSTANDING - 8;
-  localparam int WINDOW_CYCLES = 4096;
+  localparam longint WINDOW_CYCLES = 4096;
 
   localparam int MAX_LINES = 8192;
   localparam int MAX_PAGES = 1024;

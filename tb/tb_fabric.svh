@@ -16,7 +16,6 @@
   longint reads_overtaking;
 
   bit r_presenting;
-  int r_id;
   bit burst_open;
   int burst_id;
 
@@ -192,7 +191,6 @@
     m_axi_rlast <= read_beats[id] == 1;
     m_axi_rresp <= percent(int'(setup[S_R_ERROR_PCT])) ? 2'b10 : 2'b00;
     r_presenting = 1'b1;
-    r_id = id;
   endtask
 
   task automatic fabric_step();
