@@ -1,0 +1,849 @@
+module fetch_engine #(
+  parameter OUTSTANDING = 128
+) (
+  input  wire                          clk,
+  input  wire                          rst,
+  input  wire                          scan_en,
+
+  input  wire                          grant_valid,
+  output wire                          grant_ready,
+  input  wire [5:0]                    grant_queue,
+  output reg                           run_done_valid,
+  output reg  [5:0]                    run_done_queue,
+
+  input  wire [63:0]                   enable_vec,
+  output wire [5:0]                    wptr_queue,
+  input  wire [19:0]                   wptr_data,
+  output reg                           clr_valid,
+  output reg  [5:0]                    clr_queue,
+  output reg  [19:0]                   clr_wptr,
+  output reg                           set_valid,
+  output reg  [5:0]                    set_queue,
+  input  wire [5:0]                    query_queue,
+  output wire                          query_live,
+
+  output wire                          ctx_req_valid,
+  input  wire                          ctx_req_ready,
+  output wire [1:0]                    ctx_req_op,
+  output wire [5:0]                    ctx_req_queue,
+  output wire [3:0]                    ctx_req_epoch,
+  output wire [1:0]                    ctx_req_level,
+  output wire [19:0]                   ctx_req_ptr,
+  output wire [41:0]                   ctx_req_base,
+  output wire [19:0]                   ctx_req_size,
+  input  wire                          ctx_rsp_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  wire [255:0]                  ctx_rsp_row,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  wire [3:0]                    ctx_rsp_epoch,
+
+  input  wire                          redirect_valid,
+  output wire                          redirect_ready,
+  input  wire                          redirect_return,
+  input  wire [5:0]                    redirect_queue,
+  input  wire [3:0]                    redirect_epoch,
+  input  wire [19:0]                   redirect_ptr,
+  input  wire [41:0]                   redirect_base,
+  input  wire [19:0]                   redirect_size,
+
+  output wire                          xlate_req_valid,
+  input  wire                          xlate_req_ready,
+  output wire [5:0]                    xlate_req_asid,
+  output wire [31:0]                   xlate_req_page,
+  output wire [30:0]                   xlate_req_info,
+  input  wire                          xlate_rsp_valid,
+  output wire                          xlate_rsp_ready,
+  input  wire                          xlate_rsp_hit,
+  input  wire [31:0]                   xlate_rsp_ppage,
+  input  wire [31:0]                   xlate_rsp_page,
+  input  wire [30:0]                   xlate_rsp_info,
+  input  wire                          xlate_rsp_inv,
+  input  wire                          inv_start,
+  output wire                          inv_busy,
+
+  input  wire                          rob_alloc_ready,
+  input  wire [6:0]                    rob_alloc_line,
+  output wire                          rob_alloc_valid,
+  output wire [5:0]                    rob_alloc_queue,
+  output wire [3:0]                    rob_alloc_epoch,
+  output wire [1:0]                    rob_alloc_level,
+  output wire [15:0]                   rob_alloc_index,
+  output wire [3:0]                    rob_alloc_first_dw,
+  output wire [4:0]                    rob_alloc_end_dw,
+  output wire                          rob_alloc_buf_end,
+  output wire                          rob_alloc_cont,
+  output wire                          rob_alloc_restart,
+  output reg                           rob_write_valid,
+  output reg  [6:0]                    rob_write_line,
+  output reg                           rob_write_half,
+  output reg  [255:0]                  rob_write_data,
+  input  wire                          consume_valid,
+  input  wire [6:0]                    consume_line,
+  input  wire [5:0]                    consume_queue,
+
+  output reg                           miss_valid,
+  output reg  [5:0]                    miss_queue,
+  output reg  [5:0]                    miss_asid,
+  output reg  [31:0]                   miss_page,
+  output reg  [1:0]                    miss_level,
+  output reg  [3:0]                    miss_epoch,
+  output reg  [6:0]                    miss_line,
+  output reg                           miss_live,
+  output reg                           issue_valid,
+  output reg  [5:0]                    issue_queue,
+
+  output wire                          m_axi_arvalid,
+  input  wire                          m_axi_arready,
+  output wire [47:0]                   m_axi_araddr,
+  output wire [$clog2(OUTSTANDING)-1:0] m_axi_arid,
+  output wire [7:0]                    m_axi_arlen,
+  output wire [2:0]                    m_axi_arsize,
+  output wire [1:0]                    m_axi_arburst,
+  input  wire                          m_axi_rvalid,
+  output reg                           m_axi_rready,
+  input  wire [255:0]                  m_axi_rdata,
+  input  wire [$clog2(OUTSTANDING)-1:0] m_axi_rid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  wire [1:0]                    m_axi_rresp,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  wire                          m_axi_rlast
+);
+
+  localparam ID_WIDTH = $clog2(OUTSTANDING);
+  localparam GROUPS = (OUTSTANDING + 7) / 8;
+
+  localparam [2:0] IDLE = 3'd0;
+  localparam [2:0] READ = 3'd1;
+  localparam [2:0] WAIT = 3'd2;
+  localparam [2:0] SETUP = 3'd3;
+  localparam [2:0] PLAN = 3'd4;
+  localparam [2:0] FETCH = 3'd5;
+  localparam [2:0] FINISH = 3'd6;
+
+  localparam [1:0] OP_READ = 2'd0;
+  localparam [1:0] OP_UPDATE = 2'd1;
+  localparam [1:0] OP_JUMP = 2'd2;
+  localparam [1:0] OP_RETURN = 2'd3;
+
+  reg  [2:0]  state;
+
+  // run registers
+  reg  [5:0]  run_queue;
+  reg  [3:0]  run_epoch;
+  reg  [1:0]  run_level;
+  reg  [5:0]  run_asid;
+  reg         run_fresh;
+  reg         run_enabled;
+  reg  [41:0] run_base;
+  reg  [19:0] run_ptr;
+  reg  [19:0] run_wptr;
+  reg  [1:0]  run_id;
+  reg  [19:0] run_mask;
+  reg  [19:0] run_end;
+  reg  [19:0] run_start;
+  reg  [20:0] run_distance;
+  reg         run_zero;
+  reg         run_cont;
+  reg         run_restart;
+  reg         run_reaches_end;
+  reg  [3:0]  run_first_dw;
+  reg  [4:0]  run_end_dw;
+  reg         run_allocated;
+  reg         run_missed;
+  reg  [19:0] run_next_ptr;
+
+  // line generator; the line address is the low 16 bits and a carry into the base's upper bits
+  reg  [25:0] run_base_next;
+  reg         gen_active;
+  reg  [15:0] gen_low;
+  reg         gen_carry;
+  reg  [15:0] gen_line;
+  reg  [4:0]  gen_left;
+  reg         gen_first;
+
+  // last allocation, for the continuation rule
+  reg         last_valid;
+  reg  [5:0]  last_queue;
+  reg  [3:0]  last_epoch;
+
+  // per queue: newest reorder line and whether it is still in the buffer
+  reg  [6:0]  queue_line [0:63];
+  reg  [63:0] queue_live;
+
+  // redirect register
+  reg         redirect_full;
+  reg         redirect_kind;
+  reg  [5:0]  redirect_held_queue;
+  reg  [3:0]  redirect_held_epoch;
+  reg  [19:0] redirect_held_ptr;
+  reg  [41:0] redirect_held_base;
+  reg  [19:0] redirect_held_size;
+
+  // outstanding table
+  wire [OUTSTANDING-1:0]   entry_valid;
+  wire [OUTSTANDING-1:0]   entry_inv;
+  wire [OUTSTANDING-1:0]   entry_beat;
+  wire [7*OUTSTANDING-1:0] entry_line;
+  reg  [ID_WIDTH-1:0]    free_id;
+  reg                    free_ok;
+
+  // AR register slice
+  reg                 ar_valid;
+  reg  [47:0]         ar_address;
+  reg  [ID_WIDTH-1:0] ar_id;
+  reg                 skid_valid;
+  reg  [47:0]         skid_address;
+  reg  [ID_WIDTH-1:0] skid_id;
+
+  // R pin register
+  reg                 pin_rvalid;
+  reg                 pin_rready;
+  reg  [ID_WIDTH-1:0] beat_id;
+  reg                 beat_last;
+  reg  [255:0]        beat_data;
+
+  wire        grant_fire;
+  wire        redirect_fire;
+  wire        read_fire;
+  wire        update_wanted;
+  wire        update_fire;
+  wire        finish_done;
+  wire [1:0]  row_level;
+  wire [19:0] row_mask;
+  wire        continuation;
+  wire [19:0] plan_distance;
+  wire        plan_zero;
+  /* verilator lint_off UNUSEDSIGNAL */
+  wire [9:0]  plan_span;
+  /* verilator lint_on UNUSEDSIGNAL */
+  wire        plan_reaches_end;
+  wire [15:0] line_mask;
+  wire        req_fire;
+  wire        gen_wrap;
+  wire [16:0] start_sum;
+  wire [16:0] low_sum;
+  wire [41:0] gen_address;
+  wire [1:0]  info_run;
+  wire        info_final;
+  wire        info_end;
+  wire        info_first;
+  wire [15:0] info_line;
+  wire [9:0]  info_offset;
+  wire        rsp_current;
+  wire        alloc_ok;
+  wire        alloc_fire;
+  wire        miss_fire;
+  wire        ar_in_ready;
+  wire [47:0] alloc_address;
+  wire [15:0] next_line;
+  wire        consume_hit;
+  wire        run_live_now;
+  wire [GROUPS*8-1:0]  free_vector;
+  wire [ID_WIDTH:0]    free_pick;
+  wire                 beat_valid;
+  wire                 beat_known;
+
+  // lowest set bit, in groups of eight
+  function [ID_WIDTH:0] lowest_set;
+    input [GROUPS*8-1:0] bits;
+    reg   [GROUPS-1:0]   group_any;
+    reg   [GROUPS*3-1:0] group_index;
+    reg   [ID_WIDTH-4:0] first_group;
+    integer              group;
+    integer              position;
+    begin
+      for (group = 0; group < GROUPS; group = group + 1) begin
+        group_any[group] = |bits[8 * group +: 8];
+        group_index[3 * group +: 3] = 3'd0;
+        for (position = 7; position >= 0; position = position - 1) begin
+          if (bits[8 * group + position]) begin
+            group_index[3 * group +: 3] = position[2:0];
+          end
+        end
+      end
+      first_group = {(ID_WIDTH-3){1'b0}};
+      for (group = GROUPS - 1; group >= 0; group = group - 1) begin
+        if (group_any[group]) begin
+          first_group = group[ID_WIDTH-4:0];
+        end
+      end
+      lowest_set = {|group_any, first_group, group_index[3 * first_group +: 3]};
+    end
+  endfunction
+
+  // redirect register, ahead of the engine's own ops on the context port
+  assign redirect_ready = ~redirect_full;
+  assign redirect_fire = redirect_valid & ~redirect_full;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      redirect_full <= 1'b0;
+    end else if (redirect_fire) begin
+      redirect_full <= 1'b1;
+    end else if (ctx_req_ready) begin
+      redirect_full <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (redirect_fire) begin
+      redirect_kind <= redirect_return;
+      redirect_held_queue <= redirect_queue;
+      redirect_held_epoch <= redirect_epoch;
+      redirect_held_ptr <= redirect_ptr;
+      redirect_held_base <= redirect_base;
+      redirect_held_size <= redirect_size;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      set_valid <= 1'b0;
+    end else begin
+      set_valid <= redirect_full & ctx_req_ready;
+    end
+  end
+
+  always @(posedge clk) begin
+    set_queue <= redirect_held_queue;
+  end
+
+  // context port
+  assign update_wanted = (state == FINISH) & run_allocated;
+  assign ctx_req_valid = redirect_full | (state == READ) | update_wanted;
+  assign read_fire = ctx_req_ready & ~redirect_full & (state == READ);
+  assign update_fire = ctx_req_ready & ~redirect_full & update_wanted;
+  assign ctx_req_op = redirect_full ? (redirect_kind ? OP_RETURN : OP_JUMP) : ((state == READ) ? OP_READ : OP_UPDATE);
+  assign ctx_req_queue = redirect_full ? redirect_held_queue : run_queue;
+  assign ctx_req_epoch = redirect_full ? redirect_held_epoch : run_epoch;
+  assign ctx_req_level = run_level;
+  assign ctx_req_ptr = redirect_full ? redirect_held_ptr : run_next_ptr;
+  assign ctx_req_base = redirect_held_base;
+  assign ctx_req_size = redirect_held_size;
+
+  // run state
+  assign grant_ready = (state == IDLE);
+  assign grant_fire = grant_valid & grant_ready;
+  assign finish_done = ~run_allocated | update_fire;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      state <= IDLE;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (grant_fire) begin
+            state <= READ;
+          end
+        end
+        READ: begin
+          if (read_fire) begin
+            state <= WAIT;
+          end
+        end
+        WAIT: begin
+          if (ctx_rsp_valid) begin
+            state <= SETUP;
+          end
+        end
+        SETUP: begin
+          state <= PLAN;
+        end
+        PLAN: begin
+          if (plan_zero) begin
+            state <= FINISH;
+          end else begin
+            state <= FETCH;
+          end
+        end
+        FETCH: begin
+          if (miss_fire | (alloc_fire & info_final)) begin
+            state <= FINISH;
+          end
+        end
+        FINISH: begin
+          if (finish_done) begin
+            state <= IDLE;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  always @(posedge clk) begin
+    if (grant_fire) begin
+      run_queue <= grant_queue;
+    end
+  end
+
+  assign wptr_queue = run_queue;
+
+  // row fields of the current level, end of the level and pointer mask
+  assign row_level = ctx_rsp_row[73:72];
+  assign row_mask = ~(20'hfffff << (ctx_rsp_row[45:42] + 5'd4));
+
+  always @(posedge clk) begin
+    if (ctx_rsp_valid & (state == WAIT)) begin
+      run_epoch <= ctx_rsp_epoch;
+      run_level <= row_level;
+      run_asid <= ctx_rsp_row[51:46];
+      run_fresh <= ctx_rsp_row[74];
+      run_wptr <= wptr_data;
+      run_enabled <= enable_vec[run_queue];
+      case (row_level)
+        2'd0: begin
+          run_base <= ctx_rsp_row[41:0];
+          run_ptr <= ctx_rsp_row[71:52];
+          run_end <= wptr_data & row_mask;
+          run_mask <= row_mask;
+        end
+        2'd1: begin
+          run_base <= ctx_rsp_row[116:75];
+          run_ptr <= ctx_rsp_row[156:137];
+          run_end <= ctx_rsp_row[136:117];
+          run_mask <= 20'hfffff;
+        end
+        default: begin
+          run_base <= ctx_rsp_row[198:157];
+          run_ptr <= ctx_rsp_row[238:219];
+          run_end <= ctx_rsp_row[218:199];
+          run_mask <= 20'hfffff;
+        end
+      endcase
+    end
+  end
+
+  // start and mode of the run
+  assign continuation = ~run_fresh & last_valid & (last_queue == run_queue) & (last_epoch == run_epoch);
+
+  always @(posedge clk) begin
+    if (state == SETUP) begin
+      run_cont <= continuation;
+      run_restart <= ~run_fresh & ~continuation;
+      run_first_dw <= (run_fresh | continuation) ? run_ptr[3:0] : 4'd0;
+      run_start <= (run_fresh | continuation) ? run_ptr : ((run_ptr - 20'd1) & run_mask);
+      run_distance <= {1'b0, run_end} - {1'b0, run_ptr};
+      run_end_dw <= (run_end[3:0] == 4'd0) ? 5'd16 : {1'b0, run_end[3:0]};
+      run_base_next <= run_base[41:16] + 26'd1;
+    end
+  end
+
+  // lines from the start line to the line holding end - 1, at most 16; a negative IB distance is an empty run
+  assign line_mask = run_mask[19:4];
+  assign plan_distance = run_distance[19:0] & run_mask;
+  assign plan_zero = ~run_enabled | (plan_distance == 20'd0) | ((run_level != 2'd0) & run_distance[20]);
+  assign plan_span = {1'b0, plan_distance[8:0]} + {6'd0, run_start[3:0]} + {9'd0, run_restart} + 10'd15;
+  assign plan_reaches_end = (plan_distance[19:9] == 11'd0) & (plan_span[9:4] <= 6'd16);
+
+  always @(posedge clk) begin
+    if (state == PLAN) begin
+      run_zero <= plan_zero;
+      run_reaches_end <= plan_reaches_end;
+    end
+  end
+
+  // line generator
+  assign req_fire = gen_active & xlate_req_ready;
+  assign gen_wrap = (run_level == 2'd0) & (gen_line == line_mask);
+
+  always @(posedge clk) begin
+    if (rst) begin
+      gen_active <= 1'b0;
+    end else if ((state == PLAN) & ~plan_zero) begin
+      gen_active <= 1'b1;
+    end else if (miss_fire | (req_fire & (gen_left == 5'd1))) begin
+      gen_active <= 1'b0;
+    end
+  end
+
+  assign start_sum = {1'b0, run_base[15:0]} + {1'b0, run_start[19:4]};
+  assign low_sum = {1'b0, gen_low} + 17'd1;
+  assign gen_address = {gen_carry ? run_base_next : run_base[41:16], gen_low};
+
+  always @(posedge clk) begin
+    if (state == PLAN) begin
+      gen_low <= start_sum[15:0];
+      gen_carry <= start_sum[16];
+      gen_line <= run_start[19:4];
+      gen_left <= plan_reaches_end ? plan_span[8:4] : 5'd16;
+      gen_first <= 1'b1;
+    end else if (req_fire) begin
+      gen_low <= gen_wrap ? run_base[15:0] : low_sum[15:0];
+      gen_carry <= ~gen_wrap & (gen_carry | low_sum[16]);
+      gen_line <= (gen_line + 16'd1) & line_mask;
+      gen_left <= gen_left - 5'd1;
+      gen_first <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      run_id <= 2'd0;
+    end else if (state == PLAN) begin
+      run_id <= run_id + 2'd1;
+    end
+  end
+
+  assign xlate_req_valid = gen_active;
+  assign xlate_req_asid = run_asid;
+  assign xlate_req_page = gen_address[41:10];
+  assign xlate_req_info = {run_id, gen_left == 5'd1, (gen_left == 5'd1) & run_reaches_end, gen_first, gen_line, gen_address[9:0]};
+
+  // translation result: allocate, or end the run on a miss
+  assign info_run = xlate_rsp_info[30:29];
+  assign info_final = xlate_rsp_info[28];
+  assign info_end = xlate_rsp_info[27];
+  assign info_first = xlate_rsp_info[26];
+  assign info_line = xlate_rsp_info[25:10];
+  assign info_offset = xlate_rsp_info[9:0];
+
+  assign rsp_current = xlate_rsp_valid & (info_run == run_id) & (state == FETCH);
+  assign alloc_ok = free_ok & rob_alloc_ready & ar_in_ready;
+  assign alloc_fire = rsp_current & xlate_rsp_hit & alloc_ok;
+  assign miss_fire = rsp_current & ~xlate_rsp_hit;
+  assign xlate_rsp_ready = ~rsp_current | ~xlate_rsp_hit | alloc_ok;
+
+  assign alloc_address = {xlate_rsp_ppage, info_offset, 6'd0};
+  assign next_line = (info_line + 16'd1) & line_mask;
+
+  assign rob_alloc_valid = alloc_fire;
+  assign rob_alloc_queue = run_queue;
+  assign rob_alloc_epoch = run_epoch;
+  assign rob_alloc_level = run_level;
+  assign rob_alloc_index = info_line;
+  assign rob_alloc_first_dw = info_first ? run_first_dw : 4'd0;
+  assign rob_alloc_end_dw = info_end ? run_end_dw : 5'd16;
+  assign rob_alloc_buf_end = info_end & (run_level != 2'd0);
+  assign rob_alloc_cont = ~info_first | run_cont;
+  assign rob_alloc_restart = info_first & run_restart;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      run_allocated <= 1'b0;
+      run_missed <= 1'b0;
+    end else if (state == PLAN) begin
+      run_allocated <= 1'b0;
+      run_missed <= 1'b0;
+    end else begin
+      if (alloc_fire) begin
+        run_allocated <= 1'b1;
+      end
+      if (miss_fire) begin
+        run_missed <= 1'b1;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (alloc_fire) begin
+      run_next_ptr <= info_end ? run_end : {next_line, 4'd0};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      last_valid <= 1'b0;
+    end else if (alloc_fire) begin
+      last_valid <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (alloc_fire) begin
+      last_queue <= run_queue;
+      last_epoch <= run_epoch;
+    end
+  end
+
+  // newest line per queue and its presence in the reorder buffer
+  assign consume_hit = consume_valid & (queue_line[consume_queue] == consume_line);
+  assign run_live_now = queue_live[run_queue] & ~(consume_hit & (consume_queue == run_queue));
+
+  always @(posedge clk) begin
+    if (alloc_fire) begin
+      queue_line[run_queue] <= rob_alloc_line;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      queue_live <= 64'd0;
+    end else begin
+      if (consume_hit) begin
+        queue_live[consume_queue] <= 1'b0;
+      end
+      if (alloc_fire) begin
+        queue_live[run_queue] <= 1'b1;
+      end
+    end
+  end
+
+  // miss report, once every older line of the run is allocated
+  always @(posedge clk) begin
+    if (rst) begin
+      miss_valid <= 1'b0;
+    end else begin
+      miss_valid <= miss_fire;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (miss_fire) begin
+      miss_queue <= run_queue;
+      miss_asid <= run_asid;
+      miss_page <= xlate_rsp_page;
+      miss_level <= run_level;
+      miss_epoch <= run_epoch;
+      miss_line <= queue_line[run_queue];
+      miss_live <= run_live_now;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      issue_valid <= 1'b0;
+    end else begin
+      issue_valid <= alloc_fire;
+    end
+  end
+
+  always @(posedge clk) begin
+    issue_queue <= run_queue;
+  end
+
+  // run end events
+  always @(posedge clk) begin
+    if (rst) begin
+      run_done_valid <= 1'b0;
+      clr_valid <= 1'b0;
+    end else begin
+      run_done_valid <= (state == FINISH) & finish_done;
+      clr_valid <= (state == FINISH) & finish_done & run_enabled & ~run_missed & (run_zero | (run_reaches_end & (run_level == 2'd0)));
+    end
+  end
+
+  always @(posedge clk) begin
+    run_done_queue <= run_queue;
+    clr_queue <= run_queue;
+    clr_wptr <= run_wptr;
+  end
+
+  assign query_live = (state != IDLE) & (run_queue == query_queue);
+
+  // free entry, picked a cycle ahead
+  assign free_vector = {{(GROUPS*8-OUTSTANDING){1'b0}}, ~entry_valid & ~(free_ok ? ({{(OUTSTANDING-1){1'b0}}, 1'b1} << free_id) : {OUTSTANDING{1'b0}})};
+  assign free_pick = lowest_set(free_vector);
+
+  always @(posedge clk) begin
+    if (rst) begin
+      free_ok <= 1'b0;
+      free_id <= {ID_WIDTH{1'b0}};
+    end else if (alloc_fire | ~free_ok) begin
+      free_ok <= free_pick[ID_WIDTH];
+      free_id <= free_pick[ID_WIDTH-1:0];
+    end
+  end
+
+  // AR register slice
+  assign ar_in_ready = ~skid_valid;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      ar_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (~ar_valid | m_axi_arready) begin
+      ar_valid <= skid_valid | alloc_fire;
+      skid_valid <= 1'b0;
+    end else if (alloc_fire) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (~ar_valid | m_axi_arready) begin
+      ar_address <= skid_valid ? skid_address : alloc_address;
+      ar_id <= skid_valid ? skid_id : free_id;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (alloc_fire & ~skid_valid) begin
+      skid_address <= alloc_address;
+      skid_id <= free_id;
+    end
+  end
+
+  assign m_axi_arvalid = ar_valid;
+  assign m_axi_araddr = ar_address;
+  assign m_axi_arid = ar_id;
+  assign m_axi_arlen = 8'd1;
+  assign m_axi_arsize = 3'd5;
+  assign m_axi_arburst = 2'd1;
+
+  // R pin register, then the table read into the write register
+  always @(posedge clk) begin
+    if (rst) begin
+      m_axi_rready <= 1'b0;
+      pin_rvalid <= 1'b0;
+      pin_rready <= 1'b0;
+    end else begin
+      m_axi_rready <= 1'b1;
+      pin_rvalid <= m_axi_rvalid;
+      pin_rready <= m_axi_rready;
+    end
+  end
+
+  always @(posedge clk) begin
+    beat_id <= m_axi_rid;
+    beat_last <= m_axi_rlast;
+    beat_data <= m_axi_rdata;
+  end
+
+  assign beat_valid = pin_rvalid & pin_rready;
+  assign beat_known = entry_valid[beat_id];
+
+  always @(posedge clk) begin
+    if (rst) begin
+      rob_write_valid <= 1'b0;
+    end else begin
+      rob_write_valid <= beat_valid & beat_known;
+    end
+  end
+
+  always @(posedge clk) begin
+    rob_write_line <= entry_line[7 * beat_id +: 7];
+    rob_write_half <= entry_beat[beat_id];
+    rob_write_data <= beat_data;
+  end
+
+  // outstanding table entries, each on its own gated clock
+  genvar entry;
+  generate
+    for (entry = 0; entry < OUTSTANDING; entry = entry + 1) begin : g_entry
+      reg       valid;
+      reg       inv;
+      reg       second;
+      reg [6:0] line;
+      wire      allocate;
+      wire      beat;
+      wire      gated_clk;
+
+      assign allocate = alloc_fire & (free_id == entry);
+      assign beat = beat_valid & valid & (beat_id == entry);
+
+      clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (rst | allocate | beat | inv_start),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+      );
+
+      always @(posedge gated_clk) begin
+        if (rst) begin
+          valid <= 1'b0;
+          inv <= 1'b0;
+          second <= 1'b0;
+        end else if (allocate) begin
+          valid <= 1'b1;
+          inv <= xlate_rsp_inv | inv_start;
+          second <= 1'b0;
+        end else if (beat & beat_last) begin
+          valid <= 1'b0;
+          inv <= 1'b0;
+        end else begin
+          inv <= inv | (inv_start & valid);
+          second <= second | beat;
+        end
+      end
+
+      always @(posedge gated_clk) begin
+        if (allocate) begin
+          line <= rob_alloc_line;
+        end
+      end
+
+      assign entry_valid[entry] = valid;
+      assign entry_inv[entry] = inv;
+      assign entry_beat[entry] = second;
+      assign entry_line[7 * entry +: 7] = line;
+    end
+  endgenerate
+
+  assign inv_busy = inv_start | (xlate_rsp_valid & xlate_rsp_inv) | (|entry_inv);
+
+  // hit latency check: ages and hold flags shadow the requests in the translation cache and the AR slice
+  reg  [1:0] check_count;
+  reg  [2:0] check_age_0;
+  reg  [2:0] check_age_1;
+  reg        check_held_0;
+  reg        check_held_1;
+  reg        check_ar_new;
+  reg  [2:0] check_ar_age;
+  reg        check_ar_held;
+  reg  [2:0] check_skid_age;
+  wire       check_stall;
+  wire       check_pop;
+  wire [2:0] check_next_0;
+  wire [2:0] check_next_1;
+  wire [1:0] check_slot;
+
+  assign check_stall = (xlate_rsp_valid & ~xlate_rsp_ready) | (ar_valid & ~m_axi_arready);
+  assign check_pop = xlate_rsp_valid & xlate_rsp_ready;
+  assign check_next_0 = (check_age_0 == 3'd7) ? 3'd7 : (check_age_0 + 3'd1);
+  assign check_next_1 = (check_age_1 == 3'd7) ? 3'd7 : (check_age_1 + 3'd1);
+  assign check_slot = check_count - {1'b0, check_pop};
+
+  always @(posedge clk) begin
+    if (rst) begin
+      check_count <= 2'd0;
+    end else begin
+      check_count <= check_slot + {1'b0, req_fire};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (check_pop) begin
+      check_age_0 <= check_next_1;
+      check_held_0 <= check_held_1 | check_stall;
+    end else begin
+      check_age_0 <= check_next_0;
+      check_held_0 <= check_held_0 | check_stall;
+    end
+    check_age_1 <= check_next_1;
+    check_held_1 <= check_held_1 | check_stall;
+    if (req_fire & (check_slot == 2'd0)) begin
+      check_age_0 <= 3'd1;
+      check_held_0 <= 1'b0;
+    end
+    if (req_fire & (check_slot == 2'd1)) begin
+      check_age_1 <= 3'd1;
+      check_held_1 <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      check_ar_new <= 1'b0;
+    end else if (~ar_valid | m_axi_arready) begin
+      check_ar_new <= skid_valid | alloc_fire;
+      check_ar_age <= skid_valid ? check_skid_age : check_next_0;
+      check_ar_held <= skid_valid | check_held_0;
+    end else begin
+      check_ar_new <= 1'b0;
+    end
+    if (alloc_fire & ar_valid & ~m_axi_arready) begin
+      check_skid_age <= check_next_0;
+    end
+  end
+
+  // a hit reaches m_axi_arvalid within five cycles of its acceptance unless allocation or arready held it
+  always @(posedge clk) begin
+    if (~rst & check_ar_new) begin
+      assert (check_ar_held | (check_ar_age <= 3'd5));
+    end
+  end
+
+endmodule
