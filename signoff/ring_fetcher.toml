@@ -54,3 +54,9 @@ scheme = "other"
 from = ["rst_core_n", "rst_host_n"]
 modes = ["shift"]
 reason = "in shift the scan multiplexers feed every flip-flop from its chain, and the tester holds both resets inactive"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.571]
+output_ns = [0.0, 0.571]

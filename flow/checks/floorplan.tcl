@@ -141,7 +141,8 @@ foreach {unit count} {u_reorder_buffer 4 u_translation_cache 4 u_queue_context 1
 pass macros "[llength $macros] macros checked"
 
 # keep-outs
-# No standard cell may enter a macro's halo, or after global placement the macro itself.
+# No standard cell may enter a macro's halo. After global placement, where cells may still
+# overlap, no cell's centre may lie on a macro.
 set margin [expr {$global_only ? 0 : round($halo * $dbu)}]
 set intruders 0
 foreach inst [$block getInsts] {
@@ -149,10 +150,15 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  if {$global_only} {
+    set x0 [set x1 [expr {($x0 + $x1) / 2}]]
+    set y0 [set y1 [expr {($y0 + $y1) / 2}]]
+  }
   foreach macro $macros {
     set mbox [$macro getBBox]
-    if {[$box xMin] < [$mbox xMax] + $margin && [$mbox xMin] - $margin < [$box xMax]
-        && [$box yMin] < [$mbox yMax] + $margin && [$mbox yMin] - $margin < [$box yMax]} {
+    if {$x0 < [$mbox xMax] + $margin && [$mbox xMin] - $margin < $x1
+        && $y0 < [$mbox yMax] + $margin && [$mbox yMin] - $margin < $y1} {
       incr intruders
       if {$intruders <= 5} {
         fail keepouts "[$inst getName] lies within [um $margin] um of [$macro getName]"

@@ -61,18 +61,20 @@ set_input_delay {*}$host_outside -min 0 $host_inputs
 set_output_delay {*}$host_outside -max 800 $host_outputs
 set_output_delay {*}$host_outside -min 0 $host_outputs
 
-# scan ports, quiet in functional operation; chain 0 holds the host flip-flops
-set core_scan [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]
+# scan ports
+# They are quiet in functional operation and get half a core period outside. Chain 0 holds the
+# host flip-flops.
+set core_scan_in [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]
   scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
 set core_scan_out [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]
   scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
-set_input_delay {*}$core_outside -max 571 $core_scan
-set_input_delay {*}$core_outside -min 0 $core_scan
+set_input_delay {*}$core_outside -max 571 $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
 set_output_delay {*}$core_outside -max 571 $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
-set_input_delay {*}$host_outside -max 1000 [get_ports {scan_in[0]}]
+set_input_delay {*}$host_outside -max 571 [get_ports {scan_in[0]}]
 set_input_delay {*}$host_outside -min 0 [get_ports {scan_in[0]}]
-set_output_delay {*}$host_outside -max 1000 [get_ports {scan_out[0]}]
+set_output_delay {*}$host_outside -max 571 [get_ports {scan_out[0]}]
 set_output_delay {*}$host_outside -min 0 [get_ports {scan_out[0]}]
 
 # clock domain crossings

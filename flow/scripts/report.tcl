@@ -5,15 +5,6 @@ read_sdc $::env(FLOW_DIR)/constraints/func.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
-set slow [sta::find_corner slow]
-set fast [sta::find_corner fast]
-set report $::env(REPORTS_DIR)/[file rootname [file tail $::env(REPORT_DB)]]_func.rpt
-set stream [open $report w]
-puts $stream "functional mode, placement parasitics"
-puts $stream [format "setup: worst %.1f ps, total %.1f ps at slow" \
-  [sta::worst_slack_corner $slow max] [sta::total_negative_slack_corner_cmd $slow max]]
-puts $stream [format "hold: worst %.1f ps at fast, %.1f ps at slow" \
-  [sta::worst_slack_corner $fast min] [sta::worst_slack_corner $slow min]]
 set cells 0
 set slvt 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -25,10 +16,17 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
-puts $stream [format "cells: %d, SLVT %.1f%%" $cells [expr {100.0 * $slvt / max($cells, 1)}]]
-close $stream
-report_design_area >> $report
-report_checks -corner slow -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end >> $report
-report_checks -corner slow -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 >> $report
-report_checks -corner fast -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end >> $report
+
+set report $::env(REPORTS_DIR)/[file rootname [file tail $::env(REPORT_DB)]]_func.rpt
+sta::redirect_file_begin $report
+puts "functional mode, placement parasitics; worst slack over the slow and fast corners"
+puts [format "cells %d, SLVT %.1f%%" $cells [expr {100.0 * $slvt / max($cells, 1)}]]
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+report_checks -scenes slow -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end
+report_checks -scenes slow -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1
+report_checks -scenes fast -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
+sta::redirect_file_end
 puts "report written to $report"
