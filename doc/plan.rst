@@ -289,10 +289,13 @@ Context row and per-queue state
 -------------------------------
 
 The context pipeline reads the row in its first stage, modifies it in the
-second with a bypass from the operation ahead and from the last written row,
-and writes it in the third. An operation therefore sees the result of all
-earlier operations on the same queue without a stall. Fetch operations take the
-SRAM ahead of configuration writes.
+second with a bypass from the third, and writes it in the third. The macro has
+a single port, so no row is read in a cycle in which the third stage writes,
+and an operation read after a write finds the written row in the SRAM. An
+operation therefore sees the result of all earlier operations on the same
+queue. The epoch is read in the first stage, with an increment at the same
+edge already counted. Fetch operations take the SRAM ahead of configuration
+writes.
 
 ==========  =====  ================================================================
 bits        width  field
