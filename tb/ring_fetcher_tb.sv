@@ -199,6 +199,7 @@ module ring_fetcher_tb;
   string test_name;
   string case_dir;
   int unsigned seed;
+  int trace;
   logic [31:0] setup [SETUP_WORDS];
   logic [575:0] memory_file [MAX_LINES];
   logic [127:0] page_file [MAX_PAGES];
@@ -299,6 +300,8 @@ module ring_fetcher_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("trace=%d", trace))
+      trace = 0;
     case_dir = {"tests/cases/", test_name};
     $readmemh({case_dir, "/setup.hex"}, setup);
     if (setup[S_MEMORY_LINES] === 32'bx || setup[S_CYCLE_LIMIT] == 0)

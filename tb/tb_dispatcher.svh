@@ -131,6 +131,8 @@
     prev_disp_fire = fire;
     prev_disp_fields = fields;
     if (fire) begin
+      if (trace[2])
+        $display("trace %0d: packet queue %0d:%s", cycle, disp_queue, dwords_text(disp_data, int'(disp_count)));
       score_packet(int'(disp_queue), int'(disp_count), disp_data);
       packets_total = packets_total + 1;
       dwords_total = dwords_total + longint'(disp_count);

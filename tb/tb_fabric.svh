@@ -95,6 +95,8 @@
     if (!memory_lines.exists(line))
       fail($sformatf("AR id %0d: address %h outside mapped memory", id, m_axi_araddr));
     inval_check_read(id, m_axi_araddr);
+    if (trace[0])
+      $display("trace %0d: AR id %0d address %h", cycle, id, m_axi_araddr);
     read_busy[id] = 1'b1;
     read_line[id] = line;
     read_issue[id] = cycle;

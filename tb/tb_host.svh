@@ -28,6 +28,8 @@
       fail($sformatf("host_ready high during %s reset", host_reset_edges >= HOST_RESET_GRACE ? "host" : "core"));
 
     if (host_valid && host_ready) begin
+      if (trace[3])
+        $display("trace %0d: host word %h", cycle, host_data);
       void'(host_pending.pop_front());
       host_words = host_words + 1;
       host_presenting = 1'b0;

@@ -129,6 +129,9 @@
     int entry;
     int tag;
     tag = int'(iommu_req_tag);
+    if (trace[1])
+      $display("trace %0d: request kind %0d tag %0d space %0d page %h", cycle, iommu_req_kind, tag, iommu_req_asid,
+               iommu_req_page);
     if (iommu_req_kind == REQ_MISS) begin
       key = {iommu_req_asid, iommu_req_page};
       if (slot_state[tag] != 0)
@@ -227,6 +230,9 @@
     int tag;
     int entry;
     bit [37:0] key;
+    if (trace[1])
+      $display("trace %0d: response kind %0d tag %0d space %0d page %h perm %0d", cycle, iommu_rsp_kind,
+               iommu_rsp_tag, iommu_rsp_asid, iommu_rsp_page, iommu_rsp_perm);
     if (rsp_source == 0) begin
       // a translation without read permission is a fault too, and takes its completion in fault order
       if (slot_answer[rsp_slot] == int'(RSP_FAULT) || slot_noread[rsp_slot]) begin
