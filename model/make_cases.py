@@ -487,6 +487,35 @@ def disable():
     case.doorbell(55, len(words55b))
     case.wait_segment(segment, case.count(47, ring55b, 4, len(words55b)))
     case.hold_complete(False)
+
+    # queue 56: the same wrap reached through a call parsed from the lines before the missing page (the miss holds
+    # the buffer's own fetches back), then fifteen disables
+    ring56 = 0x66700000FC00
+    ib56 = 0x667000200000
+    ib56_words = case.mixed(12)
+    case.place_buffer(48, ib56, ib56_words)
+    words56 = case.exactly(120) + case.call(ib56, len(ib56_words), 4)
+    words56 += case.exactly(256 - len(words56)) + case.mixed(30)
+    case.map_page(48, ring56 >> 16)
+    case.map_page(48, (ring56 >> 16) + 1, faults=1, delay=1200)
+    case.place_ring(48, ring56, 5, words56)
+    ring56b = 0x667100000000
+    words56b = case.mixed(40)
+    case.place_ring(48, ring56b, 4, words56b)
+    case.hold_complete(True)
+    segment = case.enable(56, ring56, 5, 48)
+    case.doorbell(56, len(words56))
+    case.wait_segment(segment, case.count(48, ring56, 5, 120))
+    case.wait_cycles(60)
+    for _ in range(14):
+        case.disable(56)
+        case.host(rm.control(56, 1, 48, 5))
+        case.enables += 1
+    case.disable(56)
+    segment = case.enable(56, ring56b, 4, 48)
+    case.doorbell(56, len(words56b))
+    case.wait_segment(segment, case.count(48, ring56b, 4, len(words56b)))
+    case.hold_complete(False)
     return case
 
 
