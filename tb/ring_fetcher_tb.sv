@@ -485,11 +485,11 @@ module ring_fetcher_tb;
     end
     dispatcher_final();
     iommu_final();
-    fabric_final();
     for (int finding = 1; finding <= 10; finding++)
       if (setup[S_COVERS][finding])
         $display("COVERS finding %0d", finding);
     $display("FIGURE cycles %0d", cycle);
+    fabric_final();
     finished = 1'b1;
     if (errors == 0)
       $display("BENCH PASS");
