@@ -102,19 +102,19 @@ check-floorplan: $(if $(filter $(RESULTS)/3_3_place_gp.odb,$(PLACED_DB)),ci-flow
 	@grep '^CHECK' $(LOGS)/check_floorplan.log
 	@flow/checks/verdict.sh $(LOGS)/check_floorplan.log > /dev/null
 
-# The floorplan check must fail on a copy of the database with one macro turned, and on one
-# without the M7 reservation.
+# The floorplan check must report a copy of the database with one macro turned under macros, and
+# one without the M7 reservation under reservation.
 check-floorplan-selftest: $(if $(filter $(RESULTS)/3_3_place_gp.odb,$(PLACED_DB)),ci-flow)
 	@mkdir -p $(CHECKS)
-	@for fault in rotate unreserve; do \
+	@for fault in rotate:macros unreserve:reservation; do \
+	  finding=$${fault#*:}; fault=$${fault%:*}; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/checks/spoil.tcl RUN_LOG_NAME_STEM=spoil_$$fault \
 	    CHECK_DB=$(PLACED_DB) SPOIL=$$fault SPOILED_DB=$(CHECKS)/$$fault.odb > /dev/null || exit 1; \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/checks/floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_$$fault \
 	    CHECK_DB=$(CHECKS)/$$fault.odb CHECK_START_DB=$(RESULTS)/2_1_floorplan.odb $(GLOBAL_ONLY) > /dev/null || true; \
-	  if flow/checks/verdict.sh $(LOGS)/check_floorplan_$$fault.log > /dev/null; then \
-	    echo "floorplan check passed a database with fault '$$fault'"; exit 1; \
+	  if ! grep "^CHECK FAIL $$finding:" $(LOGS)/check_floorplan_$$fault.log; then \
+	    echo "floorplan check missed fault '$$fault'"; exit 1; \
 	  fi; \
-	  grep '^CHECK FAIL' $(LOGS)/check_floorplan_$$fault.log | head -3; \
 	  echo "floorplan check failed on fault '$$fault', as it must"; \
 	done
 

@@ -141,33 +141,42 @@ foreach {unit count} {u_reorder_buffer 4 u_translation_cache 4 u_queue_context 1
 pass macros "[llength $macros] macros checked"
 
 # keep-outs
-# No standard cell may enter a macro's halo. After global placement, where cells may still
-# overlap, no cell's centre may lie on a macro.
-set margin [expr {$global_only ? 0 : round($halo * $dbu)}]
+# Each macro and its halo lie under a placement blockage, and once the cells are legal none of
+# them enters a halo. Global placement still lets cells overlap, so it is held to the first only.
+set margin [expr {round($halo * $dbu)}]
+foreach macro $macros {
+  set mbox [$macro getBBox]
+  set covered 0
+  foreach blockage [$block getBlockages] {
+    set bbox [$blockage getBBox]
+    if {[$bbox xMin] <= [$mbox xMin] - $margin && [$bbox yMin] <= [$mbox yMin] - $margin
+        && [$bbox xMax] >= [$mbox xMax] + $margin && [$bbox yMax] >= [$mbox yMax] + $margin} {
+      set covered 1
+    }
+  }
+  if {!$covered} {
+    fail keepouts "[$macro getName] has no placement blockage over its $halo um halo"
+  }
+}
 set intruders 0
-foreach inst [$block getInsts] {
+foreach inst [expr {$global_only ? {} : [$block getInsts]}] {
   if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
     continue
   }
   set box [$inst getBBox]
-  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-  if {$global_only} {
-    set x0 [set x1 [expr {($x0 + $x1) / 2}]]
-    set y0 [set y1 [expr {($y0 + $y1) / 2}]]
-  }
   foreach macro $macros {
     set mbox [$macro getBBox]
-    if {$x0 < [$mbox xMax] + $margin && [$mbox xMin] - $margin < $x1
-        && $y0 < [$mbox yMax] + $margin && [$mbox yMin] - $margin < $y1} {
+    if {[$box xMin] < [$mbox xMax] + $margin && [$mbox xMin] - $margin < [$box xMax]
+        && [$box yMin] < [$mbox yMax] + $margin && [$mbox yMin] - $margin < [$box yMax]} {
       incr intruders
       if {$intruders <= 5} {
-        fail keepouts "[$inst getName] lies within [um $margin] um of [$macro getName]"
+        fail keepouts "[$inst getName] lies within $halo um of [$macro getName]"
       }
     }
   }
 }
 if {$intruders == 0} {
-  pass keepouts "no cell within [um $margin] um of a macro"
+  pass keepouts [expr {$global_only ? "every halo blocked" : "every halo blocked and free of cells"}]
 }
 
 # pins

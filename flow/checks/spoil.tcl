@@ -4,7 +4,9 @@ switch $::env(SPOIL) {
   rotate {
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
         $inst setOrient R180
+        $inst setPlacementStatus FIRM
         puts "turned [$inst getName] to R180"
         break
       }
