@@ -79,7 +79,7 @@ module doorbell_config (
   assign enable_now   = is_enable && cfg_fire;
   assign doorbell_now = is_doorbell && cmd_enabled;
 
-  assign cmd_done = cmd_valid && !enable_wait && !(is_base && !cfg_ready);
+  assign cmd_done = cmd_valid && !enable_wait && !(cfg_valid && !cfg_ready);
   assign word_ready = !cmd_valid || cmd_done;
 
   always @(posedge clk) begin
