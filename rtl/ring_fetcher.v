@@ -1,5 +1,5 @@
 module ring_fetcher #(
-  parameter OUTSTANDING = 128
+  parameter OUTSTANDING = 64
 ) (
   input  wire                           clk_core,
   input  wire                           clk_host,
