@@ -2,7 +2,7 @@
 
 module ring_fetcher_tb;
 
-  localparam int OUTSTANDING = 128;
+  localparam int OUTSTANDING = 64;
   localparam int IDW = $clog2(OUTSTANDING);
   localparam longint LOOP_CYCLES = 2 * OUTSTANDING;
   localparam int LATENCY_BOUND = 2 * OUTSTANDING - 8;
