@@ -127,3 +127,7 @@ existed, and were left to the first full pass of the flow.
      - Line n lives in pair n[0] at row n[6:1]. Writes take the macro port
        first, and a read may take its two halves in separate cycles.
      - ``test=workload`` at full rate with out-of-order returns
+
+After the review the two protocol models found six further faults in the
+fault, invalidation and context rules. Their failing cases, fixes and runs are
+listed in the Ring fetcher specification, section Protocol models.

@@ -92,9 +92,9 @@ clears its enable and pending flags, increments its epoch and stops its
 fetching. A disable of a disabled queue does nothing.
 
 A CONTROL with enable 1 first disables the queue if it is enabled. It is then
-held back, and no later word is taken from the crossing FIFO, until no line of
-the queue is in the fetch pipeline, the outstanding table or the reorder
-buffer. It then writes the ring size and address-space index, sets the ring
+held back, and no later word is taken from the crossing FIFO, until the
+queue has no run in the fetch engine and no line in the outstanding table or
+the reorder buffer. It then writes the ring size and address-space index, sets the ring
 pointer, buffer level and write pointer to 0, clears pending and enables the
 queue. While a word is held back the FIFO fills, and ``host_ready`` falls.
 

@@ -81,13 +81,13 @@ Each buffer keeps a pointer, the dword position of the first dword not yet
 fetched by a run. The first line of a run depends on how the queue's previous
 run ended.
 
-=========================  ==============================================  ==========================
-case                       first line                                      parser start
-=========================  ==============================================  ==========================
-fresh (redirect target)    line of the pointer                             dword ``pointer[3:0]``
-continuation               line of the pointer                             packet in progress kept
-restart                    line of dword pointer - 1, fetched again        the queue's restart offset
-=========================  ==============================================  ==========================
+=======================  ========================================  ==========================
+case                     first line                                parser start
+=======================  ========================================  ==========================
+fresh (redirect target)  line of the pointer                       dword ``pointer[3:0]``
+continuation             line of the pointer                       packet in progress kept
+restart                  line of dword pointer - 1, fetched again  the queue's restart offset
+=======================  ========================================  ==========================
 
 A run is a continuation when the last line allocated in the reorder buffer
 belongs to the same queue and epoch. The parser then receives the two runs as
@@ -127,14 +127,14 @@ page bits [6:0], and the entry is compared on the tag and on the queue's
 address-space index, so two processes with rings at one virtual address do
 not share a translation. Only readable translations are cached.
 
-=========  =====  ==============================================
-bits       width  field
-=========  =====  ==============================================
-[63]       1      valid
-[62:38]    25     tag, virtual page bits [31:7]
-[37:32]    6      address-space index
-[31:0]     32     physical page, address bits [47:16]
-=========  =====  ==============================================
+=======  =====  ===================================
+bits     width  field
+=======  =====  ===================================
+[63]     1      valid
+[62:38]  25     tag, virtual page bits [31:7]
+[37:32]  6      address-space index
+[31:0]   32     physical page, address bits [47:16]
+=======  =====  ===================================
 
 A valid bit per entry is also kept in flip-flops, cleared by reset and by
 invalidation. The hit is the flip-flop valid bit, the stored valid bit and a
@@ -273,14 +273,14 @@ The block holds nine SRAM macros, five ``fakeram7_64x256`` and four
 output without a chip enable. Their timing views are typical only, with a
 clock-to-output delay of 218 ps.
 
-===============  ===================  =====  ===================================  ==========
-use              macro                count  contents                             address
-===============  ===================  =====  ===================================  ==========
-queue context    ``fakeram7_64x256``  1      one context row per queue            queue
-reorder pair 0   ``fakeram7_64x256``  2      even lines, bytes 0-31 and 32-63     line [6:1]
-reorder pair 1   ``fakeram7_64x256``  2      odd lines, bytes 0-31 and 32-63      line [6:1]
-translation      ``fakeram7_128x64``  4      one way of 128 entries each          page [6:0]
-===============  ===================  =====  ===================================  ==========
+==============  ===================  =====  ================================  ==========
+use             macro                count  contents                          address
+==============  ===================  =====  ================================  ==========
+queue context   ``fakeram7_64x256``  1      one context row per queue         queue
+reorder pair 0  ``fakeram7_64x256``  2      even lines, bytes 0-31 and 32-63  line [6:1]
+reorder pair 1  ``fakeram7_64x256``  2      odd lines, bytes 0-31 and 32-63   line [6:1]
+translation     ``fakeram7_128x64``  4      one way of 128 entries each       page [6:0]
+==============  ===================  =====  ================================  ==========
 
 The context SRAM is not cleared by reset, so a queue's ring base must be
 written again after a core reset.
@@ -297,39 +297,39 @@ queue. The epoch is read in the first stage, with an increment at the same
 edge already counted. Fetch operations take the SRAM ahead of configuration
 writes.
 
-==========  =====  ================================================================
-bits        width  field
-==========  =====  ================================================================
-[41:0]      42     ring base, address bits [47:6]
-[45:42]     4      ring size, log2 of lines (0 to 15)
-[51:46]     6      address-space index
-[71:52]     20     ring pointer, resume point or saved return point (dwords)
-[73:72]     2      buffer level (0 ring, 1 or 2)
-[74]        1      fresh, the current pointer is a redirect target
-[116:75]    42     level-1 buffer base, address bits [47:6]
-[136:117]   20     level-1 buffer size (dwords)
-[156:137]   20     level-1 buffer pointer (dwords)
-[198:157]   42     level-2 buffer base, address bits [47:6]
-[218:199]   20     level-2 buffer size (dwords)
-[238:219]   20     level-2 buffer pointer (dwords)
-[255:239]   17     zero
-==========  =====  ================================================================
+=========  =====  =========================================================
+bits       width  field
+=========  =====  =========================================================
+[41:0]     42     ring base, address bits [47:6]
+[45:42]    4      ring size, log2 of lines (0 to 15)
+[51:46]    6      address-space index
+[71:52]    20     ring pointer, resume point or saved return point (dwords)
+[73:72]    2      buffer level (0 ring, 1 or 2)
+[74]       1      fresh, the current pointer is a redirect target
+[116:75]   42     level-1 buffer base, address bits [47:6]
+[136:117]  20     level-1 buffer size (dwords)
+[156:137]  20     level-1 buffer pointer (dwords)
+[198:157]  42     level-2 buffer base, address bits [47:6]
+[218:199]  20     level-2 buffer size (dwords)
+[238:219]  20     level-2 buffer pointer (dwords)
+[255:239]  17     zero
+=========  =====  =========================================================
 
 The current pointer is the ring, level-1 or level-2 pointer by level. The rest
 of each queue's state is kept in flip-flops.
 
-================================  =============================  ====  =====
-state                             unit                           bits  reset
-================================  =============================  ====  =====
-write pointer                     ``doorbell_config``            20    0
-enable, pending, touched          ``doorbell_config``            3     0
-epoch                             ``queue_context``              4     0
-restart offset                    ``packet_parser``              5     0
-suspend, one copy per unit        scheduler, fetch, parser       3     0
-miss outstanding                  ``fault_unit``                 1     0
-run in progress                   ``queue_scheduler``            1     0
-last allocated reorder line       ``fetch_engine``               7     none
-================================  =============================  ====  =====
+===========================  ========================  ====  =====
+state                        unit                      bits  reset
+===========================  ========================  ====  =====
+write pointer                ``doorbell_config``       20    0
+enable, pending, touched     ``doorbell_config``       3     0
+epoch                        ``queue_context``         4     0
+restart offset               ``packet_parser``         5     0
+suspend, one copy per unit   scheduler, fetch, parser  3     0
+miss outstanding             ``fault_unit``            1     0
+run in progress              ``queue_scheduler``       1     0
+last allocated reorder line  ``fetch_engine``          7     none
+===========================  ========================  ====  =====
 
 Clocks and resets
 -----------------
@@ -356,25 +356,32 @@ Cell count and ``OUTSTANDING``
 
 ``OUTSTANDING`` is the number of outstanding line fetches, a parameter of the
 top from 64 to 128 with a default of 128. It sizes the outstanding table and
-the AXI ID width (``$clog2(OUTSTANDING)``). The planned cell counts below are
+the AXI ID width (``$clog2(OUTSTANDING)``). The planned cell counts below were
 estimates. The first synthesis counts the cells, and ``OUTSTANDING`` is then
 set within its range to come nearest 50,000 cells.
 
-==============================================  ===============
-unit                                            planned cells
-==============================================  ===============
-host link and crossing                          1,500
-doorbells, configuration and write pointers     4,000
-scheduler                                       1,500
-context pipeline                                4,000
-translation cache logic                         5,000
-fetch engine and outstanding table (128)        14,000
-reorder-buffer control and tags                 5,000
-parser                                          9,000
-fault records and miss reservations             6,000
-port register slices                            3,000
-total                                           about 53,000
-==============================================  ===============
+The first full synthesis (ORFS Yosys flow at SS with RVT, LVT and SLVT cells,
+``OUTSTANDING`` of 128, before scan insertion) gave 75,392 standard cells, of
+which 17,192 are flip-flops, 375 clock gates and 6,111 buffers, against the
+planned 53,000. Most of the excess is in the reorder buffer, whose 128 line
+tags of 40 bits are kept in flip-flops with a 128:1 read multiplexer, and in
+the parser. The Vt mix was 89.8% RVT, 1.2% LVT and 9.1% SLVT.
+
+===========================================  =============
+unit                                         planned cells
+===========================================  =============
+host link and crossing                       1,500
+doorbells, configuration and write pointers  4,000
+scheduler                                    1,500
+context pipeline                             4,000
+translation cache logic                      5,000
+fetch engine and outstanding table (128)     14,000
+reorder-buffer control and tags              5,000
+parser                                       9,000
+fault records and miss reservations          6,000
+port register slices                         3,000
+total                                        about 53,000
+===========================================  =============
 
 Outline
 ~~~~~~~
@@ -383,19 +390,22 @@ The core is a rectangle 1.6 times as wide as it is high, sized for 52%
 utilization of cells and macros after synthesis and scan insertion. With a
 cell area A\ :sub:`c` and a macro area A\ :sub:`m` the core area is
 (A\ :sub:`c` + A\ :sub:`m`) / 0.52, its height is the square root of the core
-area over 1.6, and its width is 1.6 times the height. The figures below are
-planned. They are replaced by the synthesised area when the outline is fixed
-at RTL freeze.
+area over 1.6, and its width is 1.6 times the height. The table gives the
+planned figures and those of the first synthesis. The outline is fixed from
+the synthesised area after scan insertion at RTL freeze.
 
-=======================================  ==================
-item                                     planned
-=======================================  ==================
-five 64x256 macros, 33.25 x 46.80 um     7,780.5 um2
-four 128x64 macros, 16.72 x 21.60 um     1,444.6 um2
-standard cells after scan (estimate)     10,000 um2
-core area at 52%                         36,971 um2
-core                                     243.2 x 152.0 um
-=======================================  ==================
+=======================================  ==================  ==================
+item                                     planned             first synthesis
+=======================================  ==================  ==================
+five 64x256 macros, 33.25 x 46.80 um     7,780.5 um2         7,780.5 um2
+four 128x64 macros, 16.72 x 21.60 um     1,444.6 um2         1,444.6 um2
+standard cells                           10,000 um2          10,107 um2
+core area at 52%                         36,971 um2          37,177 um2
+core                                     243.2 x 152.0 um    243.9 x 152.4 um
+=======================================  ==================  ==================
+
+The planned cell area included scan, and the first synthesis is before scan
+insertion, so the outline fixed at RTL freeze will be somewhat larger.
 
 Throughput
 ~~~~~~~~~~
@@ -422,12 +432,12 @@ the last beat that completes the head line to the AR handshake that reuses
 that line, keeps the line's loop within 2N as well. At ``OUTSTANDING`` of 128
 the two loops are equal, and at 64 the table's loop binds.
 
-===============  ============  ==========  ================
-``OUTSTANDING``  largest F     loop L      beats per cycle
-===============  ============  ==========  ================
-128              248           256         1.00
-64               120           128         1.00
-===============  ============  ==========  ================
+===============  =========  ======  ===============
+``OUTSTANDING``  largest F  loop L  beats per cycle
+===============  =========  ======  ===============
+128              248        256     1.00
+64               120        128     1.00
+===============  =========  ======  ===============
 
 The sustained workload run measures this. Its fabric returns the first beat of
 each line at most 2 x ``OUTSTANDING`` - 8 cycles after the AR handshake and
@@ -450,19 +460,19 @@ room for a register after the read. The budget below is planned at SS
 (0.63 V, 100 C) with the 10% derate on the typical-only macro view. It is an
 estimate until the placed netlist is timed.
 
-==============================================================  ==============
-step                                                            planned, ps
-==============================================================  ==============
-SRAM clock to output, 218 ps with 10% derate                    240
-wire from the macro pins to the compare logic                   30
-31-bit compare of tag and address space                         130 to 170
-valid and hit per way, lowest-way priority                      40 to 60
-4:1 select of the 32-bit page, fanout to the hit register       100 to 140
-hit register setup                                              40
-setup uncertainty                                               35
-OCV, 5% of the data path                                        30 to 40
-total                                                           645 to 755
-==============================================================  ==============
+=========================================================  ===========
+step                                                       planned, ps
+=========================================================  ===========
+SRAM clock to output, 218 ps with 10% derate               240
+wire from the macro pins to the compare logic              30
+31-bit compare of tag and address space                    130 to 170
+valid and hit per way, lowest-way priority                 40 to 60
+4:1 select of the 32-bit page, fanout to the hit register  100 to 140
+hit register setup                                         40
+setup uncertainty                                          35
+OCV, 5% of the data path                                   30 to 40
+total                                                      645 to 755
+=========================================================  ===========
 
 The period is 1,142 ps, so the cycle has between 390 and 500 ps to spare
 before any wire added by the floorplan. The four ways face the compare logic
@@ -482,8 +492,8 @@ after those of the old one. Lines leave the reorder buffer in allocation
 order, so when the parser sees a line of the new epoch, the older lines of
 the queue have left, and a second redirect cannot find a line two redirects
 old. A disable adds one increment. A second disable needs a CONTROL enable in
-between, and the enable is held back until no line of the queue is in the
-fetch pipeline, the outstanding table or the reorder buffer. Between a disable
+between, and the enable is held back until the queue has no run in the fetch
+engine and no line in the outstanding table or the reorder buffer. Between a disable
 and the next enable no line is current, so the parser sends no redirect. A
 live line is thus at most one redirect and one disable behind its queue's
 epoch, well inside 16 values.
@@ -566,14 +576,14 @@ data pins the eastern half below the reorder buffer. The host link takes the
 northern half of the west edge and the IOMMU links the southern half. The
 counts are for ``OUTSTANDING`` of 128 (one ID bit fewer at 64).
 
-=======  ====================================================  ====
-side     interfaces                                            pins
-=======  ====================================================  ====
-west     host link (north half), IOMMU links (south half)      160
-south    AXI read address (west part), read data (east part)   338
-east     dispatcher                                            268
-north    clocks, resets, scan                                  37
-=======  ====================================================  ====
+=====  ===================================================  ====
+side   interfaces                                           pins
+=====  ===================================================  ====
+west   host link (north half), IOMMU links (south half)     160
+south  AXI read address (west part), read data (east part)  338
+east   dispatcher                                           268
+north  clocks, resets, scan                                 37
+=====  ===================================================  ====
 
 The south edge offers about 5,000 M5 tracks and the east edge about 3,100 M4
 tracks, so the pin counts are no constraint.
@@ -598,14 +608,14 @@ lies under the two free M7 tracks between two reserved ones, and its stacks
 land there without reducing the reservation. The block's supply pins are its
 M9 straps.
 
-=======  ===================================  =========  ==========
-layer    use                                  width, um  pitch, um
-=======  ===================================  =========  ==========
-M1, M2   cell rails along the rows            0.018      0.54
-M5       VDD and VSS strap pair, 0.072 apart  0.12       5.376
-M8       horizontal mesh                      1.6        12.0
-M9       vertical mesh and supply pins        1.6        12.0
-=======  ===================================  =========  ==========
+======  ===================================  =========  =========
+layer   use                                  width, um  pitch, um
+======  ===================================  =========  =========
+M1, M2  cell rails along the rows            0.018      0.54
+M5      VDD and VSS strap pair, 0.072 apart  0.12       5.376
+M8      horizontal mesh                      1.6        12.0
+M9      vertical mesh and supply pins        1.6        12.0
+======  ===================================  =========  =========
 
 Static drop must stay within 2% of each rail, with each 64x256 macro at 3 mW
 and each 128x64 macro at 2 mW (23 mW for the macros). Cell power comes from
@@ -614,13 +624,13 @@ the activity of the sustained workload run.
 Timing plan
 -----------
 
-=============  =========  ===============  ====================  ================
-clock          mode       period           setup uncertainty     hold uncertainty
-=============  =========  ===============  ====================  ================
-``clk_core``   func       1.142 ns         35 ps                 8 ps
-``clk_host``   func       2.0 ns           60 ps                 8 ps
-both           shift      10 ns            as in func            as in func
-=============  =========  ===============  ====================  ================
+============  =====  ========  =================  ================
+clock         mode   period    setup uncertainty  hold uncertainty
+============  =====  ========  =================  ================
+``clk_core``  func   1.142 ns  35 ps              8 ps
+``clk_host``  func   2.0 ns    60 ps              8 ps
+both          shift  10 ns     as in func         as in func
+============  =====  ========  =================  ================
 
 Setup is checked at SS (0.63 V, 100 C), hold at FF, and both at TT, with 5%
 OCV on cells and nets early and late. The fakeram views are typical only, so
@@ -634,15 +644,15 @@ Each crossing and raw reset input carries ``set_max_delay`` of one
 -hold``, because the two-flop synchronizers resolve the value and only the
 delay into the first stage must be bounded.
 
-================================  ==========================================================
-path                              plan
-================================  ==========================================================
-translation access cycle          as budgeted under Sizes and margins
-reorder-buffer read               data registered at the macro pins, aligner in the next cycle
-suspend fan-out                   one registered event, decoded locally in each unit
-port inputs and outputs           a flip-flop at the pin, no logic before or after it
-wide selects                      a 64-way pick or a 16:1 dword mux, never both in one cycle
-================================  ==========================================================
+========================  ============================================================
+path                      plan
+========================  ============================================================
+translation access cycle  as budgeted under Sizes and margins
+reorder-buffer read       data registered at the macro pins, aligner in the next cycle
+suspend fan-out           one registered event, decoded locally in each unit
+port inputs and outputs   a flip-flop at the pin, no logic before or after it
+wide selects              a 64-way pick or a 16:1 dword mux, never both in one cycle
+========================  ============================================================
 
 After placement at SS, with scan flip-flops, clock gates, OCV and uncertainty,
 the worst setup slack must be no worse than -57 ps (5% of the period) before
@@ -674,17 +684,106 @@ is taken by ECO on the signed-off database with the outline, pins and macro
 placement unchanged, by resizing and Vt swaps alone. The original flow keeps
 these margins for it.
 
-==========================================  ================================
-margin                                      value at sign-off
-==========================================  ================================
-setup slack at SS                           at least 30 ps
-utilization                                 under 65%
-xp33 and xp67 cells, hold repair included   none
-SLVT cells                                  at most 32% of cells
-==========================================  ================================
+=========================================  ====================
+margin                                     value at sign-off
+=========================================  ====================
+setup slack at SS                          at least 30 ps
+utilization                                under 65%
+xp33 and xp67 cells, hold repair included  none
+SLVT cells                                 at most 32% of cells
+=========================================  ====================
 
 Verification
 ------------
+
+Protocol models
+~~~~~~~~~~~~~~~
+
+The fault, replay and invalidation rules and the context pipeline were
+model-checked with Murphi before their RTL was written. The two models are in
+``model/murphi/`` and ``make model`` runs them with Rumur, outside CI, with
+the generated C compiled at ``-O2 -mcx16`` on four threads. A violation fails
+the target.
+
+The IOMMU link model follows the messages between the block and the IOMMU:
+misses that hold a fault record as their reservation, translations, faults,
+completions in fault order, invalidations and their completions. The block's
+side holds the fault records, the miss wait and suspend flags, the queue
+epochs, one allocation stage, the reorder buffer and the parser's jumps and
+returns. The IOMMU answers misses in any order, keeps its page requests in
+fault order and may invalidate a page at any time. The model checks that
+every message meets a record in the state it expects, that a queue owns at
+most one live record, that completions retire records in arrival order, that
+a queue's lines are issued in order, that a replay starts at the faulting line
+only after the parser has passed every older line, that no read with an
+invalidated translation is outstanding when the completion is sent, and that a
+stale line never matches a wrapped epoch. A second run (``iommu_link_progress``) with one line per
+queue checks that, with the host stopped, every enabled queue can always fetch
+all its lines and the link drains.
+
+The context pipeline model steps the pipeline one clock edge at a time:
+arbitration with the fetch port first, the single-port SRAM read, the modify
+stage with its bypass, the write stage and the epoch flip-flops. The fetch
+engine and the parser send reads, updates, jumps and returns with the epoch
+and level of their last read, and the configuration port sends enables and
+the increments of disables. Each operation is compared in the modify stage
+with a reference row and epoch that are updated at once in acceptance order.
+The model checks that an operation sees every earlier operation on its queue,
+that no update is lost, that an update whose read was followed by an epoch
+change is never applied, that the idle pipeline holds the reference, and that
+a fetch operation waits at most two cycles.
+
+=======================  ===============================================  =========  ===========  =====  ========================
+run                      size                                             states     rules fired  time   result
+=======================  ===============================================  =========  ===========  =====  ========================
+``iommu_link``           2 queues, 2 records, 2 lines a queue, 2 reorder  6,350,766  31,673,701   217 s  no error
+                         lines, channels of depth 1, epochs modulo 4
+``iommu_link_progress``  the same with 1 line a queue, host stopped       358,746    1,590,510    15 s   no error, liveness holds
+``context_pipeline``     2 queues, levels 0 and 1, 2 pointer values,      2,016,448  16,663,008   140 s  no error
+                         1-bit epoch
+=======================  ===============================================  =========  ===========  =====  ========================
+
+The ``iommu_link`` time was measured on two threads, the others on four. The
+link model keeps
+one page per queue, one invalidation at a time and channels of depth 1, and
+treats the translation pipeline ahead of the allocation stage as atomic. It
+leaves out translation-cache sets and replacement, address spaces, run lengths
+and the 16-line cap, doorbells, partial packets, restart offsets and data. It
+still answers an unreadable translation by freeing the slot, while the design
+handles it exactly as a fault, which the model's fault path covers. Liveness
+was checked at one line per queue only, because at two lines the liveness
+pass ran past five minutes. The context model leaves out BASE, the second
+indirect-buffer level and the row fields that no operation reads. A 4-bit
+epoch did not finish within five minutes, so it runs with one bit, and a read
+that has seen two epoch changes is no longer checked. A model with the
+reservation check removed, the epoch condition on updates removed or the
+write-stage bypass removed was seen to fail.
+
+The models found six faults in the rules as first written. Each fix is part of
+this specification, and each case is run by the testbench where a run is
+named.
+
+=  ==============================================================  ============================================================  ================
+#  failing case                                                    rule in this design                                           run
+=  ==============================================================  ============================================================  ================
+1  A completion met an oldest record that was completed but still  A completion marks the oldest record that has none yet, and   ``test=records``
+   waiting for its older lines, and was applied to it.             retirement stays at the head.
+2  A miss was reported while an older hit of its run waited for    The miss is reported once every older line of the run has     ``test=faults``
+   allocation, so the replay started before that line reached      been allocated.
+   the reorder buffer.
+3  A jump and three disables and enables under one waiting miss    A waiting miss is marked stale at any epoch change of its     ``test=disable``
+   brought the epoch back, and the late fault suspended the        queue, and its fault is void.
+   reconfigured queue and replayed at the wrong line.
+4  A second INVAL at the head of the stalled response link, an     The IOMMU takes requests whatever the state of its response   ``test=inval``
+   IOMMU that took requests only when it could answer, and a       link (Ring fetcher interface, section Order rules).
+   MISS in the request register ahead of INV_DONE deadlocked.
+5  A run that read the row before a disable wrote its pointer      The CONTROL enable is held back while the queue has a run in  ``test=disable``
+   after the enable, overwriting the fresh ring start.             the fetch engine, from grant to the run's end.
+6  A disable and a redirect of one queue in the same cycle lost    The epoch adds both increments.                               none
+   one increment.
+=  ==============================================================  ============================================================  ================
+
+No bench run is known to force case 6 into a single cycle.
 
 Testbench
 ~~~~~~~~~
@@ -700,33 +799,33 @@ queue's packets against the model, once each and in order, leaves the order
 between queues free, and checks the port rules of the Ring fetcher interface
 on every transfer.
 
-=========================  ========================================================================
-run                        contents
-=========================  ========================================================================
-``test=workload``          sustained workload of 48 queues, the figures ``read_beat_pct`` and
-                           ``disp_dwords_per_cycle_x100``
-``test=one_queue``         one queue streaming a page-sized ring 2.5 times round with paced
-                           doorbells, the figure ``one_queue_beat_pct``
-``test=ib``                both indirect-buffer levels, skipped calls, a buffer cut inside a packet,
-                           a call as a buffer's last packet, ring wrap, back-pressure on every port
-``test=asid``              one ring address in three address spaces, reconfiguration to another
-                           space, unreadable translations
-``test=faults``            faults with lines in flight, packets across the faulting page, a call in
-                           the older lines, faults at both buffer levels, a miss in mid-run
-``test=records``           20 queues faulting together with completions held, replays that miss
-                           and fault again
-``test=disable``           disable and reconfiguration of suspended and busy queues, base write of
-                           an enabled queue, 16 disables under an unanswered miss
-``test=inval``             invalidation of pages in use, of unused pages, back to back, of an
-                           indirect buffer's page
-``test=reset_core``        core reset in mid-traffic with a fault held, host words and an
-                           invalidation presented in the first cycle after it, a second reset
-                           inside an indirect buffer
-``test=reset_host``        host resets among doorbell streams, a doorbell held through the reset
-``test=random +seed=1``    16 queues with both buffer levels, faults, remapping invalidations,
-                           re-enables, read errors, interleaved beats, back-pressure everywhere
-``test=random +seed=2``    the same with another seed
-=========================  ========================================================================
+=======================  =========================================================================
+run                      contents
+=======================  =========================================================================
+``test=workload``        sustained workload of 48 queues, the figures ``read_beat_pct`` and
+                         ``disp_dwords_per_cycle_x100``
+``test=one_queue``       one queue streaming a page-sized ring 2.5 times round with paced
+                         doorbells, the figure ``one_queue_beat_pct``
+``test=ib``              both indirect-buffer levels, skipped calls, a buffer cut inside a packet,
+                         a call as a buffer's last packet, ring wrap, back-pressure on every port
+``test=asid``            one ring address in three address spaces, reconfiguration to another
+                         space, unreadable translations
+``test=faults``          faults with lines in flight, packets across the faulting page, a call in
+                         the older lines, faults at both buffer levels, a miss in mid-run
+``test=records``         20 queues faulting together with completions held, replays that miss
+                         and fault again
+``test=disable``         disable and reconfiguration of suspended and busy queues, base write of
+                         an enabled queue, 16 disables under an unanswered miss
+``test=inval``           invalidation of pages in use, of unused pages, back to back, of an
+                         indirect buffer's page
+``test=reset_core``      core reset in mid-traffic with a fault held, host words and an
+                         invalidation presented in the first cycle after it, a second reset
+                         inside an indirect buffer
+``test=reset_host``      host resets among doorbell streams, a doorbell held through the reset
+``test=random +seed=1``  16 queues with both buffer levels, faults, remapping invalidations,
+                         re-enables, read errors, interleaved beats, back-pressure everywhere
+``test=random +seed=2``  the same with another seed
+=======================  =========================================================================
 
 The bench does not cover scan, which has its own shift simulation through
 every chain, clock ratios other than the nominal one, ``OUTSTANDING`` other
