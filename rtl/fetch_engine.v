@@ -112,54 +112,82 @@ module fetch_engine #(
   localparam ID_WIDTH = $clog2(OUTSTANDING);
   localparam GROUPS = (OUTSTANDING + 7) / 8;
 
-  localparam [2:0] IDLE = 3'd0;
-  localparam [2:0] READ = 3'd1;
-  localparam [2:0] WAIT = 3'd2;
-  localparam [2:0] SETUP = 3'd3;
-  localparam [2:0] PLAN = 3'd4;
-  localparam [2:0] FETCH = 3'd5;
-  localparam [2:0] FINISH = 3'd6;
+  localparam [2:0] PLAN_IDLE = 3'd0;
+  localparam [2:0] PLAN_READ = 3'd1;
+  localparam [2:0] PLAN_WAIT = 3'd2;
+  localparam [2:0] PLAN_SETUP = 3'd3;
+  localparam [2:0] PLAN_COUNT = 3'd4;
+  localparam [2:0] PLAN_HELD = 3'd5;
 
   localparam [1:0] OP_READ = 2'd0;
   localparam [1:0] OP_UPDATE = 2'd1;
   localparam [1:0] OP_JUMP = 2'd2;
   localparam [1:0] OP_RETURN = 2'd3;
 
-  reg  [2:0]  state;
+  // run being planned: context read, start, mode and line count
+  reg  [2:0]  plan_state;
+  reg  [5:0]  plan_queue;
+  reg  [3:0]  plan_epoch;
+  reg  [1:0]  plan_level;
+  reg  [5:0]  plan_asid;
+  reg         plan_fresh;
+  reg         plan_enabled;
+  reg  [41:0] plan_base;
+  reg  [25:0] plan_base_next;
+  reg  [19:0] plan_ptr;
+  reg  [19:0] plan_wptr;
+  reg  [19:0] plan_end;
+  reg  [19:0] plan_mask;
+  reg  [19:0] plan_start;
+  reg  [20:0] plan_distance;
+  reg         plan_cont;
+  reg         plan_restart;
+  reg  [3:0]  plan_first_dw;
+  reg  [4:0]  plan_end_dw;
+  reg         plan_zero;
+  reg  [16:0] plan_lines;
 
-  // run registers
-  reg  [5:0]  run_queue;
-  reg  [3:0]  run_epoch;
-  reg  [1:0]  run_level;
-  reg  [5:0]  run_asid;
-  reg         run_fresh;
-  reg         run_enabled;
-  reg  [41:0] run_base;
-  reg  [19:0] run_ptr;
-  reg  [19:0] run_wptr;
-  reg  [1:0]  run_id;
-  reg  [19:0] run_mask;
-  reg  [19:0] run_end;
-  reg  [19:0] run_start;
-  reg  [20:0] run_distance;
-  reg         run_zero;
-  reg         run_cont;
-  reg         run_restart;
-  reg         run_reaches_end;
-  reg  [3:0]  run_first_dw;
-  reg  [4:0]  run_end_dw;
-  reg         run_allocated;
-  reg         run_missed;
-  reg  [19:0] run_next_ptr;
+  // two run slots between the generator and the run end; a line's run number selects its slot
+  reg  [1:0]  run_count;
+  reg  [1:0]  slot_busy;
+  reg  [1:0]  slot_open;
+  reg  [1:0]  slot_allocated;
+  reg  [1:0]  slot_missed;
+  reg  [1:0]  slot_at_end;
+  reg  [1:0]  slot_zero;
+  reg  [1:0]  slot_enabled;
+  reg  [1:0]  slot_cont;
+  reg  [1:0]  slot_restart;
+  reg  [1:0]  slot_run [0:1];
+  reg  [5:0]  slot_queue [0:1];
+  reg  [3:0]  slot_epoch [0:1];
+  reg  [1:0]  slot_level [0:1];
+  reg  [5:0]  slot_asid [0:1];
+  reg  [3:0]  slot_first_dw [0:1];
+  reg  [4:0]  slot_end_dw [0:1];
+  reg  [19:0] slot_end [0:1];
+  reg  [15:0] slot_line_mask [0:1];
+  reg  [19:0] slot_wptr [0:1];
+  reg  [19:0] slot_next_ptr [0:1];
 
   // line generator; the line address is the low 16 bits and a carry into the base's upper bits
-  reg  [25:0] run_base_next;
   reg         gen_active;
+  reg  [1:0]  gen_run;
+  reg         gen_ring;
+  reg  [5:0]  gen_asid;
+  reg  [15:0] gen_line_mask;
+  reg  [15:0] gen_base_low;
+  reg  [25:0] gen_base_high;
+  reg  [25:0] gen_base_next;
   reg  [15:0] gen_low;
   reg         gen_carry;
   reg  [15:0] gen_line;
+  reg  [16:0] gen_total;
   reg  [4:0]  gen_left;
   reg         gen_first;
+  reg         gen_extend;
+  reg  [5:0]  gen_queue;
+  reg         gen_redirected;
 
   // last allocation, for the continuation rule
   reg         last_valid;
@@ -184,8 +212,8 @@ module fetch_engine #(
   wire [OUTSTANDING-1:0]   entry_inv;
   wire [OUTSTANDING-1:0]   entry_beat;
   wire [7*OUTSTANDING-1:0] entry_line;
-  reg  [ID_WIDTH-1:0]    free_id;
-  reg                    free_ok;
+  reg  [ID_WIDTH-1:0]      free_id;
+  reg                      free_ok;
 
   // AR register slice
   reg                 ar_valid;
@@ -205,21 +233,20 @@ module fetch_engine #(
   wire        grant_fire;
   wire        redirect_fire;
   wire        read_fire;
-  wire        update_wanted;
-  wire        update_fire;
-  wire        finish_done;
   wire [1:0]  row_level;
   wire [19:0] row_mask;
   wire        continuation;
-  wire [19:0] plan_distance;
-  wire        plan_zero;
+  wire [19:0] count_distance;
+  wire        count_zero;
   /* verilator lint_off UNUSEDSIGNAL */
-  wire [9:0]  plan_span;
+  wire [20:0] count_sum;
   /* verilator lint_on UNUSEDSIGNAL */
-  wire        plan_reaches_end;
-  wire [15:0] line_mask;
+  wire        next_slot;
+  wire        handover;
   wire        req_fire;
   wire        gen_wrap;
+  wire        gen_end_line;
+  wire        gen_final;
   wire [16:0] start_sum;
   wire [16:0] low_sum;
   wire [41:0] gen_address;
@@ -229,19 +256,27 @@ module fetch_engine #(
   wire        info_first;
   wire [15:0] info_line;
   wire [9:0]  info_offset;
+  wire        info_slot;
   wire        rsp_current;
   wire        alloc_ok;
   wire        alloc_fire;
   wire        miss_fire;
   wire        ar_in_ready;
   wire [47:0] alloc_address;
+  wire [5:0]  alloc_queue;
   wire [15:0] next_line;
+  wire [1:0]  slot_ended;
+  wire        finish_any;
+  wire        finish_slot;
+  wire        finish_update;
+  wire        update_fire;
+  wire        finish_done;
   wire        consume_hit;
-  wire        run_live_now;
-  wire [GROUPS*8-1:0]  free_vector;
-  wire [ID_WIDTH:0]    free_pick;
-  wire                 beat_valid;
-  wire                 beat_known;
+  wire        alloc_live_now;
+  wire [GROUPS*8-1:0] free_vector;
+  wire [ID_WIDTH:0]   free_pick;
+  wire                beat_valid;
+  wire                beat_known;
 
   // lowest set bit, in groups of eight
   function [ID_WIDTH:0] lowest_set;
@@ -308,66 +343,56 @@ module fetch_engine #(
     set_queue <= redirect_held_queue;
   end
 
-  // context port
-  assign update_wanted = (state == FINISH) & run_allocated;
-  assign ctx_req_valid = redirect_full | (state == READ) | update_wanted;
-  assign read_fire = ctx_req_ready & ~redirect_full & (state == READ);
-  assign update_fire = ctx_req_ready & ~redirect_full & update_wanted;
-  assign ctx_req_op = redirect_full ? (redirect_kind ? OP_RETURN : OP_JUMP) : ((state == READ) ? OP_READ : OP_UPDATE);
-  assign ctx_req_queue = redirect_full ? redirect_held_queue : run_queue;
-  assign ctx_req_epoch = redirect_full ? redirect_held_epoch : run_epoch;
-  assign ctx_req_level = run_level;
-  assign ctx_req_ptr = redirect_full ? redirect_held_ptr : run_next_ptr;
+  // context port: redirect, then the UPDATE of an ended run, then the READ of the next run
+  assign finish_update = finish_any & slot_allocated[finish_slot];
+  assign ctx_req_valid = redirect_full | finish_update | (plan_state == PLAN_READ);
+  assign update_fire = ctx_req_ready & ~redirect_full & finish_update;
+  assign read_fire = ctx_req_ready & ~redirect_full & ~finish_update & (plan_state == PLAN_READ);
+  assign ctx_req_op = redirect_full ? (redirect_kind ? OP_RETURN : OP_JUMP) : (finish_update ? OP_UPDATE : OP_READ);
+  assign ctx_req_queue = redirect_full ? redirect_held_queue : (finish_update ? slot_queue[finish_slot] : plan_queue);
+  assign ctx_req_epoch = redirect_full ? redirect_held_epoch : slot_epoch[finish_slot];
+  assign ctx_req_level = slot_level[finish_slot];
+  assign ctx_req_ptr = redirect_full ? redirect_held_ptr : slot_next_ptr[finish_slot];
   assign ctx_req_base = redirect_held_base;
   assign ctx_req_size = redirect_held_size;
 
-  // run state
-  assign grant_ready = (state == IDLE);
+  // planning: grant, context read, start and mode, line count, then wait for the generator
+  assign grant_ready = (plan_state == PLAN_IDLE);
   assign grant_fire = grant_valid & grant_ready;
-  assign finish_done = ~run_allocated | update_fire;
 
   always @(posedge clk) begin
     if (rst) begin
-      state <= IDLE;
+      plan_state <= PLAN_IDLE;
     end else begin
-      case (state)
-        IDLE: begin
+      case (plan_state)
+        PLAN_IDLE: begin
           if (grant_fire) begin
-            state <= READ;
+            plan_state <= PLAN_READ;
           end
         end
-        READ: begin
+        PLAN_READ: begin
           if (read_fire) begin
-            state <= WAIT;
+            plan_state <= PLAN_WAIT;
           end
         end
-        WAIT: begin
+        PLAN_WAIT: begin
           if (ctx_rsp_valid) begin
-            state <= SETUP;
+            plan_state <= PLAN_SETUP;
           end
         end
-        SETUP: begin
-          state <= PLAN;
+        PLAN_SETUP: begin
+          plan_state <= PLAN_COUNT;
         end
-        PLAN: begin
-          if (plan_zero) begin
-            state <= FINISH;
-          end else begin
-            state <= FETCH;
-          end
+        PLAN_COUNT: begin
+          plan_state <= PLAN_HELD;
         end
-        FETCH: begin
-          if (miss_fire | (alloc_fire & info_final)) begin
-            state <= FINISH;
-          end
-        end
-        FINISH: begin
-          if (finish_done) begin
-            state <= IDLE;
+        PLAN_HELD: begin
+          if (handover) begin
+            plan_state <= PLAN_IDLE;
           end
         end
         default: begin
-          state <= IDLE;
+          plan_state <= PLAN_IDLE;
         end
       endcase
     end
@@ -375,171 +400,241 @@ module fetch_engine #(
 
   always @(posedge clk) begin
     if (grant_fire) begin
-      run_queue <= grant_queue;
+      plan_queue <= grant_queue;
     end
   end
 
-  assign wptr_queue = run_queue;
+  assign wptr_queue = plan_queue;
 
   // row fields of the current level, end of the level and pointer mask
   assign row_level = ctx_rsp_row[73:72];
   assign row_mask = ~(20'hfffff << (ctx_rsp_row[45:42] + 5'd4));
 
   always @(posedge clk) begin
-    if (ctx_rsp_valid & (state == WAIT)) begin
-      run_epoch <= ctx_rsp_epoch;
-      run_level <= row_level;
-      run_asid <= ctx_rsp_row[51:46];
-      run_fresh <= ctx_rsp_row[74];
-      run_wptr <= wptr_data;
-      run_enabled <= enable_vec[run_queue];
+    if (ctx_rsp_valid & (plan_state == PLAN_WAIT)) begin
+      plan_epoch <= ctx_rsp_epoch;
+      plan_level <= row_level;
+      plan_asid <= ctx_rsp_row[51:46];
+      plan_fresh <= ctx_rsp_row[74];
+      plan_wptr <= wptr_data;
+      plan_enabled <= enable_vec[plan_queue];
       case (row_level)
         2'd0: begin
-          run_base <= ctx_rsp_row[41:0];
-          run_ptr <= ctx_rsp_row[71:52];
-          run_end <= wptr_data & row_mask;
-          run_mask <= row_mask;
+          plan_base <= ctx_rsp_row[41:0];
+          plan_ptr <= ctx_rsp_row[71:52];
+          plan_end <= wptr_data & row_mask;
+          plan_mask <= row_mask;
         end
         2'd1: begin
-          run_base <= ctx_rsp_row[116:75];
-          run_ptr <= ctx_rsp_row[156:137];
-          run_end <= ctx_rsp_row[136:117];
-          run_mask <= 20'hfffff;
+          plan_base <= ctx_rsp_row[116:75];
+          plan_ptr <= ctx_rsp_row[156:137];
+          plan_end <= ctx_rsp_row[136:117];
+          plan_mask <= 20'hfffff;
         end
         default: begin
-          run_base <= ctx_rsp_row[198:157];
-          run_ptr <= ctx_rsp_row[238:219];
-          run_end <= ctx_rsp_row[218:199];
-          run_mask <= 20'hfffff;
+          plan_base <= ctx_rsp_row[198:157];
+          plan_ptr <= ctx_rsp_row[238:219];
+          plan_end <= ctx_rsp_row[218:199];
+          plan_mask <= 20'hfffff;
         end
       endcase
     end
   end
 
-  // start and mode of the run
-  assign continuation = ~run_fresh & last_valid & (last_queue == run_queue) & (last_epoch == run_epoch);
+  // A run continues the last allocated line only when nothing is in flight; while another run can
+  // still allocate, the run restarts on the line before its pointer, which is always correct.
+  assign continuation = ~plan_fresh & (slot_open == 2'b00) & last_valid & (last_queue == plan_queue) & (last_epoch == plan_epoch);
 
   always @(posedge clk) begin
-    if (state == SETUP) begin
-      run_cont <= continuation;
-      run_restart <= ~run_fresh & ~continuation;
-      run_first_dw <= (run_fresh | continuation) ? run_ptr[3:0] : 4'd0;
-      run_start <= (run_fresh | continuation) ? run_ptr : ((run_ptr - 20'd1) & run_mask);
-      run_distance <= {1'b0, run_end} - {1'b0, run_ptr};
-      run_end_dw <= (run_end[3:0] == 4'd0) ? 5'd16 : {1'b0, run_end[3:0]};
-      run_base_next <= run_base[41:16] + 26'd1;
+    if (plan_state == PLAN_SETUP) begin
+      plan_cont <= continuation;
+      plan_restart <= ~plan_fresh & ~continuation;
+      plan_first_dw <= (plan_fresh | continuation) ? plan_ptr[3:0] : 4'd0;
+      plan_start <= (plan_fresh | continuation) ? plan_ptr : ((plan_ptr - 20'd1) & plan_mask);
+      plan_distance <= {1'b0, plan_end} - {1'b0, plan_ptr};
+      plan_end_dw <= (plan_end[3:0] == 4'd0) ? 5'd16 : {1'b0, plan_end[3:0]};
+      plan_base_next <= plan_base[41:16] + 26'd1;
     end
   end
 
-  // lines from the start line to the line holding end - 1, at most 16; a negative IB distance is an empty run
-  assign line_mask = run_mask[19:4];
-  assign plan_distance = run_distance[19:0] & run_mask;
-  assign plan_zero = ~run_enabled | (plan_distance == 20'd0) | ((run_level != 2'd0) & run_distance[20]);
-  assign plan_span = {1'b0, plan_distance[8:0]} + {6'd0, run_start[3:0]} + {9'd0, run_restart} + 10'd15;
-  assign plan_reaches_end = (plan_distance[19:9] == 11'd0) & (plan_span[9:4] <= 6'd16);
+  // lines from the start line to the line holding end - 1; a negative IB distance is an empty run
+  assign count_distance = plan_distance[19:0] & plan_mask;
+  assign count_zero = ~plan_enabled | (count_distance == 20'd0) | ((plan_level != 2'd0) & plan_distance[20]);
+  assign count_sum = {1'b0, count_distance} + {17'd0, plan_start[3:0]} + {20'd0, plan_restart} + 21'd15;
 
   always @(posedge clk) begin
-    if (state == PLAN) begin
-      run_zero <= plan_zero;
-      run_reaches_end <= plan_reaches_end;
+    if (plan_state == PLAN_COUNT) begin
+      plan_zero <= count_zero;
+      plan_lines <= count_sum[20:4];
     end
   end
 
-  // line generator
+  // handover into the next slot once the generator takes its last request of the previous run
+  assign next_slot = run_count[0];
+  assign handover = (plan_state == PLAN_HELD) & ~slot_busy[next_slot] & (plan_zero | ~gen_active | (req_fire & gen_final));
+
+  always @(posedge clk) begin
+    if (rst) begin
+      run_count <= 2'd0;
+    end else if (handover) begin
+      run_count <= run_count + 2'd1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (handover) begin
+      slot_run[next_slot] <= run_count;
+      slot_queue[next_slot] <= plan_queue;
+      slot_epoch[next_slot] <= plan_epoch;
+      slot_level[next_slot] <= plan_level;
+      slot_asid[next_slot] <= plan_asid;
+      slot_first_dw[next_slot] <= plan_first_dw;
+      slot_end_dw[next_slot] <= plan_end_dw;
+      slot_end[next_slot] <= plan_end;
+      slot_line_mask[next_slot] <= plan_mask[19:4];
+      slot_wptr[next_slot] <= plan_wptr;
+      slot_cont[next_slot] <= plan_cont;
+      slot_restart[next_slot] <= plan_restart;
+      slot_zero[next_slot] <= plan_zero;
+      slot_enabled[next_slot] <= plan_enabled;
+    end
+  end
+
+  // slot life: busy from the handover to the run end events, open while lines can still be allocated
+  always @(posedge clk) begin
+    if (rst) begin
+      slot_busy <= 2'b00;
+      slot_open <= 2'b00;
+      slot_allocated <= 2'b00;
+      slot_missed <= 2'b00;
+      slot_at_end <= 2'b00;
+    end else begin
+      if (finish_done) begin
+        slot_busy[finish_slot] <= 1'b0;
+      end
+      if (alloc_fire) begin
+        slot_allocated[info_slot] <= 1'b1;
+        slot_at_end[info_slot] <= info_end;
+      end
+      if (alloc_fire & info_final) begin
+        slot_open[info_slot] <= 1'b0;
+      end
+      if (miss_fire) begin
+        slot_open[info_slot] <= 1'b0;
+        slot_missed[info_slot] <= 1'b1;
+      end
+      if (handover) begin
+        slot_busy[next_slot] <= 1'b1;
+        slot_open[next_slot] <= ~plan_zero;
+        slot_allocated[next_slot] <= 1'b0;
+        slot_missed[next_slot] <= 1'b0;
+        slot_at_end[next_slot] <= 1'b0;
+      end
+    end
+  end
+
+  // line generator. A run is extended past 16 lines while no other queue waits for a grant, but not
+  // after a redirect of its own queue, whose later lines are stale.
   assign req_fire = gen_active & xlate_req_ready;
-  assign gen_wrap = (run_level == 2'd0) & (gen_line == line_mask);
+  assign gen_wrap = gen_ring & (gen_line == gen_line_mask);
+  assign gen_end_line = (gen_total == 17'd1);
+  assign gen_final = gen_end_line | ((gen_left == 5'd1) & ~gen_extend);
+  assign start_sum = {1'b0, plan_base[15:0]} + {1'b0, plan_start[19:4]};
+  assign low_sum = {1'b0, gen_low} + 17'd1;
+  assign gen_address = {gen_carry ? gen_base_next : gen_base_high, gen_low};
+
+  always @(posedge clk) begin
+    if (rst) begin
+      gen_extend <= 1'b0;
+    end else begin
+      gen_extend <= (plan_state == PLAN_IDLE) & ~grant_valid & ~gen_redirected;
+    end
+  end
 
   always @(posedge clk) begin
     if (rst) begin
       gen_active <= 1'b0;
-    end else if ((state == PLAN) & ~plan_zero) begin
+    end else if (handover & ~plan_zero) begin
       gen_active <= 1'b1;
-    end else if (miss_fire | (req_fire & (gen_left == 5'd1))) begin
+    end else if ((req_fire & gen_final) | (miss_fire & (info_run == gen_run))) begin
       gen_active <= 1'b0;
     end
   end
 
-  assign start_sum = {1'b0, run_base[15:0]} + {1'b0, run_start[19:4]};
-  assign low_sum = {1'b0, gen_low} + 17'd1;
-  assign gen_address = {gen_carry ? run_base_next : run_base[41:16], gen_low};
+  always @(posedge clk) begin
+    if (rst) begin
+      gen_redirected <= 1'b0;
+    end else if (handover & ~plan_zero) begin
+      gen_redirected <= 1'b0;
+    end else if (redirect_full & ctx_req_ready & (redirect_held_queue == gen_queue)) begin
+      gen_redirected <= 1'b1;
+    end
+  end
 
   always @(posedge clk) begin
-    if (state == PLAN) begin
+    if (handover & ~plan_zero) begin
+      gen_run <= run_count;
+      gen_queue <= plan_queue;
+      gen_ring <= (plan_level == 2'd0);
+      gen_asid <= plan_asid;
+      gen_line_mask <= plan_mask[19:4];
+      gen_base_low <= plan_base[15:0];
+      gen_base_high <= plan_base[41:16];
+      gen_base_next <= plan_base_next;
       gen_low <= start_sum[15:0];
       gen_carry <= start_sum[16];
-      gen_line <= run_start[19:4];
-      gen_left <= plan_reaches_end ? plan_span[8:4] : 5'd16;
+      gen_line <= plan_start[19:4];
+      gen_total <= plan_lines;
+      gen_left <= 5'd16;
       gen_first <= 1'b1;
     end else if (req_fire) begin
-      gen_low <= gen_wrap ? run_base[15:0] : low_sum[15:0];
+      gen_low <= gen_wrap ? gen_base_low : low_sum[15:0];
       gen_carry <= ~gen_wrap & (gen_carry | low_sum[16]);
-      gen_line <= (gen_line + 16'd1) & line_mask;
-      gen_left <= gen_left - 5'd1;
+      gen_line <= (gen_line + 16'd1) & gen_line_mask;
+      gen_total <= gen_total - 17'd1;
+      gen_left <= (gen_left == 5'd1) ? 5'd16 : (gen_left - 5'd1);
       gen_first <= 1'b0;
     end
   end
 
-  always @(posedge clk) begin
-    if (rst) begin
-      run_id <= 2'd0;
-    end else if (state == PLAN) begin
-      run_id <= run_id + 2'd1;
-    end
-  end
-
   assign xlate_req_valid = gen_active;
-  assign xlate_req_asid = run_asid;
+  assign xlate_req_asid = gen_asid;
   assign xlate_req_page = gen_address[41:10];
-  assign xlate_req_info = {run_id, gen_left == 5'd1, (gen_left == 5'd1) & run_reaches_end, gen_first, gen_line, gen_address[9:0]};
+  assign xlate_req_info = {gen_run, gen_final, gen_end_line, gen_first, gen_line, gen_address[9:0]};
 
-  // translation result: allocate, or end the run on a miss
+  // translation result: allocate, or end the run on a miss and drop its younger requests
   assign info_run = xlate_rsp_info[30:29];
   assign info_final = xlate_rsp_info[28];
   assign info_end = xlate_rsp_info[27];
   assign info_first = xlate_rsp_info[26];
   assign info_line = xlate_rsp_info[25:10];
   assign info_offset = xlate_rsp_info[9:0];
+  assign info_slot = info_run[0];
 
-  assign rsp_current = xlate_rsp_valid & (info_run == run_id) & (state == FETCH);
+  assign rsp_current = xlate_rsp_valid & slot_open[info_slot] & (slot_run[info_slot] == info_run);
   assign alloc_ok = free_ok & rob_alloc_ready & ar_in_ready;
   assign alloc_fire = rsp_current & xlate_rsp_hit & alloc_ok;
   assign miss_fire = rsp_current & ~xlate_rsp_hit;
   assign xlate_rsp_ready = ~rsp_current | ~xlate_rsp_hit | alloc_ok;
 
   assign alloc_address = {xlate_rsp_ppage, info_offset, 6'd0};
-  assign next_line = (info_line + 16'd1) & line_mask;
+  assign alloc_queue = slot_queue[info_slot];
+  assign next_line = (info_line + 16'd1) & slot_line_mask[info_slot];
 
   assign rob_alloc_valid = alloc_fire;
-  assign rob_alloc_queue = run_queue;
-  assign rob_alloc_epoch = run_epoch;
-  assign rob_alloc_level = run_level;
+  assign rob_alloc_queue = alloc_queue;
+  assign rob_alloc_epoch = slot_epoch[info_slot];
+  assign rob_alloc_level = slot_level[info_slot];
   assign rob_alloc_index = info_line;
-  assign rob_alloc_first_dw = info_first ? run_first_dw : 4'd0;
-  assign rob_alloc_end_dw = info_end ? run_end_dw : 5'd16;
-  assign rob_alloc_buf_end = info_end & (run_level != 2'd0);
-  assign rob_alloc_cont = ~info_first | run_cont;
-  assign rob_alloc_restart = info_first & run_restart;
-
-  always @(posedge clk) begin
-    if (rst) begin
-      run_allocated <= 1'b0;
-      run_missed <= 1'b0;
-    end else if (state == PLAN) begin
-      run_allocated <= 1'b0;
-      run_missed <= 1'b0;
-    end else begin
-      if (alloc_fire) begin
-        run_allocated <= 1'b1;
-      end
-      if (miss_fire) begin
-        run_missed <= 1'b1;
-      end
-    end
-  end
+  assign rob_alloc_first_dw = info_first ? slot_first_dw[info_slot] : 4'd0;
+  assign rob_alloc_end_dw = info_end ? slot_end_dw[info_slot] : 5'd16;
+  assign rob_alloc_buf_end = info_end & (slot_level[info_slot] != 2'd0);
+  assign rob_alloc_cont = ~info_first | slot_cont[info_slot];
+  assign rob_alloc_restart = info_first & slot_restart[info_slot];
 
   always @(posedge clk) begin
     if (alloc_fire) begin
-      run_next_ptr <= info_end ? run_end : {next_line, 4'd0};
+      slot_next_ptr[info_slot] <= info_end ? slot_end[info_slot] : {next_line, 4'd0};
     end
   end
 
@@ -553,18 +648,18 @@ module fetch_engine #(
 
   always @(posedge clk) begin
     if (alloc_fire) begin
-      last_queue <= run_queue;
-      last_epoch <= run_epoch;
+      last_queue <= alloc_queue;
+      last_epoch <= slot_epoch[info_slot];
     end
   end
 
   // newest line per queue and its presence in the reorder buffer
   assign consume_hit = consume_valid & (queue_line[consume_queue] == consume_line);
-  assign run_live_now = queue_live[run_queue] & ~(consume_hit & (consume_queue == run_queue));
+  assign alloc_live_now = queue_live[alloc_queue] & ~(consume_hit & (consume_queue == alloc_queue));
 
   always @(posedge clk) begin
     if (alloc_fire) begin
-      queue_line[run_queue] <= rob_alloc_line;
+      queue_line[alloc_queue] <= rob_alloc_line;
     end
   end
 
@@ -576,7 +671,7 @@ module fetch_engine #(
         queue_live[consume_queue] <= 1'b0;
       end
       if (alloc_fire) begin
-        queue_live[run_queue] <= 1'b1;
+        queue_live[alloc_queue] <= 1'b1;
       end
     end
   end
@@ -592,13 +687,13 @@ module fetch_engine #(
 
   always @(posedge clk) begin
     if (miss_fire) begin
-      miss_queue <= run_queue;
-      miss_asid <= run_asid;
+      miss_queue <= alloc_queue;
+      miss_asid <= slot_asid[info_slot];
       miss_page <= xlate_rsp_page;
-      miss_level <= run_level;
-      miss_epoch <= run_epoch;
-      miss_line <= queue_line[run_queue];
-      miss_live <= run_live_now;
+      miss_level <= slot_level[info_slot];
+      miss_epoch <= slot_epoch[info_slot];
+      miss_line <= queue_line[alloc_queue];
+      miss_live <= alloc_live_now;
     end
   end
 
@@ -611,27 +706,34 @@ module fetch_engine #(
   end
 
   always @(posedge clk) begin
-    issue_queue <= run_queue;
+    issue_queue <= alloc_queue;
   end
 
-  // run end events
+  // run end: UPDATE if a line was allocated, then run_done and the pending clear
+  assign slot_ended = slot_busy & ~slot_open;
+  assign finish_any = |slot_ended;
+  assign finish_slot = ~slot_ended[0];
+  assign finish_done = finish_any & (~slot_allocated[finish_slot] | update_fire);
+
   always @(posedge clk) begin
     if (rst) begin
       run_done_valid <= 1'b0;
       clr_valid <= 1'b0;
     end else begin
-      run_done_valid <= (state == FINISH) & finish_done;
-      clr_valid <= (state == FINISH) & finish_done & run_enabled & ~run_missed & (run_zero | (run_reaches_end & (run_level == 2'd0)));
+      run_done_valid <= finish_done;
+      clr_valid <= finish_done & slot_enabled[finish_slot] & ~slot_missed[finish_slot] & (slot_zero[finish_slot] | (slot_at_end[finish_slot] & (slot_level[finish_slot] == 2'd0)));
     end
   end
 
   always @(posedge clk) begin
-    run_done_queue <= run_queue;
-    clr_queue <= run_queue;
-    clr_wptr <= run_wptr;
+    run_done_queue <= slot_queue[finish_slot];
+    clr_queue <= slot_queue[finish_slot];
+    clr_wptr <= slot_wptr[finish_slot];
   end
 
-  assign query_live = (state != IDLE) & (run_queue == query_queue);
+  assign query_live = ((plan_state != PLAN_IDLE) & (plan_queue == query_queue))
+                    | (slot_busy[0] & (slot_queue[0] == query_queue))
+                    | (slot_busy[1] & (slot_queue[1] == query_queue));
 
   // free entry, picked a cycle ahead
   assign free_vector = {{(GROUPS*8-OUTSTANDING){1'b0}}, ~entry_valid & ~(free_ok ? ({{(OUTSTANDING-1){1'b0}}, 1'b1} << free_id) : {OUTSTANDING{1'b0}})};

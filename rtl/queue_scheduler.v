@@ -19,14 +19,12 @@ module queue_scheduler (
 );
 
   reg [63:0] suspended;
-  reg        run_valid;
-  reg [5:0]  run_queue;
+  reg [63:0] run_active;
   reg [63:0] ready_prev;
   reg [63:0] upper_mask;
   reg        grant_held;
 
   wire [63:0] suspend_event;
-  wire [63:0] run_mask;
   wire [63:0] ready_now;
   wire        still_ready;
   wire        grant_fire;
@@ -68,8 +66,7 @@ module queue_scheduler (
 
   // ready queues, with a suspend event of this cycle already applied
   assign suspend_event = (susp_valid & susp_set) ? (64'd1 << susp_queue) : 64'd0;
-  assign run_mask = run_valid ? (64'd1 << run_queue) : 64'd0;
-  assign ready_now = enable_vec & pending_vec & ~miss_wait_vec & ~suspended & ~suspend_event & ~run_mask;
+  assign ready_now = enable_vec & pending_vec & ~miss_wait_vec & ~suspended & ~suspend_event & ~run_active;
 
   // the held grant is checked against this cycle's state, one select per source to keep it shallow
   assign still_ready = enable_vec[grant_queue]
@@ -77,7 +74,7 @@ module queue_scheduler (
                      & ~miss_wait_vec[grant_queue]
                      & ~suspended[grant_queue]
                      & ~(susp_valid & susp_set & (susp_queue == grant_queue))
-                     & ~(run_valid & (run_queue == grant_queue));
+                     & ~run_active[grant_queue];
   assign grant_valid = grant_held & still_ready;
   assign grant_fire = grant_valid & grant_ready;
   assign grant_load = ~grant_held | grant_ready | ~still_ready;
@@ -127,16 +124,17 @@ module queue_scheduler (
     end
   end
 
-  // the single run in the fetch engine
+  // runs granted and not yet ended; the fetch engine can hold several
   always @(posedge clk) begin
     if (rst) begin
-      run_valid <= 1'b0;
-      run_queue <= 6'd0;
-    end else if (grant_fire) begin
-      run_valid <= 1'b1;
-      run_queue <= grant_queue;
-    end else if (run_done_valid & (run_done_queue == run_queue)) begin
-      run_valid <= 1'b0;
+      run_active <= 64'd0;
+    end else begin
+      if (run_done_valid) begin
+        run_active[run_done_queue] <= 1'b0;
+      end
+      if (grant_fire) begin
+        run_active[grant_queue] <= 1'b1;
+      end
     end
   end
 
