@@ -489,6 +489,9 @@ module packet_parser (
       ctx_queue <= p_queue;
       ctx_epoch <= p_epoch;
       ctx_level <= p_level;
+    end
+    // end of the stream's latest line, the restart point when the stream is cut without a packet open
+    if (p_take) begin
       ctx_end_dw <= p_end_dw;
     end
     if (p_start) begin
