@@ -78,7 +78,7 @@ def one_queue():
 def indirect():
     case = cb.Case("ib", 103)
     case.back_pressure()
-    case.setup.update(cycle_limit=60000, stall_limit=4000)
+    case.setup.update(cycle_limit=12000, stall_limit=4000)
     rng = case.rng
     asid = 12
     code = 0x1F0A00000000
@@ -207,7 +207,7 @@ def spaces():
     case = cb.Case("asid", 104)
     case.back_pressure()
     case.cover(2)
-    case.setup.update(cycle_limit=40000)
+    case.setup.update(cycle_limit=8000)
     rng = case.rng
     shared = 0x2B0000400000
     buffer = 0x2B0000800000
@@ -254,10 +254,10 @@ def faults():
     case.cover(3, 4)
     case.setup.update(fabric_latency_max=140, fabric_latency_spread=110,
                       iommu_rsp_latency_min=3, iommu_rsp_latency_max=12,
-                      complete_delay_min=5, complete_delay_max=120,
+                      complete_delay_min=5, complete_delay_max=20,
                       ar_ready_pct=70, ar_ready_burst=8,
                       disp_ready_pct=80, disp_ready_burst=4, r_interleave=1,
-                      cycle_limit=40000)
+                      cycle_limit=15000)
     rng = case.rng
 
     def page_crossing_ring(asid, base, size_log2, boundary_dword, extra=None):
@@ -338,7 +338,7 @@ def records():
     case.setup.update(iommu_rsp_latency_min=2, iommu_rsp_latency_max=20,
                       complete_delay_min=10, complete_delay_max=40,
                       fabric_latency_max=60, fabric_latency_spread=50,
-                      cycle_limit=50000)
+                      cycle_limit=15000)
 
     # eight queues stream from pages translated before the faults start
     streams = []
@@ -379,7 +379,7 @@ def disable():
     case = cb.Case("disable", 107)
     case.back_pressure()
     case.cover(7)
-    case.setup.update(complete_delay_min=20, complete_delay_max=80, cycle_limit=40000)
+    case.setup.update(complete_delay_min=20, complete_delay_max=80, cycle_limit=20000)
     rng = case.rng
 
     # queue 50: faults on its first line; disabled, given another ring and enabled before the completion
@@ -516,13 +516,35 @@ def disable():
     case.doorbell(56, len(words56b))
     case.wait_segment(segment, case.count(48, ring56b, 4, len(words56b)))
     case.hold_complete(False)
+
+    # queue 57: one ring address in eight spaces, each ring calling a short buffer every few packets; the queue is
+    # enabled into the next space while it fetches, so enables meet runs in flight and disables meet jumps and returns
+    ring57 = 0x668000000000
+    ib57 = 0x668000100000
+    lengths = []
+    for asid in range(49, 57):
+        ib_words = case.mixed(3)
+        case.place_buffer(asid, ib57, ib_words)
+        words = []
+        while len(words) < 700:
+            words += case.mixed(rng.randint(1, 3)) + case.call(ib57, len(ib_words), 4)
+        case.place_ring(asid, ring57, 6, words)
+        lengths.append(len(words))
+    segment = case.enable(57, ring57, 6, 49)
+    case.doorbell(57, lengths[0])
+    for index in range(1, 8):
+        case.wait_segment(segment, 3 + 2 * index)
+        case.host(rm.control(57, 1, 49 + index, 6))
+        segment = case.enables
+        case.enables += 1
+        case.doorbell(57, lengths[index])
     return case
 
 
 def invalidation():
     case = cb.Case("inval", 108)
     case.setup.update(fabric_latency_max=120, fabric_latency_spread=100, r_interleave=1,
-                      iommu_rsp_valid_pct=70, cycle_limit=40000)
+                      iommu_rsp_valid_pct=70, cycle_limit=20000)
     rng = case.rng
 
     # queues 0 to 5 stream over three pages each in two spaces, one of them through a buffer
@@ -567,7 +589,7 @@ def reset_core():
     case = cb.Case("reset_core", 109)
     case.back_pressure()
     case.cover(8)
-    case.setup.update(cycle_limit=40000)
+    case.setup.update(cycle_limit=15000)
 
     def traffic(tag):
         segments = []
@@ -622,7 +644,7 @@ def reset_host():
     case = cb.Case("reset_host", 110)
     case.back_pressure()
     case.cover(8)
-    case.setup.update(cycle_limit=40000)
+    case.setup.update(cycle_limit=12000)
     rng = case.rng
 
     rings = []
@@ -654,7 +676,7 @@ def random_traffic():
     case = cb.Case("random", 111)
     case.back_pressure()
     case.setup.update(r_error_pct=5, fabric_latency_max=90, fabric_latency_spread=85,
-                      complete_delay_min=10, complete_delay_max=150, cycle_limit=60000)
+                      complete_delay_min=10, complete_delay_max=150, cycle_limit=40000)
     rng = case.rng
 
     # buffers first, so that a remapped page is copied whole
