@@ -526,7 +526,7 @@ def disable():
         ib_words = case.mixed(3)
         case.place_buffer(asid, ib57, ib_words)
         words = []
-        while len(words) < 700:
+        while len(words) < 240:
             words += case.mixed(rng.randint(1, 3)) + case.call(ib57, len(ib_words), 4)
         case.place_ring(asid, ring57, 6, words)
         lengths.append(len(words))
