@@ -7,6 +7,7 @@ CFLAGS ?= -O2 -mcx16
 MODELS := iommu_link iommu_link_progress context_pipeline
 
 .PHONY: model all clean
+.SECONDARY:
 model all: $(MODELS:%=$(BUILD)/%.log)
 
 $(BUILD):

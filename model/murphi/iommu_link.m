@@ -9,7 +9,7 @@ const
   INV_TAGS: 1;
   EPOCHS: 4;
 
--- protocol options
+-- protocol options, each false value fails a check
   COMPLETE_OLDEST: true;
   MISS_AFTER_ALLOCATION: true;
   IOMMU_SINKS_REQUESTS: true;
@@ -771,9 +771,29 @@ invariant "fault order holds exactly the faulted and void records"
     = (exists i: order_index_t do i < order_count & order[i] = s endexists)
   endforall;
 
-invariant "records in use and misses outstanding fit the records"
-  (rsp_count + req_count + page_request_count
-   + (exists s: slot_t do iommu_miss[s].valid endexists ? 1 : 0)) <= RSP_DEPTH + REQ_DEPTH + RECORDS;
+function on_link(s: slot_t): boolean;
+begin
+  if iommu_miss[s].valid then return true; endif;
+  for i: req_index_t do
+    if i < req_count then
+      if req[i].kind = MISS_REQ & req[i].tag = s then return true; endif;
+    endif;
+  endfor;
+  for i: rsp_index_t do
+    if i < rsp_count then
+      if rsp[i].kind != INVAL & rsp[i].tag = s then return true; endif;
+    endif;
+  endfor;
+  for i: order_index_t do
+    if i < page_request_count then
+      if page_requests[i].tag = s then return true; endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+invariant "every miss and page request on the link holds a record"
+  forall s: slot_t do on_link(s) -> slots[s].state != FREE endforall;
 
 liveness "every enabled queue can finish its lines"
   !PROGRESS | !frozen |
