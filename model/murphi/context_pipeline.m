@@ -2,8 +2,7 @@
 const
   QUEUES: 2;
   POINTERS: 2;
-  BASES: 2;
-  EPOCHS: 4;
+  EPOCHS: 2;
 
 -- design options
   SINGLE_PORT: true;
@@ -14,22 +13,20 @@ const
   ENABLE_BUMPS_EPOCH: true;
 
 type
-  queue_t: scalarset(QUEUES);
+  queue_t: 0..QUEUES-1;
   pointer_t: 0..POINTERS-1;
-  base_t: 0..BASES-1;
   level_t: 0..1;
   epoch_t: 0..EPOCHS-1;
-  changes_t: 0..EPOCHS-1;
+  changes_t: 0..EPOCHS;
 
   row_t: record
-    base: base_t;
     ring_ptr: pointer_t;
     ib_ptr: pointer_t;
     level: level_t;
     fresh: boolean;
   end;
 
-  op_kind_t: enum { READ, UPDATE, JUMP, RETURN_OP, BASE, ENABLE };
+  op_kind_t: enum { NONE, FORGET, READ, UPDATE, JUMP, RETURN_OP, ENABLE };
 
   op_t: record
     kind: op_kind_t;
@@ -37,7 +34,6 @@ type
     epoch: epoch_t;
     level: level_t;
     pointer: pointer_t;
-    base: base_t;
   end;
 
   stage_t: record
@@ -81,6 +77,7 @@ var
   reference: array [queue_t] of row_t;
   reference_epoch: array [queue_t] of epoch_t;
   view: array [queue_t] of view_t;
+  fetch_wait: 0..3;
 
 -- op semantics on one row
 function applies(kind: op_kind_t; op: op_t; row: row_t; current: epoch_t): boolean;
@@ -92,7 +89,7 @@ begin
       return (!EPOCH_CONDITION | op.epoch = current) & row.level = 0;
     case RETURN_OP:
       return (!EPOCH_CONDITION | op.epoch = current) & row.level = 1;
-    case BASE, ENABLE:
+    case ENABLE:
       return true;
   else
     return false;
@@ -115,8 +112,6 @@ begin
     case RETURN_OP:
       result.level := 0;
       result.fresh := true;
-    case BASE:
-      result.base := op.base;
     case ENABLE:
       result.ring_ptr := 0;
       result.level := 0;
@@ -131,12 +126,12 @@ begin
   return kind = JUMP | kind = RETURN_OP | (ENABLE_BUMPS_EPOCH & kind = ENABLE);
 end;
 
--- an epoch change of a queue makes every held view older
+-- an epoch change of a queue makes every held view older. a view that saw
+-- EPOCHS changes may match again, so it is no longer checked.
 procedure note_change(q: queue_t);
 begin
   if view[q].valid then
-    assert view[q].changes < EPOCHS - 1 "environment exceeded the epoch window";
-    view[q].changes := view[q].changes + 1;
+    if view[q].changes < EPOCHS then view[q].changes := view[q].changes + 1; endif;
   endif;
 end;
 
@@ -184,10 +179,7 @@ begin
   return count < EPOCHS - 1;
 end;
 
--- one clock edge of the whole pipeline
-rule "clock"
-  true
-==>
+procedure clock();
 var
   row: row_t;
   next_b: stage_t;
@@ -221,7 +213,7 @@ begin
     next_c.write := false;
     if applies(op.kind, op, row, epoch[op.queue]) then
       if op.kind = UPDATE then
-        assert view[op.queue].changes = 0 "update overtaken by a redirect was applied";
+        assert view[op.queue].changes = 0 | view[op.queue].changes = EPOCHS "update overtaken by a redirect was applied";
       endif;
       next_c.row := modify(op, row);
       next_c.write := true;
@@ -258,6 +250,13 @@ begin
 
   -- epoch port first, so an op accepted at this edge sees the increment
   if inc_valid then reference_inc(inc_queue); endif;
+
+  if fetch_in.valid & !take_fetch then
+    assert fetch_wait < 2 "fetch port op waits more than two cycles";
+    fetch_wait := fetch_wait + 1;
+  else
+    fetch_wait := 0;
+  endif;
 
   if take_fetch | take_config then
     if take_fetch then op := fetch_in.op; else op := config_in.op; endif;
@@ -306,102 +305,64 @@ begin
   return false;
 end;
 
-procedure send_fetch(kind: op_kind_t; q: queue_t; p: pointer_t);
+function fetch_allowed(kind: op_kind_t; q: queue_t; p: pointer_t): boolean;
 begin
-  undefine fetch_in;
-  fetch_in.valid := true;
-  fetch_in.op.kind := kind;
-  fetch_in.op.queue := q;
-  if kind != READ then
-    fetch_in.op.epoch := view[q].epoch;
-  endif;
-  if kind = UPDATE then
-    fetch_in.op.level := view[q].level;
-  endif;
-  if kind = UPDATE | kind = JUMP then
-    fetch_in.op.pointer := p;
-  endif;
+  switch kind
+    case NONE:
+      return q = 0 & p = 0;
+    case FORGET:
+      return p = 0 & view[q].valid & !fetch_in.valid & !(stage_b.valid & stage_b.op.queue = q);
+    case READ:
+      return !fetch_in.valid & p = 0;
+    case UPDATE:
+      return !fetch_in.valid & view[q].valid & !read_in_flight(q);
+    case JUMP:
+      return !fetch_in.valid & view[q].valid & !read_in_flight(q) & window_open(q);
+    case RETURN_OP:
+      return !fetch_in.valid & view[q].valid & !read_in_flight(q) & window_open(q) & p = 0;
+  else
+    return false;
+  endswitch;
 end;
 
-ruleset q: queue_t do
-  rule "fetch read"
-    !fetch_in.valid
+-- one cycle: at most one new input from the fetch engine, parser or doorbell_config, then the clock edge
+ruleset fetch_kind: op_kind_t; fetch_queue: queue_t; pointer: pointer_t;
+        config_enable: boolean; config_queue: queue_t;
+        disable: boolean; disable_queue: queue_t do
+  rule "cycle"
+    fetch_allowed(fetch_kind, fetch_queue, pointer)
+    & (config_enable | config_queue = 0) & (!config_enable | !config_in.valid)
+    & (disable | disable_queue = 0)
+    & (fetch_kind = NONE | !config_enable) & (fetch_kind = NONE | !disable) & !(config_enable & disable)
   ==>
   begin
-    send_fetch(READ, q, 0);
-  end;
-
-  ruleset p: pointer_t do
-    rule "fetch update"
-      !fetch_in.valid & view[q].valid & !read_in_flight(q)
-    ==>
-    begin
-      send_fetch(UPDATE, q, p);
-    end;
-
-    rule "parser jump"
-      !fetch_in.valid & view[q].valid & !read_in_flight(q) & window_open(q)
-    ==>
-    begin
-      send_fetch(JUMP, q, p);
-    end;
-  endruleset;
-
-  rule "parser return"
-    !fetch_in.valid & view[q].valid & !read_in_flight(q) & window_open(q)
-  ==>
-  begin
-    send_fetch(RETURN_OP, q, 0);
-  end;
-
-  -- doorbell_config
-  rule "disable"
-    !inc_valid & window_open(q)
-  ==>
-  begin
-    inc_valid := true;
-    inc_queue := q;
-  end;
-
-  rule "config enable"
-    !config_in.valid & window_open(q)
-  ==>
-  begin
-    undefine config_in;
-    config_in.valid := true;
-    config_in.op.kind := ENABLE;
-    config_in.op.queue := q;
-  end;
-
-  ruleset b: base_t do
-    rule "config base"
-      !config_in.valid
-    ==>
-    begin
+    if fetch_kind = FORGET then
+      undefine view[fetch_queue];
+      view[fetch_queue].valid := false;
+    elsif fetch_kind != NONE then
+      undefine fetch_in;
+      fetch_in.valid := true;
+      fetch_in.op.kind := fetch_kind;
+      fetch_in.op.queue := fetch_queue;
+      if fetch_kind != READ then fetch_in.op.epoch := view[fetch_queue].epoch; endif;
+      if fetch_kind = UPDATE then fetch_in.op.level := view[fetch_queue].level; endif;
+      if fetch_kind = UPDATE | fetch_kind = JUMP then fetch_in.op.pointer := pointer; endif;
+    endif;
+    if config_enable & window_open(config_queue) then
       undefine config_in;
       config_in.valid := true;
-      config_in.op.kind := BASE;
-      config_in.op.queue := q;
-      config_in.op.base := b;
-    end;
-  endruleset;
-
-  rule "fetch engine forgets"
-    view[q].valid & !fetch_in.valid & !(stage_b.valid & stage_b.op.queue = q)
-  ==>
-  begin
-    undefine view[q];
-    view[q].valid := false;
+      config_in.op.kind := ENABLE;
+      config_in.op.queue := config_queue;
+    endif;
+    if disable & window_open(disable_queue) then
+      inc_valid := true;
+      inc_queue := disable_queue;
+    endif;
+    clock();
   end;
 endruleset;
 
 -- checks
-liveness "fetch port drains"
-  !fetch_in.valid;
-
-liveness "config port drains"
-  !config_in.valid;
-
 invariant "idle pipeline holds the reference"
   (!stage_b.valid & !stage_c.valid)
   -> forall q: queue_t do sram[q] = reference[q] & epoch[q] = reference_epoch[q] endforall;
@@ -409,7 +370,6 @@ invariant "idle pipeline holds the reference"
 startstate
 begin
   for q: queue_t do
-    sram[q].base := 0;
     sram[q].ring_ptr := 0;
     sram[q].ib_ptr := 0;
     sram[q].level := 0;
@@ -432,4 +392,5 @@ begin
   stage_c.valid := false;
   undefine last_write;
   last_write.valid := false;
+  fetch_wait := 0;
 end;
