@@ -36,6 +36,7 @@ SETUP_FIELDS = [
     "covers",
     "cycle_limit",
     "stall_limit",
+    "model_covers",
 ]
 
 MEASURE_NONE = 0
@@ -62,11 +63,15 @@ class Case:
             iommu_rsp_valid_pct=100, iommu_rsp_latency_min=4, iommu_rsp_latency_max=12,
             complete_delay_min=20, complete_delay_max=60,
             host_valid_pct=100, host_valid_burst=1,
-            measure=MEASURE_NONE, covers=0, cycle_limit=100000, stall_limit=5000)
+            measure=MEASURE_NONE, covers=0, model_covers=0, cycle_limit=100000, stall_limit=5000)
 
     def cover(self, *findings):
         for finding in findings:
             self.setup["covers"] |= 1 << finding
+
+    def cover_model(self, *counterexamples):
+        for counterexample in counterexamples:
+            self.setup["model_covers"] |= 1 << counterexample
 
     def back_pressure(self):
         self.setup.update(

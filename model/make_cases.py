@@ -252,6 +252,7 @@ def spaces():
 def faults():
     case = cb.Case("faults", 105)
     case.cover(3, 4)
+    case.cover_model(1, 2)
     case.setup.update(fabric_latency_max=140, fabric_latency_spread=110,
                       iommu_rsp_latency_min=3, iommu_rsp_latency_max=12,
                       complete_delay_min=5, complete_delay_max=20,
@@ -335,6 +336,7 @@ def faults():
 def records():
     case = cb.Case("records", 106)
     case.cover(5, 6)
+    case.cover_model(1, 2)
     case.setup.update(iommu_rsp_latency_min=2, iommu_rsp_latency_max=20,
                       complete_delay_min=10, complete_delay_max=40,
                       fabric_latency_max=60, fabric_latency_spread=50,
@@ -379,6 +381,7 @@ def disable():
     case = cb.Case("disable", 107)
     case.back_pressure()
     case.cover(7)
+    case.cover_model(3, 5, 6)
     case.setup.update(complete_delay_min=20, complete_delay_max=80, cycle_limit=20000)
     rng = case.rng
 
@@ -543,6 +546,7 @@ def disable():
 
 def invalidation():
     case = cb.Case("inval", 108)
+    case.cover_model(4)
     case.setup.update(fabric_latency_max=120, fabric_latency_spread=100, r_interleave=1,
                       iommu_rsp_valid_pct=70, cycle_limit=20000)
     rng = case.rng

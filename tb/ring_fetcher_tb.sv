@@ -52,6 +52,7 @@ module ring_fetcher_tb;
   localparam int S_COVERS = 25;
   localparam int S_CYCLE_LIMIT = 26;
   localparam int S_STALL_LIMIT = 27;
+  localparam int S_MODEL_COVERS = 28;
 
   // program operations
   localparam int P_END = 0;
@@ -488,6 +489,9 @@ module ring_fetcher_tb;
     for (int finding = 1; finding <= 10; finding++)
       if (setup[S_COVERS][finding])
         $display("COVERS finding %0d", finding);
+    for (int counterexample = 1; counterexample <= 31; counterexample++)
+      if (setup[S_MODEL_COVERS][counterexample])
+        $display("COVERS model counterexample %0d", counterexample);
     $display("FIGURE cycles %0d", cycle);
     fabric_final();
     finished = 1'b1;
