@@ -22,7 +22,10 @@ module queue_scheduler (
   reg [63:0] run_active;
   reg [63:0] ready_prev;
   reg [63:0] upper_mask;
+  reg [63:0] miss_wait_prev;
+  reg [63:0] translated;
   reg        grant_held;
+  reg        grant_first;
 
   wire [63:0] suspend_event;
   wire [63:0] ready_now;
@@ -35,6 +38,10 @@ module queue_scheduler (
   wire        candidates_any;
   wire [5:0]  upper_pick;
   wire [5:0]  wrap_pick;
+  wire [63:0] first_candidates;
+  wire        first_any;
+  wire [5:0]  first_pick;
+  wire [63:0] granted_mask;
 
   // lowest set bit of 64, in two levels of eight
   function [5:0] lowest64;
@@ -88,13 +95,33 @@ module queue_scheduler (
   assign upper_pick = lowest64(upper_candidates);
   assign wrap_pick = lowest64(candidates);
 
+  // A queue whose miss was just answered goes first, so that it looks up its new translation before
+  // misses of other queues in the same set evict it; the rotating pointer does not move for it.
+  assign first_candidates = candidates & translated;
+  assign first_any = |first_candidates;
+  assign first_pick = lowest64(first_candidates);
+
   always @(posedge clk) begin
     if (rst) begin
       grant_held <= 1'b0;
+      grant_first <= 1'b0;
       grant_queue <= 6'd0;
     end else if (grant_load) begin
       grant_held <= candidates_any;
-      grant_queue <= upper_any ? upper_pick : wrap_pick;
+      grant_first <= first_any;
+      grant_queue <= first_any ? first_pick : (upper_any ? upper_pick : wrap_pick);
+    end
+  end
+
+  assign granted_mask = grant_fire ? (64'd1 << grant_queue) : 64'd0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      miss_wait_prev <= 64'd0;
+      translated <= 64'd0;
+    end else begin
+      miss_wait_prev <= miss_wait_vec;
+      translated <= (translated | (miss_wait_prev & ~miss_wait_vec)) & ~granted_mask;
     end
   end
 
@@ -110,7 +137,7 @@ module queue_scheduler (
   always @(posedge clk) begin
     if (rst) begin
       upper_mask <= {64{1'b1}};
-    end else if (grant_fire) begin
+    end else if (grant_fire & ~grant_first) begin
       upper_mask <= {63'h7fffffffffffffff, 1'b0} << grant_queue;
     end
   end
