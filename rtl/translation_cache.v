@@ -28,7 +28,8 @@ module translation_cache #(
   output wire                  inv_start
 );
 
-  integer set;
+  integer victim_set;
+  integer valid_set;
 
   // lookup stage: request register beside the macro address latch
   reg                  lookup_valid;
@@ -180,8 +181,8 @@ module translation_cache #(
 
   always @(posedge clk) begin
     if (rst) begin
-      for (set = 0; set < 128; set = set + 1) begin
-        victim[set] <= 2'd0;
+      for (victim_set = 0; victim_set < 128; victim_set = victim_set + 1) begin
+        victim[victim_set] <= 2'd0;
       end
     end else if (install_valid) begin
       victim[install_set] <= install_way + 2'd1;
@@ -191,8 +192,8 @@ module translation_cache #(
   // an invalidation in the cycle of an install write clears it too, because the install is older
   always @(posedge clk) begin
     if (rst) begin
-      for (set = 0; set < 128; set = set + 1) begin
-        entry_valid[set] <= 4'b0000;
+      for (valid_set = 0; valid_set < 128; valid_set = valid_set + 1) begin
+        entry_valid[valid_set] <= 4'b0000;
       end
     end else begin
       if (write_valid) begin
