@@ -106,6 +106,13 @@ module fault_unit (
   wire        fault_real;
   wire [5:0]  response_queue;
 
+  // install hold
+  reg         hold_active;
+  reg  [5:0]  hold_queue;
+  reg  [7:0]  hold_count;
+  wire        hold_release;
+  wire        hold_next;
+
   // invalidation
   reg         inv_active;
   reg  [3:0]  inv_tag;
@@ -169,7 +176,7 @@ module fault_unit (
   assign miss_passed = !miss_live || (consume_valid && (consume_line == miss_line));
 
   // response decode
-  assign response_take  = response_valid && !((response_kind == RSP_INVAL) && inv_active);
+  assign response_take  = response_valid && !hold_active && !((response_kind == RSP_INVAL) && inv_active);
   assign take_xlate     = response_take && (response_kind == RSP_XLATE) && response_read;
   assign take_fault     = response_take && ((response_kind == RSP_FAULT) || ((response_kind == RSP_XLATE) && !response_read));
   assign take_complete  = response_take && (response_kind == RSP_COMPLETE);
@@ -384,14 +391,42 @@ module fault_unit (
     end
   end
 
+  // install hold
+  // After an install the response link waits until the queue has used the translation (a line of it
+  // issued, a new miss of it, or an epoch change), or 256 cycles. Queues whose pages share one set
+  // would otherwise evict each other's translations before their lookups and miss forever.
+  assign hold_release = (issue_valid && (issue_queue == hold_queue))
+                     || (miss_valid && (miss_queue == hold_queue))
+                     || (inc_valid && (inc_queue == hold_queue))
+                     || (epoch_change_valid && (epoch_change_queue == hold_queue))
+                     || (hold_count == 8'd255);
+  assign hold_next = take_xlate || (hold_active && !hold_release);
+
+  always @(posedge clk) begin
+    if (rst) begin
+      hold_active <= 1'b0;
+    end else begin
+      hold_active <= hold_next;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (take_xlate) begin
+      hold_queue <= response_queue;
+      hold_count <= 8'd0;
+    end else if (hold_active) begin
+      hold_count <= hold_count + 8'd1;
+    end
+  end
+
   // response pin register
-  // The link is not ready while an invalidation is open, so a taken response can always be decoded
-  // in the next cycle and ready needs no look at the pins.
+  // The link is not ready while an invalidation is open or an install is held, so a taken response
+  // can always be decoded once the hold ends and ready needs no look at the pins.
   always @(posedge clk) begin
     if (rst) begin
       iommu_rsp_ready <= 1'b0;
     end else begin
-      iommu_rsp_ready <= !((inv_active && !load_inv_done) || take_inval);
+      iommu_rsp_ready <= !((inv_active && !load_inv_done) || take_inval || hold_next);
     end
   end
 
