@@ -63,6 +63,7 @@ module queue_context (
   wire         b_apply;
   wire         b_redirect;
   wire         b_redirect_apply;
+  wire         b_epoch_step;
   wire         b_write;
   wire [19:0]  b_ring_mask;
   reg  [255:0] b_new_row;
@@ -88,7 +89,7 @@ module queue_context (
   // The epoch is read in stage A and corrected for the increments that land at this edge, so stage B
   // starts from a flop and the epoch update stays short.
   assign a_disable_hit  = inc_valid && (inc_queue == a_queue);
-  assign a_redirect_hit = b_valid && b_redirect_apply && (b_queue == a_queue);
+  assign a_redirect_hit = b_valid && b_epoch_step && (b_queue == a_queue);
   assign a_epoch        = epoch[a_queue] + {2'd0, a_disable_hit && a_redirect_hit, a_disable_hit != a_redirect_hit};
 
   // single-port macro: a row write in stage C holds stage A for that cycle
@@ -144,6 +145,9 @@ module queue_context (
 
   assign b_redirect_apply = b_redirect && b_epoch_match;
   assign b_apply = ((b_op == OP_UPDATE) && b_epoch_match && (b_level == b_row_level)) || b_redirect_apply;
+
+  // an enable steps the epoch as well, so an update from a run read before it is dropped
+  assign b_epoch_step = b_redirect_apply || (b_op == OP_ENABLE);
   assign b_write = b_valid && (b_apply || (b_op == OP_BASE) || (b_op == OP_ENABLE));
 
   always @(*) begin
@@ -200,7 +204,7 @@ module queue_context (
   // epochs
   generate
     for (i = 0; i < 64; i = i + 1) begin : g_epoch
-      wire redirect_here = b_valid && b_redirect_apply && (b_queue == i);
+      wire redirect_here = b_valid && b_epoch_step && (b_queue == i);
       wire disable_here  = inc_valid && (inc_queue == i);
 
       reg [3:0] value;
@@ -222,7 +226,7 @@ module queue_context (
     if (rst) begin
       epoch_change_valid <= 1'b0;
     end else begin
-      epoch_change_valid <= b_valid && b_redirect_apply;
+      epoch_change_valid <= b_valid && b_epoch_step;
     end
   end
 
