@@ -65,7 +65,7 @@ module doorbell_config (
   assign is_disable  = cmd_valid && (cmd_opcode == OP_CONTROL) && !cmd_payload[32];
   assign is_enable   = cmd_valid && (cmd_opcode == OP_CONTROL) && cmd_payload[32];
 
-  // An enable of an enabled queue disables it first and then waits, with the word held, until a
+  // an enable of an enabled queue disables it first and then waits, with the word held, until a
   // query taken after the disable finds no line of the queue in flight.
   assign enable_wait = is_enable && (cmd_enabled || !live_known || live_seen);
 
@@ -98,7 +98,7 @@ module doorbell_config (
     end
   end
 
-  // The epoch step is registered to keep the flag lookup off the context and fault paths. It lands
+  // the epoch step is registered to keep the flag lookup off the context and fault paths. It lands
   // one cycle after the disable, which orders it after any context op already in flight.
   always @(posedge clk) begin
     if (rst) begin

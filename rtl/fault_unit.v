@@ -166,7 +166,7 @@ module fault_unit (
     end
   end
 
-  // miss intake: a queue's replay record is its reservation, else the lowest free record
+  // miss intake, a queue's replay record is its reservation, else the lowest free record
   assign accept_slot = !miss_valid ? 16'd0 : ((|replay_hit) ? replay_hit : free_first);
   assign accept = miss_valid && ((|replay_hit) || (|free_slot));
 
@@ -295,7 +295,7 @@ module fault_unit (
         end
       end
 
-      // A suspend is told at once when the fault arrives, its release may wait for a free broadcast
+      // a suspend is told at once when the fault arrives, its release may wait for a free broadcast
       // cycle. The record is not reused before its release has been told.
       always @(posedge clk) begin
         if (rst) begin
@@ -324,7 +324,7 @@ module fault_unit (
   end
 
   // miss wait
-  // The clear is registered once more for timing. It lands one cycle after a suspend is told, which
+  // the clear is registered once more for timing. It lands one cycle after a suspend is told, which
   // still keeps the queue from being granted in between.
   reg        wait_clear_valid;
   reg  [5:0] wait_clear_queue;
@@ -362,7 +362,7 @@ module fault_unit (
     end
   end
 
-  // The head's slot is kept in its own register to keep the order lookup out of the retire path.
+  // the head's slot is kept in its own register to keep the order lookup out of the retire path.
   assign order_next = order_head + 5'd1;
 
   always @(posedge clk) begin
@@ -392,7 +392,7 @@ module fault_unit (
   end
 
   // install hold
-  // After an install the response link waits until the queue has used the translation (a line of it
+  // after an install the response link waits until the queue has used the translation (a line of it
   // issued, a new miss of it, or an epoch change), or 256 cycles. Queues whose pages share one set
   // would otherwise evict each other's translations before their lookups and miss forever.
   assign hold_release = (issue_valid && (issue_queue == hold_queue))
@@ -420,7 +420,7 @@ module fault_unit (
   end
 
   // response pin register
-  // The link is not ready while an invalidation is open or an install is held, so a taken response
+  // the link is not ready while an invalidation is open or an install is held, so a taken response
   // can always be decoded once the hold ends and ready needs no look at the pins.
   always @(posedge clk) begin
     if (rst) begin

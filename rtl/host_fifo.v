@@ -87,7 +87,7 @@ module host_fifo (
   assign wr_used = wr_bin - rd_bin_seen;
 
   // reset handshake, core side
-  // Handshake flags are synchronised without reset, so the first sample after a core reset is real.
+  // handshake flags are synchronised without reset, so the first sample after a core reset is real.
   sync_cell u_host_alive_sync (
     .clk (clk_core),
     .rst (1'b0),

@@ -26,7 +26,7 @@ module host_link (
   );
 
   // reset handshake
-  // After its own reset the host side waits until the core link is seen low, so the core has
+  // after its own reset the host side waits until the core link is seen low, so the core has
   // cleared its read side, and it writes only while the core link is seen high.
   always @(posedge clk_host) begin
     if (rst_host) begin
@@ -38,7 +38,7 @@ module host_link (
 
   assign link_next = !rst_host && host_alive && core_link_seen;
 
-  // The write pointer is cleared only once the core link is seen down. Clearing it at once on a
+  // the write pointer is cleared only once the core link is seen down. Clearing it at once on a
   // host reset would move it backwards under a reader that is still linked.
   assign fifo_clear = !link_next && !core_link_seen;
 

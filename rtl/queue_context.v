@@ -35,7 +35,7 @@ module queue_context (
 
   genvar i;
 
-  // stage A: arbitration, fetch port first
+  // stage A arbitration, fetch port first
   wire         take_fetch;
   wire         take_config;
   wire         take;
@@ -45,7 +45,7 @@ module queue_context (
   wire         a_redirect_hit;
   wire [3:0]   a_epoch;
 
-  // stage B: row from the macro or the bypass, modify
+  // stage B bypass and modify
   reg          b_valid;
   reg  [2:0]   b_op;
   reg  [5:0]   b_queue;
@@ -68,7 +68,7 @@ module queue_context (
   wire [19:0]  b_ring_mask;
   reg  [255:0] b_new_row;
 
-  // stage C: write the row, answer a read
+  // stage C write and read answer
   reg          c_write;
   reg          c_read;
   reg  [5:0]   c_queue;
@@ -86,13 +86,13 @@ module queue_context (
   assign a_op          = take_fetch ? {1'b0, ctx_req_op} : (cfg_op ? OP_ENABLE : OP_BASE);
   assign a_queue       = take_fetch ? ctx_req_queue : cfg_queue;
 
-  // The epoch is read in stage A and corrected for the increments that land at this edge, so stage B
+  // the epoch is read in stage A and corrected for the increments that land at this edge, so stage B
   // starts from a flop and the epoch update stays short.
   assign a_disable_hit  = inc_valid && (inc_queue == a_queue);
   assign a_redirect_hit = b_valid && b_epoch_step && (b_queue == a_queue);
   assign a_epoch        = epoch[a_queue] + {2'd0, a_disable_hit && a_redirect_hit, a_disable_hit != a_redirect_hit};
 
-  // single-port macro: a row write in stage C holds stage A for that cycle
+  // one-port macro, so a row write in stage C holds stage A for that cycle
   sram_64x256 u_context_sram (
     .clk   (clk),
     .ce    (c_write || take),

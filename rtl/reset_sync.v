@@ -4,7 +4,7 @@ module reset_sync (
   output wire rst_sync
 );
 
-  // no reset on the synchroniser itself: it must follow the pin from power-up
+  // the synchroniser has no reset of its own because it must follow the pin from power-up
   sync_cell u_sync (
     .clk (clk),
     .rst (1'b0),
