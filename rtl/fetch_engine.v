@@ -147,7 +147,7 @@ module fetch_engine #(
   reg         plan_zero;
   reg  [16:0] plan_lines;
 
-  // two run slots between the generator and the run end; a line's run number selects its slot
+  // two run slots between the generator and the run end, selected by a line's run number
   reg  [1:0]  run_count;
   reg  [1:0]  slot_busy;
   reg  [1:0]  slot_open;
@@ -170,7 +170,7 @@ module fetch_engine #(
   reg  [19:0] slot_wptr [0:1];
   reg  [19:0] slot_next_ptr [0:1];
 
-  // line generator; the line address is the low 16 bits and a carry into the base's upper bits
+  // line generator, with the line address kept as 16 low bits and a carry into the base's upper bits
   reg         gen_active;
   reg  [1:0]  gen_run;
   reg         gen_ring;
@@ -457,7 +457,7 @@ module fetch_engine #(
     end
   end
 
-  // lines from the start line to the line holding end - 1; a negative IB distance is an empty run
+  // lines from the start line to the line holding end - 1, none for a negative IB distance
   assign count_distance = plan_distance[19:0] & plan_mask;
   assign count_zero = ~plan_enabled | (count_distance == 20'd0) | ((plan_level != 2'd0) & plan_distance[20]);
   assign count_sum = {1'b0, count_distance} + {17'd0, plan_start[3:0]} + {20'd0, plan_restart} + 21'd15;
