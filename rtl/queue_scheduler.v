@@ -96,7 +96,7 @@ module queue_scheduler (
   assign wrap_pick = lowest64(candidates);
 
   // A queue whose miss was just answered goes first, so that it looks up its new translation before
-  // misses of other queues in the same set evict it; the rotating pointer does not move for it.
+  // misses of other queues in the same set evict it. The rotating pointer does not move for it.
   assign first_candidates = candidates & translated;
   assign first_any = |first_candidates;
   assign first_pick = lowest64(first_candidates);
@@ -151,7 +151,7 @@ module queue_scheduler (
     end
   end
 
-  // runs granted and not yet ended; the fetch engine can hold several
+  // runs granted and not yet ended, several at a time in the fetch engine
   always @(posedge clk) begin
     if (rst) begin
       run_active <= 64'd0;
