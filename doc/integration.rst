@@ -74,13 +74,13 @@ side         ports                                                              
 ===========  ======================================================================  ====
 west, north  ``host_*``                                                              66
 west, south  ``iommu_req_*``, ``iommu_rsp_*``                                        94
-south, west  ``m_axi_ar*``                                                           70
-south, east  ``m_axi_r*``                                                            268
+south, west  ``m_axi_ar*``                                                           69
+south, east  ``m_axi_r*``                                                            267
 east         ``disp_*``                                                              268
 north        ``clk_core``, ``clk_host``, ``rst_core_n``, ``rst_host_n``, ``scan_*``  37
 ===========  ======================================================================  ====
 
-The counts are for ``OUTSTANDING`` of 128. Signal pins are on M4 on the west
+The counts are for ``OUTSTANDING`` of 64, the value the block is built with. Signal pins are on M4 on the west
 and east edges and on M5 on the north and south edges.
 
 Routing and power
@@ -138,6 +138,7 @@ Ring fetcher interface:
 * The IOMMU answers every miss exactly once, and returns fault completions in
   the order of the faults (section Misses and faults).
 * The IOMMU never answers a miss with a translation that it has already
-  invalidated on the response link, and takes requests whatever the state of
-  its response link (section Order rules).
+  invalidated on the response link, sends one invalidation at a time, and
+  takes requests whatever the state of its response link (sections
+  Invalidations and Order rules).
 * The fabric returns two beats for every read (section AXI read port).

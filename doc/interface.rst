@@ -12,9 +12,9 @@ side, and the block's ready outputs come from flip-flops.
 Ports
 -----
 
-``IDW`` is ``$clog2(OUTSTANDING)``, 7 at the default ``OUTSTANDING`` of 128.
-The parameter is described in the Ring fetcher specification, section Sizes
-and margins.
+``IDW`` is ``$clog2(OUTSTANDING)``. The block is built with ``OUTSTANDING``
+of 64, so ``IDW`` is 6. The parameter is described in the Ring fetcher
+specification, section Sizes and margins.
 
 ===================  ===  =====  ============  =======================================================
 port                 dir  width  clock         meaning
@@ -243,8 +243,14 @@ An INVAL removes all cached translations of its address space and virtual
 page, and may remove other translations of the same set. The block sends
 INV_DONE with the INVAL's tag once each read issued with a translation that
 was cached before the INVAL has returned its last beat. The data of those
-reads is still used. The block handles one invalidation at a time, and response
-messages after an INVAL wait on the link until its INV_DONE has been sent.
+reads is still used. The IOMMU sends one INVAL at a time and sends the next
+only after the previous INV_DONE. While an invalidation is open the block takes
+no response message.
+
+After installing a translation the block takes no further response until the
+queue that missed has issued a line, missed again or changed its epoch, or 256
+cycles have passed. This keeps other misses to the same set from evicting the
+entry before it is used.
 
 Order rules
 ~~~~~~~~~~~

@@ -209,7 +209,8 @@ Epochs
 ~~~~~~
 
 Each queue has a 4-bit epoch in flip-flops in ``queue_context``, cleared by
-core reset. It is incremented by a disable, a jump and a return. Lines carry
+core reset. It is incremented by a disable, an enable, a jump and a return,
+and a disable and a redirect of one queue in the same cycle add two. Lines carry
 the epoch read at their grant, and the parser drops lines whose epoch differs
 from the queue's. Reads already issued always complete on the AXI port, and
 their data is dropped. The context pipeline orders epoch increments with its
@@ -222,7 +223,12 @@ The fault unit has 16 slots. Each is free, holds a miss to send, a miss sent,
 a fault, a void record or a replay reservation. A slot is reserved when a miss
 is accepted, so records in use plus misses outstanding never exceed 16. A
 translation with read permission releases the reservation, clears the queue's
-miss wait and is installed. A translation without read permission installs
+miss wait and is installed. The scheduler grants a queue whose miss has just
+been answered ahead of its rotation, and the fault unit takes no further
+response until that queue has used the new entry (an issued line, another
+miss or an epoch change), for at most 256 cycles. Both measures were added
+because queues missing in one set evicted each other's translations between
+install and lookup and made no progress. A translation without read permission installs
 nothing and is handled exactly like a fault.
 
 A fault response for a queue whose epoch still matches the slot suspends the
@@ -355,8 +361,8 @@ Cell count and ``OUTSTANDING``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``OUTSTANDING`` is the number of outstanding line fetches, a parameter of the
-top from 64 to 128 with a default of 128. It sizes the outstanding table and
-the AXI ID width (``$clog2(OUTSTANDING)``). The planned cell counts below were
+top from 64 to 128. It sizes the outstanding table and the AXI ID width
+(``$clog2(OUTSTANDING)``). The planned cell counts below were
 estimates. The first synthesis counts the cells, and ``OUTSTANDING`` is then
 set within its range to come nearest 50,000 cells.
 
@@ -365,7 +371,10 @@ The first full synthesis (ORFS Yosys flow at SS with RVT, LVT and SLVT cells,
 which 17,192 are flip-flops, 375 clock gates and 6,111 buffers, against the
 planned 53,000. Most of the excess is in the reorder buffer, whose 128 line
 tags of 40 bits are kept in flip-flops with a 128:1 read multiplexer, and in
-the parser. The Vt mix was 89.8% RVT, 1.2% LVT and 9.1% SLVT.
+the parser. The Vt mix was 89.8% RVT, 1.2% LVT and 9.1% SLVT. 64 comes nearer
+50,000 cells, so the block is built with ``OUTSTANDING`` of 64, and the ID
+width is 6 bits. The figures below are those of the run at 128 until the
+synthesis at 64 replaces them.
 
 ===========================================  =============
 unit                                         planned cells
@@ -430,7 +439,8 @@ the lines allocated up to it. Each of those came within F + 1 cycles of its
 own AR, which was no later than this line's, so the 7-cycle turnaround, from
 the last beat that completes the head line to the AR handshake that reuses
 that line, keeps the line's loop within 2N as well. At ``OUTSTANDING`` of 128
-the two loops are equal, and at 64 the table's loop binds.
+the two loops are equal. The block is built with 64, where the table's loop
+binds and the fabric's first beat must come within 120 cycles.
 
 ===============  =========  ======  ===============
 ``OUTSTANDING``  largest F  loop L  beats per cycle
@@ -496,7 +506,8 @@ between, and the enable is held back until the queue has no run in the fetch
 engine and no line in the outstanding table or the reorder buffer. Between a disable
 and the next enable no line is current, so the parser sends no redirect. A
 live line is thus at most one redirect and one disable behind its queue's
-epoch, well inside 16 values.
+epoch, well inside 16 values. The enable's own increment comes when no line
+of the queue is left, so it does not widen this bound.
 
 Fault records, replay reservations and waiting misses see each change of
 their queue's epoch as it happens and do not compare epoch values later. A
@@ -574,13 +585,13 @@ Pins are placed by side from the data flow. On the south edge the AXI read
 address pins take the western 45% below the translation ways, and the read
 data pins the eastern half below the reorder buffer. The host link takes the
 northern half of the west edge and the IOMMU links the southern half. The
-counts are for ``OUTSTANDING`` of 128 (one ID bit fewer at 64).
+counts are for ``OUTSTANDING`` of 64 (one ID bit more at 128).
 
 =====  ===================================================  ====
 side   interfaces                                           pins
 =====  ===================================================  ====
 west   host link (north half), IOMMU links (south half)     160
-south  AXI read address (west part), read data (east part)  338
+south  AXI read address (west part), read data (east part)  336
 east   dispatcher                                           268
 north  clocks, resets, scan                                 37
 =====  ===================================================  ====
@@ -750,7 +761,11 @@ treats the translation pipeline ahead of the allocation stage as atomic. It
 leaves out translation-cache sets and replacement, address spaces, run lengths
 and the 16-line cap, doorbells, partial packets, restart offsets and data. It
 still answers an unreadable translation by freeing the slot, while the design
-handles it exactly as a fault, which the model's fault path covers. Liveness
+handles it exactly as a fault, which the model's fault path covers. The model
+takes translations while an invalidation is open, whereas the block holds its
+whole response link then and after an install. The model's IOMMU takes
+requests whatever the state of its response link, which is the rule that keeps
+the block's link live in both cases. Liveness
 was checked at one line per queue only, because at two lines the liveness
 pass ran past five minutes. The context model leaves out BASE, the second
 indirect-buffer level and the row fields that no operation reads. A 4-bit
@@ -760,30 +775,59 @@ reservation check removed, the epoch condition on updates removed or the
 write-stage bypass removed was seen to fail.
 
 The models found six faults in the rules as first written. Each fix is part of
-this specification, and each case is run by the testbench where a run is
-named.
+this specification, and the testbench repeats each case.
 
-=  ==============================================================  ============================================================  ================
-#  failing case                                                    rule in this design                                           run
-=  ==============================================================  ============================================================  ================
-1  A completion met an oldest record that was completed but still  A completion marks the oldest record that has none yet, and   ``test=records``
-   waiting for its older lines, and was applied to it.             retirement stays at the head.
-2  A miss was reported while an older hit of its run waited for    The miss is reported once every older line of the run has     ``test=faults``
-   allocation, so the replay started before that line reached      been allocated.
-   the reorder buffer.
-3  A jump and three disables and enables under one waiting miss    A waiting miss is marked stale at any epoch change of its     ``test=disable``
-   brought the epoch back, and the late fault suspended the        queue, and its fault is void.
-   reconfigured queue and replayed at the wrong line.
-4  A second INVAL at the head of the stalled response link, an     The IOMMU takes requests whatever the state of its response   ``test=inval``
-   IOMMU that took requests only when it could answer, and a       link (Ring fetcher interface, section Order rules).
-   MISS in the request register ahead of INV_DONE deadlocked.
-5  A run that read the row before a disable wrote its pointer      The CONTROL enable is held back while the queue has a run in  ``test=disable``
-   after the enable, overwriting the fresh ring start.             the fetch engine, from grant to the run's end.
-6  A disable and a redirect of one queue in the same cycle lost    The epoch adds both increments.                               none
-   one increment.
-=  ==============================================================  ============================================================  ================
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 40 16
 
-No bench run is known to force case 6 into a single cycle.
+   * - #
+     - Failing case
+     - Rule in this design
+     - Run
+   * - 1
+     - A completion met an oldest record that was completed but still waiting
+       for its older lines, and was applied to it.
+     - A completion marks the oldest record that has none yet, and retirement
+       stays at the head.
+     - ``test=faults``, ``test=records``
+   * - 2
+     - A miss was reported while an older hit of its run waited for
+       allocation, so the replay started before that line reached the reorder
+       buffer.
+     - The miss is reported once every older line of the run has been
+       allocated.
+     - ``test=faults``, ``test=records``
+   * - 3
+     - Under one waiting miss, a jump and three disables with enables between
+       them brought a 2-bit epoch back to its value, and the late fault
+       suspended the reconfigured queue and replayed at the wrong line.
+     - A waiting miss is marked stale at any epoch change of its queue, and its
+       fault is void.
+     - ``test=disable``
+   * - 4
+     - With a second INVAL at the head of the stalled response link, an IOMMU
+       that took requests only when it could answer, and a MISS ahead of
+       INV_DONE in the request register, the link deadlocked.
+     - The IOMMU sends one INVAL at a time and takes requests whatever the
+       state of its response link (Ring fetcher interface, section Order
+       rules).
+     - ``test=inval``
+   * - 5
+     - A run that read the row before a disable wrote its pointer after the
+       enable, overwriting the fresh ring start.
+     - The CONTROL enable is held back while the queue has a run in the fetch
+       engine, from grant to the run's end, and the enable also increments the
+       epoch.
+     - ``test=disable``
+   * - 6
+     - A disable and a redirect of one queue in the same cycle lost one
+       increment.
+     - The epoch adds both increments.
+     - ``test=disable``
+
+Each run prints a ``COVERS`` line for the review findings and model
+counterexamples that its case reproduces.
 
 Testbench
 ~~~~~~~~~
@@ -829,8 +873,23 @@ run                      contents
 
 The bench does not cover scan, which has its own shift simulation through
 every chain, clock ratios other than the nominal one, ``OUTSTANDING`` other
-than 128, a write pointer off a packet boundary (whose outcome is
+than 64, a write pointer off a packet boundary (whose outcome is
 unspecified), or a CONTROL word lost to a host reset.
 
-The runs have not yet been run on the block's RTL, because the fetch engine,
-the context pipeline and the fault unit are still being written.
+All twelve runs pass on the RTL at commit 9d45941 with ``OUTSTANDING`` of 64,
+in ``signoff run signoff/ring_fetcher.toml --only design,bench``. The
+throughput figures rest on RTL simulation with behavioural SRAM models.
+
+===========================================  ======  =====
+figure                                       floor   run
+===========================================  ======  =====
+``read_beat_pct`` (``test=workload``)        100     100
+``disp_dwords_per_cycle_x100``                       767
+``one_queue_beat_pct`` (``test=one_queue``)          99
+``one_queue_disp_dwords_per_cycle_x100``             794
+===========================================  ======  =====
+
+In the workload window the first beat came a mean of 123 cycles after its AR,
+above the fabric's bound of 120, because the R channel was saturated and the
+fabric queued its beats. The dispatched rate of 7.67 dwords per cycle against
+8 per beat is the cost of lines fetched again at interleaved run ends.
