@@ -143,3 +143,32 @@ ci:
 	done
 	@echo "$$(grep -c '^PASS' $(CI_RECORD)) passed, $$(grep -c '^FAIL' $(CI_RECORD)) failed"
 	@! grep -q '^FAIL' $(CI_RECORD)
+
+# own checks
+# Their work goes to build/checks. Each -selftest target builds a spoiled input there and requires
+# the check to report it.
+CHECK_WORK := $(CURDIR)/build/checks
+
+.PHONY: xcheck xcheck-selftest
+
+# four-state RTL simulation in Icarus: control outputs known after reset and low in reset
+xcheck:
+	@flow/checks/xcheck.sh $(CHECK_WORK)/xcheck $(RTL)
+
+# One copy of the RTL loses the reset of m_axi_rready, another the reset of one fault record's
+# state, which leaves iommu_req_valid unknown after the reset ends.
+xcheck-selftest:
+	@for spoil in fetch_engine:m_axi_rready fault_unit:iommu_req_valid; do \
+	  unit=$${spoil%:*}; output=$${spoil#*:}; work=$(CHECK_WORK)/xcheck_$$unit; mkdir -p $$work; \
+	  case $$unit in \
+	    fetch_engine) sed 's/m_axi_rready <= 1.b0;//' rtl/$$unit.v ;; \
+	    fault_unit) sed '0,/status <= FREE;/s//status <= status;/' rtl/$$unit.v ;; \
+	  esac > $$work/$$unit.v; \
+	  if cmp -s rtl/$$unit.v $$work/$$unit.v; then echo "FAIL xcheck self-test: no reset removed in $$unit"; exit 1; fi; \
+	  files=$$(echo $(RTL) | sed "s#rtl/$$unit.v#$$work/$$unit.v#"); \
+	  if flow/checks/xcheck.sh $$work $$files > $$work/result.txt; then \
+	    echo "FAIL xcheck passed $$unit without a reset"; exit 1; \
+	  fi; \
+	  grep -m 1 "^XCHECK FAIL $$output is " $$work/result.txt || { echo "FAIL xcheck missed $$output in $$unit"; exit 1; }; \
+	  echo "xcheck failed on $$unit without a reset, as it must"; \
+	done
