@@ -172,3 +172,30 @@ xcheck-selftest:
 	  grep -m 1 "^XCHECK FAIL $$output is " $$work/result.txt || { echo "FAIL xcheck missed $$output in $$unit"; exit 1; }; \
 	  echo "xcheck failed on $$unit without a reset, as it must"; \
 	done
+
+.PHONY: vt-check vt-check-selftest
+
+# SLVT share of the synthesised netlist and of the latest database in the results
+VT_DB ?= $(lastword $(sort $(wildcard $(RESULTS)/*.odb)))
+VT_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/checks/vt.tcl LOG_DIR=$(CHECK_WORK)/logs
+
+vt-check:
+	@test -n "$(VT_DB)" || { echo "VT FAIL no database in $(RESULTS)"; exit 1; }
+	@status=0; for input in $(RESULTS)/1_2_yosys.v $(VT_DB); do \
+	  log=$(CHECK_WORK)/logs/vt_$$(basename $$input).log; rm -f $$log; \
+	  $(VT_RUN) RUN_LOG_NAME_STEM=vt_$$(basename $$input) VT_INPUT=$$input > /dev/null 2>&1; \
+	  grep '^VT ' $$log || echo "VT FAIL $$input: the count did not run"; \
+	  grep -q '^VT PASS' $$log || status=1; \
+	done; exit $$status
+
+# A copy of the netlist with enough cells renamed to SLVT to reach 33% must fail.
+vt-check-selftest:
+	@mkdir -p $(CHECK_WORK)/logs
+	@awk 'NR == FNR { if ($$1 ~ /_ASAP7_75t_(R|L|SL)$$/ && $$1 !~ /^(TAPCELL|FILLER|DECAP)/) { cells++; if ($$1 ~ /_SL$$/) slvt++ } next } \
+	  FNR == 1 { more = int(0.33 * cells) + 1 - slvt } \
+	  more > 0 && $$1 ~ /_ASAP7_75t_(R|L)$$/ { sub(/_ASAP7_75t_(R|L) /, "_ASAP7_75t_SL "); more-- } { print }' \
+	  $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.v > $(CHECK_WORK)/slvt_33.v
+	@$(VT_RUN) RUN_LOG_NAME_STEM=vt_selftest VT_INPUT=$(CHECK_WORK)/slvt_33.v > /dev/null 2>&1; \
+	  grep '^VT ' $(CHECK_WORK)/logs/vt_selftest.log; \
+	  grep -q '^VT FAIL slvt_33.v: SLVT 33' $(CHECK_WORK)/logs/vt_selftest.log || { echo "FAIL vt-check passed a netlist at 33% SLVT"; exit 1; }; \
+	  echo "vt-check failed on a netlist at 33% SLVT, as it must"
