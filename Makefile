@@ -199,3 +199,37 @@ vt-check-selftest:
 	  grep '^VT ' $(CHECK_WORK)/logs/vt_selftest.log; \
 	  grep -q '^VT FAIL slvt_33.v: SLVT 33' $(CHECK_WORK)/logs/vt_selftest.log || { echo "FAIL vt-check passed a netlist at 33% SLVT"; exit 1; }; \
 	  echo "vt-check failed on a netlist at 33% SLVT, as it must"
+
+.PHONY: scan-check scan-check-selftest scan-netlist
+
+# scan shift simulation of the stitched database, every chain flushed with its length from the
+# stitch report and its polarity from a trace of the database
+SCAN_DB ?= $(RESULTS)/3_3_place_gp.odb
+SCAN_REPORT ?= $(LOGS)/3_1_place_gp_skip_io.log
+SCAN_WORK := $(CHECK_WORK)/scan
+
+scan-netlist:
+	@test -f $(SCAN_DB) && test -f $(SCAN_REPORT) || { echo "SCAN FAIL $(SCAN_DB) or $(SCAN_REPORT) is missing"; exit 1; }
+	@mkdir -p $(SCAN_WORK)
+	@rm -f $(CHECK_WORK)/logs/scan_netlist.log
+	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/checks/scan_netlist.tcl RUN_LOG_NAME_STEM=scan_netlist LOG_DIR=$(CHECK_WORK)/logs \
+	  SCAN_DB=$(SCAN_DB) SCAN_REPORT=$(SCAN_REPORT) SCAN_CHAINS=$(SCAN_WORK)/chains.txt \
+	  SCAN_NETLIST=$(SCAN_WORK)/netlist.v > /dev/null 2>&1; \
+	  grep '^SCAN FAIL' $(CHECK_WORK)/logs/scan_netlist.log; \
+	  grep -q '^SCAN TRACED' $(CHECK_WORK)/logs/scan_netlist.log || { echo "SCAN FAIL the chains could not be traced"; exit 1; }
+
+scan-check: scan-netlist
+	@flow/checks/scan_sim.sh $(SCAN_WORK) $(SCAN_WORK)/netlist.v $(SCAN_WORK)/chains.txt
+
+# A netlist in which one scan flip-flop shifts from the scan input of the one before it must fail.
+scan-check-selftest: scan-netlist
+	@mkdir -p $(CHECK_WORK)/scan_spoiled
+	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/checks/scan_spoil.tcl RUN_LOG_NAME_STEM=scan_spoil LOG_DIR=$(CHECK_WORK)/logs \
+	  SCAN_DB=$(SCAN_DB) SCAN_NETLIST=$(CHECK_WORK)/scan_spoiled/netlist.v > /dev/null 2>&1; \
+	  grep '^SCAN SPOILED' $(CHECK_WORK)/logs/scan_spoil.log || { echo "FAIL scan-check self-test: no chain was broken"; exit 1; }
+	@if flow/checks/scan_sim.sh $(CHECK_WORK)/scan_spoiled $(CHECK_WORK)/scan_spoiled/netlist.v $(SCAN_WORK)/chains.txt \
+	    > $(CHECK_WORK)/scan_spoiled/result.txt; then \
+	  echo "FAIL scan-check passed a broken chain"; exit 1; \
+	fi; \
+	grep -m 1 '^SCAN FAIL chain' $(CHECK_WORK)/scan_spoiled/result.txt || { echo "FAIL scan-check missed the broken chain"; exit 1; }; \
+	echo "scan-check failed on a broken chain, as it must"
