@@ -194,7 +194,8 @@ vt-check-selftest:
 	@awk 'NR == FNR { if ($$1 ~ /_ASAP7_75t_(R|L|SL)$$/ && $$1 !~ /^(TAPCELL|FILLER|DECAP)/) { cells++; if ($$1 ~ /_SL$$/) slvt++ } next } \
 	  FNR == 1 { more = int(0.33 * cells) + 1 - slvt } \
 	  more > 0 && $$1 ~ /_ASAP7_75t_(R|L)$$/ { sub(/_ASAP7_75t_(R|L) /, "_ASAP7_75t_SL "); more-- } { print }' \
-	  $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.v > $(CHECK_WORK)/slvt_33.v
+	  $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.v > $(CHECK_WORK)/slvt_33.v \
+	  || { echo "FAIL vt-check self-test: no netlist to spoil"; exit 1; }
 	@$(VT_RUN) RUN_LOG_NAME_STEM=vt_selftest VT_INPUT=$(CHECK_WORK)/slvt_33.v > /dev/null 2>&1; \
 	  grep '^VT ' $(CHECK_WORK)/logs/vt_selftest.log; \
 	  grep -q '^VT FAIL slvt_33.v: SLVT 33' $(CHECK_WORK)/logs/vt_selftest.log || { echo "FAIL vt-check passed a netlist at 33% SLVT"; exit 1; }; \

@@ -28,6 +28,9 @@ if [ $status -ne 0 ]; then
   echo "SCAN FAIL vvp ended with status $status (124 is the time-out)"
   exit 1
 fi
+if ! grep -q '^SCAN FAIL' "$log" && ! grep -q '^SCAN PASS' "$log"; then
+  echo "SCAN FAIL the run ended without a verdict"
+fi
 if grep -q '^SCAN FAIL' "$log" || ! grep -q '^SCAN PASS' "$log"; then
   exit 1
 fi

@@ -22,6 +22,9 @@ if [ $status -ne 0 ]; then
   echo "XCHECK FAIL vvp ended with status $status (124 is the time-out)"
   exit 1
 fi
+if ! grep -q '^XCHECK FAIL' "$log" && ! grep -q '^XCHECK PASS' "$log"; then
+  echo "XCHECK FAIL the run ended without a verdict"
+fi
 if grep -q '^XCHECK FAIL' "$log" || ! grep -q '^XCHECK PASS' "$log"; then
   exit 1
 fi
