@@ -131,3 +131,11 @@ existed, and were left to the first full pass of the flow.
 After the review the two protocol models found six further faults in the
 fault, invalidation and context rules. Their failing cases, fixes and runs are
 listed in the Ring fetcher specification, section Protocol models.
+
+The testbench then found one more in ``test=records``. Twenty queues missing
+in one translation set evicted each other's entries between install and
+lookup, and none of them made progress. The scheduler now grants a queue whose
+miss has just been answered ahead of its rotation, and the fault unit holds
+the IOMMU response link after an install until the queue has used the entry,
+for at most 256 cycles. The hold is a rule at the port and is given in the
+Ring fetcher interface, section Invalidations.

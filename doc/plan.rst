@@ -373,8 +373,10 @@ planned 53,000. Most of the excess is in the reorder buffer, whose 128 line
 tags of 40 bits are kept in flip-flops with a 128:1 read multiplexer, and in
 the parser. The Vt mix was 89.8% RVT, 1.2% LVT and 9.1% SLVT. 64 comes nearer
 50,000 cells, so the block is built with ``OUTSTANDING`` of 64, and the ID
-width is 6 bits. The figures below are those of the run at 128 until the
-synthesis at 64 replaces them.
+width is 6 bits. Synthesis at 64 gave 73,788 standard cells, with 17,056
+flip-flops, 311 clock gates, 6,038 buffers and 9.2% SLVT. The outstanding
+table is a small part of the block, so the count stays about 48% above the
+estimate of 50,000.
 
 ===========================================  =============
 unit                                         planned cells
@@ -400,21 +402,23 @@ utilization of cells and macros after synthesis and scan insertion. With a
 cell area A\ :sub:`c` and a macro area A\ :sub:`m` the core area is
 (A\ :sub:`c` + A\ :sub:`m`) / 0.52, its height is the square root of the core
 area over 1.6, and its width is 1.6 times the height. The table gives the
-planned figures and those of the first synthesis. The outline is fixed from
-the synthesised area after scan insertion at RTL freeze.
+planned figures and those of the floorplan run.
 
-=======================================  ==================  ==================
-item                                     planned             first synthesis
-=======================================  ==================  ==================
+=======================================  ==================  ========================
+item                                     planned             synthesis at 64, scan
+=======================================  ==================  ========================
 five 64x256 macros, 33.25 x 46.80 um     7,780.5 um2         7,780.5 um2
 four 128x64 macros, 16.72 x 21.60 um     1,444.6 um2         1,444.6 um2
-standard cells                           10,000 um2          10,107 um2
-core area at 52%                         36,971 um2          37,177 um2
-core                                     243.2 x 152.0 um    243.9 x 152.4 um
-=======================================  ==================  ==================
+standard cells after scan                10,000 um2          11,446 um2
+core area at 52%                         36,971 um2          39,781 um2
+core                                     243.2 x 152.0 um    252.288 x 157.680 um
+die                                                          259.200 x 162.000 um
+=======================================  ==================  ========================
 
-The planned cell area included scan, and the first synthesis is before scan
-insertion, so the outline fixed at RTL freeze will be somewhat larger.
+The core is rounded to the placement grid, and the die adds a margin of about
+3.5 um on each side for the pins. These are the figures of the floorplan run
+on the synthesis at ``OUTSTANDING`` of 64. The outline is fixed from them at
+RTL freeze.
 
 Throughput
 ~~~~~~~~~~
@@ -596,7 +600,7 @@ east   dispatcher                                           268
 north  clocks, resets, scan                                 37
 =====  ===================================================  ====
 
-The south edge offers about 5,000 M5 tracks and the east edge about 3,100 M4
+The south edge offers about 5,400 M5 tracks and the east edge about 3,400 M4
 tracks, so the pin counts are no constraint.
 
 Routing layers
@@ -605,7 +609,7 @@ Routing layers
 Signals route on M2 to M7. One M7 track in three, starting with the first,
 is blocked by a routing obstruction one wire wide over the whole block and
 kept for GPU top-level routes. With a 64 nm M7 pitch the block keeps
-about 2,530 of the 3,800 M7 tracks across its width. M8 and M9 carry power
+about 2,700 of the 4,050 M7 tracks across its 259.2 um width. M8 and M9 carry power
 only.
 
 Power grid
