@@ -111,7 +111,8 @@ Hand-off views
 --------------
 
 ``make`` builds the block from a clean checkout and writes the hand-off views
-under ``build/``.
+under ``build/``. The flow reaches detailed placement so far, and the views
+below are not built yet.
 
 =======  =======================================================
 view     contents
