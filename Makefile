@@ -124,6 +124,13 @@ early: $(if $(filter $(RESULTS)/3_3_place_gp.odb,$(PLACED_DB)),ci-flow)
 model:
 	$(MAKE) -C model/murphi
 
+# layout picture of the placed database
+.PHONY: picture
+picture: $(STAMPS)/place.done
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_def.tcl RUN_LOG_NAME_STEM=3_def \
+	  DEF_DB=$(RESULTS)/3_place.odb DEF_FILE=$(RESULTS)/3_place.def > /dev/null
+	$(PYTHON_EXE) flow/scripts/picture.py $(RESULTS)/3_place.def runs/placed.png
+
 # continuous integration
 # Every step runs even when an earlier one failed, and build/ci/steps.txt records each result.
 CI_STEPS := signoff-design ci-flow check-constraints check-floorplan check-floorplan-selftest early
