@@ -217,7 +217,7 @@ module reorder_buffer (
   // line flags
   assign alloc_select = {{(LINES-1){1'b0}}, alloc_valid} << alloc_line;
   assign free_select = {{(LINES-1){1'b0}}, line_done} << read_line;
-  assign write_select = {{(LINES-1){1'b0}}, write_valid} << write_line;
+  assign write_select = write_valid ? ({{(LINES-1){1'b0}}, 1'b1} << write_line) : {LINES{1'b0}};
 
   always @(posedge clk) begin
     if (rst) begin
