@@ -19,8 +19,8 @@ clock         frequency  period    relation
 both, shift   100 MHz    10 ns     scan shift, ``scan_en`` high
 ============  =========  ========  ===========================================================
 
-The block builds its own clock trees from the clock pins on the north edge.
-The AXI, IOMMU and dispatcher ports run on ``clk_core`` and the host link on
+The block builds its own clock trees from the clock pins on the north edge. The
+AXI, IOMMU and dispatcher ports run on ``clk_core`` and the host link on
 ``clk_host``. No port is on a divided clock, and no clock leaves the block. The
 two domains meet only in the block's crossing FIFO and reset handshake.
 
@@ -80,16 +80,17 @@ east         ``disp_*``                                                         
 north        ``clk_core``, ``clk_host``, ``rst_core_n``, ``rst_host_n``, ``scan_*``  37
 ===========  ======================================================================  ====
 
-The counts are for ``OUTSTANDING`` of 64, the value the block is built with. Signal pins are on M4 on the west
-and east edges and on M5 on the north and south edges.
+The counts are for ``OUTSTANDING`` of 64, the value the block is built with.
+Signal pins are on M4 on the west and east edges and on M5 on the north and
+south edges.
 
 Routing and power
 -----------------
 
 The block routes its signals on M2 to M7. One M7 track in three is left free
 over the whole block for GPU top-level routes, and M8 and M9 carry only the
-block's power grid. The chip may route over the block on the free M7 tracks
-and must not route on M8 or M9 there.
+block's power grid. The chip may route over the block on the free M7 tracks and
+must not route on M8 or M9 there.
 
 The supply pins are the block's M9 straps, VDD and VSS. The block holds its
 static drop within 2% of each rail, measured from those pins, with each 64x256
@@ -104,8 +105,8 @@ The block has full scan in 16 chains on ``scan_in[15:0]`` and
 test enable. Chain 0 holds the ``clk_host`` flip-flops and shifts on
 ``clk_host``, and chains 1 to 15 hold the ``clk_core`` flip-flops and shift on
 ``clk_core``. Both clocks shift at 100 MHz. The scan flip-flops have only an
-inverting output, so a chain may invert its data, and the chain files give
-each chain's length and inversion.
+inverting output, so a chain may invert its data, and the chain files give each
+chain's length and inversion.
 
 Hand-off views
 --------------
@@ -128,8 +129,8 @@ SDC      the functional and scan shift constraints
 Host and IOMMU obligations
 --------------------------
 
-The block relies on its neighbours keeping these rules, each stated in the
-Ring fetcher interface:
+The block relies on its neighbours keeping these rules, each stated in the Ring
+fetcher interface:
 
 * The host writes a queue's base before enabling it, and again after every
   core reset (section Rings).

@@ -12,8 +12,8 @@ side, and the block's ready outputs come from flip-flops.
 Ports
 -----
 
-``IDW`` is ``$clog2(OUTSTANDING)``. The block is built with ``OUTSTANDING``
-of 64, so ``IDW`` is 6. The parameter is described in the Ring fetcher
+``IDW`` is ``$clog2(OUTSTANDING)``. The block is built with ``OUTSTANDING`` of
+64, so ``IDW`` is 6. The parameter is described in the Ring fetcher
 specification, section Sizes and margins.
 
 ===================  ===  =====  ============  =======================================================
@@ -92,20 +92,20 @@ clears its enable and pending flags, increments its epoch and stops its
 fetching. A disable of a disabled queue does nothing.
 
 A CONTROL with enable 1 first disables the queue if it is enabled. It is then
-held back, and no later word is taken from the crossing FIFO, until the
-queue has no run in the fetch engine and no line in the outstanding table or
-the reorder buffer. It then writes the ring size and address-space index, sets the ring
-pointer, buffer level and write pointer to 0, clears pending and enables the
-queue. While a word is held back the FIFO fills, and ``host_ready`` falls.
+held back, and no later word is taken from the crossing FIFO, until the queue
+has no run in the fetch engine and no line in the outstanding table or the
+reorder buffer. It then writes the ring size and address-space index, sets the
+ring pointer, buffer level and write pointer to 0, clears pending and enables
+the queue. While a word is held back the FIFO fills, and ``host_ready`` falls.
 
 Rings
 ~~~~~
 
 A ring holds 2\ :sup:`size` lines of 64 bytes (16 x 2\ :sup:`size` dwords) from
 its base. Pointers are dword offsets from the base and wrap at the ring's end.
-A queue has work while the position of its next dword to fetch differs from
-its write pointer, so an enabled queue starts fetching at dword 0 after its
-first doorbell. The host must keep these rules:
+A queue has work while the position of its next dword to fetch differs from its
+write pointer, so an enabled queue starts fetching at dword 0 after its first
+doorbell. The host must keep these rules:
 
 * The ring base is written before the enable, and again after every core
   reset, because the context memory is not cleared by reset.
@@ -145,10 +145,9 @@ the current buffer is the ring or a level-1 buffer. Dword 1 bits [31:6] hold
 buffer address bits [31:6], dword 2 bits [15:0] hold address bits [47:32], and
 dword 3 bits [19:0] hold the buffer's size in dwords. Dword 1 bits [5:0] and
 any dwords after dword 3 are ignored. A call that is not taken is skipped as a
-no-op. A taken call continues the stream at the buffer's first dword, and
-after the buffer's last dword it returns to the dword after the call. An
-indirect buffer must hold whole packets, and a packet cut by its end is
-dropped.
+no-op. A taken call continues the stream at the buffer's first dword, and after
+the buffer's last dword it returns to the dword after the call. An indirect
+buffer must hold whole packets, and a packet cut by its end is dropped.
 
 A queue's packet stream is its ring's packets from dword 0 up to the write
 pointer, in order, with each taken call replaced by the stream of its buffer
@@ -158,11 +157,11 @@ stream exactly once and in stream order.
 Dispatcher output
 -----------------
 
-One packet is sent per transfer. Dword i of the packet is on ``disp_data``
-bits [32i+31:32i], with the header as dword 0. ``disp_count`` gives the
-packet's length, and dwords at and above it are zero. ``disp_queue`` gives the
-queue. Packets of one queue leave in stream order. The order between queues is
-free. At most one packet leaves per cycle.
+One packet is sent per transfer. Dword i of the packet is on ``disp_data`` bits
+[32i+31:32i], with the header as dword 0. ``disp_count`` gives the packet's
+length, and dwords at and above it are zero. ``disp_queue`` gives the queue.
+Packets of one queue leave in stream order. The order between queues is free.
+At most one packet leaves per cycle.
 
 AXI read port
 -------------
@@ -174,16 +173,16 @@ the index of a free outstanding-table entry, so no two reads in flight share an
 ID, and at most ``OUTSTANDING`` reads are in flight. The block issues no other
 burst type, and the chip ties the AR signals that the port does not carry.
 
-The fabric returns two beats for each read, in order within the read,
-the first with bytes 0 to 31 of the line and the second, with ``rlast``, with
-bytes 32 to 63. Beats of different reads may return in any order and may
-interleave. ``m_axi_rready`` is held high, so R is not stalled. ``rresp`` is
-ignored, and the data is used as returned. An issued read is never cancelled.
-Its data is dropped if its queue has been redirected or disabled meanwhile.
+The fabric returns two beats for each read, in order within the read, the first
+with bytes 0 to 31 of the line and the second, with ``rlast``, with bytes 32 to
+63. Beats of different reads may return in any order and may interleave.
+``m_axi_rready`` is held high, so R is not stalled. ``rresp`` is ignored, and
+the data is used as returned. An issued read is never cancelled. Its data is
+dropped if its queue has been redirected or disabled meanwhile.
 
 A line may be read more than once. The first line of a run that does not
-continue the queue's previous run is the previous run's last line, and a
-replay after a fault starts the same way.
+continue the queue's previous run is the previous run's last line, and a replay
+after a fault starts the same way.
 
 IOMMU link
 ----------
@@ -218,34 +217,34 @@ kind  name          tag                other fields
 Misses and faults
 ~~~~~~~~~~~~~~~~~
 
-At most 16 misses and faults are open at once, each under a slot of its own. The
-IOMMU answers each MISS with exactly one XLATE or FAULT carrying its slot.
+At most 16 misses and faults are open at once, each under a slot of its own.
+The IOMMU answers each MISS with exactly one XLATE or FAULT carrying its slot.
 Answers to different slots may come in any order. The block sends a slot in a
 new MISS only after its readable XLATE, or after the COMPLETE of its fault.
 
-An XLATE with read permission is installed in the translation cache. An
-XLATE without read permission is a fault and is handled exactly like FAULT.
-The write permission is ignored.
+An XLATE with read permission is installed in the translation cache. An XLATE
+without read permission is a fault and is handled exactly like FAULT. The write
+permission is ignored.
 
 A fault suspends its queue alone. The IOMMU sends one COMPLETE for each fault,
 FAULT or unreadable XLATE, when the page request has been served, and the
 COMPLETEs come in the order of the faults, each with its fault's slot. The
-block applies a COMPLETE to its oldest fault that has no COMPLETE yet, and
-does not check the tag. Once the COMPLETE has arrived and the queue's older
-lines have been parsed, the queue fetches again in original order from the
-faulting line, after reading the line before it again where the queue had
-one. Its packet stream continues with no packet lost or repeated.
+block applies a COMPLETE to its oldest fault that has no COMPLETE yet, and does
+not check the tag. Once the COMPLETE has arrived and the queue's older lines
+have been parsed, the queue fetches again in original order from the faulting
+line, after reading the line before it again where the queue had one. Its
+packet stream continues with no packet lost or repeated.
 
 Invalidations
 ~~~~~~~~~~~~~
 
-An INVAL removes all cached translations of its address space and virtual
-page, and may remove other translations of the same set. The block sends
-INV_DONE with the INVAL's tag once each read issued with a translation that
-was cached before the INVAL has returned its last beat. The data of those
-reads is still used. The IOMMU sends one INVAL at a time and sends the next
-only after the previous INV_DONE. While an invalidation is open the block takes
-no response message.
+An INVAL removes all cached translations of its address space and virtual page,
+and may remove other translations of the same set. The block sends INV_DONE
+with the INVAL's tag once each read issued with a translation that was cached
+before the INVAL has returned its last beat. The data of those reads is still
+used. The IOMMU sends one INVAL at a time and sends the next only after the
+previous INV_DONE. While an invalidation is open the block takes no response
+message.
 
 After installing a translation the block takes no further response until the
 queue that missed has issued a line, missed again or changed its epoch, or 256
@@ -270,12 +269,12 @@ Order rules
 Resets
 ------
 
-Each reset must be held low for at least four cycles of its clock, with
-that clock running. A reset acts through a two-flop synchronizer in its
-domain. The registered outputs of the domain have their reset values from the
-third rising edge of its clock after the reset pin falls, and ``host_ready``
-is low from the sixth ``clk_host`` edge after ``rst_core_n`` falls at the
-latest. No port takes a transfer while the logic behind it is in reset.
+Each reset must be held low for at least four cycles of its clock, with that
+clock running. A reset acts through a two-flop synchronizer in its domain. The
+registered outputs of the domain have their reset values from the third rising
+edge of its clock after the reset pin falls, and ``host_ready`` is low from the
+sixth ``clk_host`` edge after ``rst_core_n`` falls at the latest. No port takes
+a transfer while the logic behind it is in reset.
 
 ==============  ============================================================================
 reset           effect
@@ -294,12 +293,12 @@ an AXI reset is for both ends of a link. Their far ends are reset with the
 block and drop what they had in flight. A read or miss issued before the reset
 never returns to the block.
 
-``host_ready`` is low while either domain is in reset, and stays low until
-each side has seen the other leave reset. A word is either applied completely
-or lost. Words taken before or during a reset of either domain and not yet
-applied are lost, a word taken in the cycles before ``host_ready`` falls is
-applied whole or dropped whole, and all words taken after ``host_ready`` rises
-again are applied.
+``host_ready`` is low while either domain is in reset, and stays low until each
+side has seen the other leave reset. A word is either applied completely or
+lost. Words taken before or during a reset of either domain and not yet applied
+are lost, a word taken in the cycles before ``host_ready`` falls is applied
+whole or dropped whole, and all words taken after ``host_ready`` rises again
+are applied.
 
 Where requests meet
 -------------------

@@ -4,16 +4,16 @@ Ring fetcher specification
 The ring fetcher is the command-ring fetcher of a GPU queue manager. It takes
 doorbells and configuration writes for 64 queues from the host interface,
 schedules the queues round-robin, translates their ring and indirect-buffer
-addresses through a translation cache in the block, reads the command data over an
-AXI4 read port and sends whole packets to the dispatcher. Command memory is
-unpinned user memory, so a translation can miss, fault or be invalidated at
-any time, and a fault stops only the queue that met it.
+addresses through a translation cache in the block, reads the command data over
+an AXI4 read port and sends whole packets to the dispatcher. Command memory is
+unpinned user memory, so a translation can miss, fault or be invalidated at any
+time, and a fault stops only the queue that met it.
 
-The block is one flat hard block in ASAP7 with a core clock of 875 MHz. The
-GPU carries two copies, one per command-processor cluster, so it is signed off
-with its own outline, pins and power grid. The ports, command formats and
-ordering rules are specified in the Ring fetcher interface. The chip-level
-view is in the Ring fetcher integration notes.
+The block is one flat hard block in ASAP7 with a core clock of 875 MHz. The GPU
+carries two copies, one per command-processor cluster, so it is signed off with
+its own outline, pins and power grid. The ports, command formats and ordering
+rules are specified in the Ring fetcher interface. The chip-level view is in
+the Ring fetcher integration notes.
 
 Units and data flow
 -------------------
@@ -55,9 +55,9 @@ Doorbells and scheduling
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``doorbell_config`` applies host words in arrival order, at most one per
-``clk_core`` cycle. It holds a 20-bit write pointer and the enable, pending
-and touched flags of each queue. A doorbell to an enabled queue writes the
-pointer and sets pending and touched.
+``clk_core`` cycle. It holds a 20-bit write pointer and the enable, pending and
+touched flags of each queue. A doorbell to an enabled queue writes the pointer
+and sets pending and touched.
 
 A queue is ready when it is enabled and pending, is not suspended, has no miss
 outstanding and has no run in the fetch engine. The scheduler grants the first
@@ -99,19 +99,19 @@ progress). A packet in progress at the end of a run always has its header in
 the run's last line, because runs end at full lines, at the write pointer
 (which lies on a packet boundary) or at an indirect-buffer end (which holds
 whole packets). A packet has at most eight dwords and a line sixteen, so the
-restart line holds the whole start of the packet. Interleaved runs cost at
-most one line fetched again per run, and no partial packet is parked.
+restart line holds the whole start of the packet. Interleaved runs cost at most
+one line fetched again per run, and no partial packet is parked.
 
 When the last line of a run has been allocated, or a miss ends it, the fetch
 engine writes the buffer's new pointer (the position after the last allocated
-line) and clears the fresh flag. The write is applied only if the queue's
-epoch and buffer level still match those read at the grant, so a run overtaken
-by a redirect cannot overwrite the redirect target. A run that allocated no
-line writes nothing. A run that finds nothing to fetch asks for pending to be
-cleared. At the end of an indirect buffer the queue then waits for the
-parser's return, which sets pending again. The scheduler can grant the
-queue's next run as soon as the fetch engine has allocated the last line of
-the previous one, so one busy queue can hold all the outstanding lines.
+line) and clears the fresh flag. The write is applied only if the queue's epoch
+and buffer level still match those read at the grant, so a run overtaken by a
+redirect cannot overwrite the redirect target. A run that allocated no line
+writes nothing. A run that finds nothing to fetch asks for pending to be
+cleared. At the end of an indirect buffer the queue then waits for the parser's
+return, which sets pending again. The scheduler can grant the queue's next run
+as soon as the fetch engine has allocated the last line of the previous one, so
+one busy queue can hold all the outstanding lines.
 
 Each line carries tags from the grant: queue, epoch, buffer level, line index
 within the buffer, first dword, end dword (1 to 16), an indirect-buffer end
@@ -124,8 +124,8 @@ A line's virtual address is the ring base plus the line index modulo the ring
 size, or the indirect buffer's base plus the line index. The translation cache
 holds 512 entries of 64 KB pages in four ways of 128 sets. The set is virtual
 page bits [6:0], and the entry is compared on the tag and on the queue's
-address-space index, so two processes with rings at one virtual address do
-not share a translation. Only readable translations are cached.
+address-space index, so two processes with rings at one virtual address do not
+share a translation. Only readable translations are cached.
 
 =======  =====  ===================================
 bits     width  field
@@ -151,8 +151,8 @@ request was accepted, unless allocation or ``m_axi_arready`` stalled it.
 
 A miss ends the queue's run there. The lines before it are allocated normally,
 the younger requests of the run are discarded, and the fault unit receives the
-miss once all older lines of the run have been allocated. If the fault unit
-has a reservation for it, the queue is marked as waiting for its miss and one
+miss once all older lines of the run have been allocated. If the fault unit has
+a reservation for it, the queue is marked as waiting for its miss and one
 request goes on the IOMMU link. Otherwise the run simply ends and the queue is
 granted again later. Other queues keep hitting under a miss, and a queue's
 lines are always translated and issued in order.
@@ -162,11 +162,10 @@ Fetch and reorder
 
 Allocation needs a free outstanding-table entry and the next reorder-buffer
 line in allocation order, and stalls the fetch pipeline until both are free.
-The table index is the AXI ID. Each line is one burst of two 32-byte beats.
-An R beat is registered at the pin, looked up by ID and written into its line,
-the first beat into half 0 and the last into half 1. The entry is freed by the
-last beat. ``m_axi_rready`` stays high, since each issued line owns its
-buffer line.
+The table index is the AXI ID. Each line is one burst of two 32-byte beats. An
+R beat is registered at the pin, looked up by ID and written into its line, the
+first beat into half 0 and the last into half 1. The entry is freed by the last
+beat. ``m_axi_rready`` stays high, since each issued line owns its buffer line.
 
 Line n lives in pair n[0] at row n[6:1], each pair being two 64x256 macros for
 the two halves. The line being read and the line being written next in order
@@ -186,31 +185,30 @@ dwords to the dispatcher through an output skid buffer. It sustains one
 eight-dword packet per cycle.
 
 An indirect-buffer call that is taken becomes a jump request to the fetch
-engine, carrying the queue, the epoch, the return point after the call, and
-the buffer's address and size. The fetch engine holds one redirect in a
-register and forwards it to the context pipeline ahead of the run's operations,
-whatever its run state, so the parser is not blocked behind a full reorder
-buffer. The context pipeline applies a jump only if the epoch still matches.
-It sets the current pointer to the return point (modulo the ring size on the
-ring, because a call just before the ring's end returns to dword 0), moves to
-the next level,
+engine, carrying the queue, the epoch, the return point after the call, and the
+buffer's address and size. The fetch engine holds one redirect in a register
+and forwards it to the context pipeline ahead of the run's operations, whatever
+its run state, so the parser is not blocked behind a full reorder buffer. The
+context pipeline applies a jump only if the epoch still matches. It sets the
+current pointer to the return point (modulo the ring size on the ring, because
+a call just before the ring's end returns to dword 0), moves to the next level,
 writes the buffer's base and size with pointer 0 and sets fresh. When the
 parser consumes the last dword of a buffer-end line above level 0, it sends a
 return, which drops one level and sets fresh. The outer buffer's pointer
 already holds the return point. When a level-2 buffer returns into a level-1
 buffer that has no dwords left, because the call was the level-1 buffer's last
 packet, the return goes on to the ring in the same operation, with a single
-epoch increment. Either redirect increments the queue's epoch,
-and the fetch engine then sets the queue pending. From the moment it sends a
-redirect the parser treats the rest of the line, and all lines of the queue
-with the old epoch, as stale.
+epoch increment. Either redirect increments the queue's epoch, and the fetch
+engine then sets the queue pending. From the moment it sends a redirect the
+parser treats the rest of the line, and all lines of the queue with the old
+epoch, as stale.
 
 Epochs
 ~~~~~~
 
 Each queue has a 4-bit epoch in flip-flops in ``queue_context``, cleared by
-core reset. It is incremented by a disable, an enable, a jump and a return,
-and a disable and a redirect of one queue in the same cycle add two. Lines carry
+core reset. It is incremented by a disable, an enable, a jump and a return, and
+a disable and a redirect of one queue in the same cycle add two. Lines carry
 the epoch read at their grant, and the parser drops lines whose epoch differs
 from the queue's. Reads already issued always complete on the AXI port, and
 their data is dropped. The context pipeline orders epoch increments with its
@@ -219,54 +217,54 @@ other operations, so a read after an increment sees the new epoch.
 Faults and replay
 ~~~~~~~~~~~~~~~~~
 
-The fault unit has 16 slots. Each is free, holds a miss to send, a miss sent,
-a fault, a void record or a replay reservation. A slot is reserved when a miss
-is accepted, so records in use plus misses outstanding never exceed 16. A
+The fault unit has 16 slots. Each is free, holds a miss to send, a miss sent, a
+fault, a void record or a replay reservation. A slot is reserved when a miss is
+accepted, so records in use plus misses outstanding never exceed 16. A
 translation with read permission releases the reservation, clears the queue's
 miss wait and is installed. The scheduler grants a queue whose miss has just
 been answered ahead of its rotation, and the fault unit takes no further
-response until that queue has used the new entry (an issued line, another
-miss or an epoch change), for at most 256 cycles. Both measures were added
-because queues missing in one set evicted each other's translations between
-install and lookup and made no progress. A translation without read permission installs
+response until that queue has used the new entry (an issued line, another miss
+or an epoch change), for at most 256 cycles. Both measures were added because
+queues missing in one set evicted each other's translations between install and
+lookup and made no progress. A translation without read permission installs
 nothing and is handled exactly like a fault.
 
 A fault response for a queue whose epoch still matches the slot suspends the
 queue and appends the record to the arrival order. No epoch changes, because
 the held miss already keeps the later lines of the queue back. The suspend is
 one registered event, broadcast to the scheduler, the fetch engine and the
-parser, which each keep a copy of the suspend vector, so all three act
-in the same cycle. A fault response whose epoch no longer matches gives a void
-record, appended to the order without a suspend. A slot whose miss is still
-waiting is marked stale at the first change of its queue's epoch, and a stale
-slot's fault is void whatever the epoch has become by then.
+parser, which each keep a copy of the suspend vector, so all three act in the
+same cycle. A fault response whose epoch no longer matches gives a void record,
+appended to the order without a suspend. A slot whose miss is still waiting is
+marked stale at the first change of its queue's epoch, and a stale slot's fault
+is void whatever the epoch has become by then.
 
 The parser keeps parsing the queue's older lines. The record keeps the reorder
 index of the queue's last issued line and the queue's epoch, and notes when the
 parser has passed that index. The parse state is the queue's restart offset,
 which a suspended queue does not change once its last line has been parsed. If
-the queue's epoch changes while the record waits (a jump or return in the
-older lines, a disable or a reconfiguration), the faulting line is off the
-queue's path, so the record becomes void and the suspend is cleared.
+the queue's epoch changes while the record waits (a jump or return in the older
+lines, a disable or a reconfiguration), the faulting line is off the queue's
+path, so the record becomes void and the suspend is cleared.
 
 Completions arrive in fault order. Each marks the oldest record that has no
-completion yet, and its tag is not checked. The
-oldest record retires when it is completed and either void or passed. A void
-record is freed and restarts nothing. A fault record clears the suspend and
-stays as the queue's replay reservation. The queue is still pending, so its
-next run restarts at its last issued line with the restart flag, and fetching
-continues from the faulting line in original order while the parser resumes
-from the restart offset. The replay reservation is freed by the queue's next
-issued line or by an epoch change. If the replay misses again, the miss uses
-that slot, and a second fault appends it again at the tail of the order.
+completion yet, and its tag is not checked. The oldest record retires when it
+is completed and either void or passed. A void record is freed and restarts
+nothing. A fault record clears the suspend and stays as the queue's replay
+reservation. The queue is still pending, so its next run restarts at its last
+issued line with the restart flag, and fetching continues from the faulting
+line in original order while the parser resumes from the restart offset. The
+replay reservation is freed by the queue's next issued line or by an epoch
+change. If the replay misses again, the miss uses that slot, and a second fault
+appends it again at the tail of the order.
 
 Invalidation
 ~~~~~~~~~~~~
 
 An invalidation clears the valid flip-flops of all four ways of its set at
 once, a superset of the matching entries. At the same time each valid
-outstanding-table entry, and each request then in the translation pipeline,
-is marked. The completion goes out on the request link once no marked entry or
+outstanding-table entry, and each request then in the translation pipeline, is
+marked. The completion goes out on the request link once no marked entry or
 request remains, that is, once all reads issued with an older translation have
 returned its last beat. One invalidation is handled at a time, and later
 response messages wait behind it.
@@ -299,9 +297,8 @@ second with a bypass from the third, and writes it in the third. The macro has
 a single port, so no row is read in a cycle in which the third stage writes,
 and an operation read after a write finds the written row in the SRAM. An
 operation therefore sees the result of all earlier operations on the same
-queue. The epoch is read in the first stage, with an increment at the same
-edge already counted. Fetch operations take the SRAM ahead of configuration
-writes.
+queue. The epoch is read in the first stage, with an increment at the same edge
+already counted. Fetch operations take the SRAM ahead of configuration writes.
 
 =========  =====  =========================================================
 bits       width  field
@@ -349,10 +346,10 @@ the reset handshake, each through a two-flop ``sync_cell``.
 ``rst_core_n`` and ``rst_host_n`` are active low and asserted asynchronously at
 the pins. Each passes through a ``reset_sync`` of its own domain, whose
 assertion and release both take two cycles, and leaves it as a synchronous
-active-high reset. Flip-flops with a reset use a synchronous reset,
-because no ASAP7 scan flip-flop has an asynchronous one. Data registers have no
-reset. What each reset does at the ports is given in the Ring fetcher
-interface, section Resets.
+active-high reset. Flip-flops with a reset use a synchronous reset, because no
+ASAP7 scan flip-flop has an asynchronous one. Data registers have no reset.
+What each reset does at the ports is given in the Ring fetcher interface,
+section Resets.
 
 Sizes and margins
 -----------------
@@ -362,9 +359,9 @@ Cell count and ``OUTSTANDING``
 
 ``OUTSTANDING`` is the number of outstanding line fetches, a parameter of the
 top from 64 to 128. It sizes the outstanding table and the AXI ID width
-(``$clog2(OUTSTANDING)``). The planned cell counts below were
-estimates. The first synthesis counts the cells, and ``OUTSTANDING`` is then
-set within its range to come nearest 50,000 cells.
+(``$clog2(OUTSTANDING)``). The planned cell counts below were estimates. The
+first synthesis counts the cells, and ``OUTSTANDING`` is then set within its
+range to come nearest 50,000 cells.
 
 The first full synthesis (ORFS Yosys flow at SS with RVT, LVT and SLVT cells,
 ``OUTSTANDING`` of 128, before scan insertion) gave 75,392 standard cells, of
@@ -374,9 +371,9 @@ tags of 40 bits are kept in flip-flops with a 128:1 read multiplexer, and in
 the parser. The Vt mix was 89.8% RVT, 1.2% LVT and 9.1% SLVT. 64 comes nearer
 50,000 cells, so the block is built with ``OUTSTANDING`` of 64, and the ID
 width is 6 bits. Synthesis at 64 gave 73,788 standard cells, with 17,056
-flip-flops, 311 clock gates, 6,038 buffers and 9.2% SLVT. The outstanding
-table is a small part of the block, so the count stays about 48% above the
-estimate of 50,000.
+flip-flops, 311 clock gates, 6,038 buffers and 9.2% SLVT. The outstanding table
+is a small part of the block, so the count stays about 48% above the estimate
+of 50,000.
 
 ===========================================  =============
 unit                                         planned cells
@@ -398,11 +395,11 @@ Outline
 ~~~~~~~
 
 The core is a rectangle 1.6 times as wide as it is high, sized for 52%
-utilization of cells and macros after synthesis and scan insertion. With a
-cell area A\ :sub:`c` and a macro area A\ :sub:`m` the core area is
-(A\ :sub:`c` + A\ :sub:`m`) / 0.52, its height is the square root of the core
-area over 1.6, and its width is 1.6 times the height. The table gives the
-planned figures and those of the floorplan run.
+utilization of cells and macros after synthesis and scan insertion. With a cell
+area A\ :sub:`c` and a macro area A\ :sub:`m` the core area is (A\ :sub:`c` +
+A\ :sub:`m`) / 0.52, its height is the square root of the core area over 1.6,
+and its width is 1.6 times the height. The table gives the planned figures and
+those of the floorplan run.
 
 =======================================  ==================  ========================
 item                                     planned             synthesis at 64, scan
@@ -416,35 +413,34 @@ die                                                          259.200 x 162.000 u
 =======================================  ==================  ========================
 
 The core is rounded to the placement grid, and the die adds a margin of about
-3.5 um on each side for the pins. These are the figures of the floorplan run
-on the synthesis at ``OUTSTANDING`` of 64. The outline is fixed from them at
-RTL freeze.
+3.5 um on each side for the pins. These are the figures of the floorplan run on
+the synthesis at ``OUTSTANDING`` of 64. The outline is fixed from them at RTL
+freeze.
 
 Throughput
 ~~~~~~~~~~
 
 Each outstanding-table entry carries one line of two beats. An entry is held
-for a loop of L cycles, from the AR handshake that takes it to the AR
-handshake that reuses it. L is the fabric's latency F from the AR handshake to
-the first beat, one cycle for the second beat, and the block's turnaround from
-the last beat to the AR that reuses the entry. With N = ``OUTSTANDING``
-entries the block sustains 2N / L beats per cycle, up to one.
+for a loop of L cycles, from the AR handshake that takes it to the AR handshake
+that reuses it. L is the fabric's latency F from the AR handshake to the first
+beat, one cycle for the second beat, and the block's turnaround from the last
+beat to the AR that reuses the entry. With N = ``OUTSTANDING`` entries the
+block sustains 2N / L beats per cycle, up to one.
 
-The turnaround is at most 7 cycles, from the handshake of a line's last beat
-to the AR handshake that reuses its entry, with ``m_axi_arready`` high and a
-hit waiting. The loop is then at most 2N cycles whenever F is at most
-2N - 8, and the block moves one 32-byte beat per cycle, which is 28 GB/s at
-875 MHz.
+The turnaround is at most 7 cycles, from the handshake of a line's last beat to
+the AR handshake that reuses its entry, with ``m_axi_arready`` high and a hit
+waiting. The loop is then at most 2N cycles whenever F is at most 2N - 8, and
+the block moves one 32-byte beat per cycle, which is 28 GB/s at 875 MHz.
 
 The reorder buffer's 128 lines make a second loop of the same kind. A line is
 held from its allocation until the parser has read it, and lines are read in
 allocation order, so a line is read no later than the newest last beat among
-the lines allocated up to it. Each of those came within F + 1 cycles of its
-own AR, which was no later than this line's, so the 7-cycle turnaround, from
-the last beat that completes the head line to the AR handshake that reuses
-that line, keeps the line's loop within 2N as well. At ``OUTSTANDING`` of 128
-the two loops are equal. The block is built with 64, where the table's loop
-binds and the fabric's first beat must come within 120 cycles.
+the lines allocated up to it. Each of those came within F + 1 cycles of its own
+AR, which was no later than this line's, so the 7-cycle turnaround, from the
+last beat that completes the head line to the AR handshake that reuses that
+line, keeps the line's loop within 2N as well. At ``OUTSTANDING`` of 128 the
+two loops are equal. The block is built with 64, where the table's loop binds
+and the fabric's first beat must come within 120 cycles.
 
 ===============  =========  ======  ===============
 ``OUTSTANDING``  largest F  loop L  beats per cycle
@@ -454,25 +450,25 @@ binds and the fabric's first beat must come within 120 cycles.
 ===============  =========  ======  ===============
 
 The sustained workload run measures this. Its fabric returns the first beat of
-each line at most 2 x ``OUTSTANDING`` - 8 cycles after the AR handshake and
-the second beat in the next cycle, out of order across lines within that
-bound. Packets are eight dwords, ``disp_ready`` is always high and most queues
-are active. The run counts R handshakes per 100 cycles over a steady window of
-at least 4,096 cycles that starts one loop (2 x ``OUTSTANDING`` cycles) after
-the first beat, and prints ``FIGURE read_beat_pct N``. The floor is 100, and
+each line at most 2 x ``OUTSTANDING`` - 8 cycles after the AR handshake and the
+second beat in the next cycle, out of order across lines within that bound.
+Packets are eight dwords, ``disp_ready`` is always high and most queues are
+active. The run counts R handshakes per 100 cycles over a steady window of at
+least 4,096 cycles that starts one loop (2 x ``OUTSTANDING`` cycles) after the
+first beat, and prints ``FIGURE read_beat_pct N``. The floor is 100, and
 sign-off holds the figure ``bench_read_beat_pct`` to it. The run also prints
-the dispatched dwords per cycle (``disp_dwords_per_cycle_x100``), because
-lines fetched again at interleaved run ends count as beats but carry no new
-packets. A second run streams one busy queue and prints the same two figures
-for it (``one_queue_beat_pct``, ``one_queue_disp_dwords_per_cycle_x100``).
+the dispatched dwords per cycle (``disp_dwords_per_cycle_x100``), because lines
+fetched again at interleaved run ends count as beats but carry no new packets.
+A second run streams one busy queue and prints the same two figures for it
+(``one_queue_beat_pct``, ``one_queue_disp_dwords_per_cycle_x100``).
 
 Translation access cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The compare and way select share the SRAM's access cycle, which leaves no
-room for a register after the read. The budget below is planned at SS
-(0.63 V, 100 C) with the 10% derate on the typical-only macro view. It is an
-estimate until the placed netlist is timed.
+The compare and way select share the SRAM's access cycle, which leaves no room
+for a register after the read. The budget below is planned at SS (0.63 V, 100
+C) with the 10% derate on the typical-only macro view. It is an estimate until
+the placed netlist is timed.
 
 =========================================================  ===========
 step                                                       planned, ps
@@ -488,9 +484,9 @@ OCV, 5% of the data path                                   30 to 40
 total                                                      645 to 755
 =========================================================  ===========
 
-The period is 1,142 ps, so the cycle has between 390 and 500 ps to spare
-before any wire added by the floorplan. The four ways face the compare logic
-between them (see Floorplan) to keep the wire step short.
+The period is 1,142 ps, so the cycle has between 390 and 500 ps to spare before
+any wire added by the floorplan. The four ways face the compare logic between
+them (see Floorplan) to keep the wire step short.
 
 Epoch width
 ~~~~~~~~~~~
@@ -499,37 +495,36 @@ A stale line must not see its queue's epoch come round to the line's value
 while it is still in the block. The 4-bit epoch gives 16 values, and a live
 line is never more than two increments behind.
 
-A jump or return is sent only from a line of the current epoch. After it,
-all lines of the queue with the old epoch are stale. One queue's runs are
-allocated one after the other, so the lines of the new epoch are allocated
-after those of the old one. Lines leave the reorder buffer in allocation
-order, so when the parser sees a line of the new epoch, the older lines of
-the queue have left, and a second redirect cannot find a line two redirects
-old. A disable adds one increment. A second disable needs a CONTROL enable in
-between, and the enable is held back until the queue has no run in the fetch
-engine and no line in the outstanding table or the reorder buffer. Between a disable
-and the next enable no line is current, so the parser sends no redirect. A
-live line is thus at most one redirect and one disable behind its queue's
-epoch, well inside 16 values. The enable's own increment comes when no line
-of the queue is left, so it does not widen this bound.
+A jump or return is sent only from a line of the current epoch. After it, all
+lines of the queue with the old epoch are stale. One queue's runs are allocated
+one after the other, so the lines of the new epoch are allocated after those of
+the old one. Lines leave the reorder buffer in allocation order, so when the
+parser sees a line of the new epoch, the older lines of the queue have left,
+and a second redirect cannot find a line two redirects old. A disable adds one
+increment. A second disable needs a CONTROL enable in between, and the enable
+is held back until the queue has no run in the fetch engine and no line in the
+outstanding table or the reorder buffer. Between a disable and the next enable
+no line is current, so the parser sends no redirect. A live line is thus at
+most one redirect and one disable behind its queue's epoch, well inside 16
+values. The enable's own increment comes when no line of the queue is left, so
+it does not widen this bound.
 
-Fault records, replay reservations and waiting misses see each change of
-their queue's epoch as it happens and do not compare epoch values later. A
-queue can be disabled and enabled any number of times while its miss waits,
-since no line of it is then in the block, and the fault that answers the miss
-is still void.
+Fault records, replay reservations and waiting misses see each change of their
+queue's epoch as it happens and do not compare epoch values later. A queue can
+be disabled and enabled any number of times while its miss waits, since no line
+of it is then in the block, and the fault that answers the miss is still void.
 
 Fault records
 ~~~~~~~~~~~~~
 
 A slot is reserved when a miss is accepted, and a readable translation frees
-it, so records in use plus misses outstanding never exceed 16. A fault
-response therefore always finds its slot, the response link is not held for
-want of a record, and the completions behind it that free records can always
-be taken. A replaying queue's miss reuses the queue's slot, so a replay does not
-needs a free slot, and the block cannot hang with all 16 slots holding faults
-that are waiting to replay. While all slots are taken no other miss is sent,
-and hits continue. Up to 16 faults wait and retire in arrival order.
+it, so records in use plus misses outstanding never exceed 16. A fault response
+therefore always finds its slot, the response link is not held for want of a
+record, and the completions behind it that free records can always be taken. A
+replaying queue's miss reuses the queue's slot, so a replay does not needs a
+free slot, and the block cannot hang with all 16 slots holding faults that are
+waiting to replay. While all slots are taken no other miss is sent, and hits
+continue. Up to 16 faults wait and retire in arrival order.
 
 Floorplan
 ---------
@@ -572,22 +567,22 @@ the column's height.
 The four translation ways form a 2 x 2 block in the south-west near the AR
 pins. The west pair is mirrored so that the pins of all four ways face the
 compare and way-select logic in a 16 um channel between them, because that
-logic shares the SRAM's access cycle. The context SRAM sits on the north edge between the scheduler and the
-parser's context users.
+logic shares the SRAM's access cycle. The context SRAM sits on the north edge
+between the scheduler and the parser's context users.
 
-Macros are placed by script from the data flow and found by query. Each has
-a 2 um halo that the flow keeps free of cells, and their orientations are R0
-and MY only. A macro's origin snaps to the site width in x and to 2.16 um in
-y, where rows and M4 tracks meet, so that its M4 pins land on tracks. A strip
-of 14% of the core's width is kept east of the reorder buffer for the parser's
-aligner and the dispatcher pins.
+Macros are placed by script from the data flow and found by query. Each has a 2
+um halo that the flow keeps free of cells, and their orientations are R0 and MY
+only. A macro's origin snaps to the site width in x and to 2.16 um in y, where
+rows and M4 tracks meet, so that its M4 pins land on tracks. A strip of 14% of
+the core's width is kept east of the reorder buffer for the parser's aligner
+and the dispatcher pins.
 
 Pins
 ~~~~
 
 Pins are placed by side from the data flow. On the south edge the AXI read
-address pins take the western 45% below the translation ways, and the read
-data pins the eastern half below the reorder buffer. The host link takes the
+address pins take the western 45% below the translation ways, and the read data
+pins the eastern half below the reorder buffer. The host link takes the
 northern half of the west edge and the IOMMU links the southern half. The
 counts are for ``OUTSTANDING`` of 64 (one ID bit more at 128).
 
@@ -606,11 +601,10 @@ tracks, so the pin counts are no constraint.
 Routing layers
 ~~~~~~~~~~~~~~
 
-Signals route on M2 to M7. One M7 track in three, starting with the first,
-is blocked by a routing obstruction one wire wide over the whole block and
-kept for GPU top-level routes. With a 64 nm M7 pitch the block keeps
-about 2,700 of the 4,050 M7 tracks across its 259.2 um width. M8 and M9 carry power
-only.
+Signals route on M2 to M7. One M7 track in three, starting with the first, is
+blocked by a routing obstruction one wire wide over the whole block and kept
+for GPU top-level routes. With a 64 nm M7 pitch the block keeps about 2,700 of
+the 4,050 M7 tracks across its 259.2 um width. M8 and M9 carry power only.
 
 Power grid
 ~~~~~~~~~~
@@ -618,10 +612,10 @@ Power grid
 The grid uses the M1 and M2 cell rails, vertical M5 straps that also reach the
 macros' M4 power pins, and a mesh of horizontal M8 and vertical M9 straps. M6
 and M7 carry no straps, only the via stacks from M5 to M8. The M5 strap pitch
-is 28 times the 0.192 um period of the M7 reservation, so each strap pair
-lies under the two free M7 tracks between two reserved ones, and its stacks
-land there without reducing the reservation. The block's supply pins are its
-M9 straps.
+is 28 times the 0.192 um period of the M7 reservation, so each strap pair lies
+under the two free M7 tracks between two reserved ones, and its stacks land
+there without reducing the reservation. The block's supply pins are its M9
+straps.
 
 ======  ===================================  =========  =========
 layer   use                                  width, um  pitch, um
@@ -633,8 +627,8 @@ M9      vertical mesh and supply pins        1.6        12.0
 ======  ===================================  =========  =========
 
 Static drop must stay within 2% of each rail, with each 64x256 macro at 3 mW
-and each 128x64 macro at 2 mW (23 mW for the macros). Cell power comes from
-the activity of the sustained workload run.
+and each 128x64 macro at 2 mW (23 mW for the macros). Cell power comes from the
+activity of the sustained workload run.
 
 Timing plan
 -----------
@@ -647,12 +641,12 @@ clock         mode   period    setup uncertainty  hold uncertainty
 both          shift  10 ns     as in func         as in func
 ============  =====  ========  =================  ================
 
-Setup is checked at SS (0.63 V, 100 C), hold at FF, and both at TT, with 5%
-OCV on cells and nets early and late. The fakeram views are typical only, so
-the macros carry a 10% derate, and every figure that rests on them is an
-estimate. Port delays are counted from the mean clock arrival at the port
-registers. Their values are listed in the Ring fetcher integration notes,
-section Port timing.
+Setup is checked at SS (0.63 V, 100 C), hold at FF, and both at TT, with 5% OCV
+on cells and nets early and late. The fakeram views are typical only, so the
+macros carry a 10% derate, and every figure that rests on them is an estimate.
+Port delays are counted from the mean clock arrival at the port registers.
+Their values are listed in the Ring fetcher integration notes, section Port
+timing.
 
 Each crossing and raw reset input carries ``set_max_delay`` of one
 ``clk_core`` period with ``-ignore_clock_latency``, and ``set_false_path
@@ -679,16 +673,16 @@ Test structures
 
 The block has full scan with 16 chains, on ``scan_in[15:0]`` and
 ``scan_out[15:0]`` with ``scan_en``. Chains do not mix clock domains, so the
-``clk_host`` flip-flops have a separate chain and the ``clk_core``
-flip-flops fill the other fifteen. No chain ends on a synchronizer's first
-stage. The ASAP7 scan flip-flop (SDFH) has only an inverting output, so a
-chain may invert. The scan ports stand in the RTL with ``scan_out`` tied low
-until the flow stitches the chains.
+``clk_host`` flip-flops have a separate chain and the ``clk_core`` flip-flops
+fill the other fifteen. No chain ends on a synchronizer's first stage. The
+ASAP7 scan flip-flop (SDFH) has only an inverting output, so a chain may
+invert. The scan ports stand in the RTL with ``scan_out`` tied low until the
+flow stitches the chains.
 
 Clock gates are ``ICGx*`` cells behind the ``clock_gate`` wrapper, with their
 test enable on ``scan_en``. They gate register groups that share an enable,
-such as each outstanding-table entry, each fault record, the write pointers
-and the context pipeline registers.
+such as each outstanding-table entry, each fault record, the write pointers and
+the context pipeline registers.
 
 Kit update margins
 ------------------
@@ -716,9 +710,9 @@ Protocol models
 
 The fault, replay and invalidation rules and the context pipeline were
 model-checked with Murphi before their RTL was written. The two models are in
-``model/murphi/`` and ``make model`` runs them with Rumur, outside CI, with
-the generated C compiled at ``-O2 -mcx16`` on four threads. A violation fails
-the target.
+``model/murphi/`` and ``make model`` runs them with Rumur, outside CI, with the
+generated C compiled at ``-O2 -mcx16`` on four threads. A violation fails the
+target.
 
 The IOMMU link model follows the messages between the block and the IOMMU:
 misses that hold a fault record as their reservation, translations, faults,
@@ -726,27 +720,27 @@ completions in fault order, invalidations and their completions. The block's
 side holds the fault records, the miss wait and suspend flags, the queue
 epochs, one allocation stage, the reorder buffer and the parser's jumps and
 returns. The IOMMU answers misses in any order, keeps its page requests in
-fault order and may invalidate a page at any time. The model checks that
-every message meets a record in the state it expects, that a queue owns at
-most one live record, that completions retire records in arrival order, that
-a queue's lines are issued in order, that a replay starts at the faulting line
-only after the parser has passed every older line, that no read with an
-invalidated translation is outstanding when the completion is sent, and that a
-stale line never matches a wrapped epoch. A second run (``iommu_link_progress``) with one line per
-queue checks that, with the host stopped, every enabled queue can always fetch
-all its lines and the link drains.
+fault order and may invalidate a page at any time. The model checks that every
+message meets a record in the state it expects, that a queue owns at most one
+live record, that completions retire records in arrival order, that a queue's
+lines are issued in order, that a replay starts at the faulting line only after
+the parser has passed every older line, that no read with an invalidated
+translation is outstanding when the completion is sent, and that a stale line
+never matches a wrapped epoch. A second run (``iommu_link_progress``) with one
+line per queue checks that, with the host stopped, every enabled queue can
+always fetch all its lines and the link drains.
 
 The context pipeline model steps the pipeline one clock edge at a time:
 arbitration with the fetch port first, the single-port SRAM read, the modify
 stage with its bypass, the write stage and the epoch flip-flops. The fetch
-engine and the parser send reads, updates, jumps and returns with the epoch
-and level of their last read, and the configuration port sends enables and
-the increments of disables. Each operation is compared in the modify stage
-with a reference row and epoch that are updated at once in acceptance order.
-The model checks that an operation sees every earlier operation on its queue,
-that no update is lost, that an update whose read was followed by an epoch
-change is never applied, that the idle pipeline holds the reference, and that
-a fetch operation waits at most two cycles.
+engine and the parser send reads, updates, jumps and returns with the epoch and
+level of their last read, and the configuration port sends enables and the
+increments of disables. Each operation is compared in the modify stage with a
+reference row and epoch that are updated at once in acceptance order. The model
+checks that an operation sees every earlier operation on its queue, that no
+update is lost, that an update whose read was followed by an epoch change is
+never applied, that the idle pipeline holds the reference, and that a fetch
+operation waits at most two cycles.
 
 =======================  ===============================================  =========  ===========  =====  ========================
 run                      size                                             states     rules fired  time   result
@@ -759,24 +753,23 @@ run                      size                                             states
 =======================  ===============================================  =========  ===========  =====  ========================
 
 The ``iommu_link`` time was measured on two threads, the others on four. The
-link model keeps
-one page per queue, one invalidation at a time and channels of depth 1, and
-treats the translation pipeline ahead of the allocation stage as atomic. It
-leaves out translation-cache sets and replacement, address spaces, run lengths
-and the 16-line cap, doorbells, partial packets, restart offsets and data. It
-still answers an unreadable translation by freeing the slot, while the design
-handles it exactly as a fault, which the model's fault path covers. The model
-takes translations while an invalidation is open, whereas the block holds its
-whole response link then and after an install. The model's IOMMU takes
-requests whatever the state of its response link, which is the rule that keeps
-the block's link live in both cases. Liveness
-was checked at one line per queue only, because at two lines the liveness
-pass ran past five minutes. The context model leaves out BASE, the second
-indirect-buffer level and the row fields that no operation reads. A 4-bit
-epoch did not finish within five minutes, so it runs with one bit, and a read
-that has seen two epoch changes is no longer checked. A model with the
-reservation check removed, the epoch condition on updates removed or the
-write-stage bypass removed was seen to fail.
+link model keeps one page per queue, one invalidation at a time and channels of
+depth 1, and treats the translation pipeline ahead of the allocation stage as
+atomic. It leaves out translation-cache sets and replacement, address spaces,
+run lengths and the 16-line cap, doorbells, partial packets, restart offsets
+and data. It still answers an unreadable translation by freeing the slot, while
+the design handles it exactly as a fault, which the model's fault path covers.
+The model takes translations while an invalidation is open, whereas the block
+holds its whole response link then and after an install. The model's IOMMU
+takes requests whatever the state of its response link, which is the rule that
+keeps the block's link live in both cases. Liveness was checked at one line per
+queue only, because at two lines the liveness pass ran past five minutes. The
+context model leaves out BASE, the second indirect-buffer level and the row
+fields that no operation reads. A 4-bit epoch did not finish within five
+minutes, so it runs with one bit, and a read that has seen two epoch changes is
+no longer checked. A model with the reservation check removed, the epoch
+condition on updates removed or the write-stage bypass removed was seen to
+fail.
 
 The models found six faults in the rules as first written. Each fix is part of
 this specification, and the testbench repeats each case.
@@ -844,8 +837,8 @@ run's memory, page table, host program and expected packets into
 ``tests/cases/``. The self-checking top-level testbench was written from this
 specification by an engineer other than the RTL's authors. It checks every
 queue's packets against the model, once each and in order, leaves the order
-between queues free, and checks the port rules of the Ring fetcher interface
-on every transfer.
+between queues free, and checks the port rules of the Ring fetcher interface on
+every transfer.
 
 =======================  =========================================================================
 run                      contents
@@ -875,10 +868,10 @@ run                      contents
 ``test=random +seed=2``  the same with another seed
 =======================  =========================================================================
 
-The bench does not cover scan, which has its own shift simulation through
-every chain, clock ratios other than the nominal one, ``OUTSTANDING`` other
-than 64, a write pointer off a packet boundary (whose outcome is
-unspecified), or a CONTROL word lost to a host reset.
+The bench does not cover scan, which has its own shift simulation through every
+chain, clock ratios other than the nominal one, ``OUTSTANDING`` other than 64,
+a write pointer off a packet boundary (whose outcome is unspecified), or a
+CONTROL word lost to a host reset.
 
 All twelve runs pass on the RTL at commit 9d45941 with ``OUTSTANDING`` of 64,
 in ``signoff run signoff/ring_fetcher.toml --only design,bench``. The
@@ -895,5 +888,5 @@ figure                                       floor   run
 
 In the workload window the first beat came a mean of 123 cycles after its AR,
 above the fabric's bound of 120, because the R channel was saturated and the
-fabric queued its beats. The dispatched rate of 7.67 dwords per cycle against
-8 per beat is the cost of lines fetched again at interleaved run ends.
+fabric queued its beats. The dispatched rate of 7.67 dwords per cycle against 8
+per beat is the cost of lines fetched again at interleaved run ends.
