@@ -31,7 +31,9 @@ existed, and were left to the first full pass of the flow.
        so one busy queue held 16 lines and reached about 11 beats per 100
        cycles. Full rate needed nine or more busy queues.
      - serious
-     - The next run is granted once the previous one has been allocated. A run
+     - The fetch engine plans the next run while the current one is still
+       generating lines and keeps two runs in flight, and a single busy
+       queue's run goes on past 16 lines while no other queue waits. A run
        that follows the queue's previous run directly in the reorder buffer
        continues at the next line. Otherwise it restarts at the previous run's
        last line, and the parser starts from the queue's restart offset, which

@@ -316,8 +316,8 @@ Doorbell against a running fetch
   replay.
 
 Two runs of one queue
-  A queue has at most one run in the fetch pipeline, and its next run is
-  granted once the previous one has been allocated. The continuation and
+  A queue has at most one run in the fetch engine, and its next run is
+  granted only after the previous one has ended. The continuation and
   restart rules are given in the Ring fetcher specification, section Runs.
   Either way each packet is dispatched once.
 

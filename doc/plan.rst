@@ -74,9 +74,11 @@ Runs
 ~~~~
 
 On a grant the fetch engine reads the queue's context row, epoch and write
-pointer through the context pipeline. A run is at most 16 consecutive lines of
+pointer through the context pipeline. A run is up to 16 consecutive lines of
 the current buffer. It ends at the write pointer on the ring, at the buffer's
 size in an indirect buffer, or after 16 lines, which leaves the queue pending.
+While no other queue is waiting for a grant, the run goes on past 16 lines,
+unless its own queue has been redirected meanwhile.
 Each buffer keeps a pointer, the dword position of the first dword not yet
 fetched by a run. The first line of a run depends on how the queue's previous
 run ended.
@@ -90,7 +92,7 @@ restart                  line of dword pointer - 1, fetched again  the queue's r
 =======================  ========================================  ==========================
 
 A run is a continuation when the last line allocated in the reorder buffer
-belongs to the same queue and epoch. The parser then receives the two runs as
+belongs to the same queue and epoch and no other run can still allocate. The parser then receives the two runs as
 one stream and carries a packet across the boundary. In any other case the
 parser drops the packet in progress when a line of another queue or a restart
 line arrives, and stores the packet's header offset in the previous line as
@@ -109,9 +111,14 @@ and buffer level still match those read at the grant, so a run overtaken by a
 redirect cannot overwrite the redirect target. A run that allocated no line
 writes nothing. A run that finds nothing to fetch asks for pending to be
 cleared. At the end of an indirect buffer the queue then waits for the parser's
-return, which sets pending again. The scheduler can grant the queue's next run
-as soon as the fetch engine has allocated the last line of the previous one, so
-one busy queue can hold all the outstanding lines.
+return, which sets pending again.
+
+The fetch engine plans the next run (grant, context read, start line and line
+count) while the current run is still generating lines, and keeps two runs
+between its line generator and their ends. The lines of consecutive runs
+therefore follow each other without a gap. A queue has at most one run in the
+fetch engine, from its grant to the run's end, and a single busy queue streams
+through the extension of its run, so it can hold all the outstanding lines.
 
 Each line carries tags from the grant: queue, epoch, buffer level, line index
 within the buffer, first dword, end dword (1 to 16), an indirect-buffer end
