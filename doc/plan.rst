@@ -78,10 +78,9 @@ pointer through the context pipeline. A run is up to 16 consecutive lines of
 the current buffer. It ends at the write pointer on the ring, at the buffer's
 size in an indirect buffer, or after 16 lines, which leaves the queue pending.
 While no other queue is waiting for a grant, the run goes on past 16 lines,
-unless its own queue has been redirected meanwhile.
-Each buffer keeps a pointer, the dword position of the first dword not yet
-fetched by a run. The first line of a run depends on how the queue's previous
-run ended.
+unless its own queue has been redirected meanwhile. Each buffer keeps a
+pointer, the dword position of the first dword not yet fetched by a run. The
+first line of a run depends on how the queue's previous run ended.
 
 =======================  ========================================  ==========================
 case                     first line                                parser start
@@ -92,17 +91,18 @@ restart                  line of dword pointer - 1, fetched again  the queue's r
 =======================  ========================================  ==========================
 
 A run is a continuation when the last line allocated in the reorder buffer
-belongs to the same queue and epoch and no other run can still allocate. The parser then receives the two runs as
-one stream and carries a packet across the boundary. In any other case the
-parser drops the packet in progress when a line of another queue or a restart
-line arrives, and stores the packet's header offset in the previous line as
-that queue's restart offset (the line's end offset if no packet was in
-progress). A packet in progress at the end of a run always has its header in
-the run's last line, because runs end at full lines, at the write pointer
-(which lies on a packet boundary) or at an indirect-buffer end (which holds
-whole packets). A packet has at most eight dwords and a line sixteen, so the
-restart line holds the whole start of the packet. Interleaved runs cost at most
-one line fetched again per run, and no partial packet is parked.
+belongs to the same queue and epoch and no other run can still allocate. The
+parser then receives the two runs as one stream and carries a packet across the
+boundary. In any other case the parser drops the packet in progress when a line
+of another queue or a restart line arrives, and stores the packet's header
+offset in the previous line as that queue's restart offset (the line's end
+offset if no packet was in progress). A packet in progress at the end of a run
+always has its header in the run's last line, because runs end at full lines,
+at the write pointer (which lies on a packet boundary) or at an indirect-buffer
+end (which holds whole packets). A packet has at most eight dwords and a line
+sixteen, so the restart line holds the whole start of the packet. Interleaved
+runs cost at most one line fetched again per run, and no partial packet is
+parked.
 
 When the last line of a run has been allocated, or a miss ends it, the fetch
 engine writes the buffer's new pointer (the position after the last allocated
@@ -228,13 +228,13 @@ The fault unit has 16 slots. Each is free, holds a miss to send, a miss sent, a
 fault, a void record or a replay reservation. A slot is reserved when a miss is
 accepted, so records in use plus misses outstanding never exceed 16. A
 translation with read permission releases the reservation, clears the queue's
-miss wait and is installed. The scheduler grants a queue whose miss has just
-been answered ahead of its rotation, and the fault unit takes no further
-response until that queue has used the new entry (an issued line, another miss
-or an epoch change), for at most 256 cycles. Both measures were added because
-queues missing in one set evicted each other's translations between install and
-lookup and made no progress. A translation without read permission installs
-nothing and is handled exactly like a fault.
+miss wait and is installed. A translation without read permission installs
+nothing and is handled exactly like a fault. The scheduler grants a queue whose
+miss has just been answered ahead of its rotation, and the fault unit takes no
+further response until that queue has used the new entry (an issued line,
+another miss or an epoch change), for at most 256 cycles. Both measures were
+added because queues missing in one set evicted each other's translations
+between install and lookup and made no progress.
 
 A fault response for a queue whose epoch still matches the slot suspends the
 queue and appends the record to the arrival order. No epoch changes, because
@@ -273,7 +273,7 @@ once, a superset of the matching entries. At the same time each valid
 outstanding-table entry, and each request then in the translation pipeline, is
 marked. The completion goes out on the request link once no marked entry or
 request remains, that is, once all reads issued with an older translation have
-returned its last beat. One invalidation is handled at a time, and later
+returned their last beats. One invalidation is handled at a time, and later
 response messages wait behind it.
 
 Memories
@@ -473,8 +473,8 @@ Translation access cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The compare and way select share the SRAM's access cycle, which leaves no room
-for a register after the read. The budget below is planned at SS (0.63 V, 100
-C) with the 10% derate on the typical-only macro view. It is an estimate until
+for a register after the read. The budget below is planned at SS
+(0.63 V, 100 C) with the 10% derate on the typical-only macro view. It is an estimate until
 the placed netlist is timed.
 
 =========================================================  ===========
