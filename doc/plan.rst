@@ -473,8 +473,8 @@ Translation access cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The compare and way select share the SRAM's access cycle, which leaves no room
-for a register after the read. The budget below is planned at SS
-(0.63 V, 100 C) with the 10% derate on the typical-only macro view. It is an estimate until
+for a register after the read. The budget below is planned at SS (0.63 V, 100
+C) with the 10% derate on the typical-only macro view. It is an estimate until
 the placed netlist is timed.
 
 =========================================================  ===========
@@ -528,7 +528,7 @@ A slot is reserved when a miss is accepted, and a readable translation frees
 it, so records in use plus misses outstanding never exceed 16. A fault response
 therefore always finds its slot, the response link is not held for want of a
 record, and the completions behind it that free records can always be taken. A
-replaying queue's miss reuses the queue's slot, so a replay does not needs a
+replaying queue's miss reuses the queue's slot, so a replay does not need a
 free slot, and the block cannot hang with all 16 slots holding faults that are
 waiting to replay. While all slots are taken no other miss is sent, and hits
 continue. Up to 16 faults wait and retire in arrival order.
@@ -575,7 +575,7 @@ The four translation ways form a 2 x 2 block in the south-west near the AR
 pins. The west pair is mirrored so that the pins of all four ways face the
 compare and way-select logic in a 16 um channel between them, because that
 logic shares the SRAM's access cycle. The context SRAM sits on the north edge
-between the scheduler and the parser's context users.
+west of the reorder buffer, between the scheduler and the fault records.
 
 Macros are placed by script from the data flow and found by query. Each has a 2
 um halo that the flow keeps free of cells, and their orientations are R0 and MY
@@ -680,11 +680,11 @@ Test structures
 
 The block has full scan with 16 chains, on ``scan_in[15:0]`` and
 ``scan_out[15:0]`` with ``scan_en``. Chains do not mix clock domains, so the
-``clk_host`` flip-flops have a separate chain and the ``clk_core`` flip-flops
-fill the other fifteen. No chain ends on a synchronizer's first stage. The
-ASAP7 scan flip-flop (SDFH) has only an inverting output, so a chain may
-invert. The scan ports stand in the RTL with ``scan_out`` tied low until the
-flow stitches the chains.
+``clk_host`` flip-flops form chain 0 and the ``clk_core`` flip-flops fill
+chains 1 to 15. No chain ends on a synchronizer's first stage. The ASAP7 scan
+flip-flop (SDFH) has only an inverting output, so a chain may invert. The scan
+ports stand in the RTL with ``scan_out`` tied low until the flow stitches the
+chains.
 
 Clock gates are ``ICGx*`` cells behind the ``clock_gate`` wrapper, with their
 test enable on ``scan_en``. They gate register groups that share an enable,
