@@ -284,11 +284,17 @@ class Case:
                 data |= dword << (32 * index)
             memory_records.append((address << 512) | data)
 
+        # pages that more than one queue can fetch may have two misses open at once
+        users = {}
+        for segment in segments:
+            for key in rm.segment_pages(self.memory, segment):
+                users.setdefault(key, set()).add(segment.queue)
         page_records = []
         for (asid, vpage), page in sorted(self.memory.pages.items()):
+            shared = int(len(users.get((asid, vpage), ())) > 1)
             page_records.append((asid << 120) | (vpage << 88) | (page.ppage << 56) |
                                 (page.perm << 48) | (page.faults << 40) | (page.noread << 32) |
-                                (page.delay << 16))
+                                (page.delay << 16) | shared)
 
         program = self.program_records()
         setup = dict(self.setup, memory_lines=len(memory_records), pages=len(page_records),

@@ -122,6 +122,33 @@ def parse_buffer(memory, asid, address_of, end, level, out):
         position += length
 
 
+def buffer_pages(memory, asid, address_of, end, level, pages):
+    """Pages a queue can fetch in one buffer up to end, and in the buffers it calls."""
+    position = 0
+    while position < end:
+        first = memory.read(asid, address_of(position))
+        length = (first & 7) + 1
+        if position + length > end:
+            break
+        dwords = [memory.read(asid, address_of(position + i)) for i in range(length)]
+        if first >> 30 == KIND_CALL and length >= 4 and (dwords[3] & 0xFFFFF) != 0 and level < 2:
+            target = call_target(dwords[1], dwords[2])
+            size = dwords[3] & 0xFFFFF
+            for vpage in range(target >> PAGE_BITS, ((target + 4 * size - 1) >> PAGE_BITS) + 1):
+                pages.add((asid, vpage))
+            buffer_pages(memory, asid, lambda p, t=target: t + 4 * p, size, level + 1, pages)
+        position += length
+
+
+def segment_pages(memory, segment):
+    ring_bytes = 64 << segment.size_log2
+    pages = set((segment.asid, vpage) for vpage in range(segment.base >> PAGE_BITS,
+                                                         ((segment.base + ring_bytes - 1) >> PAGE_BITS) + 1))
+    ring_dwords = 16 << segment.size_log2
+    buffer_pages(memory, segment.asid, lambda p: segment.base + 4 * (p % ring_dwords), segment.end, 0, pages)
+    return pages
+
+
 def ring_packets(memory, segment):
     ring_dwords = 16 << segment.size_log2
     out = []

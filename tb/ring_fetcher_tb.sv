@@ -7,6 +7,8 @@ module ring_fetcher_tb;
   localparam longint LOOP_CYCLES = 2 * OUTSTANDING;
   localparam int LATENCY_BOUND = 2 * OUTSTANDING - 8;
   localparam longint WINDOW_CYCLES = 4096;
+  // one busy queue streams at nearly the full rate; its doorbell pacing costs about one beat in a hundred
+  localparam int ONE_QUEUE_FLOOR = 97;
 
   localparam int MAX_LINES = 8192;
   localparam int MAX_PAGES = 1024;

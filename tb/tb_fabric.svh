@@ -263,6 +263,8 @@
       end else begin
         $display("FIGURE one_queue_beat_pct %0d", pct);
         $display("FIGURE one_queue_disp_dwords_per_cycle_x100 %0d", window_dwords * 100 / WINDOW_CYCLES);
+        if (pct < ONE_QUEUE_FLOOR)
+          fail($sformatf("one_queue_beat_pct %0d below the floor of %0d", pct, ONE_QUEUE_FLOOR));
       end
     end
   endtask

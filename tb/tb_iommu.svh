@@ -8,6 +8,7 @@
   int page_faults [MAX_PAGES];
   int page_noread [MAX_PAGES];
   int page_delay [MAX_PAGES];
+  bit page_shared [MAX_PAGES];
   bit retired_pages [bit [31:0]];
 
   // record tags as the link shows them: 0 free, 1 miss waiting for its answer, 2 faulted until COMPLETE
@@ -58,6 +59,7 @@
       page_faults[index] = int'(record[47:40]);
       page_noread[index] = int'(record[39:32]);
       page_delay[index] = int'(record[31:16]);
+      page_shared[index] = record[0];
     end
     complete_hold = 1'b0;
     inval_at_release = 1'b0;
@@ -140,6 +142,12 @@
       if (!page_lookup.exists(key))
         fail($sformatf("MISS for space %0d page %h, which no buffer uses", iommu_req_asid, iommu_req_page));
       entry = page_lookup[key];
+      // a queue waits for its miss before it is granted again, so only a page of several queues is missed twice
+      if (!page_shared[entry])
+        for (int other = 0; other < 16; other++)
+          if (slot_state[other] == 1 && slot_page[other] == entry)
+            fail($sformatf("MISS on record %0d for space %0d page %h, which record %0d still waits for and no other queue uses",
+                           tag, iommu_req_asid, iommu_req_page, other));
       slot_state[tag] = 1;
       slot_page[tag] = entry;
       slot_noread[tag] = 1'b0;
