@@ -203,6 +203,7 @@ vt-check-selftest:
 	  more > 0 && $$1 ~ /_ASAP7_75t_(R|L)$$/ { sub(/_ASAP7_75t_(R|L) /, "_ASAP7_75t_SL "); more-- } { print }' \
 	  $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.v > $(CHECK_WORK)/slvt_33.v \
 	  || { echo "FAIL vt-check self-test: no netlist to spoil"; exit 1; }
+	@rm -f $(CHECK_WORK)/logs/vt_selftest.log
 	@$(VT_RUN) RUN_LOG_NAME_STEM=vt_selftest VT_INPUT=$(CHECK_WORK)/slvt_33.v > /dev/null 2>&1; \
 	  grep '^VT ' $(CHECK_WORK)/logs/vt_selftest.log; \
 	  grep -q '^VT FAIL slvt_33.v: SLVT 33' $(CHECK_WORK)/logs/vt_selftest.log || { echo "FAIL vt-check passed a netlist at 33% SLVT"; exit 1; }; \
@@ -232,6 +233,7 @@ scan-check: scan-netlist
 # A netlist in which one scan flip-flop shifts from the scan input of the one before it must fail.
 scan-check-selftest: scan-netlist
 	@mkdir -p $(CHECK_WORK)/scan_spoiled
+	@rm -f $(CHECK_WORK)/logs/scan_spoil.log
 	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/checks/scan_spoil.tcl RUN_LOG_NAME_STEM=scan_spoil LOG_DIR=$(CHECK_WORK)/logs \
 	  SCAN_DB=$(SCAN_DB) SCAN_NETLIST=$(CHECK_WORK)/scan_spoiled/netlist.v > /dev/null 2>&1; \
 	  grep '^SCAN SPOILED' $(CHECK_WORK)/logs/scan_spoil.log || { echo "FAIL scan-check self-test: no chain was broken"; exit 1; }
