@@ -217,6 +217,9 @@ class Case:
     def wait_misses(self, count):
         self.program.append((rm.P_WAIT_MISSES, count))
 
+    def hold_dispatch(self, cycles):
+        self.program.append((rm.P_HOLD_DISPATCH, cycles))
+
     def hold_complete(self, hold):
         self.program.append((rm.P_HOLD_COMPLETE, int(hold)))
 
@@ -244,7 +247,7 @@ class Case:
             if kind == rm.P_HOST:
                 word = op[1]
             elif kind in (rm.P_HOST_IDLE, rm.P_WAIT_CYCLES, rm.P_WAIT_FAULTS, rm.P_HOLD_COMPLETE,
-                          rm.P_WAIT_INV_DONE, rm.P_WAIT_MISSES):
+                          rm.P_WAIT_INV_DONE, rm.P_WAIT_MISSES, rm.P_HOLD_DISPATCH):
                 a = op[1]
             elif kind == rm.P_WAIT_SEGMENT:
                 a, b = op[1], op[2]

@@ -200,6 +200,17 @@ def indirect():
     segment7 = case.enable(7, ring7, 4, asid)
     case.wait_cycles(300)
     case.doorbell(7, len(words7))
+
+    # queue 43: a ring and a buffer that cross a 4 MB boundary inside a run, where the line address carries
+    # into the upper bits of the base
+    high_ib = code + 0x7FFF80
+    high_ib_words = case.mixed(30)
+    case.place_buffer(asid, high_ib, high_ib_words)
+    ring43 = code + 0x3FFE00
+    words43 = case.mixed(12) + case.call(high_ib, len(high_ib_words), 4) + case.mixed(40)
+    case.place_ring(asid, ring43, 5, words43)
+    case.enable(43, ring43, 5, asid)
+    case.doorbell(43, len(words43))
     return case
 
 
@@ -648,7 +659,7 @@ def reset_host():
     case = cb.Case("reset_host", 110)
     case.back_pressure()
     case.cover(8)
-    case.setup.update(cycle_limit=12000)
+    case.setup.update(cycle_limit=100000)
     rng = case.rng
 
     rings = []
@@ -673,7 +684,90 @@ def reset_host():
             case.reset_host(15)
             for queue, base, words, steps, segment in rings:
                 case.doorbell(queue, steps[step])
+    for queue, base, words, steps, segment in rings:
+        case.wait_segment(segment, case.count(17, base, 9, steps[-1]))
+    every_queue(case)
     return case
+
+
+def every_queue(case):
+    """Doorbell timing on all 64 queues, a word backlog behind held enables, and words left in the FIFO at a
+    host reset."""
+    rng = case.rng
+    asid = 19
+    region = 0x992000000000
+    buffers = []
+    for index in range(4):
+        address = region + 0x20000 + index * 0x200
+        words = case.mixed(rng.randint(2, 5))
+        case.place_buffer(asid, address, words)
+        buffers.append((address, len(words)))
+
+    # each ring is a row of chunks that end in a call, so every queue redirects in every step
+    rings = {}
+    for queue in range(64):
+        base = region + queue * 0x400
+        words = []
+        steps = [0]
+        while len(words) < 180:
+            target, size = rng.choice(buffers)
+            words += case.mixed(rng.randint(1, 3)) + case.call(target, size, rng.randint(4, 6))
+            steps.append(len(words))
+        case.place_ring(asid, base, 4, words)
+        rings[queue] = [base, steps, 0, case.enable(queue, base, 4, asid)]
+
+    def ring(queue, step):
+        base, steps, _, segment = rings[queue]
+        rings[queue][2] = step
+        case.doorbell(queue, steps[step])
+
+    def settle(queues):
+        for queue in queues:
+            base, steps, step, segment = rings[queue]
+            case.wait_segment(segment, case.count(asid, base, 4, steps[step]))
+
+    # a second doorbell lands while the run of the first is in flight; it must not be lost when that run ends.
+    # A word of an unknown opcode follows the last one and must change nothing.
+    for queue in range(64):
+        for probe, gap in enumerate((1, 3, 5)):
+            ring(queue, 2 * probe + 1)
+            case.idle(gap + queue % 3)
+            ring(queue, 2 * probe + 2)
+        case.host((rng.choice((0, 5, 8, 14)) << 60) | (queue << 48) | rng.getrandbits(48))
+        settle([queue])
+
+    # doorbells of seven queues queued behind an enable held until the dispatcher drains the busy queue, so they
+    # are applied in consecutive cycles
+    long_base = region + 0x40000
+    long_words = case.mixed(400, nops=False)
+    case.place_ring(asid, long_base, 7, long_words)
+    order = list(range(1, 64)) + [0]
+    for first in range(0, 64, 7):
+        group = order[first:first + 7]
+        busy = 1 if 0 in group else 0
+        if busy == 1:
+            rings[0][3] = case.enable(0, rings[0][0], 4, asid)
+        segment = case.enable(busy, long_base, 7, asid)
+        case.doorbell(busy, len(long_words))
+        case.wait_segment(segment, 10)
+        case.hold_dispatch(150)
+        case.host(rm.control(busy, 1, asid, 7))
+        case.enables += 1
+        for queue in group:
+            ring(queue, 7)
+        case.host((9 << 60) | (busy << 48) | rng.getrandbits(48))
+        settle(group)
+
+    # host resets with an enable and a doorbell as the last words of the FIFO; both are applied once only
+    queue = 2
+    base, steps, _, _ = rings[queue]
+    for wait in (0, 1):
+        rings[queue][3] = case.enable(queue, base, 4, asid)
+        ring(queue, 3)
+        settle([queue])
+        case.reset_host(12 + wait)
+        ring(queue, 4 + wait)
+        settle([queue])
 
 
 def random_traffic():

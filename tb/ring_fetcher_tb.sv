@@ -69,6 +69,7 @@ module ring_fetcher_tb;
   localparam int P_RESET_HOST = 9;
   localparam int P_WAIT_INV_DONE = 10;
   localparam int P_WAIT_MISSES = 11;
+  localparam int P_HOLD_DISPATCH = 12;
 
   // back-pressure generators
   localparam int BP_AR_READY = 0;
@@ -402,6 +403,7 @@ module ring_fetcher_tb;
             @(posedge clk_core);
         end
         P_HOLD_COMPLETE: complete_hold = (a != 0);
+        P_HOLD_DISPATCH: disp_hold_until = cycle + longint'(a);
         P_INVAL: inval_post(a & 15, (a >> 16) & 63, b, word[31:0], 1'b0);
         P_RESET_CORE: begin
           core_reset_pulse(a, b[0], word);
@@ -515,6 +517,7 @@ module ring_fetcher_tb;
     host_presenting = 1'b0;
     host_reset_edges = 0;
     core_reset_host_edges = 0;
+    disp_hold_until = 0;
     rst_core_n = 1'b0;
     rst_host_n = 1'b0;
     host_valid = 1'b0;

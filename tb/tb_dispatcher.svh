@@ -18,6 +18,7 @@
   logic [265:0] prev_disp_fields;
 
   int core_reset_edges;
+  longint disp_hold_until;
 
   task automatic dispatcher_load();
     logic [95:0] record;
@@ -140,7 +141,7 @@
         window_dwords = window_dwords + int'(disp_count);
       last_progress = cycle;
     end
-    disp_ready_q <= bp_step(BP_DISP_READY);
+    disp_ready_q <= bp_step(BP_DISP_READY) && cycle >= disp_hold_until;
   endtask
 
   task automatic dispatcher_final();
