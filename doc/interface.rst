@@ -217,10 +217,12 @@ kind  name          tag                other fields
 Misses and faults
 ~~~~~~~~~~~~~~~~~
 
-At most 16 misses and faults are open at once, each under a slot of its own.
-The IOMMU answers each MISS with exactly one XLATE or FAULT carrying its slot.
-Answers to different slots may come in any order. The block sends a slot in a
-new MISS only after its readable XLATE, or after the COMPLETE of its fault.
+At most 16 misses and faults are open at once, each under a slot of its own. A
+queue has at most one MISS open at a time and sends the next only after the
+answer to the last. The IOMMU answers each MISS with exactly one XLATE or FAULT
+carrying its slot. Answers to different slots may come in any order. The block
+sends a slot in a new MISS only after its readable XLATE, or after the COMPLETE
+of its fault.
 
 An XLATE with read permission is installed in the translation cache. An XLATE
 without read permission is a fault and is handled exactly like FAULT. The write

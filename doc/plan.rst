@@ -408,16 +408,16 @@ A\ :sub:`m`) / 0.52, its height is the square root of the core area over 1.6,
 and its width is 1.6 times the height. The table gives the planned figures and
 those of the floorplan run.
 
-=======================================  ==================  ========================
-item                                     planned             synthesis at 64, scan
-=======================================  ==================  ========================
-five 64x256 macros, 33.25 x 46.80 um     7,780.5 um2         7,780.5 um2
-four 128x64 macros, 16.72 x 21.60 um     1,444.6 um2         1,444.6 um2
-standard cells after scan                10,000 um2          11,446 um2
-core area at 52%                         36,971 um2          39,781 um2
-core                                     243.2 x 152.0 um    252.288 x 157.680 um
-die                                                          259.200 x 162.000 um
-=======================================  ==================  ========================
+====================================  ================  =====================
+item                                  planned           synthesis at 64, scan
+====================================  ================  =====================
+five 64x256 macros, 33.25 x 46.80 um  7,780.5 um2       7,780.5 um2
+four 128x64 macros, 16.72 x 21.60 um  1,444.6 um2       1,444.6 um2
+standard cells after scan             10,000 um2        11,446 um2
+core area at 52%                      36,971 um2        39,781 um2
+core                                  243.2 x 152.0 um  252.288 x 157.680 um
+die                                                     259.200 x 162.000 um
+====================================  ================  =====================
 
 The core is rounded to the placement grid, and the die adds a margin of about
 3.5 um on each side for the pins. These are the figures of the floorplan run on
@@ -467,7 +467,9 @@ sign-off holds the figure ``bench_read_beat_pct`` to it. The run also prints
 the dispatched dwords per cycle (``disp_dwords_per_cycle_x100``), because lines
 fetched again at interleaved run ends count as beats but carry no new packets.
 A second run streams one busy queue and prints the same two figures for it
-(``one_queue_beat_pct``, ``one_queue_disp_dwords_per_cycle_x100``).
+(``one_queue_beat_pct``, ``one_queue_disp_dwords_per_cycle_x100``). Its floor
+is 97, below one beat per cycle because the queue's doorbells are paced and its
+ring wraps.
 
 Translation access cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -684,7 +686,8 @@ The block has full scan with 16 chains, on ``scan_in[15:0]`` and
 chains 1 to 15. No chain ends on a synchronizer's first stage. The ASAP7 scan
 flip-flop (SDFH) has only an inverting output, so a chain may invert. The scan
 ports stand in the RTL with ``scan_out`` tied low until the flow stitches the
-chains.
+chains. In the first stitched database chain 0 holds 491 flip-flops and chains
+1 to 15 hold 1,104 or 1,105 each.
 
 Clock gates are ``ICGx*`` cells behind the ``clock_gate`` wrapper, with their
 test enable on ``scan_en``. They gate register groups that share an enable,
@@ -884,16 +887,41 @@ All twelve runs pass on the RTL at commit 9d45941 with ``OUTSTANDING`` of 64,
 in ``signoff run signoff/ring_fetcher.toml --only design,bench``. The
 throughput figures rest on RTL simulation with behavioural SRAM models.
 
-===========================================  ======  =====
-figure                                       floor   run
-===========================================  ======  =====
-``read_beat_pct`` (``test=workload``)        100     100
-``disp_dwords_per_cycle_x100``                       767
-``one_queue_beat_pct`` (``test=one_queue``)          99
-``one_queue_disp_dwords_per_cycle_x100``             794
-===========================================  ======  =====
+===========================================  =====  ===
+figure                                       floor  run
+===========================================  =====  ===
+``read_beat_pct`` (``test=workload``)        100    100
+``disp_dwords_per_cycle_x100``                      767
+``one_queue_beat_pct`` (``test=one_queue``)  97     99
+``one_queue_disp_dwords_per_cycle_x100``            794
+===========================================  =====  ===
 
 In the workload window the first beat came a mean of 123 cycles after its AR,
 above the fabric's bound of 120, because the R channel was saturated and the
 fabric queued its beats. The dispatched rate of 7.67 dwords per cycle against 8
 per beat is the cost of lines fetched again at interleaved run ends.
+
+Own checks
+~~~~~~~~~~
+
+Three checks of the project's own cover what the sign-off command does not
+measure. Each has a self-test target that spoils its input and must fail.
+
+==============  ==========================================================  ====================================
+target          check                                                       result
+==============  ==========================================================  ====================================
+``xcheck``      four-state Icarus run of the RTL through power-up, traffic  pass at commit 28f26e4, 9 packets in
+                and each reset alone, failing on an unknown control output  three bursts, 2,778 core cycles
+                after its reset latency or one not low in reset
+``vt-check``    SLVT share of the synthesised netlist and the latest        pass, 9.20% of 73,788 cells in the
+                database against 32%, without fill, tap, decap and macros   synthesis at ``OUTSTANDING`` of 64
+``scan-check``  shift simulation of the stitched netlist through all 16     pass on the first stitched database,
+                chains, with each chain's length and polarity traced from   1,169 bits through each chain
+                the database
+==============  ==========================================================  ====================================
+
+The first ``xcheck`` run failed. The reorder buffer built its write select by
+shifting the write-valid bit by the line number, which is unknown until the
+first beat, so the select went unknown, and the buffer stayed stuck until a
+core reset. Silicon and gate-level simulation were not affected. The select is
+now built from the valid bit first.
