@@ -552,6 +552,37 @@ def disable():
         segment = case.enables
         case.enables += 1
         case.doorbell(57, lengths[index])
+
+    # queue 61: granted while queue 60 fills the reorder buffer behind a stopped dispatcher, so its run of hits
+    # waits for allocation; eight enables meanwhile bring its epoch round to the run's value, and the last one moves it to
+    # another space at the same address. Each enable must wait for that run.
+    ring60 = 0x669000000000
+    words60 = case.mixed(700)
+    case.place_ring(57, ring60, 9, words60)
+    ring61 = 0x66A000000000
+    words61 = case.mixed(30)
+    case.place_ring(58, ring61, 4, words61)
+    words61b = case.mixed(40)
+    case.place_ring(59, ring61, 4, words61b)
+    half61 = 0
+    while half61 < len(words61) // 2:
+        half61 += (words61[half61] & 7) + 1
+    segment = case.enable(61, ring61, 4, 58)
+    case.doorbell(61, half61)
+    case.wait_segment(segment, case.count(58, ring61, 4, half61))
+    segment = case.enable(60, ring60, 9, 57)
+    case.doorbell(60, len(words60))
+    case.wait_segment(segment, 20)
+    case.hold_dispatch(700)
+    case.wait_cycles(300)
+    case.doorbell(61, len(words61))
+    case.wait_cycles(40)
+    for index in range(8):
+        case.host(rm.control(61, 1, 58 if index < 7 else 59, 4))
+        segment = case.enables
+        case.enables += 1
+    case.doorbell(61, len(words61b))
+    case.wait_segment(segment, case.count(59, ring61, 4, len(words61b)))
     return case
 
 
@@ -739,7 +770,7 @@ def every_queue(case):
     # doorbells of seven queues queued behind an enable held until the dispatcher drains the busy queue, so they
     # are applied in consecutive cycles
     long_base = region + 0x40000
-    long_words = case.mixed(400, nops=False)
+    long_words = case.mixed(150, nops=False)
     case.place_ring(asid, long_base, 7, long_words)
     order = list(range(1, 64)) + [0]
     for first in range(0, 64, 7):
@@ -757,6 +788,22 @@ def every_queue(case):
             ring(queue, 7)
         case.host((9 << 60) | (busy << 48) | rng.getrandbits(48))
         settle(group)
+
+    # two queues that differ in bit 0 only, both calling a buffer every few packets, so the context pipeline sees
+    # the redirect of one next to a run of the other
+    pair_rings = []
+    for queue in (36, 37):
+        base = region + 0x60000 + (queue - 36) * 0x10000
+        words = []
+        while len(words) < 1200:
+            target, size = rng.choice(buffers)
+            words += case.mixed(rng.randint(1, 2), nops=False) + case.call(target, size, 4)
+        case.place_ring(asid, base, 7, words)
+        pair_rings.append((queue, base, words, case.enable(queue, base, 7, asid)))
+    for queue, base, words, segment in pair_rings:
+        case.doorbell(queue, len(words))
+    for queue, base, words, segment in pair_rings:
+        case.wait_segment(segment, case.count(asid, base, 7, len(words)))
 
     # host resets with an enable and a doorbell as the last words of the FIFO; both are applied once only
     queue = 2
