@@ -127,9 +127,9 @@ model:
 # layout picture of the placed database
 .PHONY: picture
 picture: $(STAMPS)/place.done
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_def.tcl RUN_LOG_NAME_STEM=3_def \
-	  DEF_DB=$(RESULTS)/3_place.odb DEF_FILE=$(RESULTS)/3_place.def > /dev/null
-	$(PYTHON_EXE) flow/scripts/picture.py $(RESULTS)/3_place.def runs/placed.png
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/picture_shapes.tcl RUN_LOG_NAME_STEM=3_picture \
+	  PICTURE_DB=$(RESULTS)/3_place.odb PICTURE_SHAPES=$(REPORTS)/3_place.shapes > /dev/null
+	$(PYTHON_EXE) flow/scripts/picture.py $(REPORTS)/3_place.shapes runs/placed.png
 
 # continuous integration
 # Every step runs even when an earlier one failed, and build/ci/steps.txt records each result.

@@ -1,38 +1,44 @@
-import glob
-import os
 import sys
 
 import klayout.db as db
 import klayout.lay as lay
 
-def_file, png_file = sys.argv[1], sys.argv[2]
-platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+shapes_file, png_file = sys.argv[1], sys.argv[2]
 
-# The DEF is read with the kit's LEFs from where they lie.
-options = db.LoadLayoutOptions()
-config = options.lefdef_config
-config.read_lef_with_def = False
-config.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")] + sorted(
-    glob.glob(os.path.join(platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef"))
-) + [os.path.join(platform, "lef", name) for name in ("fakeram7_64x256.lef", "fakeram7_128x64.lef")]
-config.produce_cell_outlines = True
-config.cell_outline_layer = "OUTLINE"
+# drawing order and colours
+styles = [
+    ("core", 0xf4f4f4, 0),
+    ("cell", 0xa8b4c8, 0),
+    ("register", 0x4f7f4f, 0),
+    ("keepout", 0xe08030, 9),
+    ("macro", 0x2c5a8c, 0),
+    ("pin", 0xc00000, 0),
+    ("die", 0x000000, 1),
+]
+
+layout = db.Layout()
+layout.dbu = 0.001
+top = layout.create_cell("ring_fetcher")
+layers = {name: layout.layer(index, 0) for index, (name, _, _) in enumerate(styles)}
+with open(shapes_file) as stream:
+    for line in stream:
+        kind, x0, y0, x1, y1 = line.split()
+        # pins are widened so that they show at this scale
+        grow = 300 if kind == "pin" else 0
+        top.shapes(layers[kind]).insert(db.Box(int(x0) - grow, int(y0) - grow, int(x1) + grow, int(y1) + grow))
 
 view = lay.LayoutView()
-view.set_config("text-visible", "false")
-view.set_config("cell-box-text-font", "0")
-view.load_layout(def_file, options, True)
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+index = view.show_layout(layout, False)
+for name, color, dither in styles:
+    props = lay.LayerProperties()
+    props.source = "%d/0@%d" % (styles.index((name, color, dither)), index + 1)
+    props.fill_color = color
+    props.frame_color = color
+    props.dither_pattern = dither
+    props.width = 1
+    view.insert_layer(view.end_layers(), props)
 view.max_hier()
-
-# cell and macro outlines, keep-outs and pins
-shown = ("OUTLINE", "PLACEMENT_BLK", "M4.PIN", "M5.PIN")
-layer = view.begin_layers()
-while not layer.at_end():
-    props = layer.current()
-    props.visible = props.source.split()[0] in shown
-    props.dither_pattern = 1
-    view.set_layer_properties(layer, props)
-    layer.next()
-
 view.zoom_fit()
-view.save_image(png_file, 1600, 1000)
+view.save_image(png_file, 1280, 800)
