@@ -30,8 +30,9 @@ reason = "the flow replaces every flip-flop by a scan flip-flop and stitches the
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_host_fifo.wr_gray*", "u_host_fifo.rd_gray*"]
-reason = "Gray pointers of the host FIFO, each bit into a two-flop synchroniser of the other clock"
+from = ["u_host_fifo.wr_gray*", "u_host_fifo.rd_gray*", "u_host_fifo.wr_bin*", "u_host_fifo.rd_bin*"]
+gated_by = ["u_host_fifo.core_alive*", "u_host_fifo.u_host_alive_sync.sync_stage2*", "u_host_link.u_core_link_sync.sync_stage2*"]
+reason = "Gray pointers of the host FIFO, each bit into a two-flop synchroniser of the other clock; synthesis merges the top Gray bit with the binary counter's, so wr_bin and rd_bin carry it; the synchronisers are cleared by each side's own link state"
 
 [[crossing]]
 scheme = "synchroniser"
