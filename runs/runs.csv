@@ -1,0 +1,6 @@
+run,stage,rtl,cells,cell_area_um2,utilisation_pct,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,record
+1,synthesis,OUTSTANDING=128,75401,10107,,,,,,,01_first_synthesis.rst
+2,synthesis,OUTSTANDING=64,73797,9941,,,,,,,01_first_synthesis.rst
+3,synthesis,OUTSTANDING=64 with later unit fixes,73483,9932,,,,,,,02_first_placement.rst
+4,global placement,as run 3,71749,11538,52,117.4,0,-5.2,,,02_first_placement.rst
+5,placement with repair,as run 3,71795,11544,52,116.1,0,0.1,,,02_first_placement.rst
