@@ -497,6 +497,13 @@ The period is 1,142 ps, so the cycle has between 390 and 500 ps to spare before
 any wire added by the floorplan. The four ways face the compare logic between
 them (see Floorplan) to keep the wire step short.
 
+The budget left out the entry valid bits, which are kept in flip-flops and
+selected by the set index from the request register. After placement that
+selection, the hit and the way select form the longest path into the hit
+register, with an arrival of 942 ps and 120 ps of slack at SS (placement
+parasitics, ideal clocks). The paths from the SRAM outputs are not among the
+worst reported.
+
 Epoch width
 ~~~~~~~~~~~
 
@@ -676,6 +683,26 @@ After placement at SS, with scan flip-flops, clock gates, OCV and uncertainty,
 the worst setup slack must be no worse than -57 ps (5% of the period) before
 routing starts. The fakeram inputs need 50 ps of hold at FF, which is repaired
 with buffers of whole drive strength.
+
+The first placement, of the RTL at ``OUTSTANDING`` of 64 with placement
+parasitics and ideal clocks, met both. Hold rests on the typical-only SRAM
+view, so that figure is an estimate.
+
+==============================  ======================  ============
+figure                          after global placement  after repair
+==============================  ======================  ============
+worst setup slack, SS           +117.4 ps               +116.1 ps
+total negative setup slack, SS                          0
+worst hold slack, FF            -5.2 ps                 +0.1 ps
+cells                                                   71,795
+SLVT share                                              6.6%
+utilization                                             52%
+==============================  ======================  ============
+
+Hold repair added 39 buffers, all on the write data of the context SRAM. The
+worst setup path is the fetch engine's marking of outstanding-table entries at
+an invalidation, where one flip-flop drives a 46-load AND3 into every entry's
+mark, at 960 ps of 1,076 ps.
 
 Test structures
 ---------------
