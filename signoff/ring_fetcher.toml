@@ -61,3 +61,20 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.571]
 output_ns = [0.0, 0.571]
+
+[[allow]]
+what = "unread_input"
+names = ["host_data[42]", "host_data[43]", "host_data[44]", "host_data[45]", "host_data[46]", "host_data[47]",
+         "host_data[54]", "host_data[55]", "host_data[56]", "host_data[57]", "host_data[58]", "host_data[59]"]
+reason = "bits 47:42 and 59:54 of a host command word are reserved in every opcode"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rresp", "iommu_rsp_perm[1]", "iommu_rsp_asid"]
+reason = "the response status is ignored and read data is used as returned; only read permission is cached; an invalidation clears every way of its set, a superset that needs no address space"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arlen", "m_axi_arsize", "m_axi_arburst", "m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]",
+         "m_axi_araddr[3]", "m_axi_araddr[4]", "m_axi_araddr[5]", "iommu_req_kind[1]"]
+reason = "every read is one 64-byte aligned INCR burst of two 32-byte beats, and the request link sends only kinds 0 and 1"
