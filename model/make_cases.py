@@ -65,6 +65,13 @@ def one_queue():
     case.place_ring(asid, base, size_log2, packets[:ring_dwords - 8])
     case.write(asid, base + 4 * (ring_dwords - 8), packets[ring_dwords - 8:])
 
+    # every other queue is rung with nothing to fetch and must go idle after one empty run; a queue left pending
+    # would take run slots and stop the busy queue's runs from being extended
+    for other in range(64):
+        if other != queue:
+            case.enable(other, base + PAGE + other * 0x40, 0, asid)
+            case.doorbell(other, 0)
+
     segment = case.enable(queue, base, size_log2, asid)
     case.doorbell(queue, 3 * quarter)
     total = 10 * quarter
