@@ -36,7 +36,7 @@ port                 dir  width  clock         meaning
 ``iommu_rsp_ready``  out  1      clk_core      response message taken
 ``iommu_rsp_kind``   in   2      clk_core      response kind
 ``iommu_rsp_tag``    in   4      clk_core      record slot or invalidation tag
-``iommu_rsp_asid``   in   6      clk_core      address-space index of an invalidation
+``iommu_rsp_asid``   in   6      clk_core      address-space index of an invalidation, not used
 ``iommu_rsp_page``   in   32     clk_core      physical page of a translation, virtual page of an
                                                invalidation
 ``iommu_rsp_perm``   in   2      clk_core      translation permissions, bit 0 read, bit 1 write
@@ -240,13 +240,13 @@ packet stream continues with no packet lost or repeated.
 Invalidations
 ~~~~~~~~~~~~~
 
-An INVAL removes all cached translations of its address space and virtual page,
-and may remove other translations of the same set. The block sends INV_DONE
-with the INVAL's tag once each read issued with a translation that was cached
-before the INVAL has returned its last beat. The data of those reads is still
-used. The IOMMU sends one INVAL at a time and sends the next only after the
-previous INV_DONE. While an invalidation is open the block takes no response
-message.
+An INVAL removes all cached translations of its virtual page. The block clears
+every way of the page's set in every address space, so it does not read the
+INVAL's address-space index. The block sends INV_DONE with the INVAL's tag once
+each read issued with a translation that was cached before the INVAL has
+returned its last beat. The data of those reads is still used. The IOMMU sends
+one INVAL at a time and sends the next only after the previous INV_DONE. While
+an invalidation is open the block takes no response message.
 
 After installing a translation the block takes no further response until the
 queue that missed has issued a line, missed again or changed its epoch, or 256
