@@ -87,7 +87,7 @@ PLACED_DB ?= $(RESULTS)/3_3_place_gp.odb
 CHECKS := $(FLOW_WORK)/checks
 GLOBAL_ONLY := $(if $(filter %3_3_place_gp.odb,$(PLACED_DB)),CHECK_GLOBAL=1)
 
-.PHONY: check-constraints check-floorplan check-floorplan-selftest early model
+.PHONY: check-constraints check-constraints-selftest check-floorplan check-floorplan-selftest early model
 check-constraints: $(if $(filter $(RESULTS)/3_3_place_gp.odb,$(PLACED_DB)),ci-flow)
 	@for mode in func shift flow; do \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/checks/constraints.tcl RUN_LOG_NAME_STEM=check_constraints_$$mode \
@@ -101,6 +101,18 @@ check-floorplan: $(if $(filter $(RESULTS)/3_3_place_gp.odb,$(PLACED_DB)),ci-flow
 	  CHECK_DB=$(PLACED_DB) CHECK_START_DB=$(RESULTS)/2_1_floorplan.odb $(GLOBAL_ONLY) > /dev/null || true
 	@grep '^CHECK' $(LOGS)/check_floorplan.log
 	@flow/checks/verdict.sh $(LOGS)/check_floorplan.log > /dev/null
+
+# The constraint check must fail on a copy of the functional constraints that names a port
+# the design does not have.
+check-constraints-selftest: $(if $(filter $(RESULTS)/3_3_place_gp.odb,$(PLACED_DB)),ci-flow)
+	@mkdir -p $(CHECKS)
+	@sed 's/get_ports disp_ready/get_ports disp_readiness/' flow/constraints/func.sdc > $(CHECKS)/func_misnamed.sdc
+	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/checks/constraints.tcl RUN_LOG_NAME_STEM=check_constraints_misnamed \
+	  CHECK_DB=$(PLACED_DB) CHECK_SDC=$(CHECKS)/func_misnamed.sdc > /dev/null || true
+	@if flow/checks/verdict.sh $(LOGS)/check_constraints_misnamed.log strict; then \
+	  echo "constraint check passed a port that does not exist"; exit 1; \
+	fi
+	@echo "constraint check failed on a misnamed port, as it must"
 
 # The floorplan check must report a copy of the database with one macro turned under macros, and
 # one without the M7 reservation under reservation.
@@ -133,7 +145,7 @@ picture: $(STAMPS)/place.done
 
 # continuous integration
 # Every step runs even when an earlier one failed, and build/ci/steps.txt records each result.
-CI_STEPS := signoff-design ci-flow check-constraints check-floorplan check-floorplan-selftest early
+CI_STEPS := signoff-design ci-flow check-constraints check-constraints-selftest check-floorplan check-floorplan-selftest early
 CI_RECORD := $(CURDIR)/build/ci/steps.txt
 
 .PHONY: ci signoff-design

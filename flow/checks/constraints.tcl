@@ -9,9 +9,12 @@ puts "CHECK constraints [file tail $::env(CHECK_SDC)]"
 read_sdc $::env(CHECK_SDC)
 estimate_parasitics -placement
 
-# Whether a register's clock passes a clock gate on its way from the port.
+# Whether a register's or a macro's clock passes a clock gate on its way from the port.
 proc behind_gate {inst} {
   set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL"} {
+    set iterm [$inst findITerm clk]
+  }
   while {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
     set driver ""
     foreach term [[$iterm getNet] getITerms] {
@@ -31,46 +34,77 @@ proc behind_gate {inst} {
   return 0
 }
 
-# The register that drives a net, through buffers and inverters.
-proc driving_register {net} {
-  while {$net ne "NULL"} {
-    set driver ""
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} {
-        set driver [$term getInst]
+# The registers, macros and ports that start the paths into a pin, a few gates back.
+proc path_starts {iterm_or_net} {
+  set found {}
+  set nets [list $iterm_or_net]
+  set seen {}
+  for {set level 0} {$level < 12 && [llength $nets]} {incr level} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL" || [dict exists $seen $net]} {
+        continue
+      }
+      dict set seen $net 1
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          lappend found port
+        }
+      }
+      foreach term [$net getITerms] {
+        if {![$term isOutputSignal]} {
+          continue
+        }
+        set inst [$term getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match SDFH* [$master getName]]} {
+          lappend found $inst
+        } elseif {![string match ICG* [$master getName]]} {
+          foreach input [$inst getITerms] {
+            if {[$input isInputSignal]} {
+              lappend next [$input getNet]
+            }
+          }
+        }
       }
     }
-    if {$driver eq ""} {
-      return "NULL"
-    }
-    if {[string match SDFH* [[$driver getMaster] getName]]} {
-      return $driver
-    }
-    set input [$driver findITerm A]
-    if {$input eq "NULL"} {
-      return "NULL"
-    }
-    set net [$input getNet]
+    set nets $next
   }
-  return "NULL"
+  return $found
 }
 
-# The registers at both ends of an endpoint's last stage: its own register, if any, and the
-# register that drives the pin or port.
-proc endpoint_registers {name} {
+# An endpoint that only clock-gated registers or macros can reach, or that sits on one.
+proc gated_endpoint {name} {
   set block [ord::get_db_block]
-  if {[regexp {^(.*)/([A-Z]+)$} $name -> inst_name pin]} {
+  if {[regexp {^(.*)/([A-Za-z_]+)(\[[0-9]+\])?$} $name -> inst_name pin bit]} {
     set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
     if {$inst eq "NULL"} {
-      return {}
+      return 0
     }
-    return [list $inst [driving_register [[$inst findITerm $pin] getNet]]]
+    if {![[$inst getMaster] isBlock] && [behind_gate $inst]} {
+      return 1
+    }
+    set iterm [$inst findITerm "$pin$bit"]
+    if {$iterm eq "NULL"} {
+      return 0
+    }
+    set starts [path_starts [$iterm getNet]]
+  } else {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      return 0
+    }
+    set starts [path_starts [$bterm getNet]]
   }
-  set bterm [$block findBTerm $name]
-  if {$bterm eq "NULL"} {
-    return {}
+  if {![llength $starts]} {
+    return 0
   }
-  return [list [driving_register [$bterm getNet]]]
+  foreach start $starts {
+    if {$start eq "port" || ![behind_gate $start]} {
+      return 0
+    }
+  }
+  return 1
 }
 
 # unconstrained endpoints, unclocked registers, loops and clocks
@@ -89,13 +123,7 @@ foreach line $findings {
     lappend kept $line
     continue
   }
-  set gated 0
-  foreach inst [endpoint_registers [string trim $line]] {
-    if {$inst ne "NULL" && [behind_gate $inst]} {
-      set gated 1
-    }
-  }
-  if {[file rootname [file tail $::env(CHECK_SDC)]] eq "shift" && $gated
+  if {[file rootname [file tail $::env(CHECK_SDC)]] eq "shift" && [gated_endpoint [string trim $line]]
       && ([string match "*unconstrained endpoints*" $heading] || [string match "*no clock*" $heading])} {
     incr excused
     continue
