@@ -875,17 +875,20 @@ run's memory, page table, host program and expected packets into
 specification by an engineer other than the RTL's authors. It checks every
 queue's packets against the model, once each and in order, leaves the order
 between queues free, and checks the port rules of the Ring fetcher interface on
-every transfer.
+every transfer. Its IOMMU model also fails a second miss for a page that only
+one queue fetches while the first is unanswered.
 
 =======================  =========================================================================
 run                      contents
 =======================  =========================================================================
 ``test=workload``        sustained workload of 48 queues, the figures ``read_beat_pct`` and
                          ``disp_dwords_per_cycle_x100``
-``test=one_queue``       one queue streaming a page-sized ring 2.5 times round with paced
-                         doorbells, the figure ``one_queue_beat_pct``
+``test=one_queue``       the other 63 queues rung with nothing to fetch, then one queue
+                         streaming a page-sized ring 2.5 times round with paced doorbells, the
+                         figure ``one_queue_beat_pct``
 ``test=ib``              both indirect-buffer levels, skipped calls, a buffer cut inside a packet,
-                         a call as a buffer's last packet, ring wrap, back-pressure on every port
+                         a call as a buffer's last packet, ring wrap, a ring and a buffer across a
+                         4 MB boundary, back-pressure on every port
 ``test=asid``            one ring address in three address spaces, reconfiguration to another
                          space, unreadable translations
 ``test=faults``          faults with lines in flight, packets across the faulting page, a call in
@@ -893,13 +896,16 @@ run                      contents
 ``test=records``         20 queues faulting together with completions held, replays that miss
                          and fault again
 ``test=disable``         disable and reconfiguration of suspended and busy queues, base write of
-                         an enabled queue, 16 disables under an unanswered miss
+                         an enabled queue, 16 disables under an unanswered miss, an enable held
+                         by a run that waits for allocation
 ``test=inval``           invalidation of pages in use, of unused pages, back to back, of an
                          indirect buffer's page
 ``test=reset_core``      core reset in mid-traffic with a fault held, host words and an
                          invalidation presented in the first cycle after it, a second reset
                          inside an indirect buffer
-``test=reset_host``      host resets among doorbell streams, a doorbell held through the reset
+``test=reset_host``      host resets among doorbell streams on all 64 queues, doorbells close
+                         behind each other and behind a held enable, unknown opcodes, an enable
+                         and a doorbell as the last words in the FIFO at a reset
 ``test=random +seed=1``  16 queues with both buffer levels, faults, remapping invalidations,
                          re-enables, read errors, interleaved beats, back-pressure everywhere
 ``test=random +seed=2``  the same with another seed
@@ -927,6 +933,29 @@ In the workload window the first beat came a mean of 123 cycles after its AR,
 above the fabric's bound of 120, because the R channel was saturated and the
 fabric queued its beats. The dispatched rate of 7.67 dwords per cycle against 8
 per beat is the cost of lines fetched again at interleaved run ends.
+
+At commit 7c13246 the sign-off mutant and coverage checks passed on the twelve
+runs.
+
+=============================  =====  ======
+check                          bar    result
+=============================  =====  ======
+mutants caught, all modules    26/30  29/30
+mutants caught, control logic  14/20  18/20
+line coverage                  90%    99.81%
+branch coverage                90%    99.64%
+=============================  =====  ======
+
+Three mutants survive. A wrong reset value of a restart offset is always
+overwritten before it is read. A translation result marked for an open
+invalidation at every lookup delays INV_DONE until the table drains, which
+breaks no order rule, since the specification gives no bound for that delay.
+An outstanding entry left unmarked by an invalidation is wrong only when its
+read is the last of those in flight to return, which the random fabric rarely
+produces. Two branches are not reached: a fault record retiring in exactly the
+cycle its queue's epoch changes, which the bench cannot aim a host word at, and
+the default arm of the fetch engine's planning state, whose codes 6 and 7 are
+never entered.
 
 Own checks
 ~~~~~~~~~~
