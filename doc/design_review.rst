@@ -38,8 +38,8 @@ existed, and were left to the first full pass of the flow.
        continues at the next line. Otherwise it restarts at the previous run's
        last line, and the parser starts from the queue's restart offset, which
        it keeps in flip-flops.
-     - ``test=one_queue``, whose ``one_queue_beat_pct`` must reach 97, and
-       ``test=workload``
+     - ``test=one_queue``, held to the one-queue floor of the Ring fetcher
+       specification, section Throughput, and ``test=workload``
    * - 2
      - Translation entries held no address space, so two queues of different
        processes with rings at one virtual address shared a translation, and

@@ -949,9 +949,9 @@ branch coverage                90%    99.64%
 Three mutants survive. A wrong reset value of a restart offset is always
 overwritten before it is read. A translation result marked for an open
 invalidation at every lookup delays INV_DONE until the table drains, which
-breaks no order rule, since the specification gives no bound for that delay.
-An outstanding entry left unmarked by an invalidation is wrong only when its
-read is the last of those in flight to return, which the random fabric rarely
+breaks no order rule, since the specification gives no bound for that delay. An
+outstanding entry left unmarked by an invalidation is wrong only when its read
+is the last of those in flight to return, which the random fabric rarely
 produces. Two branches are not reached: a fault record retiring in exactly the
 cycle its queue's epoch changes, which the bench cannot aim a host word at, and
 the default arm of the fetch engine's planning state, whose codes 6 and 7 are
