@@ -469,7 +469,8 @@ fetched again at interleaved run ends count as beats but carry no new packets.
 A second run streams one busy queue and prints the same two figures for it
 (``one_queue_beat_pct``, ``one_queue_disp_dwords_per_cycle_x100``). Its floor
 is 97, below one beat per cycle because the queue's doorbells are paced and its
-ring wraps.
+ring wraps. This is the rate that answers the first finding of the Ring fetcher
+design review, where one busy queue reached about 11 beats per 100 cycles.
 
 Translation access cycle
 ~~~~~~~~~~~~~~~~~~~~~~~~
