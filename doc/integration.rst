@@ -80,17 +80,18 @@ east         ``disp_*``                                                         
 north        ``clk_core``, ``clk_host``, ``rst_core_n``, ``rst_host_n``, ``scan_*``  37
 ===========  ======================================================================  ====
 
-The counts are for ``OUTSTANDING`` of 64, the value the block is built with.
-Signal pins are on M4 on the west and east edges and on M5 on the north and
-south edges.
+The counts are for ``OUTSTANDING`` of 64, the value the block is built with,
+801 signal pins in all. Signal pins are on M4 on the west and east edges and on
+M5 on the north and south edges. The die is 259.2 um wide and 162.0 um high.
 
 Routing and power
 -----------------
 
-The block routes its signals on M2 to M7. One M7 track in three is left free
-over the whole block for GPU top-level routes, and M8 and M9 carry only the
-block's power grid. The chip may route over the block on the free M7 tracks and
-must not route on M8 or M9 there.
+The block routes its signals on M2 to M7. Every third M7 track, starting with
+the first track of the grid, is left free over the whole block for GPU
+top-level routes, and the block's LEF blocks it for the block itself. M8 and M9
+carry only the block's power grid. The chip may route over the block on the
+reserved M7 tracks and must not route on M8 or M9 there.
 
 The supply pins are the block's M9 straps, VDD and VSS. The block holds its
 static drop within 2% of each rail, measured from those pins, with each 64x256
@@ -105,8 +106,8 @@ The block has full scan in 16 chains on ``scan_in[15:0]`` and
 test enable. Chain 0 holds the ``clk_host`` flip-flops and shifts on
 ``clk_host``, and chains 1 to 15 hold the ``clk_core`` flip-flops and shift on
 ``clk_core``. Both clocks shift at 100 MHz. The scan flip-flops have only an
-inverting output, so a chain may invert its data, and the chain files give each
-chain's length and inversion.
+inverting output, so a chain may invert its data. The chain lengths are given
+in the Ring fetcher specification, section Test structures.
 
 Hand-off views
 --------------
