@@ -89,9 +89,9 @@ Routing and power
 
 The block routes its signals on M2 to M7. Every third M7 track, starting with
 the first track of the grid, is left free over the whole block for GPU
-top-level routes, and the block's LEF blocks it for the block itself. M8 and M9
-carry only the block's power grid. The chip may route over the block on the
-reserved M7 tracks and must not route on M8 or M9 there.
+top-level routes, and the block's own routing keeps off it. M8 and M9 carry
+only the block's power grid. The chip may route over the block on the reserved
+M7 tracks and must not route on M8 or M9 there.
 
 The supply pins are the block's M9 straps, VDD and VSS. The block holds its
 static drop within 2% of each rail, measured from those pins, with each 64x256
