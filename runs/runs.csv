@@ -4,3 +4,4 @@ run,stage,rtl,cells,cell_area_um2,utilisation_pct,setup_wns_ps,setup_tns_ps,hold
 3,synthesis,OUTSTANDING=64 with later unit fixes,73483,9932,,,,,,,02_first_placement.rst
 4,global placement,as run 3,71749,11538,52,117.4,0,-5.2,,,02_first_placement.rst
 5,placement with repair,as run 3,71795,11544,52,116.1,0,0.1,,,02_first_placement.rst
+6,placement with repair; global placement without timing-driven mode,as run 3,76303,12094,54,9.7,0,0.0,,,03_untimed_global_placement.rst
