@@ -24,7 +24,7 @@ RTL ?= $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("des
 export VERILOG_FILES := $(addprefix $(CURDIR)/,$(RTL))
 SYNTH_INPUTS := design.json $(RTL) flow/config.mk flow/synth.mk
 FLOORPLAN_INPUTS := flow/floorplan.mk flow/constraints/flow.sdc flow/constraints/func.sdc \
-	flow/scripts/scan_swap.tcl flow/scripts/setup.tcl flow/scripts/macros.tcl flow/scripts/pins.tcl \
+	flow/scripts/scan_swap.tcl flow/scripts/outline.tcl flow/scripts/macros.tcl flow/scripts/pins.tcl \
 	flow/scripts/power.tcl flow/scripts/post_power.tcl flow/scripts/reserve_m7.tcl flow/scripts/power_stacks.tcl
 GLOBAL_PLACE_INPUTS := flow/place.mk flow/scripts/scan_stitch.tcl flow/scripts/scan_trace.tcl flow/scripts/connect.tcl
 PLACE_INPUTS := flow/place.mk

@@ -1,4 +1,3 @@
-set db [ord::get_db]
 set block [ord::get_db_block]
 
 # core outline
