@@ -150,7 +150,7 @@ CI_RECORD := $(CURDIR)/build/ci/steps.txt
 
 .PHONY: ci signoff-design
 signoff-design:
-	signoff run signoff/ring_fetcher.toml --only lock,design,bench,mutants --out $(CURDIR)/build/ci/signoff
+	signoff run signoff/ring_fetcher.toml --only lock,design,bench,coverage,mutants --out $(CURDIR)/build/ci/signoff
 
 ci:
 	@mkdir -p $(dir $(CI_RECORD))
