@@ -364,5 +364,7 @@ Host reset against core reset
 
 Queues against each other
   The scheduler grants ready queues round-robin. The order of reads, misses
-  and packets between queues is free. A fault or miss of one queue does not stop
-  another, except that a miss waits for a free slot while all 16 are taken.
+  and packets between queues is free. A fault or miss of one queue does not
+  stop another, except that a miss waits for a free slot while all 16 are
+  taken, and that responses for other queues wait behind an install hold or
+  an open invalidation.
