@@ -5,3 +5,5 @@ run,stage,rtl,cells,cell_area_um2,utilisation_pct,setup_wns_ps,setup_tns_ps,hold
 4,global placement,as run 3,71749,11538,52,117.4,0,-5.2,,,02_first_placement.rst
 5,placement with repair,as run 3,71795,11544,52,116.1,0,0.1,,,02_first_placement.rst
 6,placement with repair; global placement without timing-driven mode,as run 3,76303,12094,54,9.7,0,0.0,,,03_untimed_global_placement.rst
+7,synthesis,OUTSTANDING=64 at the reorder buffer's write-select fix,73491,9932,,,,,,,
+8,placement with repair,as run 7; scan enable bounded at 7 ns in the flow constraints,71738,11540,52,114.7,0,0.0,,,
