@@ -7,3 +7,5 @@ run,stage,rtl,cells,cell_area_um2,utilisation_pct,setup_wns_ps,setup_tns_ps,hold
 6,placement with repair; global placement without timing-driven mode,as run 3,76303,12094,54,9.7,0,0.0,,,03_untimed_global_placement.rst
 7,synthesis,OUTSTANDING=64 at the reorder buffer's write-select fix,73491,9932,,,,,,,
 8,placement with repair,as run 7; scan enable bounded at 7 ns in the flow constraints,71738,11540,52,114.7,0,0.0,,,
+9,clock tree trial,as run 5,,,,,,,,,04_clock_tree_trial.rst
+10,clock tree trial,as run 7,89072,13235,56,-14.2,-14.2,4.8,,,04_clock_tree_trial.rst
