@@ -453,6 +453,20 @@ ruleset s: slot_t do
 endruleset;
 
 -- fault_unit: response port
+procedure fault_record(s: slot_t);
+var q: queue_t;
+begin
+  q := slots[s].queue;
+  miss_wait[q] := false;
+  if (RECORD_STALE_FLAG & slots[s].stale) | (!RECORD_STALE_FLAG & slots[s].age != 0) then
+    slots[s].state := VOID;
+  else
+    slots[s].state := FAULTED;
+    suspend[q] := true;
+  endif;
+  append_order(s);
+end;
+
 rule "take xlate"
   rsp_count > 0 & rsp[0].kind = XLATE
 ==>
@@ -464,28 +478,23 @@ begin
   if rsp[0].read then
     tlb[q].valid := true;
     tlb[q].old := rsp[0].old;
+    miss_wait[q] := false;
+    free_slot(s);
+  else
+    -- no read permission
+    fault_record(s);
   endif;
-  miss_wait[q] := false;
-  free_slot(s);
   pop_rsp();
 end;
 
 rule "take fault"
   rsp_count > 0 & rsp[0].kind = FAULT
 ==>
-var s: slot_t; q: queue_t;
+var s: slot_t;
 begin
   s := rsp[0].tag;
   assert slots[s].state = WAIT "fault for a record that is not waiting";
-  q := slots[s].queue;
-  miss_wait[q] := false;
-  if (RECORD_STALE_FLAG & slots[s].stale) | (!RECORD_STALE_FLAG & slots[s].age != 0) then
-    slots[s].state := VOID;
-  else
-    slots[s].state := FAULTED;
-    suspend[q] := true;
-  endif;
-  append_order(s);
+  fault_record(s);
   pop_rsp();
 end;
 
@@ -623,6 +632,15 @@ begin
 end;
 
 -- iommu: answers
+procedure open_page_request(s: slot_t);
+begin
+  assert page_request_count < RECORDS "page request queue overflow";
+  page_requests[page_request_count].tag := s;
+  page_requests[page_request_count].queue := iommu_miss[s].queue;
+  page_requests[page_request_count].line := iommu_miss[s].line;
+  page_request_count := page_request_count + 1;
+end;
+
 ruleset s: slot_t do
   rule "iommu answers xlate"
     iommu_miss[s].valid & rsp_count < RSP_DEPTH
@@ -646,6 +664,7 @@ ruleset s: slot_t do
   ==>
   var m: rsp_t;
   begin
+    open_page_request(s);
     undefine m;
     m.kind := XLATE;
     m.tag := s;
@@ -662,11 +681,7 @@ ruleset s: slot_t do
   ==>
   var m: rsp_t;
   begin
-    assert page_request_count < RECORDS "page request queue overflow";
-    page_requests[page_request_count].tag := s;
-    page_requests[page_request_count].queue := iommu_miss[s].queue;
-    page_requests[page_request_count].line := iommu_miss[s].line;
-    page_request_count := page_request_count + 1;
+    open_page_request(s);
     undefine m;
     m.kind := FAULT;
     m.tag := s;
