@@ -65,9 +65,6 @@ Known weaknesses, each recorded where it was found:
   that is always rewritten before use, and an invalidation completion that is
   only delayed), and one that needs a chosen read ID to be the last in flight
   at an invalidation, which no run arranges yet.
-- The IOMMU-link model lets a translation without read permission free its
-  record, while the design treats it as a fault; the model's fault path covers
-  the design's handling, but the model has not been brought in line.
 - CI takes about 45 minutes, above the 20-minute aim, because timing-driven
   global placement alone takes about 20 minutes at this size
   (runs/03_untimed_global_placement.rst).
