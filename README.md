@@ -65,6 +65,10 @@ Known weaknesses, each recorded where it was found:
   that is always rewritten before use, and an invalidation completion that is
   only delayed), and one that needs a chosen read ID to be the last in flight
   at an invalidation, which no run arranges yet.
+- Two coverage points are not reached: a fault record retiring in the very
+  cycle its queue's epoch changes (reachable, but no host word can be aimed at
+  one core cycle), and the default arm of the fetch engine's planner state
+  machine (no state code reaches it). No exclusion is written.
 - CI takes about 45 minutes, above the 20-minute aim, because timing-driven
   global placement alone takes about 20 minutes at this size
   (runs/03_untimed_global_placement.rst).
