@@ -1,11 +1,11 @@
-run,stage,rtl,cells,cell_area_um2,utilisation_pct,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,record
-1,synthesis,OUTSTANDING=128,75401,10107,,,,,,,01_first_synthesis.rst
-2,synthesis,OUTSTANDING=64,73797,9941,,,,,,,01_first_synthesis.rst
-3,synthesis,OUTSTANDING=64 with later unit fixes,73483,9932,,,,,,,02_first_placement.rst
-4,global placement,as run 3,71749,11538,52,117.4,0,-5.2,,,02_first_placement.rst
-5,placement with repair,as run 3,71795,11544,52,116.1,0,0.1,,,02_first_placement.rst
-6,placement with repair; global placement without timing-driven mode,as run 3,76303,12094,54,9.7,0,0.0,,,03_untimed_global_placement.rst
-7,synthesis,OUTSTANDING=64 at the reorder buffer's write-select fix,73491,9932,,,,,,,
-8,placement with repair,as run 7; scan enable bounded at 7 ns in the flow constraints,71738,11540,52,114.7,0,0.0,,,
-9,clock tree trial,as run 5,,,,,,,,,04_clock_tree_trial.rst
-10,clock tree trial,as run 7,89072,13235,56,-14.2,-14.2,4.8,,,04_clock_tree_trial.rst
+run,stage,rtl,cells,cell_area_um2,utilisation_pct,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,record,commit
+1,synthesis,OUTSTANDING=128,75401,10107,,,,,,,01_first_synthesis.rst,40991c4
+2,synthesis,OUTSTANDING=64,73797,9941,,,,,,,01_first_synthesis.rst,10ca26a with uncommitted unit edits
+3,synthesis,OUTSTANDING=64 with later unit fixes,73483,9932,,,,,,,02_first_placement.rst,845e272
+4,global placement,as run 3,71749,11538,52,117.4,0,-5.2,,,02_first_placement.rst,845e272
+5,placement with repair,as run 3,71795,11544,52,116.1,0,0.1,,,02_first_placement.rst,845e272
+6,placement with repair; global placement without timing-driven mode,as run 3,76303,12094,54,9.7,0,0.0,,,03_untimed_global_placement.rst,845e272
+7,synthesis,OUTSTANDING=64 at the reorder buffer's write-select fix,73491,9932,,,,,,,,28f26e4
+8,placement with repair,as run 7; scan enable bounded at 7 ns in the flow constraints,71738,11540,52,114.7,0,0.0,,,,cea6e30
+9,clock tree trial,as run 5,,,,,,,,,04_clock_tree_trial.rst,845e272
+10,clock tree trial,as run 7,89072,13235,56,-14.2,-14.2,4.8,,,04_clock_tree_trial.rst,cea6e30
