@@ -31,15 +31,15 @@ derate: they are estimates. "Not run" means the stage has not been reached.
 | bench | every run passes | 12 of 12 runs, BENCH PASS | `signoff --only design,bench` | 7c13246 |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | `signoff --only mutants` | 7c13246 |
 | coverage | 90% of lines and branches | 99.81% lines, 99.64% branches | `signoff --only coverage` | 7c13246 |
-| size | about 50,000 cells (estimate); `OUTSTANDING` 64 to 128 | 73,491 cells at `OUTSTANDING` = 64 (75,401 at 128) | runs/01_first_synthesis.rst, runs.csv run 7 | 457f0ca |
-| outline | 1.6:1 at 52% starting utilization | die 259.200 x 162.000 um, core 252.288 x 157.680 um, 51.9% | runs.csv run 8, floorplan check | 457f0ca |
-| core clock, setup at SS | 1.142 ns, 5% OCV, 35 ps uncertainty | WNS +114.7 ps after placement with repair (ideal clocks, placement parasitics) | runs.csv run 8 | 457f0ca |
-| hold | 8 ps uncertainty, checked at FF | 0.0 ps after placement; +4.8 ps after a clock tree trial with 13,659 hold buffers | runs.csv run 8, runs/04_clock_tree_trial.rst | 457f0ca, 968fb53 |
-| clock tree | built tree, setup met | trial: WNS -14.2 ps on one clock-gate enable | runs/04_clock_tree_trial.rst | 968fb53 |
-| M7 reservation | one track in three across the block | 1,350 of 4,050 M7 tracks blocked | floorplan check, run 8 | 457f0ca |
-| routing layers | M1 to M7 signal, M8 and M9 power | power straps on M8 and M9, pins on M9; routing not run | floorplan check, run 8 | 457f0ca |
-| SLVT share | at most 32% of cells | 11.11% of the synthesized netlist (run 7), 5.51% after the clock tree trial | `make vt-check` | 457f0ca, 968fb53 |
-| scan | full scan, 16 chains | 17,056 scan flip-flops on 16 chains, shift simulation passes | `make scan-check` on run 8 | 457f0ca |
+| size | about 50,000 cells (estimate); `OUTSTANDING` 64 to 128 | 73,491 cells at `OUTSTANDING` = 64 (75,401 at 128) | runs/01_first_synthesis.rst, runs.csv run 7 | 28f26e4 |
+| outline | 1.6:1 at 52% starting utilization | die 259.200 x 162.000 um, core 252.288 x 157.680 um, 51.9% | runs.csv run 8, floorplan check | cea6e30 |
+| core clock, setup at SS | 1.142 ns, 5% OCV, 35 ps uncertainty | WNS +114.7 ps after placement with repair (ideal clocks, placement parasitics) | runs.csv run 8 | cea6e30 |
+| hold | 8 ps uncertainty, checked at FF | 0.0 ps after placement; +4.8 ps after a clock tree trial with 13,659 hold buffers | runs.csv runs 8 and 10 | cea6e30 |
+| clock tree | built tree, setup met | trial: WNS -14.2 ps on one clock-gate enable | runs.csv run 10, runs/04_clock_tree_trial.rst | cea6e30 |
+| M7 reservation | one track in three across the block | 1,350 of 4,050 M7 tracks blocked | floorplan check, run 8 | cea6e30 |
+| routing layers | M1 to M7 signal, M8 and M9 power | power straps on M8 and M9, pins on M9; routing not run | floorplan check, run 8 | cea6e30 |
+| SLVT share | at most 32% of cells | 11.11% of the synthesized netlist (run 7), 5.51% after the clock tree trial | `make vt-check` on runs 7 and 10 | 28f26e4, cea6e30 |
+| scan | full scan, 16 chains | 17,056 scan flip-flops on 16 chains, shift simulation passes | `make scan-check` on run 8 | cea6e30 |
 | static IR drop | within 2% per rail | not run | | |
 | sign-off | SIGNOFF PASS | not run (no routed database yet) | | |
 | kit-update ECO | every target met after the update | not started | | |
@@ -78,7 +78,9 @@ Known weaknesses, each recorded where it was found:
 The test command is `make ci`, which `.ci/run` calls on every landing. It runs
 `signoff run signoff/ring_fetcher.toml --only lock,design,bench,coverage,mutants`, the
 flow through global placement, the constraint and floorplan checks with their
-self-tests, and `signoff run --early` on the placed database.
+self-tests, and `signoff run --early` on the placed database. A run of `.ci/run`
+from a clean checkout of cea6e30, with an empty HOME, printed `8 passed, 0 failed`
+in 45 minutes on eight cores.
 
 | command | what it does |
 |---|---|
