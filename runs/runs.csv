@@ -9,3 +9,4 @@ run,stage,rtl,cells,cell_area_um2,utilisation_pct,setup_wns_ps,setup_tns_ps,hold
 8,placement with repair,as run 7; scan enable bounded at 7 ns in the flow constraints,71738,11540,52,114.7,0,0.0,,,,cea6e30
 9,clock tree trial,as run 5,,,,,,,,,04_clock_tree_trial.rst,845e272
 10,clock tree trial,as run 7,89072,13235,56,-14.2,-14.2,4.8,,,04_clock_tree_trial.rst,cea6e30
+11,global routing trial,RTL of 28f26e4 from the global placement of 78545f5,,,,,,-7.7,0,,05_global_route_trial.rst,cea6e30
