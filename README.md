@@ -37,7 +37,7 @@ derate: they are estimates. "Not run" means the stage has not been reached.
 | hold | 8 ps uncertainty, checked at FF | 0.0 ps after placement; +4.8 ps after a clock tree trial with 13,659 hold buffers | runs.csv runs 8 and 10 | cea6e30 |
 | clock tree | built tree, setup met | trial: WNS -14.2 ps on one clock-gate enable | runs.csv run 10, runs/04_clock_tree_trial.rst | cea6e30 |
 | M7 reservation | one track in three across the block | 1,350 of 4,050 M7 tracks blocked | floorplan check, run 8 | cea6e30 |
-| routing layers | M1 to M7 signal, M8 and M9 power | power straps on M8 and M9, pins on M9; routing not run | floorplan check, run 8 | cea6e30 |
+| routing layers | M1 to M7 signal, M8 and M9 power | power straps on M8 and M9, pins on M9; global routing trial on M2 to M7 with no overflow, M7 2.2% used; detailed routing not run | floorplan check, run 8; runs.csv run 11 | cea6e30 |
 | SLVT share | at most 32% of cells | 11.11% of the synthesized netlist (run 7), 5.51% after the clock tree trial | `make vt-check` on runs 7 and 10 | 28f26e4, cea6e30 |
 | scan | full scan, 16 chains | 17,056 scan flip-flops on 16 chains, shift simulation passes | `make scan-check` on run 8 | cea6e30 |
 | static IR drop | within 2% per rail | not run | | |
@@ -52,7 +52,9 @@ size, the self-checking bench (12 runs, every design-review finding covered by
 a named run), mutants and coverage, the constraints for both modes, the flow
 through placement with repair at 875 MHz, and CI. Open: the clock tree (one
 clock-gate enable check fails by 14 ps in the trial, and the gates and memory
-clock pins need their place in the tree), routing, GDS, extraction, the full
+clock pins need their place in the tree), hold repair after global routing
+(stalled at -7.7 ps on one scan input in the trial), detailed routing, GDS,
+extraction, the full
 `signoff run` with power and IR drop, the RTL freeze with the fixed outline,
 the hand-off views, and the kit-update ECO.
 
