@@ -94,9 +94,14 @@ only the block's power grid. The chip may route over the block on the reserved
 M7 tracks and must not route on M8 or M9 there.
 
 The supply pins are the block's M9 straps, VDD and VSS. The block holds its
-static drop within 2% of each rail, measured from those pins, with each 64x256
-macro at 3 mW and each 128x64 macro at 2 mW. The drop of the chip's grid down
-to the M9 straps adds to it and must be budgeted at the chip level.
+static drop within 2% of each rail, with each 64x256 macro at 3 mW and each
+128x64 macro at 2 mW. The drop is measured from the chip's power bumps over the
+block, not from every strap. The bumps are taken in rows 50 um apart, with VSS
+and VDD alternating every 25 um along a row, so each rail has a bump every
+50 um in both directions (15 VDD and 18 VSS bumps over the block). Each bump
+feeds the M9 straps of its net under its 16 um pad. A coarser bump pattern
+must be checked again at the chip level, and the drop of the package and the
+bumps themselves adds to the block's.
 
 Scan
 ----
