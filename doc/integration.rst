@@ -143,8 +143,9 @@ fetcher interface:
 * The host writes a write pointer only on a packet boundary, and leaves ring
   and indirect-buffer memory unchanged while the queue can still fetch it
   (section Rings).
-* The IOMMU answers every miss exactly once, and returns fault completions in
-  the order of the faults (section Misses and faults).
+* The IOMMU answers every miss exactly once, and answers every page request
+  with one completion, in the order of the page requests (section Misses and
+  faults).
 * The IOMMU never answers a miss with a translation that it has already
   invalidated on the response link, sends one invalidation at a time, and
   takes requests whatever the state of its response link (sections

@@ -29,13 +29,14 @@ port                 dir  width  clock         meaning
 ``iommu_req_valid``  out  1      clk_core      request message valid
 ``iommu_req_ready``  in   1      clk_core      request message taken
 ``iommu_req_kind``   out  2      clk_core      request kind
-``iommu_req_tag``    out  4      clk_core      record slot or invalidation tag
-``iommu_req_asid``   out  6      clk_core      address-space index of a miss, else 0
-``iommu_req_page``   out  32     clk_core      virtual page of a miss, address bits [47:16], else 0
+``iommu_req_tag``    out  4      clk_core      miss slot, fault record or invalidation tag
+``iommu_req_asid``   out  6      clk_core      address-space index of a miss or page request, else 0
+``iommu_req_page``   out  32     clk_core      virtual page of a miss or page request, address bits
+                                               [47:16], else 0
 ``iommu_rsp_valid``  in   1      clk_core      response message valid
 ``iommu_rsp_ready``  out  1      clk_core      response message taken
 ``iommu_rsp_kind``   in   2      clk_core      response kind
-``iommu_rsp_tag``    in   4      clk_core      record slot or invalidation tag
+``iommu_rsp_tag``    in   4      clk_core      miss slot, fault record or invalidation tag
 ``iommu_rsp_asid``   in   6      clk_core      address-space index of an invalidation, not used
 ``iommu_rsp_page``   in   32     clk_core      physical page of a translation, virtual page of an
                                                invalidation
@@ -187,55 +188,73 @@ after a fault starts the same way.
 IOMMU link
 ----------
 
-The request link carries misses and invalidation completions to the IOMMU, and
-the response link carries translations, faults, fault completions and
-invalidations to the block. Fields that a message does not use are zero on the
-request link and ignored on the response link.
+The request link carries misses, page requests and invalidation completions to
+the IOMMU, and the response link carries translations, faults, page request
+completions and invalidations to the block. Fields that a message does not use
+are zero on the request link and ignored on the response link.
 
 Request messages:
 
-====  ============  ====================  ================================================
-kind  name          tag                   other fields
-====  ============  ====================  ================================================
-0     ``MISS``      record slot, 0 to 15  address-space index, virtual page (bits [47:16])
-1     ``INV_DONE``  invalidation tag      none
-====  ============  ====================  ================================================
+====  ============  ======================  ================================================
+kind  name          tag                     other fields
+====  ============  ======================  ================================================
+0     ``MISS``      miss slot, 0 to 15      address-space index, virtual page (bits [47:16])
+1     ``INV_DONE``  invalidation tag        none
+2     ``PAGE``      fault record, 0 to 15   address-space index, virtual page (bits [47:16])
+====  ============  ======================  ================================================
 
-Kinds 2 and 3 are not used.
+Kind 3 is not used.
 
 Response messages:
 
-====  ============  =================  ================================================
-kind  name          tag                other fields
-====  ============  =================  ================================================
-0     ``XLATE``     slot of the miss   physical page (bits [47:16]), permissions
-1     ``FAULT``     slot of the miss   none
-2     ``COMPLETE``  slot of the fault  none
-3     ``INVAL``     invalidation tag   address-space index, virtual page (bits [47:16])
-====  ============  =================  ================================================
+====  ============  ===================  ================================================
+kind  name          tag                  other fields
+====  ============  ===================  ================================================
+0     ``XLATE``     slot of the miss     physical page (bits [47:16]), permissions
+1     ``FAULT``     slot of the miss     none
+2     ``COMPLETE``  record of the PAGE   none
+3     ``INVAL``     invalidation tag     address-space index, virtual page (bits [47:16])
+====  ============  ===================  ================================================
 
 Misses and faults
 ~~~~~~~~~~~~~~~~~
 
-At most 16 misses and faults are open at once, each under a slot of its own. A
-queue has at most one MISS open at a time and sends the next only after the
-answer to the last. The IOMMU answers each MISS with exactly one XLATE or FAULT
-carrying its slot. Answers to different slots may come in any order. The block
-sends a slot in a new MISS only after its readable XLATE, or after the COMPLETE
-of its fault.
+The block has 16 miss slots and, apart from them, 16 fault records. A MISS
+needs only a free miss slot, so at most 16 misses are open at once. A queue has
+at most one MISS open at a time and sends the next only after the answer to the
+last. The IOMMU answers each MISS with exactly one XLATE or FAULT carrying its
+slot, and the answer frees the slot, which the block may then send in its next
+MISS. Answers to different slots may come in any order.
 
 An XLATE with read permission is installed in the translation cache. An XLATE
 without read permission is a fault and is handled exactly like FAULT. The write
-permission is ignored.
+permission is ignored. A fault answer starts no page request by itself.
 
-A fault suspends its queue alone. The IOMMU sends one COMPLETE for each fault,
-FAULT or unreadable XLATE, when the page request has been served, and the
-COMPLETEs come in the order of the faults, each with its fault's slot. The
-block applies a COMPLETE to its oldest fault that has no COMPLETE yet, and does
-not check the tag. Once the COMPLETE has arrived and the queue's older lines
-have been parsed, the queue fetches again in original order from the faulting
-line, after reading the line before it again where the queue had one. Its
-packet stream continues with no packet lost or repeated.
+A fault answer is void when its queue has been redirected, disabled or
+reconfigured since the miss was sent, because the faulting line is then off the
+queue's path. A void fault takes no record and sends nothing, and the queue
+goes on at its new resume point. Otherwise the block takes a free fault record,
+suspends the queue and sends a PAGE request with the record's number and the
+miss's address space and virtual page. A fault suspends its queue alone. If all
+16 records are in use, the queue is not suspended and no PAGE is sent. The
+queue then waits, without fetching, until a record is freed, and translates
+again with a new MISS.
+
+The IOMMU serves the page requests and sends one COMPLETE for each PAGE, with
+the PAGE's record number, in the order of the PAGE requests. The block sends
+PAGE requests in the order in which it took the records, applies a COMPLETE to
+its oldest record that has no COMPLETE yet, and does not check the tag. Records
+are freed in the order in which they were taken, each once its COMPLETE has
+arrived and its queue's older lines have been parsed. The queue then fetches
+again in original order from the faulting line, after reading the line before
+it again where the queue had one. Its packet stream continues with no packet
+lost or repeated. The misses of this replay are ordinary misses, and a second
+fault takes a record again. The block sends a record number in a new PAGE only
+after that record has been freed.
+
+A record whose queue is redirected, disabled or reconfigured while it waits
+becomes void, and the suspend is cleared. Its PAGE is still sent, it still takes
+its COMPLETE in order, and it restarts nothing.
 
 Invalidations
 ~~~~~~~~~~~~~
@@ -265,8 +284,10 @@ Order rules
   with FAULT.
 * The IOMMU must take request messages whatever the state of its response
   link, because an INV_DONE can be what releases the response link.
-* On the request link INV_DONE goes ahead of waiting misses. The order of
-  requests carries no other meaning.
+* On the request link INV_DONE goes ahead of waiting PAGE requests, and PAGE
+  requests go ahead of waiting misses. PAGE requests leave in the order in
+  which their records were taken. The order of requests carries no other
+  meaning.
 
 Resets
 ------
@@ -344,13 +365,14 @@ Fault against an indirect-buffer jump in older lines
   If the queue's epoch changes before its older lines have been parsed, by a
   jump or return in them, the faulting line is off the queue's path. The
   record is void, the suspend is cleared and the queue goes on along the new
-  path. The void record still takes its COMPLETE in order.
+  path. The void record still takes its COMPLETE in order. If the change comes
+  before the fault answer, the fault is void and takes no record.
 
 Completion against disable
   A disable or reconfiguration of a queue with an open fault makes the record
   void and clears the suspend. A fault for a miss sent before a disable of its
-  queue is void too. A void record takes its COMPLETE in order and restarts
-  nothing.
+  queue is void too, and takes no record. A void record takes its COMPLETE in
+  order and restarts nothing.
 
 Disable against packets in flight
   The packets of a queue between an enable and the following disable form a
@@ -365,6 +387,7 @@ Host reset against core reset
 Queues against each other
   The scheduler grants ready queues round-robin. The order of reads, misses
   and packets between queues is free. A fault or miss of one queue does not
-  stop another, except that a miss waits for a free slot while all 16 are
-  taken, and that responses for other queues wait behind an install hold or
-  an open invalidation.
+  stop another, except that a miss waits for a free slot while 16 misses are
+  open, and that responses for other queues wait behind an install hold or an
+  open invalidation. Faults that find all 16 records in use wait for a record
+  without suspending any queue but their own.

@@ -41,7 +41,7 @@ unit                   function                                                 
 ``fetch_engine``       runs into line requests, outstanding table, AR issue        ``OUTSTANDING`` table entries
 ``reorder_buffer``     writes R beats by line, releases lines in allocation order  four 64x256 SRAMs, line tags
 ``packet_parser``      dword aligner, header decode, indirect buffers, output      one packet, restart offsets, skid buffer
-``fault_unit``         16 fault records and miss reservations, suspend events      16 records in flip-flops
+``fault_unit``         16 miss slots, 16 fault records, suspend events             slots and records in flip-flops
 =====================  ==========================================================  =============================================
 
 SRAMs, clock gates and synchronizers are used only through the wrappers
@@ -159,10 +159,10 @@ request was accepted, unless allocation or ``m_axi_arready`` stalled it.
 A miss ends the queue's run there. The lines before it are allocated normally,
 the younger requests of the run are discarded, and the fault unit receives the
 miss once all older lines of the run have been allocated. If the fault unit has
-a reservation for it, the queue is marked as waiting for its miss and one
-request goes on the IOMMU link. Otherwise the run simply ends and the queue is
-granted again later. Other queues keep hitting under a miss, and a queue's
-lines are always translated and issued in order.
+a free miss slot, the queue is marked as waiting for its miss and one request
+goes on the IOMMU link. Otherwise the run simply ends and the queue is granted
+again later. Other queues keep hitting under a miss, and a queue's lines are
+always translated and issued in order.
 
 Fetch and reorder
 ~~~~~~~~~~~~~~~~~
@@ -224,46 +224,54 @@ other operations, so a read after an increment sees the new epoch.
 Faults and replay
 ~~~~~~~~~~~~~~~~~
 
-The fault unit has 16 slots. Each is free, holds a miss to send, a miss sent, a
-fault, a void record or a replay reservation. A slot is reserved when a miss is
-accepted, so records in use plus misses outstanding never exceed 16. A
-translation with read permission releases the reservation, clears the queue's
-miss wait and is installed. A translation without read permission installs
-nothing and is handled exactly like a fault. The scheduler grants a queue whose
-miss has just been answered ahead of its rotation, and the fault unit takes no
-further response until that queue has used the new entry (an issued line,
-another miss or an epoch change), for at most 256 cycles. Both measures were
-added because queues missing in one set evicted each other's translations
-between install and lookup and made no progress.
+The fault unit has 16 miss slots and 16 fault records. A slot holds a miss to
+send or a miss sent, with its queue, address space, virtual page, the reorder
+index of the queue's last issued line and a stale flag. It is taken when the
+fetch engine reports a miss and freed by the answer. A translation with read
+permission is installed and clears the queue's miss wait. A translation without
+read permission installs nothing and is handled exactly like a fault. The
+scheduler grants a queue whose miss has just been answered ahead of its
+rotation, and the fault unit takes no further response until that queue has
+used the new entry (an issued line, another miss or an epoch change), for at
+most 256 cycles. Both measures were added because queues missing in one set
+evicted each other's translations between install and lookup and made no
+progress.
 
-A fault response for a queue whose epoch still matches the slot suspends the
-queue and appends the record to the arrival order. No epoch changes, because
-the held miss already keeps the later lines of the queue back. The suspend is
-one registered event, broadcast to the scheduler, the fetch engine and the
-parser, which each keep a copy of the suspend vector, so all three act in the
-same cycle. A fault response whose epoch no longer matches gives a void record,
-appended to the order without a suspend. A slot whose miss is still waiting is
-marked stale at the first change of its queue's epoch, and a stale slot's fault
-is void whatever the epoch has become by then.
+A slot is marked stale at the first change of its queue's epoch while its miss
+is open. The fault answer of a stale slot is void. It frees the slot and clears
+the miss wait, and the queue goes on from its redirected resume point, without
+a record. The other fault answers take the lowest free record, copy the slot's
+fields into it, suspend the queue and append the record to the arrival order.
+No epoch changes, because the held miss already keeps the later lines of the
+queue back. The suspend is one registered event, broadcast to the scheduler,
+the fetch engine and the parser, which each keep a copy of the suspend vector,
+so all three act in the same cycle. The records in the arrival order send their
+PAGE requests in that order, behind a waiting INV_DONE and ahead of waiting
+misses.
 
-The parser keeps parsing the queue's older lines. The record keeps the reorder
-index of the queue's last issued line and the queue's epoch, and notes when the
-parser has passed that index. The parse state is the queue's restart offset,
-which a suspended queue does not change once its last line has been parsed. If
-the queue's epoch changes while the record waits (a jump or return in the older
-lines, a disable or a reconfiguration), the faulting line is off the queue's
-path, so the record becomes void and the suspend is cleared.
+When all 16 records are in use, a fault answer frees its slot but suspends
+nothing. Its queue keeps its miss wait, so it is not granted, and is marked as
+waiting for a record. The next record to be freed clears the miss wait of every
+queue so marked, and each of them translates its line again. An epoch change
+of a marked queue clears its mark and miss wait as well.
 
-Completions arrive in fault order. Each marks the oldest record that has no
-completion yet, and its tag is not checked. The oldest record retires when it
-is completed and either void or passed. A void record is freed and restarts
-nothing. A fault record clears the suspend and stays as the queue's replay
-reservation. The queue is still pending, so its next run restarts at its last
-issued line with the restart flag, and fetching continues from the faulting
-line in original order while the parser resumes from the restart offset. The
-replay reservation is freed by the queue's next issued line or by an epoch
-change. If the replay misses again, the miss uses that slot, and a second fault
-appends it again at the tail of the order.
+The parser keeps parsing the queue's older lines. The record notes when the
+parser has passed the reorder index it holds. The parse state is the queue's
+restart offset, which a suspended queue does not change once its last line has
+been parsed. If the queue's epoch changes while the record waits (a jump or
+return in the older lines, a disable or a reconfiguration), the faulting line
+is off the queue's path, so the record becomes void and the suspend is cleared.
+A void record still sends its PAGE and takes its completion.
+
+Completions arrive in the order of the PAGE requests. Each marks the oldest
+record that has no completion yet, and its tag is not checked. The oldest
+record retires and is freed when it is completed and either void or passed. A
+void record restarts nothing. A fault record clears the suspend. The queue is
+still pending, so its next run restarts at its last issued line with the
+restart flag, and fetching continues from the faulting line in original order
+while the parser resumes from the restart offset. The replay's misses take
+miss slots like any other, and a second fault takes a record again at the tail
+of the order.
 
 Invalidation
 ~~~~~~~~~~~~
@@ -337,6 +345,7 @@ epoch                        ``queue_context``         4     0
 restart offset               ``packet_parser``         5     0
 suspend, one copy per unit   scheduler, fetch, parser  3     0
 miss outstanding             ``fault_unit``            1     0
+waiting for a fault record   ``fault_unit``            1     0
 run in progress              ``queue_scheduler``       1     0
 last allocated reorder line  ``fetch_engine``          7     none
 ===========================  ========================  ====  =====
@@ -526,22 +535,24 @@ most one redirect and one disable behind its queue's epoch, well inside 16
 values. The enable's own increment comes when no line of the queue is left, so
 it does not widen this bound.
 
-Fault records, replay reservations and waiting misses see each change of their
-queue's epoch as it happens and do not compare epoch values later. A queue can
-be disabled and enabled any number of times while its miss waits, since no line
-of it is then in the block, and the fault that answers the miss is still void.
+Fault records, queues waiting for a record and open misses see each change of
+their queue's epoch as it happens and do not compare epoch values later. A
+queue can be disabled and enabled any number of times while its miss waits,
+since no line of it is then in the block, and the fault that answers the miss
+is still void.
 
-Fault records
-~~~~~~~~~~~~~
+Miss slots and fault records
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A slot is reserved when a miss is accepted, and a readable translation frees
-it, so records in use plus misses outstanding never exceed 16. A fault response
-therefore always finds its slot, the response link is not held for want of a
-record, and the completions behind it that free records can always be taken. A
-replaying queue's miss reuses the queue's slot, so a replay does not need a
-free slot, and the block cannot hang with all 16 slots holding faults that are
-waiting to replay. While all slots are taken no other miss is sent, and hits
-continue. Up to 16 faults wait and retire in arrival order.
+Misses and faults hold separate resources, so faults of some queues never
+stop the misses of others. A miss needs only a free miss slot, and every slot
+is freed by its answer, which the IOMMU sends without waiting for a page-in.
+The response link is never held for want of a record, because a fault that
+finds none frees its slot and leaves its queue waiting, so the completions
+that free records can always be taken. A replaying queue needs no reserved
+resource, since its misses take slots like any other and its faults wait for a
+record like any other. Up to 16 faults wait and retire in arrival order, and
+while all 16 records are in use the other queues keep hitting and missing.
 
 Floorplan
 ---------
