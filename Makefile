@@ -145,7 +145,8 @@ picture: $(STAMPS)/place.done
 
 # continuous integration
 # Every step runs even when an earlier one failed, and build/ci/steps.txt records each result.
-CI_STEPS := signoff-design ci-flow check-constraints check-constraints-selftest check-floorplan check-floorplan-selftest early
+CI_STEPS := signoff-design ci-flow check-constraints check-constraints-selftest check-floorplan check-floorplan-selftest early \
+	xcheck xcheck-selftest vt-check vt-check-selftest
 CI_RECORD := $(CURDIR)/build/ci/steps.txt
 
 .PHONY: ci signoff-design
