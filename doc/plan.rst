@@ -267,11 +267,16 @@ Completions arrive in the order of the PAGE requests. Each marks the oldest
 record that has no completion yet, and its tag is not checked. The oldest
 record retires and is freed when it is completed and either void or passed. A
 void record restarts nothing. A fault record clears the suspend. The queue is
-still pending, so its next run restarts at its last issued line with the
-restart flag, and fetching continues from the faulting line in original order
-while the parser resumes from the restart offset. The replay's misses take
-miss slots like any other, and a second fault takes a record again at the tail
-of the order.
+still pending, and its next run is an ordinary follow-on run (section Runs),
+so the replay is correct however late the fault arrives. If the parser has
+left the queue since its last line, it has dropped the packet that crossed
+into the faulting line and kept the packet's header offset. The replay then
+restarts at the queue's last issued line with the restart flag, and the parser
+takes that line again from the restart offset. If no other line has been
+allocated since, the replay is a continuation, and the parser still holds the
+packet. Either way fetching goes on from the faulting line in original order.
+The replay's misses take miss slots like any other, and a second fault takes a
+record again at the tail of the order.
 
 Invalidation
 ~~~~~~~~~~~~
