@@ -303,7 +303,8 @@ a transfer while the logic behind it is in reset.
 reset           effect
 ==============  ============================================================================
 ``rst_core_n``  Clears all core state. All queues are disabled with epoch 0, the translation
-                cache is empty, and no read, miss, fault or packet is outstanding. The ring
+                cache is empty from the first cycle after the reset, so every page is missed
+                again, and no read, miss, fault or packet is outstanding. The ring
                 bases in the context memory are kept but must be written again. The crossing
                 FIFO is emptied. ``m_axi_arvalid``, ``m_axi_rready``, ``iommu_req_valid``,
                 ``iommu_rsp_ready`` and ``disp_valid`` are low in reset.

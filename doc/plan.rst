@@ -145,7 +145,10 @@ bits     width  field
 
 A valid bit per entry is also kept in flip-flops, cleared by reset and by
 invalidation. The hit is the flip-flop valid bit, the stored valid bit and a
-match of tag and address space, and the lowest matching way wins. A new
+match of tag and address space, and the lowest matching way wins. A core
+reset leaves the SRAM words as they were but clears the flip-flop bits, so no
+entry from before the reset can hit and no clearing pass is run. Lookups and
+the response link work from the first cycle after the reset. A new
 translation is written into the set's victim way, chosen by a round-robin
 pointer per set in flip-flops. The write takes the SRAM port for one cycle and
 stalls lookups in that cycle.
