@@ -183,7 +183,10 @@ dropped if its queue has been redirected or disabled meanwhile.
 
 A line may be read more than once. The first line of a run that does not
 continue the queue's previous run is the previous run's last line, and a replay
-after a fault starts the same way.
+after a fault starts the same way. A line that holds a write pointer inside it
+is read again by the queue's next run, so the host may write the rest of the
+line after ringing the doorbell for its first part. Dwords at and above the
+write pointer seen by a run are never used from that run's read.
 
 IOMMU link
 ----------

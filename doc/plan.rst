@@ -106,7 +106,13 @@ parked.
 
 When the last line of a run has been allocated, or a miss ends it, the fetch
 engine writes the buffer's new pointer (the position after the last allocated
-line) and clears the fresh flag. The write is applied only if the queue's epoch
+line) and clears the fresh flag. A run that ends at the write pointer inside a
+line leaves the pointer inside that line, and the line's end dword is the
+write pointer's offset as read at the grant. The parser uses no dword of a
+line at or above its end dword. The next run of the queue therefore reads that
+line again, as a continuation or a restart, so dwords that the host writes
+behind the old write pointer are read only after the doorbell that covers
+them. The write is applied only if the queue's epoch
 and buffer level still match those read at the grant, so a run overtaken by a
 redirect cannot overwrite the redirect target. A run that allocated no line
 writes nothing. A run that finds nothing to fetch asks for pending to be
