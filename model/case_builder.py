@@ -54,6 +54,8 @@ class Case:
         self.next_ppage = 0xA50400
         self.next_tag = {}
         self.serial = 0
+        self.first_lines = {}
+        self.line_updates = []
         self.setup = dict(
             fabric_latency_spread=32, fabric_latency_max=40,
             ar_ready_pct=100, ar_ready_burst=1,
@@ -113,6 +115,19 @@ class Case:
         for index, dword in enumerate(dwords):
             at = address + 4 * index
             self.line(asid, at)[(at >> 2) & 15] = dword & 0xFFFFFFFF
+
+    def write_later(self, asid, address, dwords):
+        """Write dwords into memory at this point of the program; reads issued before see the old lines."""
+        touched = {}
+        for index in range(len(dwords)):
+            at = address + 4 * index
+            physical = self.memory.translate(asid, at) >> 6
+            if physical not in self.first_lines:
+                self.first_lines[physical] = list(self.line(asid, at))
+            touched[physical] = None
+        self.write(asid, address, dwords)
+        self.line_updates.append(dict((physical, list(self.memory.lines[physical])) for physical in touched))
+        self.program.append((rm.P_MEMORY_WRITE, len(self.line_updates)))
 
     def copy_page(self, asid, vpage, new_ppage):
         old = self.memory.pages[(asid, vpage)].ppage
@@ -228,6 +243,12 @@ class Case:
             self.copy_page(asid, vpage, new_ppage)
         self.program.append((rm.P_INVAL, tag, asid, vpage, new_ppage))
 
+    def remap(self, asid, vpage, new_ppage):
+        """Move a page to another physical page without an invalidation; the old page must not be read again."""
+        self.copy_page(asid, vpage, new_ppage)
+        self.memory.pages[(asid, vpage)].ppage = new_ppage
+        self.program.append((rm.P_REMAP, asid, vpage, new_ppage))
+
     def wait_inv_done(self, count):
         self.program.append((rm.P_WAIT_INV_DONE, count))
 
@@ -247,10 +268,12 @@ class Case:
             if kind == rm.P_HOST:
                 word = op[1]
             elif kind in (rm.P_HOST_IDLE, rm.P_WAIT_CYCLES, rm.P_WAIT_FAULTS, rm.P_HOLD_COMPLETE,
-                          rm.P_WAIT_INV_DONE, rm.P_WAIT_MISSES, rm.P_HOLD_DISPATCH):
+                          rm.P_WAIT_INV_DONE, rm.P_WAIT_MISSES, rm.P_HOLD_DISPATCH, rm.P_MEMORY_WRITE):
                 a = op[1]
             elif kind == rm.P_WAIT_SEGMENT:
                 a, b = op[1], op[2]
+            elif kind == rm.P_REMAP:
+                a, b, word = op[1], op[2], op[3]
             elif kind == rm.P_INVAL:
                 a = (op[2] << 16) | op[1]
                 b = op[3]
@@ -279,13 +302,16 @@ class Case:
                     data |= dword << (32 * index)
                 packets.append((len(dwords) << 256) | data)
 
-        lines = sorted(self.memory.lines.items())
+        # version 0 is memory at the start, version n the lines that the program's n-th write changed
+        versions = [sorted({**self.memory.lines, **self.first_lines}.items())]
+        versions += [sorted(update.items()) for update in self.line_updates]
         memory_records = []
-        for address, dwords in lines:
-            data = 0
-            for index, dword in enumerate(dwords):
-                data |= dword << (32 * index)
-            memory_records.append((address << 512) | data)
+        for version, lines in enumerate(versions):
+            for address, dwords in lines:
+                data = 0
+                for index, dword in enumerate(dwords):
+                    data |= dword << (32 * index)
+                memory_records.append((version << 560) | (address << 512) | data)
 
         # pages that more than one queue can fetch may have two misses open at once
         users = {}

@@ -70,6 +70,8 @@ module ring_fetcher_tb;
   localparam int P_WAIT_INV_DONE = 10;
   localparam int P_WAIT_MISSES = 11;
   localparam int P_HOLD_DISPATCH = 12;
+  localparam int P_MEMORY_WRITE = 13;
+  localparam int P_REMAP = 14;
 
   // back-pressure generators
   localparam int BP_AR_READY = 0;
@@ -286,9 +288,11 @@ module ring_fetcher_tb;
       dispatcher_step();
       core_reset_checks();
       if (cycle >= longint'(setup[S_CYCLE_LIMIT]))
-        fail($sformatf("watchdog: cycle limit %0d reached in program op %0d", setup[S_CYCLE_LIMIT], op_index));
+        fail($sformatf("watchdog: cycle limit %0d reached in program op %0d%s;%s", setup[S_CYCLE_LIMIT], op_index,
+                       op_text(), waiting_segments()));
       if (cycle - last_progress > longint'(setup[S_STALL_LIMIT]))
-        fail($sformatf("watchdog: no transfer for %0d cycles in program op %0d", setup[S_STALL_LIMIT], op_index));
+        fail($sformatf("watchdog: no transfer for %0d cycles in program op %0d%s;%s", setup[S_STALL_LIMIT], op_index,
+                       op_text(), waiting_segments()));
     end
   end
 
@@ -361,6 +365,17 @@ module ring_fetcher_tb;
   // program interpreter
   int op_index;
 
+  function automatic string op_text();
+    logic [127:0] op;
+    int s;
+    op = program_file[op_index];
+    if (int'(op[127:120]) != P_WAIT_SEGMENT)
+      return "";
+    s = int'(op[119:96]);
+    return $sformatf(" (waiting for queue %0d segment %0d to reach %0d packets, at %0d)", seg_queue[s], s,
+                     int'(op[95:64]), seg_received[s]);
+  endfunction
+
   task automatic run_program();
     logic [127:0] op;
     int kind;
@@ -405,6 +420,8 @@ module ring_fetcher_tb;
         P_HOLD_COMPLETE: complete_hold = (a != 0);
         P_HOLD_DISPATCH: disp_hold_until = cycle + longint'(a);
         P_INVAL: inval_post(a & 15, (a >> 16) & 63, b, word[31:0], 1'b0);
+        P_MEMORY_WRITE: memory_write(a);
+        P_REMAP: page_remap(a, b, word[31:0]);
         P_RESET_CORE: begin
           core_reset_pulse(a, b[0], word);
         end

@@ -10,6 +10,7 @@
   int queue_segments [64][$];
   int queue_cursor [64];
   int queue_packets [64];
+  longint queue_last_packet [64];
   longint packets_total;
   longint dwords_total;
 
@@ -26,6 +27,7 @@
       queue_segments[queue].delete();
       queue_cursor[queue] = 0;
       queue_packets[queue] = 0;
+      queue_last_packet[queue] = -1;
     end
     for (int s = 0; s < int'(setup[S_SEGMENTS]); s++) begin
       record = segment_file[s];
@@ -49,6 +51,24 @@
       if (seg_exact[s] && seg_era[s] == era && seg_received[s] < seg_count[s])
         return 1'b0;
     return 1'b1;
+  endfunction
+
+  // queues still owed packets, with the cycle of their last one, for the watchdog's message
+  function automatic string waiting_segments();
+    string text;
+    int shown;
+    text = "";
+    shown = 0;
+    for (int s = 0; s < int'(setup[S_SEGMENTS]); s++)
+      if (seg_exact[s] && seg_era[s] == era && seg_received[s] < seg_count[s]) begin
+        if (shown < 8)
+          text = {text, $sformatf(" queue %0d segment %0d at %0d of %0d packets (last packet cycle %0d);", seg_queue[s], s,
+                                  seg_received[s], seg_count[s], queue_last_packet[seg_queue[s]])};
+        shown = shown + 1;
+      end
+    if (shown > 8)
+      text = {text, $sformatf(" %0d more segments waiting", shown - 8)};
+    return shown == 0 ? " no segment waiting" : text;
   endfunction
 
   function automatic string dwords_text(logic [255:0] data, int count);
@@ -89,6 +109,7 @@
         if (int'(expected[263:256]) == count && expected[255:0] == data) begin
           seg_received[s] = seg_received[s] + 1;
           queue_packets[queue] = queue_packets[queue] + 1;
+          queue_last_packet[queue] = cycle;
           return;
         end
         if (seg_exact[s]) begin

@@ -4,6 +4,7 @@
 
   bit read_busy [OUTSTANDING];
   bit [41:0] read_line [OUTSTANDING];
+  bit [511:0] read_data [OUTSTANDING];
   longint read_issue [OUTSTANDING];
   longint read_release [OUTSTANDING];
   longint read_deadline [OUTSTANDING];
@@ -37,7 +38,8 @@
     logic [575:0] record;
     for (int index = 0; index < int'(setup[S_MEMORY_LINES]); index++) begin
       record = memory_file[index];
-      memory_lines[record[553:512]] = record[511:0];
+      if (record[575:560] == 16'd0)
+        memory_lines[record[553:512]] = record[511:0];
     end
     fabric_latency_max = int'(setup[S_FABRIC_MAX]);
     if (fabric_latency_max == 0)
@@ -57,6 +59,24 @@
     window_latency_max = 0;
     window_reads = 0;
     fabric_reset();
+  endtask
+
+  // host writes to command memory at a point of the program
+  task automatic memory_write(int version);
+    logic [575:0] record;
+    int lines;
+    lines = 0;
+    for (int index = 0; index < int'(setup[S_MEMORY_LINES]); index++) begin
+      record = memory_file[index];
+      if (int'(record[575:560]) == version) begin
+        memory_lines[record[553:512]] = record[511:0];
+        lines = lines + 1;
+      end
+    end
+    if (lines == 0)
+      fail($sformatf("memory write %0d has no lines", version));
+    if (trace[0])
+      $display("trace %0d: memory write %0d, %0d lines", cycle, version, lines);
   endtask
 
   // a core reset is also the fabric's reset: reads in flight are dropped
@@ -97,8 +117,10 @@
     inval_check_read(id, m_axi_araddr);
     if (trace[0])
       $display("trace %0d: AR id %0d address %h", cycle, id, m_axi_araddr);
+    // the read returns memory as it is when the address is taken
     read_busy[id] = 1'b1;
     read_line[id] = line;
+    read_data[id] = memory_lines[line];
     read_issue[id] = cycle;
     // measured runs hold most reads to the full bound, so the loop is tested at its limit
     if (setup[S_MEASURE] != 0 && percent(75))
@@ -186,7 +208,7 @@
 
   task automatic fabric_present(int id);
     bit [511:0] line;
-    line = memory_lines[read_line[id]];
+    line = read_data[id];
     r_valid_q <= 1'b1;
     m_axi_rid <= IDW'(id);
     m_axi_rdata <= read_beats[id] == 0 ? line[255:0] : line[511:256];

@@ -9,7 +9,7 @@
   int page_noread [MAX_PAGES];
   int page_delay [MAX_PAGES];
   bit page_shared [MAX_PAGES];
-  bit retired_pages [bit [31:0]];
+  string retired_pages [bit [31:0]];
 
   // record tags as the link shows them: 0 free, 1 miss waiting for its answer, 2 faulted until COMPLETE
   int slot_state [16];
@@ -100,6 +100,17 @@
     return busy;
   endfunction
 
+  // the page table changes with no invalidation sent, as software may do while the block is in reset
+  task automatic page_remap(int asid, logic [31:0] vpage, logic [31:0] new_ppage);
+    bit [37:0] key;
+    key = {6'(asid), vpage};
+    if (!page_lookup.exists(key))
+      fail($sformatf("remap of space %0d page %h, which no buffer uses", asid, vpage));
+    retired_pages[page_ppage[page_lookup[key]]] = $sformatf("a remap of space %0d page %h at cycle %0d", asid, vpage,
+                                                            cycle);
+    page_ppage[page_lookup[key]] = new_ppage;
+  endtask
+
   task automatic inval_post(int tag, int asid, logic [31:0] vpage, logic [31:0] new_ppage, bit at_release);
     inval_tags.push_back(tag);
     inval_asids.push_back(asid);
@@ -111,7 +122,8 @@
   // reads issued before an invalidation, and reads of the page it retired, must finish before its INV_DONE
   task automatic inval_check_read(int id, logic [47:0] address);
     if (retired_pages.exists(address[47:16]))
-      fail($sformatf("AR id %0d reads %h through a translation retired by INV_DONE", id, address));
+      fail($sformatf("AR id %0d reads %h through a translation retired by %s", id, address,
+                     retired_pages[address[47:16]]));
     for (int tag = 0; tag < 16; tag++) begin
       if (inv_active[tag] && inv_has_stale[tag] && inv_stale[tag] == address[47:16])
         inv_watch[tag][id] = 1'b1;
@@ -176,7 +188,7 @@
             fail($sformatf("INV_DONE %0d before read id %0d to %h returned its last beat", tag, id,
                            {read_line[id], 6'd0}));
       if (inv_has_stale[tag])
-        retired_pages[inv_stale[tag]] = 1'b1;
+        retired_pages[inv_stale[tag]] = "INV_DONE";
       inv_active[tag] = 1'b0;
       inv_done_count = inv_done_count + 1;
     end else begin
