@@ -915,6 +915,208 @@ def random_traffic():
     return case
 
 
+def split_fault():
+    case = cb.Case("split_fault", 112)
+    case.setup.update(fabric_latency_max=60, fabric_latency_spread=40, r_interleave=1,
+                      iommu_rsp_latency_min=4, iommu_rsp_latency_max=12,
+                      complete_delay_min=20, complete_delay_max=60, cycle_limit=12000)
+
+    # queues 8 and 9: an eight-dword packet from dword 13 or 9 of the last line of a page; the next page
+    # faults only after the parser has left the queue for other queues' lines
+    faulting = []
+    for queue, header_dword, delay in ((8, 13, 600), (9, 9, 900)):
+        asid = 8
+        page = 0x61000 + 4 * queue
+        base = (page << 16) - 16 * 64
+        words = case.exactly(15 * 16 + header_dword)
+        words += case.packet(8) + case.mixed(30)
+        case.map_page(asid, page - 1)
+        case.map_page(asid, page, faults=1, delay=delay)
+        case.place_ring(asid, base, 5, words)
+        faulting.append((queue, base, words))
+
+    # queues 10 to 13 stream on their own pages meanwhile
+    streams = []
+    for queue in range(10, 14):
+        base = 0x610800000000 + (queue - 10) * 0x4000
+        words = case.mixed(500)
+        case.place_ring(10, base, 8, words)
+        streams.append((queue, base, words))
+
+    for queue, base, words in streams:
+        case.enable(queue, base, 8, 10)
+        case.doorbell(queue, len(words))
+    for queue, base, words in faulting:
+        case.enable(queue, base, 5, 8)
+        case.doorbell(queue, len(words))
+    return case
+
+
+def ib_fault():
+    case = cb.Case("ib_fault", 113)
+    case.setup.update(fabric_latency_max=50, fabric_latency_spread=30,
+                      iommu_rsp_latency_min=4, iommu_rsp_latency_max=12,
+                      complete_delay_min=20, complete_delay_max=60, cycle_limit=12000)
+    asid = 14
+
+    # queue 14: line 10 holds a call and line 11, the first of the next page, faults 600 cycles after its miss;
+    # the parser takes the jump long before, so the fault must be void and the buffer fetched without a completion
+    page = 0x62100
+    base = (page << 16) - 11 * 64
+    ib = 0x622000000000
+    ib_words = case.mixed(40)
+    case.place_buffer(asid, ib, ib_words)
+    words = case.exactly(10 * 16 + 2) + case.call(ib, len(ib_words), 4)
+    after_call = len(words)
+    words += case.mixed(40)
+    case.map_page(asid, page - 1)
+    case.map_page(asid, page, faults=1, delay=600)
+    case.place_ring(asid, base, 6, words)
+
+    # queue 15: reconfigured onto another ring while its first miss waits for a late fault
+    old = 0x623000000000
+    case.map_page(asid, old >> 16, faults=1, delay=600)
+    old_words = case.mixed(30)
+    case.place_ring(asid, old, 4, old_words)
+    new = 0x623100000000
+    new_words = case.mixed(40)
+    case.place_ring(asid, new, 4, new_words)
+
+    case.hold_complete(True)
+    segment = case.enable(14, base, 6, asid)
+    case.doorbell(14, len(words))
+    case.enable(15, old, 4, asid)
+    case.doorbell(15, len(old_words))
+    case.wait_cycles(250)
+    moved = case.enable(15, new, 4, asid)
+    case.doorbell(15, len(new_words))
+    case.wait_segment(segment, case.count(asid, base, 6, after_call))
+    case.wait_segment(moved, case.count(asid, new, 4, len(new_words)))
+    case.hold_complete(False)
+    return case
+
+
+def line_refill():
+    case = cb.Case("line_refill", 114)
+    case.setup.update(fabric_latency_max=40, fabric_latency_spread=30, cycle_limit=8000)
+    asid = 3
+    base = 0x631000000000
+    size_log2 = 3
+    ring_dwords = 16 << size_log2
+
+    # the ring holds other packets until the host writes each step after the block has read the line
+    case.place_ring(asid, base, size_log2, case.exactly(ring_dwords - 1))
+    stops = [8, 24, 29, 32, 37, 47, 53, 64, 70, 79, 90, 96, 101, 117]
+    words = []
+    for stop in stops:
+        words += case.exactly(stop - len(words))
+    segment = case.enable(4, base, size_log2, asid)
+    previous = 0
+    for stop in stops:
+        case.write_later(asid, base + 4 * previous, words[previous:stop])
+        case.doorbell(4, stop)
+        case.wait_segment(segment, case.count(asid, base, size_log2, stop))
+        case.wait_cycles(30)
+        previous = stop
+    return case
+
+
+def shared_set():
+    case = cb.Case("shared_set", 115)
+    case.setup.update(fabric_latency_max=60, fabric_latency_spread=40, r_interleave=1,
+                      iommu_rsp_latency_min=90, iommu_rsp_latency_max=110,
+                      cycle_limit=60000, stall_limit=5000)
+
+    # 64 queues in 64 spaces with rings at one address across a page boundary: lines 0 to 7 on page P - 1 and
+    # 8 to 15 on page P, so every queue competes for the four ways of two sets, and a run cut at line 7 restarts
+    # there and needs both pages
+    page = 0x64380
+    base = (page << 16) - 8 * 64
+    size_log2 = 4
+    ring_dwords = 16 << size_log2
+    rings = []
+    for queue in range(64):
+        asid = queue
+        words = case.exactly(ring_dwords - 16)
+        case.place_ring(asid, base, size_log2, words)
+        rings.append((queue, asid, words))
+
+    for queue, asid, words in rings:
+        case.enable(queue, base, size_log2, asid)
+    for queue, asid, words in rings:
+        case.doorbell(queue, len(words))
+    return case
+
+
+def reset_remap():
+    case = cb.Case("reset_remap", 116)
+    case.cover(8)
+    case.setup.update(fabric_latency_max=40, fabric_latency_spread=30, cycle_limit=10000)
+    asid = 20
+
+    # queue 4 runs over two pages and queue 5 over one; after the core reset both of queue 4's pages move with no
+    # invalidation, and the queue is enabled again in the same space
+    base4 = 0x65100000F800
+    words4 = case.mixed(120)
+    case.place_ring(asid, base4, 6, words4)
+    base5 = 0x652000000000
+    words5 = case.mixed(120)
+    case.place_ring(asid, base5, 6, words5)
+    first4 = case.enable(4, base4, 6, asid)
+    case.doorbell(4, len(words4))
+    first5 = case.enable(5, base5, 6, asid)
+    case.doorbell(5, len(words5))
+    case.wait_segment(first4, case.count(asid, base4, 6, len(words4)))
+    case.wait_segment(first5, case.count(asid, base5, 6, len(words5)))
+
+    case.reset_core(20)
+    case.remap(asid, base4 >> 16, 0xD51000)
+    case.remap(asid, (base4 >> 16) + 1, 0xD51001)
+    case.enable(4, base4, 6, asid)
+    case.doorbell(4, len(words4))
+    case.enable(5, base5, 6, asid)
+    case.doorbell(5, len(words5))
+    return case
+
+
+def fault_storm():
+    case = cb.Case("fault_storm", 117)
+    case.setup.update(fabric_latency_max=40, fabric_latency_spread=30,
+                      iommu_rsp_latency_min=4, iommu_rsp_latency_max=16,
+                      complete_delay_min=20, complete_delay_max=60, cycle_limit=20000, stall_limit=3000)
+
+    # sixteen queues fault on pages that are not paged in until the end of the test
+    case.hold_complete(True)
+    for index in range(16):
+        queue = 32 + index
+        base = (0x66100 + index) << 16
+        case.map_page(31, base >> 16, faults=1)
+        words = case.mixed(30)
+        case.place_ring(31, base, 4, words)
+        case.enable(queue, base, 4, 31)
+        case.doorbell(queue, len(words))
+    case.wait_faults(16)
+
+    # queue 17 needs an ordinary translation, and queues 18 to 21 stream across page boundaries
+    ring17 = 0x662000000000
+    words17 = case.mixed(60)
+    case.place_ring(32, ring17, 5, words17)
+    healthy = [(17, ring17, 5, words17)]
+    for queue in range(18, 22):
+        base = 0x66300000F000 + (queue - 18) * 0x100000
+        words = case.mixed(400)
+        case.place_ring(32, base, 8, words)
+        healthy.append((queue, base, 8, words))
+    segments = []
+    for queue, base, size_log2, words in healthy:
+        segments.append(case.enable(queue, base, size_log2, 32))
+        case.doorbell(queue, len(words))
+    for (queue, base, size_log2, words), segment in zip(healthy, segments):
+        case.wait_segment(segment, case.count(32, base, size_log2, len(words)))
+    case.hold_complete(False)
+    return case
+
+
 CASES = {
     "workload": workload,
     "one_queue": one_queue,
@@ -927,6 +1129,12 @@ CASES = {
     "reset_core": reset_core,
     "reset_host": reset_host,
     "random": random_traffic,
+    "split_fault": split_fault,
+    "ib_fault": ib_fault,
+    "line_refill": line_refill,
+    "shared_set": shared_set,
+    "reset_remap": reset_remap,
+    "fault_storm": fault_storm,
 }
 
 
