@@ -246,7 +246,6 @@ class Case:
     def remap(self, asid, vpage, new_ppage):
         """Move a page to another physical page without an invalidation; the old page must not be read again."""
         self.copy_page(asid, vpage, new_ppage)
-        self.memory.pages[(asid, vpage)].ppage = new_ppage
         self.program.append((rm.P_REMAP, asid, vpage, new_ppage))
 
     def wait_inv_done(self, count):
