@@ -1024,15 +1024,15 @@ def line_refill():
 def shared_set():
     case = cb.Case("shared_set", 115)
     case.setup.update(fabric_latency_max=60, fabric_latency_spread=40, r_interleave=1,
-                      iommu_rsp_latency_min=90, iommu_rsp_latency_max=110,
-                      cycle_limit=60000, stall_limit=5000)
+                      iommu_rsp_latency_min=100, iommu_rsp_latency_max=400,
+                      cycle_limit=20000, stall_limit=5000)
 
-    # 64 queues in 64 spaces with rings at one address across a page boundary: lines 0 to 7 on page P - 1 and
-    # 8 to 15 on page P, so every queue competes for the four ways of two sets, and a run cut at line 7 restarts
+    # 64 queues in 64 spaces with rings at one address across a page boundary: lines 0 to 3 on page P - 1 and
+    # 4 to 7 on page P, so every queue competes for the four ways of two sets, and a run cut at line 3 restarts
     # there and needs both pages
     page = 0x64380
-    base = (page << 16) - 8 * 64
-    size_log2 = 4
+    base = (page << 16) - 4 * 64
+    size_log2 = 3
     ring_dwords = 16 << size_log2
     rings = []
     for queue in range(64):
