@@ -58,8 +58,16 @@ module fetch_engine #(
   input  wire [31:0]                   xlate_rsp_page,
   input  wire [30:0]                   xlate_rsp_info,
   input  wire                          xlate_rsp_inv,
+  input  wire [1:0]                    xlate_rsp_way,
   input  wire                          inv_start,
   output wire                          inv_busy,
+  output reg                           keep_valid,
+  output reg  [6:0]                    keep_set,
+  output reg  [1:0]                    keep_way,
+  input  wire                          inc_valid,
+  input  wire [5:0]                    inc_queue,
+  input  wire                          change_valid,
+  input  wire [5:0]                    change_queue,
 
   input  wire                          rob_alloc_ready,
   input  wire [6:0]                    rob_alloc_line,
@@ -650,6 +658,47 @@ module fetch_engine #(
     if (alloc_fire) begin
       last_queue <= alloc_queue;
       last_epoch <= slot_epoch[info_slot];
+    end
+  end
+
+  // kept entry of a run that missed on the line after a page crossing
+  reg  [6:0] last_set;
+  reg  [1:0] last_way;
+  reg  [5:0] keep_queue;
+  wire       keep_start;
+  wire       keep_end;
+
+  always @(posedge clk) begin
+    if (alloc_fire) begin
+      last_set <= xlate_rsp_page[6:0];
+      last_way <= xlate_rsp_way;
+    end
+  end
+
+  // A run that misses just after a page crossing restarts on the line before it, on the other page. That
+  // line's entry is kept out of replacement until the queue issues a line of another set, because queues
+  // missing in both sets can otherwise evict the two pages from each other for ever.
+  assign keep_start = miss_fire & slot_allocated[info_slot] & (last_set != xlate_rsp_page[6:0]);
+  assign keep_end = (alloc_fire & (alloc_queue == keep_queue) & (xlate_rsp_page[6:0] != keep_set))
+                  | (inc_valid & (inc_queue == keep_queue))
+                  | (change_valid & (change_queue == keep_queue))
+                  | inv_start;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      keep_valid <= 1'b0;
+    end else if (keep_valid) begin
+      keep_valid <= ~keep_end;
+    end else begin
+      keep_valid <= keep_start;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (~keep_valid) begin
+      keep_queue <= alloc_queue;
+      keep_set <= last_set;
+      keep_way <= last_way;
     end
   end
 

@@ -254,8 +254,12 @@ module ring_fetcher #(
   wire [31:0]                 xlate_rsp_page;
   wire [XLATE_INFO_WIDTH-1:0] xlate_rsp_info;
   wire                        xlate_rsp_inv;
+  wire [1:0]                  xlate_rsp_way;
   wire                        inv_start;
   wire                        inv_busy;
+  wire                        keep_valid;
+  wire [6:0]                  keep_set;
+  wire [1:0]                  keep_way;
   wire                        install_valid;
   wire [5:0]                  install_asid;
   wire [31:0]                 install_page;
@@ -346,8 +350,16 @@ module ring_fetcher #(
     .xlate_rsp_page     (xlate_rsp_page),
     .xlate_rsp_info     (xlate_rsp_info),
     .xlate_rsp_inv      (xlate_rsp_inv),
+    .xlate_rsp_way      (xlate_rsp_way),
     .inv_start          (inv_start),
     .inv_busy           (inv_busy),
+    .keep_valid         (keep_valid),
+    .keep_set           (keep_set),
+    .keep_way           (keep_way),
+    .inc_valid          (inc_valid),
+    .inc_queue          (inc_queue),
+    .change_valid       (epoch_change_valid),
+    .change_queue       (epoch_change_queue),
     .rob_alloc_ready    (rob_alloc_ready),
     .rob_alloc_line     (rob_alloc_line),
     .rob_alloc_valid    (rob_alloc_valid),
@@ -411,13 +423,17 @@ module ring_fetcher #(
     .rsp_page      (xlate_rsp_page),
     .rsp_info      (xlate_rsp_info),
     .rsp_inv       (xlate_rsp_inv),
+    .rsp_way       (xlate_rsp_way),
     .install_valid (install_valid),
     .install_asid  (install_asid),
     .install_page  (install_page),
     .install_ppage (install_ppage),
     .inval_valid   (inval_valid),
     .inval_set     (inval_set),
-    .inv_start     (inv_start)
+    .inv_start     (inv_start),
+    .keep_valid    (keep_valid),
+    .keep_set      (keep_set),
+    .keep_way      (keep_way)
   );
 
   // reorder buffer and parser

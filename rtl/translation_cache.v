@@ -17,6 +17,7 @@ module translation_cache #(
   output reg  [31:0]           rsp_page,
   output reg  [INFO_WIDTH-1:0] rsp_info,
   output reg                   rsp_inv,
+  output reg  [1:0]            rsp_way,
 
   input  wire                  install_valid,
   input  wire [5:0]            install_asid,
@@ -25,7 +26,11 @@ module translation_cache #(
 
   input  wire                  inval_valid,
   input  wire [6:0]            inval_set,
-  output wire                  inv_start
+  output wire                  inv_start,
+
+  input  wire                  keep_valid,
+  input  wire [6:0]            keep_set,
+  input  wire [1:0]            keep_way
 );
 
   integer victim_set;
@@ -53,6 +58,7 @@ module translation_cache #(
   wire [6:0]  lookup_set;
   wire [6:0]  install_set;
   wire [1:0]  install_way;
+  wire [1:0]  victim_way;
   wire [6:0]  macro_addr;
   wire [3:0]  macro_ce;
   wire [63:0] way_data [0:3];
@@ -63,7 +69,8 @@ module translation_cache #(
 
   assign lookup_set = lookup_page[6:0];
   assign install_set = install_page[6:0];
-  assign install_way = victim[install_set];
+  assign victim_way = victim[install_set];
+  assign install_way = (keep_valid & (keep_set == install_set) & (keep_way == victim_way)) ? victim_way + 2'd1 : victim_way;
 
   assign lookup_fire = lookup_valid & ~lookup_reread & (~rsp_valid | rsp_ready);
   assign req_ready = ~write_valid & (~lookup_valid | lookup_fire);
@@ -156,6 +163,7 @@ module translation_cache #(
   always @(posedge clk) begin
     if (lookup_fire) begin
       rsp_hit <= |way_match;
+      rsp_way <= {way_select[3] | way_select[2], way_select[3] | way_select[1]};
       rsp_ppage <= hit_ppage;
       rsp_page <= lookup_page;
       rsp_info <= lookup_info;
