@@ -156,7 +156,8 @@ reset leaves the SRAM words as they were but clears the flip-flop bits, so no
 entry from before the reset can hit and no clearing pass is run. Lookups and
 the response link work from the first cycle after the reset. A new
 translation is written into the set's victim way, chosen by a round-robin
-pointer per set in flip-flops. The write takes the SRAM port for one cycle and
+pointer per set in flip-flops, which passes over a kept entry (section Faults
+and replay). The write takes the SRAM port for one cycle and
 stalls lookups in that cycle.
 
 A hit reaches ``m_axi_arvalid`` in four cycles: request register, SRAM read
@@ -245,6 +246,18 @@ used the new entry (an issued line, another miss or an epoch change), for at
 most 256 cycles. Both measures were added because queues missing in one set
 evicted each other's translations between install and lookup and made no
 progress.
+
+A miss on the first line after a page crossing needs one more measure. The
+queue's next run restarts on the line before the miss, which lies on the other
+page, so the queue needs two translations at once while the hold protects only
+the new one. With many queues missing in both sets, each page was evicted while
+the other was fetched, and the queues read their restart lines for ever. When a
+run misses on a line whose set differs from the set of the run's previous line,
+the fetch engine keeps that previous line's entry (its set and way) out of
+replacement until the queue issues a line of another set, its epoch changes or
+an invalidation arrives. An install that would replace the kept way takes the
+next way of the set. One entry is kept at a time, in 27 flip-flops, so the
+queue that holds it always gets through and the other queues take it in turn.
 
 A slot is marked stale at the first change of its queue's epoch while its miss
 is open. The fault answer of a stale slot is void. It frees the slot and clears
