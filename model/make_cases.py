@@ -1097,6 +1097,16 @@ def fault_storm():
         case.doorbell(queue, len(words))
     case.wait_faults(16)
 
+    # queues 48 and 49 fault too and find no record free
+    for index in range(16, 18):
+        queue = 32 + index
+        base = (0x66100 + index) << 16
+        case.map_page(31, base >> 16, faults=1)
+        words = case.mixed(30)
+        case.place_ring(31, base, 4, words)
+        case.enable(queue, base, 4, 31)
+        case.doorbell(queue, len(words))
+
     # queue 17 needs an ordinary translation, and queues 18 to 21 stream across page boundaries
     ring17 = 0x662000000000
     words17 = case.mixed(60)
