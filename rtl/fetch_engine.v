@@ -61,9 +61,9 @@ module fetch_engine #(
   input  wire [1:0]                    xlate_rsp_way,
   input  wire                          inv_start,
   output wire                          inv_busy,
-  output reg                           keep_valid,
-  output reg  [6:0]                    keep_set,
-  output reg  [1:0]                    keep_way,
+  output wire [1:0]                    keep_valid,
+  output wire [13:0]                   keep_set,
+  output wire [3:0]                    keep_way,
   input  wire                          inc_valid,
   input  wire [5:0]                    inc_queue,
   input  wire                          change_valid,
@@ -661,12 +661,12 @@ module fetch_engine #(
     end
   end
 
-  // kept entry of a run that missed on the line after a page crossing
+  // kept entries of runs that missed on the line after a page crossing
   reg  [6:0] last_set;
   reg  [1:0] last_way;
-  reg  [5:0] keep_queue;
-  wire       keep_start;
-  wire       keep_end;
+  wire [1:0] keep_held;
+  wire [1:0] keep_start;
+  wire       keep_wanted;
 
   always @(posedge clk) begin
     if (alloc_fire) begin
@@ -678,29 +678,48 @@ module fetch_engine #(
   // A run that misses just after a page crossing restarts on the line before it, on the other page. That
   // line's entry is kept out of replacement until the queue issues a line of another set, because queues
   // missing in both sets can otherwise evict the two pages from each other for ever.
-  assign keep_start = miss_fire & slot_allocated[info_slot] & (last_set != xlate_rsp_page[6:0]);
-  assign keep_end = (alloc_fire & (alloc_queue == keep_queue) & (xlate_rsp_page[6:0] != keep_set))
-                  | (inc_valid & (inc_queue == keep_queue))
-                  | (change_valid & (change_queue == keep_queue))
-                  | inv_start;
+  assign keep_wanted = miss_fire & slot_allocated[info_slot] & (last_set != xlate_rsp_page[6:0]) & ~(|keep_held);
+  assign keep_start[0] = keep_wanted & ~keep_valid[0];
+  assign keep_start[1] = keep_wanted & keep_valid[0] & ~keep_valid[1];
 
-  always @(posedge clk) begin
-    if (rst) begin
-      keep_valid <= 1'b0;
-    end else if (keep_valid) begin
-      keep_valid <= ~keep_end;
-    end else begin
-      keep_valid <= keep_start;
-    end
-  end
+  genvar keep;
+  generate
+    for (keep = 0; keep < 2; keep = keep + 1) begin : g_keep
+      reg       valid;
+      reg [5:0] queue;
+      reg [6:0] set;
+      reg [1:0] way;
+      wire      finish;
 
-  always @(posedge clk) begin
-    if (~keep_valid) begin
-      keep_queue <= alloc_queue;
-      keep_set <= last_set;
-      keep_way <= last_way;
+      assign keep_held[keep] = valid & (queue == alloc_queue);
+      assign finish = (alloc_fire & (alloc_queue == queue) & (xlate_rsp_page[6:0] != set))
+                    | (inc_valid & (inc_queue == queue))
+                    | (change_valid & (change_queue == queue))
+                    | inv_start;
+
+      always @(posedge clk) begin
+        if (rst) begin
+          valid <= 1'b0;
+        end else if (valid) begin
+          valid <= ~finish;
+        end else begin
+          valid <= keep_start[keep];
+        end
+      end
+
+      always @(posedge clk) begin
+        if (~valid) begin
+          queue <= alloc_queue;
+          set <= last_set;
+          way <= last_way;
+        end
+      end
+
+      assign keep_valid[keep] = valid;
+      assign keep_set[7 * keep +: 7] = set;
+      assign keep_way[2 * keep +: 2] = way;
     end
-  end
+  endgenerate
 
   // newest line per queue and its presence in the reorder buffer
   assign consume_hit = consume_valid & (queue_line[consume_queue] == consume_line);

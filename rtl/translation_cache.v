@@ -28,9 +28,9 @@ module translation_cache #(
   input  wire [6:0]            inval_set,
   output wire                  inv_start,
 
-  input  wire                  keep_valid,
-  input  wire [6:0]            keep_set,
-  input  wire [1:0]            keep_way
+  input  wire [1:0]            keep_valid,
+  input  wire [13:0]           keep_set,
+  input  wire [3:0]            keep_way
 );
 
   integer victim_set;
@@ -59,6 +59,8 @@ module translation_cache #(
   wire [6:0]  install_set;
   wire [1:0]  install_way;
   wire [1:0]  victim_way;
+  wire [3:0]  kept_ways;
+  wire [1:0]  next_way;
   wire [6:0]  macro_addr;
   wire [3:0]  macro_ce;
   wire [63:0] way_data [0:3];
@@ -69,8 +71,12 @@ module translation_cache #(
 
   assign lookup_set = lookup_page[6:0];
   assign install_set = install_page[6:0];
+  // victim, passing over kept ways
   assign victim_way = victim[install_set];
-  assign install_way = (keep_valid & (keep_set == install_set) & (keep_way == victim_way)) ? victim_way + 2'd1 : victim_way;
+  assign kept_ways = ({4{keep_valid[0] & (keep_set[6:0] == install_set)}} & (4'd1 << keep_way[1:0]))
+                   | ({4{keep_valid[1] & (keep_set[13:7] == install_set)}} & (4'd1 << keep_way[3:2]));
+  assign next_way = victim_way + 2'd1;
+  assign install_way = ~kept_ways[victim_way] ? victim_way : (~kept_ways[next_way] ? next_way : victim_way + 2'd2);
 
   assign lookup_fire = lookup_valid & ~lookup_reread & (~rsp_valid | rsp_ready);
   assign req_ready = ~write_valid & (~lookup_valid | lookup_fire);
