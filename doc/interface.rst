@@ -274,8 +274,10 @@ After installing a translation the block takes no further response until the
 queue that missed has issued a line, missed again or changed its epoch, or 256
 cycles have passed. This keeps other misses to the same set from evicting the
 entry before it is used. When a queue misses on the first line of a page and
-restarts on the line before it, the translation of that line is kept as well,
-so the queue finds both pages when it is granted again.
+restarts on the line before it, the translation of that line is kept as well
+until the queue has issued a line on the new page, so the queue finds both
+pages when it is granted again. The block keeps at most two such translations,
+of two queues, at once.
 
 Order rules
 ~~~~~~~~~~~
