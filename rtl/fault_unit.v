@@ -49,12 +49,13 @@ module fault_unit (
   input  wire         inv_busy
 );
 
-  localparam [2:0] FREE   = 3'd0;
-  localparam [2:0] MISS   = 3'd1;
-  localparam [2:0] WAIT   = 3'd2;
-  localparam [2:0] FAULT  = 3'd3;
-  localparam [2:0] VOID   = 3'd4;
-  localparam [2:0] REPLAY = 3'd5;
+  localparam [1:0] SLOT_FREE = 2'd0;
+  localparam [1:0] SLOT_MISS = 2'd1;
+  localparam [1:0] SLOT_WAIT = 2'd2;
+
+  localparam [1:0] RECORD_FREE  = 2'd0;
+  localparam [1:0] RECORD_FAULT = 2'd1;
+  localparam [1:0] RECORD_VOID  = 2'd2;
 
   localparam [1:0] RSP_XLATE    = 2'd0;
   localparam [1:0] RSP_FAULT    = 2'd1;
@@ -63,33 +64,48 @@ module fault_unit (
 
   localparam [1:0] REQ_MISS     = 2'd0;
   localparam [1:0] REQ_INV_DONE = 2'd1;
+  localparam [1:0] REQ_PAGE     = 2'd2;
 
   genvar i;
   integer n;
 
-  // record fields
-  wire [2:0]  state [0:15];
+  // miss slot fields
+  wire [1:0]  slot_state [0:15];
   reg  [15:0] stale;
-  reg  [15:0] passed;
-  reg  [15:0] told;
+  reg  [15:0] slot_passed;
   wire [5:0]  slot_queue [0:15];
   wire [5:0]  slot_asid [0:15];
   wire [31:0] slot_page [0:15];
+  wire [6:0]  slot_watch [0:15];
 
-  wire [15:0] epoch_hit;
-  wire [15:0] replay_hit;
+  wire [15:0] slot_epoch_hit;
   wire [15:0] free_slot;
   wire [15:0] miss_slot;
-  wire [15:0] clear_slot;
   reg  [15:0] free_first;
   reg  [15:0] miss_first;
-  reg  [15:0] clear_first;
   reg  [3:0]  miss_first_index;
-  reg  [3:0]  clear_first_index;
   wire [15:0] accept_slot;
   wire        accept;
   wire        miss_stale;
   wire        miss_passed;
+
+  // fault record fields
+  wire [1:0]  record_state [0:15];
+  reg  [15:0] record_passed;
+  reg  [15:0] told;
+  wire [5:0]  record_queue [0:15];
+  wire [5:0]  record_asid [0:15];
+  wire [31:0] record_page [0:15];
+
+  wire [15:0] record_epoch_hit;
+  wire [15:0] free_record;
+  wire [15:0] clear_record;
+  reg  [15:0] record_first;
+  reg  [15:0] clear_first;
+  reg  [3:0]  record_first_index;
+  reg  [3:0]  clear_first_index;
+  wire        record_available;
+  wire        fault_passed;
 
   // response pin register
   reg         response_valid;
@@ -104,6 +120,7 @@ module fault_unit (
   wire        take_inval;
   wire        fault_stale;
   wire        fault_real;
+  wire        fault_wait;
   wire [5:0]  response_queue;
 
   // install hold
@@ -119,37 +136,45 @@ module fault_unit (
   wire        inv_done_due;
   wire        request_load;
   wire        load_inv_done;
+  wire        load_page;
   wire        load_miss;
 
   // fault order
   reg  [3:0]  order [0:15];
   reg  [4:0]  order_head;
   reg  [4:0]  order_done;
+  reg  [4:0]  order_sent;
   reg  [4:0]  order_tail;
-  reg  [3:0]  head_slot;
+  reg  [3:0]  head_record;
   wire [4:0]  order_next;
+  wire [3:0]  send_record;
+  wire        page_due;
   wire [15:0] retirable;
   wire        retire;
   wire        complete_open;
 
-  // epoch changes, replay reservations, free records
+  // epoch changes, free slots and records
   generate
     for (i = 0; i < 16; i = i + 1) begin : g_match
-      assign epoch_hit[i]  = (inc_valid && (inc_queue == slot_queue[i]))
-                          || (epoch_change_valid && (epoch_change_queue == slot_queue[i]));
-      assign replay_hit[i] = (state[i] == REPLAY) && (slot_queue[i] == miss_queue);
-      assign free_slot[i]  = (state[i] == FREE) && !told[i];
-      assign miss_slot[i]  = state[i] == MISS;
-      assign clear_slot[i] = told[i] && (state[i] != FAULT);
-      assign retirable[i]  = (state[i] == VOID) || passed[i];
+      assign slot_epoch_hit[i]   = (inc_valid && (inc_queue == slot_queue[i]))
+                                || (epoch_change_valid && (epoch_change_queue == slot_queue[i]));
+      assign record_epoch_hit[i] = (inc_valid && (inc_queue == record_queue[i]))
+                                || (epoch_change_valid && (epoch_change_queue == record_queue[i]));
+      assign free_slot[i]    = slot_state[i] == SLOT_FREE;
+      assign miss_slot[i]    = slot_state[i] == SLOT_MISS;
+      assign free_record[i]  = (record_state[i] == RECORD_FREE) && !told[i];
+      assign clear_record[i] = told[i] && (record_state[i] != RECORD_FAULT);
+      assign retirable[i]    = (record_state[i] == RECORD_VOID) || record_passed[i];
     end
   endgenerate
 
   always @(*) begin
     free_first = 16'd0;
     miss_first = 16'd0;
+    record_first = 16'd0;
     clear_first = 16'd0;
     miss_first_index = 4'd0;
+    record_first_index = 4'd0;
     clear_first_index = 4'd0;
     for (n = 15; n >= 0; n = n - 1) begin
       if (free_slot[n]) begin
@@ -159,16 +184,20 @@ module fault_unit (
         miss_first = 16'd1 << n;
         miss_first_index = n[3:0];
       end
-      if (clear_slot[n]) begin
+      if (free_record[n]) begin
+        record_first = 16'd1 << n;
+        record_first_index = n[3:0];
+      end
+      if (clear_record[n]) begin
         clear_first = 16'd1 << n;
         clear_first_index = n[3:0];
       end
     end
   end
 
-  // miss intake, a queue's replay record is its reservation, else the lowest free record
-  assign accept_slot = !miss_valid ? 16'd0 : ((|replay_hit) ? replay_hit : free_first);
-  assign accept = miss_valid && ((|replay_hit) || (|free_slot));
+  // miss intake into the lowest free slot
+  assign accept_slot = miss_valid ? free_first : 16'd0;
+  assign accept = miss_valid && (|free_slot);
 
   assign miss_stale = (miss_epoch != epoch_vec[4*miss_queue +: 4])
                    || (inc_valid && (inc_queue == miss_queue))
@@ -176,48 +205,54 @@ module fault_unit (
   assign miss_passed = !miss_live || (consume_valid && (consume_line == miss_line));
 
   // response decode
-  assign response_take  = response_valid && !hold_active && !((response_kind == RSP_INVAL) && inv_active);
-  assign take_xlate     = response_take && (response_kind == RSP_XLATE) && response_read;
-  assign take_fault     = response_take && ((response_kind == RSP_FAULT) || ((response_kind == RSP_XLATE) && !response_read));
-  assign take_complete  = response_take && (response_kind == RSP_COMPLETE);
-  assign take_inval     = response_take && (response_kind == RSP_INVAL);
-  assign response_queue = slot_queue[response_tag];
-  assign fault_stale    = stale[response_tag] || epoch_hit[response_tag];
-  assign fault_real     = take_fault && !fault_stale;
+  // a stale slot's fault is void and takes no record. A fault that finds every record in use leaves its
+  // queue waiting for one, without a suspend.
+  assign response_take    = response_valid && !hold_active && !((response_kind == RSP_INVAL) && inv_active);
+  assign take_xlate       = response_take && (response_kind == RSP_XLATE) && response_read;
+  assign take_fault       = response_take && ((response_kind == RSP_FAULT) || ((response_kind == RSP_XLATE) && !response_read));
+  assign take_complete    = response_take && (response_kind == RSP_COMPLETE);
+  assign take_inval       = response_take && (response_kind == RSP_INVAL);
+  assign response_queue   = slot_queue[response_tag];
+  assign fault_stale      = stale[response_tag] || slot_epoch_hit[response_tag];
+  assign record_available = |free_record;
+  assign fault_real       = take_fault && !fault_stale && record_available;
+  assign fault_wait       = take_fault && !fault_stale && !record_available;
+  assign fault_passed     = slot_passed[response_tag] || (consume_valid && (consume_line == slot_watch[response_tag]));
 
   // retirement in arrival order
-  assign complete_open = order_done != order_tail;
-  assign retire        = (order_head != order_done) && retirable[head_slot];
+  assign complete_open = order_done != order_sent;
+  assign retire        = (order_head != order_done) && retirable[head_record];
 
-  // request register, INV_DONE first
+  // request register, INV_DONE first, then page requests in arrival order, then misses
+  assign send_record   = order[order_sent[3:0]];
+  assign page_due      = order_sent != order_tail;
   assign inv_done_due  = inv_active && !inval_valid && !inv_busy;
   assign request_load  = !iommu_req_valid || iommu_req_ready;
   assign load_inv_done = request_load && inv_done_due;
-  assign load_miss     = request_load && !inv_done_due && (|miss_slot);
+  assign load_page     = request_load && !inv_done_due && page_due;
+  assign load_miss     = request_load && !inv_done_due && !page_due && (|miss_slot);
 
-  // records
+  // miss slots
   generate
-    for (i = 0; i < 16; i = i + 1) begin : g_record
-      wire record_clk;
+    for (i = 0; i < 16; i = i + 1) begin : g_slot
+      wire slot_clk;
       wire take_here   = accept_slot[i];
       wire send_here   = load_miss && miss_first[i];
-      wire answer_here = response_tag == i;
-      wire retire_here = retire && (head_slot == i);
-      wire issue_here  = issue_valid && (issue_queue == slot_queue[i]);
+      wire answer_here = (take_xlate || take_fault) && (response_tag == i);
       reg  [5:0]  queue;
       reg  [5:0]  asid;
       reg  [31:0] page;
       reg  [6:0]  watch;
-      reg  [2:0]  status;
+      reg  [1:0]  status;
 
-      clock_gate u_record_gate (
+      clock_gate u_slot_gate (
         .clk         (clk),
         .enable      (take_here),
         .test_enable (scan_en),
-        .gated_clk   (record_clk)
+        .gated_clk   (slot_clk)
       );
 
-      always @(posedge record_clk) begin
+      always @(posedge slot_clk) begin
         queue <= miss_queue;
         asid  <= miss_asid;
         page  <= miss_page;
@@ -227,71 +262,121 @@ module fault_unit (
       assign slot_queue[i] = queue;
       assign slot_asid[i]  = asid;
       assign slot_page[i]  = page;
+      assign slot_watch[i] = watch;
 
       always @(posedge clk) begin
         if (rst) begin
-          status <= FREE;
+          status <= SLOT_FREE;
         end else begin
           case (status)
-            FREE: begin
+            SLOT_FREE: begin
               if (take_here) begin
-                status <= MISS;
+                status <= SLOT_MISS;
               end
             end
-            MISS: begin
+            SLOT_MISS: begin
               if (send_here) begin
-                status <= WAIT;
-              end
-            end
-            WAIT: begin
-              if (take_xlate && answer_here) begin
-                status <= FREE;
-              end else if (take_fault && answer_here) begin
-                status <= fault_stale ? VOID : FAULT;
-              end
-            end
-            FAULT: begin
-              if (retire_here) begin
-                status <= epoch_hit[i] ? FREE : REPLAY;
-              end else if (epoch_hit[i]) begin
-                status <= VOID;
-              end
-            end
-            VOID: begin
-              if (retire_here) begin
-                status <= FREE;
+                status <= SLOT_WAIT;
               end
             end
             default: begin
-              if (take_here) begin
-                status <= MISS;
-              end else if (epoch_hit[i] || issue_here) begin
-                status <= FREE;
+              if (answer_here) begin
+                status <= SLOT_FREE;
               end
             end
           endcase
         end
       end
 
-      assign state[i] = status;
+      assign slot_state[i] = status;
 
       always @(posedge clk) begin
         if (rst) begin
           stale[i] <= 1'b0;
         end else if (take_here) begin
           stale[i] <= miss_stale;
-        end else if (epoch_hit[i]) begin
+        end else if (slot_epoch_hit[i]) begin
           stale[i] <= 1'b1;
         end
       end
 
       always @(posedge clk) begin
         if (rst) begin
-          passed[i] <= 1'b0;
+          slot_passed[i] <= 1'b0;
         end else if (take_here) begin
-          passed[i] <= miss_passed;
+          slot_passed[i] <= miss_passed;
         end else if (consume_valid && (consume_line == watch)) begin
-          passed[i] <= 1'b1;
+          slot_passed[i] <= 1'b1;
+        end
+      end
+    end
+  endgenerate
+
+  // fault records
+  generate
+    for (i = 0; i < 16; i = i + 1) begin : g_record
+      wire record_clk;
+      wire take_here   = fault_real && record_first[i];
+      wire retire_here = retire && (head_record == i);
+      reg  [5:0]  queue;
+      reg  [5:0]  asid;
+      reg  [31:0] page;
+      reg  [6:0]  watch;
+      reg  [1:0]  status;
+
+      clock_gate u_record_gate (
+        .clk         (clk),
+        .enable      (take_here),
+        .test_enable (scan_en),
+        .gated_clk   (record_clk)
+      );
+
+      always @(posedge record_clk) begin
+        queue <= response_queue;
+        asid  <= slot_asid[response_tag];
+        page  <= slot_page[response_tag];
+        watch <= slot_watch[response_tag];
+      end
+
+      assign record_queue[i] = queue;
+      assign record_asid[i]  = asid;
+      assign record_page[i]  = page;
+
+      always @(posedge clk) begin
+        if (rst) begin
+          status <= RECORD_FREE;
+        end else begin
+          case (status)
+            RECORD_FREE: begin
+              if (take_here) begin
+                status <= RECORD_FAULT;
+              end
+            end
+            RECORD_FAULT: begin
+              if (retire_here) begin
+                status <= RECORD_FREE;
+              end else if (record_epoch_hit[i]) begin
+                status <= RECORD_VOID;
+              end
+            end
+            default: begin
+              if (retire_here) begin
+                status <= RECORD_FREE;
+              end
+            end
+          endcase
+        end
+      end
+
+      assign record_state[i] = status;
+
+      always @(posedge clk) begin
+        if (rst) begin
+          record_passed[i] <= 1'b0;
+        end else if (take_here) begin
+          record_passed[i] <= fault_passed;
+        end else if (consume_valid && (consume_line == watch)) begin
+          record_passed[i] <= 1'b1;
         end
       end
 
@@ -300,7 +385,7 @@ module fault_unit (
       always @(posedge clk) begin
         if (rst) begin
           told[i] <= 1'b0;
-        end else if (fault_real && answer_here) begin
+        end else if (take_here) begin
           told[i] <= 1'b1;
         end else if (!fault_real && clear_first[i]) begin
           told[i] <= 1'b0;
@@ -314,26 +399,30 @@ module fault_unit (
     if (rst) begin
       susp_valid <= 1'b0;
     end else begin
-      susp_valid <= fault_real || (|clear_slot);
+      susp_valid <= fault_real || (|clear_record);
     end
   end
 
   always @(posedge clk) begin
     susp_set   <= fault_real;
-    susp_queue <= fault_real ? response_queue : slot_queue[clear_first_index];
+    susp_queue <= fault_real ? response_queue : record_queue[clear_first_index];
   end
 
   // miss wait
   // the clear is registered once more for timing. It lands one cycle after a suspend is told, which
-  // still keeps the queue from being granted in between.
+  // still keeps the queue from being granted in between. A queue left waiting for a record keeps its
+  // miss wait until some record is free or its epoch changes, and then translates again.
   reg        wait_clear_valid;
+  reg        wait_record_valid;
   reg  [5:0] wait_clear_queue;
 
   always @(posedge clk) begin
     if (rst) begin
-      wait_clear_valid <= 1'b0;
+      wait_clear_valid  <= 1'b0;
+      wait_record_valid <= 1'b0;
     end else begin
-      wait_clear_valid <= take_xlate || take_fault;
+      wait_clear_valid  <= take_xlate || (take_fault && !fault_wait);
+      wait_record_valid <= fault_wait;
     end
   end
 
@@ -341,15 +430,31 @@ module fault_unit (
     wait_clear_queue <= response_queue;
   end
 
+  reg [63:0] record_wait_vec;
+
   generate
     for (i = 0; i < 64; i = i + 1) begin : g_wait
+      wire moved   = (inc_valid && (inc_queue == i)) || (epoch_change_valid && (epoch_change_queue == i));
+      wire arm     = wait_record_valid && (wait_clear_queue == i);
+      wire wake = (record_wait_vec[i] || arm) && (record_available || moved);
+
       always @(posedge clk) begin
         if (rst) begin
           miss_wait_vec[i] <= 1'b0;
         end else if (accept && (miss_queue == i)) begin
           miss_wait_vec[i] <= 1'b1;
-        end else if (wait_clear_valid && (wait_clear_queue == i)) begin
+        end else if ((wait_clear_valid && (wait_clear_queue == i)) || wake) begin
           miss_wait_vec[i] <= 1'b0;
+        end
+      end
+
+      always @(posedge clk) begin
+        if (rst) begin
+          record_wait_vec[i] <= 1'b0;
+        end else if (wake) begin
+          record_wait_vec[i] <= 1'b0;
+        end else if (arm) begin
+          record_wait_vec[i] <= 1'b1;
         end
       end
     end
@@ -357,19 +462,19 @@ module fault_unit (
 
   // fault order
   always @(posedge clk) begin
-    if (take_fault) begin
-      order[order_tail[3:0]] <= response_tag;
+    if (fault_real) begin
+      order[order_tail[3:0]] <= record_first_index;
     end
   end
 
-  // the head's slot is kept in its own register to keep the order lookup out of the retire path.
+  // the head's record is kept in its own register to keep the order lookup out of the retire path.
   assign order_next = order_head + 5'd1;
 
   always @(posedge clk) begin
     if (retire && (order_next != order_tail)) begin
-      head_slot <= order[order_next[3:0]];
-    end else if ((retire || (order_head == order_tail)) && take_fault) begin
-      head_slot <= response_tag;
+      head_record <= order[order_next[3:0]];
+    end else if ((retire || (order_head == order_tail)) && fault_real) begin
+      head_record <= record_first_index;
     end
   end
 
@@ -377,6 +482,7 @@ module fault_unit (
     if (rst) begin
       order_head <= 5'd0;
       order_done <= 5'd0;
+      order_sent <= 5'd0;
       order_tail <= 5'd0;
     end else begin
       if (retire) begin
@@ -385,7 +491,10 @@ module fault_unit (
       if (take_complete && complete_open) begin
         order_done <= order_done + 5'd1;
       end
-      if (take_fault) begin
+      if (load_page) begin
+        order_sent <= order_sent + 5'd1;
+      end
+      if (fault_real) begin
         order_tail <= order_tail + 5'd1;
       end
     end
@@ -485,7 +594,7 @@ module fault_unit (
     if (rst) begin
       iommu_req_valid <= 1'b0;
     end else if (request_load) begin
-      iommu_req_valid <= inv_done_due || (|miss_slot);
+      iommu_req_valid <= inv_done_due || page_due || (|miss_slot);
     end
   end
 
@@ -495,6 +604,11 @@ module fault_unit (
       iommu_req_tag  <= inv_tag;
       iommu_req_asid <= 6'd0;
       iommu_req_page <= 32'd0;
+    end else if (load_page) begin
+      iommu_req_kind <= REQ_PAGE;
+      iommu_req_tag  <= send_record;
+      iommu_req_asid <= record_asid[send_record];
+      iommu_req_page <= record_page[send_record];
     end else if (load_miss) begin
       iommu_req_kind <= REQ_MISS;
       iommu_req_tag  <= miss_first_index;
