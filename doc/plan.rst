@@ -237,7 +237,8 @@ Faults and replay
 The fault unit has 16 miss slots and 16 fault records. A slot holds a miss to
 send or a miss sent, with its queue, address space, virtual page, the reorder
 index of the queue's last issued line and a stale flag. It is taken when the
-fetch engine reports a miss and freed by the answer. A translation with read
+fetch engine reports a miss and freed by the answer, or, for a fault that takes
+a record, when the record's PAGE request leaves. A translation with read
 permission is installed and clears the queue's miss wait. A translation without
 read permission installs nothing and is handled exactly like a fault. The
 scheduler grants a queue whose miss has just been answered ahead of its
@@ -263,14 +264,16 @@ other queues take them in turn.
 A slot is marked stale at the first change of its queue's epoch while its miss
 is open. The fault answer of a stale slot is void. It frees the slot and clears
 the miss wait, and the queue goes on from its redirected resume point, without
-a record. The other fault answers take the lowest free record, copy the slot's
-fields into it, suspend the queue and append the record to the arrival order.
-No epoch changes, because the held miss already keeps the later lines of the
-queue back. The suspend is one registered event, broadcast to the scheduler,
-the fetch engine and the parser, which each keep a copy of the suspend vector,
-so all three act in the same cycle. The records in the arrival order send their
-PAGE requests in that order, behind a waiting INV_DONE and ahead of waiting
-misses.
+a record. The other fault answers take the lowest free record, which keeps the
+queue and the slot's reorder index, suspend the queue and append the record to
+the arrival order. No epoch changes, because the held miss already keeps the
+later lines of the queue back. The suspend is one registered event, broadcast
+to the scheduler, the fetch engine and the parser, which each keep a copy of
+the suspend vector, so all three act in the same cycle. The records send their
+PAGE requests in arrival order, behind a waiting INV_DONE and ahead of waiting
+misses. Each order entry also names the slot, which holds the address space
+and page until the PAGE request leaves and is freed then, so the records need
+no copy of them.
 
 When all 16 records are in use, a fault answer frees its slot but suspends
 nothing. Its queue keeps its miss wait, so it is not granted, and is marked as

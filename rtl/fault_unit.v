@@ -52,6 +52,7 @@ module fault_unit (
   localparam [1:0] SLOT_FREE = 2'd0;
   localparam [1:0] SLOT_MISS = 2'd1;
   localparam [1:0] SLOT_WAIT = 2'd2;
+  localparam [1:0] SLOT_PAGE = 2'd3;
 
   localparam [1:0] RECORD_FREE  = 2'd0;
   localparam [1:0] RECORD_FAULT = 2'd1;
@@ -94,8 +95,6 @@ module fault_unit (
   reg  [15:0] record_passed;
   reg  [15:0] told;
   wire [5:0]  record_queue [0:15];
-  wire [5:0]  record_asid [0:15];
-  wire [31:0] record_page [0:15];
 
   wire [15:0] record_epoch_hit;
   wire [15:0] free_record;
@@ -139,8 +138,9 @@ module fault_unit (
   wire        load_page;
   wire        load_miss;
 
-  // fault order
+  // fault order, each entry a record and the slot that holds its page until the PAGE request leaves
   reg  [3:0]  order [0:15];
+  reg  [3:0]  order_slot [0:15];
   reg  [4:0]  order_head;
   reg  [4:0]  order_done;
   reg  [4:0]  order_sent;
@@ -148,6 +148,8 @@ module fault_unit (
   reg  [3:0]  head_record;
   wire [4:0]  order_next;
   wire [3:0]  send_record;
+  wire [3:0]  send_slot;
+  wire [3:0]  request_slot;
   wire        page_due;
   wire [15:0] retirable;
   wire        retire;
@@ -225,6 +227,8 @@ module fault_unit (
 
   // request register, INV_DONE first, then page requests in arrival order, then misses
   assign send_record   = order[order_sent[3:0]];
+  assign send_slot     = order_slot[order_sent[3:0]];
+  assign request_slot  = page_due ? send_slot : miss_first_index;
   assign page_due      = order_sent != order_tail;
   assign inv_done_due  = inv_active && !inval_valid && !inv_busy;
   assign request_load  = !iommu_req_valid || iommu_req_ready;
@@ -239,6 +243,7 @@ module fault_unit (
       wire take_here   = accept_slot[i];
       wire send_here   = load_miss && miss_first[i];
       wire answer_here = (take_xlate || take_fault) && (response_tag == i);
+      wire paged_here  = load_page && (send_slot == i);
       reg  [5:0]  queue;
       reg  [5:0]  asid;
       reg  [31:0] page;
@@ -279,8 +284,13 @@ module fault_unit (
                 status <= SLOT_WAIT;
               end
             end
-            default: begin
+            SLOT_WAIT: begin
               if (answer_here) begin
+                status <= fault_real ? SLOT_PAGE : SLOT_FREE;
+              end
+            end
+            default: begin
+              if (paged_here) begin
                 status <= SLOT_FREE;
               end
             end
@@ -319,8 +329,6 @@ module fault_unit (
       wire take_here   = fault_real && record_first[i];
       wire retire_here = retire && (head_record == i);
       reg  [5:0]  queue;
-      reg  [5:0]  asid;
-      reg  [31:0] page;
       reg  [6:0]  watch;
       reg  [1:0]  status;
 
@@ -333,14 +341,10 @@ module fault_unit (
 
       always @(posedge record_clk) begin
         queue <= response_queue;
-        asid  <= slot_asid[response_tag];
-        page  <= slot_page[response_tag];
         watch <= slot_watch[response_tag];
       end
 
       assign record_queue[i] = queue;
-      assign record_asid[i]  = asid;
-      assign record_page[i]  = page;
 
       always @(posedge clk) begin
         if (rst) begin
@@ -464,6 +468,7 @@ module fault_unit (
   always @(posedge clk) begin
     if (fault_real) begin
       order[order_tail[3:0]] <= record_first_index;
+      order_slot[order_tail[3:0]] <= response_tag;
     end
   end
 
@@ -604,16 +609,11 @@ module fault_unit (
       iommu_req_tag  <= inv_tag;
       iommu_req_asid <= 6'd0;
       iommu_req_page <= 32'd0;
-    end else if (load_page) begin
-      iommu_req_kind <= REQ_PAGE;
-      iommu_req_tag  <= send_record;
-      iommu_req_asid <= record_asid[send_record];
-      iommu_req_page <= record_page[send_record];
-    end else if (load_miss) begin
-      iommu_req_kind <= REQ_MISS;
-      iommu_req_tag  <= miss_first_index;
-      iommu_req_asid <= slot_asid[miss_first_index];
-      iommu_req_page <= slot_page[miss_first_index];
+    end else if (load_page || load_miss) begin
+      iommu_req_kind <= load_page ? REQ_PAGE : REQ_MISS;
+      iommu_req_tag  <= load_page ? send_record : miss_first_index;
+      iommu_req_asid <= slot_asid[request_slot];
+      iommu_req_page <= slot_page[request_slot];
     end
   end
 
