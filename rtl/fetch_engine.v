@@ -61,9 +61,9 @@ module fetch_engine #(
   input  wire [1:0]                    xlate_rsp_way,
   input  wire                          inv_start,
   output wire                          inv_busy,
-  output wire [1:0]                    keep_valid,
-  output wire [13:0]                   keep_set,
-  output wire [3:0]                    keep_way,
+  output wire [2:0]                    keep_valid,
+  output wire [20:0]                   keep_set,
+  output wire [5:0]                    keep_way,
   input  wire                          inc_valid,
   input  wire [5:0]                    inc_queue,
   input  wire                          change_valid,
@@ -664,8 +664,8 @@ module fetch_engine #(
   // kept entries of runs that missed on the line after a page crossing
   reg  [6:0] last_set;
   reg  [1:0] last_way;
-  wire [1:0] keep_held;
-  wire [1:0] keep_start;
+  wire [2:0] keep_held;
+  wire [2:0] keep_start;
   wire       keep_wanted;
 
   always @(posedge clk) begin
@@ -681,10 +681,11 @@ module fetch_engine #(
   assign keep_wanted = miss_fire & slot_allocated[info_slot] & (last_set != xlate_rsp_page[6:0]) & ~(|keep_held);
   assign keep_start[0] = keep_wanted & ~keep_valid[0];
   assign keep_start[1] = keep_wanted & keep_valid[0] & ~keep_valid[1];
+  assign keep_start[2] = keep_wanted & keep_valid[0] & keep_valid[1] & ~keep_valid[2];
 
   genvar keep;
   generate
-    for (keep = 0; keep < 2; keep = keep + 1) begin : g_keep
+    for (keep = 0; keep < 3; keep = keep + 1) begin : g_keep
       reg       valid;
       reg [5:0] queue;
       reg [6:0] set;

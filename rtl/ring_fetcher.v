@@ -257,9 +257,9 @@ module ring_fetcher #(
   wire [1:0]                  xlate_rsp_way;
   wire                        inv_start;
   wire                        inv_busy;
-  wire [1:0]                  keep_valid;
-  wire [13:0]                 keep_set;
-  wire [3:0]                  keep_way;
+  wire [2:0]                  keep_valid;
+  wire [20:0]                 keep_set;
+  wire [5:0]                  keep_way;
   wire                        install_valid;
   wire [5:0]                  install_asid;
   wire [31:0]                 install_page;

@@ -28,9 +28,9 @@ module translation_cache #(
   input  wire [6:0]            inval_set,
   output wire                  inv_start,
 
-  input  wire [1:0]            keep_valid,
-  input  wire [13:0]           keep_set,
-  input  wire [3:0]            keep_way
+  input  wire [2:0]            keep_valid,
+  input  wire [20:0]           keep_set,
+  input  wire [5:0]            keep_way
 );
 
   integer victim_set;
@@ -61,6 +61,7 @@ module translation_cache #(
   wire [1:0]  victim_way;
   wire [3:0]  kept_ways;
   wire [1:0]  next_way;
+  wire [1:0]  third_way;
   wire [6:0]  macro_addr;
   wire [3:0]  macro_ce;
   wire [63:0] way_data [0:3];
@@ -74,9 +75,11 @@ module translation_cache #(
   // victim, passing over kept ways
   assign victim_way = victim[install_set];
   assign kept_ways = ({4{keep_valid[0] & (keep_set[6:0] == install_set)}} & (4'd1 << keep_way[1:0]))
-                   | ({4{keep_valid[1] & (keep_set[13:7] == install_set)}} & (4'd1 << keep_way[3:2]));
+                   | ({4{keep_valid[1] & (keep_set[13:7] == install_set)}} & (4'd1 << keep_way[3:2]))
+                   | ({4{keep_valid[2] & (keep_set[20:14] == install_set)}} & (4'd1 << keep_way[5:4]));
   assign next_way = victim_way + 2'd1;
-  assign install_way = ~kept_ways[victim_way] ? victim_way : (~kept_ways[next_way] ? next_way : victim_way + 2'd2);
+  assign third_way = victim_way + 2'd2;
+  assign install_way = ~kept_ways[victim_way] ? victim_way : (~kept_ways[next_way] ? next_way : (~kept_ways[third_way] ? third_way : victim_way + 2'd3));
 
   assign lookup_fire = lookup_valid & ~lookup_reread & (~rsp_valid | rsp_ready);
   assign req_ready = ~write_valid & (~lookup_valid | lookup_fire);
