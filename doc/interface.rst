@@ -276,8 +276,8 @@ cycles have passed. This keeps other misses to the same set from evicting the
 entry before it is used. When a queue misses on the first line of a page and
 restarts on the line before it, the translation of that line is kept as well
 until the queue has issued a line on the new page, so the queue finds both
-pages when it is granted again. The block keeps at most two such translations,
-of two queues, at once.
+pages when it is granted again. The block keeps at most three such
+translations, of three queues, at once.
 
 Order rules
 ~~~~~~~~~~~

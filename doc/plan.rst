@@ -257,9 +257,10 @@ run misses on a line whose set differs from the set of the run's previous line,
 the fetch engine keeps that previous line's entry (its set and way) out of
 replacement until the queue issues a line of another set, its epoch changes or
 an invalidation arrives. An install that would replace a kept way takes the
-next way of the set that is not kept. Two entries can be kept at once, of two
-queues, in 43 flip-flops. A queue that holds one always gets through, and the
-other queues take them in turn.
+next way of the set that is not kept. Up to three entries are kept at once, of
+three queues, in 59 flip-flops, so every set keeps at least one way for
+installs. A queue that holds one always gets through, and the other queues take
+them in turn.
 
 A slot is marked stale at the first change of its queue's epoch while its miss
 is open. The fault answer of a stale slot is void. It frees the slot and clears
