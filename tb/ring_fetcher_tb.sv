@@ -84,6 +84,7 @@ module ring_fetcher_tb;
   // IOMMU link codes
   localparam logic [1:0] REQ_MISS = 2'd0;
   localparam logic [1:0] REQ_INV_DONE = 2'd1;
+  localparam logic [1:0] REQ_PAGE = 2'd2;
   localparam logic [1:0] RSP_XLATE = 2'd0;
   localparam logic [1:0] RSP_FAULT = 2'd1;
   localparam logic [1:0] RSP_COMPLETE = 2'd2;

@@ -1,4 +1,4 @@
-  // IOMMU: page tables, miss answers, completions in fault order, invalidations
+  // IOMMU: page tables, miss answers, page requests completed in their order, invalidations
 
   localparam logic [31:0] KEEP_MAPPING = 32'hFFFFFFFF;
 
@@ -11,12 +11,18 @@
   bit page_shared [MAX_PAGES];
   string retired_pages [bit [31:0]];
 
-  // record tags as the link shows them: 0 free, 1 miss waiting for its answer, 2 faulted until COMPLETE
+  // miss slots as the link shows them: 0 free, 1 waiting for its answer
   int slot_state [16];
   int slot_page [16];
   int slot_answer [16];
   bit slot_noread [16];
   longint slot_ready [16];
+
+  // fault records from PAGE to COMPLETE, and the faults answered that a PAGE may still follow
+  bit record_busy [16];
+  int record_page [16];
+  int page_unserved [MAX_PAGES];
+  int pages_seen;
 
   int complete_tags [$];
   longint complete_times [$];
@@ -68,6 +74,7 @@
     inv_done_count = 0;
     xlate_sent = 0;
     completes_sent = 0;
+    pages_seen = 0;
     iommu_reset();
   endtask
 
@@ -75,12 +82,15 @@
   function automatic void iommu_reset();
     for (int tag = 0; tag < 16; tag++) begin
       slot_state[tag] = 0;
+      record_busy[tag] = 1'b0;
       inv_active[tag] = 1'b0;
       inv_watch[tag] = '0;
       inv_ar_waiting[tag] = 1'b0;
     end
     complete_tags.delete();
     complete_times.delete();
+    for (int entry = 0; entry < int'(setup[S_PAGES]); entry++)
+      page_unserved[entry] = 0;
     if (!inval_at_release) begin
       inval_tags.delete();
       inval_asids.delete();
@@ -96,7 +106,7 @@
     bit busy;
     busy = rsp_presenting || complete_tags.size() != 0 || inval_tags.size() != 0;
     for (int tag = 0; tag < 16; tag++)
-      busy = busy || slot_state[tag] != 0 || inv_active[tag];
+      busy = busy || slot_state[tag] != 0 || record_busy[tag] || inv_active[tag];
     return busy;
   endfunction
 
@@ -149,8 +159,7 @@
     if (iommu_req_kind == REQ_MISS) begin
       key = {iommu_req_asid, iommu_req_page};
       if (slot_state[tag] != 0)
-        fail($sformatf("MISS on record %0d while it is still %s", tag,
-                       slot_state[tag] == 1 ? "waiting for its answer" : "faulted"));
+        fail($sformatf("MISS on slot %0d while it still waits for its answer", tag));
       if (!page_lookup.exists(key))
         fail($sformatf("MISS for space %0d page %h, which no buffer uses", iommu_req_asid, iommu_req_page));
       entry = page_lookup[key];
@@ -158,25 +167,39 @@
       if (!page_shared[entry])
         for (int other = 0; other < 16; other++)
           if (slot_state[other] == 1 && slot_page[other] == entry)
-            fail($sformatf("MISS on record %0d for space %0d page %h, which record %0d still waits for and no other queue uses",
+            fail($sformatf("MISS on slot %0d for space %0d page %h, which slot %0d still waits for and no other queue uses",
                            tag, iommu_req_asid, iommu_req_page, other));
       slot_state[tag] = 1;
       slot_page[tag] = entry;
+      // a page stays out, or unreadable, until a PAGE request for it has been completed
       slot_noread[tag] = 1'b0;
       if (page_faults[entry] > 0) begin
-        page_faults[entry] = page_faults[entry] - 1;
         slot_answer[tag] = int'(RSP_FAULT);
       end else begin
         slot_answer[tag] = int'(RSP_XLATE);
-        if (page_noread[entry] > 0) begin
-          page_noread[entry] = page_noread[entry] - 1;
-          slot_noread[tag] = 1'b1;
-        end
+        slot_noread[tag] = page_noread[entry] > 0;
       end
       slot_ready[tag] = cycle + longint'(random_range(int'(setup[S_RSP_LATENCY_MIN]), int'(setup[S_RSP_LATENCY_MAX])));
       if (page_delay[entry] != 0)
         slot_ready[tag] = cycle + longint'(page_delay[entry]);
       misses_seen = misses_seen + 1;
+    end else if (iommu_req_kind == REQ_PAGE) begin
+      key = {iommu_req_asid, iommu_req_page};
+      if (record_busy[tag])
+        fail($sformatf("PAGE on record %0d, which has not had its COMPLETE", tag));
+      if (!page_lookup.exists(key))
+        fail($sformatf("PAGE for space %0d page %h, which no buffer uses", iommu_req_asid, iommu_req_page));
+      entry = page_lookup[key];
+      if (page_unserved[entry] == 0)
+        fail($sformatf("PAGE on record %0d for space %0d page %h, which has no fault answered", tag, iommu_req_asid,
+                       iommu_req_page));
+      page_unserved[entry] = page_unserved[entry] - 1;
+      record_busy[tag] = 1'b1;
+      record_page[tag] = entry;
+      complete_tags.push_back(tag);
+      complete_times.push_back(cycle + longint'(random_range(int'(setup[S_COMPLETE_DELAY_MIN]),
+                                                             int'(setup[S_COMPLETE_DELAY_MAX]))));
+      pages_seen = pages_seen + 1;
     end else if (iommu_req_kind == REQ_INV_DONE) begin
       if (!inv_active[tag])
         fail($sformatf("INV_DONE with tag %0d, which has no invalidation in progress", tag));
@@ -254,19 +277,22 @@
       $display("trace %0d: response kind %0d tag %0d space %0d page %h perm %0d", cycle, iommu_rsp_kind,
                iommu_rsp_tag, iommu_rsp_asid, iommu_rsp_page, iommu_rsp_perm);
     if (rsp_source == 0) begin
-      // a translation without read permission is a fault too, and takes its completion in fault order
+      // the answer frees the slot; a translation without read permission is a fault too, and a PAGE may follow
+      slot_state[rsp_slot] = 0;
       if (slot_answer[rsp_slot] == int'(RSP_FAULT) || slot_noread[rsp_slot]) begin
-        slot_state[rsp_slot] = 2;
-        complete_tags.push_back(rsp_slot);
-        complete_times.push_back(cycle + longint'(random_range(int'(setup[S_COMPLETE_DELAY_MIN]),
-                                                               int'(setup[S_COMPLETE_DELAY_MAX]))));
+        page_unserved[slot_page[rsp_slot]] = page_unserved[slot_page[rsp_slot]] + 1;
         faults_sent = faults_sent + 1;
       end else begin
-        slot_state[rsp_slot] = 0;
         xlate_sent = xlate_sent + 1;
       end
     end else if (rsp_source == 1) begin
-      slot_state[complete_tags[0]] = 0;
+      // the page is in (or readable) from the COMPLETE on
+      entry = record_page[complete_tags[0]];
+      if (page_faults[entry] > 0)
+        page_faults[entry] = page_faults[entry] - 1;
+      else if (page_noread[entry] > 0)
+        page_noread[entry] = page_noread[entry] - 1;
+      record_busy[complete_tags[0]] = 1'b0;
       void'(complete_tags.pop_front());
       void'(complete_times.pop_front());
       completes_sent = completes_sent + 1;
@@ -342,6 +368,6 @@
   endtask
 
   task automatic iommu_final();
-    $display("iommu: %0d misses, %0d translations, %0d faults, %0d completions, %0d invalidations done",
-             misses_seen, xlate_sent, faults_sent, completes_sent, inv_done_count);
+    $display("iommu: %0d misses, %0d translations, %0d faults, %0d page requests, %0d completions, %0d invalidations done",
+             misses_seen, xlate_sent, faults_sent, pages_seen, completes_sent, inv_done_count);
   endtask
