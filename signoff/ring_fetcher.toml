@@ -92,4 +92,5 @@ reason = "every read is one 64-byte aligned INCR burst of two 32-byte beats, and
 top = "ring_fetcher_tb"
 files = ["models/fakeram7_64x256.v", "models/fakeram7_128x64.v", "tb/ring_fetcher_tb.sv"]
 inc = ["tb"]
-plusargs = ["+test=split_fault", "+test=ib_fault", "+test=line_refill", "+test=reset_remap"]
+plusargs = ["+test=split_fault", "+test=ib_fault", "+test=line_refill", "+test=shared_set", "+test=reset_remap",
+            "+test=fault_storm"]
