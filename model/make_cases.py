@@ -1123,6 +1123,49 @@ def fault_storm():
         case.doorbell(queue, len(words))
     for (queue, base, size_log2, words), segment in zip(healthy, segments):
         case.wait_segment(segment, case.count(32, base, size_log2, len(words)))
+
+    # queue 50 faults with no record free and then leaves the wait by a call in its older lines, which the parser
+    # reaches only after the fault because the dispatcher is stopped; its ring faults again after the return
+    page50 = 0x66400
+    base50 = (page50 << 16) - 8 * 64
+    ib50 = 0x664100000000
+    ib50_words = case.mixed(12)
+    case.place_buffer(33, ib50, ib50_words)
+    words50 = case.exactly(7 * 16 + 4) + case.call(ib50, len(ib50_words), 4)
+    after_call = len(words50)
+    words50 += case.mixed(20)
+    case.map_page(33, page50 - 1)
+    case.map_page(33, page50, faults=1)
+    case.place_ring(33, base50, 5, words50)
+
+    # queue 51 faults with no record free and is then enabled on another ring
+    ring51 = 0x665000000000
+    case.map_page(33, ring51 >> 16, faults=1)
+    words51 = case.mixed(20)
+    case.place_ring(33, ring51, 4, words51)
+    ring51b = 0x665100000000
+    words51b = case.mixed(30)
+    case.place_ring(33, ring51b, 4, words51b)
+
+    case.hold_dispatch(400)
+    segment50 = case.enable(50, base50, 5, 33)
+    case.doorbell(50, len(words50))
+    case.enable(51, ring51, 4, 33)
+    case.doorbell(51, len(words51))
+    case.wait_faults(20)
+    segment51 = case.enable(51, ring51b, 4, 33)
+    case.doorbell(51, len(words51b))
+
+    # queue 32 holds a record whose PAGE has left; it is enabled on another ring, which voids the record
+    ring32 = 0x666000000000
+    words32 = case.mixed(30)
+    case.place_ring(33, ring32, 4, words32)
+    segment32 = case.enable(32, ring32, 4, 33)
+    case.doorbell(32, len(words32))
+
+    case.wait_segment(segment50, case.count(33, base50, 5, after_call))
+    case.wait_segment(segment51, case.count(33, ring51b, 4, len(words51b)))
+    case.wait_segment(segment32, case.count(33, ring32, 4, len(words32)))
     case.hold_complete(False)
     return case
 
