@@ -206,7 +206,6 @@ module packet_parser (
   reg          p_ib_end;
   wire         p_take;
   wire         p_drop_now;
-  wire         p_clk;
 
   assign head_pop = head_valid && (!p_valid || p_take);
   assign p_drop_now = p_drop || last_valid && p_queue == last_queue && p_epoch == last_epoch;
@@ -236,27 +235,24 @@ module packet_parser (
     end
   end
 
-  clock_gate u_decode_gate (
-    .clk         (clk),
-    .enable      (head_pop),
-    .test_enable (scan_en),
-    .gated_clk   (p_clk)
-  );
-
-  always @(posedge p_clk) begin
-    p_data <= head_data;
-    p_half <= head_half;
-    p_line <= head_line;
-    p_queue <= head_queue;
-    p_epoch <= head_epoch;
-    p_level <= head_level;
-    p_index <= head_index;
-    p_end_dw <= head_end_dw;
-    p_cont <= head_cont;
-    p_mask <= head_mask;
-    p_count <= head_count;
-    p_low <= low[2:0];
-    p_ib_end <= head_has_end && head_buf_end && head_level != 2'd0;
+  // The decode register loads through an enable, not a clock gate: head_pop depends on p_take late in
+  // the cycle and misses a clock gate's enable setup after the tree.
+  always @(posedge clk) begin
+    if (head_pop) begin
+      p_data <= head_data;
+      p_half <= head_half;
+      p_line <= head_line;
+      p_queue <= head_queue;
+      p_epoch <= head_epoch;
+      p_level <= head_level;
+      p_index <= head_index;
+      p_end_dw <= head_end_dw;
+      p_cont <= head_cont;
+      p_mask <= head_mask;
+      p_count <= head_count;
+      p_low <= low[2:0];
+      p_ib_end <= head_has_end && head_buf_end && head_level != 2'd0;
+    end
   end
 
   // aligner slots by dword within the line
