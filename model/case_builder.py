@@ -229,8 +229,15 @@ class Case:
     def wait_faults(self, count):
         self.program.append((rm.P_WAIT_FAULTS, count))
 
-    def wait_misses(self, count):
-        self.program.append((rm.P_WAIT_MISSES, count))
+    def wait_misses(self, count, within=0):
+        self.program.append((rm.P_WAIT_MISSES, count, within))
+
+    def wait_pages(self, count, within=0):
+        self.program.append((rm.P_WAIT_PAGES, count, within))
+
+    def let_completes(self, count):
+        """Let count more COMPLETEs out while completions are held."""
+        self.program.append((rm.P_LET_COMPLETES, count))
 
     def hold_dispatch(self, cycles):
         self.program.append((rm.P_HOLD_DISPATCH, cycles))
@@ -267,9 +274,9 @@ class Case:
             if kind == rm.P_HOST:
                 word = op[1]
             elif kind in (rm.P_HOST_IDLE, rm.P_WAIT_CYCLES, rm.P_WAIT_FAULTS, rm.P_HOLD_COMPLETE,
-                          rm.P_WAIT_INV_DONE, rm.P_WAIT_MISSES, rm.P_HOLD_DISPATCH, rm.P_MEMORY_WRITE):
+                          rm.P_WAIT_INV_DONE, rm.P_HOLD_DISPATCH, rm.P_MEMORY_WRITE, rm.P_LET_COMPLETES):
                 a = op[1]
-            elif kind == rm.P_WAIT_SEGMENT:
+            elif kind in (rm.P_WAIT_SEGMENT, rm.P_WAIT_MISSES, rm.P_WAIT_PAGES):
                 a, b = op[1], op[2]
             elif kind == rm.P_REMAP:
                 a, b, word = op[1], op[2], op[3]

@@ -1085,17 +1085,20 @@ def fault_storm():
                       iommu_rsp_latency_min=4, iommu_rsp_latency_max=16,
                       complete_delay_min=20, complete_delay_max=60, cycle_limit=20000, stall_limit=3000)
 
-    # sixteen queues fault on pages that are not paged in until the end of the test
+    # sixteen queues fault on pages that are not paged in until the end of the test; their answers come late,
+    # so all sixteen misses must be open at once, and then all sixteen records taken
     case.hold_complete(True)
     for index in range(16):
         queue = 32 + index
         base = (0x66100 + index) << 16
-        case.map_page(31, base >> 16, faults=1)
+        case.map_page(31, base >> 16, faults=1, delay=1000)
         words = case.mixed(30)
         case.place_ring(31, base, 4, words)
         case.enable(queue, base, 4, 31)
         case.doorbell(queue, len(words))
+    case.wait_misses(16, within=600)
     case.wait_faults(16)
+    case.wait_pages(16, within=300)
 
     # queues 48 and 49 fault too and find no record free
     for index in range(16, 18):
@@ -1166,6 +1169,11 @@ def fault_storm():
     case.wait_segment(segment50, case.count(33, base50, 5, after_call))
     case.wait_segment(segment51, case.count(33, ring51b, 4, len(words51b)))
     case.wait_segment(segment32, case.count(33, ring32, 4, len(words32)))
+
+    # the oldest twelve page-ins complete; the thirteenth record is then the oldest and must keep its queue
+    # suspended until its own COMPLETE
+    case.let_completes(12)
+    case.wait_cycles(400)
     case.hold_complete(False)
     return case
 

@@ -72,6 +72,8 @@ module ring_fetcher_tb;
   localparam int P_HOLD_DISPATCH = 12;
   localparam int P_MEMORY_WRITE = 13;
   localparam int P_REMAP = 14;
+  localparam int P_WAIT_PAGES = 15;
+  localparam int P_LET_COMPLETES = 16;
 
   // back-pressure generators
   localparam int BP_AR_READY = 0;
@@ -377,6 +379,19 @@ module ring_fetcher_tb;
                      int'(op[95:64]), seg_received[s]);
   endfunction
 
+  // a bound of 0 leaves the wait to the watchdogs
+  task automatic wait_count(ref int counter, input int count, input int bound, input string what);
+    longint start;
+    start = cycle;
+    while (counter < count) begin
+      if (bound != 0 && cycle - start > longint'(bound)) begin
+        fail($sformatf("%0d of %0d %s within %0d cycles", counter, count, what, bound));
+        return;
+      end
+      @(posedge clk_core);
+    end
+  endtask
+
   task automatic run_program();
     logic [127:0] op;
     int kind;
@@ -410,15 +425,14 @@ module ring_fetcher_tb;
           while (faults_sent < a)
             @(posedge clk_core);
         end
-        P_WAIT_MISSES: begin
-          while (misses_seen < a)
-            @(posedge clk_core);
-        end
+        P_WAIT_MISSES: wait_count(misses_seen, a, b, "MISS requests");
+        P_WAIT_PAGES: wait_count(pages_seen, a, b, "PAGE requests");
         P_WAIT_INV_DONE: begin
           while (inv_done_count < a)
             @(posedge clk_core);
         end
         P_HOLD_COMPLETE: complete_hold = (a != 0);
+        P_LET_COMPLETES: complete_allow = a;
         P_HOLD_DISPATCH: disp_hold_until = cycle + longint'(a);
         P_INVAL: inval_post(a & 15, (a >> 16) & 63, b, word[31:0], 1'b0);
         P_MEMORY_WRITE: memory_write(a);

@@ -27,6 +27,7 @@
   int complete_tags [$];
   longint complete_times [$];
   bit complete_hold;
+  int complete_allow;
 
   int inval_tags [$];
   int inval_asids [$];
@@ -68,6 +69,7 @@
       page_shared[index] = record[0];
     end
     complete_hold = 1'b0;
+    complete_allow = 0;
     inval_at_release = 1'b0;
     faults_sent = 0;
     misses_seen = 0;
@@ -163,12 +165,17 @@
       if (!page_lookup.exists(key))
         fail($sformatf("MISS for space %0d page %h, which no buffer uses", iommu_req_asid, iommu_req_page));
       entry = page_lookup[key];
-      // a queue waits for its miss before it is granted again, so only a page of several queues is missed twice
+      // a queue waits for its miss before it is granted again, and a suspended queue fetches nothing before its
+      // COMPLETE, so only a page of several queues is missed while a miss or page request for it is open
       if (!page_shared[entry])
-        for (int other = 0; other < 16; other++)
+        for (int other = 0; other < 16; other++) begin
           if (slot_state[other] == 1 && slot_page[other] == entry)
             fail($sformatf("MISS on slot %0d for space %0d page %h, which slot %0d still waits for and no other queue uses",
                            tag, iommu_req_asid, iommu_req_page, other));
+          if (record_busy[other] && record_page[other] == entry)
+            fail($sformatf("MISS on slot %0d for space %0d page %h before the COMPLETE of its PAGE on record %0d",
+                           tag, iommu_req_asid, iommu_req_page, other));
+        end
       slot_state[tag] = 1;
       slot_page[tag] = entry;
       // a page stays out, or unreadable, until a PAGE request for it has been completed
@@ -237,7 +244,7 @@
     for (int tag = 0; tag < 16; tag++)
       if (slot_state[tag] == 1 && slot_ready[tag] <= cycle)
         answers.push_back(tag);
-    can_complete = !complete_hold && complete_tags.size() != 0 && complete_times[0] <= cycle;
+    can_complete = (!complete_hold || complete_allow > 0) && complete_tags.size() != 0 && complete_times[0] <= cycle;
     choice = int'(random32() % 3);
     if (inval_tags.size() != 0 && (choice == 0 || (answers.size() == 0 && !can_complete))) begin
       iommu_present_inval();
@@ -293,6 +300,8 @@
       else if (page_noread[entry] > 0)
         page_noread[entry] = page_noread[entry] - 1;
       record_busy[complete_tags[0]] = 1'b0;
+      if (complete_hold && complete_allow > 0)
+        complete_allow = complete_allow - 1;
       void'(complete_tags.pop_front());
       void'(complete_times.pop_front());
       completes_sent = completes_sent + 1;
