@@ -49,10 +49,10 @@ module fault_unit (
   input  wire         inv_busy
 );
 
-  localparam [1:0] SLOT_FREE = 2'd0;
-  localparam [1:0] SLOT_MISS = 2'd1;
-  localparam [1:0] SLOT_WAIT = 2'd2;
-  localparam [1:0] SLOT_PAGE = 2'd3;
+  localparam [1:0] FREE = 2'd0;
+  localparam [1:0] MISS = 2'd1;
+  localparam [1:0] WAIT = 2'd2;
+  localparam [1:0] PAGE = 2'd3;
 
   localparam [1:0] RECORD_FREE  = 2'd0;
   localparam [1:0] RECORD_FAULT = 2'd1;
@@ -162,8 +162,8 @@ module fault_unit (
                                 || (epoch_change_valid && (epoch_change_queue == slot_queue[i]));
       assign record_epoch_hit[i] = (inc_valid && (inc_queue == record_queue[i]))
                                 || (epoch_change_valid && (epoch_change_queue == record_queue[i]));
-      assign free_slot[i]    = slot_state[i] == SLOT_FREE;
-      assign miss_slot[i]    = slot_state[i] == SLOT_MISS;
+      assign free_slot[i]    = slot_state[i] == FREE;
+      assign miss_slot[i]    = slot_state[i] == MISS;
       assign free_record[i]  = (record_state[i] == RECORD_FREE) && !told[i];
       assign clear_record[i] = told[i] && (record_state[i] != RECORD_FAULT);
       assign retirable[i]    = (record_state[i] == RECORD_VOID) || record_passed[i];
@@ -271,27 +271,27 @@ module fault_unit (
 
       always @(posedge clk) begin
         if (rst) begin
-          status <= SLOT_FREE;
+          status <= FREE;
         end else begin
           case (status)
-            SLOT_FREE: begin
+            FREE: begin
               if (take_here) begin
-                status <= SLOT_MISS;
+                status <= MISS;
               end
             end
-            SLOT_MISS: begin
+            MISS: begin
               if (send_here) begin
-                status <= SLOT_WAIT;
+                status <= WAIT;
               end
             end
-            SLOT_WAIT: begin
+            WAIT: begin
               if (answer_here) begin
-                status <= fault_real ? SLOT_PAGE : SLOT_FREE;
+                status <= fault_real ? PAGE : FREE;
               end
             end
             default: begin
               if (paged_here) begin
-                status <= SLOT_FREE;
+                status <= FREE;
               end
             end
           endcase
