@@ -35,7 +35,8 @@ existed, and were left to the first full pass of the flow.
        generating lines and keeps two runs in flight, and a single busy
        queue's run goes on past 16 lines while no other queue waits. A run
        that follows the queue's previous run directly in the reorder buffer
-       continues at the next line. Otherwise it restarts at the previous run's
+       continues where that run stopped, which is the same line again when it
+       stopped inside a line. Otherwise it restarts at the previous run's
        last line, and the parser starts from the queue's restart offset, which
        it keeps in flip-flops.
      - ``test=one_queue``, held to the one-queue floor of the Ring fetcher
@@ -80,19 +81,24 @@ existed, and were left to the first full pass of the flow.
        fault found no record, and holding the response link for it deadlocked
        the link behind the completions that free records.
      - serious
-     - A slot is reserved when a miss is accepted, so records plus misses
-       outstanding never exceed 16. A readable translation releases the
-       slot. A miss that finds no slot ends its run and is tried again later.
-     - ``test=records``, and the IOMMU link model
+     - A fault takes a record only when one is free, and only then sends the
+       page request, so the response link is never held for want of a record.
+       A fault that finds every record in use leaves its queue waiting until
+       a record is free, and the queue then translates again. This replaced
+       the first fix, which reserved a record for every miss and stopped
+       healthy queues (second review, case 6).
+     - ``test=records``, ``test=fault_storm``, and the IOMMU link model
    * - 6
      - With 16 records in use, a retired record's replay missed (no entry
        installed by a fault, or the entry evicted), could not send its
        request, and the block hung.
      - serious
-     - A retired fault record stays as its queue's replay reservation until
-       the queue issues a line. A miss of the replaying queue uses that slot,
-       and a second fault appends it again at the tail of the arrival order.
-     - ``test=records``, and the IOMMU link model
+     - Misses use 16 miss slots of their own, apart from the fault records,
+       so a replay's miss always finds a slot once the misses in flight are
+       answered. A second fault of the replaying queue takes a record again,
+       at the tail of the arrival order. This replaced the first fix, which
+       kept the retired record as the replay's reservation.
+     - ``test=records``, ``test=fault_storm``, and the IOMMU link model
    * - 7
      - A record retired into a queue that the host had disabled and
        reconfigured for another ring, so packets came from the freed ring and
@@ -142,3 +148,83 @@ miss has just been answered ahead of its rotation, and the fault unit holds
 the IOMMU response link after an install until the queue has used the entry,
 for at most 256 cycles. The hold is a rule at the port and is given in the
 Ring fetcher interface, section Invalidations.
+
+Second review
+-------------
+
+A second review read the plan and the requirements again, without running
+anything, and reported six cases. Each was given a directed bench run and run
+on the design as it stood. Three failed and were fixed in the RTL, and three
+passed, so the design was left alone and the rule was written into the
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 40 18
+
+   * - #
+     - Failing case
+     - Result
+     - Fix or reason for none
+     - Test or run
+   * - 1
+     - A queue's run ends at line L because line L+1 misses, with the first
+       three dwords of a packet in L. Other queues' lines follow, so the
+       parser drops the partial packet, and the fault on L+1 arrives long
+       after. A replay from L+1 would start without the header.
+     - already handled
+     - The replay is an ordinary follow-on run. It restarts at the queue's
+       last issued line with the parser's restart offset, so the whole packet
+       is read again and sent once.
+     - ``test=split_fault``, ``test=faults``
+   * - 2
+     - The parser takes an indirect-buffer jump in the queue's older lines
+       while a prefetch miss is open, and the miss is then answered with a
+       fault. Restarting at the faulting ring line would skip the indirect
+       buffer. A reconfiguration during the miss fails the same way.
+     - already handled
+     - Any epoch change marks the queue's open miss stale, so the late fault
+       is void and the queue fetches from its redirected resume point. With
+       the split IOMMU link (case 6) a stale fault takes no record and sends
+       no page request.
+     - ``test=ib_fault``, ``test=disable``
+   * - 3
+     - A run ends at a write pointer inside a line, the line is read, and the
+       host then writes more dwords into it and rings again. Continuing at
+       the next line would skip or use a stale copy of the new dwords.
+     - already handled
+     - A run that stopped inside a line is always followed by one that reads
+       that line again, and the parser uses no dword at or above the end
+       recorded at the grant.
+     - ``test=line_refill``
+   * - 4
+     - Many queues in different address spaces have rings at one virtual
+       address, so their translations compete for four ways. A run that
+       restarts on the line before a page-crossing miss needs both pages at
+       once. With 64 queues and 400-cycle IOMMU answers every read after
+       cycle 20,000 was the restart line, and no queue reached the next page.
+     - fixed
+     - The translation of the line before a page-crossing miss is kept out of
+       replacement until its queue issues a line on the other page, changes
+       epoch or an invalidation starts. Up to three entries are kept (59
+       flip-flops), which always leaves one way of a set for installs.
+     - ``test=shared_set``
+   * - 5
+     - After a core reset the page map changes without an invalidation. An
+       entry that survived the reset would fetch from the old physical page.
+     - already handled
+     - The valid bits of the translation cache are flip-flops cleared by the
+       core reset, so the cache is empty from the first cycle after it.
+     - ``test=reset_remap``
+   * - 6
+     - Sixteen queues wait for page-in on faults and hold every record. A
+       healthy queue that needs an ordinary translation sends no miss and
+       waits for a page-in, so every queue stops at its next miss.
+     - fixed
+     - The IOMMU link separates translation from page-in. A miss needs only
+       one of 16 miss slots. A fault takes a record if one is free and then
+       sends a page request (kind 2), which the IOMMU completes in order. A
+       fault that finds no record leaves its queue waiting without a suspend
+       until a record is free, and the queue then translates again.
+     - ``test=fault_storm``, ``test=records``, and the IOMMU link model
+
