@@ -1,10 +1,16 @@
+source $::env(FLOW_DIR)/scripts/clock_memories.tcl
+
 # port budgets after the tree
 # The port delays count from the registers' mean clock arrival once the tree exists, so the
 # constraints are read again with the tree marked as built.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_wire_rc -clock -layer M5
-global_connect
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+source $::env(FLOW_DIR)/scripts/scan_reorder.tcl
 estimate_parasitics -placement
 
 # setup, then hold at both corners
