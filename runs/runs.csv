@@ -10,3 +10,6 @@ run,stage,rtl,cells,cell_area_um2,utilisation_pct,setup_wns_ps,setup_tns_ps,hold
 9,clock tree trial,as run 5,,,,,,,,,04_clock_tree_trial.rst,845e272
 10,clock tree trial,as run 7,89072,13235,56,-14.2,-14.2,4.8,,,04_clock_tree_trial.rst,cea6e30
 11,global routing trial,RTL of 28f26e4 from the global placement of 78545f5,,,,,,-7.7,0,,05_global_route_trial.rst,cea6e30
+12,clock tree with repair; memories off the tree; stopped during hold repair,as run 7,,,,-37.2,-37.2,-60.6,,,06_clock_tree.rst,cea6e30 with uncommitted clock scripts
+13,clock tree variants without repair; gates copied; memory buffers; scan order by clock arrival,as run 7,,,,-386.5,,-99.6,,,06_clock_tree.rst,cea6e30 with uncommitted clock scripts
+14,clock tree with repair,as run 7,81011,12629,55,2.8,0,4.2,,,06_clock_tree.rst,6dcfb47
