@@ -4,7 +4,7 @@ RUMUR ?= rumur
 CC ?= cc
 CFLAGS ?= -O2 -mcx16
 
-MODELS := iommu_link iommu_link_progress context_pipeline
+MODELS := iommu_link iommu_link_invalidate iommu_link_progress context_pipeline
 
 .PHONY: model all clean
 .SECONDARY:
@@ -13,12 +13,26 @@ model all: $(MODELS:%=$(BUILD)/%.log)
 $(BUILD):
 	mkdir -p $@
 
-# the progress run repeats the link model with one line per queue, because
-# the liveness pass at two lines takes longer than five minutes
+# the main run has no invalidations or host disables, because with them three
+# queues at two lines each run far past five minutes; this run adds them with
+# one line a queue and one miss slot and one record
+$(BUILD)/iommu_link_invalidate.m: iommu_link.m | $(BUILD)
+	sed -e 's/^  SLOTS: 2;/  SLOTS: 1;/' \
+	    -e 's/^  RECORDS: 2;/  RECORDS: 1;/' \
+	    -e 's/^  LINES: 2;/  LINES: 1;/' \
+	    -e 's/^  ROB_LINES: 1;/  ROB_LINES: 2;/' \
+	    -e 's/^  UNREADABLE_XLATE: false;/  UNREADABLE_XLATE: true;/' \
+	    -e 's/^  INVALIDATIONS: false;/  INVALIDATIONS: true;/' \
+	    -e 's/^  HOST_DISABLE: false;/  HOST_DISABLE: true;/' $< > $@
+	test $$(diff $< $@ | grep -c '^>') -eq 7
+
 $(BUILD)/iommu_link_progress.m: iommu_link.m | $(BUILD)
-	sed -e 's/^  PROGRESS: false;/  PROGRESS: true;/' -e 's/^  LINES: 2;/  LINES: 1;/' $< > $@
-	grep -q '^  PROGRESS: true;' $@
-	grep -q '^  LINES: 1;' $@
+	sed -e 's/^  PROGRESS: false;/  PROGRESS: true;/' \
+	    -e 's/^  LINES: 2;/  LINES: 1;/' \
+	    -e 's/^  ROB_LINES: 1;/  ROB_LINES: 2;/' \
+	    -e 's/^  UNREADABLE_XLATE: false;/  UNREADABLE_XLATE: true;/' \
+	    -e 's/^  INVALIDATIONS: false;/  INVALIDATIONS: true;/' $< > $@
+	test $$(diff $< $@ | grep -c '^>') -eq 5
 
 $(BUILD)/iommu_link.m $(BUILD)/context_pipeline.m: $(BUILD)/%.m: %.m | $(BUILD)
 	cp $< $@

@@ -1,27 +1,34 @@
 -- sizes
 const
-  QUEUES: 2;
+  QUEUES: 3;
+  SLOTS: 2;
   RECORDS: 2;
   LINES: 2;
-  ROB_LINES: 2;
+  ROB_LINES: 1;
   REQ_DEPTH: 1;
   RSP_DEPTH: 1;
   INV_TAGS: 1;
   EPOCHS: 4;
 
--- protocol options, each false value fails a check
-  COMPLETE_OLDEST: true;
+-- protocol options, the design's choice first
+  MISS_NEEDS_RECORD: false;
+  STALE_ANSWER_VOID: true;
+  MISS_STALE_FLAG: true;
+  COMPLETE_IN_ARRIVAL_ORDER: true;
   MISS_AFTER_ALLOCATION: true;
   IOMMU_SINKS_REQUESTS: true;
-  RECORD_STALE_FLAG: true;
-  INVALIDATIONS: true;
-  HOST_DISABLE: true;
+
+-- environment
+  UNREADABLE_XLATE: false;
+  INVALIDATIONS: false;
+  HOST_DISABLE: false;
   REDIRECTS: true;
   PROGRESS: false;
 
 type
   queue_t: scalarset(QUEUES);
-  slot_t: 0..RECORDS-1;
+  slot_t: 0..SLOTS-1;
+  record_index_t: 0..RECORDS-1;
   order_index_t: 0..RECORDS-1;
   order_count_t: 0..RECORDS;
   line_t: 0..LINES-1;
@@ -36,20 +43,32 @@ type
   rsp_count_t: 0..RSP_DEPTH;
   marks_t: array [inv_t] of boolean;
 
-  slot_state_t: enum { FREE, MISS, WAIT, FAULTED, VOID, REPLAY };
+  -- miss slots: a miss to send, a miss sent, a fault's page until its PAGE leaves
+  slot_state_t: enum { SLOT_FREE, SLOT_READY, SLOT_SENT, SLOT_PAGE };
 
-  record_t: record
+  slot_entry_t: record
     state: slot_state_t;
     queue: queue_t;
     line: line_t;
-    age: age_t;
     stale: boolean;
+    age: age_t;
+  end;
+
+  -- fault records, taken at a fault answer in arrival order
+  record_state_t: enum { RECORD_FREE, RECORD_FAULT, RECORD_VOID };
+
+  record_entry_t: record
+    state: record_state_t;
+    queue: queue_t;
+    line: line_t;
+    slot: slot_t;
     passed: boolean;
     watch: rob_index_t;
+    page_sent: boolean;
     completed: boolean;
   end;
 
-  -- the lines of a queue share one page.
+  -- each line of a queue is on a page of its own.
   -- epochs are kept relative to the queue's own epoch: age = epoch[q] - line epoch.
   -- old and stale are checker state, not hardware.
   read_t: record
@@ -67,10 +86,11 @@ type
     old: marks_t;
   end;
 
-  req_kind_t: enum { MISS_REQ, INV_DONE };
+  req_kind_t: enum { MISS, INV_DONE, PAGE };
   req_t: record
     kind: req_kind_t;
     tag: slot_t;
+    record_tag: record_index_t;
     inv_tag: inv_t;
     queue: queue_t;
     line: line_t;
@@ -80,6 +100,7 @@ type
   rsp_t: record
     kind: rsp_kind_t;
     tag: slot_t;
+    record_tag: record_index_t;
     inv_tag: inv_t;
     queue: queue_t;
     line: line_t;
@@ -88,7 +109,7 @@ type
   end;
 
   page_request_t: record
-    tag: slot_t;
+    record_tag: record_index_t;
     queue: queue_t;
     line: line_t;
   end;
@@ -106,17 +127,19 @@ var
   next_issue: array [queue_t] of position_t;
   suspend: array [queue_t] of boolean;
   miss_wait: array [queue_t] of boolean;
+  record_wait: array [queue_t] of boolean;
 
   -- block: translation cache, allocation stage, reorder buffer
-  tlb: array [queue_t] of tlb_t;
+  tlb: array [queue_t] of array [line_t] of tlb_t;
   pipe_full: boolean;
   pipe: read_t;
   rob: array [rob_index_t] of read_t;
   rob_count: rob_count_t;
 
   -- block: fault_unit
-  slots: array [slot_t] of record_t;
-  order: array [order_index_t] of slot_t;
+  slots: array [slot_t] of slot_entry_t;
+  records: array [record_index_t] of record_entry_t;
+  order: array [order_index_t] of record_index_t;
   order_count: order_count_t;
   inv_active: boolean;
   inv_tag: inv_t;
@@ -128,14 +151,15 @@ var
   rsp_count: rsp_count_t;
 
   -- iommu
-  readable: array [queue_t] of boolean;
+  readable: array [queue_t] of array [line_t] of boolean;
   inv_open: array [inv_t] of boolean;
   iommu_miss: array [slot_t] of iommu_miss_t;
   page_requests: array [order_index_t] of page_request_t;
   page_request_count: order_count_t;
 
-  -- host and fabric stop acting, used by the progress check
+  -- progress checks: the host stops, then page-ins may stop as well
   frozen: boolean;
+  held: boolean;
 
 -- helpers
 function no_marks(): marks_t;
@@ -158,6 +182,7 @@ end;
 function youngest_in_rob(q: queue_t): rob_index_t;
 var found: rob_index_t;
 begin
+  found := 0;
   for i: rob_index_t do
     if i < rob_count then
       if rob[i].queue = q then found := i; endif;
@@ -185,24 +210,56 @@ begin
   return false;
 end;
 
-function holds(s: slot_t; q: queue_t): boolean;
+function slot_held(s: slot_t; q: queue_t): boolean;
 begin
-  if slots[s].state = FREE then return false; endif;
+  if slots[s].state != SLOT_READY & slots[s].state != SLOT_SENT then return false; endif;
   return slots[s].queue = q;
 end;
 
-function slot_of(q: queue_t; state: slot_state_t): boolean;
+function record_held(r: record_index_t; q: queue_t): boolean;
 begin
-  for s: slot_t do
-    if holds(s, q) & slots[s].state = state then return true; endif;
+  if records[r].state = RECORD_FREE then return false; endif;
+  return records[r].queue = q;
+end;
+
+function has_fault_record(q: queue_t): boolean;
+begin
+  for r: record_index_t do
+    if record_held(r, q) & records[r].state = RECORD_FAULT then return true; endif;
   endfor;
   return false;
+end;
+
+function slots_in_use(): 0..SLOTS;
+var n: 0..SLOTS;
+begin
+  n := 0;
+  for s: slot_t do
+    if slots[s].state = SLOT_READY | slots[s].state = SLOT_SENT then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
+function records_in_use(): 0..RECORDS;
+var n: 0..RECORDS;
+begin
+  n := 0;
+  for r: record_index_t do
+    if records[r].state != RECORD_FREE then n := n + 1; endif;
+  endfor;
+  return n;
 end;
 
 procedure free_slot(s: slot_t);
 begin
   undefine slots[s];
-  slots[s].state := FREE;
+  slots[s].state := SLOT_FREE;
+end;
+
+procedure free_record(r: record_index_t);
+begin
+  undefine records[r];
+  records[r].state := RECORD_FREE;
 end;
 
 procedure push_req(m: req_t);
@@ -246,13 +303,6 @@ begin
   undefine order[order_count];
 end;
 
-procedure append_order(s: slot_t);
-begin
-  assert order_count < RECORDS "fault order overflow";
-  order[order_count] := s;
-  order_count := order_count + 1;
-end;
-
 -- epoch change of a queue (disable, jump or return)
 procedure bump_epoch(q: queue_t);
 begin
@@ -269,28 +319,28 @@ begin
     endif;
   endfor;
   for s: slot_t do
-    if holds(s, q) then
-      if slots[s].state = FAULTED then
-        slots[s].state := VOID;
-      elsif slots[s].state = REPLAY then
-        free_slot(s);
-      elsif slots[s].state = MISS | slots[s].state = WAIT then
-        if RECORD_STALE_FLAG then
-          slots[s].stale := true;
-        else
-          slots[s].age := (slots[s].age + 1) % EPOCHS;
-        endif;
+    if slot_held(s, q) then
+      if MISS_STALE_FLAG then
+        slots[s].stale := true;
+      else
+        slots[s].age := (slots[s].age + 1) % EPOCHS;
       endif;
     endif;
   endfor;
+  for r: record_index_t do
+    if record_held(r, q) & records[r].state = RECORD_FAULT then
+      records[r].state := RECORD_VOID;
+    endif;
+  endfor;
   suspend[q] := false;
+  record_wait[q] := false;
 end;
 
 -- fetch engine
 ruleset q: queue_t do
   rule "lookup hit"
-    enabled[q] & position[q] < LINES & !suspend[q] & !miss_wait[q] & !pipe_full
-    & tlb[q].valid
+    enabled[q] & position[q] < LINES & !suspend[q] & !miss_wait[q] & !record_wait[q]
+    & !pipe_full & tlb[q][position[q]].valid
   ==>
   begin
     pipe_full := true;
@@ -299,43 +349,32 @@ ruleset q: queue_t do
     pipe.age := 0;
     pipe.inv := false;
     pipe.returned := false;
-    pipe.old := tlb[q].old;
+    pipe.old := tlb[q][position[q]].old;
     pipe.stale := false;
     position[q] := position[q] + 1;
   end;
 
+  -- the old protocol reserved a fault record for every miss sent
   rule "lookup miss"
-    enabled[q] & position[q] < LINES & !suspend[q] & !miss_wait[q]
-    & !tlb[q].valid
-    & (exists s: slot_t do slots[s].state = FREE endexists | slot_of(q, REPLAY))
+    enabled[q] & position[q] < LINES & !suspend[q] & !miss_wait[q] & !record_wait[q]
+    & !tlb[q][position[q]].valid
+    & (exists s: slot_t do slots[s].state = SLOT_FREE endexists)
+    & (!MISS_NEEDS_RECORD | slots_in_use() + records_in_use() < RECORDS)
     & (!MISS_AFTER_ALLOCATION | !pipe_has(q))
   ==>
   var chosen: slot_t;
   begin
     chosen := 0;
-    if slot_of(q, REPLAY) then
-      for s: slot_t do
-        if holds(s, q) & slots[s].state = REPLAY then chosen := s; endif;
-      endfor;
-    else
-      for s: slot_t do
-        if slots[s].state = FREE then chosen := s; endif;
-      endfor;
-    endif;
-    slots[chosen].state := MISS;
+    for s: slot_t do
+      if slots[s].state = SLOT_FREE then chosen := s; endif;
+    endfor;
+    slots[chosen].state := SLOT_READY;
     slots[chosen].queue := q;
     slots[chosen].line := position[q];
-    if RECORD_STALE_FLAG then
+    if MISS_STALE_FLAG then
       slots[chosen].stale := false;
     else
       slots[chosen].age := 0;
-    endif;
-    slots[chosen].completed := false;
-    slots[chosen].passed := !rob_has(q);
-    if rob_has(q) then
-      slots[chosen].watch := youngest_in_rob(q);
-    else
-      undefine slots[chosen].watch;
     endif;
     miss_wait[q] := true;
   end;
@@ -351,9 +390,6 @@ begin
   endif;
   rob[rob_count] := pipe;
   rob_count := rob_count + 1;
-  for s: slot_t do
-    if holds(s, pipe.queue) & slots[s].state = REPLAY then free_slot(s); endif;
-  endfor;
   pipe_full := false;
   undefine pipe;
 end;
@@ -374,14 +410,14 @@ var head: read_t;
 begin
   head := rob[0];
   assert (head.age = 0) = !head.stale "stale line matches a wrapped epoch";
-  for s: slot_t do
-    if slots[s].state != FREE & !slots[s].passed then
-      if slots[s].watch = 0 then
-        assert slots[s].queue = head.queue "record watches a line of another queue";
-        slots[s].passed := true;
-        undefine slots[s].watch;
+  for r: record_index_t do
+    if records[r].state != RECORD_FREE & !records[r].passed then
+      if records[r].watch = 0 then
+        assert records[r].queue = head.queue "record watches a line of another queue";
+        records[r].passed := true;
+        undefine records[r].watch;
       else
-        slots[s].watch := slots[s].watch - 1;
+        records[r].watch := records[r].watch - 1;
       endif;
     endif;
   endfor;
@@ -411,7 +447,7 @@ begin
   consume(true);
 end;
 
--- fault_unit: request port, INV_DONE first
+-- fault_unit: request port, INV_DONE first, then misses and page requests in either order
 rule "send inv_done"
   inv_active & !inv_busy() & req_count < REQ_DEPTH
 ==>
@@ -424,7 +460,9 @@ begin
     endif;
   endfor;
   for q: queue_t do
-    assert !tlb[q].valid | !tlb[q].old[inv_tag] "inv_done sent with the old translation cached";
+    for l: line_t do
+      assert !tlb[q][l].valid | !tlb[q][l].old[inv_tag] "inv_done sent with the old translation cached";
+    endfor;
   endfor;
   undefine m;
   m.kind := INV_DONE;
@@ -436,35 +474,88 @@ end;
 
 ruleset s: slot_t do
   rule "send miss"
-    slots[s].state = MISS & req_count < REQ_DEPTH
+    slots[s].state = SLOT_READY & req_count < REQ_DEPTH
     & !(inv_active & !inv_busy())
-    & !(exists t: slot_t do t < s & slots[t].state = MISS endexists)
+    & !(exists t: slot_t do t < s & slots[t].state = SLOT_READY endexists)
   ==>
   var m: req_t;
   begin
     undefine m;
-    m.kind := MISS_REQ;
+    m.kind := MISS;
     m.tag := s;
     m.queue := slots[s].queue;
     m.line := slots[s].line;
     push_req(m);
-    slots[s].state := WAIT;
+    slots[s].state := SLOT_SENT;
+  end;
+endruleset;
+
+-- page requests go in arrival order, so their completions come back in it
+ruleset i: order_index_t do
+  rule "send page request"
+    i < order_count & req_count < REQ_DEPTH
+    & !(inv_active & !inv_busy())
+    & !records[order[i]].page_sent
+    & (!COMPLETE_IN_ARRIVAL_ORDER
+       | !(exists j: order_index_t do j < i & !records[order[j]].page_sent endexists))
+  ==>
+  var m: req_t;
+  begin
+    undefine m;
+    m.kind := PAGE;
+    m.record_tag := order[i];
+    m.queue := records[order[i]].queue;
+    m.line := records[order[i]].line;
+    push_req(m);
+    records[order[i]].page_sent := true;
+    assert slots[records[order[i]].slot].state = SLOT_PAGE "page request without its slot";
+    free_slot(records[order[i]].slot);
+    undefine records[order[i]].slot;
   end;
 endruleset;
 
 -- fault_unit: response port
-procedure fault_record(s: slot_t);
-var q: queue_t;
+procedure fault_answer(s: slot_t);
+var q: queue_t; r: record_index_t; stale: boolean;
 begin
   q := slots[s].queue;
-  miss_wait[q] := false;
-  if (RECORD_STALE_FLAG & slots[s].stale) | (!RECORD_STALE_FLAG & slots[s].age != 0) then
-    slots[s].state := VOID;
+  if MISS_STALE_FLAG then
+    stale := slots[s].stale;
   else
-    slots[s].state := FAULTED;
-    suspend[q] := true;
+    stale := slots[s].age != 0;
   endif;
-  append_order(s);
+  miss_wait[q] := false;
+  if stale & STALE_ANSWER_VOID then
+    -- off the queue's path: no record, no page request
+  elsif exists t: record_index_t do records[t].state = RECORD_FREE endexists then
+    r := 0;
+    for t: record_index_t do
+      if records[t].state = RECORD_FREE then r := t; endif;
+    endfor;
+    records[r].state := RECORD_FAULT;
+    records[r].queue := q;
+    records[r].line := slots[s].line;
+    records[r].slot := s;
+    records[r].passed := !rob_has(q);
+    if rob_has(q) then
+      records[r].watch := youngest_in_rob(q);
+    else
+      undefine records[r].watch;
+    endif;
+    records[r].page_sent := false;
+    records[r].completed := false;
+    assert order_count < RECORDS "fault order overflow";
+    order[order_count] := r;
+    order_count := order_count + 1;
+    suspend[q] := true;
+    undefine slots[s];
+    slots[s].state := SLOT_PAGE;
+    return;
+  else
+    assert !MISS_NEEDS_RECORD "fault answer without its reserved record";
+    record_wait[q] := true;
+  endif;
+  free_slot(s);
 end;
 
 rule "take xlate"
@@ -473,16 +564,16 @@ rule "take xlate"
 var s: slot_t; q: queue_t;
 begin
   s := rsp[0].tag;
-  assert slots[s].state = WAIT "xlate for a record that is not waiting";
+  assert slots[s].state = SLOT_SENT "xlate for a slot whose miss was not sent";
   q := slots[s].queue;
   if rsp[0].read then
-    tlb[q].valid := true;
-    tlb[q].old := rsp[0].old;
+    tlb[q][slots[s].line].valid := true;
+    tlb[q][slots[s].line].old := rsp[0].old;
     miss_wait[q] := false;
     free_slot(s);
   else
     -- no read permission
-    fault_record(s);
+    fault_answer(s);
   endif;
   pop_rsp();
 end;
@@ -493,31 +584,31 @@ rule "take fault"
 var s: slot_t;
 begin
   s := rsp[0].tag;
-  assert slots[s].state = WAIT "fault for a record that is not waiting";
-  fault_record(s);
+  assert slots[s].state = SLOT_SENT "fault for a slot whose miss was not sent";
+  fault_answer(s);
   pop_rsp();
 end;
 
 rule "take complete"
   rsp_count > 0 & rsp[0].kind = COMPLETE
 ==>
-var target: order_index_t; found: boolean;
+var r: record_index_t; found: boolean;
 begin
+  r := rsp[0].record_tag;
+  assert records[r].state != RECORD_FREE "complete for a free record";
+  assert records[r].page_sent "complete for a record whose page request was not sent";
+  assert !records[r].completed "second complete for a record";
   found := false;
-  target := 0;
-  if COMPLETE_OLDEST then
-    for i: order_index_t do
-      if !found & i < order_count then
-        if !slots[order[i]].completed then target := i; found := true; endif;
+  for i: order_index_t do
+    if i < order_count & !found then
+      if order[i] = r then
+        found := true;
+      else
+        assert records[order[i]].completed "complete out of arrival order";
       endif;
-    endfor;
-  else
-    found := order_count > 0;
-  endif;
-  assert found "complete with no record waiting for it";
-  assert order[target] = rsp[0].tag "complete out of fault order";
-  assert !slots[order[target]].completed "second complete for a record";
-  slots[order[target]].completed := true;
+    endif;
+  endfor;
+  records[r].completed := true;
   pop_rsp();
 end;
 
@@ -525,8 +616,8 @@ rule "take inval"
   rsp_count > 0 & rsp[0].kind = INVAL & !inv_active
 ==>
 begin
-  tlb[rsp[0].queue].valid := false;
-  tlb[rsp[0].queue].old := no_marks();
+  tlb[rsp[0].queue][rsp[0].line].valid := false;
+  tlb[rsp[0].queue][rsp[0].line].old := no_marks();
   if pipe_full then pipe.inv := true; endif;
   for i: rob_index_t do
     if i < rob_count then
@@ -538,31 +629,28 @@ begin
   pop_rsp();
 end;
 
--- fault_unit: retirement in arrival order
+-- fault_unit: retirement in arrival order frees the record for any waiting fault
 rule "retire"
-  order_count > 0 & slots[order[0]].completed
-  & (slots[order[0]].state = VOID | slots[order[0]].passed)
+  order_count > 0 & records[order[0]].completed
+  & (records[order[0]].state = RECORD_VOID | records[order[0]].passed)
 ==>
-var s: slot_t; q: queue_t;
+var r: record_index_t; q: queue_t;
 begin
-  s := order[0];
-  q := slots[s].queue;
-  if slots[s].state = VOID then
-    free_slot(s);
-  else
-    assert slots[s].state = FAULTED "retired record neither void nor faulted";
-    assert position[q] = slots[s].line "replay does not start at the faulting line";
+  r := order[0];
+  q := records[r].queue;
+  if records[r].state = RECORD_FAULT then
+    assert position[q] = records[r].line "replay does not start at the faulting line";
     assert !(pipe_has(q) & !pipe.stale) "replay starts before an older line of the queue was allocated";
     for i: rob_index_t do
       if i < rob_count then
         assert rob[i].queue != q | rob[i].stale "replay starts before the parser passed the older lines";
       endif;
     endfor;
-    slots[s].state := REPLAY;
-    slots[s].completed := false;
     suspend[q] := false;
   endif;
+  free_record(r);
   pop_order();
+  for p: queue_t do record_wait[p] := false; endfor;
 end;
 
 -- host
@@ -592,9 +680,16 @@ begin
   frozen := true;
 end;
 
+rule "hold page requests"
+  frozen & !held
+==>
+begin
+  held := true;
+end;
+
 -- iommu: request channel
 rule "iommu takes miss"
-  req_count > 0 & req[0].kind = MISS_REQ
+  req_count > 0 & req[0].kind = MISS
   & (IOMMU_SINKS_REQUESTS | !(exists t: slot_t do iommu_miss[t].valid endexists))
 ==>
 var m: req_t;
@@ -603,17 +698,37 @@ begin
   assert !iommu_miss[m.tag].valid "miss tag already pending at the iommu";
   for i: rsp_index_t do
     if i < rsp_count then
-      assert rsp[i].kind = INVAL | rsp[i].tag != m.tag "miss tag still in use on the response channel";
-    endif;
-  endfor;
-  for i: order_index_t do
-    if i < page_request_count then
-      assert page_requests[i].tag != m.tag "miss tag still held by a page request";
+      assert (rsp[i].kind != XLATE & rsp[i].kind != FAULT) | rsp[i].tag != m.tag
+        "miss tag still in use on the response channel";
     endif;
   endfor;
   iommu_miss[m.tag].valid := true;
   iommu_miss[m.tag].queue := m.queue;
   iommu_miss[m.tag].line := m.line;
+  pop_req();
+end;
+
+rule "iommu takes page request"
+  req_count > 0 & req[0].kind = PAGE
+==>
+var m: req_t;
+begin
+  m := req[0];
+  for i: order_index_t do
+    if i < page_request_count then
+      assert page_requests[i].record_tag != m.record_tag "record tag already held by a page request";
+    endif;
+  endfor;
+  for i: rsp_index_t do
+    if i < rsp_count then
+      assert rsp[i].kind != COMPLETE | rsp[i].record_tag != m.record_tag "record tag still in use on the response channel";
+    endif;
+  endfor;
+  assert page_request_count < RECORDS "page request queue overflow";
+  page_requests[page_request_count].record_tag := m.record_tag;
+  page_requests[page_request_count].queue := m.queue;
+  page_requests[page_request_count].line := m.line;
+  page_request_count := page_request_count + 1;
   pop_req();
 end;
 
@@ -631,76 +746,60 @@ begin
   pop_req();
 end;
 
--- iommu: answers
-procedure open_page_request(s: slot_t);
+-- iommu: answers, which start no page-in
+procedure answer(s: slot_t; kind: rsp_kind_t; permitted: boolean);
+var m: rsp_t;
 begin
-  assert page_request_count < RECORDS "page request queue overflow";
-  page_requests[page_request_count].tag := s;
-  page_requests[page_request_count].queue := iommu_miss[s].queue;
-  page_requests[page_request_count].line := iommu_miss[s].line;
-  page_request_count := page_request_count + 1;
+  undefine m;
+  m.kind := kind;
+  m.tag := s;
+  m.queue := iommu_miss[s].queue;
+  m.line := iommu_miss[s].line;
+  if kind = XLATE then
+    m.read := permitted;
+    m.old := no_marks();
+  endif;
+  push_rsp(m);
+  undefine iommu_miss[s];
+  iommu_miss[s].valid := false;
 end;
 
 ruleset s: slot_t do
   rule "iommu answers xlate"
     iommu_miss[s].valid & rsp_count < RSP_DEPTH
-    & readable[iommu_miss[s].queue]
+    & readable[iommu_miss[s].queue][iommu_miss[s].line]
   ==>
-  var m: rsp_t;
   begin
-    undefine m;
-    m.kind := XLATE;
-    m.tag := s;
-    m.read := true;
-    m.old := no_marks();
-    push_rsp(m);
-    undefine iommu_miss[s];
-    iommu_miss[s].valid := false;
+    answer(s, XLATE, true);
   end;
 
   rule "iommu answers xlate without read"
-    iommu_miss[s].valid & rsp_count < RSP_DEPTH
-    & !readable[iommu_miss[s].queue]
+    UNREADABLE_XLATE & iommu_miss[s].valid & rsp_count < RSP_DEPTH
+    & !readable[iommu_miss[s].queue][iommu_miss[s].line]
   ==>
-  var m: rsp_t;
   begin
-    open_page_request(s);
-    undefine m;
-    m.kind := XLATE;
-    m.tag := s;
-    m.read := false;
-    m.old := no_marks();
-    push_rsp(m);
-    undefine iommu_miss[s];
-    iommu_miss[s].valid := false;
+    answer(s, XLATE, false);
   end;
 
   rule "iommu answers fault"
     iommu_miss[s].valid & rsp_count < RSP_DEPTH
-    & !readable[iommu_miss[s].queue]
+    & !readable[iommu_miss[s].queue][iommu_miss[s].line]
   ==>
-  var m: rsp_t;
   begin
-    open_page_request(s);
-    undefine m;
-    m.kind := FAULT;
-    m.tag := s;
-    push_rsp(m);
-    undefine iommu_miss[s];
-    iommu_miss[s].valid := false;
+    answer(s, FAULT, false);
   end;
 endruleset;
 
--- iommu: page requests complete in fault order
+-- iommu: page requests complete in the order they came
 procedure complete_head(map: boolean);
 var m: rsp_t;
 begin
   if map then
-    readable[page_requests[0].queue] := true;
+    readable[page_requests[0].queue][page_requests[0].line] := true;
   endif;
   undefine m;
   m.kind := COMPLETE;
-  m.tag := page_requests[0].tag;
+  m.record_tag := page_requests[0].record_tag;
   push_rsp(m);
   for i: order_index_t do
     if i + 1 < page_request_count then page_requests[i] := page_requests[i + 1]; endif;
@@ -710,14 +809,14 @@ begin
 end;
 
 rule "iommu completes page request"
-  page_request_count > 0 & rsp_count < RSP_DEPTH
+  page_request_count > 0 & rsp_count < RSP_DEPTH & !held
 ==>
 begin
   complete_head(true);
 end;
 
 rule "iommu completes page request unresolved"
-  page_request_count > 0 & rsp_count < RSP_DEPTH
+  page_request_count > 0 & rsp_count < RSP_DEPTH & !held
 ==>
 begin
   complete_head(false);
@@ -725,104 +824,166 @@ end;
 
 -- iommu: mapping changes
 ruleset q: queue_t do
-  ruleset t: inv_t do
-    rule "iommu invalidates page"
-      INVALIDATIONS & readable[q] & !inv_open[t] & rsp_count < RSP_DEPTH
-    ==>
-    var m: rsp_t;
-    begin
-      readable[q] := false;
-      inv_open[t] := true;
-      if tlb[q].valid then tlb[q].old[t] := true; endif;
-      if pipe_full then
-        if pipe.queue = q then pipe.old[t] := true; endif;
-      endif;
-      for i: rob_index_t do
-        if i < rob_count then
-          if rob[i].queue = q & !rob[i].returned then rob[i].old[t] := true; endif;
+  ruleset l: line_t do
+    ruleset t: inv_t do
+      rule "iommu invalidates page"
+        INVALIDATIONS & readable[q][l] & !inv_open[t] & rsp_count < RSP_DEPTH
+      ==>
+      var m: rsp_t;
+      begin
+        readable[q][l] := false;
+        inv_open[t] := true;
+        if tlb[q][l].valid then tlb[q][l].old[t] := true; endif;
+        if pipe_full then
+          if pipe.queue = q & pipe.line = l then pipe.old[t] := true; endif;
         endif;
-      endfor;
-      for i: rsp_index_t do
-        if i < rsp_count then
-          if rsp[i].kind = XLATE then
-            if rsp[i].read & slots[rsp[i].tag].queue = q then
-              rsp[i].old[t] := true;
+        for i: rob_index_t do
+          if i < rob_count then
+            if rob[i].queue = q & rob[i].line = l & !rob[i].returned then rob[i].old[t] := true; endif;
+          endif;
+        endfor;
+        for i: rsp_index_t do
+          if i < rsp_count then
+            if rsp[i].kind = XLATE then
+              if rsp[i].read & rsp[i].queue = q & rsp[i].line = l then
+                rsp[i].old[t] := true;
+              endif;
             endif;
           endif;
-        endif;
-      endfor;
-      undefine m;
-      m.kind := INVAL;
-      m.inv_tag := t;
-      m.queue := q;
-      push_rsp(m);
-    end;
+        endfor;
+        undefine m;
+        m.kind := INVAL;
+        m.inv_tag := t;
+        m.queue := q;
+        m.line := l;
+        push_rsp(m);
+      end;
+    endruleset;
   endruleset;
 endruleset;
 
--- checks
-invariant "a queue owns at most one live record"
+-- ownership
+invariant "a queue holds at most one miss slot"
   forall q: queue_t do
-    (forall s: slot_t do
+    forall s: slot_t do
       forall u: slot_t do
-        (s != u & holds(s, q) & holds(u, q)) -> (slots[s].state = VOID | slots[u].state = VOID)
+        (s != u & slot_held(s, q)) -> !slot_held(u, q)
       endforall
-    endforall)
+    endforall
   endforall;
 
-invariant "miss_wait matches a reserved record"
+invariant "miss_wait matches a miss slot"
   forall q: queue_t do
-    miss_wait[q] = (slot_of(q, MISS) | slot_of(q, WAIT))
+    miss_wait[q] = (exists s: slot_t do slot_held(s, q) endexists)
   endforall;
 
-invariant "suspend matches a faulted record"
+invariant "a queue owns at most one live fault record"
   forall q: queue_t do
-    suspend[q] = slot_of(q, FAULTED)
+    forall r: record_index_t do
+      forall u: record_index_t do
+        (r != u & record_held(r, q) & records[r].state = RECORD_FAULT) -> !(record_held(u, q) & records[u].state = RECORD_FAULT)
+      endforall
+    endforall
   endforall;
 
-invariant "fault order holds exactly the faulted and void records"
+invariant "suspend matches a fault record"
+  forall q: queue_t do
+    suspend[q] = has_fault_record(q)
+  endforall;
+
+invariant "a queue waits for a record only while every record is taken"
+  forall q: queue_t do
+    record_wait[q] -> (!miss_wait[q] & !suspend[q]
+                       & forall r: record_index_t do records[r].state != RECORD_FREE endforall)
+  endforall;
+
+invariant "a slot keeps a fault's page exactly until its page request leaves"
   forall s: slot_t do
-    (slots[s].state = FAULTED | slots[s].state = VOID)
-    = (exists i: order_index_t do i < order_count & order[i] = s endexists)
+    (slots[s].state = SLOT_PAGE)
+    = (exists r: record_index_t do
+         records[r].state != RECORD_FREE & !records[r].page_sent & records[r].slot = s
+       endexists)
   endforall;
 
-function on_link(s: slot_t): boolean;
+-- order
+invariant "arrival order holds exactly the taken records"
+  forall r: record_index_t do
+    (records[r].state != RECORD_FREE)
+    = (exists i: order_index_t do i < order_count & order[i] = r endexists)
+  endforall;
+
+invariant "page requests sent form a prefix of the arrival order"
+  forall i: order_index_t do
+    forall j: order_index_t do
+      (i < j & j < order_count) -> (records[order[j]].page_sent -> records[order[i]].page_sent)
+    endforall
+  endforall;
+
+function slot_on_link(s: slot_t): boolean;
 begin
   if iommu_miss[s].valid then return true; endif;
   for i: req_index_t do
     if i < req_count then
-      if req[i].kind = MISS_REQ & req[i].tag = s then return true; endif;
+      if req[i].kind = MISS & req[i].tag = s then return true; endif;
     endif;
   endfor;
   for i: rsp_index_t do
     if i < rsp_count then
-      if rsp[i].kind != INVAL & rsp[i].tag = s then return true; endif;
-    endif;
-  endfor;
-  for i: order_index_t do
-    if i < page_request_count then
-      if page_requests[i].tag = s then return true; endif;
+      if (rsp[i].kind = XLATE | rsp[i].kind = FAULT) & rsp[i].tag = s then return true; endif;
     endif;
   endfor;
   return false;
 end;
 
-invariant "every miss and page request on the link holds a record"
-  forall s: slot_t do on_link(s) -> slots[s].state != FREE endforall;
+function record_on_link(r: record_index_t): boolean;
+begin
+  for i: req_index_t do
+    if i < req_count then
+      if req[i].kind = PAGE & req[i].record_tag = r then return true; endif;
+    endif;
+  endfor;
+  for i: rsp_index_t do
+    if i < rsp_count then
+      if rsp[i].kind = COMPLETE & rsp[i].record_tag = r then return true; endif;
+    endif;
+  endfor;
+  for i: order_index_t do
+    if i < page_request_count then
+      if page_requests[i].record_tag = r then return true; endif;
+    endif;
+  endfor;
+  return false;
+end;
 
-liveness "every enabled queue can finish its lines"
-  !PROGRESS | !frozen |
-  ((forall q: queue_t do enabled[q] -> position[q] = LINES endforall)
-   & !pipe_full & rob_count = 0 & !inv_active
-   & (forall s: slot_t do slots[s].state = FREE endforall)
-   & page_request_count = 0 & rsp_count = 0 & req_count = 0);
+invariant "every miss on the link holds its slot"
+  forall s: slot_t do slot_on_link(s) -> slots[s].state = SLOT_SENT endforall;
 
+invariant "every page request on the link holds its record"
+  forall r: record_index_t do record_on_link(r) -> records[r].state != RECORD_FREE endforall;
+
+-- progress
+function drained(): boolean;
+begin
+  return (forall q: queue_t do enabled[q] -> position[q] = LINES endforall)
+    & !pipe_full & rob_count = 0 & !inv_active
+    & (forall s: slot_t do slots[s].state = SLOT_FREE endforall)
+    & (forall r: record_index_t do records[r].state = RECORD_FREE endforall)
+    & page_request_count = 0 & rsp_count = 0 & req_count = 0;
+end;
+
+liveness "with the host stopped every queue finishes and the link drains"
+  !PROGRESS | !frozen | held | drained();
+
+-- a queue stopped only by its own fault may wait for page-ins, every other queue must finish
+liveness "open page requests stop no other queue"
+  !PROGRESS | !held
+  | (forall q: queue_t do
+       enabled[q] -> (position[q] = LINES | suspend[q] | record_wait[q])
+     endforall);
+
+-- a drained block and stopped page-ins are not deadlocks
 rule "rest"
-  frozen
-  & (forall q: queue_t do enabled[q] -> position[q] = LINES endforall)
-  & !pipe_full & rob_count = 0 & !inv_active
-  & (forall s: slot_t do slots[s].state = FREE endforall)
-  & page_request_count = 0 & rsp_count = 0 & req_count = 0
+  held | drained()
 ==>
 begin
 end;
@@ -835,9 +996,12 @@ begin
     next_issue[q] := 0;
     suspend[q] := false;
     miss_wait[q] := false;
-    tlb[q].valid := false;
-    tlb[q].old := no_marks();
-    readable[q] := false;
+    record_wait[q] := false;
+    for l: line_t do
+      tlb[q][l].valid := false;
+      tlb[q][l].old := no_marks();
+      readable[q][l] := false;
+    endfor;
   endfor;
   pipe_full := false;
   undefine pipe;
@@ -848,6 +1012,7 @@ begin
     undefine iommu_miss[s];
     iommu_miss[s].valid := false;
   endfor;
+  for r: record_index_t do free_record(r); endfor;
   undefine order;
   order_count := 0;
   inv_active := false;
@@ -860,4 +1025,5 @@ begin
   undefine page_requests;
   page_request_count := 0;
   frozen := false;
+  held := false;
 end;
