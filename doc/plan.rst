@@ -790,26 +790,54 @@ Protocol models
 ~~~~~~~~~~~~~~~
 
 The fault, replay and invalidation rules and the context pipeline were
-model-checked with Murphi before their RTL was written. The two models are in
-``model/murphi/`` and ``make model`` runs them with Rumur, outside CI, with the
-generated C compiled at ``-O2 -mcx16`` on four threads. A violation fails the
-target.
+model-checked with Murphi before their RTL was written, and the link model now
+follows the split of miss slots from fault records. Both models are in
+``model/murphi/``, and ``make model`` runs them with Rumur, outside CI, with
+the generated C compiled at ``-O2 -mcx16`` on four threads. A violation fails
+the target.
 
 The IOMMU link model follows the messages between the block and the IOMMU:
-misses that hold a fault record as their reservation, translations, faults,
-completions in fault order, invalidations and their completions. The block's
-side holds the fault records, the miss wait and suspend flags, the queue
-epochs, one allocation stage, the reorder buffer and the parser's jumps and
-returns. The IOMMU answers misses in any order, keeps its page requests in
-fault order and may invalidate a page at any time. The model checks that every
-message meets a record in the state it expects, that a queue owns at most one
-live record, that completions retire records in arrival order, that a queue's
-lines are issued in order, that a replay starts at the faulting line only after
-the parser has passed every older line, that no read with an invalidated
-translation is outstanding when the completion is sent, and that a stale line
-never matches a wrapped epoch. A second run (``iommu_link_progress``) with one
-line per queue checks that, with the host stopped, every enabled queue can
-always fetch all its lines and the link drains.
+MISS requests under a miss slot, their XLATE or FAULT answers, PAGE requests
+under a fault record, COMPLETE messages, invalidations and INV_DONE. The
+block's side holds the miss slots, the fault records and their arrival order,
+the miss wait, record wait and suspend flags, the queue epochs, one allocation
+stage, the reorder buffer and the parser's jumps and returns. Each line of a
+queue lies on a page of its own, so a line can miss while an older line of its
+queue waits in the reorder buffer. The IOMMU answers misses in any order,
+starts a page-in only on a PAGE request, completes page requests in their
+order with the page mapped or still absent, and may invalidate a page at any
+time. A message that meets a slot or record in a state that does not expect it
+is an error. The model also checks that
+
+* a queue holds at most one open miss and at most one live record, and its
+  miss wait, record wait and suspend flags agree with them,
+* a queue waits for a record only while every record is in use,
+* a slot keeps a fault's page exactly until the record's PAGE request leaves,
+* PAGE requests leave in arrival order, every COMPLETE meets the oldest record
+  that has none yet, and records retire in arrival order,
+* a queue's lines are issued in order, and a replay starts at the faulting
+  line only after the parser has passed every older line of the queue,
+* no read with an invalidated translation is outstanding when INV_DONE is
+  sent, and a stale line never matches a wrapped epoch.
+
+The progress run stops the host at some point and checks two properties, each
+as a state that can always be reached. The first is that every enabled queue
+can fetch all its lines and the link can drain. The second applies once the
+IOMMU has also stopped completing page requests, as during a long page-in.
+Every enabled queue must then still fetch all its lines, unless it is
+suspended by its own fault or waits for a record after its own fault. With the
+earlier rule, under which a miss needed a free record, the second property
+fails (finding 7 below).
+
+The model settles four points that the protocol left open, and the design
+follows them. A record sends its PAGE request even when it has become void
+before the request leaves, so every record takes its COMPLETE and retires in
+order. A fault answer takes the reorder index of the queue's last issued line,
+which cannot change while the queue's miss is open. An XLATE for a stale slot
+is still installed, because the translation is right whatever the queue's
+path. A queue that waits for a record translates again when any record is
+freed, a void one included, or goes on along its new path when its epoch
+changes.
 
 The context pipeline model steps the pipeline one clock edge at a time:
 arbitration with the fetch port first, the single-port SRAM read, the modify
@@ -823,38 +851,55 @@ update is lost, that an update whose read was followed by an epoch change is
 never applied, that the idle pipeline holds the reference, and that a fetch
 operation waits at most two cycles.
 
-=======================  ===============================================  =========  ===========  =====  ========================
-run                      size                                             states     rules fired  time   result
-=======================  ===============================================  =========  ===========  =====  ========================
-``iommu_link``           2 queues, 2 records, 2 lines a queue, 2 reorder  6,350,766  31,673,701   217 s  no error
-                         lines, channels of depth 1, epochs modulo 4
-``iommu_link_progress``  the same with 1 line a queue, host stopped       358,746    1,590,510    15 s   no error, liveness holds
-``context_pipeline``     2 queues, levels 0 and 1, 2 pointer values,      2,016,448  16,663,008   140 s  no error
-                         1-bit epoch
-=======================  ===============================================  =========  ===========  =====  ========================
+=========================  ===============================================  =========  ===========  =====  ========================
+run                        size                                             states     rules fired  time   result
+=========================  ===============================================  =========  ===========  =====  ========================
+``iommu_link``             3 queues, 2 miss slots, 2 records, 2 lines a     4,190,044  17,657,179   184 s  no error
+                           queue, 1 reorder line, channels of depth 1,
+                           epochs modulo 4, no invalidation or disable
+``iommu_link_invalidate``  3 queues, 1 miss slot, 1 record, 1 line a        384,195    2,212,473    12 s   no error
+                           queue, 2 reorder lines, invalidations,
+                           disables, translations without read permission
+``iommu_link_progress``    3 queues, 2 miss slots, 2 records, 1 line a      77,745     337,222      4 s    no error, liveness holds
+                           queue, 2 reorder lines, invalidations,
+                           translations without read permission
+``context_pipeline``       2 queues, levels 0 and 1, 2 pointer values,      2,016,448  16,663,008   300 s  no error
+                           1-bit epoch
+=========================  ===============================================  =========  ===========  =====  ========================
 
-The ``iommu_link`` time was measured on two threads, the others on four. The
-link model keeps one page per queue, one invalidation at a time and channels of
-depth 1, and treats the translation pipeline ahead of the allocation stage as
-atomic. It leaves out translation-cache sets and replacement, address spaces,
-run lengths and the 16-line cap, doorbells, partial packets, restart offsets
-and data. It handles a translation without read permission as a fault, exactly
-as the design does, and its safety run explores 6,350,766 states in 91 s on
-four threads.
-The model takes translations while an invalidation is open, whereas the block
-holds its whole response link then and after an install. The model's IOMMU
-takes requests whatever the state of its response link, which is the rule that
-keeps the block's link live in both cases. Liveness was checked at one line per
-queue only, because at two lines the liveness pass ran past five minutes. The
-context model leaves out BASE, the second indirect-buffer level and the row
+The times were measured on two threads, and the context model took 140 s on
+four. Three queues at two lines with invalidations and disables ran past ten
+minutes, so the main link run has neither, and the second run adds both at one
+line a queue with one slot and one record. The link model keeps one
+invalidation at a time and channels of depth 1, and treats the translation
+pipeline ahead of the allocation stage as atomic. It leaves out
+translation-cache sets and replacement, the install hold, the kept
+page-crossing translations, address spaces, run lengths and the 16-line cap,
+doorbells, the enable's epoch increment, partial packets, restart offsets and
+data. Its request port sends INV_DONE first and otherwise a MISS or a PAGE
+request in either order, which includes the design's order. The model takes
+translations while an invalidation is open, whereas the block holds its whole
+response link then and after an install. The model's IOMMU takes requests
+whatever the state of its response link, which is the rule that keeps the
+block's link live in both cases. The progress properties say that progress can
+always be reached, so they do not show that an arbitration is fair, and they
+were checked at one line a queue only.
+
+The context model leaves out BASE, the second indirect-buffer level and the row
 fields that no operation reads. A 4-bit epoch did not finish within five
 minutes, so it runs with one bit, and a read that has seen two epoch changes is
-no longer checked. A model with the reservation check removed, the epoch
-condition on updates removed or the write-stage bypass removed was seen to
-fail.
+no longer checked. A context model with the epoch condition on updates removed
+or the write-stage bypass removed was seen to fail. Switches in the link model
+bring back earlier rules, and four were seen to fail: a miss that needs a free
+record (finding 7), a stale fault answer that takes a record (finding 8), PAGE
+requests sent out of arrival order, and a miss reported before the older lines
+of its run are allocated (finding 2). An epoch compare in place of the stale
+flag (finding 3) and an IOMMU that takes requests only when it can answer
+(finding 4) need two lines with disables or two slots with invalidations, which
+no run now combines, and were shown by the earlier two-queue model.
 
-The models found six faults in the rules as first written. Each fix is part of
-this specification, and the testbench repeats each case.
+The models found eight faults in the rules as first written. Each fix is part
+of this specification, and the testbench repeats each case.
 
 .. list-table::
    :header-rows: 1
@@ -904,6 +949,23 @@ this specification, and the testbench repeats each case.
        increment.
      - The epoch adds both increments.
      - ``test=disable``
+   * - 7
+     - Two queues held both fault records while their page-ins were
+       outstanding, and the third queue's miss was never sent, because a miss
+       needed a free record. With page-ins stopped the third queue could not
+       progress.
+     - A miss needs only a free miss slot, and its XLATE or FAULT frees the
+       slot. A fault takes a record and sends a PAGE request, or, with no record
+       free, waits for one and translates again.
+     - ``test=fault_storm``, ``test=records``
+   * - 8
+     - A line missed while the older line of its queue waited in the reorder
+       buffer, and the parser took a jump in that older line. The FAULT then
+       took a record, and on retirement the queue went back to the faulting
+       line instead of the jump target.
+     - A fault answer for a slot whose queue's epoch has changed since the miss
+       takes no record and sends no PAGE request.
+     - ``test=ib_fault``
 
 Each run prints a ``COVERS`` line for the review findings and model
 counterexamples that its case reproduces.
