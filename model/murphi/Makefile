@@ -4,7 +4,7 @@ RUMUR ?= rumur
 CC ?= cc
 CFLAGS ?= -O2 -mcx16
 
-MODELS := iommu_link iommu_link_invalidate iommu_link_progress context_pipeline
+MODELS := iommu_link iommu_link_invalidate iommu_link_two_queues iommu_link_progress context_pipeline
 
 .PHONY: model all clean
 .SECONDARY:
@@ -20,6 +20,18 @@ $(BUILD)/iommu_link_invalidate.m: iommu_link.m | $(BUILD)
 	sed -e 's/^  SLOTS: 2;/  SLOTS: 1;/' \
 	    -e 's/^  RECORDS: 2;/  RECORDS: 1;/' \
 	    -e 's/^  LINES: 2;/  LINES: 1;/' \
+	    -e 's/^  ROB_LINES: 1;/  ROB_LINES: 2;/' \
+	    -e 's/^  UNREADABLE_XLATE: false;/  UNREADABLE_XLATE: true;/' \
+	    -e 's/^  INVALIDATIONS: false;/  INVALIDATIONS: true;/' \
+	    -e 's/^  HOST_DISABLE: false;/  HOST_DISABLE: true;/' $< > $@
+	test $$(diff $< $@ | grep -c '^>') -eq 7
+
+# two queues keep two lines each with invalidations and disables, so a miss
+# can wait behind an older line through several epoch changes
+$(BUILD)/iommu_link_two_queues.m: iommu_link.m | $(BUILD)
+	sed -e 's/^  QUEUES: 3;/  QUEUES: 2;/' \
+	    -e 's/^  SLOTS: 2;/  SLOTS: 1;/' \
+	    -e 's/^  RECORDS: 2;/  RECORDS: 1;/' \
 	    -e 's/^  ROB_LINES: 1;/  ROB_LINES: 2;/' \
 	    -e 's/^  UNREADABLE_XLATE: false;/  UNREADABLE_XLATE: true;/' \
 	    -e 's/^  INVALIDATIONS: false;/  INVALIDATIONS: true;/' \
