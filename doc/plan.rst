@@ -860,6 +860,9 @@ run                        size                                             stat
 ``iommu_link_invalidate``  3 queues, 1 miss slot, 1 record, 1 line a        384,195    2,212,473    12 s   no error
                            queue, 2 reorder lines, invalidations,
                            disables, translations without read permission
+``iommu_link_two_queues``  2 queues, 1 miss slot, 1 record, 2 lines a       3,216,677  16,225,968   63 s   no error
+                           queue, 2 reorder lines, invalidations,
+                           disables, translations without read permission
 ``iommu_link_progress``    3 queues, 2 miss slots, 2 records, 1 line a      77,745     337,222      4 s    no error, liveness holds
                            queue, 2 reorder lines, invalidations,
                            translations without read permission
@@ -869,17 +872,17 @@ run                        size                                             stat
 
 The times were measured on two threads, and the context model took 140 s on
 four. Three queues at two lines with invalidations and disables ran past ten
-minutes, so the main link run has neither, and the second run adds both at one
-line a queue with one slot and one record. The link model keeps one
-invalidation at a time and channels of depth 1, and treats the translation
-pipeline ahead of the allocation stage as atomic. It leaves out
-translation-cache sets and replacement, the install hold, the kept
-page-crossing translations, address spaces, run lengths and the 16-line cap,
-doorbells, the enable's epoch increment, partial packets, restart offsets and
-data. Its request port sends INV_DONE first and otherwise a MISS or a PAGE
-request in either order, which includes the design's order. The model takes
-translations while an invalidation is open, whereas the block holds its whole
-response link then and after an install. The model's IOMMU takes requests
+minutes, so the main link run has neither. The second run adds both at one line
+a queue with one slot and one record, and the third at two queues with two
+lines each. The link model keeps one invalidation at a time and channels of
+depth 1, and treats the translation pipeline ahead of the allocation stage as
+atomic. It leaves out translation-cache sets and replacement, the install hold,
+the kept page-crossing translations, address spaces, run lengths and the
+16-line cap, doorbells, the enable's epoch increment, partial packets, restart
+offsets and data. Its request port sends INV_DONE first and otherwise a MISS or
+a PAGE request in either order, which includes the design's order. The model
+takes translations while an invalidation is open, whereas the block holds its
+whole response link then and after an install. The model's IOMMU takes requests
 whatever the state of its response link, which is the rule that keeps the
 block's link live in both cases. The progress properties say that progress can
 always be reached, so they do not show that an arbitration is fair, and they
@@ -890,13 +893,14 @@ fields that no operation reads. A 4-bit epoch did not finish within five
 minutes, so it runs with one bit, and a read that has seen two epoch changes is
 no longer checked. A context model with the epoch condition on updates removed
 or the write-stage bypass removed was seen to fail. Switches in the link model
-bring back earlier rules, and four were seen to fail: a miss that needs a free
+bring back earlier rules, and five were seen to fail: a miss that needs a free
 record (finding 7), a stale fault answer that takes a record (finding 8), PAGE
-requests sent out of arrival order, and a miss reported before the older lines
-of its run are allocated (finding 2). An epoch compare in place of the stale
-flag (finding 3) and an IOMMU that takes requests only when it can answer
-(finding 4) need two lines with disables or two slots with invalidations, which
-no run now combines, and were shown by the earlier two-queue model.
+requests sent out of arrival order, a miss reported before the older lines of
+its run are allocated (finding 2), and an epoch compare in place of the stale
+flag, which a jump and three disables under one miss brought back to its value
+(finding 3). An IOMMU that takes requests only when it can answer (finding 4)
+needs two slots with invalidations, and such a run did not finish in 150 s on
+two threads, so the finding rests on the earlier two-queue model.
 
 The models found eight faults in the rules as first written. Each fix is part
 of this specification, and the testbench repeats each case.
