@@ -242,6 +242,9 @@ class Case:
     def hold_dispatch(self, cycles):
         self.program.append((rm.P_HOLD_DISPATCH, cycles))
 
+    def hold_requests(self, cycles):
+        self.program.append((rm.P_HOLD_REQUESTS, cycles))
+
     def hold_complete(self, hold):
         self.program.append((rm.P_HOLD_COMPLETE, int(hold)))
 
@@ -274,7 +277,8 @@ class Case:
             if kind == rm.P_HOST:
                 word = op[1]
             elif kind in (rm.P_HOST_IDLE, rm.P_WAIT_CYCLES, rm.P_WAIT_FAULTS, rm.P_HOLD_COMPLETE,
-                          rm.P_WAIT_INV_DONE, rm.P_HOLD_DISPATCH, rm.P_MEMORY_WRITE, rm.P_LET_COMPLETES):
+                          rm.P_WAIT_INV_DONE, rm.P_HOLD_DISPATCH, rm.P_MEMORY_WRITE, rm.P_LET_COMPLETES,
+                          rm.P_HOLD_REQUESTS):
                 a = op[1]
             elif kind in (rm.P_WAIT_SEGMENT, rm.P_WAIT_MISSES, rm.P_WAIT_PAGES):
                 a, b = op[1], op[2]

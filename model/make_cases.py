@@ -993,6 +993,24 @@ def ib_fault():
     case.wait_segment(segment, case.count(asid, base, 6, after_call))
     case.wait_segment(moved, case.count(asid, new, 4, len(new_words)))
     case.hold_complete(False)
+
+    # queue 16: its fault takes a record, and the queue is enabled on another ring while the record's PAGE waits
+    # behind a held request link, so the record is void before its PAGE leaves
+    ring16 = 0x624000000000
+    case.map_page(asid, ring16 >> 16, faults=1, delay=200)
+    words16 = case.mixed(20)
+    case.place_ring(asid, ring16, 4, words16)
+    ring16b = 0x624100000000
+    words16b = case.mixed(30)
+    case.place_ring(asid, ring16b, 4, words16b)
+    case.enable(16, ring16, 4, asid)
+    case.doorbell(16, len(words16))
+    case.wait_cycles(120)
+    case.hold_requests(500)
+    case.wait_cycles(250)
+    moved16 = case.enable(16, ring16b, 4, asid)
+    case.doorbell(16, len(words16b))
+    case.wait_segment(moved16, case.count(asid, ring16b, 4, len(words16b)))
     return case
 
 

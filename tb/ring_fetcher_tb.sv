@@ -74,6 +74,7 @@ module ring_fetcher_tb;
   localparam int P_REMAP = 14;
   localparam int P_WAIT_PAGES = 15;
   localparam int P_LET_COMPLETES = 16;
+  localparam int P_HOLD_REQUESTS = 17;
 
   // back-pressure generators
   localparam int BP_AR_READY = 0;
@@ -433,6 +434,7 @@ module ring_fetcher_tb;
         end
         P_HOLD_COMPLETE: complete_hold = (a != 0);
         P_LET_COMPLETES: complete_allow = a;
+        P_HOLD_REQUESTS: req_hold_until = cycle + longint'(a);
         P_HOLD_DISPATCH: disp_hold_until = cycle + longint'(a);
         P_INVAL: inval_post(a & 15, (a >> 16) & 63, b, word[31:0], 1'b0);
         P_MEMORY_WRITE: memory_write(a);

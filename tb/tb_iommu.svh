@@ -27,6 +27,7 @@
   int complete_tags [$];
   longint complete_times [$];
   bit complete_hold;
+  longint req_hold_until;
   int complete_allow;
 
   int inval_tags [$];
@@ -70,6 +71,7 @@
     end
     complete_hold = 1'b0;
     complete_allow = 0;
+    req_hold_until = 0;
     inval_at_release = 1'b0;
     faults_sent = 0;
     misses_seen = 0;
@@ -360,7 +362,7 @@
       iommu_request();
       last_progress = cycle;
     end
-    req_ready_q <= bp_step(BP_REQ_READY);
+    req_ready_q <= bp_step(BP_REQ_READY) && cycle >= req_hold_until;
 
     // response link
     rsp_fire = iommu_rsp_valid && iommu_rsp_ready;
