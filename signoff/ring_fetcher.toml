@@ -16,10 +16,10 @@ model = ["models/fakeram7_128x64.v"]
 
 [power]
 # feed points of the chip's power bumps, printed by flow/scripts/bumps.tcl from the floorplan
-# VDD: 15 bumps, 54 feed points
-sources.VDD = [["M9", 32.656, 25.000], ["M9", 32.656, 31.000], ["M9", 32.656, 37.000], ["M9", 80.656, 25.000], ["M9", 80.656, 31.000], ["M9", 80.656, 37.000], ["M9", 128.656, 25.000], ["M9", 128.656, 31.000], ["M9", 128.656, 37.000], ["M9", 176.656, 25.000], ["M9", 176.656, 31.000], ["M9", 176.656, 37.000], ["M9", 236.656, 25.000], ["M9", 236.656, 31.000], ["M9", 236.656, 37.000], ["M9", 224.656, 25.000], ["M9", 224.656, 31.000], ["M9", 224.656, 37.000], ["M9", 32.656, 75.000], ["M9", 32.656, 81.000], ["M9", 32.656, 87.000], ["M9", 80.656, 75.000], ["M9", 80.656, 81.000], ["M9", 80.656, 87.000], ["M9", 128.656, 75.000], ["M9", 128.656, 81.000], ["M9", 128.656, 87.000], ["M9", 176.656, 75.000], ["M9", 176.656, 81.000], ["M9", 176.656, 87.000], ["M9", 236.656, 75.000], ["M9", 236.656, 81.000], ["M9", 236.656, 87.000], ["M9", 224.656, 75.000], ["M9", 224.656, 81.000], ["M9", 224.656, 87.000], ["M9", 32.656, 125.000], ["M9", 32.656, 131.000], ["M9", 32.656, 137.000], ["M9", 80.656, 125.000], ["M9", 80.656, 131.000], ["M9", 80.656, 137.000], ["M9", 128.656, 125.000], ["M9", 128.656, 131.000], ["M9", 128.656, 137.000], ["M9", 176.656, 125.000], ["M9", 176.656, 131.000], ["M9", 176.656, 137.000], ["M9", 236.656, 125.000], ["M9", 236.656, 131.000], ["M9", 236.656, 137.000], ["M9", 224.656, 125.000], ["M9", 224.656, 131.000], ["M9", 224.656, 137.000]]
-# VSS: 18 bumps, 63 feed points
-sources.VSS = [["M9", 5.456, 25.000], ["M9", 5.456, 31.000], ["M9", 5.456, 37.000], ["M9", 53.456, 25.000], ["M9", 53.456, 31.000], ["M9", 53.456, 37.000], ["M9", 101.456, 25.000], ["M9", 101.456, 31.000], ["M9", 101.456, 37.000], ["M9", 161.456, 25.000], ["M9", 161.456, 31.000], ["M9", 161.456, 37.000], ["M9", 149.456, 25.000], ["M9", 149.456, 31.000], ["M9", 149.456, 37.000], ["M9", 209.456, 25.000], ["M9", 209.456, 31.000], ["M9", 209.456, 37.000], ["M9", 197.456, 25.000], ["M9", 197.456, 31.000], ["M9", 197.456, 37.000], ["M9", 5.456, 75.000], ["M9", 5.456, 81.000], ["M9", 5.456, 87.000], ["M9", 53.456, 75.000], ["M9", 53.456, 81.000], ["M9", 53.456, 87.000], ["M9", 101.456, 75.000], ["M9", 101.456, 81.000], ["M9", 101.456, 87.000], ["M9", 161.456, 75.000], ["M9", 161.456, 81.000], ["M9", 161.456, 87.000], ["M9", 149.456, 75.000], ["M9", 149.456, 81.000], ["M9", 149.456, 87.000], ["M9", 209.456, 75.000], ["M9", 209.456, 81.000], ["M9", 209.456, 87.000], ["M9", 197.456, 75.000], ["M9", 197.456, 81.000], ["M9", 197.456, 87.000], ["M9", 5.456, 125.000], ["M9", 5.456, 131.000], ["M9", 5.456, 137.000], ["M9", 53.456, 125.000], ["M9", 53.456, 131.000], ["M9", 53.456, 137.000], ["M9", 101.456, 125.000], ["M9", 101.456, 131.000], ["M9", 101.456, 137.000], ["M9", 161.456, 125.000], ["M9", 161.456, 131.000], ["M9", 161.456, 137.000], ["M9", 149.456, 125.000], ["M9", 149.456, 131.000], ["M9", 149.456, 137.000], ["M9", 209.456, 125.000], ["M9", 209.456, 131.000], ["M9", 209.456, 137.000], ["M9", 197.456, 125.000], ["M9", 197.456, 131.000], ["M9", 197.456, 137.000]]
+# VDD: 15 bumps, 63 feed points
+sources.VDD = [["M9", 32.656, 25.675], ["M9", 32.656, 31.675], ["M9", 32.656, 37.675], ["M9", 80.656, 25.675], ["M9", 80.656, 31.675], ["M9", 80.656, 37.675], ["M9", 128.656, 25.675], ["M9", 128.656, 31.675], ["M9", 128.656, 37.675], ["M9", 188.656, 25.675], ["M9", 188.656, 31.675], ["M9", 188.656, 37.675], ["M9", 176.656, 25.675], ["M9", 176.656, 31.675], ["M9", 176.656, 37.675], ["M9", 236.656, 25.675], ["M9", 236.656, 31.675], ["M9", 236.656, 37.675], ["M9", 224.656, 25.675], ["M9", 224.656, 31.675], ["M9", 224.656, 37.675], ["M9", 32.656, 75.675], ["M9", 32.656, 81.675], ["M9", 32.656, 87.675], ["M9", 80.656, 75.675], ["M9", 80.656, 81.675], ["M9", 80.656, 87.675], ["M9", 128.656, 75.675], ["M9", 128.656, 81.675], ["M9", 128.656, 87.675], ["M9", 188.656, 75.675], ["M9", 188.656, 81.675], ["M9", 188.656, 87.675], ["M9", 176.656, 75.675], ["M9", 176.656, 81.675], ["M9", 176.656, 87.675], ["M9", 236.656, 75.675], ["M9", 236.656, 81.675], ["M9", 236.656, 87.675], ["M9", 224.656, 75.675], ["M9", 224.656, 81.675], ["M9", 224.656, 87.675], ["M9", 32.656, 125.675], ["M9", 32.656, 131.675], ["M9", 32.656, 137.675], ["M9", 80.656, 125.675], ["M9", 80.656, 131.675], ["M9", 80.656, 137.675], ["M9", 128.656, 125.675], ["M9", 128.656, 131.675], ["M9", 128.656, 137.675], ["M9", 188.656, 125.675], ["M9", 188.656, 131.675], ["M9", 188.656, 137.675], ["M9", 176.656, 125.675], ["M9", 176.656, 131.675], ["M9", 176.656, 137.675], ["M9", 236.656, 125.675], ["M9", 236.656, 131.675], ["M9", 236.656, 137.675], ["M9", 224.656, 125.675], ["M9", 224.656, 131.675], ["M9", 224.656, 137.675]]
+# VSS: 18 bumps, 72 feed points
+sources.VSS = [["M9", 5.456, 25.675], ["M9", 5.456, 31.675], ["M9", 5.456, 37.675], ["M9", 53.456, 25.675], ["M9", 53.456, 31.675], ["M9", 53.456, 37.675], ["M9", 113.456, 25.675], ["M9", 113.456, 31.675], ["M9", 113.456, 37.675], ["M9", 101.456, 25.675], ["M9", 101.456, 31.675], ["M9", 101.456, 37.675], ["M9", 161.456, 25.675], ["M9", 161.456, 31.675], ["M9", 161.456, 37.675], ["M9", 149.456, 25.675], ["M9", 149.456, 31.675], ["M9", 149.456, 37.675], ["M9", 209.456, 25.675], ["M9", 209.456, 31.675], ["M9", 209.456, 37.675], ["M9", 257.456, 25.675], ["M9", 257.456, 31.675], ["M9", 257.456, 37.675], ["M9", 5.456, 75.675], ["M9", 5.456, 81.675], ["M9", 5.456, 87.675], ["M9", 53.456, 75.675], ["M9", 53.456, 81.675], ["M9", 53.456, 87.675], ["M9", 113.456, 75.675], ["M9", 113.456, 81.675], ["M9", 113.456, 87.675], ["M9", 101.456, 75.675], ["M9", 101.456, 81.675], ["M9", 101.456, 87.675], ["M9", 161.456, 75.675], ["M9", 161.456, 81.675], ["M9", 161.456, 87.675], ["M9", 149.456, 75.675], ["M9", 149.456, 81.675], ["M9", 149.456, 87.675], ["M9", 209.456, 75.675], ["M9", 209.456, 81.675], ["M9", 209.456, 87.675], ["M9", 257.456, 75.675], ["M9", 257.456, 81.675], ["M9", 257.456, 87.675], ["M9", 5.456, 125.675], ["M9", 5.456, 131.675], ["M9", 5.456, 137.675], ["M9", 53.456, 125.675], ["M9", 53.456, 131.675], ["M9", 53.456, 137.675], ["M9", 113.456, 125.675], ["M9", 113.456, 131.675], ["M9", 113.456, 137.675], ["M9", 101.456, 125.675], ["M9", 101.456, 131.675], ["M9", 101.456, 137.675], ["M9", 161.456, 125.675], ["M9", 161.456, 131.675], ["M9", 161.456, 137.675], ["M9", 149.456, 125.675], ["M9", 149.456, 131.675], ["M9", 149.456, 137.675], ["M9", 209.456, 125.675], ["M9", 209.456, 131.675], ["M9", 209.456, 137.675], ["M9", 257.456, 125.675], ["M9", 257.456, 131.675], ["M9", 257.456, 137.675]]
 
 [[mode]]
 name = "func"
