@@ -28,6 +28,10 @@ FLOORPLAN_INPUTS := flow/floorplan.mk flow/constraints/flow.sdc flow/constraints
 	flow/scripts/power.tcl flow/scripts/post_power.tcl flow/scripts/reserve_m7.tcl flow/scripts/power_stacks.tcl
 GLOBAL_PLACE_INPUTS := flow/place.mk flow/scripts/scan_stitch.tcl flow/scripts/scan_trace.tcl flow/scripts/connect.tcl
 PLACE_INPUTS := flow/place.mk
+CTS_INPUTS := flow/cts.mk flow/scripts/clock_setup.tcl flow/scripts/clock_gates.tcl flow/scripts/clock.tcl \
+	flow/scripts/clock_memories.tcl flow/scripts/scan_reorder.tcl
+ROUTE_INPUTS := flow/route.mk flow/scripts/global_routed.tcl
+FINAL_INPUTS := flow/scripts/final_setup.tcl flow/scripts/gds_vias.py
 export STAMP_EXTRA := $(DONT_USE)
 
 .PHONY: FORCE
@@ -44,6 +48,15 @@ $(STAMPS)/global_place.sha: $(STAMPS)/floorplan.sha FORCE
 
 $(STAMPS)/place.sha: $(STAMPS)/global_place.sha FORCE
 	@flow/scripts/stamp.sh $@ $< $(PLACE_INPUTS)
+
+$(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
+	@flow/scripts/stamp.sh $@ $< $(CTS_INPUTS)
+
+$(STAMPS)/route.sha: $(STAMPS)/cts.sha FORCE
+	@flow/scripts/stamp.sh $@ $< $(ROUTE_INPUTS)
+
+$(STAMPS)/final.sha: $(STAMPS)/route.sha FORCE
+	@flow/scripts/stamp.sh $@ $< $(FINAL_INPUTS)
 
 # synthesis
 $(STAMPS)/synth.done: $(STAMPS)/synth.sha $(if $(wildcard $(RESULTS)/1_2_yosys.v),,FORCE)
@@ -74,11 +87,37 @@ $(STAMPS)/place.done: $(STAMPS)/place.sha $(STAMPS)/global_place.done $(if $(wil
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report.tcl RUN_LOG_NAME_STEM=3_report REPORT_DB=$(RESULTS)/3_place.odb
 	@touch $@
 
-.PHONY: synth floorplan ci-flow place
+# clock tree, with setup and hold repair against the built tree
+$(STAMPS)/cts.done: $(STAMPS)/cts.sha $(STAMPS)/place.done $(if $(wildcard $(RESULTS)/4_cts.odb),,FORCE)
+	$(ORFS) do-4_1_cts do-4_cts
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report.tcl RUN_LOG_NAME_STEM=4_report REPORT_DB=$(RESULTS)/4_cts.odb
+	@touch $@
+
+# global and detailed routing, then filler cells
+$(STAMPS)/route.done: $(STAMPS)/route.sha $(STAMPS)/cts.done $(if $(wildcard $(RESULTS)/5_route.odb),,FORCE)
+	$(ORFS) do-5_1_grt
+	@grep -A9 'Layer *Resource' $(LOGS)/5_1_grt.log | tail -10
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@touch $@
+
+# final database and DEF, then the GDS with the platform's layer map
+# The layout technology finds its LEFs relative to the DEF's folder, so the GDS is streamed from
+# the DEF where the flow wrote it.
+$(STAMPS)/final.done: $(STAMPS)/final.sha $(STAMPS)/route.done $(if $(wildcard $(RESULTS)/6_final.gds),,FORCE)
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS) do-gds
+	$(PYTHON_EXE) flow/scripts/gds_vias.py $(RESULTS)/6_final.gds
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report.tcl RUN_LOG_NAME_STEM=6_timing REPORT_DB=$(RESULTS)/6_final.odb
+	@touch $@
+
+.PHONY: synth floorplan ci-flow place cts route final
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 ci-flow: $(STAMPS)/global_place.done
 place: $(STAMPS)/place.done
+cts: $(STAMPS)/cts.done
+route: $(STAMPS)/route.done
+final: $(STAMPS)/final.done
 
 # checks
 # The constraint and floorplan checks read the globally placed database that CI builds, or
@@ -136,12 +175,17 @@ early: $(if $(filter $(RESULTS)/3_3_place_gp.odb,$(PLACED_DB)),ci-flow)
 model:
 	$(MAKE) -C model/murphi
 
-# layout picture of the placed database
-.PHONY: picture
+# layout pictures of the placed database and of the routed GDS
+.PHONY: picture picture-routed
 picture: $(STAMPS)/place.done
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/picture_shapes.tcl RUN_LOG_NAME_STEM=3_picture \
 	  PICTURE_DB=$(RESULTS)/3_place.odb PICTURE_SHAPES=$(REPORTS)/3_place.shapes > /dev/null
 	$(PYTHON_EXE) flow/scripts/picture.py $(REPORTS)/3_place.shapes runs/placed.png
+
+picture-routed: $(STAMPS)/final.done
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/picture_shapes.tcl RUN_LOG_NAME_STEM=6_picture \
+	  PICTURE_DB=$(RESULTS)/6_final.odb PICTURE_SHAPES=$(REPORTS)/6_final.shapes > /dev/null
+	$(PYTHON_EXE) flow/scripts/picture_routed.py $(RESULTS)/6_final.gds $(REPORTS)/6_final.shapes runs/routed.png
 
 # continuous integration
 # Every step runs even when an earlier one failed, and build/ci/steps.txt records each result.
@@ -226,9 +270,11 @@ vt-check-selftest:
 
 # scan shift simulation of the stitched database, every chain flushed with its length from the
 # stitch report and its polarity from a trace of the database
+# SCAN_SIM_NETLIST names another netlist of that database to simulate, such as the final one.
 SCAN_DB ?= $(RESULTS)/3_3_place_gp.odb
 SCAN_REPORT ?= $(LOGS)/3_1_place_gp_skip_io.log
 SCAN_WORK := $(CHECK_WORK)/scan
+SCAN_SIM_NETLIST ?= $(SCAN_WORK)/netlist.v
 
 scan-netlist:
 	@test -f $(SCAN_DB) && test -f $(SCAN_REPORT) || { echo "SCAN FAIL $(SCAN_DB) or $(SCAN_REPORT) is missing"; exit 1; }
@@ -241,7 +287,7 @@ scan-netlist:
 	  grep -q '^SCAN TRACED' $(CHECK_WORK)/logs/scan_netlist.log || { echo "SCAN FAIL the chains could not be traced"; exit 1; }
 
 scan-check: scan-netlist
-	@flow/checks/scan_sim.sh $(SCAN_WORK) $(SCAN_WORK)/netlist.v $(SCAN_WORK)/chains.txt
+	@flow/checks/scan_sim.sh $(SCAN_WORK) $(SCAN_SIM_NETLIST) $(SCAN_WORK)/chains.txt
 
 # A netlist in which one scan flip-flop shifts from the scan input of the one before it must fail.
 scan-check-selftest: scan-netlist
@@ -256,3 +302,34 @@ scan-check-selftest: scan-netlist
 	fi; \
 	grep -m 1 '^SCAN FAIL chain' $(CHECK_WORK)/scan_spoiled/result.txt || { echo "FAIL scan-check missed the broken chain"; exit 1; }; \
 	echo "scan-check failed on a broken chain, as it must"
+
+# full sign-off
+# Every stage is built again from this checkout's sources to the GDS, then the sign-off command
+# runs in full and the own checks read the final database and netlist. Each step runs even when
+# an earlier one failed, and build/flow/signoff_steps.txt records each result. It takes hours,
+# so CI does not run it.
+SIGNOFF_OUT := $(CURDIR)/build/signoff_full
+SIGNOFF_RECORD := $(FLOW_WORK)/signoff_steps.txt
+FINAL_CHECKS := xcheck \
+	"vt-check VT_DB=$(RESULTS)/6_final.odb" \
+	"scan-check SCAN_DB=$(RESULTS)/6_final.odb SCAN_SIM_NETLIST=$(RESULTS)/6_final.v" \
+	"check-floorplan PLACED_DB=$(RESULTS)/6_final.odb"
+
+.PHONY: signoff clean-flow
+clean-flow:
+	rm -rf $(RESULTS) $(LOGS) $(REPORTS) $(STAMPS) $(FLOW_WORK)/objects
+
+signoff:
+	@$(MAKE) --no-print-directory clean-flow
+	@rm -f $(SIGNOFF_RECORD)
+	@if $(MAKE) --no-print-directory final; then echo "PASS flow" >> $(SIGNOFF_RECORD); \
+	  else echo "FAIL flow" >> $(SIGNOFF_RECORD); fi
+	@if signoff run signoff/ring_fetcher.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT); then echo "PASS signoff" >> $(SIGNOFF_RECORD); \
+	  else echo "FAIL signoff" >> $(SIGNOFF_RECORD); fi
+	@for check in $(FINAL_CHECKS); do \
+	  echo "== $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then echo "PASS $${check%% *}" >> $(SIGNOFF_RECORD); \
+	  else echo "FAIL $${check%% *}" >> $(SIGNOFF_RECORD); fi; \
+	done
+	@cat $(SIGNOFF_RECORD)
+	@! grep -q '^FAIL' $(SIGNOFF_RECORD)

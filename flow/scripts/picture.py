@@ -22,6 +22,8 @@ top = layout.create_cell("ring_fetcher")
 layers = {name: layout.layer(index, 0) for index, (name, _, _) in enumerate(styles)}
 with open(shapes_file) as stream:
     for line in stream:
+        if line.startswith("units"):
+            continue
         kind, x0, y0, x1, y1 = line.split()
         # pins are widened so that they show at this scale
         grow = 300 if kind == "pin" else 0

@@ -6,6 +6,7 @@ proc box {stream kind rect} {
   puts $stream "$kind [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]"
 }
 
+puts $stream "units [$block getDbUnitsPerMicron]"
 box $stream die [$block getDieArea]
 box $stream core [$block getCoreArea]
 foreach inst [$block getInsts] {

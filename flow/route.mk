@@ -1,0 +1,15 @@
+# signal layers
+# M7 keeps its reserved tracks through the floorplan's obstructions, and M8 and M9 carry only the
+# supply mesh.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# global route
+# Repair after global routing runs in the hook, with its hold loop bounded.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/scripts/global_routed.tcl
+
+# final report
+# The platform gives M8 and M9 no resistance, which stops the supply drop analysis of the final
+# report, so they get the extraction rules' values first.
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_setup.tcl
