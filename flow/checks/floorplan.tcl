@@ -49,13 +49,13 @@ foreach {name box} [list die $die core $core] {
 
 # utilisation
 # The starting figure is taken from the floorplan database, before taps and repair, and the
-# placed figure from this one.
+# placed figure from this one. Taps and filler cells do not count.
 proc utilisation {block} {
   set core [$block getCoreArea]
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getType] eq "CORE_WELLTAP"} {
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
       continue
     }
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
@@ -430,7 +430,7 @@ set cells 0
 set slvt 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {[string match *_ASAP7_75t_* $name] && ![string match TAPCELL* $name]} {
+  if {[string match *_ASAP7_75t_* $name] && ![regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
     incr cells
     if {[string match *_ASAP7_75t_SL $name]} {
       incr slvt
