@@ -5,7 +5,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # global route
-# Repair after global routing runs in the hook, with its hold loop bounded.
+# Repair after global routing runs in the hook, hold by buffer chains at the pins.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/scripts/global_routed.tcl
 

@@ -1,52 +1,61 @@
 # repair with global-route parasitics
-# The flow's own repair at this step was switched off: its hold loop kept adding a buffer an
-# iteration without moving the slack once only a few endpoints were left. The same repairs run
-# here with a bound on the hold loop, and what it leaves is mended at the pins.
+# The flow's own repair at this step is switched off: its hold loop kept adding a buffer an
+# iteration without moving the slack once the endpoints that it can help were done (runs 05 and
+# 07). Setup is repaired as there, and hold by buffer chains at the pins that miss the margin.
 estimate_parasitics -global_routing
 repair_design_helper
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
-
 repair_timing_helper -setup
-repair_timing_helper -hold -max_iterations 800
 
-# hold left over
-# Each endpoint still short of the margin gets a chain of buffers in front of its pin, as many
-# as the fast corner needs at about 10 ps each, where its setup slack can pay for them.
-set hold_margin $::env(HOLD_SLACK_MARGIN)
-set mended 0
-foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 10000 -endpoint_path_count 1 \
-    -slack_max [expr {$hold_margin - 0.001}]] {
-  set pin [get_property $path endpoint]
-  set name [get_full_name $pin]
-  set missing [expr {$hold_margin - [get_property $path slack]}]
-  set count [expr {int(ceil($missing / 10.0))}]
-  if {[string first / $name] < 0} {
-    utl::warn FLW 970 "Hold at port $name short by [format %.1f $missing] ps is left."
-    continue
+# The worst hold paths as they stand, with their clock paths, for the run record.
+report_checks -scenes fast -path_delay min -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded \
+  -fields {fanout cap slew} -digits 1 > $::env(REPORTS_DIR)/5_1_grt_hold_before.rpt
+
+# hold at the pins
+# Each endpoint short of the margin gets a chain of buffers in front of its pin, as many as the
+# fast corner needs at about 10 ps each, where its setup slack can pay for them. A second round
+# takes what the first left.
+proc mend_hold {round} {
+  set margin $::env(HOLD_SLACK_MARGIN)
+  set mended 0
+  set buffers 0
+  foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max [expr {$margin - 0.001}]] {
+    set pin [get_property $path endpoint]
+    set name [get_full_name $pin]
+    set missing [expr {$margin - [get_property $path slack]}]
+    set count [expr {int(ceil($missing / 10.0))}]
+    if {[string first / $name] < 0} {
+      utl::warn FLW 970 "Hold at port $name short by [format %.1f $missing] ps is left."
+      continue
+    }
+    set setup_slack [get_property $pin slack_max]
+    if {$setup_slack < 25.0 * $count + 20.0} {
+      utl::warn FLW 970 "Hold at $name short by [format %.1f $missing] ps is left, setup slack [format %.1f $setup_slack] ps."
+      continue
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name "hold_pin_${round}_${mended}_$index" \
+        -net_name "hold_pin_net_${round}_${mended}_$index"
+      incr buffers
+    }
+    incr mended
   }
-  set setup_slack [get_property $pin slack_max]
-  if {$setup_slack < 25.0 * $count + 20.0} {
-    utl::warn FLW 970 "Hold at $name short by [format %.1f $missing] ps is left, setup slack [format %.1f $setup_slack] ps."
-    continue
-  }
-  for {set index 0} {$index < $count} {incr index} {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name "hold_pin_${mended}_$index" \
-      -net_name "hold_pin_net_${mended}_$index"
-  }
-  incr mended
+  utl::info FLW 971 "Hold round $round: $buffers buffers in front of $mended pins."
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
 }
-utl::info FLW 971 "Mended hold at $mended pins with buffer chains."
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
+mend_hold 1
+mend_hold 2
 
 # stage summary with the flow constraints and global-route parasitics
 # The session's constraints are written out with the database after this hook, so they are not
 # replaced by the functional ones here.
-estimate_parasitics -global_routing
 set ::report_file $::env(REPORTS_DIR)/5_1_grt_flow.rpt
 set ::report_title "flow constraints (scan enable free), global-route parasitics, propagated clocks; worst slack over the slow and fast corners"
 set ::clock_tree_built 1
