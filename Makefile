@@ -333,3 +333,21 @@ signoff:
 	done
 	@cat $(SIGNOFF_RECORD)
 	@! grep -q '^FAIL' $(SIGNOFF_RECORD)
+
+# hand-off views of the final database: GDS, abstract LEF, netlist, SPEF, Liberty at each corner
+# and the constraints of both modes
+VIEWS := $(CURDIR)/build/views
+VIEW_RUN = $(ORFS) run VIEW_DB=$(RESULTS)/6_final.odb VIEW_DIR=$(VIEWS)
+
+.PHONY: views
+views: $(STAMPS)/final.done
+	@mkdir -p $(VIEWS)
+	$(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/flow/scripts/views_layout.tcl RUN_LOG_NAME_STEM=7_views_layout > /dev/null
+	@for corner in slow typical fast; do \
+	  $(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/flow/scripts/views.tcl RUN_LOG_NAME_STEM=7_views_$$corner VIEW_CORNER=$$corner > /dev/null || exit 1; \
+	done
+	cp $(RESULTS)/6_final.gds $(VIEWS)/ring_fetcher.gds
+	cp flow/constraints/func.sdc flow/constraints/shift.sdc $(VIEWS)/
+	@for view in gds lef v spef; do test -s $(VIEWS)/ring_fetcher.$$view || { echo "VIEWS FAIL ring_fetcher.$$view is missing"; exit 1; }; done
+	@for corner in slow typical fast; do test -s $(VIEWS)/ring_fetcher_$$corner.lib || { echo "VIEWS FAIL ring_fetcher_$$corner.lib is missing"; exit 1; }; done
+	@ls $(VIEWS)

@@ -1,0 +1,13 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(VIEW_DB)
+set views $::env(VIEW_DIR)
+
+# abstract, netlist and parasitics
+write_abstract_lef -bloat_occupied_layers $views/ring_fetcher.lef
+write_verilog $views/ring_fetcher.v
+source $::env(PLATFORM_DIR)/setRC.tcl
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $views/ring_fetcher.spef
+puts "VIEW layout $views"
