@@ -20,25 +20,36 @@ report_checks -scenes fast -path_delay min -group_path_count 5 -endpoint_path_co
 # takes what the first left.
 proc mend_hold {round} {
   set margin $::env(HOLD_SLACK_MARGIN)
-  set mended 0
-  set buffers 0
+
+  # The endpoints are listed first, and their setup slack read, before any buffer goes in,
+  # because the timer frees its path objects as the netlist changes.
+  set paths {}
   foreach path [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 -endpoint_path_count 1 \
       -slack_max [expr {$margin - 0.001}]] {
-    set pin [get_property $path endpoint]
-    set name [get_full_name $pin]
-    set missing [expr {$margin - [get_property $path slack]}]
-    set count [expr {int(ceil($missing / 10.0))}]
+    lappend paths [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  set short {}
+  foreach entry $paths {
+    lassign $entry name slack
+    set missing [expr {$margin - $slack}]
     if {[string first / $name] < 0} {
       utl::warn FLW 970 "Hold at port $name short by [format %.1f $missing] ps is left."
       continue
     }
-    set setup_slack [get_property $pin slack_max]
+    lappend short [list $name $missing [get_property [get_pins $name] slack_max]]
+  }
+
+  set mended 0
+  set buffers 0
+  foreach entry $short {
+    lassign $entry name missing setup_slack
+    set count [expr {int(ceil($missing / 10.0))}]
     if {$setup_slack < 25.0 * $count + 20.0} {
       utl::warn FLW 970 "Hold at $name short by [format %.1f $missing] ps is left, setup slack [format %.1f $setup_slack] ps."
       continue
     }
     for {set index 0} {$index < $count} {incr index} {
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -buffer_name "hold_pin_${round}_${mended}_$index" \
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_pins $name] -buffer_name "hold_pin_${round}_${mended}_$index" \
         -net_name "hold_pin_net_${round}_${mended}_$index"
       incr buffers
     }
