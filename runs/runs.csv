@@ -13,3 +13,6 @@ run,stage,rtl,cells,cell_area_um2,utilisation_pct,setup_wns_ps,setup_tns_ps,hold
 12,clock tree with repair; memories off the tree; stopped during hold repair,as run 7,,,,-37.2,-37.2,-60.6,,,06_clock_tree.rst,cea6e30 with uncommitted clock scripts
 13,clock tree variants without repair; gates copied; memory buffers; scan order by clock arrival,as run 7,,,,-386.5,,-99.6,,,06_clock_tree.rst,cea6e30 with uncommitted clock scripts
 14,clock tree with repair,as run 7,81011,12629,55,2.8,0,4.2,,,06_clock_tree.rst,6dcfb47
+15,global routing with the flow's repair; stopped in its hold loop,as run 7,,,,2.0,0,-73.0,0,,07_global_route_repair.rst,6dcfb47 with uncommitted route scripts
+16,global routing with repair in a hook and a bounded hold loop; stopped in the hold loop,as run 7,,,,2.0,0,-73.0,0,,07_global_route_repair.rst,96752a3
+17,global routing with hold by pin buffer chains; signal 11 in the mending,as run 7,,,,2.0,0,,0,,07_global_route_repair.rst,e7691b2
