@@ -39,6 +39,10 @@ proc mend_hold {round} {
     lappend short [list $name $missing [get_property [get_pins $name] slack_max]]
   }
 
+  # With global-route parasitics every inserted buffer would route its nets again at once, so
+  # the buffers go in under placement parasitics and are routed together at the end.
+  estimate_parasitics -placement
+  global_route -start_incremental
   set mended 0
   set buffers 0
   foreach entry $short {
@@ -56,7 +60,6 @@ proc mend_hold {round} {
     incr mended
   }
   utl::info FLW 971 "Hold round $round: $buffers buffers in front of $mended pins."
-  global_route -start_incremental
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
