@@ -67,6 +67,10 @@ proc mend_hold {round} {
 mend_hold 1
 mend_hold 2
 
+# The inserted buffers get their supplies here, since no later stage connects them before the
+# final report.
+global_connect
+
 # stage summary with the flow constraints and global-route parasitics
 # The session's constraints are written out with the database after this hook, so they are not
 # replaced by the functional ones here.
