@@ -16,3 +16,8 @@ run,stage,rtl,cells,cell_area_um2,utilisation_pct,setup_wns_ps,setup_tns_ps,hold
 15,global routing with the flow's repair; stopped in its hold loop,as run 7,,,,2.0,0,-73.0,0,,07_global_route_repair.rst,6dcfb47 with uncommitted route scripts
 16,global routing with repair in a hook and a bounded hold loop; stopped in the hold loop,as run 7,,,,2.0,0,-73.0,0,,07_global_route_repair.rst,96752a3
 17,global routing with hold by pin buffer chains; signal 11 in the mending,as run 7,,,,2.0,0,,0,,07_global_route_repair.rst,e7691b2
+18,synthesis,frozen RTL 82a1aa4,75779,10264,,,,,,,08_frozen_build.rst,d4092fb
+19,placement with repair,as run 18,73966,11900,52,98.1,0,0.1,,,08_frozen_build.rst,96752a3
+20,clock tree with repair,as run 18,84592,13091,55,1.2,0,6.2,,,08_frozen_build.rst,96752a3
+21,global routing with repair; hold mended at the pins,as run 18,86871,13266,56,3.2,0,9.1,0,,08_frozen_build.rst,0c7d83f
+22,detailed routing; half of the first iteration after 38 min when recorded,as run 18,,,,,,,,,08_frozen_build.rst,0c7d83f
