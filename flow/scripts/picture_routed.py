@@ -33,7 +33,11 @@ with open(shapes_file) as stream:
         kind = fields[0]
         if kind in ("macro", "die"):
             x0, y0, x1, y1 = (int(round(int(value) * scale)) for value in fields[1:])
-            top.shapes(outline).insert(db.Box(x0, y0, x1, y1))
+            # drawn as four thin edges, so that the wires inside stay visible
+            edge = int(round(0.4 / layout.dbu))
+            for box in (db.Box(x0, y0, x1, y0 + edge), db.Box(x0, y1 - edge, x1, y1),
+                        db.Box(x0, y0, x0 + edge, y1), db.Box(x1 - edge, y0, x1, y1)):
+                top.shapes(outline).insert(box)
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
@@ -49,12 +53,12 @@ for number, color in wires:
     view.insert_layer(view.end_layers(), props)
 props = lay.LayerProperties()
 props.source = "1000/0@%d" % (index + 1)
+props.fill_color = 0x000000
 props.frame_color = 0x000000
-props.dither_pattern = 1
-props.width = 2
+props.dither_pattern = 0
 view.insert_layer(view.end_layers(), props)
 
-# the top cell holds the routing; cells below it are left as frames
-view.max_hier_levels = 0
+# the top cell holds the routing; the cells below it are left as frames
+view.max_hier_levels = 1
 view.zoom_fit()
 view.save_image(png_file, 1280, 800)
