@@ -10,7 +10,7 @@ replays it in order once the IOMMU completes the page request. The block is one
 flat hard block in ASAP7 at 875 MHz with nine SRAM macros (five
 fakeram7_64x256, four fakeram7_128x64).
 
-![placed layout](runs/placed.png)
+![frozen netlist after global routing, macros blue, cells green, clock and repair buffers grey](runs/placed.png)
 
 The specification is in doc/: the plan with floorplan and clocking
 (doc/plan.rst), the ports, commands and ordering rules (doc/interface.rst),
@@ -21,57 +21,106 @@ the integration notes (doc/integration.rst) and the design review table
 
 Figures from RTL simulation rest on behavioural models of the two fakeram
 macros, and every timing figure rests on their typical-only views with a 10%
-derate: they are estimates. "Not run" means the stage has not been reached.
+derate: they are estimates. The layout figures come from the build of the
+frozen RTL (82a1aa4) with the flow of 95b6b58, made by `make final` in a clean
+checkout, which had reached detailed routing when this README was written
+(runs/08_frozen_build.rst). "Not run" means the stage has not been reached.
 
 | target | requirement | measured | run | commit |
 |---|---|---|---|---|
-| read throughput, sustained workload | `bench_read_beat_pct` at least 100 (one beat per cycle) | 100 | bench `test=workload`, RTL simulation | 7c13246 |
-| one busy queue | full rate (design review finding 1) | 99 beats per 100 cycles | bench `test=one_queue` | 7c13246 |
-| translation hit latency | at most 5 cycles from fetch request to AR | 4 by construction; the RTL assertion holds in every bench run | all twelve bench runs | 7c13246 |
-| bench | every run passes | 12 of 12 runs, BENCH PASS | `signoff --only design,bench` | 7c13246 |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 18 of 20 | `signoff --only mutants` | 7c13246 |
-| coverage | 90% of lines and branches | 99.81% lines, 99.64% branches | `signoff --only coverage` | 7c13246 |
-| size | about 50,000 cells (estimate); `OUTSTANDING` 64 to 128 | 73,491 cells at `OUTSTANDING` = 64 (75,401 at 128) | runs/01_first_synthesis.rst, runs.csv run 7 | 28f26e4 |
-| outline | 1.6:1 at 52% starting utilization | die 259.200 x 162.000 um, core 252.288 x 157.680 um, 51.9% | runs.csv run 8, floorplan check | cea6e30 |
-| core clock, setup at SS | 1.142 ns, 5% OCV, 35 ps uncertainty | WNS +114.7 ps after placement with repair (ideal clocks, placement parasitics) | runs.csv run 8 | cea6e30 |
-| hold | 8 ps uncertainty, checked at FF | 0.0 ps after placement; +4.8 ps after a clock tree trial with 13,659 hold buffers | runs.csv runs 8 and 10 | cea6e30 |
-| clock tree | built tree, setup met | trial: WNS -14.2 ps on one clock-gate enable | runs.csv run 10, runs/04_clock_tree_trial.rst | cea6e30 |
-| M7 reservation | one track in three across the block | 1,350 of 4,050 M7 tracks blocked | floorplan check, run 8 | cea6e30 |
-| routing layers | M1 to M7 signal, M8 and M9 power | power straps on M8 and M9, pins on M9; global routing trial on M2 to M7 with no overflow, M7 2.2% used; detailed routing not run | floorplan check, run 8; runs.csv run 11 | cea6e30 |
-| SLVT share | at most 32% of cells | 11.11% of the synthesized netlist (run 7), 5.51% after the clock tree trial | `make vt-check` on runs 7 and 10 | 28f26e4, cea6e30 |
-| scan | full scan, 16 chains | 17,056 scan flip-flops on 16 chains, shift simulation passes | `make scan-check` on run 8 | cea6e30 |
-| static IR drop | within 2% per rail | not run | | |
+| read throughput, sustained workload | `bench_read_beat_pct` at least 100 (one beat per cycle) | 100 | bench `test=workload`, RTL simulation | 3bfcc6a |
+| one busy queue | full rate (design review finding 1) | 99 beats per 100 cycles | bench `test=one_queue` | 3bfcc6a |
+| translation hit latency | at most 5 cycles from fetch request to AR | 4 by construction; the RTL assertion holds in every bench run | all bench runs | 3bfcc6a |
+| bench | every run passes | 12 of 12 design runs and the 6 runs of the second review, BENCH PASS | `signoff --only design,bench,coverage` | 3bfcc6a |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | `signoff --only mutants` | 3bfcc6a |
+| coverage | 90% of lines and branches | 99.82% lines, 99.83% branches | `signoff --only coverage` | 3bfcc6a |
+| size | about 50,000 cells (estimate); `OUTSTANDING` 64 to 128 | 75,779 cells at `OUTSTANDING` = 64 | frozen build, synthesis | 82a1aa4 |
+| outline | 1.6:1 at 52% starting utilization | die 261.360 x 163.350 um, core 254.448 x 159.030 um, 52.0% | frozen build, floorplan check | 95b6b58 |
+| core clock, setup at SS | 1.142 ns, 5% OCV, 35 ps uncertainty; 30 ps kept for the kit update | +98.1 ps after placement (ideal clocks); +1.2 ps after the tree; +3.2 ps after global routing (global-route parasitics) | frozen build, stage reports | 95b6b58 |
+| hold at FF | 8 ps uncertainty, no xp33 or xp67 cells | +6.2 ps after the tree, +9.1 ps after global routing, 9,033 hold buffers | frozen build, stage reports | 95b6b58 |
+| routing | M2 to M7 signal, one M7 track in three reserved | global routing with no overflow, M7 3.0% used, 1,362 of 4,084 M7 tracks reserved; detailed routing not finished | frozen build | 95b6b58 |
+| SLVT share | at most 32% of cells | 10.88% synthesized, 5.69% after global routing | `make vt-check` | 95b6b58 |
+| scan | 16 chains by location, shift simulation | 17,494 scan flip-flops on 16 chains (chain 0 on `clk_host`), 1,198 bits through each chain | `make scan-check` on the globally routed database | 95b6b58 |
+| four-state reset check | no control output unknown after reset | pass | `make xcheck` | 82a1aa4 |
+| constraints and taps | `signoff --early` | lock, placement, exceptions, constrained and sdc pass | `signoff --early` on the globally routed database | 95b6b58 |
+| static IR drop | within 2% per rail | not run (needs the routed database) | | |
+| power | from the workload's activity | not run | | |
 | sign-off | SIGNOFF PASS | not run (no routed database yet) | | |
 | kit-update ECO | every target met after the update | not started | | |
 
+## RTL freeze
+
+The RTL is frozen at commit 82a1aa4 (rtl/ and models/ as of that commit). The
+last changes before the freeze were the second review's fixes (the kept
+page-crossing translations and the split IOMMU link) and the parser's decode
+register, which now loads through an enable because its clock gate missed
+the enable setup after every clock tree tried (runs/06_clock_tree.rst). Any
+later RTL change needs a reason from a report, a review or a failing test.
+
+| figure | value |
+|---|---|
+| synthesized cells | 75,779 (OUTSTANDING = 64) |
+| synthesized cell area | 10,263.7 um2 before scan, 11,801.1 um2 with scan flip-flops |
+| macro area | 9,225.1 um2 (five 64x256, four 128x64) |
+| core outline | 254.448 x 159.030 um (40,464.9 um2), 52.0% at 1.6:1 |
+| die outline | 261.360 x 163.350 um |
+
+The outline is fixed in flow/floorplan.mk (`CORE_OUTLINE_UM`). It was derived
+from the frozen netlist with scan by the floorplan step, at the utilization
+and aspect ratio of the specification.
+
 ## Status
 
-The design is **not signed off**. Closed: the specification and review table,
-the two Murphi protocol models, the reference model, the complete RTL at full
-size, the self-checking bench (12 runs, every design-review finding covered by
-a named run), mutants and coverage, the constraints for both modes, the flow
-through placement with repair at 875 MHz, and CI. Open: the clock tree (one
-clock-gate enable check fails by 14 ps in the trial, and the gates and memory
-clock pins need their place in the tree), hold repair after global routing
-(stalled at -7.7 ps on one scan input in the trial), detailed routing, GDS,
-extraction, the full
-`signoff run` with power and IR drop, the RTL freeze with the fixed outline,
-the hand-off views, and the kit-update ECO.
+The design is **not signed off**. Closed: the specification and both review
+tables, the two Murphi protocol models (updated for the split IOMMU link), the
+reference model, the complete RTL at full size, frozen at 82a1aa4, the
+self-checking bench (12 design runs and 6 runs of the second review), mutants
+and coverage in CI, the constraints for both modes, the flow through global
+routing at 875 MHz with the clock tree built from both clock pins and the
+memories' clock pins balanced against the registers, the own checks, and CI.
+
+Open:
+- Detailed routing, fill, GDS, extraction and the full `signoff run` in both
+  modes at SS, TT and FF, with power and IR drop. The frozen build's detailed
+  routing needs about 24 GB and well over an hour on eight threads, and had
+  not finished when this README was written.
+- Two flow changes are committed but not yet run end to end: the clock nets
+  now route on M4 to M7 (the frozen build routed them mostly on M2 and M3,
+  which cost 2,212 hold buffers after global routing), and the hold mending
+  after global routing runs inside one incremental route (72 s a round
+  instead of about 25 minutes). `make signoff` on the present commit uses
+  them.
+- Setup slack after global routing is +3.2 ps, short of the 30 ps that the
+  specification keeps at SS for the kit update.
+- The hand-off views (`make views`) are scripted but have not run, since they
+  need the final database.
+- The kit-update ECO.
+
+The block is flat, so flat timing across a hierarchy has nothing to judge.
 
 Known weaknesses, each recorded where it was found:
-- The block is 73,491 cells against the 50,000-cell estimate, mostly the
+- The block is 75,779 cells against the 50,000-cell estimate, mostly the
   reorder buffer's 128 line tags kept in flip-flops with their read
   multiplexers. `OUTSTANDING` is therefore at 64, and the block tolerates 128
   cycles of memory latency at full rate, not 256.
-- Three mutants survive: two that no port shows (a restart-offset reset value
-  that is always rewritten before use, and an invalidation completion that is
-  only delayed), and one that needs a chosen read ID to be the last in flight
-  at an invalidation, which no run arranges yet.
-- Two coverage points are not reached: a fault record retiring in the very
-  cycle its queue's epoch changes (reachable, but no host word can be aimed at
-  one core cycle), and the default arm of the fetch engine's planner state
-  machine (no state code reaches it). No exclusion is written.
-- CI takes about 45 minutes, above the 20-minute aim, because timing-driven
+- Four mutants survive: a restart-offset reset value that is always rewritten
+  before use, an invalidation that is only delayed at one entry's clock gate,
+  a kept translation that is not released when its queue issues a line (only
+  slower), and a queue woken early from a record wait (only extra
+  translation requests). Two of them show only as performance, which the
+  specification does not bound.
+- Fairness among queues is not proven in two places: more than three queues
+  crossing a page at once in one set pair take the kept entries in turn, and
+  a queue waiting for a fault record can lose a freed record to another
+  fault more than once. No run shows starvation.
+- One coverage point is not reached: the default arm of the fetch engine's
+  planner state machine, which no state code reaches. No exclusion is
+  written.
+- The six second-review runs stand under `[[extra_bench]]`, because the bench
+  allows twelve runs. They count for coverage and mutants, but the `bench`
+  check does not run them, and at a release only the twelve design runs
+  count.
+- CI takes about 56 minutes, above the 20-minute aim, because timing-driven
   global placement alone takes about 20 minutes at this size
   (runs/03_untimed_global_placement.rst).
 
@@ -80,13 +129,16 @@ Known weaknesses, each recorded where it was found:
 The test command is `make ci`, which `.ci/run` calls on every landing. It runs
 `signoff run signoff/ring_fetcher.toml --only lock,design,bench,coverage,mutants`, the
 flow through global placement, the constraint and floorplan checks with their
-self-tests, and `signoff run --early` on the placed database. A run of `.ci/run`
-from a clean checkout of cea6e30, with an empty HOME, printed `8 passed, 0 failed`
-in 45 minutes on eight cores.
+self-tests, `signoff run --early` on the placed database, and the four-state
+and SLVT checks with their self-tests. A run of `.ci/run` from a clean checkout
+of 0c7d83f, with an empty HOME, printed `12 passed, 0 failed` in 56 minutes on
+eight cores; later commits change only files that CI does not run.
 
 | command | what it does |
 |---|---|
-| `make synth`, `make floorplan`, `make ci-flow`, `make place` | the flow by stage; a stage is redone when the content of its inputs changes |
+| `make synth`, `make floorplan`, `make ci-flow`, `make place`, `make cts`, `make route`, `make final` | the flow by stage, to the GDS; a stage is redone when the content of its inputs changes |
+| `make signoff` | rebuilds from a clean build to the GDS, runs the whole `signoff run` and the own checks on the final database; takes hours, outside CI |
+| `make views` | the hand-off views of the final database: GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF, SDC |
 | `make check-floorplan`, `make check-constraints` | own checks of the placed design against the floorplan, scan and constraint targets |
 | `make xcheck`, `make vt-check`, `make scan-check` | own checks: four-state simulation after reset, SLVT share, scan shift through every chain (each has a `-selftest` target) |
 | `make model` | the two Murphi protocol models (needs `rumur` from Debian); not run in CI |
