@@ -34,6 +34,7 @@ checkout, which had reached detailed routing when this README was written
 | bench | every run passes | 12 of 12 design runs and the 6 runs of the second review, BENCH PASS | `signoff --only design,bench,coverage` | 3bfcc6a |
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30, 18 of 20 | `signoff --only mutants` | 3bfcc6a |
 | coverage | 90% of lines and branches | 99.82% lines, 99.83% branches | `signoff --only coverage` | 3bfcc6a |
+| gate-level simulation | every bench run on the synthesized and the final netlist | synthesized netlist: 12 of 12 runs pass from three random starts and from all ones; final netlist not run | `signoff --only size,gatesim` on the frozen build | 95b6b58 |
 | size | about 50,000 cells (estimate); `OUTSTANDING` 64 to 128 | 75,779 cells at `OUTSTANDING` = 64 | frozen build, synthesis | 82a1aa4 |
 | outline | 1.6:1 at 52% starting utilization | die 261.360 x 163.350 um, core 254.448 x 159.030 um, 52.0% | frozen build, floorplan check | 95b6b58 |
 | core clock, setup at SS | 1.142 ns, 5% OCV, 35 ps uncertainty; 30 ps kept for the kit update | +98.1 ps after placement (ideal clocks); +1.2 ps after the tree; +3.2 ps after global routing (global-route parasitics) | frozen build, stage reports | 95b6b58 |
