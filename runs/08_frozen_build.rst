@@ -99,7 +99,15 @@ Neither 2fe71db nor d14c0c8 has run through detailed routing yet.
 The layout picture (runs/placed.png) now shows this build's globally routed database: cells,
 registers, macros with their keep-outs, and pins, without wires.
 
-Detailed routing started at 08:47. Pin access took 11 minutes, and the first of its
-iterations reached half the block after 38 minutes with 10,045 violations still open and 28 GB
-in use. No detailed-routed database, DRC count, extraction, GDS or sign-off run exists for this
+Detailed routing started at 08:47. Pin access took 11 minutes. The first of its iterations
+reached half the block after 38 minutes with 10,045 violations open, and 60% after 53 minutes
+with 19,582, holding 27 GB on eight threads::
+
+    Completing 50% with 10045 violations.
+    elapsed time = 00:38:08, memory = 25822.55 (MB).
+    Completing 60% with 19582 violations.
+    elapsed time = 00:53:01, memory = 27135.82 (MB).
+
+At that pace the first iteration alone takes about 90 minutes, and the count of open
+violations says the later ones will be long too; where they gather was not yet looked at. No detailed-routed database, DRC count, extraction, GDS or sign-off run exists for this
 build yet, and the figures above rest on the typical-only memory views and are estimates.
