@@ -111,3 +111,41 @@ with 19,582, holding 27 GB on eight threads::
 At that pace the first iteration alone takes about 90 minutes, and the count of open
 violations says the later ones will be long too; where they gather was not yet looked at. No detailed-routed database, DRC count, extraction, GDS or sign-off run exists for this
 build yet, and the figures above rest on the typical-only memory views and are estimates.
+
+Global routing again with the three fixes
+-----------------------------------------
+
+Global routing was run a second time from this build's tree database (4_cts.odb), with the
+flow of commit dedd6bf on six threads, to try the three fixes before detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first global routing (0c7d83f)
+     - second global routing (dedd6bf)
+   * - stage time
+     - 45 min, 8 threads
+     - 27 min, 6 threads
+   * - repair and hold mending hook
+     - about 33 min
+     - 8.3 min
+   * - mending buffers
+     - 2,193 + 19
+     - 2,193 + 18
+   * - setup WNS at SS, hold WNS at FF
+     - +3.2 ps, +9.1 ps
+     - +3.2 ps, +9.1 ps
+   * - clock guides on M2, M3, M4, M5
+     - 35,850, 24,842, 12,670, 4,525
+     - 35,838, 24,833, 12,666, 4,513
+   * - supplies of the mending buffers
+     - unconnected
+     - every supply pin on VDD or VSS (floorplan check passes)
+
+The faster mending and the supply connection work. The clock layer fix does not: the log shows
+the platform's settings sourced before global routing (``set_routing_layers -clock`` from M4),
+yet the clock guides lie on the same layers as before and the congestion report is identical.
+Why the router ignores the clock range here was not found. The late clock leaves and the 2,211
+hold buffers they cost stay open, and commit 2fe71db is kept only because it does no harm.
+Detailed routing was not started from this database.

@@ -21,3 +21,4 @@ run,stage,rtl,cells,cell_area_um2,utilisation_pct,setup_wns_ps,setup_tns_ps,hold
 20,clock tree with repair,as run 18,84592,13091,55,1.2,0,6.2,,,08_frozen_build.rst,96752a3
 21,global routing with repair; hold mended at the pins,as run 18,86871,13266,56,3.2,0,9.1,0,,08_frozen_build.rst,0c7d83f
 22,detailed routing; 60% of the first iteration after 53 min with 19582 violations open when recorded,as run 18,,,,,,,,,08_frozen_build.rst,0c7d83f
+23,global routing again from the tree of run 20; faster mending; supplies connected; clock layers unchanged,as run 18,86870,13266,56,3.2,0,9.1,0,,08_frozen_build.rst,dedd6bf

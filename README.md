@@ -85,13 +85,13 @@ Open:
   modes at SS, TT and FF, with power and IR drop. The frozen build's detailed
   routing needs about 24 GB and well over an hour on eight threads, and had
   not finished when this README was written.
-- Three flow changes are committed but not yet run end to end: the clock
-  nets now route on M4 to M7 (the frozen build routed them mostly on M2 and
-  M3, which cost 2,212 hold buffers after global routing), the hold mending
-  after global routing runs inside one incremental route (72 s a round
-  instead of about 25 minutes), and it connects the supplies of the buffers
-  it inserts (the final report connected them before, so the final database
-  was not affected). `make signoff` on the present commit uses them.
+- The clock nets are routed mostly on M2 and M3, although the tree was
+  balanced for the clock layers from M4 up, which costs about 2,200 hold
+  buffers after global routing. Reading the platform's clock layer range
+  again before global routing did not move them (runs/08_frozen_build.rst).
+  The faster hold mending and the supply connection of its buffers, tried in
+  a second global routing from the same tree, work but have not run through
+  detailed routing.
 - Setup slack after global routing is +3.2 ps, short of the 30 ps that the
   specification keeps at SS for the kit update.
 - The hand-off views (`make views`) are scripted but have not run, since they
