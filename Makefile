@@ -1,4 +1,5 @@
 NUM_CORES  ?= 4
+include flow/detail_route.mk
 PYTHON_EXE ?= python3
 export PYTHON_EXE
 
@@ -30,7 +31,8 @@ GLOBAL_PLACE_INPUTS := flow/place.mk flow/scripts/scan_stitch.tcl flow/scripts/s
 PLACE_INPUTS := flow/place.mk
 CTS_INPUTS := flow/cts.mk flow/scripts/clock_setup.tcl flow/scripts/clock_gates.tcl flow/scripts/clock.tcl \
 	flow/scripts/clock_memories.tcl flow/scripts/scan_reorder.tcl
-ROUTE_INPUTS := flow/route.mk flow/scripts/global_routed.tcl flow/scripts/route_layers.tcl
+GRT_INPUTS := flow/route.mk flow/scripts/global_routed.tcl flow/scripts/route_layers.tcl
+ROUTE_INPUTS := flow/detail_route.mk flow/scripts/detail_route.tcl
 FINAL_INPUTS := flow/scripts/final_setup.tcl flow/scripts/gds_vias.py
 export STAMP_EXTRA := $(DONT_USE)
 
@@ -52,7 +54,10 @@ $(STAMPS)/place.sha: $(STAMPS)/global_place.sha FORCE
 $(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
 	@flow/scripts/stamp.sh $@ $< $(CTS_INPUTS)
 
-$(STAMPS)/route.sha: $(STAMPS)/cts.sha FORCE
+$(STAMPS)/grt.sha: $(STAMPS)/cts.sha FORCE
+	@flow/scripts/stamp.sh $@ $< $(GRT_INPUTS)
+
+$(STAMPS)/route.sha: $(STAMPS)/grt.sha FORCE
 	@flow/scripts/stamp.sh $@ $< $(ROUTE_INPUTS)
 
 $(STAMPS)/final.sha: $(STAMPS)/route.sha FORCE
@@ -93,11 +98,17 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.sha $(STAMPS)/place.done $(if $(wildcard $(RES
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report.tcl RUN_LOG_NAME_STEM=4_report REPORT_DB=$(RESULTS)/4_cts.odb
 	@touch $@
 
-# global and detailed routing, then filler cells
-$(STAMPS)/route.done: $(STAMPS)/route.sha $(STAMPS)/cts.done $(if $(wildcard $(RESULTS)/5_route.odb),,FORCE)
+# global routing, with repair and hold buffers in its hook
+$(STAMPS)/grt.done: $(STAMPS)/grt.sha $(STAMPS)/cts.done $(if $(wildcard $(RESULTS)/5_1_grt.odb),,FORCE)
 	$(ORFS) do-5_1_grt
 	@grep -A9 'Layer *Resource' $(LOGS)/5_1_grt.log | tail -10
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@touch $@
+
+# detailed routing for DROUTE_ITERATIONS iterations (flow/detail_route.mk), then filler cells
+$(STAMPS)/route.done: $(STAMPS)/route.sha $(STAMPS)/grt.done $(if $(wildcard $(RESULTS)/5_route.odb),,FORCE)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route
+	@grep -E 'FLW-098|Number of violations' $(LOGS)/5_2_route.log | tail -2
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	@touch $@
 
 # final database and DEF, then the GDS with the platform's layer map
@@ -110,12 +121,13 @@ $(STAMPS)/final.done: $(STAMPS)/final.sha $(STAMPS)/route.done $(if $(wildcard $
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report.tcl RUN_LOG_NAME_STEM=6_timing REPORT_DB=$(RESULTS)/6_final.odb
 	@touch $@
 
-.PHONY: synth floorplan ci-flow place cts route final
+.PHONY: synth floorplan ci-flow place cts grt route final
 synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 ci-flow: $(STAMPS)/global_place.done
 place: $(STAMPS)/place.done
 cts: $(STAMPS)/cts.done
+grt: $(STAMPS)/grt.done
 route: $(STAMPS)/route.done
 final: $(STAMPS)/final.done
 
@@ -189,7 +201,7 @@ picture-routed: $(STAMPS)/final.done
 
 # clock nets of the globally routed database by router kind, with their guide lengths per layer
 .PHONY: clock-guides
-clock-guides: $(STAMPS)/route.done
+clock-guides: $(STAMPS)/grt.done
 	@mkdir -p $(CHECK_WORK)
 	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_guides.tcl RUN_LOG_NAME_STEM=clock_guides \
 	  CLOCK_GUIDES_LIST=$(CHECK_WORK)/clock_nets.txt > /dev/null
@@ -332,7 +344,7 @@ signoff:
 	@rm -f $(SIGNOFF_RECORD)
 	@if $(MAKE) --no-print-directory final; then echo "PASS flow" >> $(SIGNOFF_RECORD); \
 	  else echo "FAIL flow" >> $(SIGNOFF_RECORD); fi
-	@if signoff run signoff/ring_fetcher.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT); then echo "PASS signoff" >> $(SIGNOFF_RECORD); \
+	@if signoff run signoff/ring_fetcher.toml --record -j $(NUM_CORES) --out $(SIGNOFF_OUT); then echo "PASS signoff" >> $(SIGNOFF_RECORD); \
 	  else echo "FAIL signoff" >> $(SIGNOFF_RECORD); fi
 	@for check in $(FINAL_CHECKS); do \
 	  echo "== $$check"; \
