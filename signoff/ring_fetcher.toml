@@ -1,5 +1,8 @@
 include = "signoff/ring_fetcher.limits.toml"
 design = "design.json"
+# 84,000 cells after routing: the tools' time-outs are tripled for the deck, proof and
+# gate-level runs on the full layout.
+patience = 3
 
 [files]
 synth = "build/flow/results/1_2_yosys.v"
