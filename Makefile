@@ -207,6 +207,19 @@ clock-guides: $(STAMPS)/grt.done
 	  CLOCK_GUIDES_LIST=$(CHECK_WORK)/clock_nets.txt > /dev/null
 	@$(PYTHON_EXE) flow/scripts/clock_guides.py $(CHECK_WORK)/clock_nets.txt $(RESULTS)/route.guide
 
+# detailed routing of a window of a database, to time the router on a sample (run 10)
+CLIP_DB ?= $(RESULTS)/5_1_grt.odb
+CLIP_WINDOW ?= 150 110 190 150
+CLIP_VARIANT ?= base
+CLIP_ITERATIONS ?= 1
+.PHONY: clip-route
+clip-route:
+	@mkdir -p $(FLOW_WORK)/clip/$(CLIP_VARIANT)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clip_route.tcl RUN_LOG_NAME_STEM=clip_route_$(CLIP_VARIANT) \
+	  CLIP_DB=$(CLIP_DB) CLIP_WINDOW='$(CLIP_WINDOW)' CLIP_VARIANT=$(CLIP_VARIANT) CLIP_ITERATIONS=$(CLIP_ITERATIONS) \
+	  CLIP_OUT=$(FLOW_WORK)/clip/$(CLIP_VARIANT) > /dev/null
+	@grep -E 'FLW-0950|Number of violations|DRT-0267' $(LOGS)/clip_route_$(CLIP_VARIANT).log
+
 # continuous integration
 # Every step runs even when an earlier one failed, and build/ci/steps.txt records each result.
 CI_STEPS := signoff-design ci-flow check-constraints check-constraints-selftest check-floorplan check-floorplan-selftest early \

@@ -1,7 +1,6 @@
 # detailed routing
-# The first full pass stops detailed routing after this many iterations, so that a routed
-# database, a GDS and a sign-off run exist within one working session: the first iteration alone
-# takes well over an hour on 14 threads (runs/09_detailed_route.rst). What is left open is
-# counted in the stage's report and in the sign-off run. Set it to 64 (the router's own limit)
-# for a routing to the end.
-export DROUTE_ITERATIONS = 1
+# Detailed routing runs for at most this many iterations (64 is the router's own limit). The
+# first full pass of run 10 stopped after one iteration, which took 70 minutes while the clock
+# trunk nets kept their double-spacing rule; what a run leaves open is counted in the stage's
+# report and in the sign-off run.
+export DROUTE_ITERATIONS = 64
