@@ -60,11 +60,8 @@ from = ["rst_core_n", "rst_host_n"]
 modes = ["func"]
 reason = "raw reset pins, each into the reset synchroniser of its own clock"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_host_n"]
-modes = ["shift"]
-reason = "in shift the scan multiplexers feed every flip-flop from its chain, and the tester holds both resets inactive"
+# Shift mode only shifts the scan chains and is not searched for crossings, so the raw resets
+# need no entry of their own there: an entry for it matches nothing and fails.
 
 [[timing.port]]
 name = "scan_*"
