@@ -28,3 +28,7 @@ run,stage,rtl,cells,cell_area_um2,utilisation_pct,setup_wns_ps,setup_tns_ps,hold
 27,detailed routing of run 26 on 12 threads; stopped at 50% of the first iteration,as run 18,,,,,,,,8173 open at 50%,09_detailed_route.rst,e356ff8 with trial settings
 28,global routing; spread trial (density 0.52 with the settings of run 26) from the floorplan of run 24,as run 18,84454,13095,55,3.5,0,10.0,0,,09_detailed_route.rst,c1fc601
 29,detailed routing of run 28 on 12 threads; stopped inside the first iteration at the end of the session,as run 18,,,,,,,,17903 open at 80%,09_detailed_route.rst,c1fc601
+30,placement to global routing of the frozen netlist on a new machine (flow df7e430); same figures as run 28,as run 18,84454,13095,55,3.5,0,10.0,0,,10_first_pass.rst,df7e430
+31,detailed routing of run 30 on 14 threads; one iteration (DROUTE_ITERATIONS = 1) in 71 min; fill and GDS,as run 18,84454,13095,55,-7.1,-15.8,-1.6,,32096 router violations,10_first_pass.rst,df7e430
+32,full sign-off run on run 31: SIGNOFF FAIL; rtl crossings routing ir drc lvs slack clocks electrical fail,as run 18,84454,12933,55,-7.1,,-1.6,,1504 shorts,10_first_pass.rst,20940d0
+33,clock trunk rules taken off before global routing (43df10e); detailed routing on 8 threads beside sign-off stopped by the kernel for memory at 50% of the first iteration,as run 18,84308,13082,55,0.5,0,8.2,0,4721 open at 50%,10_first_pass.rst,43df10e

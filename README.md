@@ -10,7 +10,7 @@ replays it in order once the IOMMU completes the page request. The block is one
 flat hard block in ASAP7 at 875 MHz with nine SRAM macros (five
 fakeram7_64x256, four fakeram7_128x64).
 
-![frozen netlist after global routing with the flow of c1fc601, macros blue, cells green, clock and repair buffers grey](runs/placed.png)
+![first full pass, routed with one detailed iteration (df7e430): routing layers in colour, macros outlined](runs/routed.png)
 
 The specification is in doc/: the plan with floorplan and clocking
 (doc/plan.rst), the ports, commands and ordering rules (doc/interface.rst),
@@ -21,34 +21,37 @@ the integration notes (doc/integration.rst) and the design review table
 
 Figures from RTL simulation rest on behavioural models of the two fakeram
 macros, and every timing figure rests on their typical-only views with a 10%
-derate: they are estimates. The layout figures come from the build of the
-frozen RTL (82a1aa4) with the flow of 95b6b58, made by `make final` in a clean
-checkout (runs/08_frozen_build.rst), repeated exactly with the flow of e356ff8,
-and from the trial of the current placement settings (c1fc601) on the same
-netlist (runs/09_detailed_route.rst). No build has finished detailed routing.
-"Not run" means the stage has not been reached.
+derate: they are estimates. The layout figures come from the first full pass
+(runs/10_first_pass.rst): the frozen RTL (82a1aa4) built from a clean build
+folder with the flow of df7e430, whose detailed routing stops after one
+iteration, and the full `signoff run` on that layout with the configuration
+of 20940d0. That layout is routed but not clean, and the sign-off verdict is
+**SIGNOFF FAIL**. Earlier stage figures are in runs/08_frozen_build.rst and
+runs/09_detailed_route.rst.
 
 | target | requirement | measured | run | commit |
 |---|---|---|---|---|
-| read throughput, sustained workload | `bench_read_beat_pct` at least 100 (one beat per cycle) | 100 | bench `test=workload`, RTL simulation | 3bfcc6a |
-| one busy queue | full rate (design review finding 1) | 99 beats per 100 cycles | bench `test=one_queue` | 3bfcc6a |
+| read throughput, sustained workload | `bench_read_beat_pct` at least 100 (one beat per cycle) | 100 | bench `test=workload`, RTL simulation; full sign-off run | 3bfcc6a; 20940d0 |
+| one busy queue | full rate (design review finding 1) | 99 beats per 100 cycles | bench `test=one_queue`; full sign-off run | 3bfcc6a; 20940d0 |
 | translation hit latency | at most 5 cycles from fetch request to AR | 4 by construction; the RTL assertion holds in every bench run | all bench runs | 3bfcc6a |
-| bench | every run passes | 12 of 12 design runs and the 6 runs of the second review, BENCH PASS | `signoff --only design,bench,coverage` | 52775c1 |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 (design runs alone 96.7%, 85%) | `signoff --only mutants` | 52775c1 |
-| coverage | 90% of lines and branches | 99.82% lines, 99.83% branches | `signoff --only coverage` | 52775c1 |
-| gate-level simulation | every bench run on the synthesized and the final netlist | synthesized netlist: 12 of 12 runs pass from three random starts and from all ones; final netlist not run | `signoff --only size,gatesim` on the frozen build | 95b6b58 |
+| bench | every run passes | 12 of 12 design runs and the 6 runs of the second review, BENCH PASS | full sign-off run | 20940d0 |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 (design runs alone 96.7%, 85%) | full sign-off run | 20940d0 |
+| coverage | 90% of lines and branches | 99.8% lines, 99.0% branches by the design runs alone | full sign-off run | 20940d0 |
+| gate-level simulation | every bench run on the synthesized and the final netlist | 24 of 24 pass (gatesim) | full sign-off run | 20940d0 |
+| netlist against RTL | the final netlist proved equal to the RTL (`rtl`) | **fails**: 523 registers differ, 9,160 unmatched, 12 undecided; final against synthesized netlist (`equiv`) passes | full sign-off run | 20940d0 |
 | size | about 50,000 cells (estimate); `OUTSTANDING` 64 to 128 | 75,779 cells at `OUTSTANDING` = 64 | frozen build, synthesis | 82a1aa4 |
 | outline | 1.6:1 at 52% starting utilization | die 261.360 x 163.350 um, core 254.448 x 159.030 um, 52.0% | frozen build, floorplan check | 95b6b58 |
-| core clock, setup at SS | 1.142 ns, 5% OCV, 35 ps uncertainty; 30 ps kept for the kit update | +98.1 ps after placement (ideal clocks); +1.2 ps after the tree; +3.2 ps after global routing (global-route parasitics). Current settings: +102.5, +0.4, +3.5 ps | frozen build, stage reports; spread trial | 95b6b58; c1fc601 |
-| hold at FF | 8 ps uncertainty, no xp33 or xp67 cells | +6.2 ps after the tree, +9.1 ps after global routing, 9,032 hold buffers. Current settings: +9.1 ps, +10.0 ps, 6,490 hold buffers | frozen build, stage reports; spread trial | 95b6b58; c1fc601 |
-| routing | M2 to M7 signal, one M7 track in three reserved | global routing with no overflow, M7 3.0% used, 1,362 of 4,084 M7 tracks reserved (current settings: no overflow, M7 3.6%); detailed routing not finished: its first iteration took 100 minutes on 12 threads and left 42,600 violations, and the current settings cut the open violations by about 30% at the same progress | frozen build; run 09 | 95b6b58; e356ff8; c1fc601 |
-| SLVT share | at most 32% of cells | 10.88% synthesized, 5.69% after global routing | `make vt-check` | 95b6b58 |
-| scan | 16 chains by location, shift simulation | 17,494 scan flip-flops on 16 chains (chain 0 on `clk_host`), 1,198 bits through each chain | `make scan-check` on the globally routed database | 95b6b58 |
+| core clock, setup at SS | 1.142 ns, 5% OCV, 35 ps uncertainty; 30 ps kept for the kit update | **-7.1 ps** (4 endpoints) on the routed layout; +3.5 ps after global routing | full sign-off run; run 30 | 20940d0; df7e430 |
+| hold at FF | 8 ps uncertainty, no xp33 or xp67 cells | **-1.6 ps** (one scan input) on the routed layout; 6,490 hold buffers | full sign-off run | 20940d0 |
+| slew and clock slew | Liberty and SDC limits; 60 ps clock slew at TT | **fail**: 113 pins over 0.32 ns at SS; clock slew 91.6 ps at TT on 117 clock pins | full sign-off run | 20940d0 |
+| routing | M2 to M7 signal, one M7 track in three reserved, DRC and LVS clean | global routing with no overflow; one detailed iteration left 32,096 router violations; **fail**: 1,504 shorts (lvs), 38 of 42 rule items (routing), 13 of 16 deck rules (drc); 1,362 of 4,084 M7 tracks reserved | runs 31 and 32 | df7e430; 20940d0 |
+| SLVT share | at most 32% of cells | 10.88% synthesized, 5.93% in the final database | `make vt-check` | df7e430 |
+| scan | 16 chains by location, shift simulation | 17,494 scan flip-flops on 16 chains (chain 0 on `clk_host`), 1,198 bits through each chain of the final netlist | `make scan-check` on 6_final | df7e430 |
 | four-state reset check | no control output unknown after reset | pass | `make xcheck` | 82a1aa4 |
-| constraints and taps | `signoff --early` | lock, placement, exceptions, constrained and sdc pass | `signoff --early` on the globally routed database | 95b6b58 |
-| static IR drop | within 2% per rail | not run (needs the routed database) | | |
-| power | from the workload's activity | not run | | |
-| sign-off | SIGNOFF PASS | not run (no routed database yet) | | |
+| constraints | sdc, constrained, exceptions, corners | pass | full sign-off run | 20940d0 |
+| static IR drop | within 2% per rail | **2.83% VDD, 2.44% VSS**, at the translation cache's macros | full sign-off run | 20940d0 |
+| power | from the workload's activity | 70.1 mW | full sign-off run | 20940d0 |
+| sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: rtl, routing, drc, lvs, slack, electrical, clocks, ir fail (each in signoff/pending); crossings failed on a configuration entry, mended in a95e536 | full sign-off run | 20940d0 |
 | kit-update ECO | every target met after the update | not started | | |
 
 ## RTL freeze
@@ -78,33 +81,38 @@ The design is **not signed off**. Closed: the specification and both review
 tables, the two Murphi protocol models (updated for the split IOMMU link), the
 reference model, the complete RTL at full size, frozen at 82a1aa4, the
 self-checking bench (12 design runs and 6 runs of the second review), mutants
-and coverage in CI, the constraints for both modes, the flow through global
-routing at 875 MHz with the clock tree built from both clock pins and the
-memories' clock pins balanced against the registers, the own checks, and CI.
+and coverage in CI, the constraints for both modes, the flow from RTL to GDS
+at 875 MHz with the clock tree built from both clock pins and the memories'
+clock pins balanced against the registers, the own checks, and CI. A first
+full pass reached a routed database and a GDS and was judged by the full
+`signoff run` (runs/10_first_pass.rst); every check that failed has a row in
+signoff/pending.
 
 Open:
-- Detailed routing, fill, GDS, extraction and the full `signoff run` in both
-  modes at SS, TT and FF, with power and IR drop. With the flow of e356ff8
-  the first detailed routing iteration took 100 minutes on twelve threads,
-  held 34 GB and left 42,600 violations, half of them on M2 at the cell
-  pins, and the second iteration ran no faster, so the run was stopped
-  (runs/09_detailed_route.rst). The cause found is the placement: the cells were
-  packed to a density of 0.62 in dense blocks with the hold buffers among
-  them. The settings of c1fc601 (density 0.52, one free site beside each
-  cell, more M2 and M3 left free in global routing) leave 6,490 hold buffers
-  instead of 9,032 and about 30% fewer open violations at the same progress
-  of the first iteration, but have not been routed to the end either. A
-  routed database was out of reach here: at the first build's pace its first
-  two iterations alone take over three hours after the two hours to global
-  routing.
-- The trunk of the clock tree is routed on M4 and M5 as it was built. Its
-  leaf nets, into flip-flops, clock gates and memories, take the signal
-  layers, which is the global router's rule (`make clock-guides`). The
-  earlier reading that the clock nets ignore the clock layers was wrong.
-- Setup slack after global routing is +3.5 ps with the current settings,
-  short of the 30 ps that the specification keeps at SS for the kit update.
-- The hand-off views (`make views`) are scripted but have not run, since they
-  need the final database.
+- A clean routing. The first pass stopped detailed routing after one
+  iteration (71 minutes on 14 threads), which left 32,096 router violations
+  and 1,504 shorts in the GDS. The main cost was found on a sample window
+  (`make clip-route`): the tree builder's double-spacing rule on its 734
+  trunk nets made the router's first iteration eight times as slow there.
+  The flow now takes those rules off before global routing (43df10e) and
+  routes to the router's limit; a run of it reached 60% of the first
+  iteration in 17 minutes on eight threads beside other work with 9,596 open
+  violations, against 25 minutes and 13,936 with the rules on fourteen
+  threads alone, but no run of it has finished.
+- Repair after routing: setup -7.1 ps at SS, hold -1.6 ps at FF, 113 pins
+  over the 0.32 ns slew limit and 117 clock pins over the 60 ps clock slew
+  limit at TT, all on the one-iteration layout. The 30 ps of setup margin
+  kept for the kit update is not there either (+3.5 ps after global routing).
+- Static IR drop of 2.83% (VDD) and 2.44% (VSS) against 2%, worst at the
+  translation cache's macros at the lower left.
+- The `rtl` check: 523 registers of the final netlist differ from the RTL
+  as the check reads it (u_queue_context's row register and epoch counters,
+  u_translation_cache.victim) and 9,160 more stay unmatched, while the same
+  netlist passes every bench run and is proved equal to the synthesized
+  netlist. The cause is not found.
+- `make signoff` has not run end to end at the current flow; the pass above
+  was built stage by stage with the flow of df7e430. The hand-off views
+  (`make views`) have not run.
 - The kit-update ECO.
 
 The block is flat, so flat timing across a hierarchy has nothing to judge.
@@ -131,6 +139,12 @@ Known weaknesses, each recorded where it was found:
   allows twelve runs. They count for coverage and mutants, but the `bench`
   check does not run them, and at a release only the twelve design runs
   count.
+- The clock trunk nets have no extra spacing against crosstalk since
+  43df10e: the rules cost the detailed router too much time, and sign-off
+  does not judge crosstalk.
+- The trunk of the clock tree is routed on M4 and M5 as it was built; its
+  leaf nets take the signal layers, which is the global router's rule
+  (`make clock-guides`, runs/09_detailed_route.rst).
 - CI takes about 56 minutes, above the 20-minute aim, because timing-driven
   global placement alone takes about 20 minutes at this size
   (runs/03_untimed_global_placement.rst).
@@ -151,6 +165,7 @@ files that CI does not run.
 | `make synth`, `make floorplan`, `make ci-flow`, `make place`, `make cts`, `make route`, `make final` | the flow by stage, to the GDS; a stage is redone when the content of its inputs changes |
 | `make signoff` | rebuilds from a clean build to the GDS, runs the whole `signoff run` and the own checks on the final database; takes hours, outside CI |
 | `make views` | the hand-off views of the final database: GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF, SDC |
+| `make grt`, `make clip-route` | global routing alone; detailed routing of a window of a database (`CLIP_DB`, `CLIP_WINDOW`, `CLIP_VARIANT`) to time the router on a sample |
 | `make clock-guides` | the clock nets of the globally routed database, trunk and leaf apart, with their guide lengths per layer |
 | `make check-floorplan`, `make check-constraints` | own checks of the placed design against the floorplan, scan and constraint targets |
 | `make xcheck`, `make vt-check`, `make scan-check` | own checks: four-state simulation after reset, SLVT share, scan shift through every chain (each has a `-selftest` target) |
