@@ -142,11 +142,39 @@ detail to the router's limit of 64 iterations. The trunk keeps the clock layers 
 longer has extra spacing against crosstalk; that is listed as a weakness in the README.
 
 A window holds a quarter of all the rule-bearing trunk nets, since every trunk net that passes
-it keeps its pins there, so the whole block gains less than the window. The block's first
-detailed iteration without the rules, on eight threads beside the sign-off run, stood at 50%
-after 15 minutes with 4,721 open violations, where the run with the rules, on fourteen threads
-alone, stood at 50% after 19 minutes with 6,909. That run was then stopped by the kernel for
-want of memory beside the sign-off run, before it wrote anything.
+it keeps its pins there, so the whole block gains less than the window. A first run of the
+block with the rules off, on eight threads beside the sign-off run, was stopped by the kernel
+for want of memory at 50% of its first iteration. The second, on eight threads beside the CI
+run of a95e536 (run 33), finished the first iteration as below; the router then went on with its
+second iteration, and no database of it was written before the end of this pass.
+
+.. list-table:: whole block, first detailed iteration
+   :header-rows: 1
+
+   * - figure
+     - trunk rules kept (run 31)
+     - trunk rules off (run 33)
+   * - threads
+     - 14, alone
+     - 8, beside other runs
+   * - elapsed
+     - 70.6 min
+     - 34.3 min
+   * - CPU time
+     - 15.4 h
+     - 4.3 h
+   * - peak memory
+     - 37.8 GB
+     - 30.7 GB
+   * - open violations at 50%, 90%
+     - 6,909; 17,903
+     - 4,721; 12,838
+   * - violations after the iteration
+     - 32,096
+     - 26,368
+
+The rules took about three quarters of the router's CPU time. After them, the violations are
+still mostly M2 end-of-line keep-out (7,341) and recheck markers on M2 and M3 at the cell pins.
 
 Sign-off
 --------

@@ -95,10 +95,10 @@ Open:
   (`make clip-route`): the tree builder's double-spacing rule on its 734
   trunk nets made the router's first iteration eight times as slow there.
   The flow now takes those rules off before global routing (43df10e) and
-  routes to the router's limit; a run of it reached 60% of the first
-  iteration in 17 minutes on eight threads beside other work with 9,596 open
-  violations, against 25 minutes and 13,936 with the rules on fourteen
-  threads alone, but no run of it has finished.
+  routes to the router's limit. Its first iteration on the whole block took
+  34 minutes and 4.3 CPU hours on eight threads beside other runs and left
+  26,368 violations, against 71 minutes, 15.4 CPU hours and 32,096 with the
+  rules, but no run of it has finished routing.
 - Repair after routing: setup -7.1 ps at SS, hold -1.6 ps at FF, 113 pins
   over the 0.32 ns slew limit and 117 clock pins over the 60 ps clock slew
   limit at TT, all on the one-iteration layout. The 30 ps of setup margin
