@@ -156,9 +156,10 @@ The test command is `make ci`, which `.ci/run` calls on every landing. It runs
 flow through global placement, the constraint and floorplan checks with their
 self-tests, `signoff run --early` on the placed database, and the four-state
 and SLVT checks with their self-tests. A run of `.ci/run` from a clean checkout
-of c1fc601, with an empty HOME and `NUM_CORES=3` beside a detailed routing
-run, printed `12 passed, 0 failed` in 53 minutes; later commits change only
-files that CI does not run.
+of a95e536, with an empty HOME and `NUM_CORES=4` beside a detailed routing
+run, printed `12 passed, 0 failed` in 45 minutes; later commits change only
+the records, README.md and signoff/pending, with which `make early` and
+`signoff run --only lock,design` still pass.
 
 | command | what it does |
 |---|---|
