@@ -246,6 +246,27 @@ synthesised netlist (equiv), and the RTL has not changed since the freeze, so th
 lies between the RTL as the check reads it and the synthesised netlist. Its cause was not found
 in this pass.
 
+The static drop (signoff's ir/VDD.voltage.csv, the worst cell supply pin in each 20 um square,
+in mV against 700 mV) is highest in the lower left, over and beside the four translation-cache
+macros (x 49-99, y 9-56 um), and the worst point, 19.8 mV, is the supply pin of way 0 itself::
+
+     y\x     0    20    40    60    80   100   120   140   160   180   200   220   240
+     160   1.8   1.6   2.0   3.4   7.3   7.5   4.4   2.2   1.6   1.1   0.8   0.6   0.4
+     140   2.2   1.7   2.9   3.2   7.4   7.6   4.3   2.2   1.9   2.1   1.1   0.7   0.6
+     120   3.8   3.5   3.7   3.5   2.6   8.6   4.0   4.6   3.2   2.8   2.2   1.6   1.3
+     100   4.5   4.2   4.9   4.9   6.8   6.9   7.0   7.4   7.3   4.5   5.1   4.0   3.1
+      80   4.3   4.3   5.3   5.5   6.3   6.6   6.0   9.1   8.0   4.4   7.6   4.0   6.2
+      60   6.0   6.4  10.7  10.5  10.1   8.3   7.1     -   8.0   6.5     -   6.3   7.2
+      40   5.0   6.3  17.8  11.0  17.1   8.4   6.4     -   8.2   6.4     -   5.9   6.1
+      20   6.4   7.5   8.5   9.5     -   9.5   7.5   9.8   8.8   5.4   8.2   4.4   3.6
+       0   7.4  10.3  19.8  15.1  19.0  11.3   8.5   9.9  10.0   9.9   9.5   4.6   2.6
+
+The bumps lie close by (VDD feed points at x 32.7 and 80.7 um, y 25.7 to 37.7 um), so the drop
+is in the grid between M8 and the macros' M4 pins: each 2 mW macro is fed only where the core's
+M5 straps cross its pins, and M5 reaches M8 only through the single-cut via rows of the stacks
+at the M5 and M8 crossings. Denser straps or more cuts over the macros are the next step; no
+change was tried in this pass.
+
 The own checks ran on the final database of this pass: ``make vt-check`` (SLVT 5.93% of 84,454
 cells), ``make check-floorplan`` (16 chains of 17,494 scan flip-flops, 1,362 of 4,084 M7 tracks
 reserved, supplies, flavours: 0 failures), ``make scan-check`` on 6_final.v (16 chains, longest
