@@ -243,8 +243,13 @@ epoch counters and ``b_current_epoch`` and ``b_op`` of the same unit, and
 ``u_translation_cache.victim``; 9,160 registers depend on those and stay unmatched. The same
 final netlist passes every bench run from random starts (gatesim) and is proved equal to the
 synthesised netlist (equiv), and the RTL has not changed since the freeze, so the difference
-lies between the RTL as the check reads it and the synthesised netlist. Its cause was not found
-in this pass.
+lies between the RTL as the check reads it and the synthesised netlist. The differing
+registers of the queue context (``b_op``, ``b_current_epoch``, ``c_row``) sit behind the RTL's
+own clock-gate cells (``u_b_gate``, ``u_c_gate``), and the epoch counters' next states read
+them. Synthesis reads the RTL with Yosys's own reader, the check with read_slang; for the queue
+context the two readings were proved equal (flow/checks/reader_equiv.ys, 2,625 points, 4 s),
+and the same script failed on a copy with one comparison inverted, so the readers are not the
+cause there. The cause was not found in this pass.
 
 The static drop (signoff's ir/VDD.voltage.csv, the worst cell supply pin in each 20 um square,
 in mV against 700 mV) is highest in the lower left, over and beside the four translation-cache
