@@ -145,8 +145,9 @@ A window holds a quarter of all the rule-bearing trunk nets, since every trunk n
 it keeps its pins there, so the whole block gains less than the window. A first run of the
 block with the rules off, on eight threads beside the sign-off run, was stopped by the kernel
 for want of memory at 50% of its first iteration. The second, on eight threads beside the CI
-run of a95e536 (run 33), finished the first iteration as below; the router then went on with its
-second iteration, and no database of it was written before the end of this pass.
+run of a95e536 (run 33), finished the first iteration as below. Its second iteration took 43
+minutes (5.3 CPU hours) and left 3,164 violations; the router was in its third iteration at
+the end of this pass, so no database of it was written.
 
 .. list-table:: whole block, first detailed iteration
    :header-rows: 1

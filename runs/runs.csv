@@ -31,4 +31,4 @@ run,stage,rtl,cells,cell_area_um2,utilisation_pct,setup_wns_ps,setup_tns_ps,hold
 30,placement to global routing of the frozen netlist on a new machine (flow df7e430); same figures as run 28,as run 18,84454,13095,55,3.5,0,10.0,0,,10_first_pass.rst,df7e430
 31,detailed routing of run 30 on 14 threads; one iteration (DROUTE_ITERATIONS = 1) in 71 min; fill and GDS,as run 18,84454,13095,55,-7.1,-15.8,-1.6,,32096 router violations,10_first_pass.rst,df7e430
 32,full sign-off run on run 31: SIGNOFF FAIL; rtl crossings routing ir drc lvs slack clocks electrical fail,as run 18,84454,12933,55,-7.1,,-1.6,,1504 shorts,10_first_pass.rst,20940d0
-33,clock trunk rules taken off before global routing (43df10e); detailed routing on 8 threads beside other runs; first iteration 34 min and 4.3 CPU hours; not finished in this pass,as run 18,84308,13082,55,0.5,0,8.2,0,26368 after the first iteration,10_first_pass.rst,43df10e
+33,clock trunk rules taken off before global routing (43df10e); detailed routing on 8 threads beside other runs; first iteration 34 min and 4.3 CPU hours; second 43 min with 3164 left; not finished in this pass,as run 18,84308,13082,55,0.5,0,8.2,0,26368 after the first iteration,10_first_pass.rst,43df10e

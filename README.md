@@ -98,7 +98,8 @@ Open:
   routes to the router's limit. Its first iteration on the whole block took
   34 minutes and 4.3 CPU hours on eight threads beside other runs and left
   26,368 violations, against 71 minutes, 15.4 CPU hours and 32,096 with the
-  rules, but no run of it has finished routing.
+  rules; its second iteration (43 minutes) left 3,164, but no run of it has
+  finished routing.
 - Repair after routing: setup -7.1 ps at SS, hold -1.6 ps at FF, 113 pins
   over the 0.32 ns slew limit and 117 clock pins over the 60 ps clock slew
   limit at TT, all on the one-iteration layout. The 30 ps of setup margin
