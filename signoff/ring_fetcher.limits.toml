@@ -74,3 +74,15 @@ load_ff = 10
 [[goal]]
 figure = "bench_read_beat_pct"
 min = 100
+
+# outline fixed at RTL freeze: die 261.360 x 163.350 um, core 254.448 x 159.030 um
+[[goal]]
+figure = "die_area_um2"
+min = 42690
+max = 42697
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.59
+max = 1.61
