@@ -14,6 +14,14 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/route_layers.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/scripts/global_routed.tcl
 
+# Hold margins at global routing, from the loss between global-route estimates and extraction
+# in the third pass (run 12). Memory read data lost up to 19.5 ps at SS. Registers behind a clock
+# gate that take data from another branch lost up to 16 ps at 1% of 14,656 endpoints, and 14 ps
+# leaves three endpoints of that pass within a picosecond of zero for the repair after routing.
+# A blanket 20 ps margin cost 6,360 more buffers and 54 ps of setup (run 48).
+export GRT_HOLD_MARGIN_MEMORY = 22
+export GRT_HOLD_MARGIN_GATED  = 14
+
 # final report
 # The platform gives M8 and M9 no resistance, which stops the supply drop analysis of the final
 # report, so they get the extraction rules' values first.

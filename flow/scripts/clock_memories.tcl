@@ -4,8 +4,13 @@ set dbu [$block getDbUnitsPerMicron]
 # memories onto the register tree
 # Each memory gets a clock buffer of its own beside its clock pin, driven from the net one level
 # above the register leaf buffer nearest to it. The memory is then clocked about one buffer ahead
-# of the registers around it, which its inputs' 50 ps of hold and its read data both want, and
-# its pin load stays off the register branches.
+# of the registers around it, which its inputs' 50 ps of hold wants, and its pin load stays off
+# the register branches.
+# The reorder-buffer macros' read data goes straight into data registers behind clock gates,
+# which are clocked over 200 ps after the macro at SS, and those reads have over 700 ps of setup
+# slack there. Their clock buffer is therefore fed through one more buffer, so that they are
+# clocked with the registers around them rather than ahead of them.
+set late_memories {u_reorder_buffer.*}
 set memory_buffers 0
 foreach entry $::memory_clock_pins {
   lassign $entry inst_name net_name
@@ -64,6 +69,27 @@ foreach entry $::memory_clock_pins {
   if {$feed eq ""} {
     utl::error FLW 954 "No net above [$nearest getName] for [$memory getName]."
   }
+  set late 0
+  foreach pattern $late_memories {
+    if {[string match $pattern [$memory getName]]} {
+      set late 1
+    }
+  }
+  if {$late} {
+    set delay [odb::dbInst_create $block [$nearest getMaster] "clkbuf_memory_${memory_buffers}_late"]
+    set delay_net [odb::dbNet_create $block "clknet_memory_${memory_buffers}_late"]
+    $delay_net setSigType CLOCK
+    $delay setLocation $buffer_x [expr {$pin_y + [[$nearest getMaster] getHeight]}]
+    $delay setPlacementStatus PLACED
+    foreach term [$delay getITerms] {
+      if {[$term isInputSignal]} {
+        $term connect $feed
+      } elseif {[$term isOutputSignal]} {
+        $term connect $delay_net
+      }
+    }
+    set feed $delay_net
+  }
   foreach term [$buffer getITerms] {
     if {[$term isInputSignal]} {
       $term connect $feed
@@ -72,7 +98,7 @@ foreach entry $::memory_clock_pins {
     }
   }
   $pin connect $net
-  utl::info FLW 953 "[$memory getName] clocked by [$buffer getName] from [$feed getName], one buffer above [$nearest getName] [format %.1f [expr {double($best_distance) / $dbu}]] um away."
+  utl::info FLW 953 "[$memory getName] clocked by [$buffer getName] from [$feed getName], one buffer above [$nearest getName] [format %.1f [expr {double($best_distance) / $dbu}]] um away[expr {$late ? ", through [$delay getName]" : ""}]."
   incr memory_buffers
 }
 global_connect

@@ -15,31 +15,108 @@ report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format
   -fields {fanout cap slew} -digits 1 > $::env(REPORTS_DIR)/5_1_grt_hold_before.rpt
 
 # hold at the pins
-# Each endpoint short of the margin at either corner gets a chain of buffers in front of its pin,
+# Each endpoint short of its margin at either corner gets a chain of buffers in front of its pin,
 # one for each 10 ps missing (a buffer's delay at FF; it gives about twice that at SS), where its
 # setup slack can pay for them. A second round takes what the first left. The slow corner counts
 # too: the memories' read data leaves them at the same time at every corner while the registers'
-# clocks come later at SS, and those paths missed hold by 9.2 ps at SS in sign-off (run 11) with
-# the fast corner alone repaired here.
+# clocks come later at SS.
+# Two classes of endpoint lost more hold from global routing to extraction in the third pass
+# than the rest (run 12): memory read data (median 12 ps, worst 19.5 ps at SS) and registers
+# behind a clock gate that take data from another branch of the tree (1% of them over 16 ps).
+# They get margins of their own, and every other endpoint keeps HOLD_SLACK_MARGIN.
+proc clock_branch {pin} {
+  global branch_of_net
+  set net [get_nets -of_objects $pin]
+  if {$net eq ""} {
+    return ""
+  }
+  set name [get_full_name $net]
+  if {[info exists branch_of_net($name)]} {
+    return $branch_of_net($name)
+  }
+  set branch ""
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {$driver eq ""} {
+    set branch $name
+  } else {
+    set cell [get_cells -of_objects $driver]
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      set branch [get_full_name $cell]
+    } else {
+      set input [get_pins -of_objects $cell -filter "direction == input"]
+      set branch [expr {[llength $input] == 1 ? [clock_branch $input] : [get_full_name $cell]}]
+    }
+  }
+  set branch_of_net($name) $branch
+  return $branch
+}
+
+proc from_memory {pin} {
+  for {set level 0} {$level < 8} {incr level} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$driver eq ""} {
+      return 0
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[string match fakeram* $master]} {
+      return 1
+    }
+    if {![string match BUF* $master]} {
+      return 0
+    }
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+  }
+  return 0
+}
+
+proc hold_margin {endpoint startpoint} {
+  if {[from_memory $endpoint]} {
+    return $::env(GRT_HOLD_MARGIN_MEMORY)
+  }
+  set capture [get_pins -quiet -of_objects [get_cells -of_objects $endpoint] -filter "is_clock"]
+  set launch [get_pins -quiet -of_objects [get_cells -of_objects $startpoint] -filter "is_clock"]
+  if {$capture eq "" || $launch eq ""} {
+    return $::env(HOLD_SLACK_MARGIN)
+  }
+  set capture_branch [clock_branch [lindex $capture 0]]
+  if {[get_cells -quiet $capture_branch] ne "" && $capture_branch ne [clock_branch [lindex $launch 0]]} {
+    return $::env(GRT_HOLD_MARGIN_GATED)
+  }
+  return $::env(HOLD_SLACK_MARGIN)
+}
+
 proc mend_hold {round} {
-  set margin $::env(HOLD_SLACK_MARGIN)
+  set widest [tcl::mathfunc::max $::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_MARGIN_MEMORY) $::env(GRT_HOLD_MARGIN_GATED)]
 
   # The endpoints are listed first, and their setup slack read, before any buffer goes in,
   # because the timer frees its path objects as the netlist changes.
   set paths {}
   foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-      -slack_max [expr {$margin - 0.001}]] {
-    lappend paths [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+      -slack_max [expr {$widest - 0.001}]] {
+    lappend paths [list [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]] \
+      [get_property $path slack]]
   }
   set short {}
+  set classes [dict create]
   foreach entry $paths {
-    lassign $entry name slack
-    set missing [expr {$margin - $slack}]
+    lassign $entry name start slack
     if {[string first / $name] < 0} {
-      utl::warn FLW 970 "Hold at port $name short by [format %.1f $missing] ps is left."
+      utl::warn FLW 970 "Hold at port $name short by [format %.1f [expr {$::env(HOLD_SLACK_MARGIN) - $slack}]] ps is left."
       continue
     }
-    lappend short [list $name $missing [get_property [get_pins $name] slack_max]]
+    set margin $::env(HOLD_SLACK_MARGIN)
+    if {[string first / $start] >= 0} {
+      set margin [hold_margin [get_pins $name] [get_pins $start]]
+    }
+    if {$slack >= $margin} {
+      continue
+    }
+    dict incr classes $margin
+    lappend short [list $name [expr {$margin - $slack}] [get_property [get_pins $name] slack_max]]
+  }
+  dict for {margin count} $classes {
+    utl::info FLW 972 "Hold round $round: $count pins short of a $margin ps margin."
   }
 
   # With global-route parasitics every inserted buffer would route its nets again at once, so
