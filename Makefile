@@ -253,21 +253,36 @@ grid-trial:
 
 # continuous integration
 # Every step runs even when an earlier one failed, and build/ci/steps.txt records each result.
-CI_STEPS := signoff-design ci-flow check-constraints check-constraints-selftest check-floorplan check-floorplan-selftest early \
-	xcheck xcheck-selftest vt-check vt-check-selftest
+# The steps on the RTL need no layout, so they run beside the flow's lane, which is mostly global
+# placement.
+CI_FLOW_STEPS := ci-flow check-constraints check-constraints-selftest check-floorplan check-floorplan-selftest early \
+	vt-check vt-check-selftest
+CI_SIDE_STEPS := signoff-design xcheck xcheck-selftest
 CI_RECORD := $(CURDIR)/build/ci/steps.txt
+CI_SIGNOFF_JOBS ?= 4
 
-.PHONY: ci signoff-design
+.PHONY: ci ci-lane signoff-design
 signoff-design:
-	signoff run signoff/ring_fetcher.toml --only lock,design,bench,coverage,mutants --out $(CURDIR)/build/ci/signoff
+	signoff run signoff/ring_fetcher.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_JOBS) --out $(CURDIR)/build/ci/signoff
+
+ci-lane:
+	@for step in $(CI_LANE_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then echo "PASS $$step" >> $(CI_LANE_RECORD); \
+	  else echo "FAIL $$step" >> $(CI_LANE_RECORD); fi; \
+	done
 
 ci:
 	@mkdir -p $(dir $(CI_RECORD))
-	@rm -f $(CI_RECORD)
-	@for step in $(CI_STEPS); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then echo "PASS $$step" >> $(CI_RECORD); \
-	  else echo "FAIL $$step" >> $(CI_RECORD); fi; \
+	@rm -f $(CI_RECORD) $(CI_RECORD).flow $(CI_RECORD).side
+	@$(MAKE) --no-print-directory ci-lane CI_LANE_STEPS="$(CI_FLOW_STEPS)" CI_LANE_RECORD=$(CI_RECORD).flow \
+	  > $(dir $(CI_RECORD))flow.log 2>&1 & \
+	$(MAKE) --no-print-directory ci-lane CI_LANE_STEPS="$(CI_SIDE_STEPS)" CI_LANE_RECORD=$(CI_RECORD).side \
+	  > $(dir $(CI_RECORD))side.log 2>&1; \
+	wait
+	@cat $(dir $(CI_RECORD))side.log $(dir $(CI_RECORD))flow.log
+	@for step in $(CI_SIDE_STEPS) $(CI_FLOW_STEPS); do \
+	  grep -h -x "[A-Z]* $$step" $(CI_RECORD).side $(CI_RECORD).flow >> $(CI_RECORD) || echo "FAIL $$step" >> $(CI_RECORD); \
 	done
 	@echo "$$(grep -c '^PASS' $(CI_RECORD)) passed, $$(grep -c '^FAIL' $(CI_RECORD)) failed"
 	@! grep -q '^FAIL' $(CI_RECORD)
