@@ -6,7 +6,10 @@ working concrete cases through it and recomputing its budgets. Every finding
 was fixed in the plan before the RTL was written. The table gives each failing
 case, its severity, the fix as this design carries it, and the testbench run
 or check that covers it. Bench runs are named by their plusargs, and their
-contents are listed in the Ring fetcher specification, section Testbench.
+contents are listed in the Ring fetcher specification, section Testbench. A
+run of several cases, such as ``test=faults+split_fault``, runs each case from
+its own reset with its own checks, and the tables name a case as ``test=`` and
+the case's name.
 
 The budgets recomputed without a finding were the core outline at 52%
 utilization, the macros and the reorder-buffer channel in the floorplan, the
@@ -227,4 +230,39 @@ specification.
        fault that finds no record leaves its queue waiting without a suspend
        until a record is free, and the queue then translates again.
      - ``test=fault_storm``, ``test=records``, and the IOMMU link model
+
+Known gaps
+----------
+
+The gap below stays open in the release and is closed after it by a
+functional change, so no failing bench run is kept for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 40 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - 1
+     - The fabric answers a read of a ring line with ``m_axi_rresp`` of
+       SLVERR (2) or DECERR (3), for example because the IOMMU mapped the
+       page to an address that no slave decodes, and returns zero data. The
+       block does not read ``rresp``, so the line is parsed as commands. Each
+       zero dword is the header of a one-dword packet, so the dispatcher
+       receives a packet of one zero dword for each dword of the line in the
+       queue's stream (sixteen for a whole line), and the stream continues
+       after them as if nothing had happened. Data
+       of another kind can equally decode as an indirect-buffer call to any
+       address.
+     - serious
+     - None for the release, because the interface states that ``rresp`` is
+       ignored and the fix changes the function. After the release the
+       reorder buffer keeps an error flag per line from ``rresp``, and the
+       parser stops the queue at an error line instead of parsing it, which
+       needs a rule for how the stop is reported.
+     - none; ``test=random`` returns some beats with SLVERR and good data and
+       checks only that the status does not change the data path
 

@@ -188,6 +188,12 @@ is read again by the queue's next run, so the host may write the rest of the
 line after ringing the doorbell for its first part. Dwords at and above the
 write pointer seen by a run are never used from that run's read.
 
+A restart line is never read directly after its own queue's read of the same
+line, so at least one read of another queue lies between them. The same line
+is read twice in a row for one queue only by a continuation of a run that
+stopped at a write pointer inside that line, or as the ring's first line after
+the queue is enabled again.
+
 IOMMU link
 ----------
 

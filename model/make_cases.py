@@ -1305,6 +1305,62 @@ def fault_storm():
     return case
 
 
+def restart_order():
+    case = cb.Case("restart_order", 118)
+    case.setup.update(fabric_latency_max=24, fabric_latency_spread=16,
+                      iommu_rsp_latency_min=6, iommu_rsp_latency_max=40, cycle_limit=30000)
+
+    # queue 40 streams a ring of eight-dword packets and is rung two lines at a time, so its runs are short and
+    # each one after a run of another queue restarts on its last line
+    stream_queue, stream_asid, stream_size = 40, 33, 10
+    stream_base = 0x6A1000000000
+    stream_dwords = 16 << stream_size
+    words = []
+    for _ in range(stream_dwords // 8):
+        words += case.packet(8)
+    case.place_ring(stream_asid, stream_base, stream_size, words[:stream_dwords - 16])
+    case.write(stream_asid, stream_base + 4 * (stream_dwords - 16), words[stream_dwords - 16:])
+
+    # queues 41 to 52 have one-page rings in sets 1 to 12, each invalidated before every doorbell of its queue,
+    # so their runs start with a miss and allocate nothing; the stream queue's next run is often planned while
+    # such a run is still open, and its restart line would then follow its own last line
+    small_size = 4
+    small_dwords = 16 << small_size
+    smalls = []
+    for index, queue in enumerate(range(41, 53)):
+        asid = 34 + index
+        base = 0x6A2000000000 + (index + 1) * 0x10000 + index * 0x400
+        ring = []
+        for _ in range(small_dwords // 8):
+            ring += case.packet(8)
+        case.place_ring(asid, base, small_size, ring[:small_dwords - 16])
+        case.write(asid, base + 4 * (small_dwords - 16), ring[small_dwords - 16:])
+        smalls.append((queue, asid, base))
+
+    stream = case.enable(stream_queue, stream_base, stream_size, stream_asid)
+    for queue, asid, base in smalls:
+        case.enable(queue, base, small_size, asid)
+
+    # every write pointer is at a line boundary, so no line may be read twice in a row
+    stream_ptr = 0
+    small_ptr = [0] * len(smalls)
+    invals = 0
+    for step in range(360):
+        index = step % len(smalls)
+        queue, asid, base = smalls[index]
+        case.inval(invals % 16, asid, base >> 16)
+        invals += 1
+        small_ptr[index] = (small_ptr[index] + 16) % small_dwords
+        case.doorbell(queue, small_ptr[index])
+        for _ in range(2):
+            stream_ptr += 16
+            case.doorbell(stream_queue, stream_ptr)
+        if invals % 8 == 0:
+            case.wait_inv_done(invals - 8)
+    case.wait_segment(stream, stream_ptr // 8)
+    return case
+
+
 CASES = {
     "workload": workload,
     "one_queue": one_queue,
@@ -1323,6 +1379,7 @@ CASES = {
     "shared_set": shared_set,
     "reset_remap": reset_remap,
     "fault_storm": fault_storm,
+    "restart_order": restart_order,
 }
 
 

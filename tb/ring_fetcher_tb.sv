@@ -212,6 +212,8 @@ module ring_fetcher_tb;
   );
 
   // test description
+  string case_names [$];
+  int case_index;
   string test_name;
   string case_dir;
   int unsigned seed;
@@ -229,6 +231,9 @@ module ring_fetcher_tb;
   int era;
   int errors;
   bit finished;
+  bit between_cases;
+  longint core_edges;
+  longint run_cycles;
   int unsigned random_state;
   longint last_progress;
 
@@ -265,8 +270,14 @@ module ring_fetcher_tb;
   endfunction
 
   task automatic fail(string message);
+    string left;
     errors = errors + 1;
     $display("BENCH FAIL %s cycle %0d: %s", test_name, cycle, message);
+    left = "";
+    for (int later = case_index + 1; later < case_names.size(); later++)
+      left = {left, " ", case_names[later]};
+    if (left != "")
+      $display("bench: cases not run:%s", left);
     $finish;
   endtask
 
@@ -292,12 +303,15 @@ module ring_fetcher_tb;
   // core domain
   always @(posedge clk_core) begin
     cycle <= cycle + 1;
+    core_edges <= core_edges + 1;
     if (!finished) begin
       fabric_step();
       iommu_step();
       dispatcher_step();
       core_reset_checks();
-      if (cycle >= longint'(setup[S_CYCLE_LIMIT]))
+      if (between_cases)
+        last_progress = cycle;
+      else if (cycle >= longint'(setup[S_CYCLE_LIMIT]))
         fail($sformatf("watchdog: cycle limit %0d reached in program op %0d%s;%s", setup[S_CYCLE_LIMIT], op_index,
                        op_text(), waiting_segments()));
       if (cycle - last_progress > longint'(setup[S_STALL_LIMIT]))
@@ -312,14 +326,28 @@ module ring_fetcher_tb;
       host_step();
   end
 
-  // load the test
-  task automatic load_case();
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+  // +test=a+b runs the cases a and b in turn, each from its own reset
+  task automatic read_plusargs();
+    string list;
+    int from;
+    if (!$value$plusargs("test=%s", list))
+      list = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("trace=%d", trace))
       trace = 0;
+    from = 0;
+    for (int at = 0; at <= list.len(); at++)
+      if (at == list.len() || list[at] == "+") begin
+        if (at > from)
+          case_names.push_back(list.substr(from, at - 1));
+        from = at + 1;
+      end
+    test_name = case_names[0];
+  endtask
+
+  // load the test
+  task automatic load_case();
     case_dir = {"tests/cases/", test_name};
     $readmemh({case_dir, "/setup.hex"}, setup);
     if (setup[S_MEMORY_LINES] === 32'bx || setup[S_CYCLE_LIMIT] == 0)
@@ -542,30 +570,29 @@ module ring_fetcher_tb;
     for (int counterexample = 1; counterexample <= 31; counterexample++)
       if (setup[S_MODEL_COVERS][counterexample])
         $display("COVERS model counterexample %0d", counterexample);
-    $display("FIGURE cycles %0d", cycle);
     fabric_final();
-    finished = 1'b1;
+    run_cycles = run_cycles + cycle;
     if (errors == 0)
-      $display("BENCH PASS");
-    $finish;
+      $display("bench: case %s passed in %0d cycles", test_name, cycle);
   endtask
 
-  initial begin
+  // bench state at time zero, also before each later case
+  task automatic clear_state();
     cycle = 0;
     host_cycle = 0;
     era = 0;
-    errors = 0;
-    finished = 1'b0;
     last_progress = 0;
     op_index = 0;
+    host_pending.delete();
+    pointer_lines.delete();
+    for (int queue = 0; queue < 64; queue++)
+      ring_enables[queue] = 0;
     host_words = 0;
     host_queued = 0;
     host_presenting = 1'b0;
     host_reset_edges = 0;
     core_reset_host_edges = 0;
     disp_hold_until = 0;
-    rst_core_n = 1'b0;
-    rst_host_n = 1'b0;
     host_valid = 1'b0;
     host_data = 64'd0;
     ar_ready_q = 1'b0;
@@ -573,14 +600,73 @@ module ring_fetcher_tb;
     disp_ready_q = 1'b0;
     req_ready_q = 1'b0;
     rsp_valid_q = 1'b0;
+  endtask
+
+  task automatic start_case();
+    clear_state();
     load_case();
+    between_cases = 1'b0;
     repeat (20) @(posedge clk_core);
     #(0.31 * period_ns);
     rst_core_n = 1'b1;
     repeat (3) @(posedge clk_host);
     #(0.7);
     rst_host_n = 1'b1;
-    run_program();
+  endtask
+
+  // Both resets are held until the next multiple of the two clocks' common period, so the next case
+  // sees the clock phases of time zero and runs as it does on its own.
+  task automatic reset_between_cases();
+    longint core_ps;
+    longint host_ps;
+    longint a;
+    longint b;
+    longint remainder;
+    longint common_edges;
+    between_cases = 1'b1;
+    @(posedge clk_core);
+    #(0.13 * period_ns);
+    rst_core_n = 1'b0;
+    @(posedge clk_host);
+    #(0.29 * HOST_PERIOD_NS);
+    rst_host_n = 1'b0;
+    repeat (8) @(posedge clk_core);
+    core_ps = longint'(period_ns * 1000.0);
+    host_ps = longint'(HOST_PERIOD_NS * 1000.0);
+    a = core_ps;
+    b = host_ps;
+    while (b != 0) begin
+      remainder = a % b;
+      a = b;
+      b = remainder;
+    end
+    common_edges = host_ps / a;
+    @(negedge clk_core);
+    while (core_edges % common_edges != 0)
+      @(negedge clk_core);
+  endtask
+
+  initial begin
+    core_edges = 0;
+    errors = 0;
+    finished = 1'b0;
+    between_cases = 1'b0;
+    run_cycles = 0;
+    rst_core_n = 1'b0;
+    rst_host_n = 1'b0;
+    read_plusargs();
+    for (case_index = 0; case_index < case_names.size(); case_index++) begin
+      test_name = case_names[case_index];
+      if (case_index != 0)
+        reset_between_cases();
+      start_case();
+      run_program();
+    end
+    finished = 1'b1;
+    $display("FIGURE cycles %0d", run_cycles);
+    if (errors == 0)
+      $display("BENCH PASS");
+    $finish;
   end
 
 endmodule

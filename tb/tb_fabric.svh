@@ -30,6 +30,11 @@
   int window_latency_max;
   int window_reads;
 
+  bit last_read_valid;
+  bit [41:0] last_read_line;
+  int repeated_reads;
+  int repeated_ring;
+
   bit prev_ar_valid;
   bit prev_ar_fire;
   logic [47:0] prev_ar_addr;
@@ -37,6 +42,7 @@
 
   task automatic fabric_load();
     logic [575:0] record;
+    memory_lines.delete();
     for (int index = 0; index < int'(setup[S_MEMORY_LINES]); index++) begin
       record = memory_file[index];
       if (record[575:560] == 16'd0)
@@ -51,6 +57,8 @@
     latency_seen_max = 0;
     reads_total = 0;
     reads_overtaking = 0;
+    repeated_reads = 0;
+    repeated_ring = 0;
     beats_total = 0;
     first_beat_cycle = -1;
     window_start = -1;
@@ -87,6 +95,7 @@
       read_beats[id] = 0;
     end
     reads_outstanding = 0;
+    last_read_valid = 1'b0;
     r_presenting = 1'b0;
     burst_open = 1'b0;
     prev_ar_valid = 1'b0;
@@ -116,6 +125,11 @@
     if (!memory_lines.exists(line))
       fail($sformatf("AR id %0d: address %h outside mapped memory", id, m_axi_araddr));
     inval_check_read(id, m_axi_araddr);
+
+    if (last_read_valid && line == last_read_line)
+      check_repeated_read(id, line);
+    last_read_valid = 1'b1;
+    last_read_line = line;
     if (trace[0])
       $display("trace %0d: AR id %0d address %h", cycle, id, m_axi_araddr);
     // the read returns memory as it is when the address is taken
@@ -272,6 +286,8 @@
     int pct;
     $display("fabric: %0d reads (%0d ahead of an older one), %0d beats, first-beat latency up to %0d cycles (set %0d..%0d)",
              reads_total, reads_overtaking, beats_total, latency_seen_max, fabric_latency_min, fabric_latency_max);
+    if (repeated_reads != 0)
+      $display("fabric: %0d lines read twice in a row, %0d of them ring lines of one queue", repeated_reads, repeated_ring);
     if (setup[S_MEASURE] != 0) begin
       if (window_start < 0 || cycle < window_start + WINDOW_CYCLES)
         fail($sformatf("traffic ended before the %0d-cycle window from cycle %0d", WINDOW_CYCLES, window_start));

@@ -82,6 +82,8 @@
 
   task automatic iommu_load();
     logic [127:0] record;
+    page_lookup.delete();
+    retired_pages.delete();
     for (int index = 0; index < int'(setup[S_PAGES]); index++) begin
       record = page_file[index];
       page_lookup[{record[125:120], record[119:88]}] = index;

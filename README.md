@@ -133,23 +133,37 @@ Known weaknesses, each recorded where it was found:
   reorder buffer's 128 line tags kept in flip-flops with their read
   multiplexers. `OUTSTANDING` is therefore at 64, and the block tolerates 128
   cycles of memory latency at full rate, not 256.
-- One mutant survives, the reset value of the parser's restart offset. It
-  is equivalent, because a restart line always follows a line of its own
-  queue whose offset the parser has stored, but the tool's proof of it does
-  not finish. Whether a restart line can enter the parser's input buffer
-  directly behind its own queue's line, a cycle before that store, is not
-  proven; no bench run shows that order (doc/plan.rst, Testbench).
+- One mutant survives, the reset value of the parser's restart offset, and
+  the tool's proof of it does not finish. It is equivalent only while a
+  restart line never enters the parser's input buffer directly behind its
+  own queue's line, since the parser would then look up the offset before
+  storing it. That order is not proven absent and is avoided by one cycle. A
+  queue restarts when another queue's run is still open as its next run is
+  planned, and if that run's first line misses, the miss closes it three
+  cycles after its handover, or four with an install write in the way,
+  while the next run's start is decided five cycles after it, so the planner
+  sees no open run and continues instead. Case `restart_order` brings the
+  miss within one cycle of that decision in a few of its runs, and a copy of
+  the RTL that sees a closed run two cycles late fails it. The bench checks
+  the order at the AR port, where the parser's input order is the read
+  order: a ring line read twice in a row must hold a write pointer or be the
+  first line after an enable. Lines of indirect buffers, which queues may
+  share, are not checked.
 - Fairness among queues is not proven in two places: more than three queues
   crossing a page at once in one set pair take the kept entries in turn, and
   a queue waiting for a fault record can lose a freed record to another
   fault more than once. No run shows starvation.
-- One coverage point is not reached: the default arm of the fetch engine's
-  planner state machine, which no state code reaches. No exclusion is
-  written.
-- The six second-review runs stand under `[[extra_bench]]`, because the bench
-  allows twelve runs. They count for coverage and mutants, but the `bench`
-  check does not run them, and at a release only the twelve design runs
-  count.
+- The default arm of the fetch engine's planner state machine is excluded
+  from coverage (signoff/ring_fetcher.toml), because no state code reaches
+  it, so the return from a corrupted state code is not simulated.
+- The twelve bench runs hold nineteen cases (`+test=a+b` runs them in turn,
+  each from its own reset with its own checks). A failing case ends its
+  run, and the cases after it in that run are not run until it passes.
+- `m_axi_rresp` is not read. A line returned with SLVERR or DECERR is
+  parsed as commands: an all-zero error line, for example, is dispatched as
+  up to sixteen one-dword packets of the queue, and the stream goes on
+  after them. Closing this needs a functional change after release (Ring
+  fetcher design review, section Known gaps).
 - The clock trunk nets have no extra spacing against crosstalk since
   43df10e: the rules cost the detailed router too much time, and sign-off
   does not judge crosstalk.
