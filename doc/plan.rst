@@ -417,7 +417,7 @@ leaf buffers               moved to the centre of their registers when the build
 memories                   off the tree while it is built, then each on a buffer of its
                            own at its clock pin, fed one level above the nearest register
                            leaf, so that it is clocked about one buffer before its
-                           registers
+                           registers; the reorder-buffer macros through one more buffer
 trunk                      M4 to M7, estimated with M5's resistance; no extra spacing
 leaf nets                  the signal layers, M2 to M7
 =========================  ==============================================================
@@ -428,6 +428,47 @@ leaves reached 163 ps of clock slew at TT against 60 ps, and their spread of
 arrival broke the port skew. With the buffers at their registers, the worst
 clock pin under global-route estimates fell from 173 ps to 77 ps at SS
 (runs/12_third_pass.rst).
+
+The memories' clock is placed between two limits. Their inputs need 50 ps of
+hold, which an early clock pays for, and their read data, whose delay is the
+same at every corner, must not overtake the registers' clock at SS. The third
+pass measured the limits after extraction (runs/12_third_pass.rst):
+
+=======================  ==============  ==============  ==============
+memory                   read setup, SS  read hold, SS   input hold, FF
+=======================  ==============  ==============  ==============
+queue context            388 ps          96 ps           11.6 ps
+translation cache ways   374 to 395 ps   142 to 153 ps   26 to 32 ps
+reorder buffer           736 to 831 ps   -7.2 to 34 ps   17.5 to 41.5 ps
+=======================  ==============  ==============  ==============
+
+The reorder-buffer macros' read data goes straight into data registers behind
+clock gates, about 227 ps after the macro's clock at SS. Those reads have over
+700 ps of setup slack, so the macros need no early clock for them, and their
+clock buffer is fed through one more buffer. At global routing that raised
+their read hold at SS from 9.3 to 42.7 ps to 25.7 to 69.6 ps, and lowered their
+inputs' hold at FF, after repair, from 28.3 to 41.9 ps to 12.0 to 24.6 ps
+(runs/13_fourth_pass.rst). The queue context and the translation
+cache keep the earlier clock, because their read paths carry the context update
+and the tag compare with under 400 ps to spare, and their read hold is ample.
+
+Hold margins after global routing are set by the loss to extraction measured in
+the third pass, endpoint by endpoint:
+
+================================================  ==========  ===========  ======
+endpoint class                                    median      worst 1%     margin
+================================================  ==========  ===========  ======
+memory read data (SS)                             12.1 ps     18.7 ps      22 ps
+behind a clock gate, launched from another branch 1.8 ps SS,  21.3 ps SS,  14 ps
+                                                  0.9 ps FF   16.2 ps FF
+every other endpoint                              under 2 ps  under 9 ps   10 ps
+================================================  ==========  ===========  ======
+
+A gated branch is routed on the signal layers after its gate, and its arrival
+grows more from global routing to extraction than that of the free-running
+branch that launches into it. The margins confine the extra buffers to these
+classes; a blanket 20 ps cost 6,360 more buffers and 54 ps of setup (run 48).
+What the margins leave is repaired on the routed database.
 
 Port delays count from the mean clock arrival at the port registers, so the
 constraints are read again once the tree is built, and setup and hold are
@@ -1040,33 +1081,36 @@ run                      contents
 =======================  =========================================================================
 ``test=workload``        sustained workload of 48 queues, the figures ``read_beat_pct`` and
                          ``disp_dwords_per_cycle_x100``
-``test=one_queue``       the other 63 queues rung with nothing to fetch, then one queue
+``test=one_queue+...``   the other 63 queues rung with nothing to fetch, then one queue
                          streaming a page-sized ring 2.5 times round with paced doorbells, the
-                         figure ``one_queue_beat_pct``
-``test=ib``              both indirect-buffer levels, skipped calls, a buffer cut inside a packet,
+                         figure ``one_queue_beat_pct``; then cases ``line_refill`` and
+                         ``restart_order`` (below)
+``test=ib+ib_fault``     both indirect-buffer levels, skipped calls, a buffer cut inside a packet,
                          a call as a buffer's last packet, ring wrap, a ring and a buffer across a
-                         4 MB boundary, back-pressure on every port
+                         4 MB boundary, back-pressure on every port; then case ``ib_fault``
 ``test=asid``            one ring address in three address spaces, reconfiguration to another
                          space, unreadable translations
-``test=faults``          faults with lines in flight, packets across the faulting page, a call in
+``test=faults+...``      faults with lines in flight, packets across the faulting page, a call in
                          the older lines, faults at both buffer levels, a miss in mid-run, then
                          three queues across page boundaries holding all three kept entries at
                          once, and after each release four installs that fill the old page's
-                         set and a fourth queue that must miss on that page
-``test=records``         20 queues faulting together with completions held, replays that miss
+                         set and a fourth queue that must miss on that page; then case
+                         ``split_fault``
+``test=records+...``     20 queues faulting together with completions held, replays that miss
                          and fault again, then two waves with every record held, in which each
-                         of the 64 queues waits once for a fault record
+                         of the 64 queues waits once for a fault record; then case
+                         ``fault_storm``
 ``test=disable``         disable and reconfiguration of suspended and busy queues, base write of
                          an enabled queue, 16 disables under an unanswered miss, an enable held
                          by a run that waits for allocation
-``test=inval``           invalidation of pages in use, of unused pages, back to back, of an
+``test=inval+...``       invalidation of pages in use, of unused pages, back to back, of an
                          indirect buffer's page, then 72 invalidations of an unused page while
                          one queue streams at a fabric latency of 150 to 250 cycles, with one
                          read in flight held back at each until after all the others, the IDs
-                         taken in turn
-``test=reset_core``      core reset in mid-traffic with a fault held, host words and an
+                         taken in turn; then case ``shared_set``
+``test=reset_core+...``  core reset in mid-traffic with a fault held, host words and an
                          invalidation presented in the first cycle after it, a second reset
-                         inside an indirect buffer
+                         inside an indirect buffer; then case ``reset_remap``
 ``test=reset_host``      host resets among doorbell streams on all 64 queues, doorbells close
                          behind each other and behind a held enable, unknown opcodes, an enable
                          and a doorbell as the last words in the FIFO at a reset
@@ -1098,38 +1142,53 @@ above the fabric's bound of 120, because the R channel was saturated and the
 fabric queued its beats. The dispatched rate of 7.67 dwords per cycle against 8
 per beat is the cost of lines fetched again at interleaved run ends.
 
-The mutant check of the sign-off command passes at commit 52775c1 on 18 runs,
-the twelve above and six that repeat the cases of the Ring fetcher design
-review, section Second review. With the twelve design runs alone, 96.7% of all
-mutants and 85% of those in control logic are caught. The coverage figures are
-from the same 18 runs.
+A run named ``test=a+b`` runs its cases in turn. Both resets are held between
+cases, and each case starts on a multiple of the two clocks' common period, so a
+case prints the same lines in a run as alone. The cases after the twelve run
+names above (``split_fault``, ``ib_fault``, ``line_refill``, ``shared_set``,
+``reset_remap`` and ``fault_storm``) repeat the cases of the Ring fetcher design
+review, section Second review. Case ``restart_order`` is described below. A
+failing case ends its run.
+
+The mutant and coverage checks of the sign-off command pass at commit f2e3510
+on the twelve runs. The default arm of the fetch engine's planning state, whose
+codes 6 and 7 are never entered, is excluded from coverage with that reason
+(signoff/ring_fetcher.toml).
 
 =============================  =====  ======  =======
 check                          bar    result  commit
 =============================  =====  ======  =======
-mutants caught, all modules    26/30  29/30   52775c1
-mutants caught, control logic  14/20  20/20   52775c1
-line coverage                  90%    99.82%  52775c1
-branch coverage                90%    99.83%  52775c1
+mutants caught, all modules    26/30  29/30   f2e3510
+mutants caught, control logic  14/20  20/20   f2e3510
+line coverage                  90%    100%    f2e3510
+branch coverage                90%    100%    f2e3510
 =============================  =====  ======  =======
 
 The final phases of ``test=records``, ``test=inval`` and ``test=faults`` catch
 the mutants of the record wait, of an outstanding entry's invalidation mark and
 of the release of a kept entry. The one survivor changes the reset value of the
 parser's restart offset (``restart_dw`` in ``rtl/packet_parser.v``) from 0 to
-16. It is equivalent. A restart line always comes after a line of its own
-queue, and the parser stored that queue's offset when it left the stream
-(section Runs), so the reset value is never read. The tool's equivalence proof
-of this mutant did not finish, and the tool therefore lists it as a survivor.
+16. A restart line looks up its offset when it enters the parser's input
+buffer (``rtl/packet_parser.v``, lines 105 to 109). It normally comes after a
+line of its own queue whose offset the parser stored when it left the stream
+(section Runs), so the reset value is never read. If it came directly after
+its own queue's line, the offset would be stored a cycle too late for that
+lookup. The tool's equivalence proof of this mutant did not finish, and that
+order is not proven absent.
 
-One question is open. A restart line looks up its offset when it enters the
-parser's input buffer (``rtl/packet_parser.v``, lines 105 to 109). If it came
-directly after the line of its own queue, the offset would be stored a cycle
-too late for that lookup. None of the 1,034 restart lines in the 18 runs came
-in that order, and whether the order can occur is not proven.
-
-At commit 52775c1 one branch is not reached, the default arm of the fetch
-engine's planning state, whose codes 6 and 7 are never entered.
+A queue restarts when another queue's run is still open as its next run is
+planned. If that run's first line misses, the miss closes it three cycles after
+its handover, or four with an install write in the way, while the next run's
+start is decided five cycles after it, so the planner sees no open run and
+continues the stream. The order is therefore avoided by one cycle. The bench
+checks it at the AR port, where the parser's input order is the read order: a
+ring line of one queue read twice in a row fails unless a doorbell's write
+pointer lies inside it or it is line 0 after the queue is enabled again. Lines
+of indirect buffers, which queues may share, are not checked. Case
+``restart_order`` streams one queue in short runs while twelve queues have their
+pages invalidated before every doorbell, so that their runs open with a miss.
+The check never fired on the RTL. A copy of the RTL that sees a closed run two
+cycles late fails it, and so does one in which every run restarts.
 
 Own checks
 ~~~~~~~~~~

@@ -98,7 +98,7 @@ The design is **not signed off**. Closed: the specification and both review
 tables, the two Murphi protocol models (updated for the split IOMMU link), the
 reference model, the complete RTL at full size, frozen at 82a1aa4 with one
 later change for the `rtl` check (a62df4d), the self-checking bench (12 design
-runs and 6 runs of the second review), mutants and coverage in CI, the
+runs holding 19 cases, the second review's among them), mutants and coverage in CI, the
 constraints for both modes, the flow from RTL to GDS at 875 MHz with the
 clock trees built from both clock pins, the memories' clock pins balanced
 against the registers and the leaf buffers at their registers, the own
