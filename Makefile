@@ -1,6 +1,7 @@
 NUM_CORES  ?= 4
 include flow/detail_route.mk
 include flow/eco.mk
+include flow/kit.mk
 PYTHON_EXE ?= python3
 export PYTHON_EXE
 
