@@ -847,20 +847,38 @@ the context pipeline registers.
 Kit update margins
 ------------------
 
-A later kit update bans xp33 and xp67 cells of every Vt and SLVT AOI and OAI
-cells of three or more inputs, and raises M2 to M7 wire capacitance by 10%. It
-is taken by ECO on the signed-off database with the outline, pins and macro
-placement unchanged, by resizing and Vt swaps alone. The original flow keeps
-these margins for it.
+A later kit update bans xp33 and xp67 cells of every Vt and SLVT and-or-invert
+and or-and-invert cells of three or more inputs, and raises M2 to M7 wire
+capacitance by 10% in both the placement RC and the extraction rules. It is
+taken by ECO on the signed-off database with the outline, pins and macro
+placement unchanged. ``make kit-update`` derives the updated kit into the build
+folder (173 banned masters) and checks it against the installed one.
 
-=========================================  ====================
-margin                                     value at sign-off
-=========================================  ====================
-setup slack at SS                          at least 30 ps
-utilization                                under 65%
-xp33 and xp67 cells, hold repair included  none
-SLVT cells                                 at most 32% of cells
-=========================================  ====================
+The margins are measured, not estimated. The third pass's routed database was
+timed by the sign-off command with the installed and with the scaled
+extraction rules (runs 46 and 50), and its 184 banned instances were then
+swapped in the timer to LVT on the same footprint, the 27 HB4xp67 hold buffers
+to BUFx2 (run 51).
+
+=====================  =========  =========  =======  =======  ==========================
+figure                 installed  scaled     loss     swaps    kept at sign-off
+=====================  =========  =========  =======  =======  ==========================
+setup at SS            31.3 ps    0.1 ps     31.1 ps  6.3 ps   38 ps (floor 30)
+data slew at SS        0.3133 ns  0.3418 ns  28.5 ps           at most 0.290 ns
+clock slew at TT       59.2 ps    63.5 ps    4.4 ps            at most 55 ps
+port skew at SS        51.8 ps    50.2 ps    none              at most 57.1 ps (the limit)
+capacitance            11.6 fF    12.7 fF    1.1 fF            under 21 fF
+hold at SS             -7.2 ps    -16.5 ps   9.3 ps            repaired in the ECO
+hold at TT             3.4 ps     -0.1 ps    3.4 ps            repaired in the ECO
+hold at FF             -4.6 ps    -8.3 ps    3.7 ps   7.6 ps   repaired in the ECO
+=====================  =========  =========  =======  =======  ==========================
+
+The swaps cost hold at FF because a BUFx2 has less delay than the HB4xp67
+that it replaces. Hold is repaired in the ECO by buffers at the pins, which are
+cheap and local. Setup and slew would need resizing and new wires across the
+block, so the signed-off database keeps their losses as margin. The same table holds for the original flow's other margins:
+utilization under 65%, SLVT cells at most 32%, and no xp33 or xp67 cell, hold
+repair included (``DONT_USE_CELLS``).
 
 Verification
 ------------
