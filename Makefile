@@ -23,9 +23,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # stage inputs
 # A stage runs again when the content of its inputs or of an earlier stage's inputs changes.
+# Synthesis hashes the RTL files that design.json lists, not design.json itself, whose bench
+# section does not reach the layout.
 RTL ?= $(shell $(PYTHON_EXE) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export VERILOG_FILES := $(addprefix $(CURDIR)/,$(RTL))
-SYNTH_INPUTS := design.json $(RTL) flow/config.mk flow/synth.mk
+SYNTH_INPUTS := $(RTL) flow/config.mk flow/synth.mk
 FLOORPLAN_INPUTS := flow/floorplan.mk flow/constraints/flow.sdc flow/constraints/func.sdc \
 	flow/scripts/scan_swap.tcl flow/scripts/outline.tcl flow/scripts/macros.tcl flow/scripts/pins.tcl \
 	flow/scripts/power.tcl flow/scripts/post_power.tcl flow/scripts/reserve_m7.tcl flow/scripts/power_stacks.tcl
