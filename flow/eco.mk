@@ -1,5 +1,30 @@
 # repair after routing
-# Off: detailed routing of a repaired block visits the whole block in its first iteration, and
-# on the second pass its memory grew by about 1 GB for each percent of that iteration (29 GB at
-# 20%), and was stopped before it reached the machine's 47 GB (run 11).
+# Off. In its first iterations the detailed router loads every tile of the block and holds a
+# quarter of them at a time, whatever is left to route, so the repaired block took about 1 GB
+# for each percent of the first iteration (29 GB at 20% on the second pass, run 11). The
+# repair's nets are therefore routed in scratch sessions of their own windows (eco_route.tcl).
+# On the third pass the hold repair gave 163 cells and 334 nets in 11 groups of up to 3,000
+# gcells. Through make eco, the first five groups (2,576 to 2,803 gcells) routed in 26 minutes,
+# and the sixth (27 nets, 2,434 gcells) was stopped by the 9 GB memory limit at 70% of its first
+# iteration, with 5.3 GB in the scratch session beside the repair session's 3.2 GB. Outside
+# make, a dense group of the remaining nets (38 nets, 2,499 gcells) left 118 violations after
+# the first iteration and had not finished the second after 12 minutes (6.5 GB).
+# The scratch router's own count is not a sign-off check either. Around the largest group,
+# check_drc on the copied wires found 141 markers against 11 on the routed database, because
+# nets that only passed through a window were dropped with their pins. With those nets held, the
+# same 47 nets routed without violations in two rounds (8 minutes), and check_drc still found 30
+# markers there.
 export ECO_REPAIR = 0
+
+# detailed routing of the repair's nets
+# A window is a net's pins and guides with ECO_WINDOW_MARGIN gcells around them. The wires of
+# other nets whose pins come within ECO_WIRE_REACH gcells of a window are held there as special
+# wires. A group's windows cover at most ECO_GROUP_GCELLS gcells, and its session runs the
+# first ECO_ROUTE_ITERATIONS steps of the router's schedule. Nets still in violation, and the
+# held nets at those violations, are routed again in the next round, up to ECO_ROUTE_ROUNDS.
+export ECO_ROUTE_THREADS    = 4
+export ECO_WINDOW_MARGIN    = 2
+export ECO_WIRE_REACH       = 8
+export ECO_GROUP_GCELLS     = 2500
+export ECO_ROUTE_ITERATIONS = 4
+export ECO_ROUTE_ROUNDS     = 3

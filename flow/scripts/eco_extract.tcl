@@ -15,6 +15,11 @@ foreach corner {slow fast} {
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+foreach corner {slow fast} {
+  utl::info FLW 959 [format "%s corner: worst setup slack %.1f, worst hold slack %.1f." $corner \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] max]] \
+    [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] min]]]
+}
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_2_eco_before.slew.rpt
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap slew} \
   -digits 1 > $::env(REPORTS_DIR)/5_2_eco_before.setup.rpt
