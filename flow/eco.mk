@@ -1,3 +1,10 @@
+# Vt swaps on the routed database
+# Rounds of swaps to a faster Vt, for slew drivers and for the clock leaves of endpoints with
+# less than ECO_SWAP_HOLD_MARGIN ps of hold. In the fourth pass, six swaps cleared 9 slew pins
+# 1.6 ps over at FF and 5 hold endpoints 1.8 ps short at FF (run 55).
+export ECO_SWAP_ROUNDS      = 3
+export ECO_SWAP_HOLD_MARGIN = 1.0
+
 # repair after routing
 # Off. In its first iterations the detailed router loads every tile of the block and holds a
 # quarter of them at a time, whatever is left to route, so the repaired block took about 1 GB

@@ -25,8 +25,85 @@ proc report_slack {stage} {
   }
 }
 
+# Vt swaps
+# The RVT, LVT and SLVT versions of a cell share its footprint and pins, so a swap needs no new
+# wire. A net over its slew limit gets a faster driver, and an endpoint short of hold gets a
+# faster leaf buffer on its clock, which clocks it earlier. Speeding a leaf also launches its
+# registers earlier, so the endpoints that they feed are checked again in the next round.
+proc faster_master {inst} {
+  set name [[$inst getMaster] getName]
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match *$from $name]} {
+      set master [[ord::get_db] findMaster [string range $name 0 end-[string length $from]]$to]
+      if {$master ne "NULL"} {
+        return $master
+      }
+    }
+  }
+  return ""
+}
+
+set swaps 0
+for {set round 1} {$round <= $::env(ECO_SWAP_ROUNDS)} {incr round} {
+  set chosen [dict create]
+  set report $::env(REPORTS_DIR)/5_2_eco_swap_${round}.slew.rpt
+  report_check_types -max_slew -violators > $report
+  foreach line [split [read [set file [open $report]]] \n] {
+    if {[string match "*(VIOLATED)*" $line]} {
+      set pin [get_pins -quiet [lindex $line 0]]
+      if {$pin eq ""} {
+        continue
+      }
+      set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+      if {$driver ne ""} {
+        dict set chosen [get_full_name [get_cells -of_objects $driver]] slew
+      }
+    }
+  }
+  close $file
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max $::env(ECO_SWAP_HOLD_MARGIN)] {
+    set endpoint [get_property $path endpoint]
+    if {[string first / [get_full_name $endpoint]] < 0} {
+      continue
+    }
+    set clock [get_pins -quiet -of_objects [get_cells -of_objects $endpoint] -filter "is_clock"]
+    if {$clock eq ""} {
+      continue
+    }
+    set leaf [lindex [get_pins -quiet -of_objects [get_nets -of_objects $clock] -filter "direction == output"] 0]
+    if {$leaf ne ""} {
+      dict set chosen [get_full_name [get_cells -of_objects $leaf]] hold
+    }
+  }
+  set count 0
+  dict for {name reason} $chosen {
+    set inst [$block findInst $name]
+    set master [faster_master $inst]
+    if {$master eq ""} {
+      utl::warn FLW 967 "No faster version of [[$inst getMaster] getName] for $name ($reason)."
+      continue
+    }
+    utl::info FLW 968 "Round $round, $reason: $name [[$inst getMaster] getName] to [$master getName]."
+    $inst swapMaster $master
+    incr count
+  }
+  incr swaps $count
+  if {$count == 0} {
+    break
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route.spef
+  }
+}
+utl::info FLW 969 "$swaps cells swapped to a faster Vt."
+report_slack "After the Vt swaps"
+report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_2_eco_swapped.slew.rpt
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap slew} \
+  -digits 1 > $::env(REPORTS_DIR)/5_2_eco_swapped.hold.rpt
+
 if {!$::env(ECO_REPAIR)} {
-  utl::warn FLW 964 "Repair after routing is off (ECO_REPAIR = 0); the routed database is only filled."
+  utl::warn FLW 964 "Repair after routing is off (ECO_REPAIR = 0); the routed database is filled after the Vt swaps."
   write_filled
 }
 
