@@ -47,3 +47,13 @@ run,stage,rtl,cells,cell_area_um2,utilisation_pct,setup_wns_ps,setup_tns_ps,hold
 46,signoff run --only lock slack clocks electrical on run 44 with the pending rows updated: lock clocks electrical pass; slack open,a62df4d,83320,12791,55,31.3,,-7.2,,,12_third_pass.rst,03c28e7
 47,trial: clock cells of 140 hold endpoints' gated branches swapped to SLVT on run 44 (97 cells); misses moved to scan inputs (-11.0 ps at SS); not kept,a62df4d,,,,31.3,,-11.0,,,12_third_pass.rst,03c28e7
 48,trial: global routing of run 44's clock tree database with the pins' hold margin at 20 ps instead of 10; 7454 hold buffers at 6370 pins against 1094 at 751; setup -33.8 ps (tns -441.1 ps); not kept,a62df4d,89680,13417,56,-33.8,-441.1,19.7,,,12_third_pass.rst,f97ea11 with the margin changed
+49,trial: clock tree and global routing of run 44's placed database with the reorder-buffer macros clocked through one more buffer and hold margins by endpoint class (22 ps memory read data; 14 ps gated capture from another branch); 7587 hold buffers; no overflow,a62df4d,84575,13046,55,20.3,0,10.0,0,,13_fourth_pass.rst,ccc0af8
+50,sign-off timing (slack clocks electrical) of run 44's final database with M2 to M7 capacitance at 110% in the extraction rules: SIGNOFF FAIL; clock slew 63.5 ps at TT; data slew 0.3418 ns at SS; hold -16.5 ps SS -8.3 ps FF -0.1 ps TT,a62df4d,83320,12791,55,0.1,,-16.5,,,13_fourth_pass.rst,0ab1508
+51,timer trial on run 50's parasitics: the 184 banned instances of run 44 swapped (157 SLVT and-or-invert cells to LVT on the same footprint; 27 HB4xp67 to BUFx2); setup at SS 0.1 to -6.2 ps; hold at FF -8.3 to -15.8 ps,a62df4d,83320,,,-6.2,,-15.8,,,13_fourth_pass.rst,0ab1508
+52,fourth pass: detailed routing of run 49 to GDS by make final in a clone beside the locked limits; detailed routing 108.5 min and 15.6 CPU hours (34.3 GB); converged after seven iterations,a62df4d,84575,13046,55,19.6,0,-1.8,0,0 router violations,13_fourth_pass.rst,10e1278
+53,full sign-off run of run 52 stopped after ten checks by a 10 GB memory limit inherited from a trial's control group; no verdict,a62df4d,84575,,,,,,,,13_fourth_pass.rst,10e1278
+54,full sign-off run of run 52 with the lock compared: SIGNOFF FAIL; 25 pass; clocks (clock slew 84.8 ps at TT; 3 pins) and electrical (slew 0.3216 ns at FF; 9 pins) fail; slack open (hold -1.8 ps FF; -0.01 ps TT); own checks pass,a62df4d,84575,12883,55,19.6,,-1.8,,0,13_fourth_pass.rst,a2cfafa
+55,timer trial on run 54's parasitics: one slew driver LVT to SLVT and the clock leaves of the FF hold endpoints RVT to LVT (6 to 7 cells); hold FF -1.8 to +0.7 ps; TT +5.5 ps; SS +4.0 ps; no slew pin over; setup unchanged; the slot 9 leaf's clock slew 84.8 to 81.5 ps,a62df4d,84575,,,19.6,,0.7,,,13_fourth_pass.rst,a2cfafa
+56,trial: make eco with ECO_REPAIR=1 on run 44 (163 cells and 334 nets in 11 window groups); five groups routed in 26 min; the sixth stopped by a 9 GB limit; check_drc found markers the scratch router did not report; not kept on,a62df4d,83483,,,31.3,,5.0,,,13_fourth_pass.rst,52c6deb with earlier window code
+57,trial: 3000 buffers and inverters of run 44 resized one drive up; 5785 nets whose windows cover 86% of the block; about 318 groups; built and not routed,a62df4d,83320,,,,,,,,13_fourth_pass.rst,52c6deb
+58,CI rehearsal: .ci/run from a clean clone of a2cfafa; empty HOME; NUM_CORES=3; RTL lane beside the flow lane; 12 passed in 67 min 45 s beside detailed routing,a62df4d,,,,,,,,,13_fourth_pass.rst,a2cfafa

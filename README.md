@@ -10,7 +10,7 @@ replays it in order once the IOMMU completes the page request. The block is one
 flat hard block in ASAP7 at 875 MHz with nine SRAM macros (five
 fakeram7_64x256, four fakeram7_128x64).
 
-![third pass, routed without violations by make signoff (03c28e7): routing layers in colour, macros outlined](runs/routed.png)
+![fourth pass, routed without violations (run 52, flow of 10e1278): routing layers in colour, macros outlined](runs/routed.png)
 
 The specification is in doc/: the plan with floorplan and clocking
 (doc/plan.rst), the ports, commands and ordering rules (doc/interface.rst),
@@ -21,46 +21,43 @@ the integration notes (doc/integration.rst) and the design review table
 
 Figures from RTL simulation rest on behavioural models of the two fakeram
 macros, and every timing figure rests on their typical-only views with a 10%
-derate: they are estimates. The layout figures come from the third pass
-(runs/12_third_pass.rst): `make signoff` in a clean clone of 03c28e7, which
-built the frozen RTL with one later change (a62df4d) from synthesis to the
-GDS, ran the full `signoff run` and the own checks. Its routing has no router
-violation, and the sign-off verdict is **SIGNOFF FAIL**: hold misses at SS
-and FF leave slack open, and clocks and electrical, which now pass, failed
-only on their second-pass rows in signoff/pending, since removed. A run of
-those checks with the updated rows, in this repository on the same database,
-passed the lock comparison, which the clone could not make. Later commits move
-the repair stage's extraction into a session of its own, which writes the same
-database while the repair is off, and change the records and documents. The
-second pass is in runs/11_second_pass.rst.
+derate: they are estimates. The layout figures come from the fourth pass
+(runs/13_fourth_pass.rst). Its clock tree and global routing ran on the third
+pass's placed database, and `make final` in a clone of 10e1278, beside a copy
+of the locked limits, routed it to the GDS. The whole `signoff run` (run 54,
+in that clone at a2cfafa) compared the lock and gave **SIGNOFF FAIL**: hold
+misses by 1.8 ps at FF on five endpoints, the clock slew of two registers is
+84.8 ps at TT, and nine pins are 1.6 ps over the slew limit at FF. Later
+commits add Vt swaps to the repair stage (12e0634), which cleared the hold and
+slew misses in the timer but have not been signed off, and change the records.
 
 | target | requirement | measured | run | commit |
 |---|---|---|---|---|
-| read throughput, sustained workload | `bench_read_beat_pct` at least 100 (one beat per cycle) | 100 | bench `test=workload`; third-pass sign-off run | 03c28e7 |
-| one busy queue | full rate (design review finding 1) | 99 beats per 100 cycles | bench `test=one_queue`; third-pass sign-off run | 03c28e7 |
-| translation hit latency | at most 5 cycles from fetch request to AR | 4 by construction; the RTL assertion holds in every bench run | all bench runs | 03c28e7 |
-| bench | every run passes | 16 of 16 items, BENCH PASS | third-pass sign-off run | 03c28e7 |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 20 of 20 in control | third-pass sign-off run | 03c28e7 |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.8% of branches | third-pass sign-off run | 03c28e7 |
-| gate-level simulation | every bench run on the synthesized and the final netlist | 24 of 24 pass (gatesim) | third-pass sign-off run | 03c28e7 |
-| netlist against RTL | the final netlist proved equal to the RTL (`rtl`) | pass: every register, clock, reset and macro input proved, but 1 of 54,300 compare points rests on 20,000 random cycles (`u_fetch_engine.slot_run[0][0]`) | third-pass sign-off run | 03c28e7 |
-| size | about 50,000 cells (estimate); `OUTSTANDING` 64 to 128 | 74,894 standard cells after synthesis at `OUTSTANDING` = 64; 83,320 in the final database | third pass | 03c28e7 |
-| outline | 1.6:1 at 52% starting utilization | die 261.360 x 163.350 um, core 254.448 x 159.030 um; 51.7% with the netlist of a62df4d | second pass, floorplan | a62df4d |
-| core clock, setup at SS | 1.142 ns, 5% OCV, 35 ps uncertainty; 30 ps kept for the kit update | +31.3 ps; +20.1 ps after global routing | third-pass sign-off run | 03c28e7 |
-| hold | 8 ps uncertainty, no xp33 or xp67 cells | **-7.2 ps** at SS (82 endpoints, the read data of reorder-buffer macros 1 and 3), **-4.6 ps** at FF (14); met at TT; 6,323 hold buffers | third-pass sign-off run | 03c28e7 |
-| slew | Liberty and SDC limits | met; worst 0.3133 ns against 0.32 ns at SS | third-pass sign-off run | 03c28e7 |
-| clock slew | 60 ps at TT | 59.2 ps at TT; port skew 51.8 ps against 57.1 ps at SS | third-pass sign-off run | 03c28e7 |
-| routing | M2 to M7 signal, one M7 track in three reserved, DRC and LVS clean | global routing with no overflow, detailed routing with no router violation after seven iterations; routing, drc (92 sampled windows) and lvs (metal and vias traced to the cells' pins) pass; 1,362 of 4,084 M7 tracks reserved | third pass and its sign-off run | 03c28e7 |
-| SLVT share | at most 32% of cells | 9.70% synthesized, 4.84% in the final database | `make vt-check` in `make signoff` | 03c28e7 |
-| scan | 16 chains by location, shift simulation | 16 chains, longest 1,129 flip-flops, 1,193 bits through each chain of the final netlist | `make scan-check` on 6_final in `make signoff` | 03c28e7 |
-| four-state reset check | no control output unknown after reset | pass | `make xcheck` in `make signoff` | 03c28e7 |
-| floorplan and scan targets | utilization, keep-outs, pin sides, macros, chains, layers, supplies | 0 failures on the final database | `make check-floorplan` in `make signoff` | 03c28e7 |
-| constraints | sdc, constrained, exceptions, corners | pass | third-pass sign-off run | 03c28e7 |
-| static IR drop | within 2% per rail | 1.45% VDD, 1.57% VSS | third-pass sign-off run | 03c28e7 |
-| power | from the workload's activity | 67.6 mW | third-pass sign-off run | 03c28e7 |
-| sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: slack open (hold); clocks and electrical pass but failed on their stale second-pass rows, since removed; lock not compared outside the repository, and passed in a run of lock, slack, clocks and electrical here | third-pass sign-off runs | 03c28e7 |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written by `make views` from the final database | third pass | 03c28e7 |
-| kit-update ECO | every target met after the update | not started | | |
+| read throughput, sustained workload | `bench_read_beat_pct` at least 100 (one beat per cycle) | 100 | bench `test=workload`; run 54 | a2cfafa |
+| one busy queue | full rate (design review finding 1) | 99 beats per 100 cycles | bench `test=one_queue+...`; run 54 | a2cfafa |
+| translation hit latency | at most 5 cycles from fetch request to AR | 4 by construction; the RTL assertion holds in every bench run | all bench runs | a2cfafa |
+| bench | every run passes | 16 of 16 items, BENCH PASS; 12 runs holding 19 cases | run 54 | a2cfafa |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30 (96.7%), 20 of 20 in control | run 54 | a2cfafa |
+| coverage | 90% of lines and branches | 100% of lines, 100% of branches (the planner's unreachable default arm excluded) | run 54 | a2cfafa |
+| gate-level simulation | every bench run on the synthesized and the final netlist | pass (gatesim) | run 54 | a2cfafa |
+| netlist against RTL | the final netlist proved equal to the RTL (`rtl`) | pass | run 54 | a2cfafa |
+| size | about 50,000 cells (estimate); `OUTSTANDING` 64 to 128 | 74,894 standard cells after synthesis at `OUTSTANDING` = 64; 84,575 in the final database | run 52 | 10e1278 |
+| outline | 1.6:1 at 52% starting utilization, locked at 42,690 to 42,697 um2 and 1.59 to 1.61 | die 261.360 x 163.350 um (42,693 um2, 1.60), core 254.448 x 159.030 um; 51.8% starting, 55.0% final | run 54 (goals) | a2cfafa |
+| core clock, setup at SS | 1.142 ns, 5% OCV, 35 ps uncertainty; 38 ps kept for the kit update (plan, Kit update margins) | +19.6 ps; +20.3 ps after global routing; the kit-update margin is **not kept** | run 54 | a2cfafa |
+| hold | 8 ps uncertainty, no xp33 or xp67 cells | **-1.8 ps** at FF (5 endpoints), **-0.01 ps** at TT (1), +1.1 ps at SS; 7,587 hold buffers; +0.7 ps at FF with Vt swaps in the timer (run 55) | run 54 | a2cfafa |
+| slew | Liberty and SDC limits | **0.3216 ns** at FF against 0.32 ns on 9 pins of one net; cleared by an SLVT driver in the timer (run 55) | run 54 | a2cfafa |
+| clock slew | 60 ps at TT | **84.8 ps** at TT on two registers of the parser's slot 9, 38 um from their leaf buffer (3 pins over); port skew 51.3 ps against 57.1 ps at SS | run 54 | a2cfafa |
+| routing | M2 to M7 signal, one M7 track in three reserved, DRC and LVS clean | global routing with no overflow, detailed routing with no router violation after seven iterations; routing, drc and lvs pass; 1,362 of 4,084 M7 tracks reserved | runs 52 and 54 | a2cfafa |
+| SLVT share | at most 32% of cells | 9.70% synthesized, 4.76% in the final database | `make vt-check` after run 54 | a2cfafa |
+| scan | 16 chains by location, shift simulation | 16 chains, longest 1,129 flip-flops, 1,193 bits through each chain of the final netlist | `make scan-check` after run 54 | a2cfafa |
+| four-state reset check | no control output unknown after reset | pass | `make xcheck` after run 54 | a2cfafa |
+| floorplan and scan targets | utilization, keep-outs, pin sides, macros, chains, layers, supplies | 0 failures on the final database | `make check-floorplan` after run 54 | a2cfafa |
+| constraints | sdc, constrained, exceptions, corners | pass | run 54 | a2cfafa |
+| static IR drop | within 2% per rail | 1.57% (11.0 mV) | run 54 | a2cfafa |
+| power | from the workload's activity | 67.6 mW | run 54 | a2cfafa |
+| sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 25 checks pass with the lock compared; clocks and electrical fail, slack open (rows in signoff/pending) | run 54 | a2cfafa |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written by `make views` from the third pass's database; not yet from the fourth | third pass | 03c28e7 |
+| kit-update ECO | every target met after the update | the update is derived and checked (`make kit-update`); on the third pass it costs 31.1 ps of setup at SS, 28.5 ps of data slew and 4.4 ps of clock slew, and its 184 banned instances cost 6.3 ps more (runs 50 and 51); the ECO itself is not started | runs 50 and 51 | 0ab1508 |
 
 ## RTL freeze
 
@@ -98,32 +95,35 @@ The design is **not signed off**. Closed: the specification and both review
 tables, the two Murphi protocol models (updated for the split IOMMU link), the
 reference model, the complete RTL at full size, frozen at 82a1aa4 with one
 later change for the `rtl` check (a62df4d), the self-checking bench (12 design
-runs holding 19 cases, the second review's among them), mutants and coverage in CI, the
-constraints for both modes, the flow from RTL to GDS at 875 MHz with the
-clock trees built from both clock pins, the memories' clock pins balanced
-against the registers and the leaf buffers at their registers, the own
-checks, the hand-off views, and CI. `make signoff` rebuilt the third pass from
-a clean clone in 3 hours 57 minutes, its routing and layout checks are clean,
-setup keeps the 30 ps for the kit update, clock slew, port skew and slew
-meet their limits, and the static drop is within 2% on both rails
-(runs/12_third_pass.rst). The one check that fails has its row in
-signoff/pending.
+runs holding 19 cases, the second review's among them), mutants and coverage in
+CI, the constraints for both modes, the flow from RTL to GDS at 875 MHz with
+the clock trees built from both clock pins, the memories' clocks placed from
+their read and input windows, hold margins by endpoint class, the own checks,
+the kit-update derivation, and CI. The fourth pass routed clean, the locked
+outline and every layout, power and equivalence check pass, and hold at SS is
+met (runs/13_fourth_pass.rst).
 
 Open:
-- Hold: -7.2 ps at SS on 82 endpoints, the read data of reorder-buffer
-  macros 1 and 3, and -4.6 ps at FF on 14 endpoints, the worst on the
-  packet parser's slot data. Each pin had its hold buffers after global
-  routing, where it met the 10 ps margin, but the worst lost 16.5 ps once
-  extracted: the macros' clock now leads their data registers' gated clock
-  by 14 ps more than global routing estimated. Each pin is about one buffer
-  short.
-- Repair after routing is off (flow/eco.mk). In a trial its detailed
-  routing kept the untouched nets' wires once the extraction ran in a
-  session of its own, but its first iteration still visits the whole block,
-  and its memory grew by about 1 GB for each percent of it (29 to 34 GB at
-  20%), against the machine's 47 GB. A repair by SLVT swaps
-  on the gated clock branches, which needs no routing, moved the misses to
-  the scan inputs downstream and was not kept.
+- Hold: -1.8 ps at FF on 5 endpoints and -0.01 ps at TT on one, registers
+  behind a clock gate that take data from another branch. Faster clock leaves
+  (RVT to LVT, no new wire) cleared them in the timer, and the repair stage
+  now makes those swaps (12e0634); a database with them has not been signed
+  off.
+- Data slew: 9 pins of one net 1.6 ps over 0.32 ns at FF, cleared in the
+  timer by an SLVT driver, which the repair stage now swaps in.
+- Clock slew: 84.8 ps at TT on two registers of the parser's slot 9 that stand
+  38 um from their leaf buffer. A faster driver leaves 81.5 ps, so the leaf
+  needs a buffer and new wire.
+- Repair with new wires is off (flow/eco.mk). The router's memory follows a
+  quarter of the block in its first three iterations, whatever is left to
+  route, so the stage routes its nets in windows of their own
+  (flow/scripts/eco_route.tcl). On the third pass's hold patch five of eleven
+  groups routed, the sixth met a 9 GB limit, and `check_drc` found markers
+  that the window router had not reported. A patch of a few thousand cells
+  would cover most of the block.
+- Setup at SS is +19.6 ps, under the 38 ps that the kit update needs (plan,
+  section Kit update margins).
+- The hand-off views are still those of the third pass.
 - The kit-update ECO.
 
 The block is flat, so flat timing across a hierarchy has nothing to judge.
@@ -174,10 +174,13 @@ Known weaknesses, each recorded where it was found:
   as at FF, while the registers that take it are clocked later at SS, so
   hold is repaired at both corners after global routing. Those paths' hold
   at SS is therefore only as good as the macro views.
-- Clock slew at TT is 59.2 ps against 60 ps on a reorder-buffer tag leaf
-  (`u_reorder_buffer.g_line[81]`), within 1 ps of the limit.
-- CI takes about 60 minutes, above the 20-minute aim, because timing-driven
-  global placement alone takes about 20 minutes at this size
+- The repair after the clock tree placed 27 HB4xp67 hold buffers in the
+  third pass although `DONT_USE_CELLS` bars `*xp*` (runs/13_fourth_pass.rst).
+  The repair stage after routing sets the list again itself.
+- CI takes about an hour, above the 20-minute aim. Its RTL checks run beside
+  the flow in 14 minutes, and the flow's lane to global placement is the rest
+  (run 58): timing-driven global placement of 73,697 cells alone takes about
+  20 minutes on 12 threads and most of an hour on 3
   (runs/03_untimed_global_placement.rst).
 - The stage stamps do not hash the installed tools, so a new OpenROAD or
   platform does not by itself rebuild a stage; `make signoff` always starts
@@ -189,15 +192,17 @@ The test command is `make ci`, which `.ci/run` calls on every landing. It runs
 `signoff run signoff/ring_fetcher.toml --only lock,design,bench,coverage,mutants`, the
 flow through global placement, the constraint and floorplan checks with their
 self-tests, `signoff run --early` on the placed database, and the four-state
-and SLVT checks with their self-tests. A run of `.ci/run` from a clean checkout
-of bd9154d, with an empty HOME and `NUM_CORES=3` beside the third pass's
-placement, printed `12 passed, 0 failed` in 57 minutes; later commits change
-the records, README.md, the plan and signoff/pending, none of which CI runs.
+and SLVT checks with their self-tests; the RTL checks run beside the flow's
+lane. A run of `.ci/run` from a clean checkout of a2cfafa, with an empty HOME
+and `NUM_CORES=3` beside detailed routing, printed `12 passed, 0 failed` in 68
+minutes (run 58). Later commits change the synthesis stamp, the repair stage,
+the records, README.md and signoff/pending; of these CI runs only the stamp.
 
 | command | what it does |
 |---|---|
-| `make synth`, `make floorplan`, `make ci-flow`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow by stage, to the GDS; a stage is redone when the content of its inputs changes; `make eco` extracts and reports the routed database in a session of its own, then fills it, and repairs it only with `ECO_REPAIR = 1` in flow/eco.mk |
+| `make synth`, `make floorplan`, `make ci-flow`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow by stage, to the GDS; a stage is redone when the content of its inputs changes; `make eco` extracts the routed database in a session of its own, swaps slew drivers and the clock leaves of hold endpoints to a faster Vt, fills it, and repairs it with new wires only with `ECO_REPAIR = 1` in flow/eco.mk |
 | `make signoff` | empties the work folder, rebuilds every stage to the GDS, runs the whole `signoff run` and the own checks on the final database; about four hours on 12 threads (run 44), outside CI |
+| `make kit-update`, `make kit-update-selftest` | the updated kit of the kit update (banned masters, placement RC and extraction rules with M2 to M7 capacitance at 110%) in build/kit_update, checked against the installed kit |
 | `make views` | the hand-off views of the final database: GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF, SDC |
 | `make clip-route`, `make grid-trial` | detailed routing of a window of a database (`CLIP_DB`, `CLIP_WINDOW`, `CLIP_VARIANT`) to time the router on a sample; static drop of a supply grid variant (`GRID_TCL`) on a placed database, fed from the bumps |
 | `make clock-guides` | the clock nets of the globally routed database, trunk and leaf apart, with their guide lengths per layer |
