@@ -50,13 +50,14 @@ for {set round 1} {$round <= $::env(ECO_SWAP_ROUNDS)} {incr round} {
   report_check_types -max_slew -violators > $report
   foreach line [split [read [set file [open $report]]] \n] {
     if {[string match "*(VIOLATED)*" $line]} {
-      set pin [get_pins -quiet [lindex $line 0]]
-      if {$pin eq ""} {
+      set pin [sta::find_pin [lindex $line 0]]
+      if {$pin eq "NULL" || $pin eq ""} {
         continue
       }
       set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
       if {$driver ne ""} {
-        dict set chosen [get_full_name [get_cells -of_objects $driver]] slew
+        set cell [get_cells -of_objects $driver]
+        dict set chosen [get_full_name $cell] [list slew $cell]
       }
     }
   }
@@ -73,12 +74,14 @@ for {set round 1} {$round <= $::env(ECO_SWAP_ROUNDS)} {incr round} {
     }
     set leaf [lindex [get_pins -quiet -of_objects [get_nets -of_objects $clock] -filter "direction == output"] 0]
     if {$leaf ne ""} {
-      dict set chosen [get_full_name [get_cells -of_objects $leaf]] hold
+      set cell [get_cells -of_objects $leaf]
+      dict set chosen [get_full_name $cell] [list hold $cell]
     }
   }
   set count 0
-  dict for {name reason} $chosen {
-    set inst [$block findInst $name]
+  dict for {name entry} $chosen {
+    lassign $entry reason cell
+    set inst [sta::sta_to_db_inst $cell]
     set master [faster_master $inst]
     if {$master eq ""} {
       utl::warn FLW 967 "No faster version of [[$inst getMaster] getName] for $name ($reason)."
