@@ -249,10 +249,24 @@ dominates, fell only from 84.8 to 81.5 ps with an SLVT driver, while ``g_macro[3
 from 62.1 to 56.2 ps.
 
 The repair stage now makes these swaps itself after extraction, in up to three rounds
-(12e0634): slew drivers over their limit, and the clock leaves of endpoints under 1 ps of hold
-at either corner. ``make final`` with it ran on run 52's routed database after the records of
-this pass were written; its result belongs to the next record. The leaf of slot 9 needs a
-buffer and new wire, which the swaps cannot give.
+(12e0634, 2ec12c7): slew drivers over their limit, and the clock leaves of endpoints under
+1 ps of hold at either corner, with the flow's constraints (scan enable free). ``make final``
+with it ran on run 52's routed database in the same clone, in 26 minutes (run 59). Its first
+run stopped on an instance name with bracket escapes, which 2ec12c7 fixed. The stage's log
+(5_2_eco.log)::
+
+    [INFO FLW-0968] Round 1, slew: place10463 BUFx10_ASAP7_75t_L to BUFx10_ASAP7_75t_SL.
+    [INFO FLW-0968] Round 1, hold: clkbuf_1_1__f_u_doorbell_config.g_wptr[48].u_wptr_gate.gated_clk BUFx12_ASAP7_75t_R to BUFx12_ASAP7_75t_L.
+    ...
+    [INFO FLW-0969] 9 cells swapped to a faster Vt.
+    [INFO FLW-0965] After the Vt swaps, slow corner: worst setup slack 19.6, worst hold slack 4.0.
+    [INFO FLW-0965] After the Vt swaps, fast corner: worst setup slack 244.9, worst hold slack 1.2.
+
+The second round found nothing left under the margin, and no pin was over its slew limit at
+SS or FF after the swaps. The final report of the filled database gives setup +19.6 ps and hold
++1.2 ps over both corners. This database has not been through a sign-off run, TT was not timed
+by the flow, and the clock slew of the slot 9 leaf is unchanged, so clocks is expected to fail
+there. That leaf needs a buffer and new wire, which the swaps cannot give.
 
 Repair with new wires (runs 56 and 57)
 --------------------------------------
@@ -299,5 +313,8 @@ Not run or not checked
 ----------------------
 
 The fourth pass's database was not extracted with the scaled rules of the kit update. The
-swaps were judged in the timer, not by a sign-off run. No sign-off run has yet read an ECO'd
-database.
+database with the swaps (run 59) has not been through a sign-off run, and its hand-off views
+were not written. The cause of the slot 9 leaf's spread is in the clock tree's clustering: its
+two far registers sat 46 um from the leaf buffer already after the tree was built, in the third
+pass as in this one, and only this pass's routing of that leaf broke the limit. The leaf move
+after the tree puts a buffer at the centre of its registers, which a spread cluster defeats.

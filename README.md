@@ -29,7 +29,8 @@ in that clone at a2cfafa) compared the lock and gave **SIGNOFF FAIL**: hold
 misses by 1.8 ps at FF on five endpoints, the clock slew of two registers is
 84.8 ps at TT, and nine pins are 1.6 ps over the slew limit at FF. Later
 commits add Vt swaps to the repair stage (12e0634), which cleared the hold and
-slew misses in the timer but have not been signed off, and change the records.
+slew misses in the timer and in the flow's own timing of the same routed
+database (run 59) but have not been signed off, and change the records.
 
 | target | requirement | measured | run | commit |
 |---|---|---|---|---|
@@ -107,13 +108,15 @@ Open:
 - Hold: -1.8 ps at FF on 5 endpoints and -0.01 ps at TT on one, registers
   behind a clock gate that take data from another branch. Faster clock leaves
   (RVT to LVT, no new wire) cleared them in the timer, and the repair stage
-  now makes those swaps (12e0634); a database with them has not been signed
-  off.
-- Data slew: 9 pins of one net 1.6 ps over 0.32 ns at FF, cleared in the
-  timer by an SLVT driver, which the repair stage now swaps in.
+  now makes those swaps (2ec12c7). `make final` with them on the same routed
+  database swapped 9 cells and gave hold +4.0 ps at SS and +1.2 ps at FF in
+  the flow's timing (run 59); that database has not been signed off.
+- Data slew: 9 pins of one net 1.6 ps over 0.32 ns at FF, cleared by an SLVT
+  driver in the timer and in run 59.
 - Clock slew: 84.8 ps at TT on two registers of the parser's slot 9 that stand
-  38 um from their leaf buffer. A faster driver leaves 81.5 ps, so the leaf
-  needs a buffer and new wire.
+  38 um from their leaf buffer, where the tree builder clustered them. A
+  faster driver leaves 81.5 ps, so the leaf needs a buffer and new wire, or
+  the clock stage must split such a cluster.
 - Repair with new wires is off (flow/eco.mk). The router's memory follows a
   quarter of the block in its first three iterations, whatever is left to
   route, so the stage routes its nets in windows of their own
