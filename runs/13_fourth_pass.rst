@@ -264,9 +264,31 @@ run stopped on an instance name with bracket escapes, which 2ec12c7 fixed. The s
 
 The second round found nothing left under the margin, and no pin was over its slew limit at
 SS or FF after the swaps. The final report of the filled database gives setup +19.6 ps and hold
-+1.2 ps over both corners. This database has not been through a sign-off run, TT was not timed
-by the flow, and the clock slew of the slot 9 leaf is unchanged, so clocks is expected to fail
-there. That leaf needs a buffer and new wire, which the swaps cannot give.
++1.2 ps over both corners.
+
+``signoff run --only lock,parasitics,slack,electrical -j 12`` on that database, in this
+repository at 4ee3c7f (run 60, 7 minutes), passed the lock, extraction, every timing item and
+every electrical item, and failed slack and electrical only on their pending rows, which were
+then removed::
+
+    FAIL  electrical   13 of 14 items passed, 415 s
+            fail pending/*: nothing fails under the pending row ring_fetcher:electrical: remove the row
+    FAIL  slack        36 of 37 items passed, 427 s
+            fail pending/*: nothing fails under the pending row ring_fetcher:slack: remove the row
+
+=====================  ==================  ==================
+figure                 run 54              run 60
+=====================  ==================  ==================
+hold at SS             +1.1 ps             +4.0 ps
+hold at TT             -0.01 ps, 1         +5.5 ps
+hold at FF             -1.8 ps, 5          +1.2 ps
+setup at SS (func)     +19.6 ps            +19.6 ps
+data slew, worst       0.3216 ns at FF     0.3188 ns at FF
+=====================  ==================  ==================
+
+The clocks check was not run on this database. The clock slew of the slot 9 leaf is unchanged
+by the swaps, so it is still expected to fail there, and its pending row stays. That leaf needs
+a buffer and new wire, which the swaps cannot give.
 
 Repair with new wires (runs 56 and 57)
 --------------------------------------

@@ -58,3 +58,4 @@ run,stage,rtl,cells,cell_area_um2,utilisation_pct,setup_wns_ps,setup_tns_ps,hold
 57,trial: 3000 buffers and inverters of run 44 resized one drive up; 5785 nets whose windows cover 86% of the block; about 318 groups; built and not routed,a62df4d,83320,,,,,,,,13_fourth_pass.rst,52c6deb
 58,CI rehearsal: .ci/run from a clean clone of a2cfafa; empty HOME; NUM_CORES=3; RTL lane beside the flow lane; 12 passed in 67 min 45 s beside detailed routing,a62df4d,,,,,,,,,13_fourth_pass.rst,a2cfafa
 59,make final on run 52's routed database with the repair stage's Vt swaps (9 cells: one slew driver LVT to SLVT; eight clock leaves RVT to LVT); flow timing with extracted parasitics: setup +19.6 ps SS; hold +4.0 ps SS and +1.2 ps FF; no slew pin over at SS or FF; not signed off,a62df4d,84575,13046,55,19.6,0,1.2,,,13_fourth_pass.rst,2ec12c7
+60,signoff run --only lock parasitics slack electrical on run 59 in the repository: every timing and electrical item passes (hold +4.0 SS +5.5 TT +1.2 FF; slew 0.3188 ns at FF); slack and electrical fail only on their stale pending rows; clocks not run,a62df4d,84575,13046,55,19.6,,1.2,,,13_fourth_pass.rst,4ee3c7f

@@ -28,9 +28,10 @@ of the locked limits, routed it to the GDS. The whole `signoff run` (run 54,
 in that clone at a2cfafa) compared the lock and gave **SIGNOFF FAIL**: hold
 misses by 1.8 ps at FF on five endpoints, the clock slew of two registers is
 84.8 ps at TT, and nine pins are 1.6 ps over the slew limit at FF. Later
-commits add Vt swaps to the repair stage (12e0634), which cleared the hold and
-slew misses in the timer and in the flow's own timing of the same routed
-database (run 59) but have not been signed off, and change the records.
+commits add Vt swaps to the repair stage (12e0634, 2ec12c7). `make final` with
+them on the same routed database swapped 9 cells (run 59), and `signoff run
+--only lock,parasitics,slack,electrical` on the result (run 60, 4ee3c7f)
+passed every timing and electrical item; its clock slew was not rechecked.
 
 | target | requirement | measured | run | commit |
 |---|---|---|---|---|
@@ -45,8 +46,8 @@ database (run 59) but have not been signed off, and change the records.
 | size | about 50,000 cells (estimate); `OUTSTANDING` 64 to 128 | 74,894 standard cells after synthesis at `OUTSTANDING` = 64; 84,575 in the final database | run 52 | 10e1278 |
 | outline | 1.6:1 at 52% starting utilization, locked at 42,690 to 42,697 um2 and 1.59 to 1.61 | die 261.360 x 163.350 um (42,693 um2, 1.60), core 254.448 x 159.030 um; 51.8% starting, 55.0% final | run 54 (goals) | a2cfafa |
 | core clock, setup at SS | 1.142 ns, 5% OCV, 35 ps uncertainty; 38 ps kept for the kit update (plan, Kit update margins) | +19.6 ps; +20.3 ps after global routing; the kit-update margin is **not kept** | run 54 | a2cfafa |
-| hold | 8 ps uncertainty, no xp33 or xp67 cells | **-1.8 ps** at FF (5 endpoints), **-0.01 ps** at TT (1), +1.1 ps at SS; 7,587 hold buffers; +0.7 ps at FF with Vt swaps in the timer (run 55) | run 54 | a2cfafa |
-| slew | Liberty and SDC limits | **0.3216 ns** at FF against 0.32 ns on 9 pins of one net; cleared by an SLVT driver in the timer (run 55) | run 54 | a2cfafa |
+| hold | 8 ps uncertainty, no xp33 or xp67 cells | +1.2 ps at FF, +5.5 ps at TT, +4.0 ps at SS after 9 Vt swaps (run 60); -1.8 ps at FF on 5 endpoints before them (run 54); 7,587 hold buffers | run 60 | 4ee3c7f |
+| slew | Liberty and SDC limits | met: 0.3188 ns at FF against 0.32 ns after the net's driver went to SLVT (run 60); 0.3216 ns on 9 pins before (run 54) | run 60 | 4ee3c7f |
 | clock slew | 60 ps at TT | **84.8 ps** at TT on two registers of the parser's slot 9, 38 um from their leaf buffer (3 pins over); port skew 51.3 ps against 57.1 ps at SS | run 54 | a2cfafa |
 | routing | M2 to M7 signal, one M7 track in three reserved, DRC and LVS clean | global routing with no overflow, detailed routing with no router violation after seven iterations; routing, drc and lvs pass; 1,362 of 4,084 M7 tracks reserved | runs 52 and 54 | a2cfafa |
 | SLVT share | at most 32% of cells | 9.70% synthesized, 4.76% in the final database | `make vt-check` after run 54 | a2cfafa |
@@ -56,7 +57,7 @@ database (run 59) but have not been signed off, and change the records.
 | constraints | sdc, constrained, exceptions, corners | pass | run 54 | a2cfafa |
 | static IR drop | within 2% per rail | 1.57% (11.0 mV) | run 54 | a2cfafa |
 | power | from the workload's activity | 67.6 mW | run 54 | a2cfafa |
-| sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: 25 checks pass with the lock compared; clocks and electrical fail, slack open (rows in signoff/pending) | run 54 | a2cfafa |
+| sign-off | SIGNOFF PASS | **SIGNOFF FAIL** in the last full run: 25 checks pass with the lock compared, clocks and electrical fail, slack open (run 54); after the Vt swaps slack and electrical pass (run 60, partial); clocks stays in signoff/pending | runs 54 and 60 | a2cfafa, 4ee3c7f |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written by `make views` from the third pass's database; not yet from the fourth | third pass | 03c28e7 |
 | kit-update ECO | every target met after the update | the update is derived and checked (`make kit-update`); on the third pass it costs 31.1 ps of setup at SS, 28.5 ps of data slew and 4.4 ps of clock slew, and its 184 banned instances cost 6.3 ps more (runs 50 and 51); the ECO itself is not started | runs 50 and 51 | 0ab1508 |
 
@@ -101,18 +102,12 @@ CI, the constraints for both modes, the flow from RTL to GDS at 875 MHz with
 the clock trees built from both clock pins, the memories' clocks placed from
 their read and input windows, hold margins by endpoint class, the own checks,
 the kit-update derivation, and CI. The fourth pass routed clean, the locked
-outline and every layout, power and equivalence check pass, and hold at SS is
-met (runs/13_fourth_pass.rst).
+outline and every layout, power and equivalence check pass (run 54), and
+with 9 Vt swaps on the routed database setup, hold and slew pass at every
+corner (run 60). The one known miss is the clock slew of one leaf
+(runs/13_fourth_pass.rst).
 
 Open:
-- Hold: -1.8 ps at FF on 5 endpoints and -0.01 ps at TT on one, registers
-  behind a clock gate that take data from another branch. Faster clock leaves
-  (RVT to LVT, no new wire) cleared them in the timer, and the repair stage
-  now makes those swaps (2ec12c7). `make final` with them on the same routed
-  database swapped 9 cells and gave hold +4.0 ps at SS and +1.2 ps at FF in
-  the flow's timing (run 59); that database has not been signed off.
-- Data slew: 9 pins of one net 1.6 ps over 0.32 ns at FF, cleared by an SLVT
-  driver in the timer and in run 59.
 - Clock slew: 84.8 ps at TT on two registers of the parser's slot 9 that stand
   38 um from their leaf buffer, where the tree builder clustered them. A
   faster driver leaves 81.5 ps, so the leaf needs a buffer and new wire, or
@@ -124,6 +119,10 @@ Open:
   groups routed, the sixth met a 9 GB limit, and `check_drc` found markers
   that the window router had not reported. A patch of a few thousand cells
   would cover most of the block.
+- The database with the Vt swaps has had only a partial sign-off run (run 60):
+  lock, extraction, slack and electrical pass, and the full run with clocks,
+  gate-level simulation and the decks is still to be made on it, best from a
+  clean clone by `make signoff`.
 - Setup at SS is +19.6 ps, under the 38 ps that the kit update needs (plan,
   section Kit update margins).
 - The hand-off views are still those of the third pass.
