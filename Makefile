@@ -457,11 +457,15 @@ scan-check-selftest: scan-netlist
 
 # full sign-off
 # Every stage is built again from this checkout's sources to the GDS, then the sign-off command
-# runs in full and the own checks read the final database and netlist. Each step runs even when
-# an earlier one failed, and build/flow/signoff_steps.txt records each result. It takes hours,
-# so CI does not run it.
+# runs in full and the own checks read the final database and netlist. The original block's
+# sign-off run goes beside the kit-update ECO and the ECO'd block's sign-off run, each on
+# SIGNOFF_JOBS threads (two sign-off runs side by side fit the machine's 47 GB; with the own
+# checks and views beside them as well, it ran out). Each step runs even when an earlier one
+# failed, and build/flow/signoff_steps.txt records each result. It takes hours, so CI does not
+# run it. The stages' thread count is NUM_CORES: the records' runs give theirs.
 SIGNOFF_OUT := $(CURDIR)/build/signoff_full
 SIGNOFF_RECORD := $(FLOW_WORK)/signoff_steps.txt
+SIGNOFF_JOBS ?= 6
 FINAL_CHECKS := xcheck \
 	"vt-check VT_DB=$(RESULTS)/6_final.odb" \
 	"scan-check SCAN_DB=$(RESULTS)/6_final.odb SCAN_SIM_NETLIST=$(RESULTS)/6_final.v" \
@@ -483,17 +487,19 @@ signoff:
 	@rm -f $(SIGNOFF_RECORD)
 	@if $(MAKE) --no-print-directory final; then echo "PASS flow" >> $(SIGNOFF_RECORD); \
 	  else echo "FAIL flow" >> $(SIGNOFF_RECORD); fi
-	@if signoff run signoff/ring_fetcher.toml --record -j $(NUM_CORES) --out $(SIGNOFF_OUT); then echo "PASS signoff" >> $(SIGNOFF_RECORD); \
-	  else echo "FAIL signoff" >> $(SIGNOFF_RECORD); fi
+	@{ if signoff run signoff/ring_fetcher.toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1; \
+	    then echo "PASS signoff" >> $(SIGNOFF_RECORD); else echo "FAIL signoff" >> $(SIGNOFF_RECORD); fi; } & \
+	  { if $(MAKE) --no-print-directory kit-eco > $(KIT_ECO_WORK).log 2>&1; \
+	    then echo "PASS kit-eco" >> $(SIGNOFF_RECORD); else echo "FAIL kit-eco" >> $(SIGNOFF_RECORD); fi; \
+	    if signoff run signoff/ring_fetcher_eco.toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_ECO_OUT) > $(SIGNOFF_ECO_OUT).log 2>&1; \
+	    then echo "PASS signoff-eco" >> $(SIGNOFF_RECORD); else echo "FAIL signoff-eco" >> $(SIGNOFF_RECORD); fi; } & \
+	  wait
+	@tail -n 3 $(SIGNOFF_OUT).log $(SIGNOFF_ECO_OUT).log
 	@for check in $(FINAL_CHECKS); do \
 	  echo "== $$check"; \
 	  if $(MAKE) --no-print-directory $$check; then echo "PASS $${check%% *}" >> $(SIGNOFF_RECORD); \
 	  else echo "FAIL $${check%% *}" >> $(SIGNOFF_RECORD); fi; \
 	done
-	@if $(MAKE) --no-print-directory kit-eco; then echo "PASS kit-eco" >> $(SIGNOFF_RECORD); \
-	  else echo "FAIL kit-eco" >> $(SIGNOFF_RECORD); fi
-	@if signoff run signoff/ring_fetcher_eco.toml --record -j $(NUM_CORES) --out $(SIGNOFF_ECO_OUT); then echo "PASS signoff-eco" >> $(SIGNOFF_RECORD); \
-	  else echo "FAIL signoff-eco" >> $(SIGNOFF_RECORD); fi
 	@for check in $(ECO_CHECKS); do \
 	  echo "== eco: $$check"; \
 	  if $(MAKE) --no-print-directory $$check; then echo "PASS eco $${check%% *}" >> $(SIGNOFF_RECORD); \
