@@ -59,3 +59,9 @@ export KIT_ECO_SETUP_ROUNDS = 12
 export KIT_ECO_HOLD_GUARD   = 10
 # data cells of paths still short of hold go to a slower Vt where this much setup stays
 export KIT_ECO_HOLD_SETUP_GUARD = 60
+# A net still over the slew or capacitance limit after the swaps is split by a new buffer
+# (kit_eco.tcl). Fill cells within KIT_ECO_FILL_REACH um left and right of the buffer's place, in
+# its row and the two rows on either side, are taken out before it is placed; those that it
+# doesn't cover are put back. The changed nets are routed in windows (eco_patch.tcl, with the
+# ECO_ROUTE_* and ECO_WINDOW_* settings of flow/eco.mk).
+export KIT_ECO_FILL_REACH = 6
