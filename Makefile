@@ -37,7 +37,7 @@ CTS_INPUTS := flow/cts.mk flow/scripts/clock_setup.tcl flow/scripts/clock_gates.
 	flow/scripts/clock_memories.tcl flow/scripts/clock_leaves.tcl flow/scripts/scan_reorder.tcl
 GRT_INPUTS := flow/route.mk flow/scripts/global_routed.tcl flow/scripts/route_layers.tcl
 ROUTE_INPUTS := flow/detail_route.mk flow/scripts/detail_route.tcl
-ECO_INPUTS := flow/eco.mk flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/eco_patch.tcl flow/scripts/eco_route.tcl flow/scripts/vt_swap.tcl \
+ECO_INPUTS := flow/eco.mk flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/vt_swap.tcl \
 	flow/scripts/clock_leaves.tcl
 FINAL_INPUTS := flow/scripts/final_setup.tcl flow/scripts/gds_vias.py
 export STAMP_EXTRA := $(DONT_USE)
