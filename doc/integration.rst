@@ -164,12 +164,15 @@ placement RC and in the extraction rules. ``make kit-update`` derives the
 updated kit from the installed one into the build folder and checks it.
 
 The block takes the update by ECO on its signed-off database (``make
-kit-eco``, flow/scripts/kit_eco.tcl). Outline, pins, pin order and every cell's
-place stay as they were signed off; the ECO only changes cells' masters on
-the same footprint. Every banned SLVT and-or-invert cell becomes the same cell
-in LVT, and slew, hold and setup under the updated parasitics are repaired by
-swaps to a faster Vt. The flow bars xp33 and xp67 cells in every step, so the
-signed-off block holds none. The ECO'd block's netlist and GDS are checked to
+kit-eco``, flow/scripts/kit_eco.tcl). Outline, pins, pin order and every
+signed-off cell's place stay as they were. Every banned SLVT and-or-invert
+cell becomes the same cell in LVT on its footprint, and slew, hold and setup
+under the updated parasitics are repaired by swaps to a faster Vt. A net that
+the swaps leave over the slew limit is split: one new buffer takes its far
+loads, placed in fill with every other cell locked, and only the changed nets
+are routed again. On the fifth pass that was one buffer and two nets. The
+flow bars xp33 and xp67 cells in every step, so the signed-off block holds
+none. The ECO'd block's netlist and GDS are checked to
 hold no banned master (``make check-banned``). The chip takes the ECO'd views
 in place of the original ones; the pins and the abstract are the same.
 

@@ -892,7 +892,8 @@ repair with new wires does not fit the machine (flow/eco.mk):
 * Data slew: swaps of five drivers to a faster Vt took the pins over 0.290 ns
   from 55 to 35 on the same database (run 63); the 35 left are loads of one
   net whose driver, a BUFx10, is SLVT already, so this margin is not kept
-  without a buffer and new wire.
+  without a buffer and new wire. The kit-update ECO therefore splits a net
+  that the swaps leave over the limit (below).
 * Clock slew: the clock stage splits leaf clusters wider than 25 um from their
   centre (flow/scripts/clock_leaves.tcl).
 * Hold and the losses left: the ECO repairs them under the scaled parasitics
@@ -901,6 +902,16 @@ repair with new wires does not fit the machine (flow/eco.mk):
   to +8.3 ps; 5 slew and hold swaps left hold at +2.9 ps at SS and +1.4 ps at
   FF; the 11 pins of one net over the slew limit stayed, since their driver is
   SLVT already (run 62).
+* Slew left after the swaps: on the fifth pass the update took one 38-load net
+  (net9998) to 0.3316 ns at SS, and its SLVT BUFx6f driver sat at one end of
+  it: 61 ps at the driver, 332 ps at the far loads, so the wire's resistance
+  set the slew, and a BUFx12 driver in the timer still left 0.3 ps under the
+  limit. The ECO splits such a net: a new buffer of the driver's master takes
+  the loads beyond half the farthest load's distance, from their centre. It
+  goes into fill with every other cell locked, and the two changed nets are
+  routed in a window session of their own (flow/scripts/eco_patch.tcl,
+  eco_route.tcl), which holds the wires of the nets around them. On the
+  fifth pass the far loads came to 87 ps at SS (run 77).
 
 The same table holds for the original flow's other margins: utilization under
 65%, SLVT cells at most 32%, and no xp33 or xp67 cell, hold repair included

@@ -27,10 +27,11 @@ name = "FF"
 role = "fast"
 rcx = "build/kit_update/rcx_patterns.rules"
 
-# The ECO starts from the signed-off database and may change cells' masters only: no port, pin
-# shape, pin order, outline or cell place may differ, and the logic is the same up to sizes and
-# Vt. Macro placement is held by placement, since the macros are cells of the start database.
+# The ECO starts from the signed-off database and may change cells' masters and add buffers: no
+# port, pin shape, pin order, outline or signed-off cell's place may differ, and the logic is the
+# same up to sizes, Vt and buffers. Macro placement is held by placement, since the macros are
+# cells of the start database.
 [frozen]
 start = "build/flow/results/6_final.odb"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "placement"]
-reason = "kit-update ECO on the signed-off database: outline, pins and macro placement stay, and only masters change"
+reason = "kit-update ECO on the signed-off database: outline, pins and macro placement stay; masters change and buffers are added"
