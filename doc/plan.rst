@@ -905,13 +905,14 @@ repair with new wires does not fit the machine (flow/eco.mk):
 * Slew left after the swaps: on the fifth pass the update took one 38-load net
   (net9998) to 0.3316 ns at SS, and its SLVT BUFx6f driver sat at one end of
   it: 61 ps at the driver, 332 ps at the far loads, so the wire's resistance
-  set the slew, and a BUFx12 driver in the timer still left 0.3 ps under the
-  limit. The ECO splits such a net: a new buffer of the driver's master takes
-  the loads beyond half the farthest load's distance, from their centre. It
-  goes into fill with every other cell locked, and the two changed nets are
-  routed in a window session of their own (flow/scripts/eco_patch.tcl,
-  eco_route.tcl), which holds the wires of the nets around them. On the
-  fifth pass the far loads came to 87 ps at SS (run 77).
+  set the slew. In the timer a BUFx12 driver gave 319.3 ps and a BUFx24
+  314.8 ps (run 77). The ECO therefore splits such a net: a new buffer of the
+  driver's master takes the loads beyond half the farthest load's distance,
+  from their centre. It goes into fill with every other cell locked, and the
+  two changed nets are routed in a window session of their own
+  (flow/scripts/eco_patch.tcl, eco_route.tcl), which holds the wires of the
+  nets around them. On the fifth pass the far loads came to 87 ps at SS
+  (run 77).
 
 The same table holds for the original flow's other margins: utilization under
 65%, SLVT cells at most 32%, and no xp33 or xp67 cell, hold repair included
