@@ -170,9 +170,10 @@ cell becomes the same cell in LVT on its footprint, and slew, hold and setup
 under the updated parasitics are repaired by swaps to a faster Vt. A net that
 the swaps leave over the slew limit is split: one new buffer takes its far
 loads, placed in fill with every other cell locked, and only the changed nets
-are routed again. On the fifth pass that was one buffer and two nets. The
-flow bars xp33 and xp67 cells in every step, so the signed-off block holds
-none. The ECO'd block's netlist and GDS are checked to
+are routed again. On the fifth pass that was one buffer and two nets, whose
+wires broke corner spacing at five places against their neighbours, so the
+ECO'd block is not signed off yet (README, Status). The flow bars xp33 and
+xp67 cells in every step, so the signed-off block holds none. The ECO'd block's netlist and GDS are checked to
 hold no banned master (``make check-banned``). The chip takes the ECO'd views
 in place of the original ones; the pins and the abstract are the same.
 

@@ -80,3 +80,82 @@ fill cells taken out under the new buffer      1
 fill cells added beside it                     1
 nets rerouted                                  2
 =============================================  =====
+
+From an empty work folder (run 76)
+----------------------------------
+
+``make signoff NUM_CORES=8`` in a clean clone of 972f318 placed beside a copy of the locked
+limits, with an empty work folder, started at 01:22. At 03:22, while detailed routing ran, the
+clone's checkout was moved to a324bc7 (``git merge --ff-only``). a324bc7 differs from 972f318 in
+the kit-update ECO's inputs (flow/kit.mk, flow/scripts/kit_eco.tcl and eco_patch.tcl, the ECO's
+input list and log lines in the Makefile), the comments of signoff/ring_fetcher_eco.toml,
+signoff/pending, doc/ and runs/. No input of a stage built before the move differs, the
+running make had parsed the same rules for the original block's stages, and every step after
+the move (repair stage, final stage, the ECO, both sign-off runs, the own checks, the views) read
+a324bc7's files; the kit-update ECO's sub-make recomputed the earlier stages' stamps from
+a324bc7 and rebuilt none of them.
+
+============================  ==========================================================
+step                          result
+============================  ==========================================================
+synthesis to placement        58 minutes (global placement 27 min 52 s at 8 threads)
+clock tree, global route      13 min 32 s; 11 min 24 s; no overflow
+detailed routing              105 minutes, 13.1 CPU hours, 33.1 GB peak; violations by
+                              iteration 26,029, 3,175, 1,937, 53, 4, 4, 0
+repair stage (Vt swaps)       8 min 23 s: 8 slew and hold swaps, 41 setup swaps; setup
+                              +41.6 ps at SS, hold +8.8 ps at SS and +1.0 ps at FF
+final stage and GDS           flow done at 04:47 (3 h 25 min)
+``signoff run`` ring_fetcher  **SIGNOFF PASS**, 28 checks passed, lock compared (05:35)
+kit-update ECO                16 minutes; the same split and routing as run 78; banned
+                              check passes
+``signoff run``               **SIGNOFF FAIL**: 27 checks passed; routing and drc failed
+ring_fetcher_eco              (05:59)
+own checks, views             see the status in README.md
+============================  ==========================================================
+
+Every figure of the flow that the fifth pass recorded came out the same: the router's
+violation counts in each iteration equal run 65's, the repair stage's swaps and slack equal
+run 69's, and the original block's sign-off figures equal run 75's (setup +41.6 ps at SS, hold
++7.7, +6.9 and +0.5 ps at SS, TT and FF, data slew 0.3156 ns at FF, clock slew 42.3 ps, port skew
+47.3 ps, IR drop 1.57%, 67.6 mW). The database files themselves differ in their bytes, since they
+hold the clone's paths.
+
+The ECO'd block failed on the wires of its own patch:
+
+- routing: 5 corner-spacing markers, 4 between kit_split_net_119575 and the nets _054201_,
+  net11285, net11302 (M3) and _056924_ (M2), and 1 between net9998 and net10205 (M3);
+- drc: 3 markers of M3.S.6, corner-to-corner spacing of 20 nm, at three of the same places
+  (170.56 127.20, 191.04 128.39 and 183.92 136.78 um); the deck ran on 92 of 459 windows.
+
+Every other check passed: frozen (1 cell added, 169 resized, none removed or moved, 2 nets
+rerouted, as the ECO's log counts), electrical (data slew 0.3125 ns at SS, 0.2810 ns at TT,
+0.2887 ns at FF), slack (setup +10.8 ps at SS, hold +4.2, +4.3 and +1.1 ps), clocks (44.5 ps),
+LVS, IR drop and the rest.
+
+Cause. The window session holds every other net's wires as special wires. Its router kept
+spacing to them but not corner spacing: the scratch router reported no violation, and the
+sign-off's checker (``drt::check_drc``, which the routing check runs) flags the five places
+once the wires are back in the block. Run 79's attempt at that check gave no marker only
+because its box was given in microns, while the command reads database units; with the box in
+database units (85 by 37 um around both nets) the same checker found the five markers among 118
+in the box, most of them markers on single nets that the sign-off's own reading of the wires
+does not report.
+
+The rest of run 76 passed: the original block's four-state check, SLVT share (4.78% of 85,128
+cells), scan shift (16 chains, 1,193 bits through each) and floorplan check (0 failures, 1,362
+of 4,084 M7 tracks reserved); the ECO'd block's SLVT share (4.59% of 85,129), scan shift, floorplan
+check, banned-master check and its self-test; the views of both levels. The run ended at 06:29
+(5 hours 7 minutes) with ``make signoff`` failing only on the ECO'd block's sign-off.
+
+Mending the patch's wires (runs 80 and 82)
+------------------------------------------
+
+flow/scripts/kit_eco.tcl now runs ``drt::check_drc`` over the rerouted nets' guides after the
+window routing, and routes each net at a marker with a rerouted net again, with the other net
+no longer held. Both trials ran outside make on run 76's start database of the ECO.
+
+- Run 80: check 1 found 48 markers in the box and exactly the 7 nets of the sign-off's 5
+  markers (net9998, net10205, net11302, kit_split_net_119575, net11285, _054201_, _056924_).
+  They were routed again in two window groups, without violations by the scratch router, and
+  check 2 found the same 5 markers in the same places: each group held the other's nets as
+  special wires. The trial was stopped.

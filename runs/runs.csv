@@ -74,3 +74,7 @@ run,stage,rtl,cells,cell_area_um2,utilisation_pct,setup_wns_ps,setup_tns_ps,hold
 73,own checks of both levels and make views in run 69's clone: xcheck; vt-check (4.78% and 4.59% SLVT); scan-check (16 chains; 1193 bits); check-floorplan (0 failures; 1362 of 4084 M7 tracks); check-banned and its self-test; views of both levels,a62df4d,85128,,55,,,,,,14_fifth_pass.rst,028307c
 74,CI rehearsal: .ci/run from a clean clone of 9455cd9; empty HOME; NUM_CORES=3 beside detailed routing; 12 passed in 44 min 48 s,a62df4d,,,,,,,,,14_fifth_pass.rst,9455cd9
 75,signoff run --record on run 69 in its clone beside a copy of the locked limits (lock compared): SIGNOFF PASS ring_fetcher; 28 checks pass; setup +41.6 ps SS; hold +7.7 SS +6.9 TT +0.5 FF; clock slew 42.3 ps; port skew 47.3 ps; IR 1.57%; 67.6 mW; 0 DRC; 96.7% mutants,a62df4d,85128,12957,55,41.6,0,0.5,,0,14_fifth_pass.rst,f348788
+76,"make signoff NUM_CORES=8 from an empty work folder in a clean clone of 972f318 beside a copy of the locked limits; checkout moved to a324bc7 during detailed routing (it changes only the kit-update ECO's inputs, records and signoff/pending); flow 3 h 25 min with detailed routing 105 min at 8 threads (33.1 GB peak; violations 26029 3175 1937 53 4 4 0 as in run 65); repair stage 8 slew and hold and 41 setup swaps (as run 69); SIGNOFF PASS ring_fetcher (28 checks; setup +41.6 ps SS; hold +0.5 ps FF; as run 75); kit-eco: 162 banned cells to LVT; 7 slew and hold swaps; net9998 split by one BUFx6f; 2 nets rerouted; SIGNOFF FAIL ring_fetcher_eco on routing (5 corner-spacing markers) and drc (3 of M3.S.6) at the rerouted nets; 27 checks pass (data slew 0.3125 ns SS)",a62df4d,85128,12957,55,41.6,0,0.5,,0,15_sixth_pass.rst,a324bc7
+77,"kit_eco.tcl of 45ef22a outside make on run 69's final database: net9998 split (36 of 38 loads to a new BUFx6f_ASAP7_75t_SL); both nets routed in one window session without router violations; far loads 87 ps at SS after extraction with the updated rules; worst data slew 312.5 ps; the placer's filler_placement overlapped the fill put back (94 overlaps) in a first attempt",a62df4d,85090,,55,10.8,,1.1,,,15_sixth_pass.rst,45ef22a
+78,"make kit-eco NUM_CORES=4 at c87f939 in a clean clone seeded with the fifth pass's build (stamps matched to the final stage): 16 min; split and routing as run 77; window session 2 min 4 s and 5.5 GB; banned check passes",a62df4d,85090,,55,10.8,,1.1,,,15_sixth_pass.rst,c87f939
+79,"signoff run --only on run 78 beside run 76's detailed routing: frozen passes (6 items); electrical passes every item (0.3125 ns SS; 0.2810 ns TT; 0.2887 ns FF) and fails only on its pending row; two runs with drc and routing stopped by a memory guard at 44 and 45 GB; a check by drt::check_drc with its box given in microns instead of database units covered almost nothing and found no marker",a62df4d,85090,,55,,,,,,15_sixth_pass.rst,c87f939

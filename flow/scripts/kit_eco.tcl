@@ -310,6 +310,76 @@ if {[llength $split_nets] > 0} {
   set rerouted [dict size $nets]
   utl::info FLW 961 "Routing [dict size $nets] nets again: [join [dict keys $nets] {, }]."
   set route_left [eco_route_windows $nets 7_2_kit_eco]
+
+  # check of the rerouted nets by the router's own checker
+  # The scratch session holds the other nets' wires as special wires, and its router left corner
+  # spacing to them unchecked: run 76's sign-off routing check found 5 corner-spacing markers
+  # between the two rerouted nets and held ones. The checker that sign-off uses (drt::check_drc)
+  # is run here over the rerouted nets' box, and each marker between a rerouted net and another
+  # net sends both to a window session again, the other one no longer held. Markers among
+  # nets that were not rerouted are left as they are.
+  # The nets at the markers go to one window session together (at most KIT_ECO_CHECK_GCELLS
+  # gcells), so that none of them is held in another's session: routed in two groups, the same
+  # five markers came back in the same places (run 80's first attempt).
+  set ::env(ECO_GROUP_GCELLS) $::env(KIT_ECO_CHECK_GCELLS)
+  set rerouted_nets $nets
+  for {set check 1} {$check <= $::env(ECO_ROUTE_ROUNDS)} {incr check} {
+    set x0 [[$block getDieArea] xMax]
+    set y0 [[$block getDieArea] yMax]
+    set x1 0
+    set y1 0
+    dict for {name net} $rerouted_nets {
+      foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set x0 [expr {min($x0, [$box xMin])}]
+        set y0 [expr {min($y0, [$box yMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]
+        set y1 [expr {max($y1, [$box yMax])}]
+      }
+    }
+    set report $::env(REPORTS_DIR)/7_2_kit_eco_check_$check.rpt
+    drt::check_drc -box [list $x0 $y0 $x1 $y1] -output_file $report
+    set file [open $report]
+    set markers [regexp -all -inline {srcs:[^\n]*} [read $file]]
+    close $file
+    set again [dict create]
+    foreach marker $markers {
+      set names {}
+      foreach {match name} [regexp -all -inline {net:(\S+)} $marker] {
+        lappend names [string map {\\ {}} $name]
+      }
+      if {[llength $names] < 2} {
+        continue
+      }
+      set ours 0
+      foreach name $names {
+        if {[dict exists $rerouted_nets $name]} {
+          set ours 1
+        }
+      }
+      if {!$ours} {
+        continue
+      }
+      foreach name $names {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getNonDefaultRule] eq "NULL"} {
+          dict set again $name $net
+        }
+      }
+    }
+    utl::info FLW 1005 "Check $check of the rerouted nets: [llength $markers] markers in the box, [dict size $again] nets at markers with a rerouted net[expr {[dict size $again] ? ": [join [dict keys $again] {, }]" : ""}]."
+    if {[dict size $again] == 0} {
+      break
+    }
+    dict for {name net} $again {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set rerouted_nets $name $net
+    }
+    set route_left [eco_route_windows $again 7_2_kit_eco_check_$check]
+  }
+  set rerouted [dict size $rerouted_nets]
   if {![design_is_routed]} {
     utl::warn FLW 962 "Nets are left open after the split's detailed routing; the database is written all the same."
   }

@@ -19,48 +19,53 @@ the integration notes (doc/integration.rst) and the design review table
 
 ## Targets and results
 
-**`ring_fetcher` is signed off**: `signoff run` on the fifth pass gave
-**SIGNOFF PASS** with the lock compared (run 75, f348788), and the own checks
-pass. **The block after the kit-update ECO is not signed off**: its run gave
-SIGNOFF FAIL on one check, the data slew of one net (0.3316 ns at SS against
-0.32 ns), and passed the other 28, frozen among them (run 72, 028307c); that
-run started before the item's row was added to signoff/pending, so a run now
-would list it as open. Figures are from the commits named in each row; this
-README is at a later commit that changes only records.
+**`ring_fetcher` is signed off; the block after the kit-update ECO is not.**
+`make signoff NUM_CORES=8` in a clean clone beside a copy of the locked
+limits, from an empty work folder (run 76), gave **SIGNOFF PASS** for
+`ring_fetcher` with the lock compared, and every own check passed. For
+`ring_fetcher_eco` it gave **SIGNOFF FAIL** on two checks, routing (5
+corner-spacing markers) and drc (3 markers of M3.S.6, the same places), all
+where the ECO's two rerouted nets pass nets that its window router held as
+fixed shapes; the other 27 checks passed, data slew among them (0.3125 ns at
+SS), and both misses stand in signoff/pending. The run started at 972f318.
+While its detailed routing ran, the clone's checkout moved to a324bc7, which
+changes only the kit-update ECO's inputs (the split of a net over the slew
+limit), its sign-off settings' comments, signoff/pending and the records:
+every step after the move read a324bc7's files, and the stamps of the stages
+built before it matched a324bc7's inputs, so each stage ran from what a324bc7
+holds. The figures below are from run 76 at a324bc7; later commits change the
+kit-update ECO (a check of its rerouted nets, not yet signed off), records
+and signoff/pending.
 
 Figures from RTL simulation rest on behavioural models of the two fakeram
 macros, and every timing figure rests on their typical-only views with a 10%
-derate: they are estimates. The layout figures come from the fifth pass
-(runs/14_fifth_pass.rst), built in a clean clone beside a copy of the locked
-limits: its clock tree and routing by `make grt` and `make route` at 4f84a13
-(runs 64 and 65, from the fourth pass's placed database, whose stamps matched),
-the repair stage and GDS by `make final` at 0b21dca (run 69), the kit-update
-ECO, its sign-off run, the own checks and the views at 028307c (runs 71 to
-73), and the block's own sign-off run at f348788 (run 75), which differs from
-028307c in records and signoff/pending only. The ECO'd block is `make kit-eco`
-on that signed-off database.
+derate: they are estimates. Run 76 rebuilt the fifth pass
+(runs/14_fifth_pass.rst) exactly as far as its figures show: the same router
+violation counts in each iteration, the same repair-stage swaps and slack, and
+the same sign-off figures for the original block as run 75. The run record is
+runs/15_sixth_pass.rst.
 
 | target | requirement | original block (`ring_fetcher`) | after the kit-update ECO (`ring_fetcher_eco`) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | **PASS** (run 75, f348788) | **FAIL** (run 72, 028307c) |
-| core clock, setup | 1.142 ns at SS, 5% OCV, 35 ps uncertainty; 38 ps kept for the kit update | +41.6 ps at SS, +187.2 ps at TT (run 75, f348788) | +10.8 ps at SS, +178.3 ps at TT with the updated extraction (run 72, 028307c) |
-| hold | 8 ps uncertainty; every corner | +7.7 ps SS, +6.9 ps TT, +0.5 ps FF (run 75, f348788) | +4.2 ps SS, +4.3 ps TT, +1.1 ps FF (run 72, 028307c) |
-| data slew | 0.32 ns (Liberty); 0.290 ns kept for the kit update | 0.3156 ns at FF: within the limit, the 0.290 ns margin **not kept** (run 75, f348788) | **0.3316 ns** at SS (signoff/pending) (run 72, 028307c) |
-| clock slew | 60 ps at TT | 42.3 ps (run 75, f348788) | 44.5 ps (run 72, 028307c) |
-| port skew | within the port budgets (57.1 ps at SS for clk_core) | 47.3 ps (run 75, f348788) | 50.5 ps (run 72, 028307c) |
-| static IR drop | within 2% per rail | 1.57% (11.0 mV) (run 75, f348788) | 1.57% (11.0 mV) (run 72, 028307c) |
-| power | from the workload activity | 67.6 mW (leakage 1.23 mW) (run 75, f348788) | 68.0 mW (leakage 1.23 mW) (run 72, 028307c) |
-| cells | about 50,000 (estimate); at most 100,000 | 85,128 placed, 74,894 synthesized (run 75, f348788) | 85,128 placed (run 72, 028307c) |
-| outline | locked: 42,690 to 42,697 um2, 1.59 to 1.61 | 261.360 x 163.350 um, 42,693 um2, 1.60; 55.2% placed (run 75, f348788) | the same (frozen outline, pins, pin order, placement) (run 72, 028307c) |
-| routing and decks | M2 to M7, one M7 track in three reserved, DRC and LVS clean | 0 router violations, 0 DRC violations, LVS passes (run 75, f348788) | 0 router violations, 0 DRC violations, LVS passes (run 72, 028307c) |
-| bench, mutants, coverage | every run; 85% of mutants, 70% in control; 90% lines and branches | 16 of 16 bench items; 96.7% and 100%; 100% lines, 100% branches (run 75, f348788) | the same RTL: 96.7% and 100%; 100%, 100% (run 72, 028307c) |
-| SLVT share | at most 32% of cells | 4.78% of 85,128 (`make vt-check`, run 73, 028307c) | 4.59% (`make vt-check`, run 73, 028307c) |
-| banned masters | none in the netlist and GDS after the update | 162 SLVT and-or-invert cells, no xp33 or xp67 (kit-eco log, run 71) | 0 in netlist and GDS; the check fails on planted copies (`make check-banned`, run 73, 028307c) |
-| scan | 16 chains, shift simulation | 16 chains, 1,193 bits through each (`make scan-check`, run 73) | the same (run 73) |
-| four-state reset check | no control output unknown after reset | pass (`make xcheck`, run 73) | the same RTL (run 73) |
-| floorplan, scan targets, M7 reservation | utilization, keep-outs, pins, macros, chains, layers, 1 M7 track in 3 | 0 failures; 1,362 of 4,084 M7 tracks reserved (`make check-floorplan`, run 73) | the same (run 73) |
-| frozen start | logic, ports, pins, pin order, outline, placement unchanged | not applicable | pass: 169 cells resized (162 banned, 7 for slew and hold), 0 added, removed or moved, 0 nets rerouted, as the ECO log counts (run 72) |
-| hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC | `make views`, build/views/original (run 73) | `make views`, build/views/eco, from the updated extraction (run 73) |
+| sign-off | SIGNOFF PASS | **PASS** (run 76, a324bc7) | **FAIL** on routing and drc (signoff/pending) (run 76, a324bc7) |
+| core clock, setup | 1.142 ns at SS, 5% OCV, 35 ps uncertainty; 38 ps kept for the kit update | +41.6 ps at SS, +187.2 ps at TT (run 76, a324bc7) | +10.8 ps at SS, +177.0 ps at TT with the updated extraction (run 76, a324bc7) |
+| hold | 8 ps uncertainty; every corner | +7.7 ps SS, +6.9 ps TT, +0.5 ps FF (run 76, a324bc7) | +4.2 ps SS, +4.3 ps TT, +1.1 ps FF (run 76, a324bc7) |
+| data slew | 0.32 ns (Liberty); 0.290 ns kept for the kit update | 0.3156 ns at FF: within the limit, the 0.290 ns margin **not kept** (run 76, a324bc7) | 0.3125 ns at SS, 0.2810 ns at TT, 0.2887 ns at FF (run 76, a324bc7) |
+| clock slew | 60 ps at TT | 42.3 ps (run 76, a324bc7) | 44.5 ps (run 76, a324bc7) |
+| port skew | within the port budgets (57.1 ps at SS for clk_core) | 47.3 ps (run 76, a324bc7) | 50.5 ps (run 76, a324bc7) |
+| static IR drop | within 2% per rail | 1.57% (11.0 mV) (run 76, a324bc7) | 1.57% (11.0 mV) (run 76, a324bc7) |
+| power | from the workload activity | 67.6 mW (leakage 1.23 mW) (run 76, a324bc7) | 68.0 mW (leakage 1.23 mW) (run 76, a324bc7) |
+| cells | about 50,000 (estimate); at most 100,000 | 85,128 placed, 74,894 synthesized (run 76, a324bc7) | 85,129 placed (run 76, a324bc7) |
+| outline | locked: 42,690 to 42,697 um2, 1.59 to 1.61 | 261.360 x 163.350 um, 42,693 um2, 1.60; 55.2% placed (run 76, a324bc7) | the same (frozen outline, pins, pin order, placement) (run 76, a324bc7) |
+| routing and decks | M2 to M7, one M7 track in three reserved, DRC and LVS clean | 0 router violations, 0 DRC violations, LVS passes (run 76, a324bc7) | **5 router violations, 3 DRC violations** at the rerouted nets; LVS passes (run 76, a324bc7) |
+| bench, mutants, coverage | every run; 85% of mutants, 70% in control; 90% lines and branches | 16 of 16 bench items; 96.7% and 100%; 100% lines, 100% branches (run 76, a324bc7) | the same RTL: 96.7% and 100%; 100%, 100% (run 76, a324bc7) |
+| SLVT share | at most 32% of cells | 4.78% of 85,128 (`make vt-check`) (run 76, a324bc7) | 4.59% of 85,129 (`make vt-check`) (run 76, a324bc7) |
+| banned masters | none in the netlist and GDS after the update | 162 SLVT and-or-invert cells, no xp33 or xp67 (kit-eco log) (run 76, a324bc7) | 0 in netlist and GDS; the check fails on planted copies (`make check-banned`) (run 76, a324bc7) |
+| scan | 16 chains, shift simulation | 16 chains, 1,193 bits through each (`make scan-check`) (run 76, a324bc7) | the same (run 76, a324bc7) |
+| four-state reset check | no control output unknown after reset | pass (`make xcheck`) (run 76, a324bc7) | the same RTL (run 76, a324bc7) |
+| floorplan, scan targets, M7 reservation | utilization, keep-outs, pins, macros, chains, layers, 1 M7 track in 3 | 0 failures; 1,362 of 4,084 M7 tracks reserved (`make check-floorplan`) (run 76, a324bc7) | the same (run 76, a324bc7) |
+| frozen start | logic, ports, pins, pin order, outline, placement unchanged | not applicable | pass: 1 cell added, 169 resized (162 banned, 7 for slew and hold), 0 removed or moved, 2 nets rerouted, as the ECO log counts (run 76, a324bc7) |
+| hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC | `make views`, build/views/original (run 76, a324bc7) | `make views`, build/views/eco, from the updated extraction (run 76, a324bc7) |
 
 ## RTL freeze
 
@@ -94,9 +99,10 @@ a62df4d.
 
 ## Status
 
-`ring_fetcher` is **signed off** (SIGNOFF PASS, run 75); `ring_fetcher_eco`,
-the block after the kit update, is **not signed off** (one electrical miss,
-run 72). Release 1.0 is therefore not made.
+`ring_fetcher` is **signed off** (SIGNOFF PASS from an empty work folder, run
+76); `ring_fetcher_eco`, the block after the kit update, is **not signed off**
+(routing and drc fail at the wires of its patch, run 76). Release 1.0 is
+therefore not made.  `signoff run --release` on the original block was started on run 76 (run 81); its verdict is not in this commit.
 
 Closed: the specification and both review tables, the two Murphi protocol
 models, the reference model, the complete RTL at full size, frozen at 82a1aa4
@@ -107,27 +113,29 @@ placed from their read and input windows, hold margins by endpoint class, leaf
 clusters split at 25 um in the clock stage, the flow's dont-use list in every
 repair step, Vt swaps on the routed database for slew, hold and the kit
 update's setup margin, the own checks, the kit-update derivation, the
-kit-update ECO with its banned-master check, the hand-off views of both
-levels, and CI.
+kit-update ECO with its banned-master check and the split of its slew net
+(data slew 0.3125 ns at SS after it, run 76), `make signoff` from an empty
+work folder (run 76), the hand-off views of both levels, and CI.
 
 Open:
-- The ECO'd block's data slew (signoff/pending): the kit update takes one
-  38-load net, whose BUFx6f driver is SLVT already, to 0.3316 ns at SS against
-  0.32 ns. A stronger driver or a split needs a cell of another footprint and
-  new wire, and the ECO changes masters on their footprint only.
-- Repair with new wires is off (flow/eco.mk). The router's memory follows a
-  quarter of the block in its first three iterations, whatever is left to
-  route, so the stage routes its nets in windows of their own
-  (flow/scripts/eco_route.tcl). On the third pass's hold patch five of eleven
-  groups routed, the sixth met a 9 GB limit, and `check_drc` found markers
-  that the window router had not reported. The kit-update ECO therefore uses
-  Vt swaps only, and the one miss above waits for this stage.
+- The ECO'd block's routing and drc checks (signoff/pending): the two nets
+  that the ECO reroutes (the split of net9998) break corner spacing at 5
+  places against nets that the window session held as special wires, whose
+  corner spacing its router did not check (run 76). kit_eco.tcl now checks
+  the rerouted nets with the sign-off's checker (`drt::check_drc`) and routes
+  both nets at each marker again (run 80 and run 82, outside make); no sign-off run has judged
+  that yet.
+- The repair stage's repair with new wires stays off (flow/eco.mk): its
+  router's memory follows a quarter of the block whatever is left to route,
+  and its window routing met a 9 GB limit on the third pass's 334-net hold
+  patch. The kit-update ECO routes its patch through the same window
+  sessions (one buffer and two nets in 2 minutes and 5.5 GB, run 78); a patch
+  of thousands of cells was not routed. The repair stage's branch holds its
+  own copy of the window procedures (flow/scripts/eco_patch.tcl says why).
 - The data-slew margin of the plan (at most 0.290 ns at sign-off) is not kept:
-  Vt swaps reach only the drivers that are not SLVT yet (run 63).
-- `make signoff` from an empty work folder was not run on the fifth pass: its
-  stages were rebuilt from committed files in clean clones whose earlier
-  stages' stamps matched (runs 64 to 75), and `signoff run --release` was not
-  run.
+  Vt swaps reach only the drivers that are not SLVT yet (run 63), and the
+  original block's worst data slew is 0.3156 ns at FF (run 76).
+- Hold at FF keeps 0.5 ps on the original block (run 76).
 
 The block is flat, so flat timing across a hierarchy has nothing to judge.
 
@@ -202,15 +210,16 @@ lane. A run of `.ci/run` from a clean clone of 9455cd9, with an empty HOME and
 `NUM_CORES=3` beside detailed routing and sign-off runs, printed `12 passed, 0
 failed` in 45 minutes (run 74). Later commits change the repair stage, the
 kit-update ECO, the sign-off settings (split into a shared file), the
-records, README.md and signoff/pending; of these CI reads only the sign-off
-settings, whose `signoff run --only lock,design` passed at 028307c.
+`make signoff` recipe, the records, README.md and signoff/pending; of these
+CI reads only the sign-off settings, whose full runs passed in run 76. The
+last landing's CI took 42 minutes.
 
 | command | what it does |
 |---|---|
 | `make synth`, `make floorplan`, `make ci-flow`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow by stage, to the GDS; a stage is redone when the content of its inputs changes; `make eco` extracts the routed database in a session of its own, reads the constraints again on the extracted tree, swaps slew drivers and the clock leaves of hold endpoints to a faster Vt, the slowest cells of paths under 38 ps of setup at SS to a faster Vt and data cells of paths still short of hold to a slower one, fills it, and repairs it with new wires only with `ECO_REPAIR = 1` in flow/eco.mk |
-| `make signoff` | empties the work folder, rebuilds every stage to the GDS, runs `signoff run` on signoff/ring_fetcher.toml and the own checks, then builds the kit-update ECO, runs `signoff run` on signoff/ring_fetcher_eco.toml and the own checks of the ECO'd block, and writes the views of both; outside CI |
+| `make signoff NUM_CORES=8` | empties the work folder, rebuilds every stage to the GDS, runs `signoff run` on signoff/ring_fetcher.toml beside the kit-update ECO and `signoff run` on signoff/ring_fetcher_eco.toml (each on `SIGNOFF_JOBS` = 6 threads), then the own checks of both levels and the views of both; outside CI; 5 hours 7 minutes on this machine (run 76), 33 GB at most in detailed routing |
 | `make kit-update`, `make kit-update-selftest` | the updated kit of the kit update (banned masters, placement RC and extraction rules with M2 to M7 capacitance at 110%) in build/kit_update, checked against the installed kit |
-| `make kit-eco` | the kit-update ECO of the final database into build/kit_eco (flow/scripts/kit_eco.tcl): scaled extraction, banned SLVT and-or-invert cells to LVT on their footprint, Vt swaps for slew, hold and setup, database, DEF, netlist, GDS and SPEF, and the banned-master check |
+| `make kit-eco` | the kit-update ECO of the final database into build/kit_eco (flow/scripts/kit_eco.tcl): scaled extraction, banned SLVT and-or-invert cells to LVT on their footprint, Vt swaps for slew, hold and setup, a new buffer for each net still over the slew or capacitance limit, placed with every other cell locked and routed with the net it splits in a window session (flow/scripts/eco_patch.tcl, eco_route.tcl), database, DEF, netlist, GDS and SPEF, and the banned-master check |
 | `make check-banned`, `make check-banned-selftest` | own check: no instance of a banned master in the ECO'd netlist and GDS (`BANNED_NETLIST`, `BANNED_GDS`), and the check seen to fail on copies with one planted in each |
 | `make views` | the hand-off views of both levels in build/views/original and build/views/eco: GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF (each in a session of its own corner), SDC; the ECO'd ones from the updated extraction rules, with the ECO script and log |
 | `make picture-routed`, `make picture-eco` | the layout pictures runs/routed.png and runs/routed_eco.png |
