@@ -159,3 +159,28 @@ no longer held. Both trials ran outside make on run 76's start database of the E
   They were routed again in two window groups, without violations by the scratch router, and
   check 2 found the same 5 markers in the same places: each group held the other's nets as
   special wires. The trial was stopped.
+- Run 82 (b950eb9): the nets at markers go to one window session together
+  (``KIT_ECO_CHECK_GCELLS`` = 8000): 7 nets in windows of 3,438 gcells with 11,206 other nets
+  held; the scratch router's first step left 101 violations, and its second step had reached 10% after
+  2 minutes 35 seconds (12.9 GB in the scratch session) when the trial was stopped to land this
+  pass. It gave no result: whether one session clears the markers is not known.
+
+Release runs (run 81)
+---------------------
+
+``signoff run signoff/ring_fetcher.toml --release`` on run 76's database in its clone gave
+SIGNOFF PASS: 29 checks, the record check among them (21 figures equal to runs/signoff.csv).
+The release run of ``ring_fetcher_eco`` was not made, since its two open items fail any release
+run.
+
+What failed or went unchecked
+-----------------------------
+
+- ``ring_fetcher_eco`` fails routing and drc at its patch's wires (signoff/pending); the mending
+  in kit_eco.tcl has been tried outside make only, and no sign-off run has judged it.
+- The repair stage's branch with new wires (``ECO_REPAIR = 1``) was not run this pass; it keeps
+  its own copy of the window procedures.
+- The original block keeps 0.5 ps of hold at FF and does not keep the plan's 0.290 ns data-slew
+  margin (0.3156 ns at FF).
+- The pre-checks of run 79 beside detailed routing were stopped by memory; a sign-off run beside
+  detailed routing does not fit the machine's 47 GB.

@@ -78,3 +78,6 @@ run,stage,rtl,cells,cell_area_um2,utilisation_pct,setup_wns_ps,setup_tns_ps,hold
 77,"kit_eco.tcl of 45ef22a outside make on run 69's final database: net9998 split (36 of 38 loads to a new BUFx6f_ASAP7_75t_SL); both nets routed in one window session without router violations; far loads 87 ps at SS after extraction with the updated rules; worst data slew 312.5 ps; the placer's filler_placement overlapped the fill put back (94 overlaps) in a first attempt",a62df4d,85090,,55,10.8,,1.1,,,15_sixth_pass.rst,45ef22a
 78,"make kit-eco NUM_CORES=4 at c87f939 in a clean clone seeded with the fifth pass's build (stamps matched to the final stage): 16 min; split and routing as run 77; window session 2 min 4 s and 5.5 GB; banned check passes",a62df4d,85090,,55,10.8,,1.1,,,15_sixth_pass.rst,c87f939
 79,"signoff run --only on run 78 beside run 76's detailed routing: frozen passes (6 items); electrical passes every item (0.3125 ns SS; 0.2810 ns TT; 0.2887 ns FF) and fails only on its pending row; two runs with drc and routing stopped by a memory guard at 44 and 45 GB; a check by drt::check_drc with its box given in microns instead of database units covered almost nothing and found no marker",a62df4d,85090,,55,,,,,,15_sixth_pass.rst,c87f939
+80,"kit_eco.tcl with the check of the rerouted nets (drt::check_drc over their guides) outside make on run 76's ECO start database: check 1 found the 7 nets of the sign-off's 5 corner-spacing markers; routed again in two window groups without scratch-router violations; check 2 found the same 5 markers in the same places; stopped",a62df4d,85090,,55,,,,,,15_sixth_pass.rst,uncommitted: b950eb9 without KIT_ECO_CHECK_GCELLS
+81,"signoff run signoff/ring_fetcher.toml --release on run 76 in its clone (a324bc7): SIGNOFF PASS; 29 checks pass with the record check",a62df4d,85128,12957,55,41.6,0,0.5,,0,15_sixth_pass.rst,a324bc7
+82,"kit_eco.tcl of b950eb9 outside make on run 76's ECO start database: check 1 as run 80; the 7 nets routed again in one window session (3438 gcells; 11206 other nets held); 101 scratch-router violations after the first step; stopped in the second step to land the pass; no result",a62df4d,85090,,55,,,,,,15_sixth_pass.rst,b950eb9

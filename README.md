@@ -102,7 +102,10 @@ a62df4d.
 `ring_fetcher` is **signed off** (SIGNOFF PASS from an empty work folder, run
 76); `ring_fetcher_eco`, the block after the kit update, is **not signed off**
 (routing and drc fail at the wires of its patch, run 76). Release 1.0 is
-therefore not made.  `signoff run --release` on the original block was started on run 76 (run 81); its verdict is not in this commit.
+therefore not made.
+`signoff run signoff/ring_fetcher.toml --release` on run 76's database gave
+SIGNOFF PASS (29 checks, the record check among them, run 81). The release run
+of `ring_fetcher_eco` was not made: with its two open items it can only fail.
 
 Closed: the specification and both review tables, the two Murphi protocol
 models, the reference model, the complete RTL at full size, frozen at 82a1aa4
@@ -123,8 +126,9 @@ Open:
   places against nets that the window session held as special wires, whose
   corner spacing its router did not check (run 76). kit_eco.tcl now checks
   the rerouted nets with the sign-off's checker (`drt::check_drc`) and routes
-  both nets at each marker again (run 80 and run 82, outside make); no sign-off run has judged
-  that yet.
+  both nets at each marker again, together in one window session. Outside
+  make, two groups gave back the same markers (run 80), and one session had not
+  finished when it was stopped (run 82); no sign-off run has judged it.
 - The repair stage's repair with new wires stays off (flow/eco.mk): its
   router's memory follows a quarter of the block whatever is left to route,
   and its window routing met a 9 GB limit on the third pass's 334-net hold
@@ -211,8 +215,8 @@ lane. A run of `.ci/run` from a clean clone of 9455cd9, with an empty HOME and
 failed` in 45 minutes (run 74). Later commits change the repair stage, the
 kit-update ECO, the sign-off settings (split into a shared file), the
 `make signoff` recipe, the records, README.md and signoff/pending; of these
-CI reads only the sign-off settings, whose full runs passed in run 76. The
-last landing's CI took 42 minutes.
+CI reads only the sign-off settings of the original block, whose full run
+passed in run 76. The last landing's CI took 42 minutes.
 
 | command | what it does |
 |---|---|
