@@ -162,8 +162,8 @@ no longer held. Both trials ran outside make on run 76's start database of the E
 - Run 82 (b950eb9): the nets at markers go to one window session together
   (``KIT_ECO_CHECK_GCELLS`` = 8000): 7 nets in windows of 3,438 gcells with 11,206 other nets
   held; the scratch router's first step left 101 violations, and its second step had reached 10% after
-  2 minutes 35 seconds (12.9 GB in the scratch session) when the trial was stopped to land this
-  pass. It gave no result: whether one session clears the markers is not known.
+  2 minutes 35 seconds (12.9 GB in the scratch session) when the trial was stopped, with the
+  pass's time used up. It gave no result: whether one session clears the markers is not known.
 
 Release runs (run 81)
 ---------------------
