@@ -148,7 +148,7 @@ $(STAMPS)/final.done: $(STAMPS)/final.sha $(STAMPS)/eco.done $(if $(wildcard $(R
 KIT_ECO_WORK := $(CURDIR)/build/kit_eco
 KIT_ECO_RESULTS := $(KIT_ECO_WORK)/results
 KIT_ECO_INPUTS := flow/kit.mk flow/eco.mk flow/scripts/kit_update.py flow/scripts/kit_eco_extract.tcl \
-	flow/scripts/kit_eco.tcl flow/scripts/vt_swap.tcl flow/scripts/eco_patch.tcl flow/scripts/eco_route.tcl flow/scripts/gds_vias.py
+	flow/scripts/kit_eco.tcl flow/scripts/kit_eco_check.tcl flow/scripts/vt_swap.tcl flow/scripts/eco_patch.tcl flow/scripts/eco_route.tcl flow/scripts/gds_vias.py
 ORFS_KIT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(KIT_ECO_WORK) RESULTS_DIR=$(KIT_ECO_RESULTS) LOG_DIR=$(KIT_ECO_WORK)/logs \
@@ -169,7 +169,7 @@ $(STAMPS)/kit_eco.done: $(STAMPS)/kit_eco.sha $(STAMPS)/final.done $(if $(wildca
 	  KIT_ECO_DB=6_start.odb KIT_ECO_SPEF=6_start_scaled.spef
 	$(ORFS_KIT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/kit_eco.tcl RUN_LOG_NAME_STEM=7_2_kit_eco \
 	  KIT_ECO_DB=6_start.odb KIT_ECO_SPEF=6_start_scaled.spef
-	@grep -E 'FLW-(09(65|79|93|86)|100[23])' $(KIT_ECO_WORK)/logs/7_2_kit_eco.log
+	@grep -E 'FLW-(09(65|79|93|86)|100[235689])' $(KIT_ECO_WORK)/logs/7_2_kit_eco.log
 	cp $(KIT_ECO_RESULTS)/6_start.sdc $(KIT_ECO_RESULTS)/6_final.sdc
 	$(ORFS_KIT) run RUN_SCRIPT=$(CURDIR)/flow/scripts/kit_eco_extract.tcl RUN_LOG_NAME_STEM=7_3_kit_extract \
 	  KIT_ECO_DB=6_final.odb KIT_ECO_SPEF=6_final.spef

@@ -65,6 +65,8 @@ export KIT_ECO_HOLD_SETUP_GUARD = 60
 # doesn't cover are put back. The changed nets are routed in windows (eco_patch.tcl, with the
 # ECO_ROUTE_* and ECO_WINDOW_* settings of flow/eco.mk).
 export KIT_ECO_FILL_REACH = 6
-# Nets at a marker of the check after the split's routing are routed again together in one
-# window session of at most this many gcells (kit_eco.tcl).
+# Rerouted nets at a marker of the check after the split's routing are routed again together
+# in one window session of at most this many gcells, with each marker's box widened by
+# KIT_ECO_KEEPOUT nm as a routing obstruction (kit_eco.tcl).
 export KIT_ECO_CHECK_GCELLS = 8000
+export KIT_ECO_KEEPOUT = 10
