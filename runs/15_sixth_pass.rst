@@ -184,3 +184,22 @@ What failed or went unchecked
   margin (0.3156 ns at FF).
 - The pre-checks of run 79 beside detailed routing were stopped by memory; a sign-off run beside
   detailed routing does not fit the machine's 47 GB.
+
+Checker in one session, and the rebuild on a new machine (runs 83 to 85)
+------------------------------------------------------------------------
+
+- Run 83 routed the split's nets again with each marker's box (widened by 10 nm) as a routing
+  obstruction: the new route at 191.04 128.39 um took another path, yet checks 2 and 3 in the
+  same session listed the same 5 markers.
+- Run 84 shows why: on the flow's gcd example, ``drt::check_drc`` called a second time in one
+  session reported its first call's 5 markers after M2 and M3 obstructions had been laid over
+  routed wires; a new session on the written database reported 763. The second checks of runs
+  80 and 83 therefore say nothing of the new routes. kit_eco.tcl (7ef1a87) writes the database
+  and runs each check in its own session (kit_eco_check.tcl); a report whose markers it cannot
+  all read stops the stage (FLW-1006; 762 of 763 read on a spoiled copy).
+- Run 85, ``make signoff NUM_CORES=8`` from an empty work folder on a new machine at ec83081:
+  SIGNOFF PASS for ``ring_fetcher`` with 28 checks and run 75's figures. Its kit-update ECO ran
+  ec83081's loop (the checkout moved to 7ef1a87 after the ECO had started): check 1 found 48
+  markers in the box and 7 nets at them; each later round of the 7 nets in one window session
+  took about 40 minutes, and it was stopped in round 3 to land. The loop of 7ef1a87 has not run
+  in make, and ``ring_fetcher_eco`` is not signed off.

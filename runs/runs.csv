@@ -81,3 +81,6 @@ run,stage,rtl,cells,cell_area_um2,utilisation_pct,setup_wns_ps,setup_tns_ps,hold
 80,"kit_eco.tcl with the check of the rerouted nets (drt::check_drc over their guides) outside make on run 76's ECO start database: check 1 found the 7 nets of the sign-off's 5 corner-spacing markers; routed again in two window groups without scratch-router violations; check 2 found the same 5 markers in the same places; stopped",a62df4d,85090,,55,,,,,,15_sixth_pass.rst,uncommitted: b950eb9 without KIT_ECO_CHECK_GCELLS
 81,"signoff run signoff/ring_fetcher.toml --release on run 76 in its clone (a324bc7): SIGNOFF PASS; 29 checks pass with the record check",a62df4d,85128,12957,55,41.6,0,0.5,,0,15_sixth_pass.rst,a324bc7
 82,"kit_eco.tcl of b950eb9 outside make on run 76's ECO start database: check 1 as run 80; the 7 nets routed again in one window session (3438 gcells; 11206 other nets held); 101 scratch-router violations after the first step; stopped in the second step to land the pass; no result",a62df4d,85090,,55,,,,,,15_sixth_pass.rst,b950eb9
+83,"kit_eco.tcl with markers as routing obstructions (KIT_ECO_KEEPOUT 10 nm) outside make on run 76's ECO start database: check 1 found the 5 corner-spacing markers of run 76's sign-off; the split's nets routed again with 5 obstructions took a different path at 191.04 128.39 um; checks 2 and 3 in the same session gave the same 5 markers (a stale checker, run 84); its work folder was lost with the machine",a62df4d,85090,,55,,,,,,15_sixth_pass.rst,ec83081
+84,"drt::check_drc called twice in one session on the flow's gcd example (ASAP7) routed by the flow: 5 markers, then 5 again after M2 and M3 obstructions were laid over 4 by 4 um of routed wires; 763 in a new session on the same database; the ECO's marker parser counts 763 of 763 and 762 of 763 on a copy with one bbox line spoiled, which stops the stage (FLW-1006)",,,,,,,,,,15_sixth_pass.rst,7ef1a87
+85,"make signoff NUM_CORES=8 from an empty work folder in a clean clone of ec83081 beside a copy of the locked limits, on a new machine: flow to GDS; SIGNOFF PASS ring_fetcher, 28 checks, with run 75's figures (setup +41.6 ps; hold +0.5 ps FF; 67.6 mW); the kit-update ECO ran ec83081's check loop (all 7 nets at markers in one window session; checks in the routing's session), check 1 48 markers in the box, check 2 and 3 77; stopped in round 3 to land; no ECO'd result",a62df4d,85128,12957,55,41.6,0,0.5,,0,15_sixth_pass.rst,ec83081

@@ -128,7 +128,14 @@ Open:
   the rerouted nets with the sign-off's checker (`drt::check_drc`) and routes
   both nets at each marker again, together in one window session. Outside
   make, two groups gave back the same markers (run 80), and one session had not
-  finished when it was stopped (run 82); no sign-off run has judged it.
+  finished when it was stopped (run 82). Those second checks ran in the
+  routing's session, where `drt::check_drc` reports its first call's markers
+  again (run 84), so they showed nothing of the new routes. kit_eco.tcl of
+  7ef1a87 runs every check in a session of its own and routes only the
+  rerouted nets at each marker again, with the marker's box as a routing
+  obstruction; it has not yet run in make. Run 85 (`make signoff` from empty on
+  a new machine) gave SIGNOFF PASS for `ring_fetcher` again with run 75's
+  figures; its ECO ran the earlier loop and was stopped unfinished.
 - The repair stage's repair with new wires stays off (flow/eco.mk): its
   router's memory follows a quarter of the block whatever is left to route,
   and its window routing met a 9 GB limit on the third pass's 334-net hold
