@@ -32,7 +32,7 @@ run,stage,rtl,cells,cell_area_um2,utilisation_pct,setup_wns_ps,setup_tns_ps,hold
 31,detailed routing of run 30 on 14 threads; one iteration (DROUTE_ITERATIONS = 1) in 71 min; fill and GDS,as run 18,84454,13095,55,-7.1,-15.8,-1.6,,32096 router violations,10_first_pass.rst,df7e430
 32,full sign-off run on run 31: SIGNOFF FAIL; rtl crossings routing ir drc lvs slack clocks electrical fail,as run 18,84454,12933,55,-7.1,,-1.6,,1504 shorts,10_first_pass.rst,20940d0
 33,clock trunk rules taken off before global routing (43df10e); detailed routing on 8 threads beside other runs; first iteration 34 min and 4.3 CPU hours; second 43 min with 3164 left; not finished in this pass,as run 18,84308,13082,55,0.5,0,8.2,0,26368 after the first iteration,10_first_pass.rst,43df10e
-34,second pass: synthesis to global routing with -nofsm -nordff, the valid bit without a flip-flop, M8 at a 6 um pitch, 20 ps setup and 20% slew repair margins, 20 um sink clusters,a62df4d,83163,12944,55,20.1,0,,0,,11_second_pass.rst,a62df4d
+34,"second pass: synthesis to global routing with -nofsm -nordff, the valid bit without a flip-flop, M8 at a 6 um pitch, 20 ps setup and 20% slew repair margins, 20 um sink clusters",a62df4d,83163,12944,55,20.1,0,,0,,11_second_pass.rst,a62df4d
 35,detailed routing of run 34 on 12 threads; 86 min and 15.1 CPU hours; converged after seven iterations,a62df4d,83163,12944,55,27.3,0,-9.2,,0 router violations,11_second_pass.rst,a62df4d
 36,repair after routing of run 35 (a25234f): 363 cells changed; its detailed routing rerouted the whole block over the existing wires and was stopped at 42 GB and 2070206 violations,a62df4d,,,,,,,,,11_second_pass.rst,a25234f
 37,fill and final report of run 35 without repair (ECO_REPAIR = 0); GDS,a62df4d,83163,12944,55,27.3,0,-9.2,,,11_second_pass.rst,8399a02
