@@ -36,4 +36,4 @@ ring_fetcher_eco,power_mw,67.9816
 ring_fetcher_eco,setup_slack_ns,0.010769
 ring_fetcher_eco,synth_cells,74894
 ring_fetcher_eco,timed_endpoints,74380
-ring_fetcher_eco,wire_length_um,738110
+ring_fetcher_eco,wire_length_um,738111
