@@ -170,12 +170,25 @@ cell becomes the same cell in LVT on its footprint, and slew, hold and setup
 under the updated parasitics are repaired by swaps to a faster Vt. A net that
 the swaps leave over the slew limit is split: one new buffer takes its far
 loads, placed in fill with every other cell locked, and only the changed nets
-are routed again. On the fifth pass that was one buffer and two nets, whose
-wires broke corner spacing at five places against their neighbours, so the
-ECO'd block is not signed off yet (README, Status). The flow bars xp33 and
-xp67 cells in every step, so the signed-off block holds none. The ECO'd block's netlist and GDS are checked to
-hold no banned master (``make check-banned``). The chip takes the ECO'd views
+are routed again, in a window session that holds the wires around them. Each
+check of the rerouted nets by the router's checker runs in a session of its
+own, and a marker between a rerouted net and another net becomes a routing
+obstruction for the next window session. On the signed-off build that was
+one buffer and two nets; the first check found five corner-spacing markers
+and the second none, and the ECO'd block is signed off (runs/16_release.rst).
+The flow bars xp33 and xp67 cells in every step, so the signed-off block holds
+none. The ECO'd block's netlist and GDS are checked to hold no banned master (``make check-banned``). The chip takes the ECO'd views
 in place of the original ones; the pins and the abstract are the same.
+
+What the update changed at the block's boundary, from the sign-off runs of
+both levels (runs 88 and 89): the mean clock arrival at the port registers
+of ``clk_core`` rose from 545.7 to 561.4 ps at SS, 390.3 to 401.2 ps at TT
+and 302.1 to 310.4 ps at FF, and that of ``clk_host`` from 202.2 to 206.2 ps
+at SS; the worst output setup slack at SS fell from 223.3 to 214.9 ps and
+the worst output hold slack at FF from 36.6 to 35.1 ps (both on
+``m_axi_araddr[11]`` and ``disp_data[66]``). The chip's clock balance and
+its checks against the block's ports therefore take the ECO'd Liberty
+views, not the original ones.
 
 Host and IOMMU obligations
 --------------------------

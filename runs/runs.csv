@@ -84,3 +84,8 @@ run,stage,rtl,cells,cell_area_um2,utilisation_pct,setup_wns_ps,setup_tns_ps,hold
 83,"kit_eco.tcl with markers as routing obstructions (KIT_ECO_KEEPOUT 10 nm) outside make on run 76's ECO start database: check 1 found the 5 corner-spacing markers of run 76's sign-off; the split's nets routed again with 5 obstructions took a different path at 191.04 128.39 um; checks 2 and 3 in the same session gave the same 5 markers (a stale checker, run 84); its work folder was lost with the machine",a62df4d,85090,,55,,,,,,15_sixth_pass.rst,ec83081
 84,"drt::check_drc called twice in one session on the flow's gcd example (ASAP7) routed by the flow: 5 markers, then 5 again after M2 and M3 obstructions were laid over 4 by 4 um of routed wires; 763 in a new session on the same database; the ECO's marker parser counts 763 of 763 and 762 of 763 on a copy with one bbox line spoiled, which stops the stage (FLW-1006)",,,,,,,,,,15_sixth_pass.rst,7ef1a87
 85,"make signoff NUM_CORES=8 from an empty work folder in a clean clone of ec83081 beside a copy of the locked limits, on a new machine: flow to GDS; SIGNOFF PASS ring_fetcher, 28 checks, with run 75's figures (setup +41.6 ps; hold +0.5 ps FF; 67.6 mW); the kit-update ECO ran ec83081's check loop (all 7 nets at markers in one window session; checks in the routing's session), check 1 48 markers in the box, check 2 and 3 77; stopped in round 3 to land; no ECO'd result",a62df4d,85128,12957,55,41.6,0,0.5,,0,15_sixth_pass.rst,ec83081
+86,.ci/run from a clean clone of c797dde; empty HOME; NUM_CORES=4 beside the first stages of run 87; 12 passed in about 18 min,a62df4d,,,,,,,,,16_release.rst,c797dde
+87,make kit-eco NUM_CORES=8 from an empty work folder in a clean clone of 71c730c beside a copy of the locked limits (stage inputs of 7ef1a87): flow to GDS in 1 h 32 min (detailed routing 46 min; 32.9 GB peak; violations 26029 3175 1937 53 4 4 0 as runs 65 and 76); repair stage 8 slew and hold and 41 setup swaps as run 69; kit-eco 11 min 51 s: 162 banned cells to LVT; 7 slew and hold swaps; net9998 split by one BUFx6f; 2 nets rerouted; check 1 48 markers in the box and 5 corner-spacing markers between a rerouted net and another net; rerouted with 5 obstructions; check 2 43 markers and none between a rerouted net and another net; banned check passes,a62df4d,85090,,55,10.8,,1.1,0,,16_release.rst,71c730c
+88,signoff run signoff/ring_fetcher.toml --release -j 6 on run 87 in its clone (lock compared): SIGNOFF PASS ring_fetcher; 29 checks with the record check (21 of 21); setup +41.6 ps SS; hold +0.5 ps FF; 30 min,a62df4d,85128,12957,55,41.6,0,0.5,,0,16_release.rst,71c730c
+89,signoff run signoff/ring_fetcher_eco.toml --record -j 6 on run 87 at ef70af2 (signoff/pending empty; lock compared): SIGNOFF PASS ring_fetcher_eco; 29 checks; setup +10.8 ps SS; hold +1.1 ps FF; data slew 0.3125 ns SS; clock slew 44.5 ps; port skew 50.5 ps; 0 router and 0 DRC violations; frozen 1 added 169 resized 0 removed 0 moved 2 nets rerouted; 25 min,a62df4d,85129,12957,55,10.8,0,1.1,,0,16_release.rst,ef70af2
+91,own checks of both levels on run 87 in its clone at NUM_CORES=2: xcheck; vt-check (4.78% and 4.59% SLVT); scan-check (16 chains; 1193 bits); check-floorplan (1362 of 4084 M7 tracks); check-banned and its self-test; make views of both levels; pictures; all pass,a62df4d,85129,,55,,,,,,16_release.rst,2c3e4e1

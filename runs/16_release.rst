@@ -1,0 +1,148 @@
+Release pass: the kit-update ECO signed off, and both levels from an empty work folder
+======================================================================================
+
+The sixth pass (runs/15_sixth_pass.rst) left ``ring_fetcher_eco`` failing routing and drc at
+five corner-spacing markers between the kit-update ECO's two rerouted nets and nets that its
+window session held as fixed shapes. It ended with a new check loop in
+flow/scripts/kit_eco.tcl (7ef1a87) that had not run in make: each check of the rerouted nets by
+``drt::check_drc`` runs in a session of its own on the written database, and each marker between
+a rerouted net and another net becomes a routing obstruction, widened by ``KIT_ECO_KEEPOUT``
+(10 nm), for the next window session, which routes only the rerouted nets again. This pass runs
+that loop in make, from an empty work folder on this machine, and signs off both levels.
+
+Runs
+----
+
+- Run 86, ``.ci/run`` from a clean clone of c797dde with an empty HOME and ``NUM_CORES=4``,
+  beside run 87's first stages: ``12 passed, 0 failed`` in about 18 minutes.
+- Run 87, ``make kit-eco NUM_CORES=8`` in a clean clone of 71c730c beside a copy of the locked
+  limits, from an empty work folder (the flow and the kit-update ECO; the stage inputs are those
+  of 7ef1a87, since later commits change only records, runs/signoff.csv and signoff/pending).
+  See the tables below.
+- Run 88, ``signoff run signoff/ring_fetcher.toml --release -j 6`` on run 87 in its clone:
+  **SIGNOFF PASS** ``ring_fetcher``, 29 passed (the record check among them: 21 of 21 figures
+  within their bounds of runs/signoff.csv); not applicable: frozen, antenna, rebuilt, levels,
+  faults. 30 minutes.
+- Run 89, ``signoff run signoff/ring_fetcher_eco.toml --record -j 6`` on run 87 in its clone at
+  ef70af2, whose signoff/pending no longer holds the ECO's routing and drc rows: **SIGNOFF PASS**
+  ``ring_fetcher_eco``, 29 passed; not applicable: antenna, rebuilt, levels, faults, record (the
+  figures were written, not compared). 25 minutes. Its figures are runs/signoff.csv's
+  ``ring_fetcher_eco`` rows at 2c3e4e1 (only the wire length changed, 738,110 to 738,111 um).
+  A first attempt with ``--release --record`` together stopped at once: signoff writes the
+  record only in a run of its own.
+- Run 90, ``signoff run signoff/ring_fetcher_eco.toml --release -j 4`` on run 87 at 2c3e4e1:
+  started beside run 92's first stages; its result is not in this commit.
+- Run 91, the own checks of both levels, ``make views`` and the layout pictures on run 87 in its
+  clone, one after another as ``make signoff`` runs them, each at ``NUM_CORES=2``: every one passed
+  (``make xcheck``; ``make vt-check``, ``scan-check`` and ``check-floorplan`` on each level's final
+  database; ``make check-banned`` and ``check-banned-selftest`` on the ECO'd netlist and GDS; ``make
+  views``; ``make picture-eco`` and ``picture-routed``). From their output: SLVT 4.78% of 85,128
+  cells and 4.59% of 85,129; 16 chains with 1,193 bits through each on both levels; the floorplan
+  check's 14 items on both, with 1,362 of 4,084 M7 tracks reserved; no instance of the 173 banned
+  masters in the ECO'd netlist (85,138 instances) or GDS, and the check failed on both copies
+  with one A2O1A1Ixp33_ASAP7_75t_L planted. Both views folders hold the GDS, LEF, netlist, SPEF,
+  Liberty at SS, TT and FF and both modes' SDC, the ECO'd one also kit_eco.tcl and its log.
+- Run 92, ``make signoff NUM_CORES=8`` in a clean clone of 2c3e4e1 beside a copy of the locked
+  limits, from an empty work folder, then ``signoff run --release`` for each level: started; its result is not in this commit.
+
+Flow and ECO of run 87
+----------------------
+
+============================  ==========================================================
+step                          result
+============================  ==========================================================
+synthesis to placement        20 minutes (global placement 13 min 31 s at 8 threads)
+clock tree, global route      7 min 18 s; 5 min 40 s; no overflow
+detailed routing              46 minutes (45 min 15 s in the router, 5.6 CPU hours), 32.9 GB
+                              peak; violations by iteration 26,029, 3,175, 1,937, 53, 4, 4,
+                              0, as runs 65 and 76
+repair stage (Vt swaps)       5 min 33 s: 8 slew and hold swaps and 41 setup swaps, as run 69
+final stage and GDS           flow done at 18:00:56, 1 hour 32 minutes after the start
+kit-update ECO                11 min 51 s to the banned-master check (see below)
+============================  ==========================================================
+
+This machine ran the same stages in about half of run 76's time (3 hours 25 minutes to the
+GDS, runs/15_sixth_pass.rst) with the same thread count and the same results at every stage
+that the records compare.
+
+The kit-update ECO's log (build/kit_eco/logs/7_2_kit_eco.log), its figures lines::
+
+    [INFO FLW-0978] 173 masters banned by the kit update.
+    [INFO FLW-0965] Before the ECO, scaled parasitics, slow corner: worst setup slack 11.7, worst hold slack 4.2.
+    [INFO FLW-0965] Before the ECO, scaled parasitics, fast corner: worst setup slack 245.3, worst hold slack -0.0.
+    [INFO FLW-0979] Before the ECO: cells 85089 SLVT 4067 LVT 5576 RVT 75446.
+    [INFO FLW-0965] After 162 banned cells swapped on their footprint, slow corner: worst setup slack 10.8, worst hold slack 4.2.
+    [INFO FLW-0965] After the Vt swaps, scaled parasitics, fast corner: worst setup slack 245.3, worst hold slack 1.1.
+    [INFO FLW-1002] Split: net9998 (38 loads, driver place10015 at 140.6 126.2 um): 36 loads to kit_split_119592 (BUFx6f_ASAP7_75t_SL) on kit_split_net_119575 at 186.4 137.1 um.
+    [INFO FLW-1003] Fill: 95 cells taken out around the new buffers, 94 put back, 1 under them, 1 new ones beside them.
+    [INFO FLW-0961] Routing 2 nets again: net9998, kit_split_net_119575.
+    [INFO FLW-0986] 2 of 2 nets routed, 0 violations.
+    [INFO FLW-1005] Check 1 of the rerouted nets: 48 markers in the box, 5 between a rerouted net and another net:
+      Corner Spacing on M3 at 170.5500 127.1980 (net9998 and net10205);
+      Corner Spacing on M3 at 176.7420 141.5440 (net11302 and kit_split_net_119575);
+      Corner Spacing on M3 at 183.9060 136.7810 (net11285 and kit_split_net_119575);
+      Corner Spacing on M3 at 191.0340 128.3860 (_054201_ and kit_split_net_119575);
+      Corner Spacing on M2 at 196.0700 140.7600 (_056924_ and kit_split_net_119575).
+    [INFO FLW-1009] Routing net9998, kit_split_net_119575 again with 5 obstructions at the markers.
+    [INFO FLW-0986] 2 of 2 nets routed, 0 violations.
+    [INFO FLW-1005] Check 2 of the rerouted nets: 43 markers in the box, 0 between a rerouted net and another net.
+    [INFO FLW-0993] ECO figures: banned cells swapped on the same footprint 162; banned cells replaced otherwise 0;
+      buffers added for setup and hold 0; buffers added for slew 1 (nets split); cells added in all 1;
+      cells resized for slew and hold 7 + 0 faster and 0 slower (Vt swaps); cells resized for setup 0 (Vt swaps);
+      cells changed in all 169; cells removed 1 (fill cells under new buffers; 1 fill cells added in gaps);
+      cells moved 0; nets rerouted 2 (0 left in violation or open); banned instances left 0.
+    [INFO FLW-0979] After the ECO: cells 85090 SLVT 3906 LVT 5745 RVT 75439.
+
+(Long lines are wrapped here.) Check 1 found the five markers of run 76's sign-off routing
+check at the same places. Each check session took about 7 seconds. Each window session of the
+two nets took a little over 2 minutes at 4 threads (windows of 1,829 gcells, 8,199 other nets
+held), 5.7 GB at its peak; in the second, with the five obstructions, the router's steps left 29,
+6, 6 and 0 violations. The 43 markers that both
+checks report besides them each name a single net that the ECO did not touch (end-of-line
+keep-out, end-of-line spacing, metal spacing and one minimum width, on 9 nets); the loop leaves
+them alone by design. The sign-off's routing and drc checks, which read the whole block, found
+no violation (run 89), so they are markers of the checker's box, not of the layout; that
+reading rests on run 89 alone, and the checker's behaviour at its box's edge was not examined
+further.
+
+Before and after the kit-update ECO
+-----------------------------------
+
+Sign-off figures of run 88 (original, installed extraction) and run 89 (ECO'd, updated
+extraction at every corner), from their report.json:
+
+==============================  =============================  ==============================
+figure                          ``ring_fetcher`` (run 88)      ``ring_fetcher_eco`` (run 89)
+==============================  =============================  ==============================
+setup, SS / TT / FF             +41.6 / +187.2 / +250.0 ps     +10.8 / +177.0 / +244.8 ps
+hold, SS / TT / FF              +7.7 / +6.9 / +0.5 ps          +4.2 / +4.3 / +1.1 ps
+data slew, SS / TT / FF         0.3152 / 0.3096 / 0.3156 ns    0.3125 / 0.2810 / 0.2887 ns
+capacitance, worst pin          12.87 fF at FF (23.04)         13.92 fF at FF (23.04)
+clock slew (TT)                 42.3 ps                        44.5 ps
+port skew, clk_core at SS       47.3 ps (57.1)                 50.5 ps (57.1)
+static IR drop, VDD / VSS       1.45% / 1.57%                  1.45% / 1.57%
+power at TT (workload)          67.58 mW                       67.98 mW
+wire capacitance                127.3 pF                       140.1 pF
+placed cells, cell area         85,128; 12,956.7 um2           85,129; 12,956.8 um2
+SLVT share (``make vt-check``)  4.78% of 85,128 (4,067)        4.59% of 85,129 (3,906)
+frozen (signoff's count)        not applicable                 1 added, 0 removed, 169
+                                                               resized, 0 moved, 2 nets
+                                                               rerouted
+router violations, DRC          0, 0                           0, 0
+==============================  =============================  ==============================
+
+The ECO's own count agrees with the frozen check: 1 cell added (the split's buffer), 169 cells
+changed (162 banned SLVT and-or-invert cells to LVT on their footprint and 7 Vt swaps for slew
+and hold), none moved, 2 nets rerouted. The one cell that the ECO log counts as removed is a
+fill cell under the new buffer, which the frozen check does not count.
+
+What failed or went unchecked
+-----------------------------
+
+- The 43 single-net markers of the ECO's check box are explained only by the sign-off's clean
+  result over the whole block (see above).
+- The release run of ``ring_fetcher_eco`` (run 90) and the rebuild of both levels by ``make
+  signoff`` (run 92) had not ended at this commit.
+- The repair stage's branch with new wires (``ECO_REPAIR = 1``) was not run, and no patch of
+  thousands of cells was routed; the original block keeps 0.5 ps of hold at FF and does not keep
+  the plan's 0.290 ns data-slew margin (0.3156 ns at FF).

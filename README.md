@@ -10,7 +10,7 @@ replays it in order once the IOMMU completes the page request. The block is one
 flat hard block in ASAP7 at 875 MHz with nine SRAM macros (five
 fakeram7_64x256, four fakeram7_128x64).
 
-<img src="runs/routed.png" width="480" alt="fifth pass, routed without violations (run 65): routing layers in colour, macros outlined">
+<img src="runs/routed_eco.png" width="480" alt="the block after the kit-update ECO, routed without violations (run 87): routing layers in colour, macros outlined">
 
 The specification is in doc/: the plan with floorplan and clocking
 (doc/plan.rst), the ports, commands and ordering rules (doc/interface.rst),
@@ -19,53 +19,49 @@ the integration notes (doc/integration.rst) and the design review table
 
 ## Targets and results
 
-**`ring_fetcher` is signed off; the block after the kit-update ECO is not.**
-`make signoff NUM_CORES=8` in a clean clone beside a copy of the locked
-limits, from an empty work folder (run 76), gave **SIGNOFF PASS** for
-`ring_fetcher` with the lock compared, and every own check passed. For
-`ring_fetcher_eco` it gave **SIGNOFF FAIL** on two checks, routing (5
-corner-spacing markers) and drc (3 markers of M3.S.6, the same places), all
-where the ECO's two rerouted nets pass nets that its window router held as
-fixed shapes; the other 27 checks passed, data slew among them (0.3125 ns at
-SS), and both misses stand in signoff/pending. The run started at 972f318.
-While its detailed routing ran, the clone's checkout moved to a324bc7, which
-changes only the kit-update ECO's inputs (the split of a net over the slew
-limit), its sign-off settings' comments, signoff/pending and the records:
-every step after the move read a324bc7's files, and the stamps of the stages
-built before it matched a324bc7's inputs, so each stage ran from what a324bc7
-holds. The figures below are from run 76 at a324bc7; later commits change the
-kit-update ECO (a check of its rerouted nets, not yet signed off), records
-and signoff/pending.
+**Both levels are signed off: `ring_fetcher`, and `ring_fetcher_eco`, the
+block after the kit-update ECO.** `make kit-eco NUM_CORES=8` in a clean clone
+of 71c730c beside a copy of the locked limits, from an empty work folder
+(run 87), built the flow to the GDS and the kit-update ECO; its stage inputs
+are those of 7ef1a87, and later commits change only records,
+runs/signoff.csv and signoff/pending. On that build,
+`signoff run signoff/ring_fetcher.toml --release` gave **SIGNOFF PASS** with
+29 checks (run 88), and `signoff run signoff/ring_fetcher_eco.toml --record`
+at ef70af2, whose signoff/pending is empty, gave **SIGNOFF PASS** with 29
+checks (run 89), the lock compared in both. The own checks of both levels
+and the views passed on the same build (run 91).
+The release run of `ring_fetcher_eco` (run 90) and the rebuild of both
+levels by `make signoff` from a clean clone (run 92) had not ended at this
+commit, so release 1.0 is not yet made.
 
 Figures from RTL simulation rest on behavioural models of the two fakeram
 macros, and every timing figure rests on their typical-only views with a 10%
-derate: they are estimates. Run 76 rebuilt the fifth pass
-(runs/14_fifth_pass.rst) exactly as far as its figures show: the same router
-violation counts in each iteration, the same repair-stage swaps and slack, and
-the same sign-off figures for the original block as run 75. The run record is
-runs/15_sixth_pass.rst.
+derate: they are estimates. Run 87 rebuilt the earlier passes exactly as far
+as their figures show: the same router violations in each iteration, the
+same repair-stage swaps, and the same sign-off figures for the original
+block as runs 75, 76 and 85. The run record is runs/16_release.rst.
 
 | target | requirement | original block (`ring_fetcher`) | after the kit-update ECO (`ring_fetcher_eco`) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | **PASS** (run 76, a324bc7) | **FAIL** on routing and drc (signoff/pending) (run 76, a324bc7) |
-| core clock, setup | 1.142 ns at SS, 5% OCV, 35 ps uncertainty; 38 ps kept for the kit update | +41.6 ps at SS, +187.2 ps at TT (run 76, a324bc7) | +10.8 ps at SS, +177.0 ps at TT with the updated extraction (run 76, a324bc7) |
-| hold | 8 ps uncertainty; every corner | +7.7 ps SS, +6.9 ps TT, +0.5 ps FF (run 76, a324bc7) | +4.2 ps SS, +4.3 ps TT, +1.1 ps FF (run 76, a324bc7) |
-| data slew | 0.32 ns (Liberty); 0.290 ns kept for the kit update | 0.3156 ns at FF: within the limit, the 0.290 ns margin **not kept** (run 76, a324bc7) | 0.3125 ns at SS, 0.2810 ns at TT, 0.2887 ns at FF (run 76, a324bc7) |
-| clock slew | 60 ps at TT | 42.3 ps (run 76, a324bc7) | 44.5 ps (run 76, a324bc7) |
-| port skew | within the port budgets (57.1 ps at SS for clk_core) | 47.3 ps (run 76, a324bc7) | 50.5 ps (run 76, a324bc7) |
-| static IR drop | within 2% per rail | 1.57% (11.0 mV) (run 76, a324bc7) | 1.57% (11.0 mV) (run 76, a324bc7) |
-| power | from the workload activity | 67.6 mW (leakage 1.23 mW) (run 76, a324bc7) | 68.0 mW (leakage 1.23 mW) (run 76, a324bc7) |
-| cells | about 50,000 (estimate); at most 100,000 | 85,128 placed, 74,894 synthesized (run 76, a324bc7) | 85,129 placed (run 76, a324bc7) |
-| outline | locked: 42,690 to 42,697 um2, 1.59 to 1.61 | 261.360 x 163.350 um, 42,693 um2, 1.60; 55.2% placed (run 76, a324bc7) | the same (frozen outline, pins, pin order, placement) (run 76, a324bc7) |
-| routing and decks | M2 to M7, one M7 track in three reserved, DRC and LVS clean | 0 router violations, 0 DRC violations, LVS passes (run 76, a324bc7) | **5 router violations, 3 DRC violations** at the rerouted nets; LVS passes (run 76, a324bc7) |
-| bench, mutants, coverage | every run; 85% of mutants, 70% in control; 90% lines and branches | 16 of 16 bench items; 96.7% and 100%; 100% lines, 100% branches (run 76, a324bc7) | the same RTL: 96.7% and 100%; 100%, 100% (run 76, a324bc7) |
-| SLVT share | at most 32% of cells | 4.78% of 85,128 (`make vt-check`) (run 76, a324bc7) | 4.59% of 85,129 (`make vt-check`) (run 76, a324bc7) |
-| banned masters | none in the netlist and GDS after the update | 162 SLVT and-or-invert cells, no xp33 or xp67 (kit-eco log) (run 76, a324bc7) | 0 in netlist and GDS; the check fails on planted copies (`make check-banned`) (run 76, a324bc7) |
-| scan | 16 chains, shift simulation | 16 chains, 1,193 bits through each (`make scan-check`) (run 76, a324bc7) | the same (run 76, a324bc7) |
-| four-state reset check | no control output unknown after reset | pass (`make xcheck`) (run 76, a324bc7) | the same RTL (run 76, a324bc7) |
-| floorplan, scan targets, M7 reservation | utilization, keep-outs, pins, macros, chains, layers, 1 M7 track in 3 | 0 failures; 1,362 of 4,084 M7 tracks reserved (`make check-floorplan`) (run 76, a324bc7) | the same (run 76, a324bc7) |
-| frozen start | logic, ports, pins, pin order, outline, placement unchanged | not applicable | pass: 1 cell added, 169 resized (162 banned, 7 for slew and hold), 0 removed or moved, 2 nets rerouted, as the ECO log counts (run 76, a324bc7) |
-| hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC | `make views`, build/views/original (run 76, a324bc7) | `make views`, build/views/eco, from the updated extraction (run 76, a324bc7) |
+| sign-off | SIGNOFF PASS | **PASS**, release bars (run 88, build of 71c730c) | **PASS** (run 89, build of 71c730c, at ef70af2); release bars: run 90 not ended at this commit |
+| core clock, setup | 1.142 ns at SS, 5% OCV, 35 ps uncertainty; 38 ps kept for the kit update | +41.6 ps at SS, +187.2 ps at TT, +250.0 ps at FF (run 88, 71c730c) | +10.8 ps at SS, +177.0 ps at TT, +244.8 ps at FF with the updated extraction (run 89, 71c730c) |
+| hold | 8 ps uncertainty; every corner | +7.7 ps SS, +6.9 ps TT, +0.5 ps FF (run 88, 71c730c) | +4.2 ps SS, +4.3 ps TT, +1.1 ps FF (run 89, 71c730c) |
+| data slew | 0.32 ns (Liberty); 0.290 ns kept for the kit update | 0.3156 ns at FF: within the limit, the 0.290 ns margin **not kept** (run 88, 71c730c) | 0.3125 ns at SS, 0.2810 ns at TT, 0.2887 ns at FF (run 89, 71c730c) |
+| clock slew | 60 ps at TT | 42.3 ps (run 88, 71c730c) | 44.5 ps (run 89, 71c730c) |
+| port skew | within the port budgets (57.1 ps at SS for clk_core) | 47.3 ps (run 88, 71c730c) | 50.5 ps (run 89, 71c730c) |
+| static IR drop | within 2% per rail | 1.57% (11.0 mV) (run 88, 71c730c) | 1.57% (11.0 mV) (run 89, 71c730c) |
+| power | from the workload activity | 67.6 mW (leakage 1.23 mW) (run 88, 71c730c) | 68.0 mW (leakage 1.23 mW) (run 89, 71c730c) |
+| cells | about 50,000 (estimate); at most 100,000 | 85,128 placed, 74,894 synthesized (run 88, 71c730c) | 85,129 placed (run 89, 71c730c) |
+| outline | locked: 42,690 to 42,697 um2, 1.59 to 1.61 | 261.360 x 163.350 um, 42,693 um2, 1.60; 55.2% placed (run 88, 71c730c) | the same (frozen outline, pins, pin order, placement) (run 89, 71c730c) |
+| routing and decks | M2 to M7, one M7 track in three reserved, DRC and LVS clean | 0 router violations, 0 DRC violations, LVS passes (run 88, 71c730c) | 0 router violations, 0 DRC violations, LVS passes (run 89, 71c730c) |
+| bench, mutants, coverage | every run; 85% of mutants, 70% in control; 90% lines and branches | 16 of 16 bench items; 96.7% and 100%; 100% lines, 100% branches (run 88, 71c730c) | the same RTL: 96.7% and 100%; 100%, 100% (run 89, 71c730c) |
+| SLVT share | at most 32% of cells | 4.78% of 85,128 (`make vt-check`) (run 91, 71c730c) | 4.59% of 85,129 (`make vt-check`) (run 91, 71c730c) |
+| banned masters | none in the netlist and GDS after the update | 162 SLVT and-or-invert cells, no xp33 or xp67 (kit-eco log) (run 87, 71c730c) | 0 in netlist and GDS; the check fails on planted copies (`make check-banned`) (run 91, 71c730c) |
+| scan | 16 chains, shift simulation | 16 chains, 1,193 bits through each (`make scan-check`) (run 91, 71c730c) | the same (run 91, 71c730c) |
+| four-state reset check | no control output unknown after reset | pass (`make xcheck`) (run 91, 71c730c) | the same RTL (run 91, 71c730c) |
+| floorplan, scan targets, M7 reservation | utilization, keep-outs, pins, macros, chains, layers, 1 M7 track in 3 | 0 failures; 1,362 of 4,084 M7 tracks reserved (`make check-floorplan`) (run 91, 71c730c) | the same (run 91, 71c730c) |
+| frozen start | logic, ports, pins, pin order, outline, placement unchanged | not applicable | pass: 1 cell added, 169 resized (162 banned, 7 for slew and hold), 0 removed or moved, 2 nets rerouted, as the ECO log counts (run 89, 71c730c) |
+| hand-off views | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC | `make views`, build/views/original (run 91, 71c730c) | `make views`, build/views/eco, from the updated extraction (run 91, 71c730c) |
 
 ## RTL freeze
 
@@ -99,13 +95,10 @@ a62df4d.
 
 ## Status
 
-`ring_fetcher` is **signed off** (SIGNOFF PASS from an empty work folder, run
-76); `ring_fetcher_eco`, the block after the kit update, is **not signed off**
-(routing and drc fail at the wires of its patch, run 76). Release 1.0 is
-therefore not made.
-`signoff run signoff/ring_fetcher.toml --release` on run 76's database gave
-SIGNOFF PASS (29 checks, the record check among them, run 81). The release run
-of `ring_fetcher_eco` was not made: with its two open items it can only fail.
+`ring_fetcher` and `ring_fetcher_eco` are **signed off** (SIGNOFF PASS from an
+empty work folder: runs 88 and 89 on run 87's build). Release 1.0 is not yet made: the
+release run of `ring_fetcher_eco` (run 90) and `make signoff` from a clean
+clone (run 92) had not ended at this commit. `signoff/pending` is empty.
 
 Closed: the specification and both review tables, the two Murphi protocol
 models, the reference model, the complete RTL at full size, frozen at 82a1aa4
@@ -116,26 +109,20 @@ placed from their read and input windows, hold margins by endpoint class, leaf
 clusters split at 25 um in the clock stage, the flow's dont-use list in every
 repair step, Vt swaps on the routed database for slew, hold and the kit
 update's setup margin, the own checks, the kit-update derivation, the
-kit-update ECO with its banned-master check and the split of its slew net
-(data slew 0.3125 ns at SS after it, run 76), `make signoff` from an empty
-work folder (run 76), the hand-off views of both levels, and CI.
+kit-update ECO with its banned-master check, the split of its slew net
+(data slew 0.3125 ns at SS after it) and the check loop of its rerouted nets
+(each check in a session of its own, each marker against another net a
+routing obstruction for the next window session: five corner-spacing
+markers in check 1, none in check 2, run 87), the sign-off of both levels
+(runs 88 and 89), the hand-off views of both levels, and CI.
 
 Open:
-- The ECO'd block's routing and drc checks (signoff/pending): the two nets
-  that the ECO reroutes (the split of net9998) break corner spacing at 5
-  places against nets that the window session held as special wires, whose
-  corner spacing its router did not check (run 76). kit_eco.tcl now checks
-  the rerouted nets with the sign-off's checker (`drt::check_drc`) and routes
-  both nets at each marker again, together in one window session. Outside
-  make, two groups gave back the same markers (run 80), and one session had not
-  finished when it was stopped (run 82). Those second checks ran in the
-  routing's session, where `drt::check_drc` reports its first call's markers
-  again (run 84), so they showed nothing of the new routes. kit_eco.tcl of
-  7ef1a87 runs every check in a session of its own and routes only the
-  rerouted nets at each marker again, with the marker's box as a routing
-  obstruction; it has not yet run in make. Run 85 (`make signoff` from empty on
-  a new machine) gave SIGNOFF PASS for `ring_fetcher` again with run 75's
-  figures; its ECO ran the earlier loop and was stopped unfinished.
+- The kit-update ECO's check of its rerouted nets (`drt::check_drc` over
+  their guides' box, in a session of its own) reports 43 markers that each
+  name one net the ECO did not touch; the block-wide routing and drc checks of
+  sign-off find none of them (run 89), so they are read as markers of the
+  checker's box, and that reading was not examined further
+  (runs/16_release.rst).
 - The repair stage's repair with new wires stays off (flow/eco.mk): its
   router's memory follows a quarter of the block whatever is left to route,
   and its window routing met a 9 GB limit on the third pass's 334-net hold
@@ -145,8 +132,13 @@ Open:
   own copy of the window procedures (flow/scripts/eco_patch.tcl says why).
 - The data-slew margin of the plan (at most 0.290 ns at sign-off) is not kept:
   Vt swaps reach only the drivers that are not SLVT yet (run 63), and the
-  original block's worst data slew is 0.3156 ns at FF (run 76).
-- Hold at FF keeps 0.5 ps on the original block (run 76).
+  original block's worst data slew is 0.3156 ns at FF (run 88).
+- Hold at FF keeps 0.5 ps on the original block (run 88), and 1.1 ps after
+  the kit-update ECO (run 89).
+- Log message FLW-0968 names two different messages, a Vt swap
+  (flow/scripts/vt_swap.tcl) and the window routing's count
+  (flow/scripts/eco.tcl, eco_patch.tcl); it was left so that the repair
+  stage's inputs stay those of the signed-off build.
 
 The block is flat, so flat timing across a hierarchy has nothing to judge.
 
@@ -201,11 +193,13 @@ Known weaknesses, each recorded where it was found:
   keeps a group within 25 um of its centre, and legalization can still leave a
   leaf buffer near one end of its group (up to 40.7 um from a register on the
   fifth pass's tree).
-- CI takes 45 to 50 minutes, above the 20-minute aim (run 74; the last landing's
-  CI took 50 minutes). Its RTL checks run beside the flow in 14 minutes, and
-  the flow's lane to global placement is the rest (run 58): timing-driven global placement of 73,697 cells alone takes about
-  20 minutes on 12 threads and most of an hour on 3
-  (runs/03_untimed_global_placement.rst).
+- CI took 45 to 50 minutes on the earlier machine (run 74), above the
+  20-minute aim; the last landing's CI took 47 minutes. On the present
+  machine a rehearsal took about 18 minutes at `NUM_CORES=4` beside the
+  flow's first stages (run 86). The flow's lane to global placement is most
+  of it: timing-driven global placement of 73,697 cells took 13.5 minutes at 8
+  threads in run 87 (runs/03_untimed_global_placement.rst for the earlier
+  measurements).
 - The stage stamps do not hash the installed tools, so a new OpenROAD or
   platform does not by itself rebuild a stage; `make signoff` always starts
   from an empty work folder.
@@ -217,13 +211,11 @@ The test command is `make ci`, which `.ci/run` calls on every landing. It runs
 flow through global placement, the constraint and floorplan checks with their
 self-tests, `signoff run --early` on the placed database, and the four-state
 and SLVT checks with their self-tests; the RTL checks run beside the flow's
-lane. A run of `.ci/run` from a clean clone of 9455cd9, with an empty HOME and
-`NUM_CORES=3` beside detailed routing and sign-off runs, printed `12 passed, 0
-failed` in 45 minutes (run 74). Later commits change the repair stage, the
-kit-update ECO, the sign-off settings (split into a shared file), the
-`make signoff` recipe, the records, README.md and signoff/pending; of these
-CI reads only the sign-off settings of the original block, whose full run
-passed in run 76. The last landing's CI took 42 minutes.
+lane. A run of `.ci/run` from a clean clone of c797dde, with an empty HOME and
+`NUM_CORES=4` beside the first stages of run 87, printed `12 passed, 0
+failed` in about 18 minutes (run 86). Later commits change records,
+README.md, runs/signoff.csv and signoff/pending; of these CI reads only
+runs/signoff.csv's figures of the original block, which they do not change.
 
 | command | what it does |
 |---|---|
