@@ -42,6 +42,8 @@ Runs
   masters in the ECO'd netlist (85,138 instances) or GDS, and the check failed on both copies
   with one A2O1A1Ixp33_ASAP7_75t_L planted. Both views folders hold the GDS, LEF, netlist, SPEF,
   Liberty at SS, TT and FF and both modes' SDC, the ECO'd one also kit_eco.tcl and its log.
+- Run 93, ``drt::check_drc`` over the ECO's check box and a box 10 um wider, on run 87's original
+  and ECO'd final databases (see below): 43 and 105 markers, the same on both levels.
 - Run 92, ``make signoff NUM_CORES=8`` in a clean clone of 2c3e4e1 beside a copy of the locked
   limits, from an empty work folder, then ``signoff run --release`` for each level: started; its result is not in this commit.
 
@@ -100,10 +102,13 @@ held), 5.7 GB at its peak; in the second, with the five obstructions, the router
 6, 6 and 0 violations. The 43 markers that both
 checks report besides them each name a single net that the ECO did not touch (end-of-line
 keep-out, end-of-line spacing, metal spacing and one minimum width, on 9 nets); the loop leaves
-them alone by design. The sign-off's routing and drc checks, which read the whole block, found
-no violation (run 89), so they are markers of the checker's box, not of the layout; that
-reading rests on run 89 alone, and the checker's behaviour at its box's edge was not examined
-further.
+them alone by design. Run 93 ran the same checker, each call in a session of its own at 2
+threads, on run 87's original final database, which the ECO starts from: over the same box
+(139.080, 125.970 to 202.920, 144.780 um, the two rerouted nets' guides) it reports the same 43
+markers, line for line, and over a box 10 um wider on every side 105 markers on both the
+original and the ECO'd database, again the same. They are therefore not of the ECO's making.
+The sign-off's routing and drc checks, which read the whole block, find none of them on either
+level (runs 88 and 89); why ``drt::check_drc`` over a box reports them was not examined.
 
 Before and after the kit-update ECO
 -----------------------------------
@@ -139,8 +144,9 @@ fill cell under the new buffer, which the frozen check does not count.
 What failed or went unchecked
 -----------------------------
 
-- The 43 single-net markers of the ECO's check box are explained only by the sign-off's clean
-  result over the whole block (see above).
+- ``drt::check_drc`` over a box reports markers (43 in the ECO's check box, 105 in a box 10 um
+  wider) that the sign-off's checks of the whole block do not; they are the same on the original
+  database (run 93), and their cause was not examined.
 - The release run of ``ring_fetcher_eco`` (run 90) and the rebuild of both levels by ``make
   signoff`` (run 92) had not ended at this commit.
 - The repair stage's branch with new wires (``ECO_REPAIR = 1``) was not run, and no patch of

@@ -117,11 +117,12 @@ markers in check 1, none in check 2, run 87), the sign-off of both levels
 (runs 88 and 89), the hand-off views of both levels, and CI.
 
 Open:
-- The kit-update ECO's check of its rerouted nets (`drt::check_drc` over
-  their guides' box, in a session of its own) reports 43 markers that each
-  name one net the ECO did not touch; the block-wide routing and drc checks of
-  sign-off find none of them (run 89), so they are read as markers of the
-  checker's box, and that reading was not examined further
+- The router's checker over a box (`drt::check_drc -box`), which the
+  kit-update ECO uses on its rerouted nets, reports markers that the sign-off
+  checks of the whole block do not: 43 in the ECO's check box, each naming one
+  net that the ECO did not touch, and the same 43 on the original database
+  (run 93). The ECO acts only on markers between a rerouted net and another
+  net; why the checker reports the others was not examined
   (runs/16_release.rst).
 - The repair stage's repair with new wires stays off (flow/eco.mk): its
   router's memory follows a quarter of the block whatever is left to route,
