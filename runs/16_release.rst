@@ -30,8 +30,10 @@ Runs
   ``ring_fetcher_eco`` rows at 2c3e4e1 (only the wire length changed, 738,110 to 738,111 um).
   A first attempt with ``--release --record`` together stopped at once: signoff writes the
   record only in a run of its own.
-- Run 90, ``signoff run signoff/ring_fetcher_eco.toml --release -j 4`` on run 87 at 2c3e4e1:
-  started beside run 92's first stages; its result is not in this commit.
+- Run 90, ``signoff run signoff/ring_fetcher_eco.toml --release -j 4`` on run 87 at 2c3e4e1,
+  beside run 92's first stages: **SIGNOFF PASS** ``ring_fetcher_eco``, 30 passed (the record
+  check among them: 21 of 21 figures within their bounds of runs/signoff.csv); not applicable:
+  antenna, rebuilt, levels, faults. 35 minutes.
 - Run 91, the own checks of both levels, ``make views`` and the layout pictures on run 87 in its
   clone, one after another as ``make signoff`` runs them, each at ``NUM_CORES=2``: every one passed
   (``make xcheck``; ``make vt-check``, ``scan-check`` and ``check-floorplan`` on each level's final
@@ -147,8 +149,7 @@ What failed or went unchecked
 - ``drt::check_drc`` over a box reports markers (43 in the ECO's check box, 105 in a box 10 um
   wider) that the sign-off's checks of the whole block do not; they are the same on the original
   database (run 93), and their cause was not examined.
-- The release run of ``ring_fetcher_eco`` (run 90) and the rebuild of both levels by ``make
-  signoff`` (run 92) had not ended at this commit.
+- The rebuild of both levels by ``make signoff`` (run 92) had not ended at this commit.
 - The repair stage's branch with new wires (``ECO_REPAIR = 1``) was not run, and no patch of
   thousands of cells was routed; the original block keeps 0.5 ps of hold at FF and does not keep
   the plan's 0.290 ns data-slew margin (0.3156 ns at FF).

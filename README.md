@@ -30,9 +30,10 @@ runs/signoff.csv and signoff/pending. On that build,
 at ef70af2, whose signoff/pending is empty, gave **SIGNOFF PASS** with 29
 checks (run 89), the lock compared in both. The own checks of both levels
 and the views passed on the same build (run 91).
-The release run of `ring_fetcher_eco` (run 90) and the rebuild of both
-levels by `make signoff` from a clean clone (run 92) had not ended at this
-commit, so release 1.0 is not yet made.
+`signoff run signoff/ring_fetcher_eco.toml --release` on the same build at
+2c3e4e1 gave **SIGNOFF PASS** with 30 checks, the record check among them
+(run 90). The rebuild of both levels by `make signoff` from a clean clone
+(run 92) had not ended at this commit.
 
 Figures from RTL simulation rest on behavioural models of the two fakeram
 macros, and every timing figure rests on their typical-only views with a 10%
@@ -43,7 +44,7 @@ block as runs 75, 76 and 85. The run record is runs/16_release.rst.
 
 | target | requirement | original block (`ring_fetcher`) | after the kit-update ECO (`ring_fetcher_eco`) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | **PASS**, release bars (run 88, build of 71c730c) | **PASS** (run 89, build of 71c730c, at ef70af2); release bars: run 90 not ended at this commit |
+| sign-off | SIGNOFF PASS | **PASS**, release bars (run 88, build of 71c730c) | **PASS** (run 89, build of 71c730c, at ef70af2); **PASS** with the release bars (run 90, at 2c3e4e1) |
 | core clock, setup | 1.142 ns at SS, 5% OCV, 35 ps uncertainty; 38 ps kept for the kit update | +41.6 ps at SS, +187.2 ps at TT, +250.0 ps at FF (run 88, 71c730c) | +10.8 ps at SS, +177.0 ps at TT, +244.8 ps at FF with the updated extraction (run 89, 71c730c) |
 | hold | 8 ps uncertainty; every corner | +7.7 ps SS, +6.9 ps TT, +0.5 ps FF (run 88, 71c730c) | +4.2 ps SS, +4.3 ps TT, +1.1 ps FF (run 89, 71c730c) |
 | data slew | 0.32 ns (Liberty); 0.290 ns kept for the kit update | 0.3156 ns at FF: within the limit, the 0.290 ns margin **not kept** (run 88, 71c730c) | 0.3125 ns at SS, 0.2810 ns at TT, 0.2887 ns at FF (run 89, 71c730c) |
@@ -96,9 +97,10 @@ a62df4d.
 ## Status
 
 `ring_fetcher` and `ring_fetcher_eco` are **signed off** (SIGNOFF PASS from an
-empty work folder: runs 88 and 89 on run 87's build). Release 1.0 is not yet made: the
-release run of `ring_fetcher_eco` (run 90) and `make signoff` from a clean
-clone (run 92) had not ended at this commit. `signoff/pending` is empty.
+empty work folder: runs 88 and 89 on run 87's build). Both pass the release bars
+(runs 88 and 90), and `signoff/pending` is empty. Release 1.0 is the build
+of run 87 with those runs; `make signoff` from a clean clone (run 92), which
+rebuilds both levels in one command, had not ended at this commit.
 
 Closed: the specification and both review tables, the two Murphi protocol
 models, the reference model, the complete RTL at full size, frozen at 82a1aa4
