@@ -530,6 +530,16 @@ cp flow/constraints/func.sdc flow/constraints/shift.sdc $(VIEWS)/$(1)/
 @ls $(VIEWS)/$(1)
 endef
 
+# timing of a patch of SWAP_TRIAL_CELLS Vt swaps on the routed database (flow/scripts/swap_trial.tcl);
+# the flow's results are not changed
+SWAP_TRIAL_CELLS ?= 3000
+.PHONY: swap-trial
+swap-trial: $(STAMPS)/route.done
+	/usr/bin/time -f 'swap trial: elapsed %e s, peak memory %M KB' -o $(LOGS)/8_swap_trial.time \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/swap_trial.tcl RUN_LOG_NAME_STEM=8_swap_trial SWAP_TRIAL_CELLS=$(SWAP_TRIAL_CELLS) > /dev/null
+	@grep -E 'FLW-(0965|102[01])' $(LOGS)/8_swap_trial.log
+	@cat $(LOGS)/8_swap_trial.time
+
 .PHONY: views views-original views-eco
 views: views-original views-eco
 views-original: $(STAMPS)/final.done

@@ -46,6 +46,8 @@ Runs
   Liberty at SS, TT and FF and both modes' SDC, the ECO'd one also kit_eco.tcl and its log.
 - Run 93, ``drt::check_drc`` over the ECO's check box and a box 10 um wider, on run 87's original
   and ECO'd final databases (see below): 43 and 105 markers, the same on both levels.
+- Run 94, ``make swap-trial NUM_CORES=2`` (flow/scripts/swap_trial.tcl) on run 87's routed
+  database in its clone: see "A patch of 3,000 Vt swaps" below.
 - Run 92, ``make signoff NUM_CORES=8`` in a clean clone of 2c3e4e1 beside a copy of the locked
   limits, from an empty work folder, then ``signoff run --release`` for each level: started; its result is not in this commit.
 
@@ -143,6 +145,30 @@ changed (162 banned SLVT and-or-invert cells to LVT on their footprint and 7 Vt 
 and hold), none moved, 2 nets rerouted. The one cell that the ECO log counts as removed is a
 fill cell under the new buffer, which the frozen check does not count.
 
+A patch of 3,000 Vt swaps
+-------------------------
+
+``make swap-trial`` swaps 3,000 RVT logic cells to LVT on their footprint, in the order of their
+names, on the repair stage's routed and extracted database (5_2_route.odb and its SPEF), annotates
+the nets again from the SPEF, times both corners and writes a trial database. Run 94, its
+lines::
+
+    [INFO FLW-1020] Load, annotation and first timing: 109.9 s.
+    [INFO FLW-1020] 3000 cells swapped: 4.0 s.
+    [INFO FLW-1020] Nets annotated again: 40.3 s.
+    [INFO FLW-1020] Timing again: 23.2 s.
+    [INFO FLW-1020] Trial database written: 1.5 s.
+    [INFO FLW-1020] Trial in all: 178.8 s.
+    swap trial: elapsed 179.81 s, peak memory 3579240 KB
+
+A patch of this size by swaps therefore costs the repair stage about 3 minutes and 3.6 GB at 2
+threads, plus the final stage's new GDS (the final stage took 7 min 26 s in run 87), and routes
+nothing. The swapped cells were chosen by name, not by slack, so the slack did not move (setup
++10.0 ps at SS and hold -7.8 ps at SS, -4.3 ps at FF before and after: the routed database
+before the repair stage's own swaps, with the constraints read on the extracted tree). A patch
+of thousands of added cells, which needs new wires, was not tried: the repair stage's window
+routing is off (``ECO_REPAIR = 0``) for the memory reasons in runs/13_fourth_pass.rst.
+
 What failed or went unchecked
 -----------------------------
 
@@ -151,5 +177,5 @@ What failed or went unchecked
   database (run 93), and their cause was not examined.
 - The rebuild of both levels by ``make signoff`` (run 92) had not ended at this commit.
 - The repair stage's branch with new wires (``ECO_REPAIR = 1``) was not run, and no patch of
-  thousands of cells was routed; the original block keeps 0.5 ps of hold at FF and does not keep
+  thousands of added cells was routed (run 94 timed 3,000 swaps, which need no wire); the original block keeps 0.5 ps of hold at FF and does not keep
   the plan's 0.290 ns data-slew margin (0.3156 ns at FF).

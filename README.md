@@ -130,8 +130,9 @@ Open:
   router's memory follows a quarter of the block whatever is left to route,
   and its window routing met a 9 GB limit on the third pass's 334-net hold
   patch. The kit-update ECO routes its patch through the same window
-  sessions (one buffer and two nets in 2 minutes and 5.5 GB, run 78); a patch
-  of thousands of cells was not routed. The repair stage's branch holds its
+  sessions (one buffer and two nets in about 2 minutes and 5.7 GB, run 87); a
+  patch of thousands of added cells was not routed. A patch of 3,000 Vt swaps,
+  which needs no wire, took 3 minutes and 3.6 GB (`make swap-trial`, run 94). The repair stage's branch holds its
   own copy of the window procedures (flow/scripts/eco_patch.tcl says why).
 - The data-slew margin of the plan (at most 0.290 ns at sign-off) is not kept:
   Vt swaps reach only the drivers that are not SLVT yet (run 63), and the
@@ -228,6 +229,7 @@ runs/signoff.csv's figures of the original block, which they do not change.
 | `make kit-eco` | the kit-update ECO of the final database into build/kit_eco (flow/scripts/kit_eco.tcl): scaled extraction, banned SLVT and-or-invert cells to LVT on their footprint, Vt swaps for slew, hold and setup, a new buffer for each net still over the slew or capacitance limit, placed with every other cell locked and routed with the net it splits in a window session (flow/scripts/eco_patch.tcl, eco_route.tcl), database, DEF, netlist, GDS and SPEF, and the banned-master check |
 | `make check-banned`, `make check-banned-selftest` | own check: no instance of a banned master in the ECO'd netlist and GDS (`BANNED_NETLIST`, `BANNED_GDS`), and the check seen to fail on copies with one planted in each |
 | `make views` | the hand-off views of both levels in build/views/original and build/views/eco: GDS, LEF, netlist, SPEF, Liberty at SS, TT and FF (each in a session of its own corner), SDC; the ECO'd ones from the updated extraction rules, with the ECO script and log |
+| `make swap-trial` | times a patch of `SWAP_TRIAL_CELLS` (3,000) Vt swaps on the routed database and writes it to a trial file (flow/scripts/swap_trial.tcl) |
 | `make picture-routed`, `make picture-eco` | the layout pictures runs/routed.png and runs/routed_eco.png |
 | `make clip-route`, `make grid-trial` | detailed routing of a window of a database (`CLIP_DB`, `CLIP_WINDOW`, `CLIP_VARIANT`) to time the router on a sample; static drop of a supply grid variant (`GRID_TCL`) on a placed database, fed from the bumps |
 | `make clock-guides` | the clock nets of the globally routed database, trunk and leaf apart, with their guide lengths per layer |
