@@ -91,4 +91,4 @@ run,stage,rtl,cells,cell_area_um2,utilisation_pct,setup_wns_ps,setup_tns_ps,hold
 90,signoff run signoff/ring_fetcher_eco.toml --release -j 4 on run 87 at 2c3e4e1 (lock compared): SIGNOFF PASS ring_fetcher_eco; 30 checks with the record check (21 of 21); 35 min,a62df4d,85129,12957,55,10.8,0,1.1,,0,16_release.rst,2c3e4e1
 91,own checks of both levels on run 87 in its clone at NUM_CORES=2: xcheck; vt-check (4.78% and 4.59% SLVT); scan-check (16 chains; 1193 bits); check-floorplan (1362 of 4084 M7 tracks); check-banned and its self-test; make views of both levels; pictures; all pass,a62df4d,85129,,55,,,,,,16_release.rst,2c3e4e1
 93,drt::check_drc in a session of its own (2 threads) on run 87 final databases: over the ECO check box (139.080 125.970 202.920 144.780 um) 43 markers on the original database line for line the same as the ECO check 2; over a box 10 um wider 105 on the original and 105 on the ECO database the same; the sign-off checks find none,a62df4d,,,,,,,,,16_release.rst,98a0983
-94,make swap-trial NUM_CORES=2 on run 87 routed database in its clone: 3000 RVT logic cells to LVT by name; load and first timing 109.9 s; swaps 4.0 s; annotation 40.3 s; timing 23.2 s; 179.8 s and 3.6 GB in all; slack unchanged (setup +10.0 ps SS),a62df4d,,,,10.0,,,,,16_release.rst,uncommitted: 748068e with swap_trial.tcl
+94,make swap-trial NUM_CORES=2 on run 87 routed database in its clone: 3000 RVT logic cells to LVT by name; load and first timing 109.9 s; swaps 4.0 s; annotation 40.3 s; timing 23.2 s; 179.8 s and 3.6 GB in all; slack unchanged (setup +10.0 ps SS),a62df4d,,,,10.0,,,,,16_release.rst,c70ac6c
