@@ -49,7 +49,16 @@ Runs
 - Run 94, ``make swap-trial NUM_CORES=2`` (flow/scripts/swap_trial.tcl) on run 87's routed
   database in its clone: see "A patch of 3,000 Vt swaps" below.
 - Run 92, ``make signoff NUM_CORES=8`` in a clean clone of 2c3e4e1 beside a copy of the locked
-  limits, from an empty work folder, then ``signoff run --release`` for each level: started; its result is not in this commit.
+  limits, from an empty work folder (release 1.0): every one of its 14 steps passed (the flow, the
+  kit-update ECO, ``signoff run`` of both levels with ``--record``, the own checks of both levels
+  and the views). **SIGNOFF PASS** ``ring_fetcher`` with 28 checks and **SIGNOFF PASS**
+  ``ring_fetcher_eco`` with 29 checks (the record check not applicable in a recording run), each
+  of the 104 and 109 figures of its report equal to those of runs 88 and 89, and runs/signoff.csv
+  unchanged by its records. Its detailed routing took 42 minutes (33.1 GB peak) with the same
+  violation counts by iteration; the kit-update ECO's checks gave the same markers as run 87's.
+  18:52 to 21:15, 2 hours 23 minutes; the two sign-off runs ran side by side with the ECO.
+- Runs 95 and 96, ``signoff run --release -j 7`` for ``ring_fetcher`` and ``ring_fetcher_eco``
+  on run 92 in its clone, side by side: not ended at this commit.
 
 Flow and ECO of run 87
 ----------------------
@@ -175,7 +184,6 @@ What failed or went unchecked
 - ``drt::check_drc`` over a box reports markers (43 in the ECO's check box, 105 in a box 10 um
   wider) that the sign-off's checks of the whole block do not; they are the same on the original
   database (run 93), and their cause was not examined.
-- The rebuild of both levels by ``make signoff`` (run 92) had not ended at this commit.
 - The repair stage's branch with new wires (``ECO_REPAIR = 1``) was not run, and no patch of
   thousands of added cells was routed (run 94 timed 3,000 swaps, which need no wire); the original block keeps 0.5 ps of hold at FF and does not keep
   the plan's 0.290 ns data-slew margin (0.3156 ns at FF).

@@ -90,5 +90,6 @@ run,stage,rtl,cells,cell_area_um2,utilisation_pct,setup_wns_ps,setup_tns_ps,hold
 89,signoff run signoff/ring_fetcher_eco.toml --record -j 6 on run 87 at ef70af2 (signoff/pending empty; lock compared): SIGNOFF PASS ring_fetcher_eco; 29 checks; setup +10.8 ps SS; hold +1.1 ps FF; data slew 0.3125 ns SS; clock slew 44.5 ps; port skew 50.5 ps; 0 router and 0 DRC violations; frozen 1 added 169 resized 0 removed 0 moved 2 nets rerouted; 25 min,a62df4d,85129,12957,55,10.8,0,1.1,,0,16_release.rst,ef70af2
 90,signoff run signoff/ring_fetcher_eco.toml --release -j 4 on run 87 at 2c3e4e1 (lock compared): SIGNOFF PASS ring_fetcher_eco; 30 checks with the record check (21 of 21); 35 min,a62df4d,85129,12957,55,10.8,0,1.1,,0,16_release.rst,2c3e4e1
 91,own checks of both levels on run 87 in its clone at NUM_CORES=2: xcheck; vt-check (4.78% and 4.59% SLVT); scan-check (16 chains; 1193 bits); check-floorplan (1362 of 4084 M7 tracks); check-banned and its self-test; make views of both levels; pictures; all pass,a62df4d,85129,,55,,,,,,16_release.rst,2c3e4e1
+92,make signoff NUM_CORES=8 from an empty work folder in a clean clone of 2c3e4e1 beside a copy of the locked limits (release 1.0): 14 of 14 steps pass; SIGNOFF PASS ring_fetcher (28 checks) and ring_fetcher_eco (29 checks) with every report figure equal to runs 88 and 89; own checks of both levels and views pass; detailed routing 42 min (33.1 GB; violations as run 87); 2 h 23 min in all,a62df4d,85128,12957,55,41.6,0,0.5,0,0,16_release.rst,2c3e4e1
 93,drt::check_drc in a session of its own (2 threads) on run 87 final databases: over the ECO check box (139.080 125.970 202.920 144.780 um) 43 markers on the original database line for line the same as the ECO check 2; over a box 10 um wider 105 on the original and 105 on the ECO database the same; the sign-off checks find none,a62df4d,,,,,,,,,16_release.rst,98a0983
 94,make swap-trial NUM_CORES=2 on run 87 routed database in its clone: 3000 RVT logic cells to LVT by name; load and first timing 109.9 s; swaps 4.0 s; annotation 40.3 s; timing 23.2 s; 179.8 s and 3.6 GB in all; slack unchanged (setup +10.0 ps SS),a62df4d,,,,10.0,,,,,16_release.rst,c70ac6c

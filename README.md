@@ -32,8 +32,13 @@ checks (run 89), the lock compared in both. The own checks of both levels
 and the views passed on the same build (run 91).
 `signoff run signoff/ring_fetcher_eco.toml --release` on the same build at
 2c3e4e1 gave **SIGNOFF PASS** with 30 checks, the record check among them
-(run 90). The rebuild of both levels by `make signoff` from a clean clone
-(run 92) had not ended at this commit.
+(run 90). **Release 1.0** is `make signoff NUM_CORES=8` in a clean clone of
+2c3e4e1 beside a copy of the locked limits, from an empty work folder (run
+92): every step passed, SIGNOFF PASS for both levels, and every figure of
+both sign-off reports equal to runs 88 and 89. The figures below are from
+runs 88 to 91 on run 87's build and hold for 2c3e4e1 by run 92; later commits
+change records, README.md, doc/integration.rst and add `make swap-trial`,
+which no stage reads.
 
 Figures from RTL simulation rest on behavioural models of the two fakeram
 macros, and every timing figure rests on their typical-only views with a 10%
@@ -44,7 +49,7 @@ block as runs 75, 76 and 85. The run record is runs/16_release.rst.
 
 | target | requirement | original block (`ring_fetcher`) | after the kit-update ECO (`ring_fetcher_eco`) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | **PASS**, release bars (run 88, build of 71c730c) | **PASS** (run 89, build of 71c730c, at ef70af2); **PASS** with the release bars (run 90, at 2c3e4e1) |
+| sign-off | SIGNOFF PASS | **PASS**, release bars (run 88, build of 71c730c); **PASS** in `make signoff` (run 92, 2c3e4e1) | **PASS** (run 89, build of 71c730c, at ef70af2); **PASS** with the release bars (run 90, at 2c3e4e1); **PASS** in `make signoff` (run 92, 2c3e4e1) |
 | core clock, setup | 1.142 ns at SS, 5% OCV, 35 ps uncertainty; 38 ps kept for the kit update | +41.6 ps at SS, +187.2 ps at TT, +250.0 ps at FF (run 88, 71c730c) | +10.8 ps at SS, +177.0 ps at TT, +244.8 ps at FF with the updated extraction (run 89, 71c730c) |
 | hold | 8 ps uncertainty; every corner | +7.7 ps SS, +6.9 ps TT, +0.5 ps FF (run 88, 71c730c) | +4.2 ps SS, +4.3 ps TT, +1.1 ps FF (run 89, 71c730c) |
 | data slew | 0.32 ns (Liberty); 0.290 ns kept for the kit update | 0.3156 ns at FF: within the limit, the 0.290 ns margin **not kept** (run 88, 71c730c) | 0.3125 ns at SS, 0.2810 ns at TT, 0.2887 ns at FF (run 89, 71c730c) |
@@ -98,9 +103,10 @@ a62df4d.
 
 `ring_fetcher` and `ring_fetcher_eco` are **signed off** (SIGNOFF PASS from an
 empty work folder: runs 88 and 89 on run 87's build). Both pass the release bars
-(runs 88 and 90), and `signoff/pending` is empty. Release 1.0 is the build
-of run 87 with those runs; `make signoff` from a clean clone (run 92), which
-rebuilds both levels in one command, had not ended at this commit.
+(runs 88 and 90), and `signoff/pending` is empty. Release 1.0 is run 92,
+`make signoff` from a clean clone of 2c3e4e1, which rebuilt both levels in
+one command with the same figures. The release runs on its build (runs 95
+and 96) had not ended at this commit.
 
 Closed: the specification and both review tables, the two Murphi protocol
 models, the reference model, the complete RTL at full size, frozen at 82a1aa4
@@ -224,7 +230,7 @@ runs/signoff.csv's figures of the original block, which they do not change.
 | command | what it does |
 |---|---|
 | `make synth`, `make floorplan`, `make ci-flow`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | the flow by stage, to the GDS; a stage is redone when the content of its inputs changes; `make eco` extracts the routed database in a session of its own, reads the constraints again on the extracted tree, swaps slew drivers and the clock leaves of hold endpoints to a faster Vt, the slowest cells of paths under 38 ps of setup at SS to a faster Vt and data cells of paths still short of hold to a slower one, fills it, and repairs it with new wires only with `ECO_REPAIR = 1` in flow/eco.mk |
-| `make signoff NUM_CORES=8` | empties the work folder, rebuilds every stage to the GDS, runs `signoff run` on signoff/ring_fetcher.toml beside the kit-update ECO and `signoff run` on signoff/ring_fetcher_eco.toml (each on `SIGNOFF_JOBS` = 6 threads), then the own checks of both levels and the views of both; outside CI; 5 hours 7 minutes on this machine (run 76), 33 GB at most in detailed routing |
+| `make signoff NUM_CORES=8` | empties the work folder, rebuilds every stage to the GDS, runs `signoff run` on signoff/ring_fetcher.toml beside the kit-update ECO and `signoff run` on signoff/ring_fetcher_eco.toml (each on `SIGNOFF_JOBS` = 6 threads), then the own checks of both levels and the views of both; outside CI; 2 hours 23 minutes on this machine (run 92), 33 GB at most in detailed routing |
 | `make kit-update`, `make kit-update-selftest` | the updated kit of the kit update (banned masters, placement RC and extraction rules with M2 to M7 capacitance at 110%) in build/kit_update, checked against the installed kit |
 | `make kit-eco` | the kit-update ECO of the final database into build/kit_eco (flow/scripts/kit_eco.tcl): scaled extraction, banned SLVT and-or-invert cells to LVT on their footprint, Vt swaps for slew, hold and setup, a new buffer for each net still over the slew or capacitance limit, placed with every other cell locked and routed with the net it splits in a window session (flow/scripts/eco_patch.tcl, eco_route.tcl), database, DEF, netlist, GDS and SPEF, and the banned-master check |
 | `make check-banned`, `make check-banned-selftest` | own check: no instance of a banned master in the ECO'd netlist and GDS (`BANNED_NETLIST`, `BANNED_GDS`), and the check seen to fail on copies with one planted in each |
