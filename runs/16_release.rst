@@ -58,7 +58,9 @@ Runs
   violation counts by iteration; the kit-update ECO's checks gave the same markers as run 87's.
   18:52 to 21:15, 2 hours 23 minutes; the two sign-off runs ran side by side with the ECO.
 - Runs 95 and 96, ``signoff run --release -j 7`` for ``ring_fetcher`` and ``ring_fetcher_eco``
-  on run 92 in its clone, side by side: not ended at this commit.
+  on run 92 in its clone, side by side: **SIGNOFF PASS** ``ring_fetcher`` with 29 checks and
+  **SIGNOFF PASS** ``ring_fetcher_eco`` with 30 checks, the record check passing in both; about
+  25 minutes.
 
 Flow and ECO of run 87
 ----------------------

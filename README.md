@@ -105,8 +105,9 @@ a62df4d.
 empty work folder: runs 88 and 89 on run 87's build). Both pass the release bars
 (runs 88 and 90), and `signoff/pending` is empty. Release 1.0 is run 92,
 `make signoff` from a clean clone of 2c3e4e1, which rebuilt both levels in
-one command with the same figures. The release runs on its build (runs 95
-and 96) had not ended at this commit.
+one command with the same figures. On its build, `signoff run --release`
+gave SIGNOFF PASS for `ring_fetcher` (29 checks, run 95) and
+`ring_fetcher_eco` (30 checks, run 96), the lock and the record compared.
 
 Closed: the specification and both review tables, the two Murphi protocol
 models, the reference model, the complete RTL at full size, frozen at 82a1aa4
