@@ -92,6 +92,6 @@ run,stage,rtl,cells,cell_area_um2,utilisation_pct,setup_wns_ps,setup_tns_ps,hold
 91,own checks of both levels on run 87 in its clone at NUM_CORES=2: xcheck; vt-check (4.78% and 4.59% SLVT); scan-check (16 chains; 1193 bits); check-floorplan (1362 of 4084 M7 tracks); check-banned and its self-test; make views of both levels; pictures; all pass,a62df4d,85129,,55,,,,,,16_release.rst,2c3e4e1
 92,make signoff NUM_CORES=8 from an empty work folder in a clean clone of 2c3e4e1 beside a copy of the locked limits (release 1.0): 14 of 14 steps pass; SIGNOFF PASS ring_fetcher (28 checks) and ring_fetcher_eco (29 checks) with every report figure equal to runs 88 and 89; own checks of both levels and views pass; detailed routing 42 min (33.1 GB; violations as run 87); 2 h 23 min in all,a62df4d,85128,12957,55,41.6,0,0.5,0,0,16_release.rst,2c3e4e1
 93,drt::check_drc in a session of its own (2 threads) on run 87 final databases: over the ECO check box (139.080 125.970 202.920 144.780 um) 43 markers on the original database line for line the same as the ECO check 2; over a box 10 um wider 105 on the original and 105 on the ECO database the same; the sign-off checks find none,a62df4d,,,,,,,,,16_release.rst,98a0983
-94,make swap-trial NUM_CORES=2 on run 87 routed database in its clone: 3000 RVT logic cells to LVT by name; load and first timing 109.9 s; swaps 4.0 s; annotation 40.3 s; timing 23.2 s; 179.8 s and 3.6 GB in all; slack unchanged (setup +10.0 ps SS),a62df4d,,,,10.0,,,,,16_release.rst,c70ac6c
+94,make swap-trial NUM_CORES=2 on run 87 routed database in its clone: 3000 RVT logic cells to LVT by name; load and first timing 109.9 s; swaps 4.0 s; annotation 40.3 s; timing 23.2 s; 179.8 s and 3.6 GB in all; slack unchanged (setup +10.0 ps SS),a62df4d,,,,10.0,,,,,16_release.rst,74720ff
 95,signoff run signoff/ring_fetcher.toml --release -j 7 on run 92 in its clone (2c3e4e1; lock compared): SIGNOFF PASS ring_fetcher; 29 checks with the record check,a62df4d,85128,12957,55,41.6,0,0.5,,0,16_release.rst,2c3e4e1
 96,signoff run signoff/ring_fetcher_eco.toml --release -j 7 on run 92 in its clone beside run 95 (2c3e4e1; lock compared): SIGNOFF PASS ring_fetcher_eco; 30 checks with the record check,a62df4d,85129,12957,55,10.8,0,1.1,,0,16_release.rst,2c3e4e1

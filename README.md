@@ -205,7 +205,7 @@ Known weaknesses, each recorded where it was found:
   leaf buffer near one end of its group (up to 40.7 um from a register on the
   fifth pass's tree).
 - CI took 45 to 50 minutes on the earlier machine (run 74), above the
-  20-minute aim; the last landing's CI took 47 minutes. On the present
+  20-minute aim; the last CI run before this machine took 47 minutes. On the present
   machine a rehearsal took about 18 minutes at `NUM_CORES=4` beside the
   flow's first stages (run 86). The flow's lane to global placement is most
   of it: timing-driven global placement of 73,697 cells took 13.5 minutes at 8
@@ -217,7 +217,7 @@ Known weaknesses, each recorded where it was found:
 
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls on every landing. It runs
+The test command is `make ci`, which `.ci/run` calls on every change to the main branch. It runs
 `signoff run signoff/ring_fetcher.toml --only lock,design,bench,coverage,mutants`, the
 flow through global placement, the constraint and floorplan checks with their
 self-tests, `signoff run --early` on the placed database, and the four-state
