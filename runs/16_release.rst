@@ -19,21 +19,21 @@ Runs
   limits, from an empty work folder (the flow and the kit-update ECO; the stage inputs are those
   of 7ef1a87, since later commits change only records, runs/signoff.csv and signoff/pending).
   See the tables below.
-- Run 88, ``signoff run signoff/ring_fetcher.toml --release -j 6`` on run 87 in its clone:
-  **SIGNOFF PASS** ``ring_fetcher``, 29 passed (the record check among them: 21 of 21 figures
-  within their bounds of runs/signoff.csv); not applicable: frozen, antenna, rebuilt, levels,
-  faults. 30 minutes.
+- Run 88, ``signoff run signoff/ring_fetcher.toml --release -j 6`` on run 87 in its clone, the lock
+  compared: **SIGNOFF PASS** ``ring_fetcher``, 29 passed (the record check among them: 21 of 21
+  figures within their bounds of runs/signoff.csv); not applicable: frozen, antenna, rebuilt,
+  levels, faults. 30 minutes.
 - Run 89, ``signoff run signoff/ring_fetcher_eco.toml --record -j 6`` on run 87 in its clone at
-  ef70af2, whose signoff/pending no longer holds the ECO's routing and drc rows: **SIGNOFF PASS**
-  ``ring_fetcher_eco``, 29 passed; not applicable: antenna, rebuilt, levels, faults, record (the
-  figures were written, not compared). 25 minutes. Its figures are runs/signoff.csv's
-  ``ring_fetcher_eco`` rows at 2c3e4e1 (only the wire length changed, 738,110 to 738,111 um).
-  A first attempt with ``--release --record`` together stopped at once: signoff writes the
-  record only in a run of its own.
-- Run 90, ``signoff run signoff/ring_fetcher_eco.toml --release -j 4`` on run 87 at 2c3e4e1,
-  beside run 92's first stages: **SIGNOFF PASS** ``ring_fetcher_eco``, 30 passed (the record
-  check among them: 21 of 21 figures within their bounds of runs/signoff.csv); not applicable:
-  antenna, rebuilt, levels, faults. 35 minutes.
+  ef70af2, whose signoff/pending is empty (the ECO's routing and drc rows taken out), the lock
+  compared: **SIGNOFF PASS** ``ring_fetcher_eco``, 29 passed; not applicable: antenna, rebuilt,
+  levels, faults, record (the figures were written, not compared). 25 minutes. Its figures are
+  runs/signoff.csv's ``ring_fetcher_eco`` rows at 2c3e4e1 (only the wire length changed, 738,110 to
+  738,111 um). A first attempt with ``--release --record`` together stopped at once: signoff writes
+  the record only in a run of its own.
+- Run 90, ``signoff run signoff/ring_fetcher_eco.toml --release -j 4`` on run 87 at 2c3e4e1, beside
+  run 92's first stages, the lock compared: **SIGNOFF PASS** ``ring_fetcher_eco``, 30 passed (the
+  record check among them: 21 of 21 figures within their bounds of runs/signoff.csv); not
+  applicable: antenna, rebuilt, levels, faults. 35 minutes.
 - Run 91, the own checks of both levels, ``make views`` and the layout pictures on run 87 in its
   clone, one after another as ``make signoff`` runs them, each at ``NUM_CORES=2``: every one passed
   (``make xcheck``; ``make vt-check``, ``scan-check`` and ``check-floorplan`` on each level's final
@@ -57,10 +57,13 @@ Runs
   unchanged by its records. Its detailed routing took 42 minutes (33.1 GB peak) with the same
   violation counts by iteration; the kit-update ECO's checks gave the same markers as run 87's.
   18:52 to 21:15, 2 hours 23 minutes; the two sign-off runs ran side by side with the ECO.
-- Runs 95 and 96, ``signoff run --release -j 7`` for ``ring_fetcher`` and ``ring_fetcher_eco``
-  on run 92 in its clone, side by side: **SIGNOFF PASS** ``ring_fetcher`` with 29 checks and
-  **SIGNOFF PASS** ``ring_fetcher_eco`` with 30 checks, the record check passing in both; about
-  25 minutes.
+- Runs 95 and 96, ``signoff run --release -j 7`` for ``ring_fetcher`` and ``ring_fetcher_eco`` on
+  run 92 in its clone, side by side, the lock compared: **SIGNOFF PASS** ``ring_fetcher`` with 29
+  checks and **SIGNOFF PASS** ``ring_fetcher_eco`` with 30 checks, the record check passing in
+  both; about 25 minutes.
+- Run 97, ``drt::check_drc`` over the ECO's check box with flow/scripts/drc_markers.tcl on run
+  87's ECO'd and original final databases, at the flow's gcell step and at a step of 600 nm: see
+  "Box markers of drt::check_drc" below.
 
 Flow and ECO of run 87
 ----------------------
@@ -75,7 +78,7 @@ detailed routing              46 minutes (45 min 15 s in the router, 5.6 CPU hou
                               0, as runs 65 and 76
 repair stage (Vt swaps)       5 min 33 s: 8 slew and hold swaps and 41 setup swaps, as run 69
 final stage and GDS           flow done at 18:00:56, 1 hour 32 minutes after the start
-kit-update ECO                11 min 51 s to the banned-master check (see below)
+kit-update ECO                11 min 51 s; the banned-master check passed (see below)
 ============================  ==========================================================
 
 This machine ran the same stages in about half of run 76's time (3 hours 25 minutes to the
@@ -189,3 +192,79 @@ What failed or went unchecked
 - The repair stage's branch with new wires (``ECO_REPAIR = 1``) was not run, and no patch of
   thousands of added cells was routed (run 94 timed 3,000 swaps, which need no wire); the original block keeps 0.5 ps of hold at FF and does not keep
   the plan's 0.290 ns data-slew margin (0.3156 ns at FF).
+
+Box markers of drt::check_drc
+-----------------------------
+
+Run 97 reran run 93's check on the ECO'd final database (build/kit_eco/results/6_final.odb, the
+file that runs 89 and 90 signed off), each check in a session of its own::
+
+    DRC_MARKERS_DB=build/kit_eco/results/6_final.odb DRC_MARKERS_BOX="139080 125970 202920 144780" \
+      DRC_MARKERS_REPORT=build/checks/drc_markers/repo_570.rpt \
+      openroad -threads 4 -no_init -exit flow/scripts/drc_markers.tcl
+
+It reports the 43 markers of the ECO's second check, line for line, and the original final
+database gives the same 43 in another order. The box 10 um wider on every side gives 105. A
+session takes about 40 s and 7.9 GB at its peak (16.7 GB for the wider box). Of the 43 markers,
+40 name one net (10 nets in all) and 3 name two nets, none of which the ECO rerouted.
+
+The checker cuts the block into tiles of 7 by 7 gcells (3.99 um here, with 570 nm gcells) and
+checks each tile in a worker of its own. A worker reads every wire, patch and via whose box comes
+within 4.000 um of its tile, a via with all of its layers, and it keeps the markers that it finds
+out to that rim. Where a short wire lies just beyond the rim between two vias that reach inside
+it, the worker holds the two via pads without the wire that joins them and reports the gap
+between them. Where only a patch reaches inside, it reports the patch's width. All 43 markers
+lie within 32 nm of such a rim, as do all 105 of the wider box, while boxes of the same sizes
+placed at random fall that close to a rim about 4% of the time. Two of them, with their nets'
+M2 shapes from the database::
+
+    violation type: Metal Spacing
+            srcs: net:net10344
+            bbox = (151.8710, 139.6620) - (151.8790, 139.6800) on Layer M2
+    violation type: Min Width
+            srcs: net:_056153_
+            bbox = (139.6310, 144.0540) - (139.6400, 144.0720) on Layer M2
+
+===========================  ====================  ====================  ===========================
+M2 shape                     x (um)                y (um)                read by the worker
+===========================  ====================  ====================  ===========================
+net10344, VIA23 pad          151.843 to 151.871    139.662 to 139.680    yes (M3 pad from 139.657)
+net10344, wire               151.848 to 151.902    139.662 to 139.680    no
+net10344, VIA12 pad          151.879 to 151.907    139.662 to 139.680    yes (M1 pad from 139.660)
+_056153_, wire               138.600 to 139.626    144.054 to 144.072    no
+_056153_, VIA12 pad          139.603 to 139.631    144.054 to 144.072    no
+_056153_, patch              139.631 to 139.640    144.054 to 144.072    yes
+===========================  ====================  ====================  ===========================
+
+The first marker comes from the worker of the tile from y 131.670 to 135.660 um, which reads up to
+y 139.660 um. In the database the M2 of net10344 there is one bar from 151.843 to 151.907 um, at
+the A pin of place10359 (BUFx3_ASAP7_75t_L), with no line end at the marker. Without the wire the
+two pads stand 8 nm apart end to end, under the M2 spacing of 0.018 um and inside the
+end-of-line keep-out (LEF58_EOLKEEPOUT 0.025 EXTENSION 0.0 0.0125 0.031), which gives the metal
+spacing marker and three keep-out markers at the same place. The second comes from the worker
+of the tile from x 143.640 to 147.630 um, which reads down to x 139.640 um. Net _056153_ ends in
+an M2 bar from 138.600 to 139.640 um whose last 9 nm is a patch of the router's (``RECT ( 14 -9
+23 9 )`` at the VIA12 in the DEF), and the patch read alone is 9 nm wide against the M2 width of
+0.018 um. The other eight nets are the first case on M2, M3 and M5, with pads 2 to 34 nm apart.
+The three markers that name two nets have the same cause. At 170.99, 139.65 um, for example,
+the missing M2 wire of _058649_ leaves its via pad's corner 19.7 nm from a pad of net10395,
+under the corner spacing of 0.020 um, where the wire would run beside net10395's M2 at the
+allowed 0.018 um. None of the 43 markers is a fault of the layout on either level.
+
+Moving the rims removes them. With ``DRC_MARKERS_GCELL=600`` (tiles of 4.2 um) the same command
+reports 19 markers, all on the new rims. Of the 43, 39 are gone, and the 4 left (net8849 on M5
+at x 155.568 to 155.592 um) sit on the rim of x = 159.600 um, a tile edge at both steps. The
+sign-off's routing check runs the same checker over strips of the block at gcell steps of 2,428
+and 3,042 nm (tiles of 17.0 and 21.3 um). In run 89 its tile reports (build/signoff_eco/routing)
+hold 127 and 21 markers, every one within 36 nm of a rim of its own tiling and none at the same
+place at both steps, and its rules item reports 0 violations.
+
+The ECO's check loop acts on any marker that names a rerouted net and another net, and a rim
+marker of that kind would make it lay an obstruction for a fault that is not there. A second
+check at another gcell step tells the two apart, unless the marker's place is a rim at both
+steps.
+
+The checker's source for this build was not read, so its 4.000 um reach is taken from the
+shapes (read at 4.000 um, not at 4.002 um), not from its code. The 105 markers of the wider box
+were placed against the rims but not looked at one by one. Whether the sign-off's drc deck,
+which ran on 92 of the die's 459 windows, covered these places was not checked.

@@ -1,6 +1,5 @@
-# Proves that Yosys's own reader, which synthesis uses, and read_slang, which the sign-off rtl check
-# uses, give equal logic for the queue context unit (run record 10). From the project's root:
-#   yosys -q -l build/reader_equiv.log flow/checks/reader_equiv.ys
+# Yosys's own reader, as synthesis reads the RTL
+# Paths are from the project's root (yosys -q -l build/reader_equiv.log flow/checks/reader_equiv.ys).
 # The clock-gate cell and the macro are black boxes in both readings.
 read_verilog -lib flow/checks/cells/icg_blackbox.v
 read_verilog -lib models/fakeram7_64x256.v
@@ -9,6 +8,7 @@ hierarchy -top queue_context
 proc; flatten; opt_clean
 rename queue_context gold
 design -stash gold
+# read_slang, as the sign-off rtl check reads it
 read_verilog -lib flow/checks/cells/icg_blackbox.v
 read_verilog -lib models/fakeram7_64x256.v
 read_slang --top queue_context --compat=vcs --ignore-assertions --ignore-timing rtl/clock_gate.v rtl/sram_64x256.v rtl/queue_context.v
@@ -16,6 +16,7 @@ hierarchy -top queue_context
 proc; flatten; opt_clean
 rename queue_context gate
 design -stash gate
+# equal logic for the queue context unit
 design -copy-from gold -as gold gold
 design -copy-from gate -as gate gate
 equiv_make gold gate equiv

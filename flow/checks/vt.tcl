@@ -1,9 +1,9 @@
-# Standard cells are the kit's cells less fill, tap and decap cells. Macros are not counted.
 set limit 32.0
 set input $::env(VT_INPUT)
 set cells 0
 set slvt 0
 
+# the kit's cells less fill, tap and decap cells, macros not counted
 proc count {master} {
   global cells slvt
   if {![regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour] || [regexp {^(TAPCELL|FILLER|DECAP)} $master]} {

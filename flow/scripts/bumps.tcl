@@ -1,12 +1,8 @@
-# Prints the feed points of the chip's power bumps over the block as the [power]
-# sources of signoff/ring_fetcher.toml. Bumps stand in rows 50 um apart, VSS and VDD
-# alternating every 25 um along a row, so each rail's bumps are 50 um apart both ways.
-# A bump feeds the M9 straps of its net under its 16 um pad, at three points on each.
-
 read_db $::env(BUMP_DB)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
+# bump rows 50 um apart, VSS and VDD alternating every 25 um along a row
 set pitch 25.0
 set row_pitch 50.0
 set pad 16.0
@@ -47,12 +43,14 @@ foreach name {VDD VSS} {
         if {abs($centre - $x) > $pad / 2} {
           continue
         }
+        # three feed points on each M9 strap under the pad
         foreach dy {-6.0 0.0 6.0} {
           lappend points [format {["M9", %.3f, %.3f]} $centre [expr {$y + $dy}]]
         }
       }
     }
   }
+  # [power] sources of signoff/ring_fetcher.common.toml
   puts "# $name: $bumps bumps, [llength $points] feed points"
   puts "sources.$name = \[[join $points {, }]\]"
 }

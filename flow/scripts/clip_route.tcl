@@ -1,23 +1,19 @@
-# Detailed routing of a window of a database
-# Every instance that does not lie wholly inside CLIP_WINDOW (x0 y0 x1 y1, um) is removed with
-# the block's pins, the nets left without a pin go, and what remains is routed globally and then
-# in detail for CLIP_ITERATIONS iterations on the session's threads. The router's CPU time and
-# violations on such a sample are compared between variants of one database (run 10):
-#   base      the database as it is
-#   nondr     the clock trunk nets' non-default rules taken off
-#   stockpdn  the supply grid replaced by the platform's own (M1/M2 rails, M5 and M6 straps)
-# Nets that cross the window's edge are cut there, so a sample is easier than the same cells in
-# the whole block; only variants of one window compare.
 read_db $::env(CLIP_DB)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
+# window x0 y0 x1 y1 in um
 lassign $::env(CLIP_WINDOW) x0 y0 x1 y1
 set x0 [expr {round($x0 * $dbu)}]
 set y0 [expr {round($y0 * $dbu)}]
 set x1 [expr {round($x1 * $dbu)}]
 set y1 [expr {round($y1 * $dbu)}]
+# variants: base as it is, nondr without the trunk nets' non-default rules, stockpdn with the
+# platform's own grid (M1 and M2 rails, M5 and M6 straps)
 set variant $::env(CLIP_VARIANT)
 
+# instances wholly inside the window
+# Nets that cross the window's edge are cut there, so a window routes more easily than the same
+# cells in the whole block, and only variants of one window compare.
 set kept 0
 foreach inst [$block getInsts] {
   set box [$inst getBBox]

@@ -1,5 +1,3 @@
-# clock nets of a globally routed database, each with its kind for the router: a leaf net reaches
-# a register clock pin (flip-flop, clock gate or memory) and takes the signal layers
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
 
@@ -8,6 +6,7 @@ foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] != "CLOCK"} {
     continue
   }
+  # leaf: a net to a register clock pin (flip-flop, clock gate or memory), on the signal layers
   set leaf 0
   foreach iterm [$net getITerms] {
     set pin [sta::find_pin [$iterm getName]]

@@ -1,9 +1,3 @@
-# Static drop of a supply grid on a placed database
-# The grid of GRID_DB (a file of the results folder) is replaced by the one that GRID_TCL and power_stacks.tcl build, and the
-# drop on GRID_NET is solved with the chip's bumps as the only sources, placed as in bumps.tcl.
-# Cells take the power that OpenSTA gives them at the default activity, the 64x256 macros 3 mW
-# and the 128x64 macros 2 mW. It serves to compare grids on one placement (run 11); sign-off's
-# own analysis uses the workload's activity.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(GRID_DB) $::env(GRID_SDC)
 set block [ord::get_db_block]
@@ -27,6 +21,8 @@ foreach {layer ohms} {M8 0.401 M9 0.401} {
 }
 
 # loads
+# Cells take OpenSTA's power at the default activity, unlike sign-off's workload activity, so
+# the drop only compares grids on one placement.
 set_pdnsim_net_voltage -net VDD -voltage 0.7
 set_pdnsim_net_voltage -net VSS -voltage 0
 foreach inst [$block getInsts] {
@@ -36,7 +32,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# bump feed points
+# bump feed points, placed as in bumps.tcl
 set net [$block findNet $::env(GRID_NET)]
 set width [expr {double([[$block getDieArea] xMax]) / $dbu}]
 set height [expr {double([[$block getDieArea] yMax]) / $dbu}]

@@ -1,11 +1,7 @@
-# Timing of a large Vt-swap patch on the routed database
-# Swaps SWAP_TRIAL_CELLS standard cells of RVT to LVT on their footprint, in the order of their
-# names, on the routed and extracted database of the repair stage (5_2_route.odb with
-# 5_2_route.spef), annotates the nets again, reports slack and writes the patched database to a
-# trial file. A Vt swap needs no new wire, so the repair stage's cost of such a patch is this
-# session plus the final stage's new GDS. It prints the time of each step; the run's log gives
-# its elapsed time and peak memory. The flow's results are not changed.
 source $::env(SCRIPTS_DIR)/load.tcl
+# time of each step
+# A Vt swap needs no new wire, so this session and the final stage's new GDS are the repair
+# stage's whole cost of such a patch.
 set start [clock milliseconds]
 proc step {name since} {
   utl::info FLW 1020 [format "%s: %.1f s." $name [expr {([clock milliseconds] - $since) / 1000.0}]]
@@ -22,6 +18,7 @@ read_sdc $::env(FLOW_SDC)
 vt_report_slack "Before the trial"
 set mark [step "Load, annotation and first timing" $start]
 
+# RVT logic cells to LVT on their footprint, in the order of their names
 set wanted $::env(SWAP_TRIAL_CELLS)
 set names {}
 foreach inst [$block getInsts] {
@@ -52,6 +49,7 @@ vt_annotate
 set mark [step "Nets annotated again" $mark]
 vt_report_slack "After $swapped swaps"
 set mark [step "Timing again" $mark]
+# trial file, the flow's results unchanged
 orfs_write_db $::env(RESULTS_DIR)/8_swap_trial.odb
 set mark [step "Trial database written" $mark]
 step "Trial in all" $start

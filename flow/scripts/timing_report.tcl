@@ -1,5 +1,3 @@
-# Stage summary for the design in this session, whose constraints and parasitics are set. The
-# caller names the report and says what it was timed with.
 set block [ord::get_db_block]
 set cells 0
 set slvt 0
@@ -48,6 +46,8 @@ proc arrival_summary {} {
   }
 }
 
+# summary report
+# The caller has read the constraints and parasitics, and names the report and its title.
 sta::redirect_file_begin $::report_file
 puts $::report_title
 puts [format "cells %d, SLVT %.1f%%, hold buffers %d" $cells [expr {100.0 * $slvt / max($cells, 1)}] $hold_buffers]
