@@ -3,11 +3,16 @@ Ring fetcher interface
 
 The ring fetcher takes command words from the host on ``clk_host``, and talks
 to the IOMMU, the memory fabric and the dispatcher on ``clk_core``. All ports
-except the clocks, resets and scan is a valid/ready link. A transfer takes
+except the clocks, resets and scan are valid/ready links. A transfer takes
 place on a rising clock edge where valid and ready are both high. The block
 keeps an output's valid and data steady until the transfer, and samples an
 input only on a transfer. Each port has a register at the pin on the block's
 side, and the block's ready outputs come from flip-flops.
+
+This document covers releases 1.0 and 1.1. Release 1.1 (level
+``ring_fetcher_read_error``) adds the handling of AXI read errors. A statement
+marked "release 1.0" holds for release 1.0 only, one marked "from release 1.1"
+holds from that release on, and every other statement holds for both.
 
 Ports
 -----
@@ -52,12 +57,14 @@ port                 dir  width  clock         meaning
 ``m_axi_rready``     out  1      clk_core      read data taken, high whenever the core is out of reset
 ``m_axi_rdata``      in   256    clk_core      read data beat
 ``m_axi_rid``        in   IDW    clk_core      read ID
-``m_axi_rresp``      in   2      clk_core      ignored
+``m_axi_rresp``      in   2      clk_core      read response, used from release 1.1 (section AXI
+                                               read port)
 ``m_axi_rlast``      in   1      clk_core      second beat of the line
 ``disp_valid``       out  1      clk_core      packet valid
 ``disp_ready``       in   1      clk_core      packet taken
 ``disp_data``        out  256    clk_core      packet dwords
-``disp_count``       out  4      clk_core      dwords in the packet, 1 to 8
+``disp_count``       out  4      clk_core      dwords in the packet, 1 to 8, or 0 for an error notice
+                                               (from release 1.1)
 ``disp_queue``       out  6      clk_core      queue of the packet
 ``scan_en``          in   1                    scan shift enable
 ``scan_in``          in   16                   scan chain inputs
@@ -95,9 +102,11 @@ fetching. A disable of a disabled queue does nothing.
 A CONTROL with enable 1 first disables the queue if it is enabled. It is then
 held back, and no later word is taken from the crossing FIFO, until the queue
 has no run in the fetch engine and no line in the outstanding table or the
-reorder buffer. It then writes the ring size and address-space index, sets the
-ring pointer, buffer level and write pointer to 0, clears pending and enables
-the queue. While a word is held back the FIFO fills, and ``host_ready`` falls.
+reorder buffer. From release 1.1 it is also held back while an error notice of
+the queue waits to be loaded into the dispatcher port (section Read errors). It
+then writes the ring size and address-space index, sets the ring pointer,
+buffer level and write pointer to 0, clears pending and enables the queue.
+While a word is held back the FIFO fills, and ``host_ready`` falls.
 
 Rings
 ~~~~~
@@ -164,6 +173,40 @@ length, and dwords at and above it are zero. ``disp_queue`` gives the queue.
 Packets of one queue leave in stream order. The order between queues is free.
 At most one packet leaves per cycle.
 
+Error notice
+~~~~~~~~~~~~
+
+From release 1.1 the port also carries error notices. A notice reports that a
+read error has stopped its queue (section Read errors). It is one transfer with
+``disp_count`` of 0, which no packet uses, so a dispatcher must accept
+``disp_count`` of 0 from release 1.1. Release 1.0 never sends it.
+
+======================  =================================================================
+field                   value
+======================  =================================================================
+``disp_count``          0
+``disp_queue``          the stopped queue
+``disp_data[1:0]``      the line's response code: 1 EXOKAY, 2 SLVERR, 3 DECERR
+``disp_data[3:2]``      0
+``disp_data[5:4]``      the line's buffer level: 0 ring, 1 first indirect level, 2 second
+                        indirect level
+``disp_data[15:6]``     0
+``disp_data[31:16]``    the line's index in its buffer
+``disp_data[255:32]``   0
+======================  =================================================================
+
+The index counts 64-byte lines from the start of the ring or indirect buffer,
+so the line's first dword lies at dword offset 16 x index from the ring base or
+from the buffer's base. On the ring the index is below the ring's size in
+lines. The notice carries no address, and software finds the line from its own
+record of the ring or of the call.
+
+A notice is sent once for each stop and for no other bad line. It is sent after
+every packet of its queue that ends before the bad line's first used dword,
+and no later packet of that enable period follows it. It leaves before any
+packet of the queue's next enable period. Packets of other queues may leave
+before or after it. At most one packet or notice leaves per cycle.
+
 AXI read port
 -------------
 
@@ -177,9 +220,18 @@ burst type, and the chip ties the AR signals that the port does not carry.
 The fabric returns two beats for each read, in order within the read, the first
 with bytes 0 to 31 of the line and the second, with ``rlast``, with bytes 32 to
 63. Beats of different reads may return in any order and may interleave.
-``m_axi_rready`` is held high, so R is not stalled. ``rresp`` is ignored, and
-the data is used as returned. An issued read is never cancelled. Its data is
-dropped if its queue has been redirected or disabled meanwhile.
+``m_axi_rready`` is held high, so R is not stalled. An issued read is never
+cancelled. Its data is dropped if its queue has been redirected or disabled
+meanwhile.
+
+Release 1.0 ignores ``rresp`` and uses the data as returned. From release 1.1
+a line is bad when either beat of its read returns a response other than OKAY
+(0). The line keeps the first such response as its code (1 EXOKAY, 2 SLVERR or
+3 DECERR). No dword of a bad line is dispatched. Where the block would have
+used the line's data, it stops the line's queue and sends an error notice to
+the dispatcher (section Read errors). Otherwise the bad line is dropped
+without a report. Each read of a line takes a fresh code, so a line that is
+read again is judged by the beats of that read alone.
 
 A line may be read more than once. The first line of a run that does not
 continue the queue's previous run is the previous run's last line, and a replay
@@ -193,6 +245,50 @@ line, so at least one read of another queue lies between them. The same line
 is read twice in a row for one queue only by a continuation of a run that
 stopped at a write pointer inside that line, or as the ring's first line after
 the queue is enabled again.
+
+Read errors
+-----------
+
+From release 1.1 a bad line stops its queue when the queue's stream would take
+at least one dword from it (a used dword). The used dwords of a line run from
+the queue's position in the stream to the end of the line, and stop short of
+the write pointer that the line's run saw and of the end of an indirect buffer.
+For a line read again at the start of a run, the position is the header of the
+packet that the previous run left unfinished, or the end of the previous run's
+data if it left none. A bad line with no used dword, such as a line read again
+whose dwords were all dispatched from the earlier read, is dropped without a
+report. So is a bad line whose queue has been disabled, reconfigured,
+redirected or stopped since the line's run was granted.
+
+Every packet of the queue that ends before the bad line's first used dword is
+dispatched as usual. The packet in progress at that dword and the rest of the
+line are dropped, and the queue stops as if the host had disabled it:
+
+* its enable and pending flags are cleared, its epoch is incremented and it
+  fetches no more,
+* its lines still in flight are dropped, and its reads already issued complete
+  on the AXI port,
+* a fault record of the queue that is waiting becomes void and its suspend is
+  cleared. The record still takes its COMPLETE in order and restarts nothing
+  (section Misses and faults).
+
+The block then sends the queue's error notice (section Error notice). A host
+disable or reconfiguration of the queue that is applied before the stop
+cancels the stop and its notice (section Where requests meet).
+
+The queue stays disabled until the host restarts it with its configuration
+words: a BASE if the ring moves, then a CONTROL enable and a DOORBELL. The
+enable is held back until the queue has no line in flight and its notice has
+been loaded into the dispatcher port (section Host commands). The queue starts
+again at dword 0 of its ring. The block does not resume the stopped stream.
+
+Other queues keep their state and their streams. The parser holds at most one
+bad line at a time. While it holds one, from the read of the line's first half
+until its notice is loaded into the dispatcher port or the line is dropped, a
+bad line that reaches the reorder buffer's head is not read, and the lines of
+all queues behind it wait with it, because the buffer is read in order. A read
+error therefore delays the other queues by a few cycles, or for as long as the
+dispatcher stalls the notice.
 
 IOMMU link
 ----------
@@ -317,7 +413,8 @@ reset           effect
 ==============  ============================================================================
 ``rst_core_n``  Clears all core state. All queues are disabled with epoch 0, the translation
                 cache is empty from the first cycle after the reset, so every page is missed
-                again, and no read, miss, fault or packet is outstanding. The ring
+                again, and no read, miss, fault or packet is outstanding. From release
+                1.1 a stop or error notice not yet sent is lost as well. The ring
                 bases in the context memory are kept but must be written again. The crossing
                 FIFO is emptied. ``m_axi_arvalid``, ``m_axi_rready``, ``iommu_req_valid``,
                 ``iommu_rsp_ready`` and ``disp_valid`` are low in reset.
@@ -359,9 +456,12 @@ Two runs of one queue
   Either way each packet is dispatched once.
 
 Reads and writes of one reorder line
-  A line is read only after both of its beats are written, and no write to it
-  follows. Writes to a macro take its port ahead of reads, so R is not
-  stalled.
+  In release 1.0 the first half of a line is read as soon as its first beat
+  is written, and the second half once the second beat is written, so the
+  second beat's write can follow the read of the first half. From release 1.1
+  the first half is read only once both beats are written, and no write to
+  the line follows its read. In both releases writes to a macro take its port
+  ahead of reads, so R is not stalled.
 
 Invalidation against a miss to the same page
   A miss response that arrives after an INVAL is applied after it, so the
@@ -391,7 +491,8 @@ Completion against disable
 Disable against packets in flight
   The packets of a queue between an enable and the following disable form a
   prefix of that period's stream. All of them leave before any packet of the
-  queue's next enable period.
+  queue's next enable period. From release 1.1 a stop ends an enable period
+  as a disable does, and its notice is the period's last transfer.
 
 Host reset against core reset
   Either reset empties the crossing FIFO, and ``host_ready`` rises only when
@@ -405,3 +506,60 @@ Queues against each other
   open, and that responses for other queues wait behind an install hold or an
   open invalidation. Faults that find all 16 records in use wait for a record
   without suspending any queue but their own.
+
+  From release 1.1 a read error stops only its own queue. While the parser
+  holds a bad line, a bad line of any queue at the reorder buffer's head waits,
+  and the lines behind it wait too (section Read errors). The order of notices
+  between queues is free, as for packets.
+
+Read error against a host disable or reconfiguration
+  From release 1.1. A CONTROL or BASE word of the queue disables it first
+  (section Host commands). Such a word cancels the stop and its notice when it
+  is applied while the bad line waits in the parser behind a stalled
+  dispatcher, in the cycle in which the parser takes the line's first used
+  dword, or in any later cycle up to the one in which the stop would take
+  effect. The bad line is then dropped without a report, and the host's
+  words take effect as in release 1.0. A word applied after the stop finds
+  the queue disabled and does not cancel the notice.
+
+  The stop takes effect in the cycle after the parser takes the line's first
+  used dword, or later while host words disable other queues. A host disable
+  of another queue in that cycle delays the stop by a cycle and changes
+  nothing else.
+
+Read error against a doorbell
+  From release 1.1. A doorbell of the queue applied in the same cycle as the
+  stop is lost, because the stop disables the queue. Later doorbells are
+  dropped, as for any disabled queue. An earlier doorbell sets the write
+  pointer as usual, but the stop clears pending, and the enable that restarts
+  the queue sets the pointer to 0. The host rings again after that enable.
+
+Read error against a fault of the same queue
+  From release 1.1. A fault record of the queue that is waiting when the stop
+  takes effect becomes void, whether its COMPLETE has arrived or not, and the
+  suspend is cleared. The record's PAGE is still sent, and the record takes
+  its COMPLETE in order and restarts nothing. A FAULT, or an XLATE without
+  read permission, for a miss that the queue sent before the stop is void and
+  takes no record. An XLATE with read permission for such a miss is installed.
+
+Read error against an indirect-buffer jump or return
+  From release 1.1. A call or a buffer end that the parser takes before the
+  bad line's first used dword redirects the queue as usual. The bad line then
+  belongs to the old path and is dropped without a report. A call packet with
+  a dword in the bad line is never decoded, so no jump is sent and the queue
+  stops. When the last line of an indirect buffer is bad and has a used
+  dword, the return is not sent and the queue stops. A bad line inside a called
+  buffer reports that buffer's level and the line's index in it.
+
+Read error on a line that is read again
+  From release 1.1. A restart line, a line read again after a write pointer
+  inside it and the lines of a replay after a fault each take a fresh code at
+  their allocation. A bad read among them stops the queue when it has a used
+  dword, as any bad line does. A good read is used as usual, even when an
+  earlier read of the same line was bad and dropped without a report.
+
+Read error on a line of a disabled or redirected queue
+  From release 1.1. A bad line whose queue has been disabled, reconfigured,
+  redirected or stopped since the line's run was granted is dropped without a
+  stop or a notice, like any stale line. A queue therefore gets at most one
+  notice in each enable period.

@@ -187,10 +187,12 @@ beat. ``m_axi_rready`` stays high, since each issued line owns its buffer line.
 Line n lives in pair n[0] at row n[6:1], each pair being two 64x256 macros for
 the two halves. The line being read and the line being written next in order
 are therefore in different pairs. Writes take the macro port first, and a read
-may take its two halves in separate cycles. The head line is read once both of
-its beats are written. Each half is registered at the macro pins and passed to
-the parser as a beat of eight dwords, and the line is freed when both halves
-have been read.
+may take its two halves in separate cycles. In release 1.0 each half of the
+head line is read once its own beat is written, so the first half can be read
+before the second beat arrives. From release 1.1 the first half waits until
+both beats are written (section Release 1.1: AXI read errors). Each half is
+registered at the macro pins and passed to the parser as a beat of eight
+dwords, and the line is freed when both halves have been read.
 
 Parsing and indirect buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -455,14 +457,14 @@ and the tag compare with under 400 ps to spare, and their read hold is ample.
 Hold margins after global routing are set by the loss to extraction measured in
 the third pass, endpoint by endpoint:
 
-================================================  ==========  ===========  ======
-endpoint class                                    median      worst 1%     margin
-================================================  ==========  ===========  ======
-memory read data (SS)                             12.1 ps     18.7 ps      22 ps
-behind a clock gate, launched from another branch 1.8 ps SS,  21.3 ps SS,  14 ps
-                                                  0.9 ps FF   16.2 ps FF
-every other endpoint                              under 2 ps  under 9 ps   10 ps
-================================================  ==========  ===========  ======
+==================================================  ==========  ===========  ======
+endpoint class                                      median      worst 1%     margin
+==================================================  ==========  ===========  ======
+memory read data (SS)                               12.1 ps     18.7 ps      22 ps
+behind a clock gate, launched from another branch   1.8 ps SS,  21.3 ps SS,  14 ps
+                                                    0.9 ps FF   16.2 ps FF
+every other endpoint                                under 2 ps  under 9 ps   10 ps
+==================================================  ==========  ===========  ======
 
 A gated branch is routed on the signal layers after its gate, and its arrival
 grows more from global routing to extraction than that of the free-running
@@ -1270,3 +1272,220 @@ shifting the write-valid bit by the line number, which is unknown until the
 first beat, so the select went unknown, and the buffer stayed stuck until a
 core reset. Silicon and gate-level simulation were not affected. The select is
 now built from the valid bit first.
+
+Release 1.1: AXI read errors
+----------------------------
+
+Release 1.0 does not read ``m_axi_rresp``, so a line that the fabric answers
+with SLVERR or DECERR is parsed as commands (Ring fetcher design review,
+section Known gaps). Release 1.1 keeps a response code for each reorder-buffer
+line, never dispatches the data of a bad line, stops the line's queue where the
+parser would have used the line, and reports the stop in the queue's stream on
+the dispatcher port. The behaviour at the ports is specified in the Ring
+fetcher interface, sections AXI read port, Error notice, Read errors and Where
+requests meet. Ports, pins, widths, the rate and the translation hit latency do
+not change. With every response OKAY the block behaves as in release 1.0,
+apart from the later read of a line's first half.
+
+Release 1.1 is built as a functional ECO of the block after the kit update.
+Release 1.0's RTL and scripts are not edited, so make still rebuilds both of
+its levels.
+
+==============  ===========================================================================
+item            name
+==============  ===========================================================================
+level           ``ring_fetcher_read_error``, ``signoff/ring_fetcher_read_error.toml``
+RTL patch       whole patched copies of ``reorder_buffer.v``, ``fetch_engine.v``,
+                ``packet_parser.v``, ``doorbell_config.v`` and ``ring_fetcher.v`` in
+                ``eco/read_error/rtl/``, laid by make over a copy of ``rtl/`` in
+                ``build/read_error/rtl/``
+start database  the final database of ``ring_fetcher_eco``
+make target     ``make read-error-eco``
+==============  ===========================================================================
+
+Response codes
+~~~~~~~~~~~~~~
+
+The fetch engine registers ``m_axi_rresp`` at the pin beside ``m_axi_rid``
+(``beat_resp``) and again beside the write line (``rob_write_resp``), and the
+reorder buffer takes it with the beat. Each of the 128 lines has two code bits
+in flip-flops beside its tag. The line's allocation clears them, and a beat
+write sets them to the beat's response only while they are still 0 (OKAY).
+They therefore hold the first response of the line that was not OKAY (1
+EXOKAY, 2 SLVERR, 3 DECERR), and a line is bad when its code is not 0. The
+head line's code is copied into the slot register at the macro pins with each
+half, and travels with the beat through the parser's input skid buffer (head
+and spare) into the decode register (``p_code``).
+
+=====================  ====================  ========
+register               unit                  bits
+=====================  ====================  ========
+``beat_resp``          ``fetch_engine``      2
+``rob_write_resp``     ``fetch_engine``      2
+line codes             ``reorder_buffer``    128 x 2
+slot codes             ``reorder_buffer``    4 x 2
+input skid codes       ``packet_parser``     2 x 2
+``p_code``             ``packet_parser``     2
+``bad_in_flight``      ``reorder_buffer``    1
+``stop_valid``         ``packet_parser``     1
+``stop_queue``         ``packet_parser``     6
+``stop_epoch``         ``packet_parser``     4
+=====================  ====================  ========
+
+The parser also holds the stop request until ``doorbell_config`` takes or
+cancels it, and the notice's queue, code, level and index until the notice is
+loaded.
+
+Reading the head line
+~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.1 the head line's first half is read only once both of its
+beats are written, so its code is final before any of its dwords reaches the
+parser. Where the head line's read multiplexer picks the line's low-half
+written flag, an AND term adds its high-half written flag. The two halves lie
+in separate macros, so both can be read in the cycle after the second beat is
+written, as the second half already was. The reorder line's loop in section
+Throughput is counted to the last beat and the turnaround after it, so the
+bound of 2N cycles stands, and the workload run's floor of 100 applies to
+release 1.1 unchanged.
+
+One bad line in the parser
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The parser handles one bad line at a time, so it needs one stop record and one
+notice. The reorder buffer sets ``bad_in_flight`` when it reads the low half
+of a bad line. While the flag is set, a bad line at the head is not read. Its
+low half waits, and the lines behind it wait too, because the buffer is read in
+order. Good lines are never held. The flag clears when the notice is loaded
+into the dispatcher port registers, when the stop is cancelled, or when the
+bad line's second beat leaves the decode stage without a stop, because the
+line was dropped for another reason. An error therefore costs the other queues
+a few cycles, or as long as the dispatcher holds off the notice.
+
+Stop in the parser
+~~~~~~~~~~~~~~~~~~
+
+A beat of a bad line with a used dword (a dword count in the decode register
+other than 0) is dropped and never written into the aligner. A first-half beat
+cuts the queue's stream as a stale line does. It waits in the decode stage
+until the packets already complete in the aligner have left, and the packet in
+progress is then discarded. The second half is dropped with it. When only the
+second half has used dwords, the packet in progress stays in the aligner
+unfinished until the next line that enters the parser discards it. No packet
+that needs a dword of the bad line is dispatched, and each packet that ends
+before the line's first used dword is dispatched as in release 1.0.
+
+The decision is taken when the bad beat leaves the decode stage (``p_take``).
+The stop applies only if, in that cycle:
+
+* the queue's epoch in ``epoch_vec`` equals the line's epoch,
+* no epoch step of the queue is in flight (``inc_valid`` for it),
+* the host is not disabling the queue (``disable_now`` in ``doorbell_config``),
+* no indirect-buffer jump or return has cut the line (``last_valid``,
+  ``last_queue`` and ``last_epoch`` do not match it),
+* no stop of this queue and epoch is recorded.
+
+Otherwise the line is dropped without a stop or a notice, as a stale line, a
+line after a jump or return, or a line with no used dword. The epoch condition
+is the one under which a jump is applied. It gives a host disable or
+reconfiguration that came first precedence over the stop, even when the bad
+line waited in the parser behind a stalled dispatcher. A stop records
+``stop_valid``, ``stop_queue`` and ``stop_epoch``, and later beats of that
+queue and epoch are dropped in the decode stage until the queue's epoch moves.
+
+Stop in the doorbell unit
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stop takes effect one cycle after the decision, through the disable path
+of ``doorbell_config``. The queue's enable and pending flags are cleared, and
+its epoch step goes out on ``inc_valid`` and ``inc_queue`` as a host disable's
+does. The other units take it as they take a host disable. The queue's epoch in
+``queue_context`` steps, so the parser drops the queue's younger lines as
+stale. The fault unit marks the queue's open miss stale, and voids a waiting
+record and clears its suspend. The record still takes its COMPLETE in order and
+restarts nothing.
+
+The epoch-step register carries one queue per cycle, so the stop waits while
+the host is disabling another queue. A host disable or reconfiguration of the
+same queue in the decision cycle, or in any cycle up to the one in which the
+stop would take effect, cancels the stop and its notice. A doorbell applied in
+the same cycle as the stop is lost, since the queue is disabled. The flags of
+other queues do not change.
+
+Error notice
+~~~~~~~~~~~~
+
+The notice carries the queue, the code, and the buffer level and line index of
+the bad line's tag (``p_level``, ``p_index``), in the format of the Ring
+fetcher interface, section Error notice. It is sent only when the stop takes
+effect. It is loaded into the dispatcher port registers (``disp_valid``,
+``disp_data``, ``disp_count``, ``disp_queue``) once the aligner holds no
+complete packet of the queue, the output skid buffer is empty and the port is
+free (``disp_valid`` low or ``disp_ready`` high). An unfinished packet of the
+queue does not hold it back, because no dword can complete that packet. In that cycle the notice has
+priority. A multiplexer at the D pins of the port registers selects it, and a
+packet dispatched in the same cycle goes into the output skid buffer behind
+it. The enables of the port registers' clock gate (``u_out_gate``) and of the
+skid buffer's gate (``u_spare_out_gate``) gain the notice's terms. Loading the
+notice clears ``bad_in_flight``.
+
+The notice follows each packet of its queue that was dispatched before it.
+Packets of other queues may come before or after it. A CONTROL enable of the
+stopped queue is held back until the notice has been loaded, as it is while
+the queue has lines in flight, because the live query of ``doorbell_config``
+also reports a waiting notice of the queue. No packet of the queue's next
+enable period can then pass the notice. The host recovers with its
+configuration words and rings again, and the block offers no resume inside
+the stream.
+
+ECO method
+~~~~~~~~~~
+
+The patched copy of the RTL is synthesized with the flow's own synthesis
+settings, with the updated kit's banned masters added to the dont-use list so
+that the new logic cannot map to SLVT and-or-invert cells of three or more
+inputs. That netlist becomes the new level's ``files.synth`` and the reference
+of its equivalence check. The ECO starts from the kit-updated database, under
+the updated kit's banned masters and scaled parasitics.
+
+The ECO keeps every existing gate and adds only the new logic:
+
+* the new flip-flops,
+* the code write decode and the read multiplexer of the head line's code,
+* an AND term on the low-half written flags where the head line's read
+  multiplexer reads them,
+* the stop and notice logic,
+* the notice multiplexer at the D pins of the dispatcher port registers,
+* an enable term on every copy of each clock gate whose enable changes, since
+  the clock stage splits a gate of more than 80 registers, such as the port
+  registers' gate, into copies.
+
+Copying the changed registers' whole fan-in cones instead would bring gates of
+the aligner into the strip under both 256-bit buses, and would keep the old
+enables of the gate copies, so the notice would never load. The result is
+checked for equivalence against the patched synthesis. The ECO's cells come
+from the allowed masters only, and the banned-master check reads the new
+level's netlist and GDS.
+
+Each new flip-flop is a scan flip-flop stitched into the ``clk_core`` chain
+nearest to it. Chain 0, which holds the ``clk_host`` flip-flops, does not
+change, and the 15 ``clk_core`` chains are kept within a few bits of each
+other. A new flip-flop is clocked from an existing clock gate or leaf buffer
+near it that carries its enable. No gate carries the enable of the line codes
+(the line's allocation, or a beat write while the code is 0), so they take a
+free-running leaf and hold their value through their data path, as the
+written flags do.
+
+Only the new cells are placed, with the macros, the ports and every unchanged
+cell locked. Only the changed nets are routed, through the post-route ECO
+stage in routing windows (flow/scripts/eco_patch.tcl, eco_route.tcl). Timing
+is then repaired under the scaled extraction, the block is filled, and the
+database, DEF, GDS, netlist and SPEF are written.
+
+The patch's size, in cells and changed nets, is counted from a trial on the
+kit-updated database before the routing budget (window groups, threads and
+memory) is set. The trial comes first because the routing windows have not yet
+taken a patch of this kind. The signed-off kit-update ECO routed two nets
+(runs/16_release.rst). The largest patch tried, the third pass's hold repair of
+334 nets, routed five window groups in 26 minutes and was stopped in the sixth
+by the 9 GB memory limit (flow/eco.mk).
