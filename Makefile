@@ -141,10 +141,7 @@ $(STAMPS)/final.done: $(STAMPS)/final.sha $(STAMPS)/eco.done $(if $(wildcard $(R
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report.tcl RUN_LOG_NAME_STEM=6_timing REPORT_DB=$(RESULTS)/6_final.odb
 	@touch $@
 
-# kit-update ECO
-# The signed-off database is taken through the kit update in a work folder of its own: extraction
-# with the updated rules, the ECO (flow/scripts/kit_eco.tcl), extraction of the result, the GDS,
-# and the banned-master check of its netlist and GDS.
+# kit-update ECO, in a work folder of its own
 KIT_ECO_WORK := $(CURDIR)/build/kit_eco
 KIT_ECO_RESULTS := $(KIT_ECO_WORK)/results
 KIT_ECO_INPUTS := flow/kit.mk flow/eco.mk flow/scripts/kit_update.py flow/scripts/kit_eco_extract.tcl \
@@ -455,14 +452,10 @@ scan-check-selftest: scan-netlist
 	grep -m 1 '^SCAN FAIL chain' $(CHECK_WORK)/scan_spoiled/result.txt || { echo "FAIL scan-check missed the broken chain"; exit 1; }; \
 	echo "scan-check failed on a broken chain, as it must"
 
-# full sign-off
-# Every stage is built again from this checkout's sources to the GDS, then the sign-off command
-# runs in full and the own checks read the final database and netlist. The original block's
-# sign-off run goes beside the kit-update ECO and the ECO'd block's sign-off run, each on
-# SIGNOFF_JOBS threads (two sign-off runs side by side fit the machine's 47 GB; with the own
-# checks and views beside them as well, it ran out). Each step runs even when an earlier one
-# failed, and build/flow/signoff_steps.txt records each result. It takes hours, so CI does not
-# run it. The stages' thread count is NUM_CORES: the records' runs give theirs.
+# full sign-off, every step run even after a failure
+# The original block's sign-off run goes beside the kit-update ECO and the ECO'd block's sign-off
+# run, each on SIGNOFF_JOBS threads. Two sign-off runs side by side fit the machine's 47 GB, but
+# with the own checks and views beside them as well it ran out.
 SIGNOFF_OUT := $(CURDIR)/build/signoff_full
 SIGNOFF_RECORD := $(FLOW_WORK)/signoff_steps.txt
 SIGNOFF_JOBS ?= 6
@@ -547,3 +540,5 @@ views-original: $(STAMPS)/final.done
 views-eco: $(STAMPS)/kit_eco.done
 	$(call views_of,eco,$(KIT_ECO_RESULTS),$(KIT_UPDATE)/rcx_patterns.rules)
 	cp $(KIT_ECO_WORK)/logs/7_2_kit_eco.log flow/scripts/kit_eco.tcl $(VIEWS)/eco/
+
+include flow/read_error.mk

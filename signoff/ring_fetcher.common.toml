@@ -1,6 +1,6 @@
-# Settings that the signed-off block and its kit-update ECO share: memories, power sources,
-# modes, scan, crossings, port budgets of scan, allowed unread inputs and constant outputs, and
-# the coverage exclusion. Each level's file names its own layout files.
+# Settings that the three levels share: memories, power sources, modes, scan, crossings, port
+# budgets of scan, allowed unread inputs and constant outputs, and the coverage exclusion. Each
+# level's file names its own layout files.
 
 [[macro]]
 name = "fakeram7_64x256"
@@ -70,8 +70,8 @@ reason = "bits 47:42 and 59:54 of a host command word are reserved in every opco
 
 [[allow]]
 what = "unread_input"
-names = ["m_axi_rresp", "iommu_rsp_perm[1]", "iommu_rsp_asid"]
-reason = "the response status is ignored and read data is used as returned; only read permission is cached; an invalidation clears every way of its set, a superset that needs no address space"
+names = ["iommu_rsp_perm[1]", "iommu_rsp_asid"]
+reason = "only read permission is cached; an invalidation clears every way of its set, a superset that needs no address space"
 
 [[allow]]
 what = "constant_output"

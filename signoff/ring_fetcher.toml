@@ -4,6 +4,12 @@ design = "design.json"
 # gate-level runs on the full layout.
 patience = 3
 
+# response status
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rresp"]
+reason = "release 1.0 ignores the read response status"
+
 [files]
 synth = "build/flow/results/1_2_yosys.v"
 odb = "build/flow/results/6_final.odb"

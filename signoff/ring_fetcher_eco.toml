@@ -7,6 +7,12 @@ design = "design.json"
 # 84,000 cells after routing: the tools' time-outs are tripled, as for the signed-off block.
 patience = 3
 
+# response status
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rresp"]
+reason = "release 1.0 ignores the read response status"
+
 [files]
 synth = "build/flow/results/1_2_yosys.v"
 odb = "build/kit_eco/results/6_final.odb"
