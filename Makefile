@@ -326,7 +326,7 @@ grid-trial:
 # The steps on the RTL need no layout, so they run beside the flow's lane, which is mostly global
 # placement.
 CI_FLOW_STEPS := ci-flow check-constraints check-constraints-selftest check-floorplan check-floorplan-selftest early \
-	vt-check vt-check-selftest
+	vt-check vt-check-selftest signoff-design-read-error early-read-error
 CI_SIDE_STEPS := signoff-design xcheck xcheck-selftest
 CI_RECORD := $(CURDIR)/build/ci/steps.txt
 CI_SIGNOFF_JOBS ?= 4
@@ -473,7 +473,7 @@ ECO_CHECKS := "vt-check VT_DB=$(KIT_ECO_RESULTS)/6_final.odb" \
 
 .PHONY: signoff clean-flow
 clean-flow:
-	rm -rf $(RESULTS) $(LOGS) $(REPORTS) $(STAMPS) $(FLOW_WORK)/objects $(KIT_ECO_WORK)
+	rm -rf $(RESULTS) $(LOGS) $(REPORTS) $(STAMPS) $(FLOW_WORK)/objects $(KIT_ECO_WORK) $(READ_ERROR_WORK)
 
 signoff:
 	@$(MAKE) --no-print-directory clean-flow
@@ -484,10 +484,16 @@ signoff:
 	    then echo "PASS signoff" >> $(SIGNOFF_RECORD); else echo "FAIL signoff" >> $(SIGNOFF_RECORD); fi; } & \
 	  { if $(MAKE) --no-print-directory kit-eco > $(KIT_ECO_WORK).log 2>&1; \
 	    then echo "PASS kit-eco" >> $(SIGNOFF_RECORD); else echo "FAIL kit-eco" >> $(SIGNOFF_RECORD); fi; \
-	    if signoff run signoff/ring_fetcher_eco.toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_ECO_OUT) > $(SIGNOFF_ECO_OUT).log 2>&1; \
-	    then echo "PASS signoff-eco" >> $(SIGNOFF_RECORD); else echo "FAIL signoff-eco" >> $(SIGNOFF_RECORD); fi; } & \
+	    if $(MAKE) --no-print-directory read-error-eco > $(READ_ERROR_WORK).log 2>&1; \
+	    then echo "PASS read-error-eco" >> $(SIGNOFF_RECORD); else echo "FAIL read-error-eco" >> $(SIGNOFF_RECORD); fi; \
+	    { if signoff run signoff/ring_fetcher_eco.toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_ECO_OUT) > $(SIGNOFF_ECO_OUT).log 2>&1; \
+	      then echo "PASS signoff-eco" >> $(SIGNOFF_RECORD); else echo "FAIL signoff-eco" >> $(SIGNOFF_RECORD); fi; } & \
+	    { if signoff run signoff/ring_fetcher_read_error.toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_READ_ERROR_OUT) \
+	        > $(SIGNOFF_READ_ERROR_OUT).log 2>&1; \
+	      then echo "PASS signoff-read-error" >> $(SIGNOFF_RECORD); else echo "FAIL signoff-read-error" >> $(SIGNOFF_RECORD); fi; } & \
+	    wait; } & \
 	  wait
-	@tail -n 3 $(SIGNOFF_OUT).log $(SIGNOFF_ECO_OUT).log
+	@tail -n 3 $(SIGNOFF_OUT).log $(SIGNOFF_ECO_OUT).log $(SIGNOFF_READ_ERROR_OUT).log
 	@for check in $(FINAL_CHECKS); do \
 	  echo "== $$check"; \
 	  if $(MAKE) --no-print-directory $$check; then echo "PASS $${check%% *}" >> $(SIGNOFF_RECORD); \
@@ -497,6 +503,11 @@ signoff:
 	  echo "== eco: $$check"; \
 	  if $(MAKE) --no-print-directory $$check; then echo "PASS eco $${check%% *}" >> $(SIGNOFF_RECORD); \
 	  else echo "FAIL eco $${check%% *}" >> $(SIGNOFF_RECORD); fi; \
+	done
+	@for check in $(READ_ERROR_CHECKS); do \
+	  echo "== read error: $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then echo "PASS read-error $${check%% *}" >> $(SIGNOFF_RECORD); \
+	  else echo "FAIL read-error $${check%% *}" >> $(SIGNOFF_RECORD); fi; \
 	done
 	@if $(MAKE) --no-print-directory views; then echo "PASS views" >> $(SIGNOFF_RECORD); \
 	  else echo "FAIL views" >> $(SIGNOFF_RECORD); fi
@@ -533,8 +544,8 @@ swap-trial: $(STAMPS)/route.done
 	@grep -E 'FLW-(0965|102[01])' $(LOGS)/8_swap_trial.log
 	@cat $(LOGS)/8_swap_trial.time
 
-.PHONY: views views-original views-eco
-views: views-original views-eco
+.PHONY: views views-original views-eco views-read-error
+views: views-original views-eco views-read-error
 views-original: $(STAMPS)/final.done
 	$(call views_of,original,$(RESULTS),$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules)
 views-eco: $(STAMPS)/kit_eco.done
@@ -542,3 +553,7 @@ views-eco: $(STAMPS)/kit_eco.done
 	cp $(KIT_ECO_WORK)/logs/7_2_kit_eco.log flow/scripts/kit_eco.tcl $(VIEWS)/eco/
 
 include flow/read_error.mk
+
+views-read-error: $(STAMPS)/read_error_final.done
+	$(call views_of,read_error,$(READ_ERROR_RESULTS),$(KIT_UPDATE)/rcx_patterns.rules)
+	cp $(READ_ERROR_WORK)/logs/8_*.log $(READ_ERROR_WORK)/logs/8_*.time $(VIEWS)/read_error/

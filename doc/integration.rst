@@ -118,10 +118,11 @@ in the Ring fetcher specification, section Test structures.
 Hand-off views
 --------------
 
-``make views`` writes the views of both levels from the final databases:
-``build/views/original`` for the signed-off block and ``build/views/eco`` for
-the block after the kit-update ECO (``make kit-eco``). Each folder holds the
-same set, named ``ring_fetcher``:
+``make views`` writes the views of the three levels from the final databases:
+``build/views/original`` for the signed-off block, ``build/views/eco`` for
+the block after the kit-update ECO (``make kit-eco``) and
+``build/views/read_error`` for release 1.1 (``make read-error-eco``). Each
+folder holds the same set, named ``ring_fetcher``:
 
 ===========================  ==========================================================
 view                         contents
@@ -189,6 +190,34 @@ the worst output hold slack at FF from 36.6 to 35.1 ps (both on
 ``m_axi_araddr[11]`` and ``disp_data[66]``). The chip's clock balance and
 its checks against the block's ports therefore take the ECO'd Liberty
 views, not the original ones.
+
+Release 1.1: read errors
+------------------------
+
+Release 1.1 (level ``ring_fetcher_read_error``, ``make read-error-eco``) reads
+``m_axi_rresp``. A line that the fabric answers with SLVERR, DECERR or EXOKAY
+stops its queue, and the block sends an error notice in that queue's stream
+on the dispatcher port (Ring fetcher interface, sections Error notice and Read
+errors). Ports, pins, pin order, widths and the abstract are those of release
+1.0.
+
+What changes at the dispatcher port:
+
+* A transfer with ``disp_count`` = 0 is an error notice, never a packet. Its
+  ``disp_queue`` is the stopped queue and dword 0 of ``disp_data`` holds the
+  response code, the buffer level and the line's index in its buffer; the
+  other dwords are zero. A dispatcher must accept ``disp_count`` = 0 from
+  release 1.1 and must not take it as an empty packet.
+* The notice follows every packet of its queue that left before it. Packets of
+  other queues may come on either side of it.
+* The host recovers with its own configuration words: it reconfigures the
+  stopped queue and enables it again.
+
+The scan chains keep their ports and their number. The ECO adds 310 scan
+flip-flops, each stitched into a ``clk_core`` chain near it, so chains 1 to 15
+grow from 1,128 or 1,129 flip-flops to 1,149 or 1,150. Chain 0 (``clk_host``,
+491 flip-flops) is unchanged (run 100). A chip-level pattern set for release
+1.0 does not fit release 1.1.
 
 Host and IOMMU obligations
 --------------------------

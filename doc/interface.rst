@@ -103,9 +103,10 @@ A CONTROL with enable 1 first disables the queue if it is enabled. It is then
 held back, and no later word is taken from the crossing FIFO, until the queue
 has no run in the fetch engine and no line in the outstanding table or the
 reorder buffer. From release 1.1 it is also held back while an error notice of
-the queue waits to be loaded into the dispatcher port (section Read errors). It
-then writes the ring size and address-space index, sets the ring pointer,
-buffer level and write pointer to 0, clears pending and enables the queue.
+the queue waits to be loaded into the dispatcher port (sections Read errors and
+Error notice). It then writes the ring size and address-space index, sets the
+ring pointer, buffer level and write pointer to 0, clears pending and enables
+the queue.
 While a word is held back the FIFO fills, and ``host_ready`` falls.
 
 Rings
@@ -207,6 +208,22 @@ and no later packet of that enable period follows it. It leaves before any
 packet of the queue's next enable period. Packets of other queues may leave
 before or after it. At most one packet or notice leaves per cycle.
 
+The block holds at most two transfers for the port, the one on the pins and
+one waiting behind it. After the stop has taken effect, the notice is placed
+on the pins in the first cycle in which no transfer waits behind the one there
+and the port is free (``disp_valid`` low or ``disp_ready`` high). A packet that
+would have been placed on the pins in that cycle waits behind the notice.
+
+Release 1.1 does not bound the notice's wait. Apart from a packet that yields
+to a notice, a transfer waits behind the one on the pins only after a cycle in
+which ``disp_ready`` was low while ``disp_valid`` was high. If the dispatcher
+holds ``disp_ready`` low in exactly the cycles in which no transfer waits,
+while other queues have a packet ready in every cycle, the notice is never
+placed. A CONTROL enable of the stopped queue and all host words behind it
+then wait as long (section Host commands), and so does every later bad line
+with the lines behind it (section Read errors). A dispatcher that holds
+``disp_ready`` high for two cycles in a row lets the notice through.
+
 AXI read port
 -------------
 
@@ -261,8 +278,14 @@ report. So is a bad line whose queue has been disabled, reconfigured,
 redirected or stopped since the line's run was granted.
 
 Every packet of the queue that ends before the bad line's first used dword is
-dispatched as usual. The packet in progress at that dword and the rest of the
-line are dropped, and the queue stops as if the host had disabled it:
+dispatched as usual, and the block decides on the stop only after all of them
+have left the parser. If one of them is a taken indirect-buffer call, or the
+queue returns from an indirect buffer before the bad line, the queue is
+redirected as usual, and the bad line, now off its path, is dropped without a
+report. So is the bad line of a queue that the host disables or reconfigures
+before the stop takes effect (section Where requests meet). Otherwise the
+packet in progress at the first used dword and the rest of the line are
+dropped, and the queue stops as if the host had disabled it:
 
 * its enable and pending flags are cleared, its epoch is incremented and it
   fetches no more,
@@ -272,9 +295,7 @@ line are dropped, and the queue stops as if the host had disabled it:
   cleared. The record still takes its COMPLETE in order and restarts nothing
   (section Misses and faults).
 
-The block then sends the queue's error notice (section Error notice). A host
-disable or reconfiguration of the queue that is applied before the stop
-cancels the stop and its notice (section Where requests meet).
+The block then sends the queue's error notice (section Error notice).
 
 The queue stays disabled until the host restarts it with its configuration
 words: a BASE if the ring moves, then a CONTROL enable and a DOORBELL. The
@@ -283,12 +304,23 @@ been loaded into the dispatcher port (section Host commands). The queue starts
 again at dword 0 of its ring. The block does not resume the stopped stream.
 
 Other queues keep their state and their streams. The parser holds at most one
-bad line at a time. While it holds one, from the read of the line's first half
-until its notice is loaded into the dispatcher port or the line is dropped, a
-bad line that reaches the reorder buffer's head is not read, and the lines of
-all queues behind it wait with it, because the buffer is read in order. A read
-error therefore delays the other queues by a few cycles, or for as long as the
-dispatcher stalls the notice.
+bad line at a time, from the read of the line's first half until the line's
+notice is loaded into the dispatcher port or the block has found that the line
+stops nothing. Meanwhile a bad line that reaches the reorder buffer's head is
+not read, and the lines of all queues behind it wait with it, because the
+buffer is read in order. Good lines are never held, so a single bad line holds
+back no other queue. A second bad line that reaches the head while the first
+is held waits until the first is settled, for as long as the notice waits if
+the first one stops its queue (section Error notice).
+
+Release 1.1 passes a run of bad lines slowly. Each bad line is read only after
+the previous one has been settled, so the reorder buffer's head takes about six
+cycles for each bad line instead of about two, and the lines of every queue
+behind the run wait. The line that stops its queue takes longer, until its
+notice is loaded. A run forms, for example, when a page returns DECERR and one
+queue has 32 lines of it in flight. The first line stops the queue, and the
+other 31 pass the head one at a time as stale lines. The figure of six cycles
+is an estimate from the depth of the read path, not a measurement.
 
 IOMMU link
 ----------
@@ -509,23 +541,31 @@ Queues against each other
 
   From release 1.1 a read error stops only its own queue. While the parser
   holds a bad line, a bad line of any queue at the reorder buffer's head waits,
-  and the lines behind it wait too (section Read errors). The order of notices
-  between queues is free, as for packets.
+  and the lines behind it wait too, so a run of bad lines slows every queue
+  (section Read errors). The order of notices between queues is free, as for
+  packets.
 
 Read error against a host disable or reconfiguration
   From release 1.1. A CONTROL or BASE word of the queue disables it first
-  (section Host commands). Such a word cancels the stop and its notice when it
-  is applied while the bad line waits in the parser behind a stalled
-  dispatcher, in the cycle in which the parser takes the line's first used
-  dword, or in any later cycle up to the one in which the stop would take
-  effect. The bad line is then dropped without a report, and the host's
-  words take effect as in release 1.0. A word applied after the stop finds
-  the queue disabled and does not cancel the notice.
+  (section Host commands). The parser drops the beat that holds the bad
+  line's first used dword, and from then on every later beat of the queue
+  with the line's epoch, until the epoch has moved. It decides the stop once
+  every packet of the queue that ends before that dword has left, at the
+  earliest in the cycle after it drops the beat. The stop takes effect in the
+  cycle after the decision, or later while host words disable other queues.
+  A host disable of another queue in that cycle delays the stop by a cycle
+  and changes nothing else.
 
-  The stop takes effect in the cycle after the parser takes the line's first
-  used dword, or later while host words disable other queues. A host disable
-  of another queue in that cycle delays the stop by a cycle and changes
-  nothing else.
+  A disable or reconfiguration of the queue that is applied before the stop
+  takes effect cancels the stop and its notice. This holds while the bad line
+  waits in the parser behind a stalled dispatcher, between the drop and the
+  decision, in the decision cycle, and in every later cycle up to and
+  including the one in which the stop would take effect. The bad line is then
+  dropped, the queue's later beats of that epoch are dropped too, and no
+  notice is sent. No packet that needs a dword of the bad line, and no later
+  packet of that enable period, is dispatched, and the host's words take
+  effect as in release 1.0. A word applied after the stop finds the queue
+  disabled and does not cancel the notice.
 
 Read error against a doorbell
   From release 1.1. A doorbell of the queue applied in the same cycle as the
@@ -543,13 +583,17 @@ Read error against a fault of the same queue
   takes no record. An XLATE with read permission for such a miss is installed.
 
 Read error against an indirect-buffer jump or return
-  From release 1.1. A call or a buffer end that the parser takes before the
-  bad line's first used dword redirects the queue as usual. The bad line then
-  belongs to the old path and is dropped without a report. A call packet with
-  a dword in the bad line is never decoded, so no jump is sent and the queue
-  stops. When the last line of an indirect buffer is bad and has a used
-  dword, the return is not sent and the queue stops. A bad line inside a called
-  buffer reports that buffer's level and the line's index in it.
+  From release 1.1. The stop is decided only after every packet of the queue
+  that ends before the bad line's first used dword has left the parser. A
+  call among those packets, or a buffer end before the bad line, therefore
+  redirects the queue as usual, even when the bad line has already reached
+  the parser. The bad line then belongs to the old path and is dropped
+  without a report, as are the queue's later beats of the old epoch. A call
+  packet with a dword in the bad line is never decoded, so no jump is sent
+  and the queue stops. When the last line of an indirect buffer is bad and
+  has a used dword, the return is not sent and the queue stops. A bad line
+  inside a called buffer reports that buffer's level and the line's index in
+  it.
 
 Read error on a line that is read again
   From release 1.1. A restart line, a line read again after a write pointer

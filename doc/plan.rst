@@ -1314,8 +1314,10 @@ write sets them to the beat's response only while they are still 0 (OKAY).
 They therefore hold the first response of the line that was not OKAY (1
 EXOKAY, 2 SLVERR, 3 DECERR), and a line is bad when its code is not 0. The
 head line's code is copied into the slot register at the macro pins with each
-half, and travels with the beat through the parser's input skid buffer (head
-and spare) into the decode register (``p_code``).
+half, and travels with the beat through the parser's input skid buffer
+(``head_code``, ``spare_code``) into the decode register (``p_code``).
+
+The change adds 310 flip-flops, and ``doorbell_config`` gains none.
 
 =====================  ====================  ========
 register               unit                  bits
@@ -1324,17 +1326,22 @@ register               unit                  bits
 ``rob_write_resp``     ``fetch_engine``      2
 line codes             ``reorder_buffer``    128 x 2
 slot codes             ``reorder_buffer``    4 x 2
-input skid codes       ``packet_parser``     2 x 2
-``p_code``             ``packet_parser``     2
 ``bad_in_flight``      ``reorder_buffer``    1
+``head_code``          ``packet_parser``     2
+``spare_code``         ``packet_parser``     2
+``p_code``             ``packet_parser``     2
+``bad_seen``           ``packet_parser``     1
 ``stop_valid``         ``packet_parser``     1
+``stop_wait``          ``packet_parser``     1
+``stop_request``       ``packet_parser``     1
+``notice_pending``     ``packet_parser``     1
 ``stop_queue``         ``packet_parser``     6
 ``stop_epoch``         ``packet_parser``     4
+``notice_code``        ``packet_parser``     2
+``notice_level``       ``packet_parser``     2
+``notice_index``       ``packet_parser``     16
+total                                        310
 =====================  ====================  ========
-
-The parser also holds the stop request until ``doorbell_config`` takes or
-cancels it, and the notice's queue, code, level and index until the notice is
-loaded.
 
 Reading the head line
 ~~~~~~~~~~~~~~~~~~~~~
@@ -1356,11 +1363,28 @@ The parser handles one bad line at a time, so it needs one stop record and one
 notice. The reorder buffer sets ``bad_in_flight`` when it reads the low half
 of a bad line. While the flag is set, a bad line at the head is not read. Its
 low half waits, and the lines behind it wait too, because the buffer is read in
-order. Good lines are never held. The flag clears when the notice is loaded
-into the dispatcher port registers, when the stop is cancelled, or when the
-bad line's second beat leaves the decode stage without a stop, because the
-line was dropped for another reason. An error therefore costs the other queues
-a few cycles, or as long as the dispatcher holds off the notice.
+order. Good lines are never held. The parser clears the flag (``bad_done``)
+in any of these cases:
+
+* the notice is loaded into the dispatcher port registers,
+* the host cancels the stop (``stop_cancel``),
+* the stop is decided not to hold,
+* the beat that decides the line leaves the decode stage without setting a
+  stop record. This is the line's first beat with a used dword, or its second
+  beat if it has none.
+
+A single bad line therefore holds back no other queue, but a run of bad lines
+passes the head one line at a time. The low half of a bad line is in the
+decode register four cycles after its read and can be taken at once. A line
+that stops nothing is decided in the next cycle, which clears the flag, and the
+next bad line is read in the cycle after that. The head thus takes about six
+cycles for each bad line instead of about two, and the lines of every queue
+behind the run wait. This figure is an estimate from the pipeline depth, not a
+measurement. The line that stops its queue keeps the flag set until its notice
+is loaded, however long the dispatcher holds the notice off (section Error
+notice). A page that returns DECERR while one queue has 32 lines of it in
+flight makes such a run. The first line stops the queue and the other 31
+follow as stale lines.
 
 Stop in the parser
 ~~~~~~~~~~~~~~~~~~
@@ -1370,28 +1394,47 @@ other than 0) is dropped and never written into the aligner. A first-half beat
 cuts the queue's stream as a stale line does. It waits in the decode stage
 until the packets already complete in the aligner have left, and the packet in
 progress is then discarded. The second half is dropped with it. When only the
-second half has used dwords, the packet in progress stays in the aligner
-unfinished until the next line that enters the parser discards it. No packet
-that needs a dword of the bad line is dispatched, and each packet that ends
-before the line's first used dword is dispatched as in release 1.0.
+second half has used dwords, it leaves the decode stage at once, and the
+packet in progress stays in the aligner unfinished until the next line that
+enters the parser discards it. No packet that needs a dword of the bad line is
+dispatched, and each packet that ends before the line's first used dword is
+dispatched as in release 1.0.
 
-The decision is taken when the bad beat leaves the decode stage (``p_take``).
-The stop applies only if, in that cycle:
+The line's first beat with a used dword sets the stop record (``stop_valid``,
+``stop_queue``, ``stop_epoch``) as it leaves the decode stage (``p_take``),
+whatever the queue's epoch is at that moment. Two cases set no record: an
+indirect-buffer jump or return of the same queue and epoch has already cut the
+line (``last_valid``, ``last_queue`` and ``last_epoch`` match it), or a record
+of the same queue and epoch exists. ``bad_seen`` marks a line that its first
+half has decided, so its second half decides nothing. While the record is
+valid, every later beat of that queue and epoch is dropped in the decode
+stage. The record clears in the cycle after ``epoch_vec`` shows the queue's
+epoch different from ``stop_epoch``. A beat that entered the decode register
+just before the epoch moved is therefore still dropped, and no later beat of
+the queue reaches the aligner with the line's epoch.
 
-* the queue's epoch in ``epoch_vec`` equals the line's epoch,
+The stop itself is decided later. The record also sets ``stop_wait``, and the
+decision is taken in the first cycle in which the aligner holds no complete
+packet of the queue and no return of it is pending, that is, when
+``ctx_valid && ctx_queue == stop_queue && (complete || ib_end)`` is false. This
+is at the earliest the cycle after the record is set. Complete packets of the
+queue that end before the bad dwords leave first. A call among them, or a
+pending return, fires as usual and cuts the line through ``last_valid``. The
+stop holds only if, in the decision cycle:
+
+* the queue's epoch in ``epoch_vec`` still equals ``stop_epoch``,
+* no jump or return of the same queue and epoch is recorded (``last_valid``,
+  ``last_queue`` and ``last_epoch`` do not match the record),
 * no epoch step of the queue is in flight (``inc_valid`` for it),
-* the host is not disabling the queue (``disable_now`` in ``doorbell_config``),
-* no indirect-buffer jump or return has cut the line (``last_valid``,
-  ``last_queue`` and ``last_epoch`` do not match it),
-* no stop of this queue and epoch is recorded.
+* the host is not disabling the queue (``disable_now`` in ``doorbell_config``).
 
-Otherwise the line is dropped without a stop or a notice, as a stale line, a
-line after a jump or return, or a line with no used dword. The epoch condition
-is the one under which a jump is applied. It gives a host disable or
+If it holds, ``stop_request`` is set. Otherwise the line is dropped without a
+stop or a notice, as a stale line or a line after a jump or return is. A line
+with no used dword sets no record and stops nothing. The epoch condition is
+the one under which a jump is applied. It gives a host disable or
 reconfiguration that came first precedence over the stop, even when the bad
-line waited in the parser behind a stalled dispatcher. A stop records
-``stop_valid``, ``stop_queue`` and ``stop_epoch``, and later beats of that
-queue and epoch are dropped in the decode stage until the queue's epoch moves.
+line waited in the parser behind a stalled dispatcher, and the record keeps the
+queue's later beats of that epoch out of the aligner in that case too.
 
 Stop in the doorbell unit
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1406,10 +1449,18 @@ record and clears its suspend. The record still takes its COMPLETE in order and
 restarts nothing.
 
 The epoch-step register carries one queue per cycle, so the stop waits while
-the host is disabling another queue. A host disable or reconfiguration of the
-same queue in the decision cycle, or in any cycle up to the one in which the
-stop would take effect, cancels the stop and its notice. A doorbell applied in
-the same cycle as the stop is lost, since the queue is disabled. The flags of
+the host is disabling another queue (``stop_taken`` needs ``disable_now``
+low). A host disable or reconfiguration of the same queue at any time before
+the stop takes effect cancels the stop and its notice:
+
+* before the decision, through the epoch compare or ``inc_valid``,
+* in the decision cycle, through ``disable_now``,
+* while ``stop_request`` waits, up to and including the cycle in which the
+  stop would take effect, through ``stop_cancel``.
+
+The bad line is then dropped, the record keeps the queue's later beats of that
+epoch out of the aligner, and no notice is sent. A doorbell applied in the
+same cycle as the stop is lost, since the queue is disabled. The flags of
 other queues do not change.
 
 Error notice
@@ -1418,25 +1469,37 @@ Error notice
 The notice carries the queue, the code, and the buffer level and line index of
 the bad line's tag (``p_level``, ``p_index``), in the format of the Ring
 fetcher interface, section Error notice. It is sent only when the stop takes
-effect. It is loaded into the dispatcher port registers (``disp_valid``,
-``disp_data``, ``disp_count``, ``disp_queue``) once the aligner holds no
-complete packet of the queue, the output skid buffer is empty and the port is
-free (``disp_valid`` low or ``disp_ready`` high). An unfinished packet of the
-queue does not hold it back, because no dword can complete that packet. In that cycle the notice has
-priority. A multiplexer at the D pins of the port registers selects it, and a
-packet dispatched in the same cycle goes into the output skid buffer behind
-it. The enables of the port registers' clock gate (``u_out_gate``) and of the
-skid buffer's gate (``u_spare_out_gate``) gain the notice's terms. Loading the
-notice clears ``bad_in_flight``.
+effect, which sets ``notice_pending``. It is loaded into the dispatcher port
+registers (``disp_valid``, ``disp_data``, ``disp_count``, ``disp_queue``) when
+``notice_pending`` is set, the output skid buffer is empty and the port is free
+(``disp_valid`` low or ``disp_ready`` high). It needs no condition on the
+aligner, because the decision has already waited for the queue's complete
+packets to leave. In that cycle the notice has priority. A multiplexer at the D
+pins of the port registers selects it, and a packet dispatched in the same
+cycle goes into the output skid buffer behind it. The enables of the port
+registers' clock gate (``u_out_gate``) and of the skid buffer's gate
+(``u_spare_out_gate``) gain the notice's terms. Loading the notice clears
+``bad_in_flight``.
 
 The notice follows each packet of its queue that was dispatched before it.
 Packets of other queues may come before or after it. A CONTROL enable of the
 stopped queue is held back until the notice has been loaded, as it is while
-the queue has lines in flight, because the live query of ``doorbell_config``
-also reports a waiting notice of the queue. No packet of the queue's next
-enable period can then pass the notice. The host recovers with its
-configuration words and rings again, and the block offers no resume inside
-the stream.
+the queue has lines in flight, because ``live_seen`` in ``doorbell_config``
+also takes a waiting notice of the command's queue (``notice_pending`` with
+``stop_queue`` equal to ``cmd_queue``). No packet of the queue's next enable
+period can then pass the notice. The host recovers with its configuration
+words and rings again, and the block offers no resume inside the stream.
+
+The wait for the notice has no bound. The skid buffer fills only in a cycle in
+which a packet is dispatched while ``disp_valid`` is high and ``disp_ready``
+low, or behind the notice itself. If the dispatcher drops ``disp_ready`` in
+exactly the cycles in which the skid buffer is empty, while other queues
+dispatch in every cycle, the notice never loads. The held CONTROL enable, the
+host words behind it and any later bad line at the reorder buffer's head wait
+with it. Two cycles in a row with ``disp_ready`` high always let the notice
+through, because the first empties the skid buffer if it is full. This limit
+is stated in the Ring fetcher interface, section Error notice, and is not
+fixed in release 1.1.
 
 ECO method
 ~~~~~~~~~~

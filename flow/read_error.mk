@@ -26,8 +26,10 @@ $(STAMPS)/read_error_copy.done: $(STAMPS)/read_error_copy.sha $(if $(wildcard $(
 
 read-error-copy: $(STAMPS)/read_error_copy.done
 
-$(STAMPS)/read_error_synth.sha: $(STAMPS)/read_error_copy.sha FORCE
-	@flow/scripts/stamp.sh $@ $< flow/read_error.mk flow/config.mk flow/synth.mk
+# Synthesis hashes the RTL alone, so that bench, model and case changes do not reach the layout.
+$(STAMPS)/read_error_synth.sha: FORCE
+	@flow/scripts/stamp.sh $@ $(RTL) $(wildcard eco/read_error/rtl/*.v) flow/scripts/read_error_copy.sh \
+	  flow/config.mk flow/synth.mk flow/scripts/kit_update.py
 
 $(STAMPS)/read_error_synth.done: $(STAMPS)/read_error_synth.sha $(STAMPS)/read_error_copy.done \
 	  $(if $(wildcard $(READ_ERROR_SYNTH)/results/1_2_yosys.v),,FORCE)
@@ -49,7 +51,7 @@ ORFS_READ_ERROR_LOGIC = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: read-error-logic
 $(STAMPS)/read_error_logic.sha: FORCE
-	@flow/scripts/stamp.sh $@ eco/read_error/eco_logic.v flow/read_error.mk flow/config.mk flow/synth.mk
+	@flow/scripts/stamp.sh $@ eco/read_error/eco_logic.v flow/config.mk flow/synth.mk flow/scripts/kit_update.py
 
 $(STAMPS)/read_error_logic.done: $(STAMPS)/read_error_logic.sha $(if $(wildcard $(READ_ERROR_LOGIC)/results/1_2_yosys.v),,FORCE)
 	@$(MAKE) --no-print-directory kit-update
@@ -97,8 +99,9 @@ $(STAMPS)/read_error_place.done: $(STAMPS)/read_error_place.sha $(STAMPS)/read_e
 .PHONY: read-error-place
 read-error-place: $(STAMPS)/read_error_place.done
 
-# routing of the patch's nets
-# detailed routing runs its first READ_ERROR_ROUTE_ITERATIONS iterations
+# routing of the patch's nets: detailed routing of the whole block on this many threads, for at
+# most this many iterations
+export READ_ERROR_ROUTE_THREADS ?= 4
 export READ_ERROR_ROUTE_ITERATIONS ?= 20
 $(STAMPS)/read_error_route.sha: $(STAMPS)/read_error_place.sha FORCE
 	@flow/scripts/stamp.sh $@ $< flow/scripts/read_error_route.tcl
@@ -113,3 +116,50 @@ $(STAMPS)/read_error_route.done: $(STAMPS)/read_error_route.sha $(STAMPS)/read_e
 
 .PHONY: read-error-route
 read-error-route: $(STAMPS)/read_error_route.done
+
+# extraction with the updated kit's rules, repair by Vt swaps, fill, and the final views
+$(STAMPS)/read_error_final.sha: $(STAMPS)/read_error_route.sha FORCE
+	@flow/scripts/stamp.sh $@ $< flow/scripts/read_error_final.tcl flow/scripts/kit_eco_extract.tcl \
+	  flow/scripts/vt_swap.tcl flow/scripts/gds_vias.py flow/kit.mk
+
+$(STAMPS)/read_error_final.done: $(STAMPS)/read_error_final.sha $(STAMPS)/read_error_route.done \
+	  $(if $(wildcard $(READ_ERROR_RESULTS)/6_final.gds),,FORCE)
+	cp $(READ_ERROR_RESULTS)/7_start.sdc $(READ_ERROR_RESULTS)/6_start.sdc
+	$(ORFS_READ_ERROR) run RUN_SCRIPT=$(CURDIR)/flow/scripts/kit_eco_extract.tcl RUN_LOG_NAME_STEM=8_4_extract \
+	  KIT_ECO_DB=8_3_route.odb KIT_ECO_SPEF=8_3_route.spef
+	/usr/bin/time -f 'repair: elapsed %e s, peak memory %M KB' -o $(READ_ERROR_WORK)/logs/8_4_final.time \
+	  $(ORFS_READ_ERROR) run RUN_SCRIPT=$(CURDIR)/flow/scripts/read_error_final.tcl RUN_LOG_NAME_STEM=8_4_final
+	@grep -E 'FLW-(0965|115)' $(READ_ERROR_WORK)/logs/8_4_final.log
+	cp $(READ_ERROR_RESULTS)/7_start.sdc $(READ_ERROR_RESULTS)/6_final.sdc
+	$(ORFS_READ_ERROR) run RUN_SCRIPT=$(CURDIR)/flow/scripts/kit_eco_extract.tcl RUN_LOG_NAME_STEM=8_5_extract \
+	  KIT_ECO_DB=6_final.odb KIT_ECO_SPEF=6_final.spef
+	$(ORFS_READ_ERROR) do-gds
+	$(PYTHON_EXE) flow/scripts/gds_vias.py $(READ_ERROR_RESULTS)/6_final.gds
+	$(PYTHON_EXE) flow/checks/banned.py --banned $(KIT_UPDATE)/banned_masters.txt \
+	  --netlist $(READ_ERROR_RESULTS)/6_final.v --gds $(READ_ERROR_RESULTS)/6_final.gds --top ring_fetcher
+	@touch $@
+
+.PHONY: read-error-final
+read-error-final: $(STAMPS)/read_error_final.done
+read-error-eco: $(STAMPS)/read_error_final.done
+
+# own checks of the new level: SLVT share, scan shift through every chain at its new length, the
+# four-state check of the patched RTL, floorplan and scan targets, and banned masters
+SIGNOFF_READ_ERROR_OUT := $(CURDIR)/build/signoff_read_error
+READ_ERROR_CHECKS := "vt-check VT_DB=$(READ_ERROR_RESULTS)/6_final.odb" \
+	"scan-check SCAN_DB=$(READ_ERROR_RESULTS)/6_final.odb SCAN_SIM_NETLIST=$(READ_ERROR_RESULTS)/6_final.v SCAN_REPORT=$(READ_ERROR_WORK)/logs/8_2_place.log" \
+	"xcheck RTL='$(READ_ERROR_RTL)'" \
+	"check-floorplan PLACED_DB=$(READ_ERROR_RESULTS)/6_final.odb" \
+	"check-banned BANNED_NETLIST=$(READ_ERROR_RESULTS)/6_final.v BANNED_GDS=$(READ_ERROR_RESULTS)/6_final.gds" \
+	"check-banned-selftest BANNED_NETLIST=$(READ_ERROR_RESULTS)/6_final.v BANNED_GDS=$(READ_ERROR_RESULTS)/6_final.gds"
+
+# continuous integration of the new level: its bench on the patched RTL, and its constraints on
+# the patched synthesis
+.PHONY: signoff-design-read-error early-read-error
+signoff-design-read-error: read-error-copy
+	signoff run signoff/ring_fetcher_read_error.toml --only lock,design,bench -j $(CI_SIGNOFF_JOBS) \
+	  --out $(CURDIR)/build/ci/signoff_read_error
+
+early-read-error: read-error-synth
+	signoff run signoff/ring_fetcher_read_error.toml --early $(READ_ERROR_SYNTH)/results/1_2_yosys.v \
+	  --out $(READ_ERROR_WORK)/signoff_early

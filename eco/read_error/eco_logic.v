@@ -39,13 +39,12 @@ module eco_read_error (
   input  wire [255:0] epoch_n,
   input  wire         inc_valid_n,
   input  wire [5:0]   inc_queue_n,
-  input  wire         epoch_change_valid_n,
-  input  wire [5:0]   epoch_change_queue_n,
   input  wire [4:0]   fill_n,
   input  wire [15:0]  read_select_n,
   input  wire [47:0]  header_n,
   input  wire         ctx_valid_n,
   input  wire [5:0]   ctx_queue_n,
+  input  wire         ib_end_n,
   input  wire         spare_out_valid_n,
   input  wire         disp_valid_n,
   input  wire         disp_ready,
@@ -141,8 +140,6 @@ module eco_read_error (
     .epoch_n              (epoch_n),
     .inc_valid_n          (inc_valid_n),
     .inc_queue_n          (inc_queue_n),
-    .epoch_change_valid_n (epoch_change_valid_n),
-    .epoch_change_queue_n (epoch_change_queue_n),
     .disable_valid        (inc_valid_d),
     .cmd_queue_n          (cmd_queue_n),
     .fill_n               (fill_n),
@@ -150,6 +147,7 @@ module eco_read_error (
     .header_n             (header_n),
     .ctx_valid_n          (ctx_valid_n),
     .ctx_queue_n          (ctx_queue_n),
+    .ib_end_n             (ib_end_n),
     .spare_out_valid_n    (spare_out_valid_n),
     .disp_valid_n         (disp_valid_n),
     .disp_ready           (disp_ready),
@@ -326,8 +324,6 @@ module eco_packet_parser (
   input  wire [255:0] epoch_n,
   input  wire         inc_valid_n,
   input  wire [5:0]   inc_queue_n,
-  input  wire         epoch_change_valid_n,
-  input  wire [5:0]   epoch_change_queue_n,
   input  wire         disable_valid,
   input  wire [5:0]   cmd_queue_n,
   input  wire [4:0]   fill_n,
@@ -335,6 +331,7 @@ module eco_packet_parser (
   input  wire [47:0]  header_n,
   input  wire         ctx_valid_n,
   input  wire [5:0]   ctx_queue_n,
+  input  wire         ib_end_n,
   input  wire         spare_out_valid_n,
   input  wire         disp_valid_n,
   input  wire         disp_ready,
@@ -399,36 +396,42 @@ module eco_packet_parser (
     end
   end
 
-  // stop decision
+  // stop record and decision
   wire [5:0]  p_queue;
   wire [3:0]  p_epoch;
   wire [3:0]  epoch_now;
   wire        p_bad;
   wire        p_cut;
   wire        stop_match;
-  wire        epoch_held;
-  wire        stop_event;
   wire        bad_decided;
+  wire        bad_cut;
+  wire        stop_moved;
+  wire        stop_ready;
+  wire        stop_holds;
   reg         stop_valid;
   reg  [3:0]  stop_epoch;
+  reg         stop_wait;
   reg         bad_seen;
   reg  [1:0]  notice_code;
   reg  [1:0]  notice_level;
   reg  [15:0] notice_index;
-  wire        notice_ready;
   wire        notice_load;
   wire [31:0] notice_word;
 
   assign p_queue = ~p_queue_n;
   assign p_epoch = ~p_epoch_n;
-  assign epoch_now = ~epoch_n[p_queue*4 +: 4];
   assign p_bad = p_code != 2'b00 && p_count_n != 4'hf;
   assign p_cut = !last_valid_n && p_queue_n == last_queue_n && p_epoch_n == last_epoch_n;
   assign stop_match = stop_valid && p_queue == stop_queue && p_epoch == stop_epoch;
-  assign epoch_held = epoch_now == p_epoch && !(!inc_valid_n && inc_queue_n == p_queue_n) && !(disable_valid && cmd_queue_n == p_queue_n);
-  assign stop_event = p_take && p_bad && !bad_seen && !stop_match && !p_cut && epoch_held;
   assign bad_decided = p_take && p_code != 2'b00 && !bad_seen && (p_bad || !p_half_n);
+  assign bad_cut = bad_decided && p_bad && !stop_match && !p_cut;
   assign p_drop_n_new = p_drop_n && !p_bad && !stop_match;
+
+  assign epoch_now = ~epoch_n[stop_queue*4 +: 4];
+  assign stop_moved = epoch_now != stop_epoch;
+  assign stop_ready = stop_wait && !(!ctx_valid_n && ~ctx_queue_n == stop_queue && (complete || !ib_end_n));
+  assign stop_holds = !stop_moved && !(!last_valid_n && ~last_queue_n == stop_queue && ~last_epoch_n == stop_epoch)
+    && !(!inc_valid_n && ~inc_queue_n == stop_queue) && !(disable_valid && ~cmd_queue_n == stop_queue);
 
   always @(posedge clk) begin
     if (rst) begin
@@ -443,15 +446,21 @@ module eco_packet_parser (
   always @(posedge clk) begin
     if (rst) begin
       stop_valid <= 1'b0;
+      stop_wait <= 1'b0;
       stop_request <= 1'b0;
       notice_pending <= 1'b0;
     end else begin
-      if (stop_event) begin
+      if (bad_cut) begin
         stop_valid <= 1'b1;
-      end else if (!inc_valid_n && ~inc_queue_n == stop_queue || !epoch_change_valid_n && ~epoch_change_queue_n == stop_queue) begin
+      end else if (stop_moved) begin
         stop_valid <= 1'b0;
       end
-      if (stop_event) begin
+      if (bad_cut) begin
+        stop_wait <= 1'b1;
+      end else if (stop_ready) begin
+        stop_wait <= 1'b0;
+      end
+      if (stop_ready && stop_holds) begin
         stop_request <= 1'b1;
       end else if (stop_taken || stop_cancel) begin
         stop_request <= 1'b0;
@@ -471,7 +480,7 @@ module eco_packet_parser (
       notice_code <= 2'b00;
       notice_level <= 2'd0;
       notice_index <= 16'd0;
-    end else if (stop_event) begin
+    end else if (bad_cut) begin
       stop_queue <= p_queue;
       stop_epoch <= p_epoch;
       notice_code <= p_code;
@@ -480,12 +489,12 @@ module eco_packet_parser (
     end
   end
 
-  assign bad_done = notice_load || stop_cancel || bad_decided && !stop_event;
+  assign bad_done = notice_load || stop_cancel || stop_ready && !stop_holds || bad_decided && !bad_cut;
 
   // complete packet at the read slot, as the aligner decodes it
-  wire [4:0] fill;
-  wire [2:0] length_minus_one;
-  wire       complete;
+  wire [4:0]  fill;
+  wire [2:0]  length_minus_one;
+  wire        complete;
   wire [47:0] header_terms;
 
   assign fill = ~fill_n;
@@ -502,8 +511,7 @@ module eco_packet_parser (
   assign complete = fill != 5'd0 && fill > {2'b00, length_minus_one};
 
   // notice
-  assign notice_ready = notice_pending && !(!ctx_valid_n && ~ctx_queue_n == stop_queue && complete);
-  assign notice_load = notice_ready && spare_out_valid_n && (disp_valid_n || disp_ready);
+  assign notice_load = notice_pending && spare_out_valid_n && (disp_valid_n || disp_ready);
   assign notice_word = {notice_index, 10'd0, notice_level, 2'd0, notice_code};
 
   assign out_load_new = out_load || notice_load;

@@ -4,6 +4,13 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 source $::env(READ_ERROR_PATCH)
 
+# the start's cells, for the ECO's figures
+set file [open $::env(RESULTS_DIR)/7_start.cells w]
+foreach inst [$block getInsts] {
+  puts $file [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+close $file
+
 # registers of the database by their RTL name, without the synthesis suffix
 # The database escapes the brackets of bus bits in instance names.
 set registers [dict create]
@@ -97,7 +104,7 @@ dict set reads read_line_n [register_nets {u_reorder_buffer.read_line[%d]} 7 QN]
 dict set reads read_here [gate_nets {u_reorder_buffer.g_macro[%d].u_tag_gate.u_icg} 4 ENA]
 dict set reads slot_full_n [register_nets {u_reorder_buffer.slot_full[%d]} 4 QN]
 dict set reads out_slot_n [register_nets {u_reorder_buffer.out_slot[%d]} 2 QN]
-foreach name {head_valid spare_valid p_valid p_drop p_half last_valid ctx_valid spare_out_valid disp_valid} {
+foreach name {head_valid spare_valid p_valid p_drop p_half last_valid ctx_valid ib_end spare_out_valid disp_valid} {
   dict set reads ${name}_n [list [register_net u_packet_parser.$name QN]]
 }
 dict set reads head_valid_d [list [register_net u_packet_parser.head_valid D]]
@@ -112,8 +119,6 @@ dict set reads last_epoch_n [register_nets {u_packet_parser.redirect_epoch[%d]} 
 dict set reads epoch_n [register_nets {u_queue_context.g_epoch[%d].value[%d]} 256 QN 4]
 dict set reads inc_valid_n [list [register_net u_doorbell_config.inc_valid QN]]
 dict set reads inc_queue_n [register_nets {u_doorbell_config.inc_queue[%d]} 6 QN]
-dict set reads epoch_change_valid_n [list [register_net u_queue_context.epoch_change_valid QN]]
-dict set reads epoch_change_queue_n [register_nets {u_queue_context.epoch_change_queue[%d]} 6 QN]
 dict set reads header_n [register_nets {u_packet_parser.g_slot[%d].slot_data[%d]} 48 QN 3]
 dict set reads disp_ready [list [port_net disp_ready]]
 dict set reads out_load [list [gate_net u_packet_parser.u_out_gate.u_icg ENA]]

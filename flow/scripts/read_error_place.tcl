@@ -293,7 +293,10 @@ dict for {chain length} $lengths {
     incr core_total $length
   }
 }
+# Each clk_core chain may reach room_limit - 1 flip-flops, and as many chains as the remainder
+# needs one more.
 set room_limit [expr {($core_total + [llength $new_flops] + 14) / 15}]
+set long_chains [expr {($core_total + [llength $new_flops]) - 15 * ($room_limit - 1)}]
 set candidates {}
 dict for {name chain} $chain_of {
   if {$chain != $host_chain} {
@@ -313,8 +316,12 @@ foreach inst $new_flops {
   foreach item [lsort -integer -index 0 $order] {
     set other [lindex $item 1]
     set chain [dict get $chain_of [$other getName]]
-    if {[dict get $lengths $chain] >= $room_limit} {
+    set length [dict get $lengths $chain]
+    if {$length >= $room_limit || $length == $room_limit - 1 && $long_chains == 0} {
       continue
+    }
+    if {$length == $room_limit - 1} {
+      incr long_chains -1
     }
     # after the existing flip-flop and any new ones already behind it
     set last $other

@@ -53,8 +53,16 @@ global_route -end_incremental
 write_db $::env(RESULTS_DIR)/8_3_global.odb
 
 # detailed routing of the whole block, in which only those nets are open
-set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/8_3_route_drc.rpt -droute_end_iter $::env(READ_ERROR_ROUTE_ITERATIONS) -verbose 1
+# The detailed router holds the whole block's pin access and tracks whatever is open: run 98
+# held 21.5 GB when its track assignment ended and, on 8 threads, reached 25.6 GB at a tenth of
+# its first iteration. Window sessions of the patch's nets (eco_route.tcl), which hold every
+# other net as it is, left most of a trial window's nets open against the blocked gcells
+# around it after one iteration (run 99). The whole block is therefore routed on
+# READ_ERROR_ROUTE_THREADS threads, which keeps the router's own tiles few, and the router may
+# rip up other nets where the patch's nets meet them.
+set_thread_count $::env(READ_ERROR_ROUTE_THREADS)
+detailed_route -output_drc $::env(REPORTS_DIR)/8_3_route_drc.rpt -droute_end_iter $::env(READ_ERROR_ROUTE_ITERATIONS) \
+  -verbose 1
 if {[design_is_routed]} {
   utl::info FLW 1141 "Every net is routed."
 } else {

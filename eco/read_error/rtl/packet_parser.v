@@ -23,8 +23,6 @@ module packet_parser (
   input  wire [255:0] epoch_vec,
   input  wire         inc_valid,
   input  wire [5:0]   inc_queue,
-  input  wire         epoch_change_valid,
-  input  wire [5:0]   epoch_change_queue,
   input  wire         disable_valid,
   input  wire [5:0]   disable_queue,
 
@@ -602,26 +600,34 @@ module packet_parser (
   endgenerate
 
   // read-error stop
-  // The decision is taken as the bad beat leaves the decode register. It holds only while the
-  // queue's epoch is the line's and no disable of the queue is in flight or being applied.
+  // A bad line's first beat with a dword in range is dropped and records its queue and epoch, so
+  // that the queue's later beats are dropped until the epoch has moved. The stop is decided once
+  // no complete packet or return of the queue is left before it: a jump or return among them
+  // cuts the line, and the stop holds only while the queue's epoch is the line's and no disable
+  // of the queue is in flight or being applied.
   wire [3:0]  epoch_now;
-  wire        epoch_held;
-  wire        stop_event;
   wire        bad_decided;
+  wire        bad_cut;
+  wire        stop_moved;
+  wire        stop_ready;
+  wire        stop_holds;
   reg         bad_seen;
+  reg         stop_wait;
   reg  [1:0]  notice_code;
   reg  [1:0]  notice_level;
   reg  [15:0] notice_index;
-  wire        notice_ready;
   wire        notice_load;
   wire [31:0] notice_word;
 
-  assign epoch_now = epoch_vec[p_queue*4 +: 4];
-  assign epoch_held = epoch_now == p_epoch && !(inc_valid && inc_queue == p_queue) && !(disable_valid && disable_queue == p_queue);
-  assign stop_event = p_take && p_bad && !bad_seen && !stop_match && !p_cut && epoch_held;
-
   // the line's first beat with a dword in range decides it, or its second beat if it has none
   assign bad_decided = p_take && p_code != 2'b00 && !bad_seen && (p_bad || p_half);
+  assign bad_cut = bad_decided && p_bad && !stop_match && !p_cut;
+
+  assign epoch_now = epoch_vec[stop_queue*4 +: 4];
+  assign stop_moved = epoch_now != stop_epoch;
+  assign stop_ready = stop_wait && !(ctx_valid && ctx_queue == stop_queue && (complete || ib_end));
+  assign stop_holds = !stop_moved && !(last_valid && last_queue == stop_queue && last_epoch == stop_epoch)
+    && !(inc_valid && inc_queue == stop_queue) && !(disable_valid && disable_queue == stop_queue);
 
   always @(posedge clk) begin
     if (rst) begin
@@ -636,15 +642,21 @@ module packet_parser (
   always @(posedge clk) begin
     if (rst) begin
       stop_valid <= 1'b0;
+      stop_wait <= 1'b0;
       stop_request <= 1'b0;
       notice_pending <= 1'b0;
     end else begin
-      if (stop_event) begin
+      if (bad_cut) begin
         stop_valid <= 1'b1;
-      end else if (inc_valid && inc_queue == stop_queue || epoch_change_valid && epoch_change_queue == stop_queue) begin
+      end else if (stop_moved) begin
         stop_valid <= 1'b0;
       end
-      if (stop_event) begin
+      if (bad_cut) begin
+        stop_wait <= 1'b1;
+      end else if (stop_ready) begin
+        stop_wait <= 1'b0;
+      end
+      if (stop_ready && stop_holds) begin
         stop_request <= 1'b1;
       end else if (stop_taken || stop_cancel) begin
         stop_request <= 1'b0;
@@ -664,7 +676,7 @@ module packet_parser (
       notice_code <= 2'b00;
       notice_level <= 2'd0;
       notice_index <= 16'd0;
-    end else if (stop_event) begin
+    end else if (bad_cut) begin
       stop_queue <= p_queue;
       stop_epoch <= p_epoch;
       notice_code <= p_code;
@@ -673,7 +685,7 @@ module packet_parser (
     end
   end
 
-  assign bad_done = notice_load || stop_cancel || bad_decided && !stop_event;
+  assign bad_done = notice_load || stop_cancel || stop_ready && !stop_holds || bad_decided && !bad_cut;
 
   // output skid buffer at the dispatcher pins
   reg          spare_out_valid;
@@ -683,10 +695,8 @@ module packet_parser (
   wire         out_clk;
   wire         spare_out_clk;
 
-  // The notice waits until no complete packet of its queue is left in the aligner, and then takes
-  // the port ahead of a packet dispatched in the same cycle, which goes to the skid.
-  assign notice_ready = notice_pending && !(ctx_valid && ctx_queue == stop_queue && complete);
-  assign notice_load = notice_ready && !spare_out_valid && (!disp_valid || disp_ready);
+  // The notice takes the port ahead of a packet dispatched in the same cycle, which goes to the skid.
+  assign notice_load = notice_pending && !spare_out_valid && (!disp_valid || disp_ready);
   assign notice_word = {notice_index, 10'd0, notice_level, 2'd0, notice_code};
 
   assign out_ready = !spare_out_valid;

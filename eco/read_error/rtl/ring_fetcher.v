@@ -542,8 +542,6 @@ module ring_fetcher #(
     .epoch_vec       (epoch_vec),
     .inc_valid       (inc_valid),
     .inc_queue       (inc_queue),
-    .epoch_change_valid (epoch_change_valid),
-    .epoch_change_queue (epoch_change_queue),
     .disable_valid   (disable_valid),
     .disable_queue   (disable_queue),
     .stop_request    (stop_request),
