@@ -231,11 +231,118 @@ specification.
        until a record is free, and the queue then translates again.
      - ``test=fault_storm``, ``test=records``, and the IOMMU link model
 
+Review of release 1.1
+---------------------
+
+The read-error change (Ring fetcher specification, section Release 1.1: AXI read errors) was
+reviewed twice, each time by one reviewer who had no part in it. The first review, of the plan
+before the patch, gave findings 11 to 16. The second, of the written specification and RTL patch,
+worked concrete cases through them and gave findings 17 to 22. Bench runs are named as above;
+they belong to the bench of the level ``ring_fetcher_read_error``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 40 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 11
+     - A line's first beat returns OKAY and its second SLVERR later. The released reorder buffer
+       reads the first half as soon as it is written, so a packet in its dwords leaves before the
+       error is known.
+     - serious
+     - The head line's first half is read only once both beats are written.
+     - ``test=late_error``; ``test=error_workload`` for the rate
+   * - 12
+     - One flag per line cannot tell SLVERR from DECERR, and the line tag holds no address, so the
+       notice's code and address are held nowhere.
+     - serious
+     - Two code bits per line hold the first response that was not OKAY. The notice gives the
+       code, the level and the line's index in its buffer.
+     - ``test=error_codes``
+   * - 13
+     - The bad line waits in the parser behind a stalled dispatcher while the host disables,
+       reconfigures and enables the queue. Taken later, the stop would clear the new enable and
+       drop the new ring's lines.
+     - serious
+     - The stop holds only while the queue's epoch is the line's and no disable of the queue is
+       in flight or being applied.
+     - ``test=held_error``, ``test=stale_error``
+   * - 14
+     - Copying the changed registers' whole fan-in cones would bring the aligner's gates into the
+       strip under both read buses and keep the old enable of the split output clock gate, so the
+       notice never loads.
+     - serious
+     - The ECO keeps every existing gate and adds only new logic at register outputs, D pins and
+       every copy of each changed clock gate's enable.
+     - the equivalence check of the new level; the ECO's printed figures (runs/17_read_error.rst)
+   * - 15
+     - The patched synthesis could map new logic to SLVT and-or-invert cells that the kit update
+       bans, and nothing checks the new level's netlist.
+     - serious
+     - The patch and its synthesis take the banned masters as dont-use, and the banned-master
+       check runs on the new level's netlist and GDS, with its self-test.
+     - ``make check-banned`` on the new level
+   * - 16
+     - Chain 0 holds only the 491 ``clk_host`` flip-flops, so the 16 chains cannot stay within a
+       few bits of each other.
+     - minor
+     - The bound applies to the 15 ``clk_core`` chains; chain 0 does not change.
+     - ``make scan-check`` on the new level
+   * - 17
+     - The stop record was cleared by the stop's own epoch step, in the cycle when a beat of the
+       queue's next line was taken into the decode register with the old epoch, so that beat was
+       written and its packets left after the notice. The same happened after a host disable in
+       the decision cycle, which recorded nothing.
+     - serious
+     - Every dropped bad line records its queue and epoch, whatever the epoch, and the record
+       clears only in the cycle after the context shows the epoch moved.
+     - ``test=stop_doorbell``, ``test=late_error``, ``test=random`` (each failed on the first
+       patch)
+   * - 18
+     - A bad line whose used dwords lie in its second half was decided at once, while a complete
+       call packet of the queue still waited in the aligner; the call's redirect then carried a
+       stale epoch and the indirect buffer's packets were lost.
+     - serious
+     - The stop is decided only once no complete packet and no pending return of the queue is
+       left in the aligner; a call or return among them cuts the bad line, which is dropped
+       without a report.
+     - ``test=stop_jump``
+   * - 19
+     - A dispatcher that drops ``disp_ready`` exactly when the output skid is empty, with other
+       queues dispatching every cycle, starves the notice, a held CONTROL enable and the host
+       words behind it.
+     - minor
+     - None: keeping packets out of the skid needs the aligner's fire path, which the ECO does
+       not reach. The limit is stated in the interface.
+     - none
+   * - 20
+     - A run of bad lines, such as the rest of a page that returns DECERR, is read one line at a
+       time, about six cycles a line at the buffer head, for every queue.
+     - minor
+     - None; the cost is stated in the interface as an estimate.
+     - ``test=error_workload`` (8 of 48 queues stopped, read rate 100)
+   * - 21
+     - The plan said the one-bad-line flag clears when the second beat leaves decode; the RTL
+       clears it when the deciding beat does.
+     - minor
+     - The plan was corrected.
+     - none (text)
+   * - 22
+     - The plan's table of new registers left out six of them.
+     - minor
+     - The table lists all 310 flip-flops.
+     - none (text)
+
 Known gaps
 ----------
 
-The gap below stays open in the release and is closed after it by a
-functional change, so no failing bench run is kept for it.
+The gap below stayed open in release 1.0 and is closed by release 1.1 (findings 11 to 22).
+Release 1.0's bench keeps no failing run for it; the release 1.1 bench's error runs fail on
+release 1.0's RTL.
 
 .. list-table::
    :header-rows: 1

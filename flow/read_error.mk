@@ -31,8 +31,8 @@ $(STAMPS)/read_error_synth.sha: FORCE
 	@flow/scripts/stamp.sh $@ $(RTL) $(wildcard eco/read_error/rtl/*.v) flow/scripts/read_error_copy.sh \
 	  flow/config.mk flow/synth.mk flow/scripts/kit_update.py
 
-$(STAMPS)/read_error_synth.done: $(STAMPS)/read_error_synth.sha $(STAMPS)/read_error_copy.done \
-	  $(if $(wildcard $(READ_ERROR_SYNTH)/results/1_2_yosys.v),,FORCE)
+$(STAMPS)/read_error_synth.done: $(STAMPS)/read_error_synth.sha $(if $(wildcard $(READ_ERROR_SYNTH)/results/1_2_yosys.v),,FORCE) \
+	  | $(STAMPS)/read_error_copy.done
 	@$(MAKE) --no-print-directory kit-update
 	$(ORFS_READ_ERROR_SYNTH) do-yosys-canonicalize do-yosys
 	@grep -E 'Chip area|cells$$' $(READ_ERROR_SYNTH)/reports/synth_stat.txt | tail -2
@@ -99,10 +99,12 @@ $(STAMPS)/read_error_place.done: $(STAMPS)/read_error_place.sha $(STAMPS)/read_e
 .PHONY: read-error-place
 read-error-place: $(STAMPS)/read_error_place.done
 
-# routing of the patch's nets: detailed routing of the whole block on this many threads, for at
-# most this many iterations
-export READ_ERROR_ROUTE_THREADS ?= 4
-export READ_ERROR_ROUTE_ITERATIONS ?= 20
+# routing of the patch's nets in window sessions (flow/scripts/read_error_route.tcl)
+export READ_ERROR_WINDOW_MARGIN ?= 5
+export READ_ERROR_GROUP_GCELLS ?= 15000
+export READ_ERROR_ROUTE_ITERATIONS ?= 6
+export READ_ERROR_ROUTE_ROUNDS ?= 2
+export READ_ERROR_ROUTE_THREADS ?= 8
 $(STAMPS)/read_error_route.sha: $(STAMPS)/read_error_place.sha FORCE
 	@flow/scripts/stamp.sh $@ $< flow/scripts/read_error_route.tcl
 

@@ -58,18 +58,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=one_queue+line_refill+restart_order",
-      "+test=ib+ib_fault",
-      "+test=asid",
-      "+test=faults+split_fault",
-      "+test=records+fault_storm",
-      "+test=disable",
-      "+test=inval+shared_set",
-      "+test=reset_core+reset_remap",
-      "+test=reset_host",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=workload +cases=build/read_error/tests/cases",
+      "+test=one_queue+line_refill+restart_order +cases=build/read_error/tests/cases",
+      "+test=ib+ib_fault+asid +cases=build/read_error/tests/cases",
+      "+test=faults+split_fault +cases=build/read_error/tests/cases",
+      "+test=records+fault_storm +cases=build/read_error/tests/cases",
+      "+test=disable+inval+shared_set +cases=build/read_error/tests/cases",
+      "+test=reset_core+reset_remap +cases=build/read_error/tests/cases",
+      "+test=reset_host +cases=build/read_error/tests/cases",
+      "+test=random +seed=1 +cases=build/read_error/tests/cases",
+      "+test=random +seed=2 +cases=build/read_error/tests/cases",
+      "+test=error_workload +cases=build/read_error/tests/cases",
+      "+test=late_error+error_codes+held_error+stale_error+stop_doorbell+stop_fault+stop_jump+stop_replay +cases=build/read_error/tests/cases"
     ]
   },
   "spec": "doc/interface.rst",
