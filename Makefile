@@ -265,9 +265,10 @@ early: $(if $(filter $(RESULTS)/3_3_place_gp.odb,$(PLACED_DB)),ci-flow)
 
 model:
 	$(MAKE) -C model/murphi
+	$(MAKE) -C eco/read_error/murphi
 
 # layout pictures of the placed database and of the routed GDS
-.PHONY: picture picture-routed picture-eco
+.PHONY: picture picture-routed picture-eco picture-read-error
 picture: $(STAMPS)/place.done
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/picture_shapes.tcl RUN_LOG_NAME_STEM=3_picture \
 	  PICTURE_DB=$(RESULTS)/3_place.odb PICTURE_SHAPES=$(REPORTS)/3_place.shapes > /dev/null
@@ -557,3 +558,11 @@ include flow/read_error.mk
 views-read-error: $(STAMPS)/read_error_final.done
 	$(call views_of,read_error,$(READ_ERROR_RESULTS),$(KIT_UPDATE)/rcx_patterns.rules)
 	cp $(READ_ERROR_WORK)/logs/8_*.log $(READ_ERROR_WORK)/logs/8_*.time $(VIEWS)/read_error/
+
+# the same picture of release 1.1, with the ECO's new cells in magenta
+picture-read-error: $(STAMPS)/read_error_final.done
+	$(ORFS_READ_ERROR) run RUN_SCRIPT=$(CURDIR)/flow/scripts/picture_shapes.tcl RUN_LOG_NAME_STEM=8_picture \
+	  PICTURE_DB=$(READ_ERROR_RESULTS)/6_final.odb PICTURE_SHAPES=$(READ_ERROR_WORK)/reports/6_final.shapes \
+	  PICTURE_NEW=$(READ_ERROR_RESULTS)/8_2_place.cells > /dev/null
+	$(PYTHON_EXE) flow/scripts/picture_routed.py $(READ_ERROR_RESULTS)/6_final.gds $(READ_ERROR_WORK)/reports/6_final.shapes \
+	  runs/routed_read_error.png

@@ -30,4 +30,5 @@ rcx = "build/kit_update/rcx_patterns.rules"
 [frozen]
 start = "build/kit_eco/results/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "functional ECO on the kit-updated database: outline, pins, macros and every existing cell stay where they are; only new cells are placed"
+except = ["FILLER_*", "KIT_FILL_*"]
+reason = "functional ECO on the kit-updated database: outline, pins, macros and every existing gate stay where they are and only new cells are placed; the fill cells are taken out before the patch is placed and the block is filled again after it"

@@ -21,8 +21,10 @@ wires = [
     (90, 0x606060),
 ]
 
-# macro outlines and the die from the database, in its units
+# macro outlines and the die from the database, in its units, and new cells where the shapes
+# file marks them
 outline = layout.layer(1000, 0)
+marked = layout.layer(1001, 0)
 with open(shapes_file) as stream:
     scale = 1.0
     for line in stream:
@@ -31,6 +33,11 @@ with open(shapes_file) as stream:
             scale = 1.0 / (float(fields[1]) * layout.dbu)
             continue
         kind = fields[0]
+        if kind == "new":
+            x0, y0, x1, y1 = (int(round(int(value) * scale)) for value in fields[1:])
+            # grown to half a micron each way, so that a single cell shows at this scale
+            grow = int(round(0.5 / layout.dbu))
+            top.shapes(marked).insert(db.Box(x0 - grow, y0 - grow, x1 + grow, y1 + grow))
         if kind in ("macro", "die"):
             x0, y0, x1, y1 = (int(round(int(value) * scale)) for value in fields[1:])
             # drawn as four thin edges, so that the wires inside stay visible
@@ -51,6 +58,12 @@ for number, color in wires:
     props.dither_pattern = 1 if number >= 80 else 0
     props.transparent = number >= 80
     view.insert_layer(view.end_layers(), props)
+props = lay.LayerProperties()
+props.source = "1001/0@%d" % (index + 1)
+props.fill_color = 0xff00ff
+props.frame_color = 0xff00ff
+props.dither_pattern = 0
+view.insert_layer(view.end_layers(), props)
 props = lay.LayerProperties()
 props.source = "1000/0@%d" % (index + 1)
 props.fill_color = 0x000000

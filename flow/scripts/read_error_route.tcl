@@ -29,6 +29,74 @@ foreach list {8_1_netlist.nets 8_2_place.nets} {
   }
   close $file
 }
+# nets in the way
+# The new cells sit where fill was, under other nets' wires. A net with a wire on M1 or M2, or a
+# via from M1, over a new cell is routed again as well, since a window session holds every other
+# net as it is (in run 101 such wires kept a session at 1,441 violations after its first iteration).
+set units [$block getDbUnitsPerMicron]
+set bin [expr {2 * $units}]
+set cell_boxes [dict create]
+dict for {name -} $new_cells {
+  set box [[$block findInst $name] getBBox]
+  for {set i [expr {[$box xMin] / $bin}]} {$i <= [$box xMax] / $bin} {incr i} {
+    for {set j [expr {[$box yMin] / $bin}]} {$j <= [$box yMax] / $bin} {incr j} {
+      dict lappend cell_boxes $i,$j [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+set low_layers {M1 M2}
+set in_the_way 0
+set paths [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $nets [$net getName]] || [$net getWire] eq "NULL"
+      || [$net getNonDefaultRule] ne "NULL"} {
+    continue
+  }
+  $paths begin [$net getWire]
+  set found 0
+  while {!$found && [$paths getNextPath $path]} {
+    while {!$found && [$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M1"} {
+          continue
+        }
+      } elseif {[lsearch -exact $low_layers [[$shape getTechLayer] getName]] < 0} {
+        continue
+      }
+      set x0 [$shape xMin]
+      set y0 [$shape yMin]
+      set x1 [$shape xMax]
+      set y1 [$shape yMax]
+      for {set i [expr {$x0 / $bin}]} {!$found && $i <= $x1 / $bin} {incr i} {
+        for {set j [expr {$y0 / $bin}]} {!$found && $j <= $y1 / $bin} {incr j} {
+          if {![dict exists $cell_boxes $i,$j]} {
+            continue
+          }
+          foreach box [dict get $cell_boxes $i,$j] {
+            lassign $box bx0 by0 bx1 by1
+            if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
+              set found 1
+              break
+            }
+          }
+        }
+      }
+    }
+  }
+  if {$found} {
+    dict set nets [$net getName] $net
+    incr in_the_way
+  }
+}
+$paths -delete
+$path -delete
+$path_shape -delete
+utl::info FLW 1143 "$in_the_way other nets have wires on M1 or M2 over new cells and are routed again."
+
 set new_nets 0
 dict for {name net} $nets {
   if {[$net getWire] eq "NULL"} {
@@ -52,17 +120,174 @@ dict for {name net} $nets {
 global_route -end_incremental
 write_db $::env(RESULTS_DIR)/8_3_global.odb
 
-# detailed routing of the whole block, in which only those nets are open
-# The detailed router holds the whole block's pin access and tracks whatever is open: run 98
-# held 21.5 GB when its track assignment ended and, on 8 threads, reached 25.6 GB at a tenth of
-# its first iteration. Window sessions of the patch's nets (eco_route.tcl), which hold every
-# other net as it is, left most of a trial window's nets open against the blocked gcells
-# around it after one iteration (run 99). The whole block is therefore routed on
-# READ_ERROR_ROUTE_THREADS threads, which keeps the router's own tiles few, and the router may
-# rip up other nets where the patch's nets meet them.
-set_thread_count $::env(READ_ERROR_ROUTE_THREADS)
-detailed_route -output_drc $::env(REPORTS_DIR)/8_3_route_drc.rpt -droute_end_iter $::env(READ_ERROR_ROUTE_ITERATIONS) \
-  -verbose 1
+# detailed routing in windows
+# On the whole block the detailed router's memory follows the block, not the patch. Its first
+# iteration holds the tiles that it has done: run 98 reached 25.6 GB at a tenth of it on 8
+# threads, and run 100, on 4 threads, 15.4 GB at 10% and 28.5 GB at 20%. The nets are therefore
+# routed in scratch sessions of their own windows (eco_route.tcl), which hold every other net
+# there as it is and block the rest; a group's windows cover at most ECO_GROUP_GCELLS gcells
+# (eco_patch.tcl). A window two gcells wide around a net's guides left most of a trial group's
+# nets shorted against the blocked gcells after one iteration (run 99), so the windows here are
+# READ_ERROR_WINDOW_MARGIN gcells wide. Groups whose windows, with the reach of the wires that
+# they hold, share no gcell are routed side by side, READ_ERROR_SESSIONS at a time. Nets left in
+# violation, and the held nets at their violations, are routed again in the next round.
+source $::env(FLOW_DIR)/scripts/eco_patch.tcl
+set ::env(ECO_WINDOW_MARGIN) $::env(READ_ERROR_WINDOW_MARGIN)
+set ::env(ECO_GROUP_GCELLS) $::env(READ_ERROR_GROUP_GCELLS)
+set ::env(ECO_ROUTE_THREADS) $::env(READ_ERROR_ROUTE_THREADS)
+
+proc group_cells {nets names} {
+  set grid [[ord::get_db_block] getGCellGrid]
+  set grid_x [$grid getGridX]
+  set grid_y [$grid getGridY]
+  set pitch_x [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+  set pitch_y [expr {[lindex $grid_y 1] - [lindex $grid_y 0]}]
+  set margin [expr {$::env(ECO_WINDOW_MARGIN) + $::env(ECO_WIRE_REACH)}]
+  set cells [dict create]
+  foreach name $names {
+    set net [dict get $nets $name]
+    set boxes {}
+    foreach iterm [$net getITerms] {
+      lappend boxes [$iterm getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend boxes [$bterm getBBox]
+    }
+    foreach guide [$net getGuides] {
+      lappend boxes [$guide getBox]
+    }
+    foreach box $boxes {
+      set i0 [expr {([$box xMin] - [lindex $grid_x 0]) / $pitch_x - $margin}]
+      set i1 [expr {([$box xMax] - [lindex $grid_x 0]) / $pitch_x + $margin}]
+      set j0 [expr {([$box yMin] - [lindex $grid_y 0]) / $pitch_y - $margin}]
+      set j1 [expr {([$box yMax] - [lindex $grid_y 0]) / $pitch_y + $margin}]
+      for {set i $i0} {$i <= $i1} {incr i} {
+        for {set j $j0} {$j <= $j1} {incr j} {
+          dict set cells $i,$j 1
+        }
+      }
+    }
+  }
+  return $cells
+}
+
+set pending [dict keys $nets]
+set round 0
+set sessions 0
+while {[llength $pending] > 0 && $round < $::env(READ_ERROR_ROUTE_ROUNDS)} {
+  incr round
+  # The first round routes every net once; later rounds, of the nets in violation, take more steps.
+  set ::env(ECO_ROUTE_ITERATIONS) [expr {$round == 1 ? 1 : $::env(READ_ERROR_ROUTE_ITERATIONS)}]
+  set groups [eco_group_nets $nets $pending]
+  set pending {}
+  set footprints {}
+  foreach group $groups {
+    lappend footprints [group_cells $nets $group]
+  }
+  utl::info FLW 1144 "Round $round: [llength [join $groups]] nets in [llength $groups] groups."
+  set waiting {}
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    lappend waiting $index
+  }
+  while {[llength $waiting] > 0} {
+    set wave {}
+    set taken [dict create]
+    foreach index $waiting {
+      if {[llength $wave] >= $::env(READ_ERROR_SESSIONS)} {
+        break
+      }
+      set clash 0
+      foreach cell [dict keys [lindex $footprints $index]] {
+        if {[dict exists $taken $cell]} {
+          set clash 1
+          break
+        }
+      }
+      if {!$clash} {
+        lappend wave $index
+        set taken [dict merge $taken [lindex $footprints $index]]
+      }
+    }
+    set rest {}
+    foreach index $waiting {
+      if {$index ni $wave} {
+        lappend rest $index
+      }
+    }
+    set waiting $rest
+
+    # the wave's sessions, started together from one copy of the database
+    write_db $::env(RESULTS_DIR)/8_3_route_patch.odb
+    set commands {}
+    foreach index $wave {
+      incr sessions
+      set stem $::env(RESULTS_DIR)/8_3_route_${round}_$index
+      set file [open ${stem}_nets.txt w]
+      puts $file [join [lindex $groups $index] \n]
+      close $file
+      file delete -force ${stem}.status
+      lappend commands "(env ECO_PATCH_DB=$::env(RESULTS_DIR)/8_3_route_patch.odb ECO_NETS=${stem}_nets.txt\
+        ECO_ROUTED_DB=${stem}_routed.odb ECO_DRC_REPORT=${stem}_drc.rpt $::env(OPENROAD_EXE)\
+        -threads $::env(ECO_ROUTE_THREADS) -no_init -exit $::env(FLOW_DIR)/scripts/eco_route.tcl\
+        > $::env(LOG_DIR)/8_3_route_${round}_$index.log 2>&1; echo \$? > ${stem}.status) &"
+    }
+    exec sh -c "[join $commands { }] wait"
+    foreach index $wave {
+      set stem $::env(RESULTS_DIR)/8_3_route_${round}_$index
+      set log $::env(LOG_DIR)/8_3_route_${round}_$index.log
+      if {![file exists ${stem}.status] || [string trim [read [set file [open ${stem}.status]]]] ne "0"} {
+        utl::error FLW 1145 "The window session of group $index in round $round failed (see $log)."
+      }
+      close $file
+      utl::info FLW 1146 "Round $round, group $index of [llength $groups]:\n[exec grep -E {FLW-098[3-6]} $log]"
+      set group [lindex $groups $index]
+      set scratch [odb::dbDatabase_create]
+      odb::read_db $scratch ${stem}_routed.odb
+      set scratch_block [[$scratch getChip] getBlock]
+      foreach name $group {
+        set source [[$scratch_block findNet $name] getWire]
+        if {$source eq "NULL"} {
+          lappend pending $name
+        } else {
+          eco_copy_wire [dict get $nets $name] $source
+        }
+      }
+      odb::dbDatabase_destroy $scratch
+
+      # nets in violation, with the held nets at their violations
+      set file [open ${stem}_drc.rpt]
+      set markers [regexp -all -inline {srcs:[^\n]*} [read $file]]
+      close $file
+      foreach marker $markers {
+        set names {}
+        foreach {match name} [regexp -all -inline {net:(\S+)} $marker] {
+          lappend names $name
+        }
+        set ours 0
+        foreach name $names {
+          if {$name in $group} {
+            incr ours
+          }
+        }
+        if {$ours == 0} {
+          continue
+        }
+        foreach name $names {
+          set net [$block findNet $name]
+          if {$net eq "NULL" || [$net isSpecial] || $name in $pending || [$net getNonDefaultRule] ne "NULL"} {
+            continue
+          }
+          if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+          }
+          dict set nets $name $net
+          lappend pending $name
+        }
+      }
+    }
+  }
+}
+utl::info FLW 1147 "[dict size $nets] nets routed in $round rounds and $sessions window sessions, [llength $pending] left in violation or open."
 if {[design_is_routed]} {
   utl::info FLW 1141 "Every net is routed."
 } else {

@@ -1,0 +1,82 @@
+Release 1.1: AXI read errors by a functional ECO on the kit-updated block
+=========================================================================
+
+Release 1.0 did not read ``m_axi_rresp``. Release 1.1 (level ``ring_fetcher_read_error``) stops a
+queue at a line answered with an error and sends an error notice in its stream, as a functional
+ECO of ``ring_fetcher_eco``'s routed database (Ring fetcher specification, section Release 1.1:
+AXI read errors). Release 1.0's RTL and flow scripts are unchanged; ``make`` still builds both 1.0
+levels from them. These runs were made on the build of run 87 (71c730c's stage inputs, whose
+kit-updated database is the ECO's start) at 8 threads unless stated.
+
+The method
+----------
+
+The patched RTL is laid over a copy of release 1.0's (``make read-error-copy``) and synthesized
+with the flow's settings and the updated kit's banned masters as dont-use (``make
+read-error-synth``): 78,032 cells, 310 flip-flops more than release 1.0's synthesis. The ECO does
+not copy that netlist. ``eco/read_error/eco_logic.v`` describes only the added logic, over nets
+that the kit-updated database already has: register outputs, the D pins and clock gate enables as
+they were, and ports. It is mapped with the same settings (3,179 cells, 351 um2) and
+``flow/scripts/read_error_netlist.tcl`` instantiates it, finds every net that it reads by the
+registers' and clock gates' names, and moves to its outputs the D pins of the dispatcher port
+registers, the doorbell unit's enable, pending, epoch-step and live flags, every copy of the two
+output clock gates' enables, and the head-line read's loads of the 128 low-half written flags and
+of ``p_drop``. Two handshakes that the patch needs and no register holds are recovered from pins
+that they drive: the decode stage's pop from the head register's enable and ``head_valid``'s D
+pin, and its take from ``p_valid``'s D pin. The equivalence check of the patched database against
+the patched synthesis is the proof.
+
+::
+
+  [INFO FLW-1112] 13 written flags reach the head line's read through an inverter that their own next state shares: each such read gets an inverter of its own.
+  [INFO FLW-1110] Patch: 3192 cells added, 310 of them scan flip-flops, 3179 nets added, 541 pins moved to the patch's nets.
+  PASS  equiv        6 of 6 items passed, 33 s
+
+Placement (``flow/scripts/read_error_place.tcl``) starts each new cell at the mean of the pins
+that it shares a net with, takes every fill cell out, and legalizes the patch with every other
+cell locked. Each new flip-flop takes the leaf clock net of the nearest flip-flop of the same
+clock source (the free core tree, or the head, skid or slot tag register's gate), and the scan
+enable net of its nearest neighbour on that leaf, and is stitched into the clk_core chain of the
+nearest flip-flop whose chain has room.
+
+::
+
+  [INFO FLW-1122] Patch placed: 158855 fill cells taken out, legalization moved the patch's cells 2.7 um on average and 18.9 um at most.
+  [INFO FLW-1126] Clocks: 310 new flip-flops on the leaf nets of their nearest flip-flops of the same clock (300 moved from the netlist stage's net).
+  [INFO FLW-1131] Scan: 310 new flip-flops stitched, chain 0 (clk_host) unchanged, clk_core chains of at most 1150 flip-flops.
+
+Chains 1 to 15 now hold 1,149 or 1,150 flip-flops (1,128 or 1,129 before); chain 0 keeps its 491.
+
+Runs
+----
+
+- Run 98, the ECO's first patch: ``make read-error-netlist`` and ``read-error-place``, then
+  ``signoff run --only equiv`` on the netlist stage's database. The first equivalence run stopped
+  in Yosys on a new inverter whose name was also a net's; with the net renamed, equiv passed 6 of
+  6 items. Routing the patch's 4,663 nets (3,274 new) with one ``detailed_route`` of the whole block
+  on 8 threads held 21.5 GB when track assignment ended and was stopped at 25.6 GB, a tenth into
+  its first iteration.
+- Run 99, the same nets in window sessions of the kit-update ECO's kind (``eco_route.tcl``, windows
+  two gcells around each net's guides, groups of 8,000 gcells): 13 groups; the first, 402 nets in
+  7,993 gcells, ended its first iteration at 6,419 violations and took over five minutes an
+  iteration (9.6 GB), and was stopped. A trial of one 41-net group for one iteration routed 24 of
+  the 41 nets with 347 violations, 246 of them shorts, most against the gcells blocked outside the
+  window.
+- The independent review of the specification and RTL (doc/design_review.rst, findings 17 to 22)
+  and the bench's first runs found that a beat of the line behind a dropped bad line could still be
+  dispatched after the notice (finding 17). The RTL was revised, the bench passed all its runs on
+  it, and the netlist stage was built again: 3,192 cells with ``stop_wait`` added, equiv passed 6 of
+  6 items again.
+- Run 100, the revised patch placed with balanced chains, routed by one ``detailed_route`` of the
+  whole block on 4 threads: 12.7 GB when its first iteration began, 15.4 GB at 10% and 28.5 GB at
+  20%, when it was stopped. The router holds each finished tile of its first iteration, so its
+  memory follows the block, not the patch.
+- Run 101, window sessions five gcells around each net's guides, groups of 15,000 gcells: 8
+  groups; the first, 1,064 nets in 13,003 gcells, ended its first iteration at 1,441 violations,
+  mostly against other nets' wires over the new cells, which a window session holds fixed. Its
+  second iteration passed four minutes, and the run was stopped.
+- Run 102, the nets in the way routed as well: 2,070 nets with a wire on M1 or M2, or a via from
+  M1, over a new cell, 6,624 nets in all, in 40 groups of 10,000 gcells, two sessions side by side
+  on 7 threads each. The first two sessions ended their first iteration at 560 and 304
+  violations. Each further iteration of the router's schedule took as long as the first, so the
+  run was stopped and started again with one step a session in the first round.
