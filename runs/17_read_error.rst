@@ -79,4 +79,20 @@ Runs
   M1, over a new cell, 6,624 nets in all, in 40 groups of 10,000 gcells, two sessions side by side
   on 7 threads each. The first two sessions ended their first iteration at 560 and 304
   violations. Each further iteration of the router's schedule took as long as the first, so the
-  run was stopped and started again with one step a session in the first round.
+  run was started again with one step a session in the first round. After 8 of the 40 groups,
+  1,537 of their 3,016 nets were routed, with 3,728 violations: 186 of group 1's 618 nets had no
+  guides, because the global router's incremental mode had routed none of the nets that the
+  earlier sessions made. The run was stopped.
+- Run 103, the same with a global routing of the whole block for the guides (the flow's layer
+  adjustments), three sessions side by side on 5 threads each. The global router was still in
+  its maze routing after 12 minutes, with every other net's guides as demand (the flow's own
+  global routing had taken 32 seconds), and the run was stopped.
+- Run 104, the incremental global routing again, with each unguided net made again under its
+  name in the incremental session. The router took them, but was still in its maze routing after
+  6 minutes, and the run was stopped.
+- Run 105, the global router left out: each net to route keeps its guides and is guided as well
+  by its pins' box, two gcells wider, on M2 to M7. The wider windows made 167 groups of 10,000
+  gcells, about two hours of sessions at the rate of runs 102 and 103, and the run was stopped.
+- Run 106, the nets in three bands of the die by their pins' centre, one window session a band on
+  8 threads, three router steps a session. (Groups of up to 60,000 gcells by the kit-update ECO's
+  grouping spent over four minutes in Tcl merging the windows and were given up.)

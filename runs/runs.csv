@@ -95,3 +95,9 @@ run,stage,rtl,cells,cell_area_um2,utilisation_pct,setup_wns_ps,setup_tns_ps,hold
 94,swap trial: make swap-trial NUM_CORES=2 on run 87's routed database,a62df4d,,,,10.0,,,,,16_release.rst,74720ff
 95,sign-off: signoff run --release on run 92 (ring_fetcher),a62df4d,85128,12957,55,41.6,0,0.5,,0,16_release.rst,2c3e4e1
 96,sign-off: signoff run --release on run 92 (ring_fetcher_eco),a62df4d,85129,12957,55,10.8,0,1.1,,0,16_release.rst,2c3e4e1
+97,"router check over a box: drt::check_drc on run 87's final databases, cause traced",a62df4d,,,,,,,,,16_release.rst,543d278
+98,"read-error ECO: make read-error-netlist, read-error-place, whole-block detailed_route on 8 threads (stopped at 25.6 GB)",f3184ce,,,,,,,,,17_read_error.rst,f3184ce
+99,"read-error ECO: window sessions, windows of 2 gcells (stopped)",f3184ce,,,,,,,,,17_read_error.rst,f3184ce
+100,"read-error ECO after review: netlist, place, whole-block detailed_route on 4 threads (stopped at 28.5 GB)",37c2f26,,,,,,,,,17_read_error.rst,37c2f26
+101,"read-error ECO: window sessions, windows of 5 gcells (stopped)",37c2f26,,,,,,,,,17_read_error.rst,37c2f26
+102,"read-error ECO: window sessions with the nets in the way, two side by side (stopped)",73e8d41,,,,,,,,,17_read_error.rst,73e8d41

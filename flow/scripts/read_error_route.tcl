@@ -105,19 +105,57 @@ dict for {name net} $nets {
 }
 utl::info FLW 1140 "Routing [dict size $nets] nets: $new_nets without wires, the others with a pin added or taken away."
 
-# global routing of those nets
-# Global routing starts from the database's guides; each net loses its wire and is marked by a
-# pin taken off and put back, so that the incremental router gives it new guides.
-global_route -start_incremental
+# guides
+# The global router did not serve here. Its incremental mode gives no guides to a net made in an
+# earlier session (run 102: 186 of group 1's 618 nets had none and were left open), and both a
+# global routing of the whole block (run 103) and an incremental one with those nets made again
+# (run 104) were still in maze routing after 12 and 6 minutes, with every other net's guides as
+# demand. A net to route therefore keeps the guides that it has, which need not reach a pin that
+# the patch gave it, and is guided as well by its pins' box, widened by READ_ERROR_GUIDE_MARGIN
+# gcells, on every routing layer.
+set grid [$block getGCellGrid]
+set pitch [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]
+set widen [expr {$::env(READ_ERROR_GUIDE_MARGIN) * $pitch}]
+set die [$block getDieArea]
+set layers {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= [[[ord::get_db_tech] findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+      && [$layer getRoutingLevel] <= [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]} {
+    lappend layers $layer
+  }
+}
+set guided 0
 dict for {name net} $nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  set iterm [lindex [$net getITerms] 0]
-  $iterm disconnect
-  $iterm connect $net
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    lappend boxes [$iterm getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend boxes [$bterm getBBox]
+  }
+  set first [lindex $boxes 0]
+  lassign [list [$first xMin] [$first yMin] [$first xMax] [$first yMax]] x0 y0 x1 y1
+  foreach box $boxes {
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+  }
+  set x0 [expr {max([$die xMin], $x0 - $widen)}]
+  set y0 [expr {max([$die yMin], $y0 - $widen)}]
+  set x1 [expr {min([$die xMax], $x1 + $widen)}]
+  set y1 [expr {min([$die yMax], $y1 + $widen)}]
+  set rect [odb::Rect]
+  $rect init $x0 $y0 $x1 $y1
+  foreach layer $layers {
+    odb::dbGuide_create $net $layer $layer $rect 0
+  }
+  incr guided
 }
-global_route -end_incremental
+utl::info FLW 1148 "Guides: $guided nets guided by their pins' box as well."
 write_db $::env(RESULTS_DIR)/8_3_global.odb
 
 # detailed routing in windows
@@ -125,15 +163,15 @@ write_db $::env(RESULTS_DIR)/8_3_global.odb
 # iteration holds the tiles that it has done: run 98 reached 25.6 GB at a tenth of it on 8
 # threads, and run 100, on 4 threads, 15.4 GB at 10% and 28.5 GB at 20%. The nets are therefore
 # routed in scratch sessions of their own windows (eco_route.tcl), which hold every other net
-# there as it is and block the rest; a group's windows cover at most ECO_GROUP_GCELLS gcells
-# (eco_patch.tcl). A window two gcells wide around a net's guides left most of a trial group's
+# there as it is and block the rest. A window two gcells wide around a net's guides left most of a trial group's
 # nets shorted against the blocked gcells after one iteration (run 99), so the windows here are
-# READ_ERROR_WINDOW_MARGIN gcells wide. Groups whose windows, with the reach of the wires that
-# they hold, share no gcell are routed side by side, READ_ERROR_SESSIONS at a time. Nets left in
+# READ_ERROR_WINDOW_MARGIN gcells wide. Small groups made many sessions, each loading the block
+# and each step routing its whole window (runs 101 to 105), so the nets are grouped here by
+# READ_ERROR_BANDS bands of the die, by their pins' centre. Groups whose windows, with the reach of the wires that they hold,
+# share no gcell can be routed side by side, READ_ERROR_SESSIONS at a time. Nets left in
 # violation, and the held nets at their violations, are routed again in the next round.
 source $::env(FLOW_DIR)/scripts/eco_patch.tcl
 set ::env(ECO_WINDOW_MARGIN) $::env(READ_ERROR_WINDOW_MARGIN)
-set ::env(ECO_GROUP_GCELLS) $::env(READ_ERROR_GROUP_GCELLS)
 set ::env(ECO_ROUTE_THREADS) $::env(READ_ERROR_ROUTE_THREADS)
 
 proc group_cells {nets names} {
@@ -176,13 +214,37 @@ set round 0
 set sessions 0
 while {[llength $pending] > 0 && $round < $::env(READ_ERROR_ROUTE_ROUNDS)} {
   incr round
-  # The first round routes every net once; later rounds, of the nets in violation, take more steps.
-  set ::env(ECO_ROUTE_ITERATIONS) [expr {$round == 1 ? 1 : $::env(READ_ERROR_ROUTE_ITERATIONS)}]
-  set groups [eco_group_nets $nets $pending]
+  set ::env(ECO_ROUTE_ITERATIONS) $::env(READ_ERROR_ROUTE_ITERATIONS)
+  # groups: READ_ERROR_BANDS bands of the die by the x of each net's pins' centre
+  set die [$block getDieArea]
+  set band_width [expr {([$die xMax] - [$die xMin]) / $::env(READ_ERROR_BANDS) + 1}]
+  set groups {}
+  for {set band 0} {$band < $::env(READ_ERROR_BANDS)} {incr band} {
+    lappend groups {}
+  }
+  foreach name $pending {
+    set net [dict get $nets $name]
+    set sx 0
+    set count 0
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      incr sx [expr {([$box xMin] + [$box xMax]) / 2}]
+      incr count
+    }
+    set band [expr {$count ? min(($sx / $count - [$die xMin]) / $band_width, $::env(READ_ERROR_BANDS) - 1) : 0}]
+    lset groups $band [concat [lindex $groups $band] [list $name]]
+  }
+  set kept {}
+  foreach group $groups {
+    if {[llength $group] > 0} {
+      lappend kept $group
+    }
+  }
+  set groups $kept
   set pending {}
   set footprints {}
   foreach group $groups {
-    lappend footprints [group_cells $nets $group]
+    lappend footprints [expr {$::env(READ_ERROR_SESSIONS) > 1 ? [group_cells $nets $group] : {}}]
   }
   utl::info FLW 1144 "Round $round: [llength [join $groups]] nets in [llength $groups] groups."
   set waiting {}
