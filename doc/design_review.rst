@@ -340,9 +340,10 @@ they belong to the bench of the level ``ring_fetcher_read_error``.
 Known gaps
 ----------
 
-The gap below stayed open in release 1.0 and is closed by release 1.1 (findings 11 to 22).
+The first gap below stayed open in release 1.0 and is closed by release 1.1 (findings 11 to 22).
 Release 1.0's bench keeps no failing run for it; the release 1.1 bench's error runs fail on
-release 1.0's RTL.
+release 1.0's RTL. The second was found by the release 1.1 Murphi models and is open in both
+releases.
 
 .. list-table::
    :header-rows: 1
@@ -372,4 +373,17 @@ release 1.0's RTL.
        needs a rule for how the stop is reported.
      - none; ``test=random`` returns some beats with SLVERR and good data and
        checks only that the status does not change the data path
+   * - 2
+     - A line of queue q with epoch e waits in the parser's input skid buffer or decode register
+       while ``disp_ready`` is low. The enable's live check covers only the fetch engine's runs
+       and the reorder buffer's lines, so the host can disable and enable q eight times, and the
+       4-bit epoch wraps back to e. If the line is bad, its stop then finds a matching epoch and
+       applies to the new configuration: it clears the new enable, drops the new ring's lines and
+       reports the old ring's line. A good line held in the same way has the old ring's dwords
+       parsed into the new stream, in release 1.0 too.
+     - serious
+     - Proposed, not made: the live check also covers the queue's lines in the parser's skid
+       buffer and decode register, and a stop that waits for its decision.
+     - the model runs ``iommu_link_parser_wrap`` and ``context_pipeline_parser_wrap``, which
+       must fail
 

@@ -988,28 +988,41 @@ update is lost, that an update whose read was followed by an epoch change is
 never applied, that the idle pipeline holds the reference, and that a fetch
 operation waits at most two cycles.
 
-=========================  ===============================================  =========  ===========  =====  ========================
-run                        size                                             states     rules fired  time   result
-=========================  ===============================================  =========  ===========  =====  ========================
-``iommu_link``             3 queues, 2 miss slots, 2 records, 2 lines a     4,190,044  17,657,179   184 s  no error
-                           queue, 1 reorder line, channels of depth 1,
-                           epochs modulo 4, no invalidation or disable
-``iommu_link_invalidate``  3 queues, 1 miss slot, 1 record, 1 line a        384,195    2,212,473    12 s   no error
-                           queue, 2 reorder lines, invalidations,
-                           disables, translations without read permission
-``iommu_link_two_queues``  2 queues, 1 miss slot, 1 record, 2 lines a       3,216,677  16,225,968   63 s   no error
-                           queue, 2 reorder lines, invalidations,
-                           disables, translations without read permission
-``iommu_link_progress``    3 queues, 2 miss slots, 2 records, 1 line a      77,745     337,222      4 s    no error, liveness holds
-                           queue, 2 reorder lines, invalidations,
-                           translations without read permission
-``context_pipeline``       2 queues, levels 0 and 1, 2 pointer values,      2,016,448  16,663,008   300 s  no error
-                           1-bit epoch
-=========================  ===============================================  =========  ===========  =====  ========================
+=======  ================================  ===============================================  =========  ===========  =====  ========================
+release  run                               size                                             states     rules fired  time   result
+=======  ================================  ===============================================  =========  ===========  =====  ========================
+1.0      ``iommu_link``                    3 queues, 2 miss slots, 2 records, 2 lines a     4,190,044  17,657,179   184 s  no error
+                                           queue, 1 reorder line, channels of depth 1,
+                                           epochs modulo 4, no invalidation or disable
+1.0      ``iommu_link_invalidate``         3 queues, 1 miss slot, 1 record, 1 line a        384,195    2,212,473    12 s   no error
+                                           queue, 2 reorder lines, invalidations,
+                                           disables, translations without read permission
+1.0      ``iommu_link_two_queues``         2 queues, 1 miss slot, 1 record, 2 lines a       3,216,677  16,225,968   63 s   no error
+                                           queue, 2 reorder lines, invalidations,
+                                           disables, translations without read permission
+1.0      ``iommu_link_progress``           3 queues, 2 miss slots, 2 records, 1 line a      77,745     337,222      4 s    no error, liveness holds
+                                           queue, 2 reorder lines, invalidations,
+                                           translations without read permission
+1.0      ``context_pipeline``              2 queues, levels 0 and 1, 2 pointer values,      2,016,448  16,663,008   300 s  no error
+                                           1-bit epoch
+1.1      ``iommu_link``                    2 queues, 2 miss slots, 2 records, 2 lines a     4,557,373  22,221,152   63 s   no error
+                                           queue, 1 reorder line
+1.1      ``iommu_link_invalidate``         3 queues, 1 miss slot, 1 record, 1 line a        8,974,709  58,183,047   111 s  no error
+                                           queue, 2 reorder lines, invalidations,
+                                           disables
+1.1      ``iommu_link_two_queues``         2 queues, 1 miss slot, 1 record, 2 lines a       1,914,348  10,493,065   15 s   no error
+                                           queue, 2 reorder lines, disables, no
+                                           invalidations
+1.1      ``iommu_link_progress``           3 queues, 2 miss slots, 2 records, 1 line a      883,224    4,390,126    21 s   no error, liveness holds
+                                           queue, invalidations
+1.1      ``context_pipeline``              2 queues, 1 pointer value, 3 epochs              2,936,016  21,327,714   33 s   no error
+1.1      ``iommu_link_parser_wrap``        1 queue, must fail                                                       <1 s   fails as expected
+1.1      ``context_pipeline_parser_wrap``  as ``context_pipeline``, must fail                                       <1 s   fails as expected
+=======  ================================  ===============================================  =========  ===========  =====  ========================
 
-The times were measured on two threads, and the context model took 140 s on
-four. Three queues at two lines with invalidations and disables ran past ten
-minutes, so the main link run has neither. The second run adds both at one line
+The release 1.0 times were measured on two threads, and the context model took
+140 s on four. Three queues at two lines with invalidations and disables ran
+past ten minutes, so the main link run has neither. The second run adds both at one line
 a queue with one slot and one record, and the third at two queues with two
 lines each. The link model keeps one invalidation at a time and channels of
 depth 1, and treats the translation pipeline ahead of the allocation stage as
@@ -1038,6 +1051,12 @@ flag, which a jump and three disables under one miss brought back to its value
 (finding 3). An IOMMU that takes requests only when it can answer (finding 4)
 needs two slots with invalidations, and such a run did not finish in 150 s on
 two threads, so the finding rests on the earlier two-queue model.
+
+The release 1.1 runs are those of the models in ``eco/read_error/murphi/``,
+which add the bad-line response, the stop and the notice. They were run by
+``make model`` on four threads on 2026-12-23, and the whole target took 8 min
+37 s. The release 1.0 runs of that target gave their state counts unchanged.
+The two runs that must fail are described below.
 
 The models found eight faults in the rules as first written. Each fix is part
 of this specification, and the testbench repeats each case.
@@ -1110,6 +1129,34 @@ of this specification, and the testbench repeats each case.
 
 Each run prints a ``COVERS`` line for the review findings and model
 counterexamples that its case reproduces.
+
+The release 1.1 models found two faults in the first design of the change,
+and the design closes both. In the first, a stopped queue was enabled again
+while its notice waited behind a stalled dispatcher. Its new ring's next bad
+line then waited at the reorder buffer's head, while the notice waited for the
+aligner to hold no dword of the queue, which a packet running into that line
+kept there, so the queue deadlocked. The CONTROL enable is now held while a
+notice of its queue waits, and the notice waits only for the port
+(``test=notice_enable``). In the second, a host disable of the queue in the
+cycle after the stop's decision cancelled the stop, but the notice was still
+sent. The notice is now pending only once the doorbell unit has taken the stop,
+and a host disable of the queue in that cycle cancels it
+(``test=stop_disable``).
+
+A third counterexample is open, and it holds for release 1.0 as well. The
+enable's live check covers the fetch engine's runs and the reorder buffer's
+lines, but not a line in the parser's input skid buffer or decode register, nor
+a stop that waits for its decision. A bad line of a queue with epoch e waits in
+the parser while ``disp_ready`` is low, and the host disables and enables the
+queue eight times, so that the 4-bit epoch comes back to e. When ``disp_ready``
+rises, the stop finds its epoch current and applies to the new configuration.
+It clears the new enable, drops the new ring's lines and reports the old ring's
+line. A good line held in the same way has its dwords parsed into the new
+stream. The proposed fix, which is not made, extends the live check to the
+queue's lines in the skid buffer and the decode register and to a waiting stop.
+The runs ``iommu_link_parser_wrap`` and ``context_pipeline_parser_wrap`` leave
+these out of the live check and must fail (Ring fetcher design review, section
+Known gaps).
 
 Testbench
 ~~~~~~~~~

@@ -69,7 +69,7 @@
       "+test=random +seed=1 +cases=build/read_error/tests/cases",
       "+test=random +seed=2 +cases=build/read_error/tests/cases",
       "+test=error_workload +cases=build/read_error/tests/cases",
-      "+test=late_error+error_codes+held_error+stale_error+stop_doorbell+stop_fault+stop_jump+stop_replay +cases=build/read_error/tests/cases"
+      "+test=late_error+error_codes+held_error+stale_error+stop_doorbell+stop_fault+stop_jump+stop_replay+notice_enable+stop_disable +cases=build/read_error/tests/cases"
     ]
   },
   "spec": "doc/interface.rst",

@@ -40,6 +40,7 @@ P_HOLD_INVAL_READS = 19
 P_FABRIC_LATENCY = 20
 P_WAIT_NOTICE = 21
 P_QUIET_PAGE = 22
+P_READS_AFTER_NOTICE = 23
 
 # AXI read responses
 OKAY = 0

@@ -83,6 +83,7 @@ module ring_fetcher_tb;
   localparam int P_FABRIC_LATENCY = 20;
   localparam int P_WAIT_NOTICE = 21;
   localparam int P_QUIET_PAGE = 22;
+  localparam int P_READS_AFTER_NOTICE = 23;
 
   // error notice checks of a segment
   localparam int NOTICE_NONE = 0;
@@ -495,6 +496,10 @@ module ring_fetcher_tb;
         P_HOLD_REQUESTS: req_hold_until = cycle + longint'(a);
         P_EXPECT_MISS: expect_miss(int'(word[5:0]), b, a);
         P_QUIET_PAGE: quiet_page(a, b);
+        P_READS_AFTER_NOTICE: begin
+          read_hold_queue = a;
+          read_hold_page = b;
+        end
         P_HOLD_INVAL_READS: inval_hold_on = (a != 0);
         P_FABRIC_LATENCY: begin
           fabric_latency_min = a;

@@ -227,6 +227,8 @@
 
     fire = disp_valid && disp_ready;
     fields = {disp_count, disp_queue, disp_data};
+    if (disp_valid && disp_count == 4'd0 && int'(disp_queue) == read_hold_queue)
+      read_hold_queue = -1;
     if (prev_disp_valid && !prev_disp_fire) begin
       if (!disp_valid)
         fail("disp_valid dropped before its handshake");

@@ -45,6 +45,10 @@
   int repeated_reads;
   int repeated_ring;
 
+  // a page not to be read until an error notice of the queue has been on the port
+  int read_hold_queue;
+  bit [31:0] read_hold_page;
+
   bit prev_ar_valid;
   bit prev_ar_fire;
   logic [47:0] prev_ar_addr;
@@ -86,6 +90,7 @@
     window_latency_sum = 0;
     window_latency_max = 0;
     window_reads = 0;
+    read_hold_queue = -1;
     fabric_reset();
   endtask
 
@@ -148,6 +153,9 @@
     if (!memory_lines.exists(line))
       fail($sformatf("AR id %0d: address %h outside mapped memory", id, m_axi_araddr));
     inval_check_read(id, m_axi_araddr);
+    if (read_hold_queue >= 0 && m_axi_araddr[47:16] == read_hold_page)
+      fail($sformatf("AR id %0d reads %h before the error notice of queue %0d has been on the port", id, m_axi_araddr,
+                     read_hold_queue));
 
     if (last_read_valid && line == last_read_line)
       check_repeated_read(id, line);
