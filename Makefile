@@ -456,7 +456,8 @@ scan-check-selftest: scan-netlist
 # full sign-off, every step run even after a failure
 # The original block's sign-off run goes beside the kit-update ECO and the ECO'd block's sign-off
 # run, each on SIGNOFF_JOBS threads. Two sign-off runs side by side fit the machine's 47 GB, but
-# with the own checks and views beside them as well it ran out.
+# with the own checks and views beside them as well it ran out. The read-error ECO follows them
+# alone, since its routing of the whole block took up to 40 GB (runs/17_read_error.rst).
 SIGNOFF_OUT := $(CURDIR)/build/signoff_full
 SIGNOFF_RECORD := $(FLOW_WORK)/signoff_steps.txt
 SIGNOFF_JOBS ?= 6
@@ -485,15 +486,14 @@ signoff:
 	    then echo "PASS signoff" >> $(SIGNOFF_RECORD); else echo "FAIL signoff" >> $(SIGNOFF_RECORD); fi; } & \
 	  { if $(MAKE) --no-print-directory kit-eco > $(KIT_ECO_WORK).log 2>&1; \
 	    then echo "PASS kit-eco" >> $(SIGNOFF_RECORD); else echo "FAIL kit-eco" >> $(SIGNOFF_RECORD); fi; \
-	    if $(MAKE) --no-print-directory read-error-eco > $(READ_ERROR_WORK).log 2>&1; \
-	    then echo "PASS read-error-eco" >> $(SIGNOFF_RECORD); else echo "FAIL read-error-eco" >> $(SIGNOFF_RECORD); fi; \
-	    { if signoff run signoff/ring_fetcher_eco.toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_ECO_OUT) > $(SIGNOFF_ECO_OUT).log 2>&1; \
-	      then echo "PASS signoff-eco" >> $(SIGNOFF_RECORD); else echo "FAIL signoff-eco" >> $(SIGNOFF_RECORD); fi; } & \
-	    { if signoff run signoff/ring_fetcher_read_error.toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_READ_ERROR_OUT) \
-	        > $(SIGNOFF_READ_ERROR_OUT).log 2>&1; \
-	      then echo "PASS signoff-read-error" >> $(SIGNOFF_RECORD); else echo "FAIL signoff-read-error" >> $(SIGNOFF_RECORD); fi; } & \
-	    wait; } & \
+	    if signoff run signoff/ring_fetcher_eco.toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_ECO_OUT) > $(SIGNOFF_ECO_OUT).log 2>&1; \
+	    then echo "PASS signoff-eco" >> $(SIGNOFF_RECORD); else echo "FAIL signoff-eco" >> $(SIGNOFF_RECORD); fi; } & \
 	  wait
+	@if $(MAKE) --no-print-directory read-error-eco > $(READ_ERROR_WORK).log 2>&1; \
+	  then echo "PASS read-error-eco" >> $(SIGNOFF_RECORD); else echo "FAIL read-error-eco" >> $(SIGNOFF_RECORD); fi
+	@if signoff run signoff/ring_fetcher_read_error.toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_READ_ERROR_OUT) \
+	    > $(SIGNOFF_READ_ERROR_OUT).log 2>&1; \
+	  then echo "PASS signoff-read-error" >> $(SIGNOFF_RECORD); else echo "FAIL signoff-read-error" >> $(SIGNOFF_RECORD); fi
 	@tail -n 3 $(SIGNOFF_OUT).log $(SIGNOFF_ECO_OUT).log $(SIGNOFF_READ_ERROR_OUT).log
 	@for check in $(FINAL_CHECKS); do \
 	  echo "== $$check"; \

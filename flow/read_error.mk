@@ -99,19 +99,11 @@ $(STAMPS)/read_error_place.done: $(STAMPS)/read_error_place.sha $(STAMPS)/read_e
 .PHONY: read-error-place
 read-error-place: $(STAMPS)/read_error_place.done
 
-# routing of the patch's nets in window sessions (flow/scripts/read_error_route.tcl): windows
-# READ_ERROR_WINDOW_MARGIN gcells around each net's guides, groups by READ_ERROR_BANDS bands of
-# the die, READ_ERROR_SESSIONS sessions side by side on
-# READ_ERROR_ROUTE_THREADS threads each, READ_ERROR_ROUTE_ITERATIONS router steps a session, and
-# READ_ERROR_ROUTE_ROUNDS rounds
-export READ_ERROR_WINDOW_MARGIN ?= 5
-# a net without guides is guided by its pins' box, this many gcells wider
+# routing of the patch's nets: a net without guides is guided by its pins' box, this many gcells
+# wider, and the whole block is routed on this many threads for at most this many iterations
 export READ_ERROR_GUIDE_MARGIN ?= 2
-export READ_ERROR_BANDS ?= 3
-export READ_ERROR_SESSIONS ?= 1
 export READ_ERROR_ROUTE_THREADS ?= 8
-export READ_ERROR_ROUTE_ITERATIONS ?= 3
-export READ_ERROR_ROUTE_ROUNDS ?= 3
+export READ_ERROR_ROUTE_ITERATIONS ?= 20
 $(STAMPS)/read_error_route.sha: $(STAMPS)/read_error_place.sha FORCE
 	@flow/scripts/stamp.sh $@ $< flow/scripts/read_error_route.tcl
 

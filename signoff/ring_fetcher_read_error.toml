@@ -5,9 +5,13 @@ include = ["signoff/ring_fetcher.limits.toml", "signoff/ring_fetcher.common.toml
 design = "eco/read_error/design.json"
 patience = 3
 
+# -D database=8_2_place checks the placed patch before routing
+[vars]
+database = "6_final"
+
 [files]
 synth = "build/read_error/synth/results/1_2_yosys.v"
-odb = "build/read_error/results/6_final.odb"
+odb = "build/read_error/results/$database.odb"
 gds = "build/read_error/results/6_final.gds"
 
 [[corner]]
@@ -30,5 +34,4 @@ rcx = "build/kit_update/rcx_patterns.rules"
 [frozen]
 start = "build/kit_eco/results/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*", "KIT_FILL_*"]
-reason = "functional ECO on the kit-updated database: outline, pins, macros and every existing gate stay where they are and only new cells are placed; the fill cells are taken out before the patch is placed and the block is filled again after it"
+reason = "functional ECO on the kit-updated database: outline, pins, macros and every existing cell stay where they are; only new cells are placed"

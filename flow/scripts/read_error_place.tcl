@@ -266,6 +266,37 @@ proc scan_next {net} {
   return $found
 }
 
+# a scan input, or a buffer or inverter on the way to scan inputs only (hold buffers of the chains)
+proc scan_only {iterm} {
+  if {[[$iterm getMTerm] getName] eq "SI"} {
+    return 1
+  }
+  if {![regexp {^(BUF|HB|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+    return 0
+  }
+  foreach load [[[[$iterm getInst] findITerm Y] getNet] getITerms] {
+    if {![$load isOutputSignal] && ![scan_only $load]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc scan_successors {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[scan_only $iterm]} {
+      lappend found $iterm
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend found {*}[scan_successors [[[$iterm getInst] findITerm Y] getNet]]
+    }
+  }
+  return $found
+}
+
 set chain_of [dict create]
 set lengths [dict create]
 for {set chain 0} {$chain < 16} {incr chain} {
@@ -328,13 +359,11 @@ foreach inst $new_flops {
     while {[dict exists $joins [$last getName]]} {
       set last [dict get $joins [$last getName]]
     }
+    # The next scan input moves behind the new flip-flop, with the hold buffers on the way to it
+    # where they serve the chain alone; where they drive functional loads as well, the scan
+    # input itself moves.
     set out [[$last findITerm QN] getNet]
-    set next_loads {}
-    foreach iterm [$out getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        lappend next_loads $iterm
-      }
-    }
+    set next_loads [scan_successors $out]
     set new_out [[$inst findITerm QN] getNet]
     foreach iterm $next_loads {
       dict set losing [$out getName] 1
@@ -360,6 +389,8 @@ dict for {chain length} $lengths {
   utl::info FLW 1130 "Scan chain $chain: $length flip-flops"
 }
 utl::info FLW 1131 "Scan: $stitched new flip-flops stitched, chain $host_chain (clk_host) unchanged, clk_core chains of at most $room_limit flip-flops."
+
+global_connect
 
 set file [open $::env(RESULTS_DIR)/8_2_place.cells w]
 foreach inst $added {
