@@ -95,4 +95,80 @@ Runs
   gcells, about two hours of sessions at the rate of runs 102 and 103, and the run was stopped.
 - Run 106, the nets in three bands of the die by their pins' centre, one window session a band on
   8 threads, three router steps a session. (Groups of up to 60,000 gcells by the kit-update ECO's
-  grouping spent over four minutes in Tcl merging the windows and were given up.)
+  grouping spent over four minutes in Tcl merging the windows and were given up.) The first band,
+  1,697 nets in 38,925 gcells with 35,953 other nets held, ended the router's first iteration at
+  14,637 violations (17.8 GB), mostly shorts and end-of-line keep-outs on M2 to M4 against held
+  wires, and its second iteration had them at 14,209 at 30% after four minutes. Window sessions
+  do not converge on a patch of this size, and the run was stopped.
+- Run 107, the whole block in one ``detailed_route`` on 8 threads, the 4,554 changed nets guided
+  by their pins' box as well, over the memory budget (see run 98). Its first iteration ended at
+  104,735 violations, most of them where the new cells sit under other nets' wires, and the
+  process was stopped at 40.3 GB as the second began, since the machine has 47 GB.
+- Runs 103 to 105 were made with working-tree versions of flow/scripts/read_error_route.tcl
+  between af19d6d and e491bf4; e491bf4 holds run 106's version and 9c8fbde run 107's.
+- Run 108, on the placed patch: the placement stage again, with the new cells' supplies
+  connected and each new flip-flop stitched ahead of the next scan input where a hold buffer on
+  the chain also drives functional loads. The first version left 6,384 supply pins unconnected
+  and forked seven chains, which the sign-off grid check, ``make scan-check`` and ``make
+  check-floorplan`` each reported; the second still forked chain 7 behind such a buffer. Then
+  ``signoff run signoff/ring_fetcher_read_error.toml -D database=8_2_place --only
+  lock,design,size,equiv,structure,crossings,frozen,placement,macros,grid -j 6``: 10 passed
+  (SIGNOFF PARTIAL), and ``make vt-check``, ``scan-check`` and ``check-floorplan`` on the same
+  database and ``make xcheck`` on the patched RTL passed.
+- Run 109, ``make signoff-design-read-error`` (lock, design and bench as CI runs them) at
+  9c8fbde: bench 16 of 16 items, ``bench_read_beat_pct`` 100.
+- Run 110, ``signoff run signoff/ring_fetcher_read_error.toml --only coverage,mutants -j 4`` at
+  73e8d41's bench: coverage 100% of lines and branches (2 of 779 points left out, as in release
+  1.0), mutants 93.3% (28 of 30) and 100% of control (20 of 20). Survivor 23 also survived in
+  release 1.0. Survivor 27 inverts the reset value of one queue's ``touched`` flag, which every
+  grant of that queue sets right again before any run-end clear can read it: a k-induction
+  proof in SymbiYosys over copies of the doorbell unit and fetch engine showed the clear term
+  equal with every bit of ``touched`` reset to 1, its cover check reached such a clear, and the
+  same setup found the difference when the grant branch was inverted instead. It is an
+  equivalent mutant, and no test was added.
+
+::
+
+  PASS  equiv        6 of 6 items passed, 82 s
+  PASS  frozen       5 of 5 items passed, 121 s
+  SIGNOFF PARTIAL ring_fetcher_read_error (not signed off): 10 passed; not run: bench, coverage, ...
+  SCAN PASS 16 chains, longest 1150 flip-flops, 1214 bits through each
+  VT PASS 8_2_place.odb: SLVT 5.14% of 88321 standard cells (4540), limit 32%
+  XCHECK PASS no unknown control output, 9 packets, 2778 core cycles
+
+Before and after
+----------------
+
+The kit-updated block is run 89's sign-off; release 1.1 is the placed patch of run 108, which is
+not routed, so its layout figures are not measured.
+
+=====================  ================================  ====================================
+figure                 ``ring_fetcher_eco`` (run 89)      ``ring_fetcher_read_error`` (run 108)
+=====================  ================================  ====================================
+cells placed           85,129                            88,321 (3,192 added, 0 removed)
+cells resized, moved   169 resized, 0 moved (from 1.0)   0 resized, 0 moved
+synthesized cells      74,894                            78,023
+SLVT share             4.59%                             5.14%
+utilization            55.2%                             56.1%
+scan chains 1 to 15    1,128 or 1,129 flip-flops         1,149 or 1,150
+setup at SS            +10.8 ps                          not measured (not routed)
+hold at FF             +1.1 ps                           not measured
+slew, clock slew       0.3125 ns, 44.5 ps                not measured
+port skew, IR drop     50.5 ps, 1.57%                    not measured
+nets rerouted          2                                 4,554 to route, none routed
+router violations      0                                 104,735 after one iteration (run 107)
+peak memory, routing   not recorded                      40.3 GB when stopped (run 107)
+=====================  ================================  ====================================
+
+What failed or went unchecked
+-----------------------------
+
+- The patch is not routed, so make read-error-eco stops at its routing stage, and the level has
+  no final database, GDS, SPEF, views or picture. Its sign-off misses stand in signoff/pending.
+- The routing budget of about 24 GB was not kept by any run that routed the whole block.
+- The repair stage (flow/scripts/read_error_final.tcl) has not run.
+- ``make signoff`` with the third level has not been run.
+- The notice's starvation under one ``disp_ready`` pattern and the cost of a run of bad lines
+  (findings 19 and 20) are stated limits, not fixed. The models' epoch-wrap case is open for
+  both releases.
+

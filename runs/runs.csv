@@ -101,3 +101,11 @@ run,stage,rtl,cells,cell_area_um2,utilisation_pct,setup_wns_ps,setup_tns_ps,hold
 100,"read-error ECO after review: netlist, place, whole-block detailed_route on 4 threads (stopped at 28.5 GB)",37c2f26,,,,,,,,,17_read_error.rst,37c2f26
 101,"read-error ECO: window sessions, windows of 5 gcells (stopped)",37c2f26,,,,,,,,,17_read_error.rst,37c2f26
 102,"read-error ECO: window sessions with the nets in the way, two side by side (stopped)",73e8d41,,,,,,,,,17_read_error.rst,73e8d41
+103,read-error ECO: whole-block global routing for the guides (stopped),37c2f26,,,,,,,,,17_read_error.rst,73e8d41
+104,read-error ECO: incremental global routing with unguided nets made again (stopped),37c2f26,,,,,,,,,17_read_error.rst,73e8d41
+105,"read-error ECO: guides from pins' boxes, window sessions of 10000 gcells (stopped)",37c2f26,,,,,,,,,17_read_error.rst,73e8d41
+106,read-error ECO: window sessions by bands of the die (stopped),37c2f26,,,,,,,,,17_read_error.rst,e491bf4
+107,read-error ECO: whole-block detailed_route on 8 threads (stopped at 40.3 GB),37c2f26,,,,,,,,104735,17_read_error.rst,e491bf4
+108,read-error ECO placed: make read-error-place; signoff run -D database=8_2_place --only (10 checks); own checks,37c2f26,88321,13331,56.1,,,,,,17_read_error.rst,9c8fbde
+109,"sign-off: make signoff-design-read-error (lock, design, bench)",37c2f26,,,,,,,,,17_read_error.rst,9c8fbde
+110,"sign-off: signoff run --only coverage,mutants (ring_fetcher_read_error)",37c2f26,,,,,,,,,17_read_error.rst,73e8d41
