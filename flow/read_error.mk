@@ -31,9 +31,12 @@ $(STAMPS)/read_error_synth.sha: FORCE
 	@flow/scripts/stamp.sh $@ $(RTL) $(wildcard eco/read_error/rtl/*.v) flow/scripts/read_error_copy.sh \
 	  flow/config.mk flow/synth.mk flow/scripts/kit_update.py
 
-$(STAMPS)/read_error_synth.done: $(STAMPS)/read_error_synth.sha $(if $(wildcard $(READ_ERROR_SYNTH)/results/1_2_yosys.v),,FORCE) \
-	  | $(STAMPS)/read_error_copy.done
+# The updated kit is made first, since the recipe reads its banned masters as it starts.
+$(KIT_UPDATE)/banned_masters.txt $(KIT_UPDATE)/rcx_patterns.rules:
 	@$(MAKE) --no-print-directory kit-update
+
+$(STAMPS)/read_error_synth.done: $(STAMPS)/read_error_synth.sha $(if $(wildcard $(READ_ERROR_SYNTH)/results/1_2_yosys.v),,FORCE) \
+	  | $(STAMPS)/read_error_copy.done $(KIT_UPDATE)/banned_masters.txt
 	$(ORFS_READ_ERROR_SYNTH) do-yosys-canonicalize do-yosys
 	@grep -E 'Chip area|cells$$' $(READ_ERROR_SYNTH)/reports/synth_stat.txt | tail -2
 	@touch $@
@@ -53,8 +56,8 @@ ORFS_READ_ERROR_LOGIC = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 $(STAMPS)/read_error_logic.sha: FORCE
 	@flow/scripts/stamp.sh $@ eco/read_error/eco_logic.v flow/config.mk flow/synth.mk flow/scripts/kit_update.py
 
-$(STAMPS)/read_error_logic.done: $(STAMPS)/read_error_logic.sha $(if $(wildcard $(READ_ERROR_LOGIC)/results/1_2_yosys.v),,FORCE)
-	@$(MAKE) --no-print-directory kit-update
+$(STAMPS)/read_error_logic.done: $(STAMPS)/read_error_logic.sha $(if $(wildcard $(READ_ERROR_LOGIC)/results/1_2_yosys.v),,FORCE) \
+	  | $(KIT_UPDATE)/banned_masters.txt
 	$(ORFS_READ_ERROR_LOGIC) do-yosys-canonicalize do-yosys
 	@grep -E 'Chip area|cells$$' $(READ_ERROR_LOGIC)/reports/synth_stat.txt | tail -2
 	@touch $@
@@ -157,7 +160,7 @@ READ_ERROR_CHECKS := "vt-check VT_DB=$(READ_ERROR_RESULTS)/6_final.odb" \
 # continuous integration of the new level: its bench on the patched RTL, and its constraints on
 # the patched synthesis
 .PHONY: signoff-design-read-error early-read-error
-signoff-design-read-error: read-error-copy
+signoff-design-read-error: read-error-copy $(KIT_UPDATE)/rcx_patterns.rules
 	signoff run signoff/ring_fetcher_read_error.toml --only lock,design,bench -j $(CI_SIGNOFF_JOBS) \
 	  --out $(CURDIR)/build/ci/signoff_read_error
 

@@ -25,13 +25,13 @@ the block after the kit-update ECO. Release 1.1's level `ring_fetcher_read_error
 is not: its patch is placed and proved equal to the patched RTL's synthesis, but
 its routing is not closed. Its figures are from runs 108 to 110 on the build of
 run 87, at the commits named in each cell; the run record is
-runs/17_read_error.rst. The figures are from runs 88 to 91 on the build of
-run 87 (a clean clone of 71c730c, with the stage inputs of 7ef1a87). They hold
+runs/17_read_error.rst. Release 1.0's figures are from runs 88 to 91 on the
+build of run 87 (a clean clone of 71c730c, with the stage inputs of 7ef1a87). They hold
 for 2c3e4e1, the commit of release 1.0, whose `make signoff NUM_CORES=8` from an
 empty work folder gave every figure of both sign-off reports again (run 92).
 Simulation figures rest on behavioural models of the two fakeram macros and
 timing figures on their typical-only views with a 10% derate, so they are
-estimates. The run record is runs/16_release.rst.
+estimates. Release 1.0's run record is runs/16_release.rst.
 
 | target | requirement | original block (`ring_fetcher`) | after the kit-update ECO (`ring_fetcher_eco`) | release 1.1, read errors (`ring_fetcher_read_error`) |
 |---|---|---|---|---|
