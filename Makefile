@@ -510,8 +510,10 @@ signoff:
 	  if $(MAKE) --no-print-directory $$check; then echo "PASS read-error $${check%% *}" >> $(SIGNOFF_RECORD); \
 	  else echo "FAIL read-error $${check%% *}" >> $(SIGNOFF_RECORD); fi; \
 	done
-	@if $(MAKE) --no-print-directory views; then echo "PASS views" >> $(SIGNOFF_RECORD); \
-	  else echo "FAIL views" >> $(SIGNOFF_RECORD); fi
+	@for view in views-original views-eco views-read-error; do \
+	  if $(MAKE) --no-print-directory $$view; then echo "PASS $$view" >> $(SIGNOFF_RECORD); \
+	  else echo "FAIL $$view" >> $(SIGNOFF_RECORD); fi; \
+	done
 	@cat $(SIGNOFF_RECORD)
 	@! grep -q '^FAIL' $(SIGNOFF_RECORD)
 

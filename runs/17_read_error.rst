@@ -127,6 +127,15 @@ Runs
   same setup found the difference when the grant branch was inverted instead. It is an
   equivalent mutant, and no test was added.
 
+- Run 111, ``.ci/run`` from a clean clone of fd2dc69 with an empty HOME and ``NUM_CORES=8``: 12
+  of 14 steps passed in 1,409 seconds. ``signoff-design-read-error`` failed because a clean
+  build had no updated kit, whose extraction rules the level's corners name, and
+  ``early-read-error`` passed but had synthesized the patched copy without the banned masters,
+  since its recipe read their list before it made the updated kit. Both targets take the updated
+  kit as a prerequisite from ae3d79d, and both then passed from a clean build. The synthesis and
+  ECO logic of runs 98 to 110 had the banned masters as dont-use, since the updated kit was in
+  their build.
+
 ::
 
   PASS  equiv        6 of 6 items passed, 82 s
