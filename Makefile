@@ -327,8 +327,8 @@ grid-trial:
 # The steps on the RTL need no layout, so they run beside the flow's lane, which is mostly global
 # placement.
 CI_FLOW_STEPS := ci-flow check-constraints check-constraints-selftest check-floorplan check-floorplan-selftest early \
-	vt-check vt-check-selftest signoff-design-read-error early-read-error
-CI_SIDE_STEPS := signoff-design xcheck xcheck-selftest
+	vt-check vt-check-selftest
+CI_SIDE_STEPS := signoff-design xcheck xcheck-selftest signoff-design-read-error early-read-error
 CI_RECORD := $(CURDIR)/build/ci/steps.txt
 CI_SIGNOFF_JOBS ?= 4
 
