@@ -268,7 +268,7 @@ model:
 	$(MAKE) -C eco/read_error/murphi
 
 # layout pictures of the placed database and of the routed GDS
-.PHONY: picture picture-routed picture-eco picture-read-error
+.PHONY: picture picture-routed picture-eco picture-read-error picture-read-error-placed
 picture: $(STAMPS)/place.done
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/picture_shapes.tcl RUN_LOG_NAME_STEM=3_picture \
 	  PICTURE_DB=$(RESULTS)/3_place.odb PICTURE_SHAPES=$(REPORTS)/3_place.shapes > /dev/null
@@ -568,3 +568,10 @@ picture-read-error: $(STAMPS)/read_error_final.done
 	  PICTURE_NEW=$(READ_ERROR_RESULTS)/8_2_place.cells > /dev/null
 	$(PYTHON_EXE) flow/scripts/picture_routed.py $(READ_ERROR_RESULTS)/6_final.gds $(READ_ERROR_WORK)/reports/6_final.shapes \
 	  runs/routed_read_error.png
+
+# the placed patch of release 1.1, new cells in magenta, while its routing is open
+picture-read-error-placed: $(STAMPS)/read_error_place.done
+	$(ORFS_READ_ERROR) run RUN_SCRIPT=$(CURDIR)/flow/scripts/picture_shapes.tcl RUN_LOG_NAME_STEM=8_picture_placed \
+	  PICTURE_DB=$(READ_ERROR_RESULTS)/8_2_place.odb PICTURE_SHAPES=$(READ_ERROR_WORK)/reports/8_2_place.shapes \
+	  PICTURE_NEW=$(READ_ERROR_RESULTS)/8_2_place.cells > /dev/null
+	$(PYTHON_EXE) flow/scripts/picture.py $(READ_ERROR_WORK)/reports/8_2_place.shapes runs/placed_read_error.png

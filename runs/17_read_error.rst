@@ -135,6 +135,9 @@ Runs
   kit as a prerequisite from ae3d79d, and both then passed from a clean build. The synthesis and
   ECO logic of runs 98 to 110 had the banned masters as dont-use, since the updated kit was in
   their build.
+- Run 112, ``.ci/run`` in the same way from a clean clone of ae3d79d: ``14 passed, 0 failed`` in
+  1,856 seconds. The level's two steps ran after the flow lane's own steps and made it the
+  longer lane, so from 60ad01c they run in the side lane.
 
 ::
 
@@ -144,6 +147,17 @@ Runs
   SCAN PASS 16 chains, longest 1150 flip-flops, 1214 bits through each
   VT PASS 8_2_place.odb: SLVT 5.14% of 88321 standard cells (4540), limit 32%
   XCHECK PASS no unknown control output, 9 packets, 2778 core cycles
+
+.. image:: placed_read_error.png
+   :width: 640
+   :alt: the placed patch of run 108, new cells in magenta over the placed block
+
+The patch gathers in three places (``make picture-read-error-placed``, run 108): a dense patch
+north of the reorder buffer's middle macro pair, which holds the 256 line-code flip-flops and
+their write decode and read multiplexer, a strip west of it along the head line's read and the
+parser's epoch lookup, and the notice multiplexer at the dispatcher port registers on the east
+edge. Where the routing runs' violations lay was not mapped; spreading the line-code cells, or
+routing the wires above them again with them, is the next thing to try.
 
 Before and after
 ----------------

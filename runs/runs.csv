@@ -109,3 +109,5 @@ run,stage,rtl,cells,cell_area_um2,utilisation_pct,setup_wns_ps,setup_tns_ps,hold
 108,read-error ECO placed: make read-error-place; signoff run -D database=8_2_place --only (10 checks); own checks,37c2f26,88321,13331,56.1,,,,,,17_read_error.rst,9c8fbde
 109,"sign-off: make signoff-design-read-error (lock, design, bench)",37c2f26,,,,,,,,,17_read_error.rst,9c8fbde
 110,"sign-off: signoff run --only coverage,mutants (ring_fetcher_read_error)",37c2f26,,,,,,,,,17_read_error.rst,73e8d41
+111,CI rehearsal: .ci/run from a clean clone (12 of 14 passed),37c2f26,,,,,,,,,17_read_error.rst,fd2dc69
+112,"CI rehearsal: .ci/run from a clean clone (14 passed, 0 failed, 1856 s)",37c2f26,,,,,,,,,17_read_error.rst,ae3d79d

@@ -12,6 +12,7 @@ styles = [
     ("register", 0x4f7f4f, 0),
     ("keepout", 0xe08030, 9),
     ("macro", 0x2c5a8c, 0),
+    ("new", 0xff00ff, 0),
     ("pin", 0xc00000, 0),
     ("die", 0x000000, 1),
 ]
@@ -25,8 +26,8 @@ with open(shapes_file) as stream:
         if line.startswith("units"):
             continue
         kind, x0, y0, x1, y1 = line.split()
-        # pins are widened so that they show at this scale
-        grow = 300 if kind == "pin" else 0
+        # pins and new cells are widened so that they show at this scale
+        grow = 300 if kind in ("pin", "new") else 0
         top.shapes(layers[kind]).insert(db.Box(int(x0) - grow, int(y0) - grow, int(x1) + grow, int(y1) + grow))
 
 view = lay.LayoutView()
