@@ -138,6 +138,11 @@ Runs
 - Run 112, ``.ci/run`` in the same way from a clean clone of ae3d79d: ``14 passed, 0 failed`` in
   1,856 seconds. The level's two steps ran after the flow lane's own steps and made it the
   longer lane, so from 60ad01c they run in the side lane.
+- Run 113, ``.ci/run`` in the same way from a clean clone of 60ad01c: ``14 passed, 0 failed`` in
+  1,404 seconds. The flow lane (synthesis, floorplan and global placement of the block, and its
+  checks) sets that time; the side lane, with release 1.1's steps, ended about ten minutes
+  earlier. Later commits change records, a picture target and the picture scripts, which CI does
+  not run.
 
 ::
 

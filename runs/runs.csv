@@ -111,3 +111,4 @@ run,stage,rtl,cells,cell_area_um2,utilisation_pct,setup_wns_ps,setup_tns_ps,hold
 110,"sign-off: signoff run --only coverage,mutants (ring_fetcher_read_error)",37c2f26,,,,,,,,,17_read_error.rst,73e8d41
 111,CI rehearsal: .ci/run from a clean clone (12 of 14 passed),37c2f26,,,,,,,,,17_read_error.rst,fd2dc69
 112,"CI rehearsal: .ci/run from a clean clone (14 passed, 0 failed, 1856 s)",37c2f26,,,,,,,,,17_read_error.rst,ae3d79d
+113,"CI rehearsal: .ci/run from a clean clone (14 passed, 0 failed, 1404 s)",37c2f26,,,,,,,,,17_read_error.rst,60ad01c

@@ -117,8 +117,11 @@ The test command is `make ci`, which `.ci/run` calls on every change to the main
 the four-state check, the flow through global placement with the constraint,
 floorplan, early sign-off and SLVT checks, each own check with its self-test,
 and for release 1.1 the lock, design and bench checks of the patched RTL and the
-early sign-off of its synthesis. Its time and result at the landing commit are
-in runs/17_read_error.rst.
+early sign-off of its synthesis. From a clean clone of 60ad01c it printed
+`14 passed, 0 failed` in 23 minutes (run 113). That is over the 20-minute aim
+because the flow lane, global placement of the whole block and its checks, takes
+that long alone; release 1.1's steps run beside it. Later commits change only
+records, documents and picture scripts, which CI does not run.
 
 | command | what it does |
 |---|---|
