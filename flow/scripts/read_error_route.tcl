@@ -97,8 +97,9 @@ write_db $::env(RESULTS_DIR)/8_3_global.odb
 # on M2 to M4 against held wires, and its second iteration had cut them to 14,209 at 30% after
 # four minutes (run 106). The whole block is therefore routed in one session, where the router
 # may rip up any net at a violation. Its memory follows the block: on 8 threads it held 21.5 GB
-# when track assignment ended (run 98), over the stage's budget of about 24 GB, which the record
-# lists as a miss.
+# when track assignment ended (run 98) and 40.3 GB when its second iteration began, after
+# 104,735 violations in the first (run 107), far over the stage's budget of about 24 GB. make
+# signoff therefore runs this stage alone, and the routing stays open (signoff/pending).
 set_thread_count $::env(READ_ERROR_ROUTE_THREADS)
 detailed_route -output_drc $::env(REPORTS_DIR)/8_3_route_drc.rpt -droute_end_iter $::env(READ_ERROR_ROUTE_ITERATIONS) \
   -verbose 1
