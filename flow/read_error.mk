@@ -90,8 +90,13 @@ $(STAMPS)/read_error_netlist.done: $(STAMPS)/read_error_netlist.sha $(STAMPS)/ki
 
 read-error-netlist: $(STAMPS)/read_error_netlist.done
 
+# The patch is spread by the global placer, with every other cell locked, to this target density
+# of each bin's free area and this overflow, and then legalized.
+export READ_ERROR_SPREAD_DENSITY ?= 0.3
+export READ_ERROR_SPREAD_OVERFLOW ?= 0.08
 $(STAMPS)/read_error_place.sha: $(STAMPS)/read_error_netlist.sha FORCE
-	@flow/scripts/stamp.sh $@ $< flow/scripts/read_error_place.tcl
+	@STAMP_EXTRA='$(STAMP_EXTRA) $(READ_ERROR_SPREAD_DENSITY) $(READ_ERROR_SPREAD_OVERFLOW)' \
+	  flow/scripts/stamp.sh $@ $< flow/scripts/read_error_place.tcl
 
 $(STAMPS)/read_error_place.done: $(STAMPS)/read_error_place.sha $(STAMPS)/read_error_netlist.done \
 	  $(if $(wildcard $(READ_ERROR_RESULTS)/8_2_place.odb),,FORCE)
@@ -102,13 +107,23 @@ $(STAMPS)/read_error_place.done: $(STAMPS)/read_error_place.sha $(STAMPS)/read_e
 .PHONY: read-error-place
 read-error-place: $(STAMPS)/read_error_place.done
 
-# routing of the patch's nets: a net without guides is guided by its pins' box, this many gcells
-# wider, and the whole block is routed on this many threads for at most this many iterations
-export READ_ERROR_GUIDE_MARGIN ?= 2
+# routing of the patch's nets in window sessions (flow/scripts/read_error_route.tcl): windows
+# READ_ERROR_WINDOW_MARGIN gcells around each net's guides, groups by READ_ERROR_BANDS bands of
+# the die, READ_ERROR_SESSIONS sessions side by side on READ_ERROR_ROUTE_THREADS threads each,
+# READ_ERROR_ROUTE_ITERATIONS router steps a session, and READ_ERROR_ROUTE_ROUNDS rounds, each
+# round's windows two gcells wider than the last's
+export READ_ERROR_WINDOW_MARGIN ?= 4
+export READ_ERROR_BANDS ?= 4
+export READ_ERROR_SESSIONS ?= 1
 export READ_ERROR_ROUTE_THREADS ?= 8
-export READ_ERROR_ROUTE_ITERATIONS ?= 20
+export READ_ERROR_ROUTE_ITERATIONS ?= 8
+export READ_ERROR_ROUTE_ROUNDS ?= 5
+READ_ERROR_ROUTE_SETTINGS = $(READ_ERROR_WINDOW_MARGIN) $(READ_ERROR_BANDS) $(READ_ERROR_SESSIONS) \
+	$(READ_ERROR_ROUTE_THREADS) $(READ_ERROR_ROUTE_ITERATIONS) $(READ_ERROR_ROUTE_ROUNDS) $(ECO_WIRE_REACH)
 $(STAMPS)/read_error_route.sha: $(STAMPS)/read_error_place.sha FORCE
-	@flow/scripts/stamp.sh $@ $< flow/scripts/read_error_route.tcl
+	@STAMP_EXTRA='$(STAMP_EXTRA) $(READ_ERROR_ROUTE_SETTINGS)' flow/scripts/stamp.sh $@ $< \
+	  flow/scripts/read_error_route.tcl flow/scripts/read_error_guides.tcl flow/scripts/eco_route.tcl \
+	  flow/scripts/eco_patch.tcl flow/scripts/route_layers.tcl
 
 $(STAMPS)/read_error_route.done: $(STAMPS)/read_error_route.sha $(STAMPS)/read_error_place.done \
 	  $(if $(wildcard $(READ_ERROR_RESULTS)/8_3_route.odb),,FORCE)

@@ -97,7 +97,7 @@ foreach inst [$block getInsts] {
     incr banned_left
   }
 }
-utl::info FLW 1150 "ECO figures: cells added $added; cells removed $removed; cells resized $resized ($slew_hold + $slew_hold_after faster for slew and hold, $setup faster for setup, $hold_data slower for hold); existing cells moved $moved; fill cells $fill_start taken out and $fill_now placed; banned instances $banned_left."
+utl::info FLW 1152 "ECO figures: cells added $added; cells removed $removed; cells resized $resized ($slew_hold + $slew_hold_after faster for slew and hold, $setup faster for setup, $hold_data slower for hold); existing cells moved $moved; fill cells $fill_start taken out and $fill_now placed; banned instances $banned_left."
 
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} \
   -digits 1 > $::env(REPORTS_DIR)/8_4_after.setup.rpt
@@ -105,7 +105,7 @@ report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -field
   -digits 1 > $::env(REPORTS_DIR)/8_4_after.hold.rpt
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/8_4_after.slew.rpt
 if {$banned_left > 0} {
-  utl::error FLW 1151 "$banned_left banned instances are left."
+  utl::error FLW 1153 "$banned_left banned instances are left."
 }
 
 orfs_write_db $::env(RESULTS_DIR)/6_final.odb

@@ -115,6 +115,15 @@ set before [dict create]
 foreach inst $added {
   dict set before [$inst getName] [$inst getLocation]
 }
+# spreading
+# Legalized from their first places alone, the patch's cells filled every free site north of the
+# reorder buffer's middle macro pair: 5 x 5 um bins there reached 97% of their area in cells, and
+# a global routing of the patch's own new nets, with no other net counted, still overflowed 517
+# gcells and took almost ten minutes (run 108's placement). The patch is therefore spread by the
+# global placer with every other cell locked, to a target density of READ_ERROR_SPREAD_DENSITY of
+# each bin's free area, before it is legalized.
+global_placement -skip_initial_place -skip_io -density $::env(READ_ERROR_SPREAD_DENSITY) \
+  -overflow $::env(READ_ERROR_SPREAD_OVERFLOW)
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -129,7 +138,7 @@ foreach inst $added {
   set total [expr {$total + $move}]
   set farthest [expr {max($farthest, $move)}]
 }
-utl::info FLW 1122 [format "Patch placed: %d fill cells taken out, legalization moved the patch's cells %.1f um on average and %.1f um at most." \
+utl::info FLW 1122 [format "Patch placed: %d fill cells taken out, spreading and legalization moved the patch's cells %.1f um on average and %.1f um at most from their first places." \
   $fill_removed [expr {double($total) / [llength $added] / $units}] [expr {double($farthest) / $units}]]
 
 # clocks
