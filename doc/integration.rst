@@ -217,8 +217,8 @@ The scan chains keep their ports and their number. The ECO adds 310 scan
 flip-flops, each stitched into a ``clk_core`` chain near it, so chains 1 to 15
 grow from 1,128 or 1,129 flip-flops to 1,149 or 1,150, and a shift simulation
 passes through every chain at its new length. Chain 0 (``clk_host``, 491
-flip-flops) is unchanged (run 108, on the placed patch; release 1.1 is not
-routed yet). A chip-level pattern set for release 1.0 does not fit release 1.1.
+flip-flops) is unchanged (run 108, on the placed patch; the routed patch of run
+116 keeps 14 router violations and is not signed off). A chip-level pattern set for release 1.0 does not fit release 1.1.
 
 Host and IOMMU obligations
 --------------------------

@@ -161,8 +161,58 @@ The patch gathers in three places (``make picture-read-error-placed``, run 108):
 north of the reorder buffer's middle macro pair, which holds the 256 line-code flip-flops and
 their write decode and read multiplexer, a strip west of it along the head line's read and the
 parser's epoch lookup, and the notice multiplexer at the dispatcher port registers on the east
-edge. Where the routing runs' violations lay was not mapped; spreading the line-code cells, or
-routing the wires above them again with them, is the next thing to try.
+edge.
+
+Routing the spread patch (runs 114 to 116)
+------------------------------------------
+
+The cause of runs 98 to 107's failures was the placement, not the router. A global routing of
+run 108's placed patch with only its 3,194 new nets, every other net's wires left out of the
+count, still overflowed 517 gcells on every layer (M6 at 4% use) and took 584 seconds: the
+line-code patch alone needed more tracks than its gcells have. Bins of 5 x 5 um there held up to
+97% of their area in cells. The memory of one detailed routing of the whole block is the block's:
+on 8 threads it held 15.1 GB at 10% of its first iteration and 25.2 GB at 20% with jemalloc in
+place of the C library's allocator, against 15.9 and 26.7 GB in run 107; with two allocator arenas
+its pin access ran five times slower and the trial was stopped. The flow's own detailed routing of
+the block peaked at 32.9 GB.
+
+- The placement stage now spreads the patch by the global placer, with every other cell locked,
+  to a target density of 0.3 of each bin's free area (``READ_ERROR_SPREAD_DENSITY``) before
+  legalization. Trials at 0.7 left bins at up to 84%; at 0.3 the fullest bin with a new cell holds
+  72%, and the new nets' own global routing has no overflow and takes 7 seconds (33,196 um of
+  wire, against 122,208 um with the detours of run 108's placement). Chains, clocks and scan
+  enables are stitched as before: chains 1 to 15 at 1,149 or 1,150 flip-flops, chain 0 at 491.
+- The route stage takes the nets in the way (2,965 nets with a wire on M1 or M2, or a via from
+  M1, over a new cell) with the 4,603 nets of the patch, 7,568 in all. Their guides come from a
+  global routing of the whole block in a session of its own with every signal wire taken off
+  (``read_error_guides.tcl``): 89,172 nets, no overflow, 28% of the resources used. The global
+  router's incremental mode, tried in a trial session, gave no guides to nets made before its
+  own session (9,264 of the new cells' pins stayed on unguided nets).
+- Run 114, ``make read-error-route NUM_CORES=8`` with the route script before 3d40778 (three
+  rounds, windows four gcells wide each round): four window sessions in the first round
+  routed 1,687, 1,006, 3,953 and 922 nets with 10, 1, 80 and 2 violations, the largest session
+  covering 47,951 of the die's 130,988 gcells at a peak of 21.4 GB. Rounds 2 and 3 routed the
+  nets at violations again with the held nets there, and 24 nets were left, most of them
+  buffered nets of 25 to 83 pins with shorts on M2 against held wires; the stage destroyed their
+  wires in its last round and so left them open (5,636 s, 21.9 GB peak).
+- Run 115, one window session eight gcells wide over run 114's 24 open nets (``eco_route.tcl``
+  by hand, 11 router steps, 8 threads): all 24 routed, 2 shorts left, each against a held net.
+- Run 116, the route stage with five rounds, each round's windows two gcells wider than the
+  last's, and a net in violation in the last round keeping its wires (3d40778): rounds 1 to 3 as
+  in run 114, then 24 and 13 nets in rounds 4 and 5. Every net is routed, and 14 router
+  violations are left in the dense part of the patch (shorts and end-of-line spacing on M2 and
+  M3 against held wires), in 7,722 s at a peak of 22.2 GB (``/usr/bin/time`` over the stage and
+  its sessions).
+
+::
+
+  [INFO FLW-1147] 7587 nets routed in 5 rounds and 17 window sessions: 14 violations left, 0 nets open.
+  [INFO FLW-1141] Every net is routed.
+  route: elapsed 7721.51 s, peak memory 22182368 KB
+
+The 14 violations are not yet repaired, and the repair stage, extraction, GDS, views, timing and
+the level's sign-off have not run on run 116's database. The next step is an ECO stage on the
+routed database that routes the nets at those violations again with their neighbours unheld.
 
 Before and after
 ----------------
@@ -183,17 +233,18 @@ setup at SS            +10.8 ps                          not measured (not route
 hold at FF             +1.1 ps                           not measured
 slew, clock slew       0.3125 ns, 44.5 ps                not measured
 port skew, IR drop     50.5 ps, 1.57%                    not measured
-nets rerouted          2                                 4,554 to route, none routed
-router violations      0                                 104,735 after one iteration (run 107)
-peak memory, routing   not recorded                      40.3 GB when stopped (run 107)
+nets rerouted          2                                 7,587 routed (run 116)
+router violations      0                                 14 left (run 116)
+peak memory, routing   not recorded                      22.2 GB (run 116)
 =====================  ================================  ====================================
 
 What failed or went unchecked
 -----------------------------
 
-- The patch is not routed, so make read-error-eco stops at its routing stage, and the level has
-  no final database, GDS, SPEF, views or picture. Its sign-off misses stand in signoff/pending.
-- The routing budget of about 24 GB was not kept by any run that routed the whole block.
+- The patch is routed with 14 router violations left (run 116), so the level has no final
+  database, GDS, SPEF, views or picture yet. Its sign-off misses stand in signoff/pending.
+- The routing budget of about 24 GB was not kept by any run that routed the whole block; the
+  window sessions of run 116 kept it (22.2 GB).
 - The repair stage (flow/scripts/read_error_final.tcl) has not run.
 - ``make signoff`` with the third level has not been run.
 - The notice's starvation under one ``disp_ready`` pattern and the cost of a run of bad lines

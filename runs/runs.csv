@@ -112,3 +112,6 @@ run,stage,rtl,cells,cell_area_um2,utilisation_pct,setup_wns_ps,setup_tns_ps,hold
 111,CI rehearsal: .ci/run from a clean clone (12 of 14 passed),37c2f26,,,,,,,,,17_read_error.rst,fd2dc69
 112,"CI rehearsal: .ci/run from a clean clone (14 passed, 0 failed, 1856 s)",37c2f26,,,,,,,,,17_read_error.rst,ae3d79d
 113,"CI rehearsal: .ci/run from a clean clone (14 passed, 0 failed, 1404 s)",37c2f26,,,,,,,,,17_read_error.rst,60ad01c
+114,"route: make read-error-route, three rounds (24 nets left open)",37c2f26,88321,,,,,,0,,17_read_error.rst,3d40778
+115,route trial: one window session over run 114's 24 open nets (2 left),37c2f26,88321,,,,,,,2,17_read_error.rst,3d40778
+116,"route: make read-error-route, five rounds (every net routed, 14 violations, 22.2 GB)",37c2f26,88321,,,,,,0,14,17_read_error.rst,3d40778

@@ -22,8 +22,8 @@ design_review.rst), and the run records are in runs/, listed in runs/runs.csv.
 
 Release 1.0's two levels are signed off: `ring_fetcher`, and `ring_fetcher_eco`,
 the block after the kit-update ECO. Release 1.1's level `ring_fetcher_read_error`
-is not: its patch is placed and proved equal to the patched RTL's synthesis, but
-its routing is not closed. Its figures are from runs 108 to 110 on the build of
+is not: its patch is placed and proved equal to the patched RTL's synthesis, and
+routed with 14 router violations left (run 116, 3d40778), which are not yet repaired. Its figures are from runs 108 to 110 on the build of
 run 87, at the commits named in each cell; the run record is
 runs/17_read_error.rst. Release 1.0's figures are from runs 88 to 91 on the
 build of run 87 (a clean clone of 71c730c, with the stage inputs of 7ef1a87). They hold
@@ -35,7 +35,7 @@ estimates. Release 1.0's run record is runs/16_release.rst.
 
 | target | requirement | original block (`ring_fetcher`) | after the kit-update ECO (`ring_fetcher_eco`) | release 1.1, read errors (`ring_fetcher_read_error`) |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS | **PASS**, release bars (run 88, build of 71c730c); **PASS** in `make signoff` (run 92, 2c3e4e1) | **PASS** (run 89, build of 71c730c, at ef70af2); **PASS** with the release bars (run 90, at 2c3e4e1); **PASS** in `make signoff` (run 92, 2c3e4e1) | **not signed off**: the patch is placed but its routing is not closed (runs 98 to 107); 10 checks pass on the placed patch, among them equiv and frozen (run 108, 9c8fbde); the misses stand in signoff/pending |
+| sign-off | SIGNOFF PASS | **PASS**, release bars (run 88, build of 71c730c); **PASS** in `make signoff` (run 92, 2c3e4e1) | **PASS** (run 89, build of 71c730c, at ef70af2); **PASS** with the release bars (run 90, at 2c3e4e1); **PASS** in `make signoff` (run 92, 2c3e4e1) | **not signed off**: the patch is routed with 14 router violations left (run 116, 3d40778); 10 checks pass on the placed patch, among them equiv and frozen (run 108, 9c8fbde); the misses stand in signoff/pending |
 | core clock, setup | 1.142 ns at SS, 5% OCV, 35 ps uncertainty; 38 ps kept for the kit update | +41.6 ps at SS, +187.2 ps at TT, +250.0 ps at FF (run 88, 71c730c) | +10.8 ps at SS, +177.0 ps at TT, +244.8 ps at FF with the updated extraction (run 89, 71c730c) | not measured: not routed |
 | hold | 8 ps uncertainty; every corner | +7.7 ps SS, +6.9 ps TT, +0.5 ps FF (run 88, 71c730c) | +4.2 ps SS, +4.3 ps TT, +1.1 ps FF (run 89, 71c730c) | not measured: not routed |
 | data slew | 0.32 ns (Liberty); 0.290 ns kept for the kit update | 0.3156 ns at FF: within the limit, the 0.290 ns margin **not kept** (run 88, 71c730c) | 0.3125 ns at SS, 0.2810 ns at TT, 0.2887 ns at FF (run 89, 71c730c) | not measured: not routed |
@@ -45,7 +45,7 @@ estimates. Release 1.0's run record is runs/16_release.rst.
 | power | from the workload activity | 67.6 mW (leakage 1.23 mW) (run 88, 71c730c) | 68.0 mW (leakage 1.23 mW) (run 89, 71c730c) | not measured: not routed |
 | cells | about 50,000 (estimate); at most 100,000 | 85,128 placed, 74,894 synthesized (run 88, 71c730c) | 85,129 placed (run 89, 71c730c) | 88,321 placed: 3,192 added (310 scan flip-flops), none removed or resized; 78,023 in the patched synthesis (run 108, 9c8fbde) |
 | outline | locked: 42,690 to 42,697 um2, 1.59 to 1.61 | 261.360 x 163.350 um, 42,693 um2, 1.60; 55.2% placed (run 88, 71c730c) | the same (frozen outline, pins, pin order, placement) (run 89, 71c730c) | the same; frozen outline, pins, pin order and placement pass, 0 cells moved (run 108, 9c8fbde); 56.1% placed |
-| routing and decks | M2 to M7, one M7 track in three reserved, DRC and LVS clean | 0 router violations, 0 DRC violations, LVS passes (run 88, 71c730c) | 0 router violations, 0 DRC violations, LVS passes (run 89, 71c730c) | **open**: 4,554 changed nets unrouted; window sessions did not converge and the whole block's router passed the memory budget (runs 98 to 107) |
+| routing and decks | M2 to M7, one M7 track in three reserved, DRC and LVS clean | 0 router violations, 0 DRC violations, LVS passes (run 88, 71c730c) | 0 router violations, 0 DRC violations, LVS passes (run 89, 71c730c) | **open**: 7,587 nets routed in window sessions at 22.2 GB peak, 14 router violations left (run 116, 3d40778); DRC and LVS not run |
 | bench, mutants, coverage | every run; 85% of mutants, 70% in control; 90% lines and branches | 16 of 16 bench items; 96.7% and 100%; 100% lines, 100% branches (run 88, 71c730c) | the same RTL: 96.7% and 100%; 100%, 100% (run 89, 71c730c) | 12 runs, 16 of 16 bench items, read rate 100 with 8 of 48 queues stopped by errors; 93.3% (survivor 27 proved equivalent) and 100%; 100% lines, 100% branches (runs 109 and 110, 9c8fbde and 73e8d41) |
 | SLVT share | at most 32% of cells | 4.78% of 85,128 (`make vt-check`) (run 91, 71c730c) | 4.59% of 85,129 (`make vt-check`) (run 91, 71c730c) | 5.14% of 88,321, placed (`make vt-check`) (run 108, 9c8fbde) |
 | banned masters | none in the netlist and GDS after the update | 162 SLVT and-or-invert cells, no xp33 or xp67 (kit-eco log) (run 87, 71c730c) | 0 in netlist and GDS; the check fails on planted copies (`make check-banned`) (run 91, 71c730c) | none among the 3,192 added cells, which were mapped with the banned masters as dont-use (run 108); `make check-banned` needs the GDS, not written |
@@ -61,19 +61,20 @@ Release 1.0 is signed off for both levels. Release 1.1 (AXI read errors) is
 specified (doc/interface.rst, doc/plan.rst), reviewed twice with findings 11 to
 22 in doc/design_review.rst, model-checked (`make model`), and its RTL patch,
 reference model and bench are done: every bench run passes on the patched RTL,
-and its error runs fail on release 1.0's. Its ECO is scripted through placement
+and its error runs fail on release 1.0's. Its ECO is scripted through routing
 (`make read-error-eco`): 3,192 cells added, every existing cell kept in place,
 the equivalence check against the patched synthesis passing, the scan chains
 shifting, and the floorplan and frozen checks passing on the placed patch (run
-108). Its routing is open, and every sign-off check that needs the routed
+108), and its routing leaves 14 violations (run 116). Every sign-off check that needs the routed
 database stands in signoff/pending. `make signoff` has not been run with the
 third level.
 
 Open for release 1.1:
-- Routing of the patch's 4,554 changed nets. Window sessions that hold the
-  other nets did not converge, and one detailed routing of the whole block went
-  past the memory budget of about 24 GB (40.3 GB when stopped) with 104,735
-  violations after its first iteration (runs 98 to 107).
+- The last 14 router violations of the patch's routing. With the patch spread
+  by the global placer, window sessions routed all 7,587 nets (the patch's and
+  the 2,965 in its way) within 22.2 GB, and 14 violations are left (run 116);
+  their repair on the routed database is the next stage to write. The whole
+  block's detailed routing stays over the memory budget (runs 98 to 107).
 - Timing, power, IR drop, decks, views and the banned-master check of the GDS
   wait for a routed database.
 - A stopped queue's notice can wait without bound under one `disp_ready`
