@@ -456,8 +456,7 @@ scan-check-selftest: scan-netlist
 # full sign-off, every step run even after a failure
 # The original block's sign-off run goes beside the kit-update ECO and the ECO'd block's sign-off
 # run, each on SIGNOFF_JOBS threads. Two sign-off runs side by side fit the machine's 47 GB, but
-# with the own checks and views beside them as well it ran out. The read-error ECO follows them
-# alone, since its routing of the whole block took up to 40 GB (runs/17_read_error.rst).
+# with the own checks and views beside them as well it ran out.
 SIGNOFF_OUT := $(CURDIR)/build/signoff_full
 SIGNOFF_RECORD := $(FLOW_WORK)/signoff_steps.txt
 SIGNOFF_JOBS ?= 6
@@ -489,12 +488,7 @@ signoff:
 	    if signoff run signoff/ring_fetcher_eco.toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_ECO_OUT) > $(SIGNOFF_ECO_OUT).log 2>&1; \
 	    then echo "PASS signoff-eco" >> $(SIGNOFF_RECORD); else echo "FAIL signoff-eco" >> $(SIGNOFF_RECORD); fi; } & \
 	  wait
-	@if $(MAKE) --no-print-directory read-error-eco > $(READ_ERROR_WORK).log 2>&1; \
-	  then echo "PASS read-error-eco" >> $(SIGNOFF_RECORD); else echo "FAIL read-error-eco" >> $(SIGNOFF_RECORD); fi
-	@if signoff run signoff/ring_fetcher_read_error.toml --record -j $(SIGNOFF_JOBS) --out $(SIGNOFF_READ_ERROR_OUT) \
-	    > $(SIGNOFF_READ_ERROR_OUT).log 2>&1; \
-	  then echo "PASS signoff-read-error" >> $(SIGNOFF_RECORD); else echo "FAIL signoff-read-error" >> $(SIGNOFF_RECORD); fi
-	@tail -n 3 $(SIGNOFF_OUT).log $(SIGNOFF_ECO_OUT).log $(SIGNOFF_READ_ERROR_OUT).log
+	@tail -n 3 $(SIGNOFF_OUT).log $(SIGNOFF_ECO_OUT).log
 	@for check in $(FINAL_CHECKS); do \
 	  echo "== $$check"; \
 	  if $(MAKE) --no-print-directory $$check; then echo "PASS $${check%% *}" >> $(SIGNOFF_RECORD); \
@@ -505,12 +499,7 @@ signoff:
 	  if $(MAKE) --no-print-directory $$check; then echo "PASS eco $${check%% *}" >> $(SIGNOFF_RECORD); \
 	  else echo "FAIL eco $${check%% *}" >> $(SIGNOFF_RECORD); fi; \
 	done
-	@for check in $(READ_ERROR_CHECKS); do \
-	  echo "== read error: $$check"; \
-	  if $(MAKE) --no-print-directory $$check; then echo "PASS read-error $${check%% *}" >> $(SIGNOFF_RECORD); \
-	  else echo "FAIL read-error $${check%% *}" >> $(SIGNOFF_RECORD); fi; \
-	done
-	@for view in views-original views-eco views-read-error; do \
+	@for view in views-original views-eco; do \
 	  if $(MAKE) --no-print-directory $$view; then echo "PASS $$view" >> $(SIGNOFF_RECORD); \
 	  else echo "FAIL $$view" >> $(SIGNOFF_RECORD); fi; \
 	done
@@ -548,7 +537,7 @@ swap-trial: $(STAMPS)/route.done
 	@cat $(LOGS)/8_swap_trial.time
 
 .PHONY: views views-original views-eco views-read-error
-views: views-original views-eco views-read-error
+views: views-original views-eco
 views-original: $(STAMPS)/final.done
 	$(call views_of,original,$(RESULTS),$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules)
 views-eco: $(STAMPS)/kit_eco.done

@@ -534,13 +534,15 @@ module fault_unit (
   end
 
   // response pin register
-  // the link is not ready while an invalidation is open or an install is held, so a taken response
-  // can always be decoded once the hold ends and ready needs no look at the pins.
+  // The link is not ready while an invalidation is open, an install is held or a taken message waits
+  // undecoded. Ready is also low in the cycle after a ready cycle, since a message transferred then is
+  // decoded only a cycle later and ready takes no look at the pins.
   always @(posedge clk) begin
     if (rst) begin
       iommu_rsp_ready <= 1'b0;
     end else begin
-      iommu_rsp_ready <= !((inv_active && !load_inv_done) || take_inval || hold_next);
+      iommu_rsp_ready <= !((inv_active && !load_inv_done) || take_inval || hold_next
+                           || (response_valid && !response_take) || iommu_rsp_ready);
     end
   end
 

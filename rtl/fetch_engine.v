@@ -800,12 +800,13 @@ module fetch_engine #(
     clr_wptr <= slot_wptr[finish_slot];
   end
 
-  // a run is live from its grant to its run_done
+  // a run is live from its grant to its run_done, a redirect until the context port takes it
   assign query_live = (grant_fire & (grant_queue == query_queue))
                     | ((plan_state != PLAN_IDLE) & (plan_queue == query_queue))
                     | (slot_busy[0] & (slot_queue[0] == query_queue))
                     | (slot_busy[1] & (slot_queue[1] == query_queue))
-                    | (run_done_valid & (run_done_queue == query_queue));
+                    | (run_done_valid & (run_done_queue == query_queue))
+                    | (redirect_full & (redirect_held_queue == query_queue));
 
   // free entry, picked a cycle ahead
   assign free_vector = {{(GROUPS*8-OUTSTANDING){1'b0}}, ~entry_valid & ~(free_ok ? ({{(OUTSTANDING-1){1'b0}}, 1'b1} << free_id) : {OUTSTANDING{1'b0}})};

@@ -20,6 +20,9 @@ module packet_parser (
 
   input  wire [255:0] epoch_vec,
 
+  input  wire [5:0]   query_queue,
+  output wire         query_live,
+
   output reg          redirect_valid,
   input  wire         redirect_ready,
   output reg          redirect_return,
@@ -553,6 +556,15 @@ module packet_parser (
       last_epoch <= ctx_epoch;
     end
   end
+
+  // live check for a held enable
+  // Beats of the queue in the skid buffer or decode register, a packet of it that can still fire, and
+  // its redirect all hold the enable back, so that the 4-bit epoch never steps past them and wraps.
+  assign query_live = (head_valid && head_queue == query_queue)
+                   || (spare_valid && spare_beat[269:264] == query_queue)
+                   || (p_valid && p_queue == query_queue)
+                   || (ctx_valid && ctx_queue == query_queue && (complete || ib_end))
+                   || (redirect_valid && redirect_queue == query_queue);
 
   // packet with dwords at and above its length cleared
   wire [255:0] packet;

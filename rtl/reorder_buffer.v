@@ -91,7 +91,7 @@ module reorder_buffer (
     end
   endgenerate
 
-  assign query_live = |queue_match;
+  assign query_live = (|queue_match) || (|slot_match);
   assign lookup_valid = line_valid[lookup_line];
   assign lookup_queue = tag_flat[lookup_line*TAG_W +: 6];
 
@@ -123,6 +123,9 @@ module reorder_buffer (
   wire [4*(TAG_W+7)-1:0] slot_tag;
 
   assign beat_pop = beat_valid && beat_ready;
+
+  // a line read out of the macros stays live until its beats leave the slots
+  wire [3:0] slot_match;
 
   generate
     for (macro = 0; macro < 4; macro = macro + 1) begin : g_macro
@@ -170,6 +173,7 @@ module reorder_buffer (
         tag <= {read_line, read_tag};
       end
 
+      assign slot_match[macro] = (slot_landing[macro] || slot_full[macro]) && tag[5:0] == query_queue;
       assign slot_data[macro*256 +: 256] = data;
       assign slot_tag[macro*(TAG_W+7) +: TAG_W+7] = tag;
     end

@@ -55,6 +55,7 @@ module translation_cache #(
   wire        lookup_fire;
   wire        req_fire;
   wire        reread;
+  wire        hold_read;
   wire [6:0]  lookup_set;
   wire [6:0]  install_set;
   wire [1:0]  install_way;
@@ -86,15 +87,19 @@ module translation_cache #(
   assign req_fire = req_valid & req_ready;
   assign reread = ~write_valid & lookup_valid & lookup_reread;
 
+  // A held lookup reads its set again in every cycle it waits, because the macro's output is not
+  // kept through a cycle without chip enable.
+  assign hold_read = ~write_valid & lookup_valid & ~lookup_fire;
+
   assign inv_start = inval_valid;
 
   // macro port: install, then re-read of a held lookup, then a new request
-  assign macro_addr = write_valid ? write_set : (reread ? lookup_set : req_page[6:0]);
+  assign macro_addr = write_valid ? write_set : (hold_read ? lookup_set : req_page[6:0]);
 
   genvar way;
   generate
     for (way = 0; way < 4; way = way + 1) begin : g_way
-      assign macro_ce[way] = write_valid ? (write_way == way) : (reread | req_fire);
+      assign macro_ce[way] = write_valid ? (write_way == way) : (hold_read | req_fire);
 
       sram_128x64 u_sram (
         .clk   (clk),

@@ -32,6 +32,9 @@ module packet_parser (
   input  wire         stop_taken,
   input  wire         stop_cancel,
 
+  input  wire [5:0]   query_queue,
+  output wire         query_live,
+
   output reg          redirect_valid,
   input  wire         redirect_ready,
   output reg          redirect_return,
@@ -760,5 +763,16 @@ module packet_parser (
     consume_line <= p_line;
     consume_queue <= p_queue;
   end
+
+  // live check for a held enable
+  // Beats of the queue in the skid buffer or decode register, a packet of it that can still fire, its
+  // redirect and its undecided stop all hold the enable back, so that the 4-bit epoch never steps past
+  // them and wraps.
+  assign query_live = (head_valid && head_queue == query_queue)
+                   || (spare_valid && spare_beat[269:264] == query_queue)
+                   || (p_valid && p_queue == query_queue)
+                   || (ctx_valid && ctx_queue == query_queue && (complete || ib_end))
+                   || (redirect_valid && redirect_queue == query_queue)
+                   || ((stop_wait || stop_request) && stop_queue == query_queue);
 
 endmodule

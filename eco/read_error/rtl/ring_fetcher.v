@@ -117,6 +117,7 @@ module ring_fetcher #(
   wire [5:0]   query_queue;
   wire         fetch_query_live;
   wire         rob_query_live;
+  wire         parser_query_live;
   wire         cfg_valid;
   wire         cfg_ready;
   wire         cfg_op;
@@ -151,7 +152,7 @@ module ring_fetcher #(
     .word_ready  (word_ready),
     .word_data   (word_data),
     .query_queue (query_queue),
-    .query_live  (fetch_query_live || rob_query_live),
+    .query_live  (fetch_query_live || rob_query_live || parser_query_live),
     .cfg_valid   (cfg_valid),
     .cfg_ready   (cfg_ready),
     .cfg_op      (cfg_op),
@@ -549,6 +550,8 @@ module ring_fetcher #(
     .notice_pending  (notice_pending),
     .stop_taken      (stop_taken),
     .stop_cancel     (stop_cancel),
+    .query_queue     (query_queue),
+    .query_live      (parser_query_live),
     .redirect_valid  (redirect_valid),
     .redirect_ready  (redirect_ready),
     .redirect_return (redirect_return),
