@@ -81,5 +81,5 @@ reason = "every read is one 64-byte aligned INCR burst of two 32-byte beats"
 
 [[coverage.exclude]]
 module = "fetch_engine"
-text = ["default: begin"]
+text = ["default: plan_state <= PLAN_IDLE;"]
 reason = "plan_state is only ever assigned PLAN_IDLE to PLAN_HELD (0 to 5), so codes 6 and 7 and the arm that returns them to idle are never reached"

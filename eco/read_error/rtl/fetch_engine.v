@@ -399,9 +399,7 @@ module fetch_engine #(
             plan_state <= PLAN_IDLE;
           end
         end
-        default: begin
-          plan_state <= PLAN_IDLE;
-        end
+        default: plan_state <= PLAN_IDLE;
       endcase
     end
   end
