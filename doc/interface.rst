@@ -113,7 +113,8 @@ Rings
 ~~~~~
 
 A ring holds 2\ :sup:`size` lines of 64 bytes (16 x 2\ :sup:`size` dwords) from
-its base. Pointers are dword offsets from the base and wrap at the ring's end.
+its base. Pointers are dword offsets from the base and wrap at the ring's end,
+and a packet may continue from the ring's last dword to dword 0.
 A queue has work while the position of its next dword to fetch differs from its
 write pointer, so an enabled queue starts fetching at dword 0 after its first
 doorbell. The host must keep these rules:
@@ -127,7 +128,8 @@ doorbell. The host must keep these rules:
   packet not yet dispatched and the write pointer.
 * Ring memory from the oldest packet not yet dispatched up to the write
   pointer, and an indirect buffer that the queue can still reach, do not
-  change.
+  change. A no-op or a call counts as dispatched once a later packet of the
+  queue's stream has been dispatched.
 
 Command packets
 ---------------
@@ -154,8 +156,9 @@ kind  name           handling
 An indirect call is taken when its length is at least 4, its size is not 0 and
 the current buffer is the ring or a level-1 buffer. Dword 1 bits [31:6] hold
 buffer address bits [31:6], dword 2 bits [15:0] hold address bits [47:32], and
-dword 3 bits [19:0] hold the buffer's size in dwords. Dword 1 bits [5:0] and
-any dwords after dword 3 are ignored. A call that is not taken is skipped as a
+dword 3 bits [19:0] hold the buffer's size in dwords. Dword 1 bits [5:0],
+dword 2 bits [31:16], dword 3 bits [31:20] and any dwords after dword 3 are
+ignored. A call that is not taken is skipped as a
 no-op. A taken call continues the stream at the buffer's first dword, and after
 the buffer's last dword it returns to the dword after the call. An indirect
 buffer must hold whole packets, and a packet cut by its end is dropped.
@@ -260,8 +263,9 @@ write pointer seen by a run are never used from that run's read.
 A restart line is never read directly after its own queue's read of the same
 line, so at least one read of another queue lies between them. The same line
 is read twice in a row for one queue only by a continuation of a run that
-stopped at a write pointer inside that line, or as the ring's first line after
-the queue is enabled again.
+stopped at a write pointer inside that line, as the ring's first line after
+the queue is enabled again, or on a ring of one line, which a run reads again
+when it wraps.
 
 Read errors
 -----------
@@ -328,7 +332,8 @@ IOMMU link
 The request link carries misses, page requests and invalidation completions to
 the IOMMU, and the response link carries translations, faults, page request
 completions and invalidations to the block. Fields that a message does not use
-are zero on the request link and ignored on the response link.
+are zero on the request link and ignored on the response link. The block takes
+at most one response message in two cycles.
 
 Request messages:
 
@@ -399,8 +404,7 @@ Invalidations
 An INVAL removes all cached translations of its virtual page. The block clears
 every way of the page's set in every address space, so it does not read the
 INVAL's address-space index. The block sends INV_DONE with the INVAL's tag once
-each read issued with a translation that was cached before the INVAL has
-returned its last beat. The data of those reads is still used. The IOMMU sends
+every read issued or translated before the INVAL has returned its last beat. The data of those reads is still used. The IOMMU sends
 one INVAL at a time and sends the next only after the previous INV_DONE. While
 an invalidation is open the block takes no response message.
 
@@ -451,7 +455,8 @@ reset           effect
                 FIFO is emptied. ``m_axi_arvalid``, ``m_axi_rready``, ``iommu_req_valid``,
                 ``iommu_rsp_ready`` and ``disp_valid`` are low in reset.
 ``rst_host_n``  Clears the host side and empties the crossing FIFO. The core keeps its
-                queues, translations, reads and faults and goes on fetching.
+                queues, translations, reads and faults and goes on fetching. A
+                CONTROL enable already held back in the core is still applied.
 ==============  ============================================================================
 
 ``rst_core_n`` is also the reset of the fabric, IOMMU and dispatcher ports, as

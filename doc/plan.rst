@@ -314,16 +314,17 @@ An invalidation clears the valid flip-flops of all four ways of its set at
 once, a superset of the matching entries. At the same time each valid
 outstanding-table entry, and each request then in the translation pipeline, is
 marked. The completion goes out on the request link once no marked entry or
-request remains, that is, once all reads issued with an older translation have
-returned their last beats. One invalidation is handled at a time, and later
+request remains, that is, once every read issued or translated before the
+INVAL has returned its last beat. One invalidation is handled at a time, and later
 response messages wait behind it.
 
 Memories
 --------
 
 The block holds nine SRAM macros, five ``fakeram7_64x256`` and four
-``fakeram7_128x64``. Each returns the old row on a write cycle and holds its
-output without a chip enable. Their timing views are typical only, with a
+``fakeram7_128x64``. Each returns the old row on a write cycle. Its output is
+unknown after a clock edge without chip enable, so the design uses it only in
+the cycle after an enabled read. Their timing views are typical only, with a
 clock-to-output delay of 218 ps.
 
 ==============  ===================  =====  ================================  ==========
@@ -582,7 +583,9 @@ second beat in the next cycle, out of order across lines within that bound.
 Packets are eight dwords, ``disp_ready`` is always high and most queues are
 active. The run counts R handshakes per 100 cycles over a steady window of at
 least 4,096 cycles that starts one loop (2 x ``OUTSTANDING`` cycles) after the
-first beat, and prints ``FIGURE read_beat_pct N``. The floor is 100, and
+first beat, and prints ``FIGURE read_beat_pct N``. The window starts once every
+active queue has had its first translation, and a cycle in which the fabric
+holds no beat that is due is not counted. The floor is 100, and
 sign-off holds the figure ``bench_read_beat_pct`` to it. The run also prints
 the dispatched dwords per cycle (``disp_dwords_per_cycle_x100``), because lines
 fetched again at interleaved run ends count as beats but carry no new packets.
@@ -639,8 +642,10 @@ the old one. Lines leave the reorder buffer in allocation order, so when the
 parser sees a line of the new epoch, the older lines of the queue have left,
 and a second redirect cannot find a line two redirects old. A disable adds one
 increment. A second disable needs a CONTROL enable in between, and the enable
-is held back until the queue has no run in the fetch engine and no line in the
-outstanding table or the reorder buffer. Between a disable and the next enable
+is held back until the queue has no run or redirect in the fetch engine, no
+line in the outstanding table or the reorder buffer, no beat in the parser's
+skid buffer or decode register, no packet in the parser's aligner that can
+still fire, and no redirect or stop waiting in the parser. Between a disable and the next enable
 no line is current, so the parser sends no redirect. A live line is thus at
 most one redirect and one disable behind its queue's epoch, well inside 16
 values. The enable's own increment comes when no line of the queue is left, so
@@ -1143,19 +1148,17 @@ sent. The notice is now pending only once the doorbell unit has taken the stop,
 and a host disable of the queue in that cycle cancels it
 (``test=stop_disable``).
 
-A third counterexample is open, and it holds for release 1.0 as well. The
-enable's live check covers the fetch engine's runs and the reorder buffer's
-lines, but not a line in the parser's input skid buffer or decode register, nor
-a stop that waits for its decision. A bad line of a queue with epoch e waits in
-the parser while ``disp_ready`` is low, and the host disables and enables the
-queue eight times, so that the 4-bit epoch comes back to e. When ``disp_ready``
-rises, the stop finds its epoch current and applies to the new configuration.
-It clears the new enable, drops the new ring's lines and reports the old ring's
-line. A good line held in the same way has its dwords parsed into the new
-stream. The proposed fix, which is not made, extends the live check to the
-queue's lines in the skid buffer and the decode register and to a waiting stop.
-The runs ``iommu_link_parser_wrap`` and ``context_pipeline_parser_wrap`` leave
-these out of the live check and must fail (Ring fetcher design review, section
+A third counterexample holds for release 1.0 as well. If the enable's live
+check leaves out the queue's lines in the parser, a bad line of a queue with
+epoch e can wait in the parser while ``disp_ready`` is low, and the host can
+disable and enable the queue eight times, so that the 4-bit epoch comes back to
+e. When ``disp_ready`` rises, the stop finds its epoch current and applies to
+the new configuration, and a good line held in the same way has its dwords
+parsed into the new stream. The live check therefore covers the queue's beats
+in the parser's skid buffer and decode register, a packet in the aligner that
+can still fire, a redirect and a stop that waits for its decision. The runs
+``iommu_link_parser_wrap`` and ``context_pipeline_parser_wrap`` model the
+check without the parser and must fail (Ring fetcher design review, section
 Known gaps).
 
 Testbench
