@@ -68,6 +68,7 @@ module reorder_buffer (
   reg  [LINES-1:0]       high_written;
   wire [LINES*TAG_W-1:0] tag_flat;
   wire [LINES-1:0]       queue_match;
+  wire [3:0]             slot_match;
   wire [LINES-1:0]       alloc_select;
   wire [LINES-1:0]       free_select;
   wire [LINES-1:0]       write_select;
@@ -152,9 +153,6 @@ module reorder_buffer (
 
   assign beat_pop = beat_valid && beat_ready;
 
-  // a line read out of the macros stays live until its beats leave the slots
-  wire [3:0] slot_match;
-
   generate
     for (macro = 0; macro < 4; macro = macro + 1) begin : g_macro
       wire             data_clk;
@@ -203,6 +201,7 @@ module reorder_buffer (
         code <= read_code;
       end
 
+      // a line read out of the macros stays live until its beats leave the slots
       assign slot_match[macro] = (slot_landing[macro] || slot_full[macro]) && tag[5:0] == query_queue;
       assign slot_data[macro*256 +: 256] = data;
       assign slot_tag[macro*(TAG_W+7) +: TAG_W+7] = tag;
