@@ -56,6 +56,7 @@ class Case:
         self.serial = 0
         self.first_lines = {}
         self.line_updates = []
+        self.limits = {}
         self.setup = dict(
             fabric_latency_spread=32, fabric_latency_max=40,
             ar_ready_pct=100, ar_ready_burst=1,
@@ -265,6 +266,14 @@ class Case:
             self.copy_page(asid, vpage, new_ppage)
         self.program.append((rm.P_INVAL, tag, asid, vpage, new_ppage))
 
+    def inval_after_xlate(self, tag, asid, vpage):
+        """Present an INVAL in the cycle after the next XLATE with read permission is taken."""
+        self.program.append((rm.P_INVAL_AFTER_XLATE, tag, asid, vpage, rm.KEEP_MAPPING))
+
+    def limit(self, segment, count):
+        """Allow at most count packets of a segment that a disable cuts."""
+        self.limits[segment] = count
+
     def remap(self, asid, vpage, new_ppage):
         """Move a page to another physical page without an invalidation; the old page must not be read again."""
         self.copy_page(asid, vpage, new_ppage)
@@ -296,7 +305,7 @@ class Case:
                 a, b = op[1], op[2]
             elif kind in (rm.P_REMAP, rm.P_EXPECT_MISS):
                 a, b, word = op[1], op[2], op[3]
-            elif kind == rm.P_INVAL:
+            elif kind in (rm.P_INVAL, rm.P_INVAL_AFTER_XLATE):
                 a = (op[2] << 16) | op[1]
                 b = op[3]
                 word = op[4]
@@ -312,12 +321,16 @@ class Case:
     def write_files(self, directory):
         segments = rm.expected_segments(self.memory, self.program)
         assert len(segments) == self.enables
+        for number, count in self.limits.items():
+            assert segments[number].cut and count < 256
+            segments[number].limit = count
         packets = []
         segment_records = []
         for segment in segments:
-            segment_records.append((segment.queue << 88) | (segment.era << 80) |
-                                   (int(segment.exact) << 72) | (len(packets) << 32) |
-                                   len(segment.packets))
+            limited = segment.limit is not None
+            segment_records.append((segment.queue << 88) | (segment.era << 80) | (int(limited) << 75) |
+                                   (int(segment.exact) << 72) | ((segment.limit or 0) << 64) |
+                                   (len(packets) << 32) | len(segment.packets))
             for dwords in segment.packets:
                 data = 0
                 for index, dword in enumerate(dwords):

@@ -1361,6 +1361,148 @@ def restart_order():
     return case
 
 
+def inval_hold():
+    case = cb.Case("inval_hold", 119)
+    case.setup.update(iommu_rsp_latency_min=4, iommu_rsp_latency_max=12, cycle_limit=6000, stall_limit=2000)
+    asid = 21
+
+    # queue 1 fills the outstanding table with 64 reads that the fabric holds for a while
+    ring1 = 0x6B1000000000
+    words1 = case.exactly(1024)
+    case.place_ring(asid, ring1, 7, words1)
+    ring2 = 0x6B2000000000
+    words2 = case.exactly(12)
+    case.place_ring(asid, ring2, 0, words2)
+    ring3 = 0x6B3000010000
+    words3 = case.exactly(12)
+    case.place_ring(asid, ring3, 0, words3, delay=120)
+
+    case.fabric_latency(260, 320)
+    first = case.enable(1, ring1, 7, asid)
+    case.doorbell(1, len(words1))
+    case.wait_cycles(120)
+
+    # queue 3's miss is open, its answer late
+    third = case.enable(3, ring3, 0, asid)
+    case.doorbell(3, len(words3))
+    case.wait_misses(2)
+
+    # queue 2's translation is installed and held, while its line waits for a free table entry
+    second = case.enable(2, ring2, 0, asid)
+    case.doorbell(2, len(words2))
+    case.wait_misses(3)
+    case.wait_cycles(20)
+
+    # An INVAL waits on the pins through the hold, with queue 3's answer behind it. The hold ends when one of
+    # queue 1's reads returns and queue 2's line is issued. The INV_DONE waits for the other reads, and queue
+    # 3's translation must wait for it.
+    case.inval(2, asid, 0x6B40123)
+    case.wait_inv_done(1)
+    case.fabric_latency(20, 60)
+    case.wait_segment(first, case.count(asid, ring1, 7, len(words1)))
+    case.wait_segment(second, case.count(asid, ring2, 0, len(words2)))
+    case.wait_segment(third, case.count(asid, ring3, 0, len(words3)))
+    return case
+
+
+def inval_after_xlate():
+    case = cb.Case("inval_after_xlate", 120)
+    case.setup.update(iommu_rsp_latency_min=40, iommu_rsp_latency_max=40, cycle_limit=4000, stall_limit=2000)
+    asid = 22
+
+    # two queues miss together; an INVAL follows the first XLATE on the link, and the second XLATE waits
+    # on the pins through the first one's install hold
+    rings = []
+    for queue in (4, 5):
+        base = 0x6C1000000000 + (queue - 4) * 0x10000
+        words = case.mixed(40)
+        case.place_ring(asid, base, 4, words)
+        rings.append((queue, base, words, case.enable(queue, base, 4, asid)))
+    for queue, base, words, segment in rings:
+        case.doorbell(queue, len(words))
+    case.wait_misses(2)
+    case.inval_after_xlate(3, asid, 0x6C20045)
+    case.wait_inv_done(1)
+    for queue, base, words, segment in rings:
+        case.wait_segment(segment, case.count(asid, base, 4, len(words)))
+    return case
+
+
+def epoch_wrap(name, seed, call, ahead):
+    """A line of queue 9 waits in the parser behind a stopped dispatcher while the host steps the queue's epoch
+    sixteen times, so that it comes round to the line's value."""
+    case = cb.Case(name, seed)
+    case.setup.update(cycle_limit=4000, stall_limit=2000)
+    asid = 23
+    queue = 9
+    base = 0x6D1000000000 + seed * 0x100000
+    ib = base + 0x40000
+    ib_words = case.mixed(4, nops=False)
+    case.place_buffer(asid, ib, ib_words)
+    line = []
+    for _ in range(4):
+        line += case.packet(2)
+    if call:
+        line += case.call(ib, len(ib_words), 4)
+    else:
+        line += case.packet(4)
+    line += case.packet(3)
+    case.place_ring(asid, base, 0, line)
+    new_ring = base + 0x80000
+    new_words = case.mixed(20, nops=False)
+    case.place_ring(asid, new_ring, 4, new_words)
+
+    # Queue 8's four eight-dword packets fill the dispatcher port and the aligner, so both beats of queue 9's
+    # line wait in the decode register and the skid buffer. Without them the line's first two packets take the
+    # port and the rest of the line waits in the aligner.
+    case.hold_dispatch(900)
+    if ahead:
+        ring8 = base + 0xC0000
+        words8 = []
+        for _ in range(4):
+            words8 += case.packet(8)
+        case.place_ring(asid, ring8, 2, words8)
+        segment8 = case.enable(8, ring8, 2, asid)
+        case.doorbell(8, len(words8))
+        case.wait_cycles(120)
+    old = case.enable(queue, base, 0, asid)
+    case.doorbell(queue, len(line))
+    case.wait_cycles(150)
+
+    # only the line's first half, decoded before the disable, may still leave
+    case.limit(old, 4)
+    for _ in range(8):
+        case.disable(queue)
+        segment = case.enable(queue, new_ring, 4, asid)
+    case.doorbell(queue, len(new_words))
+    case.wait_segment(segment, case.count(asid, new_ring, 4, len(new_words)))
+    if ahead:
+        case.wait_segment(segment8, case.count(asid, ring8, 2, len(words8)))
+    return case
+
+
+def lookup_stall():
+    case = cb.Case("lookup_stall", 124)
+    case.setup.update(ar_ready_pct=40, ar_ready_burst=50, disp_ready_pct=45, disp_ready_burst=70,
+                      fabric_latency_max=60, fabric_latency_spread=50, r_interleave=1,
+                      cycle_limit=20000, stall_limit=3000)
+    asid = 24
+
+    # four queues stream from pages of their own sets, so a lookup that waits for the fetch engine while the
+    # address channel or the dispatcher is stopped must still hit
+    rings = []
+    for index, queue in enumerate((12, 13, 14, 15)):
+        base = 0x6E1000000000 + index * 0x30000
+        words = case.mixed(160)
+        case.place_ring(asid, base, 6, words)
+        rings.append((queue, base, words, case.enable(queue, base, 6, asid)))
+    for queue, base, words, segment in rings:
+        case.doorbell(queue, len(words))
+    for queue, base, words, segment in rings:
+        case.wait_segment(segment, case.count(asid, base, 6, len(words)))
+    return case
+
+
 CASES = {
     "workload": workload,
     "one_queue": one_queue,
@@ -1380,6 +1522,12 @@ CASES = {
     "reset_remap": reset_remap,
     "fault_storm": fault_storm,
     "restart_order": restart_order,
+    "inval_hold": inval_hold,
+    "inval_after_xlate": inval_after_xlate,
+    "wrap_held_call": lambda: epoch_wrap("wrap_held_call", 121, call=True, ahead=True),
+    "wrap_aligned_call": lambda: epoch_wrap("wrap_aligned_call", 122, call=True, ahead=False),
+    "wrap_plain": lambda: epoch_wrap("wrap_plain", 123, call=False, ahead=True),
+    "lookup_stall": lookup_stall,
 }
 
 

@@ -36,6 +36,7 @@ P_HOLD_REQUESTS = 17
 P_EXPECT_MISS = 18
 P_HOLD_INVAL_READS = 19
 P_FABRIC_LATENCY = 20
+P_INVAL_AFTER_XLATE = 24
 
 KEEP_MAPPING = 0xFFFFFFFF
 
@@ -99,6 +100,7 @@ class Segment:
         self.end = 0
         self.cut = False
         self.waited = 0
+        self.limit = None
         self.packets = []
 
     @property

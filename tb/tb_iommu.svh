@@ -12,6 +12,12 @@
   // fetched by one enable period with no call, so its queue leaves a wait only by a freed record or the host
   bit page_steady [MAX_PAGES];
   string retired_pages [bit [31:0]];
+  logic [31:0] page_vpage [MAX_PAGES];
+
+  // Pages whose translation the block must still hold, from the XLATE that installed it until an INVAL of its
+  // set, another install into the set or a core reset. A page of one queue is never missed again meanwhile.
+  bit page_held [MAX_PAGES];
+  longint page_held_cycle [MAX_PAGES];
 
   // miss slots as the link shows them: 0 free, 1 waiting for its answer
   int slot_state [16];
@@ -49,6 +55,12 @@
   logic [31:0] inval_vpages [$];
   logic [31:0] inval_new [$];
   bit inval_at_release;
+  bit inval_after_xlate [$];
+
+  // the invalidation taken on the response link, open until its INV_DONE is on the request link
+  bit inval_open;
+  int inval_open_tag;
+  longint inval_open_cycle;
 
   bit inv_active [16];
   logic [OUTSTANDING-1:0] inv_watch [16];
@@ -69,6 +81,7 @@
   bit rsp_presenting;
   int rsp_source;
   int rsp_slot;
+  bit rsp_installed;
 
   int faults_sent;
   int misses_seen;
@@ -94,6 +107,7 @@
       page_delay[index] = int'(record[31:16]);
       page_shared[index] = record[0];
       page_steady[index] = record[1];
+      page_vpage[index] = record[119:88];
     end
     inval_hold_on = 1'b0;
     inval_hold_next = 0;
@@ -123,11 +137,13 @@
       inv_watch[tag] = '0;
       inv_ar_waiting[tag] = 1'b0;
     end
+    inval_open = 1'b0;
     complete_tags.delete();
     complete_times.delete();
     for (int entry = 0; entry < int'(setup[S_PAGES]); entry++) begin
       page_unserved[entry] = 0;
       page_record_wait[entry] = 1'b0;
+      page_held[entry] = 1'b0;
     end
     expect_open = 1'b0;
     inval_hold_id = -1;
@@ -136,6 +152,7 @@
       inval_asids.delete();
       inval_vpages.delete();
       inval_new.delete();
+      inval_after_xlate.delete();
     end
     rsp_presenting = 1'b0;
     prev_req_valid = 1'b0;
@@ -222,13 +239,32 @@
     page_ppage[page_lookup[key]] = new_ppage;
   endtask
 
-  task automatic inval_post(int tag, int asid, logic [31:0] vpage, logic [31:0] new_ppage, bit at_release);
+  // an INVAL after an XLATE is presented only in the cycle after the next XLATE with read permission is taken
+  task automatic inval_post(int tag, int asid, logic [31:0] vpage, logic [31:0] new_ppage, bit at_release,
+                            bit after_xlate);
     inval_tags.push_back(tag);
     inval_asids.push_back(asid);
     inval_vpages.push_back(vpage);
     inval_new.push_back(new_ppage);
+    inval_after_xlate.push_back(after_xlate);
     inval_at_release = at_release;
   endtask
+
+  // an install may replace any other way of its set
+  function automatic void page_install(int entry);
+    for (int other = 0; other < int'(setup[S_PAGES]); other++)
+      if (page_vpage[other][6:0] == page_vpage[entry][6:0])
+        page_held[other] = 1'b0;
+    page_held[entry] = 1'b1;
+    page_held_cycle[entry] = cycle;
+  endfunction
+
+  // an invalidation clears every way of its set
+  function automatic void page_set_cleared(logic [31:0] vpage);
+    for (int other = 0; other < int'(setup[S_PAGES]); other++)
+      if (page_vpage[other][6:0] == vpage[6:0])
+        page_held[other] = 1'b0;
+  endfunction
 
   // reads issued before an invalidation, and reads of the page it retired, must finish before its INV_DONE
   task automatic inval_check_read(int id, logic [47:0] address);
@@ -282,6 +318,9 @@
       if (page_record_wait[entry])
         fail($sformatf("MISS on slot %0d for space %0d page %h, whose queue found every record in use, with no COMPLETE since",
                        tag, iommu_req_asid, iommu_req_page));
+      if (page_held[entry] && !page_shared[entry])
+        fail($sformatf("MISS on slot %0d for space %0d page %h, installed at cycle %0d with no invalidation or other install in its set since",
+                       tag, iommu_req_asid, iommu_req_page, page_held_cycle[entry]));
       if (expect_open && expect_page == entry)
         expect_open = 1'b0;
       slot_state[tag] = 1;
@@ -354,7 +393,7 @@
         answers.push_back(tag);
     can_complete = (!complete_hold || complete_allow > 0) && complete_tags.size() != 0 && complete_times[0] <= cycle;
     choice = int'(random32() % 3);
-    if (inval_tags.size() != 0 && (choice == 0 || (answers.size() == 0 && !can_complete))) begin
+    if (inval_tags.size() != 0 && !inval_after_xlate[0] && (choice == 0 || (answers.size() == 0 && !can_complete))) begin
       iommu_present_inval();
     end else if (can_complete && (choice == 1 || answers.size() == 0)) begin
       rsp_valid_q <= 1'b1;
@@ -403,6 +442,8 @@
         end
       end else begin
         xlate_sent = xlate_sent + 1;
+        page_install(slot_page[rsp_slot]);
+        rsp_installed = 1'b1;
       end
     end else if (rsp_source == 1) begin
       // the page is in (or readable) from the COMPLETE on
@@ -425,6 +466,10 @@
         fail($sformatf("bench: invalidation tag %0d reused while in progress", tag));
       inv_active[tag] = 1'b1;
       inv_has_stale[tag] = 1'b0;
+      inval_open = 1'b1;
+      inval_open_tag = tag;
+      inval_open_cycle = cycle;
+      page_set_cleared(inval_vpages[0]);
       for (int id = 0; id < OUTSTANDING; id++)
         inv_watch[tag][id] = read_busy[id];
       inv_ar_waiting[tag] = m_axi_arvalid && !m_axi_arready;
@@ -442,6 +487,7 @@
       void'(inval_asids.pop_front());
       void'(inval_vpages.pop_front());
       void'(inval_new.pop_front());
+      void'(inval_after_xlate.pop_front());
     end
   endtask
 
@@ -474,14 +520,20 @@
     prev_req_valid = iommu_req_valid;
     prev_req_fire = req_fire;
     prev_req_fields = fields;
+    if (inval_open && iommu_req_valid && iommu_req_kind == REQ_INV_DONE && int'(iommu_req_tag) == inval_open_tag)
+      inval_open = 1'b0;
     if (req_fire) begin
       iommu_request();
       last_progress = cycle;
     end
     req_ready_q <= bp_step(BP_REQ_READY) && cycle >= req_hold_until;
 
-    // response link
+    // response link, which takes no message while an invalidation is open
     rsp_fire = iommu_rsp_valid && iommu_rsp_ready;
+    if (rsp_fire && inval_open)
+      fail($sformatf("response kind %0d tag %0d taken while the INVAL with tag %0d, taken at cycle %0d, has no INV_DONE",
+                     iommu_rsp_kind, iommu_rsp_tag, inval_open_tag, inval_open_cycle));
+    rsp_installed = 1'b0;
     if (rsp_fire) begin
       iommu_response_done();
       rsp_presenting = 1'b0;
@@ -489,7 +541,9 @@
     end
     if (!rsp_presenting) begin
       rsp_valid_q <= 1'b0;
-      if (bp_step(BP_RSP_VALID))
+      if (rsp_installed && inval_tags.size() != 0 && inval_after_xlate[0])
+        iommu_present_inval();
+      else if (bp_step(BP_RSP_VALID))
         iommu_present();
     end
   endtask

@@ -60,11 +60,11 @@
     "plusargs": [
       "+test=workload +cases=build/read_error/tests/cases",
       "+test=one_queue+line_refill+restart_order +cases=build/read_error/tests/cases",
-      "+test=ib+ib_fault+asid +cases=build/read_error/tests/cases",
+      "+test=ib+ib_fault+asid+inval_hold+inval_after_xlate +cases=build/read_error/tests/cases",
       "+test=faults+split_fault +cases=build/read_error/tests/cases",
       "+test=records+fault_storm +cases=build/read_error/tests/cases",
-      "+test=disable+inval+shared_set +cases=build/read_error/tests/cases",
-      "+test=reset_core+reset_remap +cases=build/read_error/tests/cases",
+      "+test=disable+inval+shared_set+wrap_held_call+wrap_aligned_call+wrap_plain +cases=build/read_error/tests/cases",
+      "+test=reset_core+reset_remap+lookup_stall +cases=build/read_error/tests/cases",
       "+test=reset_host +cases=build/read_error/tests/cases",
       "+test=random +seed=1 +cases=build/read_error/tests/cases",
       "+test=random +seed=2 +cases=build/read_error/tests/cases",

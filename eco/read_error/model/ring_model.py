@@ -41,6 +41,7 @@ P_FABRIC_LATENCY = 20
 P_WAIT_NOTICE = 21
 P_QUIET_PAGE = 22
 P_READS_AFTER_NOTICE = 23
+P_INVAL_AFTER_XLATE = 24
 
 # AXI read responses
 OKAY = 0
@@ -151,6 +152,7 @@ class Segment:
         self.end = 0
         self.cut = False
         self.waited = 0
+        self.limit = None
         self.packets = []
         self.notice = None
         self.notice_waited = False

@@ -84,6 +84,7 @@ module ring_fetcher_tb;
   localparam int P_WAIT_NOTICE = 21;
   localparam int P_QUIET_PAGE = 22;
   localparam int P_READS_AFTER_NOTICE = 23;
+  localparam int P_INVAL_AFTER_XLATE = 24;
 
   // error notice checks of a segment
   localparam int NOTICE_NONE = 0;
@@ -506,7 +507,8 @@ module ring_fetcher_tb;
           fabric_latency_max = b;
         end
         P_HOLD_DISPATCH: disp_hold_until = cycle + longint'(a);
-        P_INVAL: inval_post(a & 15, (a >> 16) & 63, b, word[31:0], 1'b0);
+        P_INVAL: inval_post(a & 15, (a >> 16) & 63, b, word[31:0], 1'b0, 1'b0);
+        P_INVAL_AFTER_XLATE: inval_post(a & 15, (a >> 16) & 63, b, word[31:0], 1'b0, 1'b1);
         P_MEMORY_WRITE: memory_write(a);
         P_REMAP: page_remap(a, b, word[31:0]);
         P_RESET_CORE: begin
@@ -536,7 +538,7 @@ module ring_fetcher_tb;
     // an invalidation right after the reset is presented through it, so it is on the pins in the first cycle
     next = program_file[op_index + 1];
     if (int'(next[127:120]) == P_INVAL) begin
-      inval_post(int'(next[99:96]), int'(next[117:112]), next[95:64], next[31:0], 1'b1);
+      inval_post(int'(next[99:96]), int'(next[117:112]), next[95:64], next[31:0], 1'b1, 1'b0);
       op_index = op_index + 1;
     end
     repeat (cycles) @(posedge clk_core);

@@ -3,6 +3,9 @@
   int seg_queue [MAX_SEGMENTS];
   int seg_era [MAX_SEGMENTS];
   bit seg_exact [MAX_SEGMENTS];
+  // a segment cut by a disable while its line waited in the parser may deliver only the packets already decoded
+  bit seg_limited [MAX_SEGMENTS];
+  int seg_limit [MAX_SEGMENTS];
   int seg_first [MAX_SEGMENTS];
   int seg_count [MAX_SEGMENTS];
   int seg_received [MAX_SEGMENTS];
@@ -38,6 +41,8 @@
       seg_queue[s] = int'(record[95:88]);
       seg_era[s] = int'(record[87:80]);
       seg_exact[s] = record[72];
+      seg_limited[s] = record[75];
+      seg_limit[s] = int'(record[71:64]);
       seg_first[s] = int'(record[63:32]);
       seg_count[s] = int'(record[31:0]);
       seg_received[s] = 0;
@@ -190,6 +195,11 @@
       if (seg_era[s] == era && seg_received[s] < seg_count[s]) begin
         expected = packet_file[seg_first[s] + seg_received[s]];
         if (int'(expected[263:256]) == count && expected[255:0] == data) begin
+          if (seg_limited[s] && seg_received[s] >= seg_limit[s]) begin
+            fail($sformatf("queue %0d segment %0d packet %0d:%s, but only %0d of its packets were decoded before the disable",
+                           queue, s, seg_received[s], dwords_text(data, count), seg_limit[s]));
+            return;
+          end
           seg_received[s] = seg_received[s] + 1;
           queue_packets[queue] = queue_packets[queue] + 1;
           queue_last_packet[queue] = cycle;
