@@ -342,8 +342,9 @@ Known gaps
 
 The first gap below stayed open in release 1.0 and is closed by release 1.1 (findings 11 to 22).
 Release 1.0's bench keeps no failing run for it; the release 1.1 bench's error runs fail on
-release 1.0's RTL. The second was found by the release 1.1 Murphi models and is open in both
-releases.
+release 1.0's RTL. The second was found by the release 1.1 Murphi models, and the third and fourth
+after the layout of release 1.0. All three are fixed in the RTL of both releases, and each of their
+runs fails on the RTL without the fix.
 
 .. list-table::
    :header-rows: 1
@@ -382,8 +383,29 @@ releases.
        reports the old ring's line. A good line held in the same way has the old ring's dwords
        parsed into the new stream, in release 1.0 too.
      - serious
-     - Proposed, not made: the live check also covers the queue's lines in the parser's skid
-       buffer and decode register, and a stop that waits for its decision.
-     - the model runs ``iommu_link_parser_wrap`` and ``context_pipeline_parser_wrap``, which
-       must fail
+     - Fixed: the live check also covers the queue's lines in the reorder buffer's read-out slots
+       and the parser's skid buffer and decode register, a packet in the aligner that can still
+       fire, a redirect, and a stop that waits for its decision.
+     - ``test=wrap_held_call``, ``test=wrap_aligned_call``, ``test=wrap_plain``; the model runs
+       ``iommu_link_parser_wrap`` and ``context_pipeline_parser_wrap`` leave the parser out of
+       the check and must fail
+   * - 3
+     - After an XLATE's install hold, or with an INVAL taken in the cycle after another message,
+       ``iommu_rsp_ready`` stays high for one cycle after the INVAL's transfer, because it is
+       computed from the message already decoded. A second response message is taken while the
+       invalidation is open.
+     - moderate
+     - Fixed: ready is also low while a taken message waits undecoded and in the cycle after a
+       ready cycle, so the block takes at most one response message in two cycles.
+     - ``test=inval_hold``, ``test=inval_after_xlate``; the bench's IOMMU checks every transfer
+   * - 4
+     - A translation lookup that waits in the lookup register while the fetch engine cannot take
+       its result compares the macro outputs of a read made cycles earlier. The platform's
+       fakeram models make the output unknown after an edge without chip enable, and an output
+       that matched the tag would give a hit on a wrong physical page.
+     - serious
+     - Fixed: the held lookup reads its set again in every cycle it waits. Both macro models lose
+       their output after an edge without chip enable.
+     - ``test=lookup_stall``; the bench's IOMMU fails a MISS for a page whose translation is still
+       cached
 

@@ -1174,9 +1174,14 @@ specification by an engineer other than the RTL's authors. It checks every
 queue's packets against the model, once each and in order, leaves the order
 between queues free, and checks the port rules of the Ring fetcher interface on
 every transfer. Its IOMMU model also fails a second miss for a page that only
-one queue fetches while the first is unanswered. When a queue's fault finds all
-16 records holding a PAGE with no COMPLETE, the model fails any MISS for that
-page before the next COMPLETE. This record-wait check applies to pages that one
+one queue fetches while the first is unanswered, a MISS for a page whose
+translation was installed with no invalidation or other install in its set
+since, and any response transfer after an INVAL's transfer and before that
+INVAL's INV_DONE. A segment can limit the packets that may still follow its
+disable. The macro models lose their output at every clock edge without chip
+enable, as the platform's behavioural fakeram models do. When a queue's fault
+finds all 16 records holding a PAGE with no COMPLETE, the model fails any MISS
+for that page before the next COMPLETE. This record-wait check applies to pages that one
 enable period fetches with no indirect-buffer call, because only a freed record
 or a host word can then end the wait. A program step can also expect a MISS for
 a page within a bound of cycles, and the model fails the run when none comes.
@@ -1196,8 +1201,10 @@ run                      contents
 ``test=ib+ib_fault``     both indirect-buffer levels, skipped calls, a buffer cut inside a packet,
                          a call as a buffer's last packet, ring wrap, a ring and a buffer across a
                          4 MB boundary, back-pressure on every port; then case ``ib_fault``
-``test=asid``            one ring address in three address spaces, reconfiguration to another
-                         space, unreadable translations
+``test=asid+...``        one ring address in three address spaces, reconfiguration to another
+                         space, unreadable translations; then cases ``inval_hold`` (an INVAL
+                         presented while a full table holds an install) and ``inval_after_xlate``
+                         (an INVAL in the cycle after an XLATE)
 ``test=faults+...``      faults with lines in flight, packets across the faulting page, a call in
                          the older lines, faults at both buffer levels, a miss in mid-run, then
                          three queues across page boundaries holding all three kept entries at
@@ -1208,9 +1215,11 @@ run                      contents
                          and fault again, then two waves with every record held, in which each
                          of the 64 queues waits once for a fault record; then case
                          ``fault_storm``
-``test=disable``         disable and reconfiguration of suspended and busy queues, base write of
+``test=disable+...``     disable and reconfiguration of suspended and busy queues, base write of
                          an enabled queue, 16 disables under an unanswered miss, an enable held
-                         by a run that waits for allocation
+                         by a run that waits for allocation; then cases ``wrap_held_call``,
+                         ``wrap_aligned_call`` and ``wrap_plain``, eight disables and enables of a
+                         queue whose line waits in the parser behind ``disp_ready`` low
 ``test=inval+...``       invalidation of pages in use, of unused pages, back to back, of an
                          indirect buffer's page, then 72 invalidations of an unused page while
                          one queue streams at a fabric latency of 150 to 250 cycles, with one
@@ -1218,7 +1227,8 @@ run                      contents
                          taken in turn; then case ``shared_set``
 ``test=reset_core+...``  core reset in mid-traffic with a fault held, host words and an
                          invalidation presented in the first cycle after it, a second reset
-                         inside an indirect buffer; then case ``reset_remap``
+                         inside an indirect buffer; then cases ``reset_remap`` and
+                         ``lookup_stall`` (long stalls of ``m_axi_arready`` and ``disp_ready``)
 ``test=reset_host``      host resets among doorbell streams on all 64 queues, doorbells close
                          behind each other and behind a held enable, unknown opcodes, an enable
                          and a doorbell as the last words in the FIFO at a reset
@@ -1232,7 +1242,7 @@ chain, clock ratios other than the nominal one, ``OUTSTANDING`` other than 64,
 a write pointer off a packet boundary (whose outcome is unspecified), or a
 CONTROL word lost to a host reset.
 
-All twelve runs pass on the RTL at commit 9d45941 with ``OUTSTANDING`` of 64,
+All twelve runs pass on the RTL at commit e2c3def with ``OUTSTANDING`` of 64,
 in ``signoff run signoff/ring_fetcher.toml --only design,bench``. The
 throughput figures rest on RTL simulation with behavioural SRAM models.
 
