@@ -251,3 +251,13 @@ What failed or went unchecked
   (findings 19 and 20) are stated limits, not fixed. The models' epoch-wrap case is open for
   both releases.
 
+
+Deferred after the RTL mends
+----------------------------
+
+These runs patched release 1.0's database from before the RTL mends of e25f6f9
+(runs/18_rtl_mends.rst). The mends change logic that the patch hooks onto, among them the
+doorbell unit's live flag, so ``eco/read_error/eco_logic.v`` and the ECO scripts in
+flow/read_error.mk and flow/scripts/read_error_*.tcl apply to that earlier database, which
+2243ba5 builds. They stay in the tree outside ``make signoff``. The patched RTL, its bench and the
+early sign-off of its synthesis carry the mends and stay in CI.

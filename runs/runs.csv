@@ -115,3 +115,5 @@ run,stage,rtl,cells,cell_area_um2,utilisation_pct,setup_wns_ps,setup_tns_ps,hold
 114,"route: make read-error-route, three rounds (24 nets left open)",37c2f26,88321,,,,,,0,,17_read_error.rst,3d40778
 115,route trial: one window session over run 114's 24 open nets (2 left),37c2f26,88321,,,,,,,2,17_read_error.rst,3d40778
 116,"route: make read-error-route, five rounds (every net routed, 14 violations, 22.2 GB)",37c2f26,88321,,,,,,0,14,17_read_error.rst,3d40778
+117,"make signoff from a clean clone with the mended RTL (hold -0.97 ps at FF, port skew 80.5 ps)",1821a0d,86529,13069,55.5,39.1,0,-0.97,0,0,18_rtl_mends.rst,e2c3def
+118,"CI rehearsal: .ci/run from a clean clone (14 passed, 0 failed, 40 min at NUM_CORES=6)",1821a0d,,,,,,,,,18_rtl_mends.rst,e2c3def

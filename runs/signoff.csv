@@ -4,20 +4,20 @@ ring_fetcher,bench_disp_dwords_per_cycle_x100,767
 ring_fetcher,bench_one_queue_beat_pct,99
 ring_fetcher,bench_one_queue_disp_dwords_per_cycle_x100,796
 ring_fetcher,bench_read_beat_pct,100
-ring_fetcher,cell_area_um2,12956.7
+ring_fetcher,cell_area_um2,13068.9
 ring_fetcher,core_area_um2,40464.9
 ring_fetcher,die_area_um2,42693.2
 ring_fetcher,die_aspect,1.6
 ring_fetcher,excepted_endpoints,260
 ring_fetcher,exceptions,18
-ring_fetcher,hold_slack_ns,0.000504
+ring_fetcher,hold_slack_ns,-0.00097
 ring_fetcher,max_delays_ns,1.142
 ring_fetcher,period_ns,1.142
-ring_fetcher,power_mw,67.578
-ring_fetcher,setup_slack_ns,0.041601
-ring_fetcher,synth_cells,74894
+ring_fetcher,power_mw,67.6998
+ring_fetcher,setup_slack_ns,0.039082
+ring_fetcher,synth_cells,75274
 ring_fetcher,timed_endpoints,74380
-ring_fetcher,wire_length_um,738085
+ring_fetcher,wire_length_um,722212
 ring_fetcher_eco,bench_cycles,7475
 ring_fetcher_eco,bench_disp_dwords_per_cycle_x100,767
 ring_fetcher_eco,bench_one_queue_beat_pct,99
