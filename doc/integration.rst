@@ -118,11 +118,10 @@ in the Ring fetcher specification, section Test structures.
 Hand-off views
 --------------
 
-``make views`` writes the views of the three levels from the final databases:
-``build/views/original`` for the signed-off block, ``build/views/eco`` for
-the block after the kit-update ECO (``make kit-eco``) and
-``build/views/read_error`` for release 1.1 (``make read-error-eco``). Each
-folder holds the same set, named ``ring_fetcher``:
+``make views`` writes the views of the two release 1.0 levels from the final
+databases: ``build/views/original`` for the block and ``build/views/eco`` for
+the block after the kit-update ECO (``make kit-eco``). Each folder holds the
+same set, named ``ring_fetcher``:
 
 ===========================  ==========================================================
 view                         contents
@@ -177,12 +176,16 @@ own, and a marker between a rerouted net and another net becomes a routing
 obstruction for the next window session. On the signed-off build that was
 one buffer and two nets; the first check found five corner-spacing markers
 and the second none, and the ECO'd block is signed off (runs/16_release.rst).
+On the rebuild with the mended RTL (run 117) the ECO swapped 336 banned cells
+on their footprints and 41 more for setup, slew and hold, added no cell and
+routed no net again, and left hold at FF 0.6 ps short at one scan input, so
+that level is not signed off there (runs/18_rtl_mends.rst).
 The flow bars xp33 and xp67 cells in every step, so the signed-off block holds
 none. The ECO'd block's netlist and GDS are checked to hold no banned master (``make check-banned``). The chip takes the ECO'd views
 in place of the original ones; the pins and the abstract are the same.
 
 What the update changed at the block's boundary, from the sign-off runs of
-both levels (runs 88 and 89): the mean clock arrival at the port registers
+both levels on the layout before the RTL mends (runs 88 and 89): the mean clock arrival at the port registers
 of ``clk_core`` rose from 545.7 to 561.4 ps at SS, 390.3 to 401.2 ps at TT
 and 302.1 to 310.4 ps at FF, and that of ``clk_host`` from 202.2 to 206.2 ps
 at SS; the worst output setup slack at SS fell from 223.3 to 214.9 ps and
@@ -194,7 +197,7 @@ views, not the original ones.
 Release 1.1: read errors
 ------------------------
 
-Release 1.1 (level ``ring_fetcher_read_error``, ``make read-error-eco``) reads
+Release 1.1 (level ``ring_fetcher_read_error``) reads
 ``m_axi_rresp``. A line that the fabric answers with SLVERR, DECERR or EXOKAY
 stops its queue, and the block sends an error notice in that queue's stream
 on the dispatcher port (Ring fetcher interface, sections Error notice and Read
@@ -217,8 +220,9 @@ The scan chains keep their ports and their number. The ECO adds 310 scan
 flip-flops, each stitched into a ``clk_core`` chain near it, so chains 1 to 15
 grow from 1,128 or 1,129 flip-flops to 1,149 or 1,150, and a shift simulation
 passes through every chain at its new length. Chain 0 (``clk_host``, 491
-flip-flops) is unchanged (run 108, on the placed patch; the routed patch of run
-116 keeps 14 router violations and is not signed off). A chip-level pattern set for release 1.0 does not fit release 1.1.
+flip-flops) is unchanged. These lengths are from the ECO's placed patch of the
+database before the RTL mends (run 108); the layout of release 1.1 is deferred.
+A chip-level pattern set for release 1.0 does not fit release 1.1.
 
 Host and IOMMU obligations
 --------------------------
@@ -237,5 +241,6 @@ fetcher interface:
 * The IOMMU never answers a miss with a translation that it has already
   invalidated on the response link, sends one invalidation at a time, and
   takes requests whatever the state of its response link (sections
-  Invalidations and Order rules).
+  Invalidations and Order rules). The block takes at most one response
+  message in two cycles.
 * The fabric returns two beats for every read (section AXI read port).

@@ -14,7 +14,7 @@ to the dispatcher in that queue's stream. Its RTL patch and bench are done, and
 its layout, a functional ECO of the kit-updated block (level
 `ring_fetcher_read_error`), is deferred.
 
-<img src="runs/routed_eco.png" width="480" alt="the block after the kit-update ECO, routed without violations (run 87): routing layers in colour, macros outlined">
+<img src="runs/routed_eco.png" width="480" alt="the block with the mended RTL after the kit-update ECO (run 117, e2c3def): routing layers in colour, macros outlined">
 
 The specification is in doc/ (plan.rst, interface.rst, integration.rst and
 design_review.rst), and the run records are in runs/, listed in runs/runs.csv.
