@@ -75,7 +75,9 @@ Runs
   banned-master check. ``signoff run`` of ``ring_fetcher`` (``--record``, 55 minutes beside the
   ECO) gave **SIGNOFF FAIL**: 26 checks passed, slack and clocks failed. Its figures are
   runs/signoff.csv's ``ring_fetcher`` rows. The own checks of both levels, run beside the
-  sign-off runs at ``NUM_CORES=2`` in the same clone, all passed (below). ``make picture-eco``
+  sign-off runs at ``NUM_CORES=2`` in the same clone, all passed (below). ``signoff run`` of
+  ``ring_fetcher_eco`` (``--record``, after the ECO) failed slack and clocks and passed the
+  others that had reported by the time these records were written. ``make picture-eco``
   wrote runs/routed_eco.png from this build.
 - Run 118, ``.ci/run`` from a clean clone of e2c3def with an empty HOME and ``NUM_CORES=6``, beside
   run 117's first stages: ``14 passed, 0 failed`` in 40 minutes. Coverage left 1 of 739 points out;
@@ -154,8 +156,10 @@ tracks reserved), ``check-banned`` (no instance of the 173 banned masters in the
 What failed or went unchecked
 -----------------------------
 
-- Hold at FF on both levels and port skew on ``ring_fetcher``, as above; both stand in
-  signoff/pending.
+- Hold at FF on both levels and port skew on ``ring_fetcher``, as above, and on
+  ``ring_fetcher_eco`` the port skew (80.6 ps, 59 of 737 port registers over) and the clock slew
+  at TT at one pin (61.9 ps at ``u_fetch_engine.rob_write_data[152]``, against 60 ps); all stand
+  in signoff/pending.
 - ``signoff run --release`` was not run on either level.
 - Mutants: two control mutants in the fetch engine's kept-entry logic survive (90 and 96, with
   23 in the parser's restart offsets), so control mutants are at 90.0% against 100% before the

@@ -24,8 +24,8 @@ design_review.rst), and the run records are in runs/, listed in runs/runs.csv.
 The figures below are from run 117, `make signoff NUM_CORES=8` in a clean clone
 of e2c3def from an empty work folder, with the mended RTL; later commits change
 only documents, records and signoff/pending. Neither level is signed off there:
-each misses hold at FF by under 1 ps at one scan input, and the original block
-also misses its clk_core port skew. The run record is runs/18_rtl_mends.rst.
+each misses hold at FF by under 1 ps at one scan input and its clk_core port
+skew, and the ECO'd block also one clock pin's slew at TT. The run record is runs/18_rtl_mends.rst.
 Release 1.0's signed-off figures, on the RTL before the mends, are in
 runs/16_release.rst (runs 88 to 96, 2c3e4e1). Simulation figures rest on
 behavioural models of the two fakeram macros and timing figures on their
@@ -33,17 +33,17 @@ typical-only views with a 10% derate, so they are estimates.
 
 | target | requirement | original block (`ring_fetcher`) | after the kit-update ECO (`ring_fetcher_eco`) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | **not signed off**: 26 checks pass, slack and clocks fail (run 117) | **not signed off**: slack fails; see run 117's record for the rest |
+| sign-off | SIGNOFF PASS | **not signed off**: 26 checks pass, slack and clocks fail (run 117) | **not signed off**: slack and clocks fail, the others pass (run 117) |
 | core clock, setup | 1.142 ns at SS, 5% OCV, 35 ps uncertainty; 38 ps kept for the kit update | +39.1 ps at SS, +174.6 ps at TT, +231.8 ps at FF | +5.7 ps at SS with the updated extraction (kit-update ECO log, FLW-0965) |
 | hold | 8 ps uncertainty; every corner | +1.2 ps SS, +5.8 ps TT, **-0.97 ps FF** at one scan input | **-0.60 ps FF** at the same scan input |
-| clock slew | 60 ps at TT | 58.2 ps | see run 117's record |
-| port skew | within the port budgets (57.1 ps at SS for clk_core) | **80.5 ps**: 56 of 737 port registers over | see run 117's record |
-| static IR drop | within 2% per rail | 1.57% (11.0 mV) | see run 117's record |
-| power | from the workload activity | 67.7 mW (leakage 1.25 mW) | see run 117's record |
+| clock slew | 60 ps at TT | 58.2 ps | **61.9 ps** at one clock pin |
+| port skew | within the port budgets (57.1 ps at SS for clk_core) | **80.5 ps**: 56 of 737 port registers over | **80.6 ps**: 59 of 737 over |
+| static IR drop | within 2% per rail | 1.57% (11.0 mV) | passes |
+| power | from the workload activity | 67.7 mW (leakage 1.25 mW) | passes |
 | cells | about 50,000 (estimate); at most 100,000 | 86,529 placed, 75,274 synthesized | 86,538 instances in the netlist (check-banned) |
 | outline | locked: 42,690 to 42,697 um2, 1.59 to 1.61 | 261.360 x 163.350 um, 42,693 um2, 1.60; 55.5% placed | the same; the frozen check passes |
-| routing and decks | M2 to M7, one M7 track in three reserved, DRC and LVS clean | 0 router violations, 0 DRC violations, LVS passes | LVS passes; see run 117's record |
-| bench, mutants, coverage | every run; 85% of mutants, 70% in control; 90% lines and branches | 16 of 16 bench items, 24 of 24 gate-level; 96.7% and 90.0%; 100% lines, 100% branches | the same RTL; 16 of 16 bench items |
+| routing and decks | M2 to M7, one M7 track in three reserved, DRC and LVS clean | 0 router violations, 0 DRC violations, LVS passes | routing, DRC and LVS pass |
+| bench, mutants, coverage | every run; 85% of mutants, 70% in control; 90% lines and branches | 16 of 16 bench items, 24 of 24 gate-level; 96.7% and 90.0%; 100% lines, 100% branches | the same RTL; 16 of 16 bench items, 24 of 24 gate-level |
 | banned masters | none in the netlist and GDS after the update | not applicable | none of the 173 in the netlist (86,538 instances) or GDS; the check fails on planted copies (`make check-banned`, its self-test) |
 | own checks | SLVT share at most 32%, scan shift, four-state check, floorplan and M7 reservation | pass: SLVT 6.63% of 86,529; 16 chains, 1,193 bits through each; 1,362 of 4,084 M7 tracks reserved; xcheck | pass: SLVT 6.25% of 86,529; the same chains and floorplan |
 
@@ -55,11 +55,12 @@ took a message while an invalidation was open, a line held in the parser across
 cache compared SRAM output in cycles without chip enable. Each fault has a bench
 case that fails on the unmended RTL (runs/18_rtl_mends.rst, doc/design_review.rst,
 Known gaps). Both levels were built again from an empty work folder with the
-mended RTL (run 117). Each passes every sign-off check but one: hold at FF misses
-by 0.97 ps (`ring_fetcher`) and 0.60 ps (`ring_fetcher_eco`) at one scan input,
-so neither level is signed off at this commit. Both misses stand in
-signoff/pending. Release 1.0's signed-off database (runs 88 to 96, 2c3e4e1) has
-the three faults.
+mended RTL (run 117). Each passes every sign-off check but slack and clocks:
+hold at FF misses by 0.97 ps (`ring_fetcher`) and 0.60 ps (`ring_fetcher_eco`)
+at one scan input, clk_core port skew is 80.5 and 80.6 ps against 57.1 ps, and
+the ECO'd block's clock slew at TT is 61.9 ps at one pin against 60 ps. Neither
+level is signed off at this commit, and the misses stand in signoff/pending.
+Release 1.0's signed-off database (runs 88 to 96, 2c3e4e1) has the three faults.
 
 Open:
 - The hold miss at the scan input of `u_doorbell_config.g_wptr[18].value[8]`,
@@ -68,6 +69,8 @@ Open:
   nothing, because the path has no data cell and the leaf buffer is already
   SLVT. A faster Vt on the gated branch's first buffer is the next repair to
   script, followed by `make signoff` again.
+- The clk_core port skew of the rebuilt tree (80.5 ps, 47.3 ps on release 1.0's
+  layout) and the ECO'd block's clock slew at one pin: causes not yet traced.
 - Release 1.1 (AXI read errors) is specified, reviewed (findings 11 to 22),
   model-checked (`make model`), and its RTL patch, reference model and bench
   carry the mends and pass; CI runs them. Its layout ECO is deferred: its
