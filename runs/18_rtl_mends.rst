@@ -76,8 +76,11 @@ Runs
   ECO) gave **SIGNOFF FAIL**: 26 checks passed, slack and clocks failed. Its figures are
   runs/signoff.csv's ``ring_fetcher`` rows. The own checks of both levels, run beside the
   sign-off runs at ``NUM_CORES=2`` in the same clone, all passed (below). ``signoff run`` of
-  ``ring_fetcher_eco`` (``--record``, after the ECO) failed slack and clocks and passed the
-  others that had reported by the time these records were written. ``make picture-eco``
+  ``ring_fetcher_eco`` (``--record``, after the ECO, 58 minutes) gave **SIGNOFF FAIL**: 27 checks
+  passed, slack and clocks failed; setup +5.7, +165.0 and +224.0 ps and hold +4.0, +6.5 and
+  -0.60 ps at SS, TT and FF, IR drop 1.57%, 68.1 mW. Both levels' figures are runs/signoff.csv's
+  rows as these runs wrote them. ``make signoff`` then went on to the own checks and views, which
+  had not finished when these records were written. ``make picture-eco``
   wrote runs/routed_eco.png from this build.
 - Run 118, ``.ci/run`` from a clean clone of e2c3def with an empty HOME and ``NUM_CORES=6``, beside
   run 117's first stages: ``14 passed, 0 failed`` in 40 minutes. Coverage left 1 of 739 points out;

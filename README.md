@@ -33,17 +33,17 @@ typical-only views with a 10% derate, so they are estimates.
 
 | target | requirement | original block (`ring_fetcher`) | after the kit-update ECO (`ring_fetcher_eco`) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | **not signed off**: 26 checks pass, slack and clocks fail (run 117) | **not signed off**: slack and clocks fail, the others pass (run 117) |
-| core clock, setup | 1.142 ns at SS, 5% OCV, 35 ps uncertainty; 38 ps kept for the kit update | +39.1 ps at SS, +174.6 ps at TT, +231.8 ps at FF | +5.7 ps at SS with the updated extraction (kit-update ECO log, FLW-0965) |
-| hold | 8 ps uncertainty; every corner | +1.2 ps SS, +5.8 ps TT, **-0.97 ps FF** at one scan input | **-0.60 ps FF** at the same scan input |
+| sign-off | SIGNOFF PASS | **not signed off**: 26 checks pass, slack and clocks fail (run 117) | **not signed off**: 27 checks pass, slack and clocks fail (run 117) |
+| core clock, setup | 1.142 ns at SS, 5% OCV, 35 ps uncertainty; 38 ps kept for the kit update | +39.1 ps at SS, +174.6 ps at TT, +231.8 ps at FF | +5.7 ps at SS, +165.0 ps at TT, +224.0 ps at FF with the updated extraction |
+| hold | 8 ps uncertainty; every corner | +1.2 ps SS, +5.8 ps TT, **-0.97 ps FF** at one scan input | +4.0 ps SS, +6.5 ps TT, **-0.60 ps FF** at the same scan input |
 | clock slew | 60 ps at TT | 58.2 ps | **61.9 ps** at one clock pin |
 | port skew | within the port budgets (57.1 ps at SS for clk_core) | **80.5 ps**: 56 of 737 port registers over | **80.6 ps**: 59 of 737 over |
-| static IR drop | within 2% per rail | 1.57% (11.0 mV) | passes |
-| power | from the workload activity | 67.7 mW (leakage 1.25 mW) | passes |
+| static IR drop | within 2% per rail | 1.57% (11.0 mV) | 1.57% (11.0 mV) |
+| power | from the workload activity | 67.7 mW (leakage 1.25 mW) | 68.1 mW (leakage 1.24 mW) |
 | cells | about 50,000 (estimate); at most 100,000 | 86,529 placed, 75,274 synthesized | 86,538 instances in the netlist (check-banned) |
 | outline | locked: 42,690 to 42,697 um2, 1.59 to 1.61 | 261.360 x 163.350 um, 42,693 um2, 1.60; 55.5% placed | the same; the frozen check passes |
-| routing and decks | M2 to M7, one M7 track in three reserved, DRC and LVS clean | 0 router violations, 0 DRC violations, LVS passes | routing, DRC and LVS pass |
-| bench, mutants, coverage | every run; 85% of mutants, 70% in control; 90% lines and branches | 16 of 16 bench items, 24 of 24 gate-level; 96.7% and 90.0%; 100% lines, 100% branches | the same RTL; 16 of 16 bench items, 24 of 24 gate-level |
+| routing and decks | M2 to M7, one M7 track in three reserved, DRC and LVS clean | 0 router violations, 0 DRC violations, LVS passes | 0 router violations, 0 DRC violations, LVS passes |
+| bench, mutants, coverage | every run; 85% of mutants, 70% in control; 90% lines and branches | 16 of 16 bench items, 24 of 24 gate-level; 96.7% and 90.0%; 100% lines, 100% branches | the same RTL; 16 of 16 bench items, 24 of 24 gate-level; 96.7% and 90.0% |
 | banned masters | none in the netlist and GDS after the update | not applicable | none of the 173 in the netlist (86,538 instances) or GDS; the check fails on planted copies (`make check-banned`, its self-test) |
 | own checks | SLVT share at most 32%, scan shift, four-state check, floorplan and M7 reservation | pass: SLVT 6.63% of 86,529; 16 chains, 1,193 bits through each; 1,362 of 4,084 M7 tracks reserved; xcheck | pass: SLVT 6.25% of 86,529; the same chains and floorplan |
 
