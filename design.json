@@ -32,10 +32,10 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=one_queue+line_refill+restart_order", "+test=ib+ib_fault",
-                 "+test=asid+inval_hold+inval_after_xlate", "+test=faults+split_fault", "+test=records+fault_storm",
-                 "+test=disable+wrap_held_call+wrap_aligned_call+wrap_plain", "+test=inval+shared_set",
-                 "+test=reset_core+reset_remap+lookup_stall", "+test=reset_host", "+test=random +seed=1",
-                 "+test=random +seed=2"]
+                 "+test=asid+inval_hold+inval_after_xlate", "+test=faults+split_fault+keep_hold",
+                 "+test=records+fault_storm", "+test=disable+wrap_held_call+wrap_aligned_call+wrap_plain",
+                 "+test=inval+shared_set", "+test=reset_core+reset_remap+lookup_stall", "+test=reset_host",
+                 "+test=random +seed=1", "+test=random +seed=2"]
   },
   "spec": "doc/interface.rst",
   "model": "model/ring_model.py",

@@ -250,6 +250,10 @@ class Case:
         """Fail unless a MISS for the page is sent within the given cycles from this point."""
         self.program.append((rm.P_EXPECT_MISS, within, vpage, asid))
 
+    def keep_page(self, asid, vpage, keep):
+        """Fail on a MISS for the page while it is kept for a queue that restarts on it."""
+        self.program.append((rm.P_KEEP_PAGE, int(keep), vpage, asid))
+
     def hold_inval_reads(self, hold):
         """At each invalidation, return one of the reads then in flight after all the others."""
         self.program.append((rm.P_HOLD_INVAL_READS, int(hold)))
@@ -303,7 +307,7 @@ class Case:
                 a = op[1]
             elif kind in (rm.P_WAIT_SEGMENT, rm.P_WAIT_MISSES, rm.P_WAIT_PAGES, rm.P_FABRIC_LATENCY):
                 a, b = op[1], op[2]
-            elif kind in (rm.P_REMAP, rm.P_EXPECT_MISS):
+            elif kind in (rm.P_REMAP, rm.P_EXPECT_MISS, rm.P_KEEP_PAGE):
                 a, b, word = op[1], op[2], op[3]
             elif kind in (rm.P_INVAL, rm.P_INVAL_AFTER_XLATE):
                 a = (op[2] << 16) | op[1]

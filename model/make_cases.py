@@ -1503,6 +1503,54 @@ def lookup_stall():
     return case
 
 
+def keep_hold():
+    case = cb.Case("keep_hold", 125)
+    case.setup.update(iommu_rsp_latency_min=3, iommu_rsp_latency_max=12, cycle_limit=8000)
+
+    # three queues cross a page boundary and miss on the new page, whose answers come late, so the entries of
+    # their last old-page lines are kept at once, one in each keep register
+    asid = 40
+    crossers = []
+    for index, (queue, delay) in enumerate(((28, 1100), (29, 1000), (30, 900))):
+        page = 0x46140 + 8 * index
+        base = (page << 16) - 4 * 64
+        words = case.exactly(6 * 16)
+        case.map_page(asid, page - 1)
+        case.map_page(asid, page, delay=delay)
+        case.place_ring(asid, base, 3, words)
+        crossers.append((queue, page - 1, base, words))
+    kept = []
+    for queue, old_page, base, words in crossers:
+        kept.append((case.enable(queue, base, 3, asid), old_page, base, words))
+        case.doorbell(queue, len(words))
+        case.wait_cycles(80)
+    case.wait_misses(2 * len(crossers), 400)
+    for segment, old_page, base, words in kept:
+        case.keep_page(asid, old_page, True)
+
+    # four rounds of installs into every old page's set, so that each set's round-robin pointer comes back to
+    # the kept way while the lines just issued sit in other ways
+    queue = 32
+    for round_number in range(1, 5):
+        fillers = []
+        for segment, old_page, base, words in kept:
+            ring = (old_page + 128 * round_number) << 16
+            ring_words = case.exactly(8, nops=False)
+            case.place_ring(asid, ring, 0, ring_words)
+            fillers.append((case.enable(queue, ring, 0, asid), ring, ring_words))
+            case.doorbell(queue, len(ring_words))
+            queue += 1
+        for filler, ring, ring_words in fillers:
+            case.wait_segment(filler, case.count(asid, ring, 0, len(ring_words)))
+
+    # each queue restarts on its old page once its new page is in, and must find it
+    for segment, old_page, base, words in kept:
+        case.wait_segment(segment, case.count(asid, base, 3, len(words)))
+    for segment, old_page, base, words in kept:
+        case.keep_page(asid, old_page, False)
+    return case
+
+
 CASES = {
     "workload": workload,
     "one_queue": one_queue,
@@ -1528,6 +1576,7 @@ CASES = {
     "wrap_aligned_call": lambda: epoch_wrap("wrap_aligned_call", 122, call=True, ahead=False),
     "wrap_plain": lambda: epoch_wrap("wrap_plain", 123, call=False, ahead=True),
     "lookup_stall": lookup_stall,
+    "keep_hold": keep_hold,
 }
 
 

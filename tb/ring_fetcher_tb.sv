@@ -82,6 +82,7 @@ module ring_fetcher_tb;
   localparam int P_HOLD_INVAL_READS = 19;
   localparam int P_FABRIC_LATENCY = 20;
   localparam int P_INVAL_AFTER_XLATE = 24;
+  localparam int P_KEEP_PAGE = 25;
 
   // back-pressure generators
   localparam int BP_AR_READY = 0;
@@ -471,6 +472,7 @@ module ring_fetcher_tb;
         P_LET_COMPLETES: complete_allow = a;
         P_HOLD_REQUESTS: req_hold_until = cycle + longint'(a);
         P_EXPECT_MISS: expect_miss(int'(word[5:0]), b, a);
+        P_KEEP_PAGE: page_keep(int'(word[5:0]), b, a != 0);
         P_HOLD_INVAL_READS: inval_hold_on = (a != 0);
         P_FABRIC_LATENCY: begin
           fabric_latency_min = a;

@@ -19,6 +19,10 @@
   bit page_held [MAX_PAGES];
   longint page_held_cycle [MAX_PAGES];
 
+  // Pages kept for a queue that missed on the next page and restarts on this one. Installs into the set pass
+  // over them, and only an INVAL of the set, a core reset or the program ends the keep.
+  bit page_kept [MAX_PAGES];
+
   // miss slots as the link shows them: 0 free, 1 waiting for its answer
   int slot_state [16];
   int slot_page [16];
@@ -144,6 +148,7 @@
       page_unserved[entry] = 0;
       page_record_wait[entry] = 1'b0;
       page_held[entry] = 1'b0;
+      page_kept[entry] = 1'b0;
     end
     expect_open = 1'b0;
     inval_hold_id = -1;
@@ -186,6 +191,14 @@
     expect_asid = asid;
     expect_vpage = vpage;
     expect_deadline = cycle + longint'(bound);
+  endtask
+
+  task automatic page_keep(int asid, logic [31:0] vpage, bit keep);
+    bit [37:0] key;
+    key = {6'(asid), vpage};
+    if (!page_lookup.exists(key))
+      fail($sformatf("keep of space %0d page %h, which no buffer uses", asid, vpage));
+    page_kept[page_lookup[key]] = keep;
   endtask
 
   // the read held back at an invalidation waits until every other read then in flight has returned
@@ -262,8 +275,10 @@
   // an invalidation clears every way of its set
   function automatic void page_set_cleared(logic [31:0] vpage);
     for (int other = 0; other < int'(setup[S_PAGES]); other++)
-      if (page_vpage[other][6:0] == vpage[6:0])
+      if (page_vpage[other][6:0] == vpage[6:0]) begin
         page_held[other] = 1'b0;
+        page_kept[other] = 1'b0;
+      end
   endfunction
 
   // reads issued before an invalidation, and reads of the page it retired, must finish before its INV_DONE
@@ -321,6 +336,9 @@
       if (page_held[entry] && !page_shared[entry])
         fail($sformatf("MISS on slot %0d for space %0d page %h, installed at cycle %0d with no invalidation or other install in its set since",
                        tag, iommu_req_asid, iommu_req_page, page_held_cycle[entry]));
+      if (page_kept[entry])
+        fail($sformatf("MISS on slot %0d for space %0d page %h, whose translation is kept for a queue that restarts on it",
+                       tag, iommu_req_asid, iommu_req_page));
       if (expect_open && expect_page == entry)
         expect_open = 1'b0;
       slot_state[tag] = 1;
