@@ -37,8 +37,8 @@ CTS_INPUTS := flow/cts.mk flow/scripts/clock_setup.tcl flow/scripts/clock_gates.
 	flow/scripts/clock_memories.tcl flow/scripts/clock_leaves.tcl flow/scripts/scan_reorder.tcl
 GRT_INPUTS := flow/route.mk flow/scripts/global_routed.tcl flow/scripts/route_layers.tcl
 ROUTE_INPUTS := flow/detail_route.mk flow/scripts/detail_route.tcl
-ECO_INPUTS := flow/eco.mk flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/vt_swap.tcl \
-	flow/scripts/clock_leaves.tcl
+ECO_INPUTS := flow/eco.mk flow/scripts/eco_extract.tcl flow/scripts/eco_balance.tcl flow/scripts/eco.tcl \
+	flow/scripts/eco_patch.tcl flow/scripts/eco_route.tcl flow/scripts/vt_swap.tcl flow/scripts/clock_leaves.tcl
 FINAL_INPUTS := flow/scripts/final_setup.tcl flow/scripts/gds_vias.py
 export STAMP_EXTRA := $(DONT_USE)
 export STAMP_ROOT := $(FLOW_WORK)
@@ -122,10 +122,16 @@ $(STAMPS)/route.done: $(STAMPS)/route.sha $(STAMPS)/grt.done $(if $(wildcard $(R
 	@grep -E 'FLW-098|Number of violations' $(LOGS)/5_2_route.log | tail -2
 	@touch $@
 
-# repair on the extracted routed database, then filler cells
+# port clock balance and repair on the extracted routed database, then filler cells
 $(STAMPS)/eco.done: $(STAMPS)/eco.sha $(STAMPS)/route.done $(if $(wildcard $(RESULTS)/5_route.odb),,FORCE)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract \
+	  ECO_EXTRACT_STAGE=5_2_route
 	@grep -E '^worst slack|^tns' $(LOGS)/5_2_eco_extract.log
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_balance.tcl RUN_LOG_NAME_STEM=5_2_eco_balance
+	@grep -E 'FLW-09(4[0-5]|68)' $(LOGS)/5_2_eco_balance.log
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_extract_balanced \
+	  ECO_EXTRACT_STAGE=5_2_balance
+	@grep -E '^worst slack|^tns' $(LOGS)/5_2_eco_extract_balanced.log
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
 	@grep -E 'FLW-09[56]|RSZ-00|Number of violations' $(LOGS)/5_2_eco.log | tail -12
 	$(ORFS) do-5_route do-5_route.sdc

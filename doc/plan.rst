@@ -473,11 +473,42 @@ branch that launches into it. The margins confine the extra buffers to these
 classes; a blanket 20 ps cost 6,360 more buffers and 54 ps of setup (run 48).
 What the margins leave is repaired on the routed database.
 
-Port delays count from the mean clock arrival at the port registers, so the
-constraints are read again once the tree is built, and setup and hold are
-repaired against it. Hold is repaired again after global routing, at both
+Port delays count from the mean clock arrival of all registers on the port's
+clock, so the constraints are read again once the tree is built, and setup and
+hold are repaired against it. Hold is repaired again after global routing, at both
 corners: the SRAMs' typical-only views give their read data the same delay at
 SS as at FF, while the registers' clock arrives later at SS.
+
+Each port register must be clocked within 57.1 ps (5% of the period) of that
+mean at every corner. The tree builder balances gated branches only coarsely,
+so the routed database is balanced before its repair, against the late
+arrivals at SS with the routed wires extracted:
+
+=============================  ===========================================================
+case                           action
+=============================  ===========================================================
+early gate, over 40 ps         delay buffers (BUFx4, RVT) on the gate's output, one at a
+                               time until its earliest port register is within 40 ps,
+                               at most three
+late register, over 40 ps      its clock leaf buffer, or the nearest buffer above it, one
+                               Vt faster, up to three rounds
+endpoint under 3 ps of hold    a BUFx2 (RVT) at its pin, up to three in series, where the
+                               endpoint has 60 ps of setup
+=============================  ===========================================================
+
+The swaps come first, since a cell swapped while incremental global routing is
+open loses its nets' wires. The new nets take placement estimates until they
+are routed in windows of their own and extracted with the rest, before the
+repair stage. The 40 ps target leaves about a third of the limit for the
+difference between these derated arrivals and sign-off's, and for the kit
+update. A scan input fed straight from a register has no data cell for the
+repair stage's Vt swaps to slow, so it takes a hold buffer too.
+
+Register clock pins are held to 60 ps of slew at TT, a corner that the flow
+does not load. The repair stage and the kit-update ECO give the driver of any
+register clock pin over 68 ps at SS a faster Vt. On the kit-update ECO of run
+117 the clock pins' slews at SS were 1.20 to 1.35 times those at TT, so 68 ps
+at SS is 50 to 57 ps at TT.
 
 Sizes and margins
 -----------------
@@ -789,7 +820,7 @@ both          shift  10 ns     as in func         as in func
 Setup is checked at SS (0.63 V, 100 C), hold at FF, and both at TT, with 5% OCV
 on cells and nets early and late. The fakeram views are typical only, so the
 macros carry a 10% derate, and every figure that rests on them is an estimate.
-Port delays are counted from the mean clock arrival at the port registers.
+Port delays are counted from the mean clock arrival of the clock's registers.
 Their values are listed in the Ring fetcher integration notes, section Port
 timing.
 
@@ -1209,8 +1240,11 @@ run                      contents
                          the older lines, faults at both buffer levels, a miss in mid-run, then
                          three queues across page boundaries holding all three kept entries at
                          once, and after each release four installs that fill the old page's
-                         set and a fourth queue that must miss on that page; then case
-                         ``split_fault``
+                         set and a fourth queue that must miss on that page; then cases
+                         ``split_fault`` and ``keep_hold``, three queues whose old pages are
+                         kept while their next pages wait, and installs that bring each set's
+                         replacement pointer back round to the kept way, so that a kept
+                         translation overwritten or never taken shows as a MISS for its page
 ``test=records+...``     20 queues faulting together with completions held, replays that miss
                          and fault again, then two waves with every record held, in which each
                          of the 64 queues waits once for a fault record; then case

@@ -1,9 +1,29 @@
+# port clock balance on the routed database (eco_balance.tcl)
+# Clock gates whose port registers come on average more than ECO_PORT_SKEW_TARGET ps before the
+# mean clock arrival at SS get delay buffers of ECO_PORT_DELAY_CELL on their output until the
+# earliest is within the target, at most ECO_PORT_DELAY_BUFFERS; leaves of port registers as far after it get a faster Vt. The target is the
+# port skew limit (57.1 ps, 5% of the period) less about a third, for the change from these
+# late, derated arrivals to sign-off's and for the kit update. Endpoints then under
+# ECO_HOLD_BUFFER_MARGIN ps of hold, with ECO_HOLD_SETUP_GUARD ps of setup (below), get a
+# buffer of ECO_HOLD_BUFFER_CELL at their pin.
+export ECO_PORT_SKEW_TARGET   = 40
+export ECO_PORT_DELAY_BUFFERS = 3
+export ECO_PORT_DELAY_CELL    = BUFx4_ASAP7_75t_R
+export ECO_HOLD_BUFFER_MARGIN = 3
+export ECO_HOLD_BUFFER_CELL   = BUFx2_ASAP7_75t_R
+
 # Vt swaps on the routed database
 # Rounds of swaps to a faster Vt, for slew drivers and for the clock leaves of endpoints with
 # less than ECO_SWAP_HOLD_MARGIN ps of hold. In the fourth pass, six swaps cleared 9 slew pins
 # 1.6 ps over at FF and 5 hold endpoints 1.8 ps short at FF (run 55).
 export ECO_SWAP_ROUNDS      = 3
 export ECO_SWAP_HOLD_MARGIN = 1.0
+
+# clock pin slew at SS
+# 68 ps at SS is 50 to 57 ps at TT (doc/plan.rst, Clock tree), against sign-off's 60 ps there.
+# On run 117 the kit update's 10% of wire capacitance took one pin from 58.2 to 61.9 ps at TT
+# (79.6 ps at SS); the next worst was 49.8 ps.
+export ECO_CLOCK_SLEW       = 68
 
 # setup margin for the kit update by Vt swaps
 # The kit update took 31 ps of setup at SS from the third pass and its swaps another 6.3 ps

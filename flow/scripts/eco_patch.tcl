@@ -1,8 +1,6 @@
 # Placement and routing of a patch on a routed database
-# Used by the kit-update ECO (kit_eco.tcl). The repair stage's routing branch (eco.tcl, off with
-# ECO_REPAIR = 0) still holds its own copy of these procedures, from which they were taken: the
-# stage's inputs stayed as they were for the release run, and it sources this file when it next
-# changes.
+# Used by the port clock balance (eco_balance.tcl), the repair stage's routing branch (eco.tcl,
+# off with ECO_REPAIR = 0) and the kit-update ECO (kit_eco.tcl).
 # Only the cells that a patch adds or resizes are placed again, and only their nets are routed
 # again, each group of nets in a scratch session of its own windows (eco_route.tcl). The caller
 # opens global routing with global_route -start_incremental before it edits the netlist.

@@ -97,7 +97,8 @@ vt_annotate
 vt_report_slack "After $same_footprint banned cells swapped on their footprint"
 
 # repair by Vt swaps
-set slew_hold [vt_swap_slew_hold $::env(KIT_ECO_SWAP_ROUNDS) $::env(KIT_ECO_HOLD_MARGIN) \
+set slew_hold [vt_swap_clock_slew $::env(ECO_CLOCK_SLEW) $::env(KIT_ECO_SWAP_ROUNDS)]
+incr slew_hold [vt_swap_slew_hold $::env(KIT_ECO_SWAP_ROUNDS) $::env(KIT_ECO_HOLD_MARGIN) \
   $::env(REPORTS_DIR)/kit_eco_swap]
 set setup [vt_swap_setup $::env(KIT_ECO_SETUP_TARGET) $::env(KIT_ECO_SETUP_ROUNDS) 2 $::env(KIT_ECO_HOLD_GUARD)]
 set slew_hold_after [vt_swap_slew_hold $::env(KIT_ECO_SWAP_ROUNDS) $::env(KIT_ECO_HOLD_MARGIN) \

@@ -71,6 +71,39 @@ proc vt_report_slack {stage} {
   }
 }
 
+# the nearest buffer above a clock cell that has a faster allowed Vt, at most levels buffers up;
+# a clock gate is passed through its clock input, since the gates are not swapped. On run 117 a
+# scan input missed hold at FF by 1.0 ps behind an SLVT leaf, whose gated branch's first buffer
+# was still RVT. Returns the cell, or "" if none.
+proc vt_clock_parent {cell levels} {
+  for {set level 0} {$level < $levels} {incr level} {
+    set input [get_pins -quiet -of_objects $cell -filter "is_clock"]
+    if {$input eq ""} {
+      set input [get_pins -quiet -of_objects $cell -filter "direction == input"]
+    }
+    if {[llength $input] != 1} {
+      return ""
+    }
+    set net [get_nets -quiet -of_objects $input]
+    if {$net eq ""} {
+      return ""
+    }
+    set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq ""} {
+      return ""
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [[sta::sta_to_db_inst $cell] getMaster]
+    if {[string match BUF* [$master getName]] && [vt_step [sta::sta_to_db_inst $cell] 1] ne ""} {
+      return $cell
+    }
+    if {![string match BUF* [$master getName]] && ![string match ICG* [$master getName]]} {
+      return ""
+    }
+  }
+  return ""
+}
+
 # Slew drivers and hold clock leaves
 # A net over its slew limit gets a faster driver, and an endpoint with less than hold_margin ps
 # of hold gets a faster leaf buffer on its clock, which clocks it earlier. Speeding a leaf also
@@ -117,15 +150,74 @@ proc vt_swap_slew_hold {rounds hold_margin report_stem} {
       }
     }
     set count 0
+    set swapped [dict create]
     dict for {name entry} $chosen {
       lassign $entry reason cell
       set inst [sta::sta_to_db_inst $cell]
       set master [vt_step $inst 1]
+      if {$master eq "" && $reason eq "hold"} {
+        # The leaf is already at the fastest Vt: a buffer further up the same clock path
+        # (vt_clock_parent) takes the swap instead.
+        set upper [vt_clock_parent $cell 4]
+        if {$upper ne ""} {
+          utl::info FLW 971 "Round $round, hold: $name is at its fastest Vt; [get_full_name $upper] on its clock path is swapped instead."
+          set name [get_full_name $upper]
+          set inst [sta::sta_to_db_inst $upper]
+          set master [vt_step $inst 1]
+        }
+      }
       if {$master eq ""} {
         utl::warn FLW 967 "No faster version of [[$inst getMaster] getName] for $name ($reason)."
         continue
       }
+      if {[dict exists $swapped $name]} {
+        continue
+      }
+      dict set swapped $name 1
       utl::info FLW 968 "Round $round, $reason: $name [[$inst getMaster] getName] to [$master getName]."
+      $inst swapMaster $master
+      incr count
+    }
+    incr swaps $count
+    if {$count == 0} {
+      break
+    }
+    vt_annotate
+  }
+  return $swaps
+}
+
+# Clock pin slew
+# Sign-off holds register clock pins to 60 ps of slew at TT, a corner that the flow does not
+# load. A pin over limit ps at the slow corner, where clock slews came out 1.20 to 1.35 times
+# those at TT (run 117), gets a faster driver on its net. Returns the number of swaps.
+proc vt_swap_clock_slew {limit rounds} {
+  set swaps 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set chosen [dict create]
+    foreach pin [all_registers -clock_pins] {
+      set slew [get_property $pin slew_max_rise]
+      if {$slew <= $limit} {
+        continue
+      }
+      set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+      if {$driver ne ""} {
+        set cell [get_cells -of_objects $driver]
+        dict set chosen [get_full_name $cell] [list $cell [get_full_name $pin] $slew]
+      }
+    }
+    set count 0
+    dict for {name entry} $chosen {
+      lassign $entry cell pin slew
+      set inst [sta::sta_to_db_inst $cell]
+      set master [vt_step $inst 1]
+      if {$master eq ""} {
+        utl::warn FLW 972 [format "No faster version of %s for %s (%.1f ps of clock slew at %s)." \
+          [[$inst getMaster] getName] $name $slew $pin]
+        continue
+      }
+      utl::info FLW 973 [format "Round %d, clock slew: %.1f ps at %s; %s %s to %s." $round $slew $pin $name \
+        [[$inst getMaster] getName] [$master getName]]
       $inst swapMaster $master
       incr count
     }
