@@ -38,7 +38,8 @@ CTS_INPUTS := flow/cts.mk flow/scripts/clock_setup.tcl flow/scripts/clock_gates.
 GRT_INPUTS := flow/route.mk flow/scripts/global_routed.tcl flow/scripts/route_layers.tcl
 ROUTE_INPUTS := flow/detail_route.mk flow/scripts/detail_route.tcl
 ECO_INPUTS := flow/eco.mk flow/scripts/eco_extract.tcl flow/scripts/eco_balance.tcl flow/scripts/eco.tcl \
-	flow/scripts/eco_patch.tcl flow/scripts/eco_route.tcl flow/scripts/vt_swap.tcl flow/scripts/clock_leaves.tcl
+	flow/scripts/eco_patch.tcl flow/scripts/eco_route.tcl flow/scripts/eco_check.tcl flow/scripts/vt_swap.tcl \
+	flow/scripts/clock_leaves.tcl
 FINAL_INPUTS := flow/scripts/final_setup.tcl flow/scripts/gds_vias.py
 export STAMP_EXTRA := $(DONT_USE)
 export STAMP_ROOT := $(FLOW_WORK)
@@ -151,7 +152,7 @@ $(STAMPS)/final.done: $(STAMPS)/final.sha $(STAMPS)/eco.done $(if $(wildcard $(R
 KIT_ECO_WORK := $(CURDIR)/build/kit_eco
 KIT_ECO_RESULTS := $(KIT_ECO_WORK)/results
 KIT_ECO_INPUTS := flow/kit.mk flow/eco.mk flow/scripts/kit_update.py flow/scripts/kit_eco_extract.tcl \
-	flow/scripts/kit_eco.tcl flow/scripts/kit_eco_check.tcl flow/scripts/vt_swap.tcl flow/scripts/eco_patch.tcl flow/scripts/eco_route.tcl flow/scripts/gds_vias.py
+	flow/scripts/kit_eco.tcl flow/scripts/eco_check.tcl flow/scripts/vt_swap.tcl flow/scripts/eco_patch.tcl flow/scripts/eco_route.tcl flow/scripts/gds_vias.py
 ORFS_KIT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(KIT_ECO_WORK) RESULTS_DIR=$(KIT_ECO_RESULTS) LOG_DIR=$(KIT_ECO_WORK)/logs \

@@ -12,6 +12,11 @@ export ECO_PORT_DELAY_CELL    = BUFx4_ASAP7_75t_R
 export ECO_HOLD_BUFFER_MARGIN = 3
 export ECO_HOLD_BUFFER_CELL   = BUFx2_ASAP7_75t_R
 
+# check of the balance's nets by the router's own checker (eco_patch.tcl), with the kit-update
+# ECO's settings (flow/kit.mk)
+export ECO_CHECK_GCELLS       = 8000
+export ECO_CHECK_KEEPOUT      = 10
+
 # Vt swaps on the routed database
 # Rounds of swaps to a faster Vt, for slew drivers and for the clock leaves of endpoints with
 # less than ECO_SWAP_HOLD_MARGIN ps of hold. In the fourth pass, six swaps cleared 9 slew pins
@@ -20,7 +25,7 @@ export ECO_SWAP_ROUNDS      = 3
 export ECO_SWAP_HOLD_MARGIN = 1.0
 
 # clock pin slew at SS
-# 68 ps at SS is 50 to 57 ps at TT (doc/plan.rst, Clock tree), against sign-off's 60 ps there.
+# 68 ps at SS is 50 to 57 ps at TT (doc/plan.rst, Clock trees), against sign-off's 60 ps there.
 # On run 117 the kit update's 10% of wire capacitance took one pin from 58.2 to 61.9 ps at TT
 # (79.6 ps at SS); the next worst was 49.8 ps.
 export ECO_CLOCK_SLEW       = 68

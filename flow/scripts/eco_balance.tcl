@@ -316,6 +316,9 @@ if {$delay_buffers + $hold_buffers > 0} {
   if {$left > 0} {
     utl::warn FLW 945 "$left nets of the balance are left in violation or open."
   }
+  # The windows' router does not check corner spacing against the held wires: run 121's
+  # sign-off routing check found 9 such markers on M2 and M3 beside the balance's nets.
+  eco_check_windows $nets 5_2_eco_balance $::env(ECO_CHECK_GCELLS) $::env(ECO_CHECK_KEEPOUT)
 } else {
   global_route -end_incremental
 }

@@ -267,3 +267,120 @@ proc eco_route_windows {nets stem} {
   utl::info FLW 968 "[dict size $nets] nets routed in $round rounds, [llength $pending] left in violation or open."
   return [llength $pending]
 }
+
+# Check of rerouted nets by the router's own checker
+# The scratch session holds the other nets' wires as special wires, and its router does not
+# check corner spacing against them: run 76's sign-off routing check found 5 corner-spacing
+# markers on M2 and M3 between the two rerouted nets and held ones, which drt::check_drc in
+# the scratch database does not report, with the same shapes on both sides. The checker that
+# sign-off uses (drt::check_drc) is therefore run over the rerouted nets' box, each time in a
+# session of its own on the database as it stands (eco_check.tcl): called a second time in one session, it reports its first call's markers again (run 84, on the flow's gcd
+# example: 5 markers before and after obstructions were laid across routed wires, 763 in a
+# new session; in run 83 checks 2 and 3 gave the 5 markers of check 1 back after the nets
+# there had been routed differently). At each marker between a rerouted net and another net, the marker's box, widened by
+# keepout_nm, becomes a routing obstruction on its layer for the next window
+# session, which routes the rerouted nets at markers again and holds the other net as it is.
+# The router keeps its spacing to an obstruction, so the new wire stays clear of the held
+# corner. The obstructions are taken out again after each session and never reach the
+# written database. Markers among nets that were not rerouted are left as they are.
+# Routing the held neighbour again as well did not finish in one window session (run 82);
+# run 80's second check, which gave the same markers back after routing in two groups, was
+# called in the routing's session and so showed nothing of the new routes.
+# Used by the kit-update ECO and the port clock balance. Returns the number of markers left
+# between a rerouted net and another net.
+proc eco_check_windows {nets stem gcells keepout_nm} {
+  set block [ord::get_db_block]
+  set ::env(ECO_GROUP_GCELLS) $gcells
+  set rerouted_nets $nets
+  set keepouts {}
+  set units [$block getDbUnitsPerMicron]
+  set widen [expr {$keepout_nm * $units / 1000}]
+  for {set check 1} {$check <= $::env(ECO_ROUTE_ROUNDS)} {incr check} {
+    set x0 [[$block getDieArea] xMax]
+    set y0 [[$block getDieArea] yMax]
+    set x1 0
+    set y1 0
+    dict for {name net} $rerouted_nets {
+      foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        set x0 [expr {min($x0, [$box xMin])}]
+        set y0 [expr {min($y0, [$box yMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]
+        set y1 [expr {max($y1, [$box yMax])}]
+      }
+    }
+    set report $::env(REPORTS_DIR)/${stem}_check_$check.rpt
+    set log $::env(LOG_DIR)/${stem}_check_$check.log
+    set ::env(ECO_CHECK_DB) $::env(RESULTS_DIR)/${stem}_check_$check.odb
+    set ::env(ECO_CHECK_BOX) [list $x0 $y0 $x1 $y1]
+    set ::env(ECO_CHECK_REPORT) $report
+    file delete -force $report
+    write_db $::env(ECO_CHECK_DB)
+    if {[catch {exec $::env(OPENROAD_EXE) -threads $::env(ECO_ROUTE_THREADS) -no_init -exit \
+        $::env(FLOW_DIR)/scripts/eco_check.tcl >& $log}] || ![file exists $report]} {
+      utl::error FLW 1010 "Check $check of the rerouted nets failed or wrote no report (see $log)."
+    }
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set markers [regexp -all -inline {violation type: [^\n]*\n\s*srcs:[^\n]*\n\s*bbox = [^\n]*} $text]
+    if {[llength $markers] != [regexp -all {violation type:} $text]} {
+      utl::error FLW 1006 "[regexp -all {violation type:} $text] markers in $report, [llength $markers] of them understood."
+    }
+    set again [dict create]
+    set found {}
+    foreach marker $markers {
+      set names {}
+      foreach {match name} [regexp -all -inline {net:(\S+)} $marker] {
+        lappend names [string map {\\ {}} $name]
+      }
+      set ours {}
+      foreach name $names {
+        if {[dict exists $rerouted_nets $name]} {
+          lappend ours $name
+        }
+      }
+      if {[llength $names] < 2 || [llength $ours] == 0} {
+        continue
+      }
+      if {![regexp {violation type: ([^\n]*)\n.*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+          $marker -> type bx0 by0 bx1 by1 layer_name]} {
+        utl::error FLW 1006 "Marker of the check not understood: $marker"
+      }
+      set layer [[ord::get_db_tech] findLayer $layer_name]
+      if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+        utl::error FLW 1007 "Marker of the check on layer $layer_name, which is no routing layer: $marker"
+      }
+      set box [list $layer [expr {round($bx0 * $units) - $widen}] [expr {round($by0 * $units) - $widen}] \
+        [expr {round($bx1 * $units) + $widen}] [expr {round($by1 * $units) + $widen}]]
+      lappend keepouts $box
+      lappend found "$type on $layer_name at $bx0 $by0 ([join $names { and }])"
+      foreach name $ours {
+        dict set again $name [dict get $rerouted_nets $name]
+      }
+    }
+    utl::info FLW 1005 "Check $check of the rerouted nets: [llength $markers] markers in the box, [llength $found] between a rerouted net and another net[expr {[llength $found] ? ": [join $found {; }]" : ""}]."
+    if {[dict size $again] == 0} {
+      break
+    }
+    if {$check == $::env(ECO_ROUTE_ROUNDS)} {
+      utl::warn FLW 1008 "[llength $found] markers are left after $check checks."
+      return [llength $found]
+    }
+    set obstructions {}
+    foreach keepout $keepouts {
+      lappend obstructions [odb::dbObstruction_create $block {*}$keepout]
+    }
+    dict for {name net} $again {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    utl::info FLW 1009 "Routing [join [dict keys $again] {, }] again with [llength $keepouts] obstructions at the markers."
+    set left [eco_route_windows $again ${stem}_check_$check]
+    foreach obstruction $obstructions {
+      odb::dbObstruction_destroy $obstruction
+    }
+  }
+  return 0
+}
