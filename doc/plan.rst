@@ -481,8 +481,9 @@ SS as at FF, while the registers' clock arrives later at SS.
 
 Each port register must be clocked within 57.1 ps (5% of the period) of that
 mean at every corner. The tree builder balances gated branches only coarsely,
-so the routed database is balanced before its repair, against the late
-arrivals at SS with the routed wires extracted:
+so the routed database is balanced before its repair, with the routed wires
+extracted, against the arrivals at SS that the port budgets use (midway
+between early and late):
 
 =============================  ===========================================================
 case                           action
@@ -499,9 +500,10 @@ endpoint under 3 ps of hold    a BUFx2 (RVT) at its pin, up to three in series, 
 The swaps come first, since a cell swapped while incremental global routing is
 open loses its nets' wires. The new nets take placement estimates until they
 are routed in windows of their own and extracted with the rest, before the
-repair stage. The 40 ps target leaves about a third of the limit for the
-difference between these derated arrivals and sign-off's, and for the kit
-update. A scan input fed straight from a register has no data cell for the
+repair stage. The 40 ps target leaves about a third of the limit for the kit
+update and the repair stage's later swaps. The port registers of the outputs
+are found through the netlist, since the timer gives one path for each output
+and the reorder buffer's tag registers reach the address port through muxes. A scan input fed straight from a register has no data cell for the
 repair stage's Vt swaps to slow, so it takes a hold buffer too.
 
 Register clock pins are held to 60 ps of slew at TT, a corner that the flow

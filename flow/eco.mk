@@ -1,11 +1,11 @@
 # port clock balance on the routed database (eco_balance.tcl)
 # Clock gates whose port registers come on average more than ECO_PORT_SKEW_TARGET ps before the
 # mean clock arrival at SS get delay buffers of ECO_PORT_DELAY_CELL on their output until the
-# earliest is within the target, at most ECO_PORT_DELAY_BUFFERS; leaves of port registers as far after it get a faster Vt. The target is the
-# port skew limit (57.1 ps, 5% of the period) less about a third, for the change from these
-# late, derated arrivals to sign-off's and for the kit update. Endpoints then under
-# ECO_HOLD_BUFFER_MARGIN ps of hold, with ECO_HOLD_SETUP_GUARD ps of setup (below), get a
-# buffer of ECO_HOLD_BUFFER_CELL at their pin.
+# earliest is within the target, at most ECO_PORT_DELAY_BUFFERS. Leaves of port registers as far
+# after it get a faster Vt. The target is the port skew limit (57.1 ps, 5% of the period) less
+# about a third, for the kit update and the repair stage's later swaps (the kit update moved one
+# register 4.8 ps on run 122). Endpoints then under ECO_HOLD_BUFFER_MARGIN ps of hold, with
+# ECO_HOLD_SETUP_GUARD ps of setup (below), get a buffer of ECO_HOLD_BUFFER_CELL at their pin.
 export ECO_PORT_SKEW_TARGET   = 40
 export ECO_PORT_DELAY_BUFFERS = 3
 export ECO_PORT_DELAY_CELL    = BUFx4_ASAP7_75t_R

@@ -7,7 +7,7 @@
 # registers on one long leaf were as far after it.
 # Here, with the routed wires extracted (eco_extract.tcl):
 # - a clock gate whose port registers are on average more than ECO_PORT_SKEW_TARGET ps before
-#   the mean at the slow corner gets delay buffers on its output, one at a time, until the
+#   the mean at the slow corner (the arrivals of the SDC's port budgets) gets delay buffers on its output, one at a time, until the
 #   earliest of them is within that target, up to ECO_PORT_DELAY_BUFFERS;
 # - the clock leaf of a port register more than ECO_PORT_SKEW_TARGET ps after the mean goes to
 #   a faster Vt (vt_swap.tcl), or the nearest buffer above it that can;
@@ -100,40 +100,63 @@ proc data_ports {direction} {
 
 # the registers on paths from the data inputs or to the data outputs, by database name (the
 # timer's names escape the brackets)
+# The outputs' registers are found through the netlist, because the timer gives one path for
+# each output, and the reorder buffer's tag registers reach the address port through its muxes.
 proc port_registers {} {
   set found [dict create]
   foreach path [find_timing_paths -from [data_ports in] -path_delay max -group_path_count 100000 \
       -endpoint_path_count 1 -unique_paths_to_endpoint] {
     dict set found [[sta::sta_to_db_inst [get_cells -of_objects [get_property $path endpoint]]] getName] 1
   }
-  foreach path [find_timing_paths -to [data_ports out] -path_delay max -group_path_count 100000 \
-      -endpoint_path_count 100000 -unique_paths_to_endpoint] {
-    set start [get_property $path startpoint]
-    if {[string first / [get_full_name $start]] >= 0} {
-      dict set found [[sta::sta_to_db_inst [get_cells -of_objects $start]] getName] 1
+  set block [ord::get_db_block]
+  set nets {}
+  foreach port [data_ports out] {
+    lappend nets [[$block findBTerm [get_full_name $port]] getNet]
+  }
+  set seen [dict create]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential] || [$master isBlock]} {
+        dict set found [$inst getName] 1
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend nets [$input getNet]
+        }
+      }
     }
   }
   return $found
 }
 
-# late clock arrival at the slow corner, in ps
-proc arrival {pin} {
-  get_property $pin arrival_max_rise
-}
-
-# {mean, {{offset name gate pin} ...}} of the port registers against all registers' mean
+# {mean, {{offset name gate pin} ...}} of the port registers against all registers' mean, in ps
+# at the slow corner
+# The arrivals are those of the SDC's port budgets (at_mean_arrival), midway between early and
+# late, over every register of the clock.
 proc port_offsets {registers ports} {
-  set sum 0.0
-  foreach entry $registers {
-    set sum [expr {$sum + [arrival [lindex $entry 1]]}]
+  lassign [::clock_arrival::measure clk_core] name pins means
+  set corner slow
+  if {![dict exists $means $corner]} {
+    utl::error FLW 947 "No clock arrivals at the slow corner; the corners measured are [dict keys $means]."
   }
-  set mean [expr {$sum / [llength $registers]}]
+  set mean [expr {[dict get $means $corner] * 1e12}]
   set offsets {}
   foreach entry $registers {
     lassign $entry iterm pin gate
     set name [[$iterm getInst] getName]
-    if {[dict exists $ports $name]} {
-      lappend offsets [list [expr {[arrival $pin] - $mean}] $name $gate $pin]
+    if {[dict exists $ports $name] && [dict exists $pins $pin $corner]} {
+      lappend offsets [list [expr {[dict get $pins $pin $corner] * 1e12 - $mean}] $name $gate $pin]
     }
   }
   return [list $mean $offsets]
