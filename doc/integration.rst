@@ -176,10 +176,12 @@ own, and a marker between a rerouted net and another net becomes a routing
 obstruction for the next window session. On the signed-off build that was
 one buffer and two nets; the first check found five corner-spacing markers
 and the second none, and the ECO'd block is signed off (runs/16_release.rst).
-On the rebuild with the mended RTL (run 117) the ECO swapped 336 banned cells
-on their footprints and 41 more for setup, slew and hold, added no cell and
-routed no net again, and left hold at FF 0.6 ps short at one scan input, so
-that level is not signed off there (runs/18_rtl_mends.rst).
+On the rebuild with the mended RTL and the port clock balance (run 122) the
+ECO swapped 336 banned cells on their footprints, 11 more for slew and hold and
+81 for setup, added no cell and routed no net again. That level is not signed
+off: it keeps the original block's corner-spacing markers, and one
+reorder-buffer tag register is 60.1 ps from the mean clock arrival at SS against 57.1 ps
+(runs/19_port_balance.rst).
 The flow bars xp33 and xp67 cells in every step, so the signed-off block holds
 none. The ECO'd block's netlist and GDS are checked to hold no banned master (``make check-banned``). The chip takes the ECO'd views
 in place of the original ones; the pins and the abstract are the same.

@@ -1304,23 +1304,26 @@ names above (``split_fault``, ``ib_fault``, ``line_refill``, ``shared_set``,
 review, section Second review. Case ``restart_order`` is described below. A
 failing case ends its run.
 
-The mutant and coverage checks of the sign-off command pass at commit f2e3510
-on the twelve runs. The default arm of the fetch engine's planning state, whose
+The mutant and coverage checks of the sign-off command pass at commit 6fec5a9
+on the twelve runs (run 121). The default arm of the fetch engine's planning state, whose
 codes 6 and 7 are never entered, is excluded from coverage with that reason
 (signoff/ring_fetcher.toml).
 
 =============================  =====  ======  =======
 check                          bar    result  commit
 =============================  =====  ======  =======
-mutants caught, all modules    26/30  29/30   f2e3510
-mutants caught, control logic  14/20  20/20   f2e3510
-line coverage                  90%    100%    f2e3510
-branch coverage                90%    100%    f2e3510
+mutants caught, all modules    26/30  29/30   6fec5a9
+mutants caught, control logic  14/20  20/20   6fec5a9
+line coverage                  90%    100%    6fec5a9
+branch coverage                90%    100%    6fec5a9
 =============================  =====  ======  =======
 
 The final phases of ``test=records``, ``test=inval`` and ``test=faults`` catch
 the mutants of the record wait, of an outstanding entry's invalidation mark and
-of the release of a kept entry. The one survivor changes the reset value of the
+of the release of a kept entry. Case ``keep_hold`` catches a kept entry whose
+way follows every allocation and a kept entry taken for a queue that did not
+ask for one; with the fakeram models that lose their output without chip
+enable, both had survived the other cases. The one survivor changes the reset value of the
 parser's restart offset (``restart_dw`` in ``rtl/packet_parser.v``) from 0 to
 16. A restart line looks up its offset when it enters the parser's input
 buffer (``rtl/packet_parser.v``, lines 105 to 109). It normally comes after a

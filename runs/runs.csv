@@ -117,3 +117,10 @@ run,stage,rtl,cells,cell_area_um2,utilisation_pct,setup_wns_ps,setup_tns_ps,hold
 116,"route: make read-error-route, five rounds (every net routed, 14 violations, 22.2 GB)",37c2f26,88321,,,,,,0,14,17_read_error.rst,3d40778
 117,"make signoff from a clean clone with the mended RTL (hold -0.97 ps at FF, port skew 80.5 ps)",1821a0d,86529,13069,55.5,39.1,0,-0.97,0,0,18_rtl_mends.rst,e2c3def
 118,"CI rehearsal: .ci/run from a clean clone (14 passed, 0 failed, 40 min at NUM_CORES=6)",1821a0d,,,,,,,,,18_rtl_mends.rst,e2c3def
+119,"repair stage trials of the port clock balance on run 117's routed database (three, stopped or discarded)",1821a0d,,,,,,-28.7,,,19_port_balance.rst,6fec5a9 with uncommitted edits
+120,"make final on run 117's work folder: port clock balance (3 delay buffers, 6 leaf swaps, 113 hold buffers) and repair stage",1821a0d,86645,13077,55.5,38.9,0,1.5,,,19_port_balance.rst,6fec5a9
+121,"signoff run ring_fetcher on run 120 (slack and clocks pass; routing and drc fail on 9 corner-spacing markers)",1821a0d,86645,13077,55.5,38.9,0,1.4,0,2,19_port_balance.rst,6fec5a9
+122,"make kit-eco and signoff run ring_fetcher_eco (port skew 60.1 ps at SS; routing and drc as run 121)",1821a0d,86645,,,5.3,0,1.2,0,2,19_port_balance.rst,6fec5a9
+123,"own checks of both levels on runs 120 and 122 (all pass)",1821a0d,86645,,,,,,,,19_port_balance.rst,6fec5a9
+124,"make final with the router's check after the balance: stopped (the balance script was rewritten while it ran)",1821a0d,,,,,,,,,19_port_balance.rst,7dd7dcf
+125,"CI rehearsal: .ci/run from a clean clone (14 passed, 0 failed, 42 min at NUM_CORES=4 beside runs 121 to 124)",1821a0d,,,,,,,,,19_port_balance.rst,6fec5a9

@@ -21,31 +21,35 @@ design_review.rst), and the run records are in runs/, listed in runs/runs.csv.
 
 ## Targets and results
 
-The figures below are from run 117, `make signoff NUM_CORES=8` in a clean clone
-of e2c3def from an empty work folder, with the mended RTL; later commits change
-only documents, records and signoff/pending. Neither level is signed off there:
-each misses hold at FF by under 1 ps at one scan input and its clk_core port
-skew, and the ECO'd block also one clock pin's slew at TT. The run record is runs/18_rtl_mends.rst.
-Release 1.0's signed-off figures, on the RTL before the mends, are in
-runs/16_release.rst (runs 88 to 96, 2c3e4e1). Simulation figures rest on
-behavioural models of the two fakeram macros and timing figures on their
-typical-only views with a 10% derate, so they are estimates.
+The figures below are from runs 120 to 123 at 6fec5a9: run 117's stages through
+detailed routing (`make signoff NUM_CORES=8` in a clean clone of e2c3def, whose
+inputs to those stages are unchanged), then the repair stage with the new port
+clock balance, the final stage, the kit-update ECO, `signoff run --record` of
+both levels and their own checks. Later commits (7dd7dcf, b247446) change the
+repair stage and have not been run, and the rest change only documents,
+records and signoff/pending. Neither level is signed off: both fail routing and
+drc on corner-spacing markers beside nets that the balance rerouted, and the
+ECO'd block fails clk_core port skew at SS by 3.0 ps. The run record is
+runs/19_port_balance.rst. Release 1.0's signed-off figures, on the RTL before
+the mends, are in runs/16_release.rst (runs 88 to 96, 2c3e4e1). Simulation
+figures rest on behavioural models of the two fakeram macros and timing figures
+on their typical-only views with a 10% derate, so they are estimates.
 
 | target | requirement | original block (`ring_fetcher`) | after the kit-update ECO (`ring_fetcher_eco`) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | **not signed off**: 26 checks pass, slack and clocks fail (run 117) | **not signed off**: 27 checks pass, slack and clocks fail (run 117) |
-| core clock, setup | 1.142 ns at SS, 5% OCV, 35 ps uncertainty; 38 ps kept for the kit update | +39.1 ps at SS, +174.6 ps at TT, +231.8 ps at FF | +5.7 ps at SS, +165.0 ps at TT, +224.0 ps at FF with the updated extraction |
-| hold | 8 ps uncertainty; every corner | +1.2 ps SS, +5.8 ps TT, **-0.97 ps FF** at one scan input | +4.0 ps SS, +6.5 ps TT, **-0.60 ps FF** at the same scan input |
-| clock slew | 60 ps at TT | 58.2 ps | **61.9 ps** at one clock pin |
-| port skew | within the port budgets (57.1 ps at SS for clk_core) | **80.5 ps**: 56 of 737 port registers over | **80.6 ps**: 59 of 737 over |
+| sign-off | SIGNOFF PASS | **not signed off**: routing and drc fail; every other check passes, slack and clocks with their pending rows still to remove (run 121) | **not signed off**: routing, drc and clocks fail (run 122) |
+| core clock, setup | 1.142 ns at SS, 5% OCV, 35 ps uncertainty; 38 ps kept for the kit update | +38.9 ps at SS, +174.6 ps at TT, +231.8 ps at FF | +5.3 ps at SS, +165.0 ps at TT, +223.9 ps at FF with the updated extraction |
+| hold | 8 ps uncertainty; every corner | +4.3 ps SS, +6.0 ps TT, +1.4 ps FF | +5.9 ps SS, +6.3 ps TT, +1.2 ps FF |
+| clock slew | 60 ps at TT | 53.8 ps | 54.5 ps |
+| port skew | within the port budgets (57.1 ps at SS for clk_core) | 55.3 ps at SS, 35.4 ps at TT, 33.0 ps at FF | **60.1 ps** at SS (2 of 737 port registers over), 38.5 and 34.5 ps at TT and FF |
 | static IR drop | within 2% per rail | 1.57% (11.0 mV) | 1.57% (11.0 mV) |
 | power | from the workload activity | 67.7 mW (leakage 1.25 mW) | 68.1 mW (leakage 1.24 mW) |
-| cells | about 50,000 (estimate); at most 100,000 | 86,529 placed, 75,274 synthesized | 86,538 instances in the netlist (check-banned) |
+| cells | about 50,000 (estimate); at most 100,000 | 86,645 placed, 75,274 synthesized | 86,654 instances in the netlist (check-banned) |
 | outline | locked: 42,690 to 42,697 um2, 1.59 to 1.61 | 261.360 x 163.350 um, 42,693 um2, 1.60; 55.5% placed | the same; the frozen check passes |
-| routing and decks | M2 to M7, one M7 track in three reserved, DRC and LVS clean | 0 router violations, 0 DRC violations, LVS passes | 0 router violations, 0 DRC violations, LVS passes |
-| bench, mutants, coverage | every run; 85% of mutants, 70% in control; 90% lines and branches | 16 of 16 bench items, 24 of 24 gate-level; 96.7% and 90.0%; 100% lines, 100% branches | the same RTL; 16 of 16 bench items, 24 of 24 gate-level; 96.7% and 90.0% |
-| banned masters | none in the netlist and GDS after the update | not applicable | none of the 173 in the netlist (86,538 instances) or GDS; the check fails on planted copies (`make check-banned`, its self-test) |
-| own checks | SLVT share at most 32%, scan shift, four-state check, floorplan and M7 reservation | pass: SLVT 6.63% of 86,529; 16 chains, 1,193 bits through each; 1,362 of 4,084 M7 tracks reserved; xcheck | pass: SLVT 6.25% of 86,529; the same chains and floorplan |
+| routing and decks | M2 to M7, one M7 track in three reserved, DRC and LVS clean | **9 router markers** (corner spacing, M2 and M3), **2 DRC violations** (M2.S.6, M3.S.6); LVS passes | the same markers; LVS passes |
+| bench, mutants, coverage | every run; 85% of mutants, 70% in control; 90% lines and branches | 16 of 16 bench items, 24 of 24 gate-level; 96.7% and 100%; 100% lines, 100% branches | the same RTL; 16 of 16 bench items, 24 of 24 gate-level |
+| banned masters | none in the netlist and GDS after the update | not applicable | none of the 173 in the netlist (86,654 instances) or GDS; the check fails on planted copies (`make check-banned`, its self-test) |
+| own checks | SLVT share at most 32%, scan shift, four-state check, floorplan and M7 reservation | pass: SLVT 6.62% of 86,645; 16 chains, 1,193 bits through each; 1,362 of 4,084 M7 tracks reserved; xcheck | pass: SLVT 6.26% of 86,645; the same chains and floorplan |
 
 ## Status
 
@@ -54,47 +58,58 @@ took a message while an invalidation was open, a line held in the parser across
 16 epoch steps of its queue was parsed into the new stream, and the translation
 cache compared SRAM output in cycles without chip enable. Each fault has a bench
 case that fails on the unmended RTL (runs/18_rtl_mends.rst, doc/design_review.rst,
-Known gaps). Both levels were built again from an empty work folder with the
-mended RTL (run 117). Each passes every sign-off check but slack and clocks:
-hold at FF misses by 0.97 ps (`ring_fetcher`) and 0.60 ps (`ring_fetcher_eco`)
-at one scan input, clk_core port skew is 80.5 and 80.6 ps against 57.1 ps, and
-the ECO'd block's clock slew at TT is 61.9 ps at one pin against 60 ps. Neither
-level is signed off at this commit, and the misses stand in signoff/pending.
-Release 1.0's signed-off database (runs 88 to 96, 2c3e4e1) has the three faults.
+Known gaps). Both levels were built again with the mended RTL (run 117), and
+missed hold at one scan input and clk_core port skew. The repair stage now
+balances the port registers' clock and adds hold buffers on the routed database
+before its Vt swaps (doc/plan.rst, Clock trees). On the original block that
+closed hold (+1.4 ps at FF) and port skew (55.3 ps), and a clock-pin slew swap
+brought the ECO'd block's worst clock pin to 54.5 ps at TT. The balance's nets,
+routed in windows, left 9 corner-spacing markers that sign-off's routing and
+drc checks fail, and the kit update moved one reorder-buffer tag register 4.8 ps
+later, past the port skew limit. Neither level is signed off at this commit,
+and the misses stand in signoff/pending. Release 1.0's signed-off database (runs
+88 to 96, 2c3e4e1) has the three RTL faults.
 
 Open:
-- The hold miss at the scan input of `u_doorbell_config.g_wptr[18].value[8]`,
-  driven straight from a flip-flop's output, whose capture clock runs through
-  that queue's write-pointer clock gate. The repair stage found it and changed
-  nothing, because the path has no data cell and the leaf buffer is already
-  SLVT. A faster Vt on the gated branch's first buffer is the next repair to
-  script, followed by `make signoff` again.
-- The clk_core port skew of the rebuilt tree (80.5 ps, 47.3 ps on release 1.0's
-  layout) and the ECO'd block's clock slew at one pin: causes not yet traced.
+- The corner-spacing markers beside the balance's rerouted nets. The window
+  sessions' router does not check corner spacing against held wires; the
+  router's own check with rerouting at each marker, which the kit-update ECO
+  already runs, now follows the balance too (7dd7dcf). It has not been run:
+  run 124 stopped when the balance script was rewritten while it was read.
+- Port skew of the ECO'd block. The balance had not counted the reorder
+  buffer's tag registers as port registers (707 of sign-off's 737) and measured
+  late arrivals; from b247446 it walks the netlist back from the outputs and
+  measures as the port budgets do. Not yet run.
+- The next step is `make final` and `make kit-eco` from b247446 (the stages
+  through detailed routing stay as built), then `signoff run` of both levels
+  and `make signoff` from a clean clone.
 - Release 1.1 (AXI read errors) is specified, reviewed (findings 11 to 22),
   model-checked (`make model`), and its RTL patch, reference model and bench
   carry the mends and pass; CI runs them. Its layout ECO is deferred: its
   scripts (`make read-error-eco`) ran on release 1.0's database from before the
   mends, where the patch was placed and proved equal (run 108) and routed with
   14 router violations left (run 116, 2243ba5). They stay in the tree outside
-  `make signoff`, and the level's misses stand in signoff/pending.
+  `make signoff`, and the level's misses stand in signoff/pending. Its bench is
+  a separate copy and does not have case `keep_hold`.
 - A stopped queue's notice can wait without bound under one `disp_ready`
   pattern, and a run of bad lines costs every queue about six cycles a line
   (doc/design_review.rst, findings 19 and 20).
 - `drt::check_drc -box` reports markers in the kit-update ECO's check box that
   sign-off does not; they come from the checker's tiles and are not faults (run
   97), but the ECO's check loop could take one as an obstruction.
-- The repair stage's repair with new wires stays off (`ECO_REPAIR = 0`) since
-  its window routing met a 9 GB limit, so hold and slew are repaired by Vt
-  swaps alone.
+- The repair stage's own repair with new wires stays off (`ECO_REPAIR = 0`);
+  the balance's delay and hold buffers are its only new cells, and slew and
+  setup are repaired by Vt swaps alone.
 - The plan's data-slew margin (at most 0.290 ns) is kept only where Vt swaps
   reach the driver (run 63).
+- Mutant 23 (the parser's restart offset reset value) survives; doc/plan.rst,
+  Testbench, gives the argument that no port can see it, which is not proven.
 - Flow scripts that are stage inputs (kit_eco.tcl and six others) keep their
   opening summaries, and log message FLW-0968 names both a Vt swap and the
   window routing's count.
-- CI took 40 minutes beside run 117 at `NUM_CORES=6` (run 118), and 23 minutes
-  alone (run 113); the flow lane, global placement of the whole block, takes
-  most of it.
+- CI took 42 minutes beside the sign-off runs at `NUM_CORES=4` (run 125), and
+  23 minutes alone (run 113); the flow lane, global placement of the whole
+  block, takes most of it.
 
 Fairness among queues is not proven for more than three queues crossing a page
 at once in one set pair, nor for a queue that loses a freed fault record more
@@ -108,12 +123,13 @@ The test command is `make ci`, which `.ci/run` calls on every change to the main
 the four-state check, the flow through global placement with the constraint,
 floorplan, early sign-off and SLVT checks, each own check with its self-test,
 and for release 1.1 the lock, design and bench checks of the patched RTL and the
-early sign-off of its synthesis. From a clean clone of e2c3def with an empty
-HOME it printed `14 passed, 0 failed` in 40 minutes at `NUM_CORES=6` beside run
-117 (run 118), and from 60ad01c in 23 minutes alone (run 113). That is over the
-20-minute aim because the flow lane, global placement of the whole block and its
-checks, takes that long alone; release 1.1's steps run beside it. Later commits
-change only records, documents and signoff/pending, which CI does not run.
+early sign-off of its synthesis. From a clean clone of 6fec5a9 with an empty
+HOME it printed `14 passed, 0 failed` in 42 minutes at `NUM_CORES=4` beside the
+sign-off runs (run 125), and from 60ad01c in 23 minutes alone (run 113). That is
+over the 20-minute aim because the flow lane, global placement of the whole
+block and its checks, takes that long alone; release 1.1's steps run beside it.
+Later commits change the repair stage, records, documents and signoff/pending,
+none of which CI runs.
 
 | command | what it does |
 |---|---|
