@@ -77,6 +77,12 @@ Runs
   routing). It stopped in the balance step with ``[ERROR STA-0341] incomplete command at end of
   file``: the script file was rewritten for the next change while the session was still reading
   it. The check after the balance has therefore not run.
+- Run 126, ``drt::check_drc`` over the whole die of run 120's final database in a session of its
+  own (``flow/scripts/eco_check.tcl``, 8 threads, about 9 minutes): 861 markers, among them
+  each of the 9 that sign-off's routing check reports (76 corner-spacing markers in all). The
+  rest come from the checker's tiles, as on run 97. Each of the 9 lies between two nets of which at least one
+  connects to a buffer that the balance added, so the loop of 7dd7dcf, which routes again only
+  the nets that the balance routed, would take up all 9.
 - Run 125, ``.ci/run`` from a clean clone of 6fec5a9 with an empty HOME at ``NUM_CORES=4``,
   beside runs 121 to 124: ``14 passed, 0 failed`` in 42 minutes. Bench, coverage and mutants
   passed with case ``keep_hold``.
