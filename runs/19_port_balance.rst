@@ -83,6 +83,12 @@ Runs
   rest come from the checker's tiles, as on run 97. Each of the 9 lies between two nets of which at least one
   connects to a buffer that the balance added, so the loop of 7dd7dcf, which routes again only
   the nets that the balance routed, would take up all 9.
+- Run 127, ``make eco NUM_CORES=8`` at 1f18cf0 (the repair stage with 7dd7dcf and b247446),
+  stopped in the balance step before landing. Its measure now gives sign-off's numbers: the
+  mean at SS 569.8 ps (sign-off 569.7 ps on run 117) and the earliest port register 80.6 ps
+  before it (sign-off 80.5 ps). It still found 707 port registers, so the walk back from the
+  outputs adds none, and the reorder buffer's tag registers that sign-off counts are not among
+  them; how sign-off reaches those 30 registers from a port was not traced.
 - Run 125, ``.ci/run`` from a clean clone of 6fec5a9 with an empty HOME at ``NUM_CORES=4``,
   beside runs 121 to 124: ``14 passed, 0 failed`` in 42 minutes. Bench, coverage and mutants
   passed with case ``keep_hold``.
@@ -145,7 +151,9 @@ against sign-off's 737). On the kit-updated block (run 122) the same register is
 
 From b247446 the balance finds the outputs' registers by walking the netlist back from each
 data output, and measures the arrivals that the port budgets use (midway between early and
-late, over every register of the clock). That commit has not been run.
+late, over every register of the clock). Run 127 shows the measure equal to sign-off's, but
+the walk found no more port registers than the timer did, so the tag registers are still not
+counted.
 
 .. list-table:: ``ring_fetcher_eco``, runs 117 and 122
    :header-rows: 1
@@ -183,8 +191,10 @@ What failed or went unchecked
 
 - Routing and drc on both levels at 6fec5a9, and port skew at SS on ``ring_fetcher_eco``, as
   above; they stand in signoff/pending. Neither level is signed off.
-- The router's check after the balance (7dd7dcf) and the balance's new port-register count and
-  measure (b247446) have not been run; the next rebuild of the repair stage runs both.
+- The router's check after the balance (7dd7dcf) has not been run to its end, nor has any
+  stage after it. The balance's measure (b247446) was seen to match sign-off's in run 127; its
+  port-register set still misses sign-off's 30 others, among them the tag register over the
+  limit on ``ring_fetcher_eco``.
 - Port skew at SS on ``ring_fetcher`` passes with 1.8 ps to spare.
 - ``signoff run --release`` was not run.
 - Release 1.1's layout ECO was not run on this database.

@@ -125,3 +125,4 @@ run,stage,rtl,cells,cell_area_um2,utilisation_pct,setup_wns_ps,setup_tns_ps,hold
 124,"make final with the router's check after the balance: stopped (the balance script was rewritten while it ran)",1821a0d,,,,,,,,,19_port_balance.rst,7dd7dcf
 125,"CI rehearsal: .ci/run from a clean clone (14 passed, 0 failed, 42 min at NUM_CORES=4 beside runs 121 to 124)",1821a0d,,,,,,,,,19_port_balance.rst,6fec5a9
 126,"drt::check_drc over the whole die of run 120's database (861 markers, each of sign-off's 9 among them)",1821a0d,86645,,,,,,,,19_port_balance.rst,7dd7dcf
+127,"make eco with the check after the balance and the new measure: stopped in the balance step before landing (mean 569.8 ps at SS as sign-off's; 707 port registers)",1821a0d,,,,,,,,,19_port_balance.rst,1f18cf0

@@ -76,13 +76,15 @@ Open:
   router's own check with rerouting at each marker, which the kit-update ECO
   already runs, now follows the balance too (7dd7dcf). It has not been run:
   run 124 stopped when the balance script was rewritten while it was read.
-- Port skew of the ECO'd block. The balance had not counted the reorder
-  buffer's tag registers as port registers (707 of sign-off's 737) and measured
-  late arrivals; from b247446 it walks the netlist back from the outputs and
-  measures as the port budgets do. Not yet run.
-- The next step is `make final` and `make kit-eco` from b247446 (the stages
-  through detailed routing stay as built), then `signoff run` of both levels
-  and `make signoff` from a clean clone.
+- Port skew of the ECO'd block. The balance counts 707 port registers against
+  sign-off's 737, and the reorder-buffer tag register over the limit is among
+  those it misses. From b247446 it measures as the port budgets do, which run
+  127 showed equal to sign-off's, and walks the netlist back from the outputs,
+  which found no more registers. How sign-off reaches the other 30 from a port
+  is not yet traced.
+- The next step is to trace those 30 registers, then `make final` and `make
+  kit-eco` (the stages through detailed routing stay as built), `signoff run`
+  of both levels and `make signoff` from a clean clone.
 - Release 1.1 (AXI read errors) is specified, reviewed (findings 11 to 22),
   model-checked (`make model`), and its RTL patch, reference model and bench
   carry the mends and pass; CI runs them. Its layout ECO is deferred: its
