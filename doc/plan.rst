@@ -502,9 +502,11 @@ open loses its nets' wires. The new nets take placement estimates until they
 are routed in windows of their own and extracted with the rest, before the
 repair stage. The 40 ps target leaves about a third of the limit for the kit
 update and the repair stage's later swaps. The port registers of the outputs
-are found through the netlist, since the timer gives one path for each output
-and the reorder buffer's tag registers reach the address port through muxes. A scan input fed straight from a register has no data cell for the
-repair stage's Vt swaps to slow, so it takes a hold buffer too.
+are found through the netlist, since the timer gives one path for each output.
+The functional mode gives the scan chains' inputs and outputs port budgets, so
+each chain's first and last registers count as port registers. A scan input
+fed straight from a register has no data cell for the repair stage's Vt swaps
+to slow, so it takes a hold buffer too.
 
 Register clock pins are held to 60 ps of slew at TT, a corner that the flow
 does not load. The repair stage and the kit-update ECO give the driver of any

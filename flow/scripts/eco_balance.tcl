@@ -87,11 +87,13 @@ proc clock_registers {port} {
   return $found
 }
 
-# the data ports, without clocks, resets and scan
+# the data ports, without clocks, resets and the scan enable
+# The scan chains' inputs and outputs stay: the functional mode gives them port budgets, so the
+# chains' first and last registers are port registers too.
 proc data_ports {direction} {
   set found {}
   foreach port [expr {$direction eq "in" ? [all_inputs] : [all_outputs]}] {
-    if {![regexp {^(clk_|rst_|scan_)} [get_full_name $port]]} {
+    if {![regexp {^(clk_|rst_|scan_en$)} [get_full_name $port]]} {
       lappend found $port
     }
   }
@@ -101,7 +103,7 @@ proc data_ports {direction} {
 # the registers on paths from the data inputs or to the data outputs, by database name (the
 # timer's names escape the brackets)
 # The outputs' registers are found through the netlist, because the timer gives one path for
-# each output, and the reorder buffer's tag registers reach the address port through its muxes.
+# each output.
 proc port_registers {} {
   set found [dict create]
   foreach path [find_timing_paths -from [data_ports in] -path_delay max -group_path_count 100000 \
