@@ -268,12 +268,98 @@ proc eco_route_windows {nets stem} {
   return [llength $pending]
 }
 
+# The boxes that the check covers: the guides' bounding box of each rerouted net, widened by a
+# gcell, and two boxes joined where they overlap and their joint box is no larger than the two
+# together. One box over all the balance's nets spans the die, and drt::check_drc over it
+# needed over 42 GB and was stopped by the kernel (run 128). On that run's routed database,
+# boxes of 90 x 60 um took 16 to 20 GB, several boxes checked in one session gave the same
+# markers as each in a session of its own, and the 50 boxes of the balance's new cells' nets
+# (14,765 gcells) took 4.0 GB and 7 minutes at 4 threads (run 129).
+proc eco_check_boxes {nets} {
+  set block [ord::get_db_block]
+  set gcell [lindex [[$block getGCellGrid] getGridX] 1]
+  set die [$block getDieArea]
+  set boxes {}
+  dict for {name net} $nets {
+    # a net without guides is boxed by its pins
+    set shapes {}
+    foreach guide [$net getGuides] {
+      lappend shapes [$guide getBox]
+    }
+    if {[llength $shapes] == 0} {
+      foreach iterm [$net getITerms] {
+        lappend shapes [$iterm getBBox]
+      }
+      foreach bterm [$net getBTerms] {
+        lappend shapes [$bterm getBBox]
+      }
+    }
+    if {[llength $shapes] == 0} {
+      utl::error FLW 1012 "Rerouted net $name has neither routing guides nor pins to box for the check."
+    }
+    set box [lindex $shapes 0]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    foreach box $shapes {
+      set x0 [expr {min($x0, [$box xMin])}]
+      set y0 [expr {min($y0, [$box yMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]
+      set y1 [expr {max($y1, [$box yMax])}]
+    }
+    lappend boxes [list [expr {max([$die xMin], $x0 - $gcell)}] [expr {max([$die yMin], $y0 - $gcell)}] \
+      [expr {min([$die xMax], $x1 + $gcell)}] [expr {min([$die yMax], $y1 + $gcell)}]]
+  }
+  set joined 1
+  while {$joined} {
+    set joined 0
+    set result {}
+    foreach box $boxes {
+      lassign $box ax0 ay0 ax1 ay1
+      set index 0
+      set placed 0
+      foreach other $result {
+        lassign $other bx0 by0 bx1 by1
+        if {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1} {
+          set cx0 [expr {min($ax0, $bx0)}]
+          set cy0 [expr {min($ay0, $by0)}]
+          set cx1 [expr {max($ax1, $bx1)}]
+          set cy1 [expr {max($ay1, $by1)}]
+          if {double($cx1 - $cx0) * ($cy1 - $cy0) <= \
+              double($ax1 - $ax0) * ($ay1 - $ay0) + double($bx1 - $bx0) * ($by1 - $by0)} {
+            lset result $index [list $cx0 $cy0 $cx1 $cy1]
+            set placed 1
+            set joined 1
+            break
+          }
+        }
+        incr index
+      }
+      if {!$placed} {
+        lappend result $box
+      }
+    }
+    set boxes $result
+  }
+  return $boxes
+}
+
+# the gcells that a list of boxes covers, overlaps counted twice
+proc eco_boxes_gcells {boxes} {
+  set block [ord::get_db_block]
+  set gcell [lindex [[$block getGCellGrid] getGridX] 1]
+  set total 0.0
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set total [expr {$total + double($x1 - $x0) * ($y1 - $y0) / $gcell / $gcell}]
+  }
+  return [expr {round($total)}]
+}
+
 # Check of rerouted nets by the router's own checker
 # The scratch session holds the other nets' wires as special wires, and its router does not
 # check corner spacing against them: run 76's sign-off routing check found 5 corner-spacing
 # markers on M2 and M3 between the two rerouted nets and held ones, which drt::check_drc in
 # the scratch database does not report, with the same shapes on both sides. The checker that
-# sign-off uses (drt::check_drc) is therefore run over the rerouted nets' box, each time in a
+# sign-off uses (drt::check_drc) is therefore run over the rerouted nets' boxes, each time in a
 # session of its own on the database as it stands (eco_check.tcl): called a second time in one session, it reports its first call's markers again (run 84, on the flow's gcd
 # example: 5 markers before and after obstructions were laid across routed wires, 763 in a
 # new session; in run 83 checks 2 and 3 gave the 5 markers of check 1 back after the nets
@@ -296,25 +382,14 @@ proc eco_check_windows {nets stem gcells keepout_nm} {
   set units [$block getDbUnitsPerMicron]
   set widen [expr {$keepout_nm * $units / 1000}]
   for {set check 1} {$check <= $::env(ECO_ROUTE_ROUNDS)} {incr check} {
-    set x0 [[$block getDieArea] xMax]
-    set y0 [[$block getDieArea] yMax]
-    set x1 0
-    set y1 0
-    dict for {name net} $rerouted_nets {
-      foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        set x0 [expr {min($x0, [$box xMin])}]
-        set y0 [expr {min($y0, [$box yMin])}]
-        set x1 [expr {max($x1, [$box xMax])}]
-        set y1 [expr {max($y1, [$box yMax])}]
-      }
-    }
+    set boxes [eco_check_boxes $rerouted_nets]
     set report $::env(REPORTS_DIR)/${stem}_check_$check.rpt
     set log $::env(LOG_DIR)/${stem}_check_$check.log
     set ::env(ECO_CHECK_DB) $::env(RESULTS_DIR)/${stem}_check_$check.odb
-    set ::env(ECO_CHECK_BOX) [list $x0 $y0 $x1 $y1]
+    set ::env(ECO_CHECK_BOX) $boxes
     set ::env(ECO_CHECK_REPORT) $report
     file delete -force $report
+    utl::info FLW 1011 "Check $check of the rerouted nets in [llength $boxes] boxes of [eco_boxes_gcells $boxes] gcells in all."
     write_db $::env(ECO_CHECK_DB)
     if {[catch {exec $::env(OPENROAD_EXE) -threads $::env(ECO_ROUTE_THREADS) -no_init -exit \
         $::env(FLOW_DIR)/scripts/eco_check.tcl >& $log}] || ![file exists $report]} {
@@ -327,6 +402,8 @@ proc eco_check_windows {nets stem gcells keepout_nm} {
     if {[llength $markers] != [regexp -all {violation type:} $text]} {
       utl::error FLW 1006 "[regexp -all {violation type:} $text] markers in $report, [llength $markers] of them understood."
     }
+    # boxes may overlap, and a marker in two of them is counted once
+    set markers [lsort -unique $markers]
     set again [dict create]
     set found {}
     foreach marker $markers {
