@@ -171,17 +171,16 @@ under the updated parasitics are repaired by swaps to a faster Vt. A net that
 the swaps leave over the slew limit is split: one new buffer takes its far
 loads, placed in fill with every other cell locked, and only the changed nets
 are routed again, in a window session that holds the wires around them. Each
-check of the rerouted nets by the router's checker runs in a session of its
-own, and a marker between a rerouted net and another net becomes a routing
+check of the rerouted nets by the router's checker, over each net's box, runs
+in a session of its own, and a marker between a rerouted net and another net becomes a routing
 obstruction for the next window session. On the signed-off build that was
 one buffer and two nets; the first check found five corner-spacing markers
 and the second none, and the ECO'd block is signed off (runs/16_release.rst).
-On the rebuild with the mended RTL and the port clock balance (run 122) the
+On the rebuild with the mended RTL and the port clock balance (run 133) the
 ECO swapped 336 banned cells on their footprints, 11 more for slew and hold and
-81 for setup, added no cell and routed no net again. That level is not signed
-off: it keeps the original block's corner-spacing markers, and one
-reorder-buffer tag register is 60.1 ps from the mean clock arrival at SS against 57.1 ps
-(runs/19_port_balance.rst).
+81 for setup, added no cell and routed no net again, and the ECO'd block is
+signed off (run 137, runs/20_scan_port_registers.rst); its latest port register
+is 43.2 ps from the mean clock arrival at SS, against 57.1 ps.
 The flow bars xp33 and xp67 cells in every step, so the signed-off block holds
 none. The ECO'd block's netlist and GDS are checked to hold no banned master (``make check-banned``). The chip takes the ECO'd views
 in place of the original ones; the pins and the abstract are the same.

@@ -126,3 +126,13 @@ run,stage,rtl,cells,cell_area_um2,utilisation_pct,setup_wns_ps,setup_tns_ps,hold
 125,"CI rehearsal: .ci/run from a clean clone (14 passed, 0 failed, 42 min at NUM_CORES=4 beside runs 121 to 124)",1821a0d,,,,,,,,,19_port_balance.rst,6fec5a9
 126,"drt::check_drc over the whole die of run 120's database (861 markers, each of sign-off's 9 among them)",1821a0d,86645,,,,,,,,19_port_balance.rst,7dd7dcf
 127,"make eco with the check after the balance and the new measure: stopped in the balance step before landing (mean 569.8 ps at SS as sign-off's; 707 port registers)",1821a0d,,,,,,,,,19_port_balance.rst,1f18cf0
+128,"make final with the scan chains' end registers counted: the balance found 737 port registers as sign-off does, and its check over one box spanning the die was killed at 42 GB",1821a0d,,,,,,,,,20_scan_port_registers.rst,3c679b7
+129,"drt::check_drc trials on run 128's routed database: 90 x 60 um boxes 16 to 20 GB; 50 boxes of the new cells' nets 4.0 GB and 7 minutes",1821a0d,,,,,,,,,20_scan_port_registers.rst,3c679b7
+130,"make final at db9427e: balance of 737 port registers (3 delay buffers, 10 leaf swaps, 112 hold buffers), 224 nets routed, the check in 52 boxes found 5 markers and none after rerouting 4 nets; setup +38.9 ps SS, hold +1.5 ps FF",1821a0d,86644,13077,55.5,38.9,0,1.5,,0,20_scan_port_registers.rst,db9427e
+131,"CI rehearsal: .ci/run from a clean clone (14 passed, 0 failed, 48 min at NUM_CORES=4 beside run 130)",1821a0d,,,,,,,,,20_scan_port_registers.rst,db9427e
+132,"signoff run ring_fetcher on run 130: routing and drc fail only on pending rows with nothing under them (0 router violations, 0 DRC); 26 passed",1821a0d,86644,13077,55.5,38.9,0,1.4,,0,20_scan_port_registers.rst,db9427e
+133,"make kit-eco on run 130 (336 banned swaps, 11 slew/hold and 81 setup Vt swaps, no new cells; banned check passes)",1821a0d,86644,,,5.3,,1.2,,,20_scan_port_registers.rst,db9427e
+134,"signoff run ring_fetcher_eco on run 133, stopped after 47 min: slack passed, routing and clocks fail only on pending rows with nothing under them",1821a0d,,,,,,,,,20_scan_port_registers.rst,db9427e
+135,"own checks of both levels at NUM_CORES=2: 9 of 9 pass",1821a0d,86644,,,,,,,,20_scan_port_registers.rst,db9427e
+136,"signoff run ring_fetcher on run 130 with its pending rows removed: SIGNOFF PASS, 28 passed; port skew 39.6 ps SS",1821a0d,86644,13077,55.5,38.9,0,1.4,,0,20_scan_port_registers.rst,db9427e
+137,"signoff run ring_fetcher_eco on run 133 with its pending rows removed: SIGNOFF PASS, 29 passed; port skew 43.2 ps SS, setup +5.3 ps SS",1821a0d,86644,,,5.3,0,1.2,,0,20_scan_port_registers.rst,db9427e

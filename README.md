@@ -14,42 +14,42 @@ to the dispatcher in that queue's stream. Its RTL patch and bench are done, and
 its layout, a functional ECO of the kit-updated block (level
 `ring_fetcher_read_error`), is deferred.
 
-<img src="runs/routed_eco.png" width="480" alt="the block with the mended RTL after the kit-update ECO (run 117, e2c3def): routing layers in colour, macros outlined">
+<img src="runs/routed_eco.png" width="480" alt="the block with the mended RTL after the kit-update ECO (run 133, db9427e): routing layers in colour, macros outlined">
 
 The specification is in doc/ (plan.rst, interface.rst, integration.rst and
 design_review.rst), and the run records are in runs/, listed in runs/runs.csv.
 
 ## Targets and results
 
-The figures below are from runs 120 to 123 at 6fec5a9: run 117's stages through
+The figures below are from runs 130 to 137 at db9427e: run 117's stages through
 detailed routing (`make signoff NUM_CORES=8` in a clean clone of e2c3def, whose
-inputs to those stages are unchanged), then the repair stage with the new port
-clock balance, the final stage, the kit-update ECO, `signoff run --record` of
-both levels and their own checks. Later commits (7dd7dcf, b247446) change the
-repair stage and have not been run, and the rest change only documents,
-records and signoff/pending. Neither level is signed off: both fail routing and
-drc on corner-spacing markers beside nets that the balance rerouted, and the
-ECO'd block fails clk_core port skew at SS by 3.0 ps. The run record is
-runs/19_port_balance.rst. Release 1.0's signed-off figures, on the RTL before
-the mends, are in runs/16_release.rst (runs 88 to 96, 2c3e4e1). Simulation
-figures rest on behavioural models of the two fakeram macros and timing figures
-on their typical-only views with a 10% derate, so they are estimates.
+inputs to those stages are unchanged), then the repair stage with the port
+clock balance, the final stage and the kit-update ECO (`make final`, `make
+kit-eco`), `signoff run --record` of both levels and their own checks. Both
+levels are signed off: **SIGNOFF PASS** for `ring_fetcher` (run 136) and
+**SIGNOFF PASS** for `ring_fetcher_eco` (run 137). The whole chain has not been run
+from an empty work folder at this commit (`make signoff` from a clean clone
+takes about five hours). The run record is runs/20_scan_port_registers.rst.
+Release 1.0's signed-off figures, on the RTL before the mends, are in
+runs/16_release.rst (runs 88 to 96, 2c3e4e1). Simulation figures rest on
+behavioural models of the two fakeram macros and timing figures on their
+typical-only views with a 10% derate, so they are estimates.
 
 | target | requirement | original block (`ring_fetcher`) | after the kit-update ECO (`ring_fetcher_eco`) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | **not signed off**: routing and drc fail; every other check passes, slack and clocks with their pending rows still to remove (run 121) | **not signed off**: routing, drc and clocks fail (run 122) |
-| core clock, setup | 1.142 ns at SS, 5% OCV, 35 ps uncertainty; 38 ps kept for the kit update | +38.9 ps at SS, +174.6 ps at TT, +231.8 ps at FF | +5.3 ps at SS, +165.0 ps at TT, +223.9 ps at FF with the updated extraction |
-| hold | 8 ps uncertainty; every corner | +4.3 ps SS, +6.0 ps TT, +1.4 ps FF | +5.9 ps SS, +6.3 ps TT, +1.2 ps FF |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 passed (run 136) | **SIGNOFF PASS**, 29 passed (run 137) |
+| core clock, setup | 1.142 ns at SS, 5% OCV, 35 ps uncertainty; 38 ps kept for the kit update | +38.9 ps at SS, +175.1 ps at TT, +231.8 ps at FF | +5.3 ps at SS, +162.8 ps at TT, +224.4 ps at FF with the updated extraction |
+| hold | 8 ps uncertainty; every corner | +4.3 ps SS, +6.5 ps TT, +1.4 ps FF | +4.2 ps SS, +4.1 ps TT, +1.2 ps FF |
 | clock slew | 60 ps at TT | 53.8 ps | 54.5 ps |
-| port skew | within the port budgets (57.1 ps at SS for clk_core) | 55.3 ps at SS, 35.4 ps at TT, 33.0 ps at FF | **60.1 ps** at SS (2 of 737 port registers over), 38.5 and 34.5 ps at TT and FF |
+| port skew | within the port budgets (57.1 ps at SS for clk_core) | 39.6 ps at SS, 31.5 ps at TT, 33.0 ps at FF (737 port registers) | 43.2 ps at SS, 33.2 ps at TT, 34.5 ps at FF (737 port registers) |
 | static IR drop | within 2% per rail | 1.57% (11.0 mV) | 1.57% (11.0 mV) |
-| power | from the workload activity | 67.7 mW (leakage 1.25 mW) | 68.1 mW (leakage 1.24 mW) |
-| cells | about 50,000 (estimate); at most 100,000 | 86,645 placed, 75,274 synthesized | 86,654 instances in the netlist (check-banned) |
+| power | from the workload activity | 67.7 mW (leakage 1.25 mW) | 68.1 mW (leakage 1.25 mW) |
+| cells | about 50,000 (estimate); at most 100,000 | 86,644 placed, 75,274 synthesized | 86,653 instances in the netlist (check-banned) |
 | outline | locked: 42,690 to 42,697 um2, 1.59 to 1.61 | 261.360 x 163.350 um, 42,693 um2, 1.60; 55.5% placed | the same; the frozen check passes |
-| routing and decks | M2 to M7, one M7 track in three reserved, DRC and LVS clean | **9 router markers** (corner spacing, M2 and M3), **2 DRC violations** (M2.S.6, M3.S.6); LVS passes | the same markers; LVS passes |
+| routing and decks | M2 to M7, one M7 track in three reserved, DRC and LVS clean | 0 router violations; 0 DRC violations in the 92 of 459 windows that sign-off's deck ran on; LVS passes | 0 router violations; 0 DRC violations in the 92 of 459 windows that the deck ran on; LVS passes |
 | bench, mutants, coverage | every run; 85% of mutants, 70% in control; 90% lines and branches | 16 of 16 bench items, 24 of 24 gate-level; 96.7% and 100%; 100% lines, 100% branches | the same RTL; 16 of 16 bench items, 24 of 24 gate-level |
-| banned masters | none in the netlist and GDS after the update | not applicable | none of the 173 in the netlist (86,654 instances) or GDS; the check fails on planted copies (`make check-banned`, its self-test) |
-| own checks | SLVT share at most 32%, scan shift, four-state check, floorplan and M7 reservation | pass: SLVT 6.62% of 86,645; 16 chains, 1,193 bits through each; 1,362 of 4,084 M7 tracks reserved; xcheck | pass: SLVT 6.26% of 86,645; the same chains and floorplan |
+| banned masters | none in the netlist and GDS after the update | not applicable | none of the 173 in the netlist (86,653 instances) or GDS; the check fails on planted copies (`make check-banned`, its self-test) |
+| own checks | SLVT share at most 32%, scan shift, four-state check, floorplan and M7 reservation | pass: SLVT 6.62% of 86,644; 16 chains, 1,193 bits through each; 1,362 of 4,084 M7 tracks reserved; xcheck | pass: SLVT 6.26% of 86,644; the same chains and floorplan |
 
 ## Status
 
@@ -60,31 +60,20 @@ cache compared SRAM output in cycles without chip enable. Each fault has a bench
 case that fails on the unmended RTL (runs/18_rtl_mends.rst, doc/design_review.rst,
 Known gaps). Both levels were built again with the mended RTL (run 117), and
 missed hold at one scan input and clk_core port skew. The repair stage now
-balances the port registers' clock and adds hold buffers on the routed database
-before its Vt swaps (doc/plan.rst, Clock trees). On the original block that
-closed hold (+1.4 ps at FF) and port skew (55.3 ps), and a clock-pin slew swap
-brought the ECO'd block's worst clock pin to 54.5 ps at TT. The balance's nets,
-routed in windows, left 9 corner-spacing markers that sign-off's routing and
-drc checks fail, and the kit update moved one reorder-buffer tag register 4.8 ps
-later, past the port skew limit. Neither level is signed off at this commit,
-and the misses stand in signoff/pending. Release 1.0's signed-off database (runs
-88 to 96, 2c3e4e1) has the three RTL faults.
+balances the port registers' clock, the scan chains' first and last registers
+among them, and adds hold buffers on the routed database before its Vt swaps
+(doc/plan.rst, Clock trees). The balance's new nets are routed in windows and
+checked by the router's own checker over each net's box, and routed again at
+each marker between such a net and another (runs/19_port_balance.rst,
+runs/20_scan_port_registers.rst). With that, both levels are signed off at
+db9427e, and signoff/pending keeps only release 1.1's rows. Release 1.0's
+signed-off database (runs 88 to 96, 2c3e4e1) has the three RTL faults.
 
 Open:
-- The corner-spacing markers beside the balance's rerouted nets. The window
-  sessions' router does not check corner spacing against held wires; the
-  router's own check with rerouting at each marker, which the kit-update ECO
-  already runs, now follows the balance too (7dd7dcf). It has not been run:
-  run 124 stopped when the balance script was rewritten while it was read.
-- Port skew of the ECO'd block. The balance counts 707 port registers against
-  sign-off's 737, and the reorder-buffer tag register over the limit is among
-  those it misses. From b247446 it measures as the port budgets do, which run
-  127 showed equal to sign-off's, and walks the netlist back from the outputs,
-  which found no more registers. How sign-off reaches the other 30 from a port
-  is not yet traced.
-- The next step is to trace those 30 registers, then `make final` and `make
-  kit-eco` (the stages through detailed routing stay as built), `signoff run`
-  of both levels and `make signoff` from a clean clone.
+- `make signoff` has not been run from a clean clone since e2c3def (run 117);
+  the signed-off databases come from run 117's work folder, whose stages
+  through detailed routing have inputs unchanged since then.
+- The hand-off views (`make views`) were not written from these databases.
 - Release 1.1 (AXI read errors) is specified, reviewed (findings 11 to 22),
   model-checked (`make model`), and its RTL patch, reference model and bench
   carry the mends and pass; CI runs them. Its layout ECO is deferred: its
@@ -96,9 +85,10 @@ Open:
 - A stopped queue's notice can wait without bound under one `disp_ready`
   pattern, and a run of bad lines costs every queue about six cycles a line
   (doc/design_review.rst, findings 19 and 20).
-- `drt::check_drc -box` reports markers in the kit-update ECO's check box that
-  sign-off does not; they come from the checker's tiles and are not faults (run
-  97), but the ECO's check loop could take one as an obstruction.
+- `drt::check_drc -box` reports markers in the check boxes after a patch that
+  sign-off does not (59 to 64 in the balance's boxes, run 130); they come from
+  the checker's tiles (run 97), and the check loop acts only on those between a
+  rerouted net and another net, so it could take one as an obstruction.
 - The repair stage's own repair with new wires stays off (`ECO_REPAIR = 0`);
   the balance's delay and hold buffers are its only new cells, and slew and
   setup are repaired by Vt swaps alone.
@@ -109,7 +99,7 @@ Open:
 - Flow scripts that are stage inputs (kit_eco.tcl and six others) keep their
   opening summaries, and log message FLW-0968 names both a Vt swap and the
   window routing's count.
-- CI took 42 minutes beside the sign-off runs at `NUM_CORES=4` (run 125), and
+- CI took 48 minutes beside the repair stage at `NUM_CORES=4` (run 131), and
   23 minutes alone (run 113); the flow lane, global placement of the whole
   block, takes most of it.
 
@@ -125,13 +115,12 @@ The test command is `make ci`, which `.ci/run` calls on every change to the main
 the four-state check, the flow through global placement with the constraint,
 floorplan, early sign-off and SLVT checks, each own check with its self-test,
 and for release 1.1 the lock, design and bench checks of the patched RTL and the
-early sign-off of its synthesis. From a clean clone of 6fec5a9 with an empty
-HOME it printed `14 passed, 0 failed` in 42 minutes at `NUM_CORES=4` beside the
-sign-off runs (run 125), and from 60ad01c in 23 minutes alone (run 113). That is
-over the 20-minute aim because the flow lane, global placement of the whole
-block and its checks, takes that long alone; release 1.1's steps run beside it.
-Later commits change the repair stage, records, documents and signoff/pending,
-none of which CI runs.
+early sign-off of its synthesis. From a clean clone of db9427e with an empty
+HOME it printed `14 passed, 0 failed` in 48 minutes at `NUM_CORES=4` beside the
+repair stage of run 130 (run 131), and from 60ad01c in 23 minutes alone (run
+113). That is over the 20-minute aim because the flow lane, global placement of
+the whole block and its checks, takes that long alone; release 1.1's steps run
+beside it. Later commits change only records, documents and signoff/pending.
 
 | command | what it does |
 |---|---|
