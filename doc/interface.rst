@@ -102,12 +102,13 @@ fetching. A disable of a disabled queue does nothing.
 A CONTROL with enable 1 first disables the queue if it is enabled. It is then
 held back, and no later word is taken from the crossing FIFO, until the queue
 has no run or redirect in the fetch engine, no line in the outstanding table or
-the reorder buffer, and no line or packet in the parser that can still be
-dispatched or redirect the stream. From release 1.1 it is also held back while an error notice of
-the queue waits to be loaded into the dispatcher port (sections Read errors and
-Error notice). It then writes the ring size and address-space index, sets the
-ring pointer, buffer level and write pointer to 0, clears pending and enables
-the queue.
+the reorder buffer, no beat of it in the parser's skid buffer or decode
+register, no packet in the parser that can still be dispatched, and no redirect
+or, from release 1.1, stop of it waiting in the parser. From release 1.1 it is
+also held back while an error notice of the queue waits to be loaded into the
+dispatcher port (sections Read errors and Error notice). It then writes the
+ring size and address-space index, sets the ring pointer, buffer level and
+write pointer to 0, clears pending and enables the queue.
 While a word is held back the FIFO fills, and ``host_ready`` falls.
 
 Rings
