@@ -619,8 +619,9 @@ Packets are eight dwords, ``disp_ready`` is always high and most queues are
 active. The run counts R handshakes per 100 cycles over a steady window of at
 least 4,096 cycles that starts one loop (2 x ``OUTSTANDING`` cycles) after the
 first beat, and prints ``FIGURE read_beat_pct N``. The window starts once every
-active queue has had its first translation, and a cycle in which the fabric
-holds no beat that is due is not counted. The floor is 100, and
+active queue has had its first translation, and N is rounded to the nearest
+whole number, because the window's edges can cut a line's two beats and the
+fabric can return lines ahead of their bound. The floor is 100, and
 sign-off holds the figure ``bench_read_beat_pct`` to it. The run also prints
 the dispatched dwords per cycle (``disp_dwords_per_cycle_x100``), because lines
 fetched again at interleaved run ends count as beats but carry no new packets.

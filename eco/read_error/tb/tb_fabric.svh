@@ -353,8 +353,14 @@
     end
   endtask
 
+  // a count per 100 window cycles, rounded to the nearest whole number (section Throughput)
+  function automatic int per_100_cycles(longint count);
+    return int'((count * 100 + WINDOW_CYCLES / 2) / WINDOW_CYCLES);
+  endfunction
+
   task automatic fabric_final();
     int pct;
+    int dwords;
     $display("fabric: %0d reads (%0d ahead of an older one), %0d beats, first-beat latency up to %0d cycles (set %0d..%0d)",
              reads_total, reads_overtaking, beats_total, latency_seen_max, fabric_latency_min, fabric_latency_max);
     if (repeated_reads != 0)
@@ -365,18 +371,19 @@
     if (setup[S_MEASURE] != 0) begin
       if (window_start < 0 || cycle < window_start + WINDOW_CYCLES)
         fail($sformatf("traffic ended before the %0d-cycle window from cycle %0d", WINDOW_CYCLES, window_start));
-      pct = window_beats * 100 / WINDOW_CYCLES;
+      pct = per_100_cycles(window_beats);
+      dwords = per_100_cycles(window_dwords);
       $display("window: cycles %0d to %0d, %0d beats, %0d dispatched dwords, first-beat latency mean %0d max %0d",
                window_start, window_start + WINDOW_CYCLES, window_beats, window_dwords,
                window_reads == 0 ? 0 : window_latency_sum / window_reads, window_latency_max);
       if (setup[S_MEASURE] == 1) begin
         $display("FIGURE read_beat_pct %0d", pct);
-        $display("FIGURE disp_dwords_per_cycle_x100 %0d", window_dwords * 100 / WINDOW_CYCLES);
+        $display("FIGURE disp_dwords_per_cycle_x100 %0d", dwords);
         if (pct < 100)
           fail($sformatf("read_beat_pct %0d below the floor of 100", pct));
       end else begin
         $display("FIGURE one_queue_beat_pct %0d", pct);
-        $display("FIGURE one_queue_disp_dwords_per_cycle_x100 %0d", window_dwords * 100 / WINDOW_CYCLES);
+        $display("FIGURE one_queue_disp_dwords_per_cycle_x100 %0d", dwords);
         if (pct < ONE_QUEUE_FLOOR)
           fail($sformatf("one_queue_beat_pct %0d below the floor of %0d", pct, ONE_QUEUE_FLOOR));
       end
