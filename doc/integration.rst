@@ -179,8 +179,9 @@ and the second none, and the ECO'd block is signed off (runs/16_release.rst).
 On the rebuild with the mended RTL and the port clock balance (run 133) the
 ECO swapped 336 banned cells on their footprints, 11 more for slew and hold and
 81 for setup, added no cell and routed no net again, and the ECO'd block is
-signed off (run 137, runs/20_scan_port_registers.rst); its latest port register
-is 43.2 ps from the mean clock arrival at SS, against 57.1 ps.
+signed off (run 137, and run 141 at 70f1f4f; runs/20_scan_port_registers.rst,
+runs/21_throughput_rounding.rst); its latest port register is 43.2 ps from the
+mean clock arrival at SS, against 57.1 ps.
 The flow bars xp33 and xp67 cells in every step, so the signed-off block holds
 none. The ECO'd block's netlist and GDS are checked to hold no banned master (``make check-banned``). The chip takes the ECO'd views
 in place of the original ones; the pins and the abstract are the same.

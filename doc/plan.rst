@@ -1281,9 +1281,10 @@ chain, clock ratios other than the nominal one, ``OUTSTANDING`` other than 64,
 a write pointer off a packet boundary (whose outcome is unspecified), or a
 CONTROL word lost to a host reset.
 
-All twelve runs pass on the RTL at commit e2c3def with ``OUTSTANDING`` of 64,
-in ``signoff run signoff/ring_fetcher.toml --only design,bench``. The
-throughput figures rest on RTL simulation with behavioural SRAM models.
+All twelve runs pass on the RTL at commit 70f1f4f with ``OUTSTANDING`` of 64,
+in ``signoff run signoff/ring_fetcher.toml`` (run 140). The throughput figures
+rest on RTL simulation with behavioural SRAM models, and are rounded to the
+nearest whole number.
 
 ===========================================  =====  ===
 figure                                       floor  run
@@ -1291,7 +1292,7 @@ figure                                       floor  run
 ``read_beat_pct`` (``test=workload``)        100    100
 ``disp_dwords_per_cycle_x100``                      767
 ``one_queue_beat_pct`` (``test=one_queue``)  97     99
-``one_queue_disp_dwords_per_cycle_x100``            794
+``one_queue_disp_dwords_per_cycle_x100``            796
 ===========================================  =====  ===
 
 In the workload window the first beat came a mean of 123 cycles after its AR,
@@ -1307,18 +1308,18 @@ names above (``split_fault``, ``ib_fault``, ``line_refill``, ``shared_set``,
 review, section Second review. Case ``restart_order`` is described below. A
 failing case ends its run.
 
-The mutant and coverage checks of the sign-off command pass at commit 6fec5a9
-on the twelve runs (run 121). The default arm of the fetch engine's planning state, whose
+The mutant and coverage checks of the sign-off command pass at commit 70f1f4f
+on the twelve runs (run 140). The default arm of the fetch engine's planning state, whose
 codes 6 and 7 are never entered, is excluded from coverage with that reason
 (signoff/ring_fetcher.toml).
 
 =============================  =====  ======  =======
 check                          bar    result  commit
 =============================  =====  ======  =======
-mutants caught, all modules    26/30  29/30   6fec5a9
-mutants caught, control logic  14/20  20/20   6fec5a9
-line coverage                  90%    100%    6fec5a9
-branch coverage                90%    100%    6fec5a9
+mutants caught, all modules    26/30  29/30   70f1f4f
+mutants caught, control logic  14/20  20/20   70f1f4f
+line coverage                  90%    100%    70f1f4f
+branch coverage                90%    100%    70f1f4f
 =============================  =====  ======  =======
 
 The final phases of ``test=records``, ``test=inval`` and ``test=faults`` catch

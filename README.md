@@ -21,15 +21,21 @@ design_review.rst), and the run records are in runs/, listed in runs/runs.csv.
 
 ## Targets and results
 
-The figures below are from runs 130 to 137 at db9427e: run 117's stages through
-detailed routing (`make signoff NUM_CORES=8` in a clean clone of e2c3def, whose
-inputs to those stages are unchanged), then the repair stage with the port
-clock balance, the final stage and the kit-update ECO (`make final`, `make
-kit-eco`), `signoff run --record` of both levels and their own checks. Both
-levels are signed off: **SIGNOFF PASS** for `ring_fetcher` (run 136) and
-**SIGNOFF PASS** for `ring_fetcher_eco` (run 137). The whole chain has not been run
-from an empty work folder at this commit (`make signoff` from a clean clone
-takes about five hours). The run record is runs/20_scan_port_registers.rst.
+The figures below are from runs 130 to 141: run 117's stages through detailed
+routing (`make signoff NUM_CORES=8` in a clean clone of e2c3def, whose inputs
+to those stages are unchanged), then the repair stage with the port clock
+balance, the final stage and the kit-update ECO at db9427e (`make final`, `make
+kit-eco`, runs 130 and 133) and their own checks (run 135), and `signoff run
+--record` of both levels at 70f1f4f (runs 140 and 141), which differs from
+db9427e only in the bench's rounding of its throughput figures and in the
+documents. Both levels are signed off at 70f1f4f: **SIGNOFF PASS** for
+`ring_fetcher` (run 140) and **SIGNOFF PASS** for `ring_fetcher_eco` (run 141).
+`make signoff` in a clean clone of 70f1f4f (run 139) rebuilt run 117's stages
+through detailed routing exactly (the same netlist, route guides and routed
+parasitics), and the repair and final stages as run 130 (the same DEF and
+netlist); it was stopped at landing before the kit-update ECO, its sign-off
+runs, own checks and views. The run record is runs/21_throughput_rounding.rst, and
+runs/20_scan_port_registers.rst for the layout.
 Release 1.0's signed-off figures, on the RTL before the mends, are in
 runs/16_release.rst (runs 88 to 96, 2c3e4e1). Simulation figures rest on
 behavioural models of the two fakeram macros and timing figures on their
@@ -37,7 +43,7 @@ typical-only views with a 10% derate, so they are estimates.
 
 | target | requirement | original block (`ring_fetcher`) | after the kit-update ECO (`ring_fetcher_eco`) |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 passed (run 136) | **SIGNOFF PASS**, 29 passed (run 137) |
+| sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 passed (run 140) | **SIGNOFF PASS**, 29 passed (run 141) |
 | core clock, setup | 1.142 ns at SS, 5% OCV, 35 ps uncertainty; 38 ps kept for the kit update | +38.9 ps at SS, +175.1 ps at TT, +231.8 ps at FF | +5.3 ps at SS, +162.8 ps at TT, +224.4 ps at FF with the updated extraction |
 | hold | 8 ps uncertainty; every corner | +4.3 ps SS, +6.5 ps TT, +1.4 ps FF | +4.2 ps SS, +4.1 ps TT, +1.2 ps FF |
 | clock slew | 60 ps at TT | 53.8 ps | 54.5 ps |
@@ -66,14 +72,22 @@ among them, and adds hold buffers on the routed database before its Vt swaps
 checked by the router's own checker over each net's box, and routed again at
 each marker between such a net and another (runs/19_port_balance.rst,
 runs/20_scan_port_registers.rst). With that, both levels are signed off at
-db9427e, and signoff/pending keeps only release 1.1's rows. Release 1.0's
+db9427e and again, with the bench's throughput figures rounded, at 70f1f4f;
+signoff/pending keeps only release 1.1's rows. Release 1.0's
 signed-off database (runs 88 to 96, 2c3e4e1) has the three RTL faults.
 
 Open:
-- `make signoff` has not been run from a clean clone since e2c3def (run 117);
-  the signed-off databases come from run 117's work folder, whose stages
-  through detailed routing have inputs unchanged since then.
-- The hand-off views (`make views`) were not written from these databases.
+- `make signoff` has not run to its end from a clean clone at this commit:
+  run 139 reproduced the layout through the final stage's DEF and was stopped
+  at landing. The hand-off views (`make views`) were not written from these
+  databases.
+- `signoff run --release` has not been run: run 144 was stopped after 35
+  minutes to keep memory for the clean build beside it.
+- The section Throughput says that the workload window starts once every
+  active queue has had its first translation; in the bench it starts one loop
+  after the first beat (cycle 661), and the last three of the run's seven misses
+  are answered at cycles 673, 769 and 865 (run 138). The figure is 100 all the
+  same.
 - Release 1.1 (AXI read errors) is specified, reviewed (findings 11 to 22),
   model-checked (`make model`), and its RTL patch, reference model and bench
   carry the mends and pass; CI runs them. Its layout ECO is deferred: its
@@ -120,7 +134,10 @@ HOME it printed `14 passed, 0 failed` in 48 minutes at `NUM_CORES=4` beside the
 repair stage of run 130 (run 131), and from 60ad01c in 23 minutes alone (run
 113). That is over the 20-minute aim because the flow lane, global placement of
 the whole block and its checks, takes that long alone; release 1.1's steps run
-beside it. Later commits change only records, documents and signoff/pending.
+beside it. Later commits change records, documents, signoff/pending and, at
+70f1f4f, the rounding of the bench's throughput figures; at 70f1f4f the
+sign-off checks that CI runs passed in runs 140 (with the whole sign-off) and
+142 (release 1.1's lock, design and bench), and `make ci` was not run again.
 
 | command | what it does |
 |---|---|
