@@ -55,7 +55,7 @@ Runs
   and peaked at 33.8 GB. The repair stage's balance, its window routing and its checks wrote the
   same FLW and router lines as run 130's, log for log (nine logs). The repair stage's
   list of rerouted nets, and the final stage's DEF and netlist, are byte for byte run 130's,
-  and the final SPEF is too apart from its date line. The run was stopped at landing in the
+  and the final SPEF is too apart from its date line. The run was stopped unfinished in the
   final stage's report, so its kit-update ECO, sign-off runs, own checks and views were not
   reached in this run.
 

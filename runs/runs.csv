@@ -137,7 +137,7 @@ run,stage,rtl,cells,cell_area_um2,utilisation_pct,setup_wns_ps,setup_tns_ps,hold
 136,"signoff run ring_fetcher on run 130 with its pending rows removed: SIGNOFF PASS, 28 passed; port skew 39.6 ps SS",1821a0d,86644,13077,55.5,38.9,0,1.4,,0,20_scan_port_registers.rst,db9427e
 137,"signoff run ring_fetcher_eco on run 133 with its pending rows removed: SIGNOFF PASS, 29 passed; port skew 43.2 ps SS, setup +5.3 ps SS",1821a0d,86644,,,5.3,0,1.2,,0,20_scan_port_registers.rst,db9427e
 138,"signoff run ring_fetcher --only lock,design,bench with the throughput figures rounded: 16 of 16; read_beat_pct 100 (4096 beats in 4096 cycles), one queue 99",1821a0d,,,,,,,,,21_throughput_rounding.rst,70f1f4f
-139,"make signoff NUM_CORES=8 in a clean clone with an empty HOME: stages through detailed routing equal run 117's (netlist, guides, routed SPEF), the repair stage's balance logs equal run 130's; stopped at landing",1821a0d,,,,,,,,,21_throughput_rounding.rst,70f1f4f
+139,"make signoff NUM_CORES=8 in a clean clone with an empty HOME: stages through detailed routing equal run 117's (netlist, guides, routed SPEF), the repair stage's balance logs equal run 130's, final DEF and netlist equal run 130's; stopped unfinished in the final stage",1821a0d,,,,,,,,,21_throughput_rounding.rst,70f1f4f
 140,"signoff run ring_fetcher --record on run 130: SIGNOFF PASS, 28 passed; mutants 29 of 30, figures equal run 136's",1821a0d,86644,13077,55.5,38.9,0,1.4,,0,21_throughput_rounding.rst,70f1f4f
 141,"signoff run ring_fetcher_eco --record on run 133: SIGNOFF PASS, 29 passed; figures equal run 137's",1821a0d,86644,,,5.3,0,1.2,,0,21_throughput_rounding.rst,70f1f4f
 142,"make signoff-design-read-error (release 1.1 lock, design, bench): 16 of 16, the same throughput figures",1821a0d,,,,,,,,,21_throughput_rounding.rst,70f1f4f

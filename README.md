@@ -33,7 +33,7 @@ documents. Both levels are signed off at 70f1f4f: **SIGNOFF PASS** for
 `make signoff` in a clean clone of 70f1f4f (run 139) rebuilt run 117's stages
 through detailed routing exactly (the same netlist, route guides and routed
 parasitics), and the repair and final stages as run 130 (the same DEF and
-netlist); it was stopped at landing before the kit-update ECO, its sign-off
+netlist); it was stopped in the final stage, before the kit-update ECO, its sign-off
 runs, own checks and views. The run record is runs/21_throughput_rounding.rst, and
 runs/20_scan_port_registers.rst for the layout.
 Release 1.0's signed-off figures, on the RTL before the mends, are in
@@ -77,10 +77,10 @@ signoff/pending keeps only release 1.1's rows. Release 1.0's
 signed-off database (runs 88 to 96, 2c3e4e1) has the three RTL faults.
 
 Open:
-- `make signoff` has not run to its end from a clean clone at this commit:
-  run 139 reproduced the layout through the final stage's DEF and was stopped
-  at landing. The hand-off views (`make views`) were not written from these
-  databases.
+- `make signoff` has not run to its end from a clean clone of 70f1f4f: run 139
+  reproduced the layout through the final stage's DEF and was stopped
+  unfinished in the final stage. The hand-off views (`make views`) were not
+  written from these databases.
 - `signoff run --release` has not been run: run 144 was stopped after 35
   minutes to keep memory for the clean build beside it.
 - The section Throughput says that the workload window starts once every
